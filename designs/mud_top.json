@@ -1,0 +1,98 @@
+{
+  "top": "mud_top",
+  "files": [
+    "rtl/kit/ihp/clock_gate.sv",
+    "rtl/kit/ihp/mem_2p_512x32.sv",
+    "rtl/kit/ihp/mem_1p_256x64.sv",
+    "rtl/kit/ihp/mem_1p_256x48.sv",
+    "rtl/synchronizer.sv",
+    "rtl/reset_synchronizer.sv",
+    "rtl/memory_arbiter.sv",
+    "rtl/ring_slave.sv",
+    "rtl/config_crossing.sv",
+    "rtl/window_sequencer.sv",
+    "rtl/sample_store.sv",
+    "rtl/code_store.sv",
+    "rtl/despreader.sv",
+    "rtl/corr_estimator.sv",
+    "rtl/rsqrt_seed_table.sv",
+    "rtl/pivot_unit.sv",
+    "rtl/operand_file.sv",
+    "rtl/mac_lane.sv",
+    "rtl/solve_engine.sv",
+    "rtl/soft_output.sv",
+    "rtl/mud_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mud_top_tb",
+    "files": [
+      "tb/mud_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=throughput",
+      "+test=slips",
+      "+test=stress",
+      "+test=backpressure",
+      "+test=core_reset_odd",
+      "+test=core_reset_even",
+      "+test=ring_reset",
+      "+test=ring",
+      "+test=lookahead",
+      "+test=long_stall"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mud_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_set",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,356 @@
+Interface of mud_top
+====================
+
+The block has two clock domains. Everything except the ring is on ``clk``
+(115.2 MHz, 60 cycles a chip). The ring interface and the configuration
+registers are on ``ring_clk`` (20 MHz), which is asynchronous to ``clk``.
+Every data interface is valid/ready: a transfer happens on a rising edge of
+the interface's clock when both valid and ready are high. A source must hold
+its valid and payload stable until the transfer. Ready may rise and fall at
+any time, and no port needs valid before ready.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 12 58
+
+   * - port
+     - dir
+     - bits
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``smp_valid``, ``smp_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - sample handshake
+   * - ``smp_i``, ``smp_q``
+     - in
+     - 12, 12
+     - ``clk``
+     - one complex sample, two's complement; two samples a chip
+   * - ``trk_valid``, ``trk_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - tracking handshake, one transfer per user and set
+   * - ``trk_user``
+     - in
+     - 4
+     - ``clk``
+     - user of the transfer; the transfers of a set come in user order 0 to 15
+   * - ``trk_code``
+     - in
+     - 64
+     - ``clk``
+     - the user's 64 chips for this set, chip 0 in bit 0; bit value 0 is +1, 1 is -1
+   * - ``trk_delay``
+     - in
+     - 7
+     - ``clk``
+     - delay of the user's symbol in half-chips (samples), 0 to 127
+   * - ``trk_slip``
+     - in
+     - 2
+     - ``clk``
+     - 0 none, 1 skip (no symbol in this set), 2 extra (two symbols in this set); 3 is taken as 2
+   * - ``soft_valid``, ``soft_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - soft symbol handshake
+   * - ``soft_user``
+     - out
+     - 4
+     - ``clk``
+     - user of the soft symbol; 16 transfers per set in user order
+   * - ``soft_i``, ``soft_q``
+     - out
+     - 16, 16
+     - ``clk``
+     - soft symbol in Q4 amplitude units (see the specification); zero when erased
+   * - ``soft_erasure``
+     - out
+     - 1
+     - ``clk``
+     - the user had no valid symbol in this set
+   * - ``soft_slip``
+     - out
+     - 2
+     - ``clk``
+     - the slip reported for this user and set (0 for a user that was only disabled)
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ring_in_valid``, ``ring_in_ready``
+     - in, out
+     - 1, 1
+     - ``ring_clk``
+     - frames arriving from the previous node
+   * - ``ring_in_data``
+     - in
+     - 32
+     - ``ring_clk``
+     - frame
+   * - ``ring_in_node``
+     - in
+     - 7
+     - static
+     - this block's node number, tied off per instance by the chip
+   * - ``ring_out_valid``, ``ring_out_ready``
+     - out, in
+     - 1, 1
+     - ``ring_clk``
+     - frames leaving for the next node
+   * - ``ring_out_data``
+     - out
+     - 32
+     - ``ring_clk``
+     - frame
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable; 0 in functional operation
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - test mode, bypasses the reset synchronizers; 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 9
+     - both
+     - chain inputs, bits 0 to 7 on ``clk``, bit 8 on ``ring_clk``
+   * - ``scan_out``
+     - out
+     - 9
+     - both
+     - chain outputs; held low in the RTL, driven by the chains after stitching
+
+Samples
+-------
+
+Sample n after a core reset is half-chip n of the stream (n counts from 0).
+Symbol s of user k covers samples 128s + d to 128s + d + 127, where d is the
+user's ``trk_delay`` for set s. The set of symbols with index s is called set s.
+
+A sample n is accepted only when all of these hold:
+
+- the core has applied a configuration since its reset,
+- the tracking transfers of set floor(n / 128) are complete,
+- n < 128 q + 1024, where q is the oldest set that the despreader has not yet
+  finished (the sample memories hold 1,024 samples).
+
+The despreader starts set q only when the refinement that last read set q - 4's
+matched-filter outputs has finished (this happens in the solve of set q - 2),
+so a decoder that stalls backs up into ``smp_ready``. A sample write and a
+despreader read can never meet on one slot, because of the third rule.
+
+Tracking
+--------
+
+The 16 transfers of set s come in user order. If ``trk_user`` differs from the
+expected user, the transfer is taken for the expected user and the error flag
+``TRACK_ORDER`` is set. The configuration that the core last applied (user
+mask, enable and noise loading) is latched with set s when its last transfer
+(user 15) is accepted, and every unit uses that copy for set s. A configuration
+change therefore takes effect at the next set whose last tracking transfer
+comes after the change has been applied.
+
+Set t is accepted only when the despreader has finished set t - 4 and the
+estimator has built the correlations of set t - 3 (which read set t - 4's
+delays). This gives a look-ahead of about three sets at line rate. Codes and
+delays of set s must be complete before sample 128s can be accepted.
+
+A user is active in set s when the set's enable bit and the user's mask bit are
+both 1 and ``trk_slip`` is 0. An inactive user has no symbol in set s: its
+matched-filter output is zero, its rows and columns of R0[s], C[s] and C[s+1]
+are zero except the diagonal, its soft symbol is zero with ``soft_erasure``
+high and ``soft_slip`` set to the reported slip. An extra symbol (slip 2)
+erases both symbols of the set and takes one tracking transfer. Every accepted
+transfer with a nonzero slip increments ``SLIP_COUNT``.
+
+Soft outputs
+------------
+
+Set s leaves after the solve of set s + 2, as 16 transfers in user order. The
+values are defined bit for bit by the reference model (model/mud_model.py).
+No soft symbol leaves for a set before the first set after a core reset, and
+the first two sets after a reset start from zero history.
+
+Ring frames and registers
+-------------------------
+
+A ring frame is 32 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:25
+     - node
+   * - 24
+     - write (1) or read (0)
+   * - 23:16
+     - register address
+   * - 15:0
+     - data
+
+Every frame that arrives is forwarded to ``ring_out`` in arrival order, one
+frame at a time. A frame whose node equals ``ring_in_node`` is executed: a
+write updates the register and is forwarded unchanged, and a read is forwarded
+with its data field replaced by the register's value. Every other frame is
+forwarded unchanged. The slave holds one frame, so ``ring_in_ready`` is low
+while a frame waits for ``ring_out_ready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - meaning
+   * - 0x00
+     - ``CONTROL``
+     - RW
+     - 0x0000
+     - bit 0 enable; other bits read 0
+   * - 0x01
+     - ``NOISE_LOADING``
+     - RW
+     - 0x0000
+     - sigma squared in Q14, added to the diagonal of R0
+   * - 0x02
+     - ``USER_MASK``
+     - RW
+     - 0xFFFF
+     - bit k enables user k
+   * - 0x03
+     - ``COMMIT``
+     - W, R
+     - 0x0000
+     - a write copies 0x00 to 0x02 into the held configuration and sends it to
+       the core; reads return bit 0 high while a copy is waiting to be sent
+   * - 0x08
+     - ``SET_COUNT``
+     - R
+     - 0x0000
+     - low 16 bits of the number of sets whose soft symbols have left
+   * - 0x09
+     - ``ERROR_FLAGS``
+     - R
+     - 0x0000
+     - sticky flags (below), cleared only by a core reset
+   * - 0x0A
+     - ``SLIP_COUNT``
+     - R
+     - 0x0000
+     - low 16 bits of the number of tracking transfers with a slip
+   * - 0x0F
+     - ``BLOCK_ID``
+     - R
+     - 0x4D55
+     - constant
+
+Reads of other addresses return 0 and writes to them are ignored. The status
+registers 0x08 to 0x0A are refreshed from the core every few ring cycles, so a
+read returns a value that was true at most about 10 ring cycles earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flag bit
+     - name
+     - set when
+   * - 0
+     - ``PIVOT_FLOOR``
+     - a pivot of the factorization was below the floor and was clamped
+   * - 1
+     - ``FACTOR_SAT``
+     - an entry of Y, S or L saturated
+   * - 2
+     - ``SOLVE_SAT``
+     - a vector or residual value of a solve saturated
+   * - 3
+     - ``NOISE_SAT``
+     - the noise-loaded diagonal of R0 saturated
+   * - 4
+     - ``TRACK_ORDER``
+     - a tracking transfer arrived for an unexpected user
+
+Configuration copy
+------------------
+
+A write to ``COMMIT`` copies the three configuration registers into a held
+configuration and toggles a request into the core. The core captures the held
+value into a shadow register and applies it three cycles later, unless the ring
+went into reset during that time, in which case the shadow is discarded. A
+commit that arrives while a copy is still in flight is remembered and sent once
+the core has acknowledged the first. After its own reset the core requests a
+fresh copy, and the ring answers with the held configuration.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - keeps
+     - ports held inactive
+   * - ``rst_n`` alone
+     - samples, tracking tables, sets in flight, factor and vector history,
+       status counters, error flags, the applied configuration
+     - the ring registers and the held configuration
+     - ``smp_ready``, ``trk_ready``, ``soft_valid``
+   * - ``ring_rst_n`` alone
+     - ring registers (to the reset values above), the frame in the slave,
+       the held configuration
+     - everything in the core, including the applied configuration
+     - ``ring_in_ready``, ``ring_out_valid``
+
+Both resets are asserted asynchronously and released through two-stage
+synchronizers, so a port becomes usable on the third rising edge of its clock
+after the reset input rises. After a core reset no sample or tracking transfer
+is accepted until the ring has answered the core's request for a copy. A ring
+frame that is in the slave when ``ring_rst_n`` falls is lost. A ring reset
+alone does not change the configuration that the core uses, and it sends no
+copy, even if the core is waiting for one, until the next ``COMMIT``, unless
+the core is itself waiting after a core reset, in which case the ring answers
+with its reset values.
+
+Ordering where requests meet
+----------------------------
+
+- Single-port memories (code, correlation and vector memories) are shared by
+  a fixed-priority arbiter each: the solve engine first, then the despreader,
+  the estimator, the output unit and the code store. A requester holds its
+  request until it is granted. No two requesters ever access the same word
+  in the same set window, so the order between them changes no result.
+- A configuration commit during a set changes nothing for sets whose last
+  tracking transfer was accepted before the copy was applied.
+- A ring frame that meets a ring reset is lost; the first frame after the
+  reset ends is executed against the reset values.

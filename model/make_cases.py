@@ -1,0 +1,182 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases into tests/cases/ from the reference model.
+
+Usage: make_cases.py [OUTPUT_FOLDER]
+
+Each case folder holds info.hex, config.hex, track.hex, samples.hex and
+soft.hex, in the layout that the specification's section on test cases gives.
+The files are generated: edit this script, never the files.
+"""
+
+import math
+import os
+import random
+import sys
+
+import mud_model as model
+
+USERS = model.USERS
+
+
+def random_code(generator):
+    return generator.getrandbits(64)
+
+
+def build_case(name, sets, seed, config_of, delays_of, slips_of, amplitude_of, noise, same_as=None):
+    """Draws codes, symbols and samples for sets 0..sets (the last one only opens the window)."""
+    generator = random.Random(seed)
+    track = []
+    config = []
+    for s in range(sets + 1):
+        config.append(config_of(s))
+        row = []
+        for k in range(USERS):
+            code = random_code(generator)
+            row.append(dict(code=code, delay=delays_of(s, k), slip=slips_of(s, k)))
+        if same_as:
+            for k, source in same_as(s).items():
+                row[k]["code"] = row[source]["code"]
+                row[k]["delay"] = row[source]["delay"]
+        track.append(row)
+
+    count = model.SYMBOL_SAMPLES * sets + model.SYMBOL_SAMPLES
+    signal_i = [0.0] * (count + 2 * model.SYMBOL_SAMPLES)
+    signal_q = [0.0] * (count + 2 * model.SYMBOL_SAMPLES)
+    for s in range(sets + 1):
+        for k in range(USERS):
+            entry = track[s][k]
+            if entry["slip"] != model.SLIP_NONE:
+                continue
+            amplitude_i, amplitude_q = amplitude_of(s, k, generator)
+            start = model.SYMBOL_SAMPLES * s + entry["delay"]
+            for sample in range(model.SYMBOL_SAMPLES):
+                sign = model.code_sign(entry["code"], sample >> 1)
+                signal_i[start + sample] += sign * amplitude_i
+                signal_q[start + sample] += sign * amplitude_q
+
+    samples = []
+    for n in range(count):
+        value_i = signal_i[n] + generator.gauss(0.0, noise)
+        value_q = signal_q[n] + generator.gauss(0.0, noise)
+        value_i = max(-2048, min(2047, int(math.floor(value_i + 0.5))))
+        value_q = max(-2048, min(2047, int(math.floor(value_q + 0.5))))
+        samples.append((value_i, value_q))
+
+    return dict(name=name, sets=sets, config=config, track=track, samples=samples)
+
+
+def bits(generator):
+    return 1 if generator.random() < 0.5 else -1
+
+
+def workload_case():
+    base = [random.Random(100 + k).randrange(2, 126) for k in range(USERS)]
+    base[0] = 0
+    base[1] = 127
+
+    def delays(s, k):
+        if k in (0, 1):
+            return base[k]
+        drift = (s // 3) * (1 if k % 2 else -1)
+        return max(0, min(127, base[k] + drift))
+
+    def amplitude(s, k, generator):
+        level = 40 + 6 * k
+        return level * bits(generator), level * bits(generator)
+
+    return build_case("workload", 14, 7,
+                      lambda s: dict(enable=1, mask=0xFFFF, sigma2=1638),
+                      delays, lambda s, k: model.SLIP_NONE, amplitude, 30.0)
+
+
+def slips_case():
+    base = [random.Random(300 + k).randrange(0, 128) for k in range(USERS)]
+    base[3] = 127
+    base[9] = 0
+
+    def delays(s, k):
+        if k == 3:
+            return 127 if s < 4 else 0
+        if k == 9:
+            return 0 if s < 5 else 127
+        return base[k]
+
+    def slips(s, k):
+        if k == 3 and s == 4:
+            return model.SLIP_SKIP
+        if k == 9 and s == 5:
+            return model.SLIP_EXTRA
+        return model.SLIP_NONE
+
+    def config(s):
+        mask = 0xFFFF if s < 3 else 0xFFFF & ~(1 << 12)
+        if s >= 7:
+            mask |= 1 << 12
+        sigma2 = 800 if s < 6 else 4000
+        return dict(enable=1, mask=mask, sigma2=sigma2)
+
+    def amplitude(s, k, generator):
+        level = 60 + 4 * k
+        return level * bits(generator), level * bits(generator)
+
+    return build_case("slips", 10, 11, config, delays, slips, amplitude, 25.0)
+
+
+def stress_case():
+    base = [random.Random(500 + k).randrange(0, 128) for k in range(USERS)]
+
+    def config(s):
+        if s < 4:
+            return dict(enable=1, mask=0xFFFF, sigma2=0)
+        return dict(enable=1, mask=0xFFFF, sigma2=0xFFFF)
+
+    def amplitude(s, k, generator):
+        if s >= 4:
+            return 2047 / 16.0 * 1.4, -2047 / 16.0 * 1.4
+        level = 50 + 5 * k
+        return level * bits(generator), level * bits(generator)
+
+    def same(s):
+        return {3: 2} if s < 4 else {}
+
+    return build_case("stress", 8, 13, config, lambda s, k: base[k],
+                      lambda s, k: model.SLIP_NONE, amplitude, 20.0, same_as=same)
+
+
+def write_case(case, folder):
+    outputs, flags = model.Detector(case).run()
+    path = os.path.join(folder, case["name"])
+    os.makedirs(path, exist_ok=True)
+    with open(os.path.join(path, "info.hex"), "w") as handle:
+        for value in (case["sets"], len(case["samples"]), len(outputs), flags):
+            handle.write("%08x\n" % value)
+    with open(os.path.join(path, "config.hex"), "w") as handle:
+        for entry in case["config"]:
+            word = (entry["enable"] << 32) | (entry["mask"] << 16) | entry["sigma2"]
+            handle.write("%09x\n" % word)
+    with open(os.path.join(path, "track.hex"), "w") as handle:
+        for row in case["track"]:
+            for entry in row:
+                word = (entry["slip"] << 71) | (entry["delay"] << 64) | entry["code"]
+                handle.write("%019x\n" % word)
+    with open(os.path.join(path, "samples.hex"), "w") as handle:
+        for value_i, value_q in case["samples"]:
+            handle.write("%06x\n" % (((value_q & 0xFFF) << 12) | (value_i & 0xFFF)))
+    with open(os.path.join(path, "soft.hex"), "w") as handle:
+        for out in outputs:
+            word = (out["slip"] << 37) | (out["erasure"] << 36) | (out["user"] << 32)
+            word |= ((out["q"] & 0xFFFF) << 16) | (out["i"] & 0xFFFF)
+            handle.write("%010x\n" % word)
+    return outputs, flags
+
+
+def main():
+    folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(os.path.dirname(__file__), "..", "tests", "cases")
+    for case in (workload_case(), slips_case(), stress_case()):
+        outputs, flags = write_case(case, folder)
+        print("%-9s sets %2d  samples %5d  outputs %3d  flags %02x" %
+              (case["name"], case["sets"], len(case["samples"]), len(outputs), flags))
+
+
+if __name__ == "__main__":
+    main()

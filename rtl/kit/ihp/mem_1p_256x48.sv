@@ -1,0 +1,39 @@
+// 256 x 48 single-port memory, read data registered at the macro pins
+
+module mem_1p_256x48 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [47:0] write_data,
+  output logic [47:0] read_data
+);
+
+  logic [47:0] macro_read_data;
+
+  RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(enable),
+    .A_WEN(enable & write),
+    .A_REN(enable & ~write),
+    .A_ADDR(address),
+    .A_DIN(write_data),
+    .A_DLY(1'b1),
+    .A_DOUT(macro_read_data),
+    .A_BM({48{1'b1}}),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(8'h00),
+    .A_BIST_DIN({48{1'b0}}),
+    .A_BIST_BM({48{1'b0}})
+  );
+
+  // The macro output only changes on a read, so the register needs no enable.
+  always_ff @(posedge clk) begin
+    read_data <= macro_read_data;
+  end
+
+endmodule

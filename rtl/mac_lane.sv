@@ -1,0 +1,482 @@
+// One multiply-accumulate lane of the solve engine.
+// A job is a dot product over up to 16 terms for one or two accumulators: the
+// first operand comes from the lane's own 16-entry vector, the second from the
+// operand file or from the vector itself (squares). The lane waits on the valid
+// bits of both stores, so the sequencer can start jobs before their data exist.
+// After the products it captures a bias and a scale for each accumulator and
+// hands both results to the engine's result path.
+module mac_lane (
+    input  logic              clk,
+    input  logic              reset_n,
+    input  logic              scan_enable,
+
+    // Job
+    input  logic              job_valid,
+    output logic              job_ready,
+    input  logic [4:0]        job_count,
+    input  logic [3:0]        job_first,
+    input  logic              job_down,
+    input  logic              job_dual,
+    input  logic              job_square_i,
+    input  logic              job_square_q,
+    input  logic [4:0]        job_base_i,
+    input  logic [4:0]        job_base_q,
+    input  logic              job_extra_q,
+    input  logic [3:0]        job_extra_index,
+    input  logic [1:0]        job_bias_source_i,
+    input  logic [4:0]        job_bias_index_i,
+    input  logic [1:0]        job_scale_source_i,
+    input  logic [4:0]        job_scale_index_i,
+    input  logic [1:0]        job_bias_source_q,
+    input  logic [4:0]        job_bias_index_q,
+    input  logic [1:0]        job_scale_source_q,
+    input  logic [4:0]        job_scale_index_q,
+    input  logic              job_consume_bias,
+    input  logic              job_addend,
+    input  logic [11:0]       job_tag,
+
+    // External bias and addend
+    input  logic              external_write,
+    input  logic [23:0]       external_bias_i,
+    input  logic [23:0]       external_bias_q,
+    input  logic [15:0]       external_addend_i,
+    input  logic [15:0]       external_addend_q,
+
+    // Vector writes
+    input  logic              vector_clear,
+    input  logic [3:0]        word_write_enable,
+    input  logic [1:0]        word_write_index,
+    input  logic [63:0]       word_write_data,
+    input  logic              entry_write_enable,
+    input  logic [3:0]        entry_write_index,
+    input  logic [15:0]       entry_write_data,
+
+    // Vector word read for copies
+    input  logic [1:0]        copy_word_index,
+    output logic [63:0]       copy_word_data,
+    output logic [3:0]        copy_word_valid,
+
+    // Operand file port
+    output logic [4:0]        operand_index,
+    input  logic [15:0]       operand_data,
+    input  logic              operand_valid,
+
+    // Results
+    output logic              result_valid,
+    input  logic              result_ready,
+    output logic              result_part,
+    output logic [39:0]       result_accumulator,
+    output logic [23:0]       result_bias,
+    output logic [15:0]       result_scale,
+    output logic              result_use_scale,
+    output logic [15:0]       result_addend,
+    output logic [11:0]       result_tag
+);
+
+    localparam logic [1:0] SOURCE_EXTERNAL = 2'd0;
+    localparam logic [1:0] SOURCE_VECTOR = 2'd1;
+    localparam logic [1:0] SOURCE_OPERAND = 2'd2;
+
+    typedef enum logic [2:0] {
+        IDLE,
+        PRODUCTS,
+        CAPTURE,
+        EMIT,
+        EXTRA
+    } state_t;
+
+    state_t state;
+
+    // Job registers
+    logic [4:0]  remaining;
+    logic [3:0]  term;
+    logic        down;
+    logic        dual;
+    logic        square_i;
+    logic        square_q;
+    logic [4:0]  base_i;
+    logic [4:0]  base_q;
+    logic        extra_q;
+    logic [3:0]  extra_index;
+    logic [1:0]  bias_source [2];
+    logic [4:0]  bias_index [2];
+    logic [1:0]  scale_source [2];
+    logic [4:0]  scale_index [2];
+    logic        consume_bias;
+    logic        addend_needed;
+    logic [11:0] tag;
+    logic        part;
+    logic        capture_step;
+    logic        emit_part;
+
+    // Captured values
+    logic [23:0] bias [2];
+    logic [15:0] scale [2];
+    logic [23:0] held_bias [2];
+    logic [15:0] held_addend [2];
+    logic [1:0]  held_valid;
+
+    // Lane vector
+    logic [15:0][15:0] vector;
+    logic [15:0]       vector_valid;
+
+    // Multiplier pipeline
+    logic               issue;
+    logic [3:0]         vector_index;
+    logic signed [15:0] operand_a;
+    logic signed [15:0] operand_b;
+    logic               stage_read_valid;
+    logic               stage_read_part;
+    logic signed [15:0] stage_read_a;
+    logic signed [15:0] stage_read_b;
+    logic               stage_partial_valid;
+    logic               stage_partial_part;
+    logic signed [23:0] partial_high;
+    logic signed [24:0] partial_low;
+    logic               stage_product_valid;
+    logic               stage_product_part;
+    logic signed [31:0] product;
+    logic signed [39:0] accumulator [2];
+    logic               pipeline_busy;
+
+    // Clock gate
+    logic lane_active;
+    logic gated_clk;
+
+    assign lane_active = (state != IDLE) || job_valid || pipeline_busy || vector_clear
+                         || (|word_write_enable) || entry_write_enable || external_write;
+
+    clock_gate u_gate (
+        .clk         (clk),
+        .enable      (lane_active),
+        .test_enable (scan_enable),
+        .gated_clk   (gated_clk)
+    );
+
+    assign job_ready = (state == IDLE);
+
+    // Operand selection
+    logic capture_source_is_vector;
+    logic [4:0] capture_index;
+    logic [1:0] capture_source;
+
+    assign capture_source = capture_step ? scale_source[part] : bias_source[part];
+    assign capture_index = capture_step ? scale_index[part] : bias_index[part];
+    assign capture_source_is_vector = (capture_source == SOURCE_VECTOR);
+
+    always_comb begin
+        vector_index = term;
+        operand_index = (part ? base_q : base_i) + {1'b0, term};
+        if (state == EXTRA) begin
+            vector_index = extra_index;
+        end else if (state == CAPTURE) begin
+            vector_index = capture_index[3:0];
+            operand_index = capture_index;
+        end
+    end
+
+    logic square_now;
+    logic operands_ready;
+
+    assign square_now = (state == EXTRA) || (part ? square_q : square_i);
+
+    assign operand_a = vector[vector_index];
+    assign operand_b = square_now ? vector[vector_index] : operand_data;
+    assign operands_ready = vector_valid[vector_index] && (square_now || operand_valid);
+    assign issue = ((state == PRODUCTS) || (state == EXTRA)) && operands_ready;
+
+    // Capture readiness
+    logic capture_ready;
+
+    logic takes_external;
+
+    assign takes_external = !capture_step && ((capture_source == SOURCE_EXTERNAL) || addend_needed);
+
+    always_comb begin
+        capture_ready = !takes_external || held_valid[part];
+        if (capture_source == SOURCE_OPERAND) begin
+            capture_ready = capture_ready && operand_valid;
+        end else if (capture_source == SOURCE_VECTOR) begin
+            capture_ready = capture_ready && vector_valid[capture_index[3:0]];
+        end
+    end
+
+    // Control
+    always_ff @(posedge gated_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            state <= IDLE;
+            remaining <= '0;
+            term <= '0;
+            down <= 1'b0;
+            dual <= 1'b0;
+            square_i <= 1'b0;
+            square_q <= 1'b0;
+            base_i <= '0;
+            base_q <= '0;
+            extra_q <= 1'b0;
+            extra_index <= '0;
+            consume_bias <= 1'b0;
+            addend_needed <= 1'b0;
+            tag <= '0;
+            part <= 1'b0;
+            capture_step <= 1'b0;
+            emit_part <= 1'b0;
+            for (int index = 0; index < 2; index++) begin
+                bias_source[index] <= SOURCE_EXTERNAL;
+                bias_index[index] <= '0;
+                scale_source[index] <= SOURCE_EXTERNAL;
+                scale_index[index] <= '0;
+                bias[index] <= '0;
+                scale[index] <= '0;
+            end
+        end else begin
+            case (state)
+                IDLE: begin
+                    if (job_valid) begin
+                        remaining <= job_count;
+                        term <= job_first;
+                        down <= job_down;
+                        dual <= job_dual;
+                        square_i <= job_square_i;
+                        square_q <= job_square_q;
+                        base_i <= job_base_i;
+                        base_q <= job_base_q;
+                        extra_q <= job_extra_q;
+                        extra_index <= job_extra_index;
+                        bias_source[0] <= job_bias_source_i;
+                        bias_index[0] <= job_bias_index_i;
+                        scale_source[0] <= job_scale_source_i;
+                        scale_index[0] <= job_scale_index_i;
+                        bias_source[1] <= job_bias_source_q;
+                        bias_index[1] <= job_bias_index_q;
+                        scale_source[1] <= job_scale_source_q;
+                        scale_index[1] <= job_scale_index_q;
+                        consume_bias <= job_consume_bias;
+                        addend_needed <= job_addend;
+                        tag <= job_tag;
+                        part <= 1'b0;
+                        capture_step <= 1'b0;
+                        if (job_count == 5'd0) begin
+                            state <= CAPTURE;
+                        end else begin
+                            state <= PRODUCTS;
+                        end
+                    end
+                end
+
+                PRODUCTS: begin
+                    if (issue) begin
+                        if (dual && !part) begin
+                            part <= 1'b1;
+                        end else begin
+                            part <= 1'b0;
+                            term <= down ? term - 4'd1 : term + 4'd1;
+                            remaining <= remaining - 5'd1;
+                            if (remaining == 5'd1) begin
+                                state <= CAPTURE;
+                            end
+                        end
+                    end
+                end
+
+                CAPTURE: begin
+                    if (capture_ready) begin
+                        if (!capture_step) begin
+                            if (capture_source == SOURCE_EXTERNAL) begin
+                                bias[part] <= held_bias[part];
+                            end else if (capture_source_is_vector) begin
+                                bias[part] <= {{8{operand_a[15]}}, operand_a};
+                            end else begin
+                                bias[part] <= {{8{operand_data[15]}}, operand_data};
+                            end
+                        end else begin
+                            scale[part] <= capture_source_is_vector ? operand_a : operand_data;
+                        end
+                        if (!capture_step && scale_source[part] != SOURCE_EXTERNAL) begin
+                            capture_step <= 1'b1;
+                        end else begin
+                            capture_step <= 1'b0;
+                            if (dual && !extra_q && !part) begin
+                                part <= 1'b1;
+                            end else begin
+                                state <= EMIT;
+                                emit_part <= part;
+                                if (dual && !extra_q) begin
+                                    emit_part <= 1'b0;
+                                end
+                            end
+                        end
+                    end
+                end
+
+                EMIT: begin
+                    if (result_valid && result_ready) begin
+                        if (dual && !extra_q && !emit_part) begin
+                            emit_part <= 1'b1;
+                        end else if (extra_q && !emit_part) begin
+                            state <= EXTRA;
+                            part <= 1'b1;
+                        end else begin
+                            state <= IDLE;
+                        end
+                    end
+                end
+
+                EXTRA: begin
+                    if (issue) begin
+                        state <= CAPTURE;
+                        part <= 1'b1;
+                    end
+                end
+
+                default: begin
+                    state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+    // External values
+    always_ff @(posedge gated_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            held_valid <= '0;
+            for (int index = 0; index < 2; index++) begin
+                held_bias[index] <= '0;
+                held_addend[index] <= '0;
+            end
+        end else begin
+            if (vector_clear) begin
+                held_valid <= '0;
+            end
+            if (state == CAPTURE && capture_ready && takes_external) begin
+                held_valid[part] <= 1'b0;
+            end
+            if (external_write) begin
+                held_bias[0] <= external_bias_i;
+                held_bias[1] <= external_bias_q;
+                held_addend[0] <= external_addend_i;
+                held_addend[1] <= external_addend_q;
+                held_valid <= 2'b11;
+            end
+        end
+    end
+
+    // Lane vector
+    logic consume_now;
+
+    assign consume_now = (state == CAPTURE) && capture_ready && !capture_step
+                         && capture_source_is_vector && consume_bias;
+
+    always_ff @(posedge gated_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            vector_valid <= '0;
+        end else begin
+            for (int index = 0; index < 16; index++) begin
+                if (entry_write_enable && entry_write_index == 4'(index)) begin
+                    vector_valid[index] <= 1'b1;
+                end else if (word_write_enable[index % 4] && word_write_index == 2'(index / 4)) begin
+                    vector_valid[index] <= 1'b1;
+                end else if (vector_clear) begin
+                    vector_valid[index] <= 1'b0;
+                end else if (consume_now && capture_index[3:0] == 4'(index)) begin
+                    vector_valid[index] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        for (int index = 0; index < 16; index++) begin
+            if (entry_write_enable && entry_write_index == 4'(index)) begin
+                vector[index] <= entry_write_data;
+            end else if (word_write_enable[index % 4] && word_write_index == 2'(index / 4)) begin
+                vector[index] <= word_write_data[16 * (index % 4) +: 16];
+            end
+        end
+    end
+
+    // Copy port
+    for (genvar entry = 0; entry < 4; entry++) begin : g_copy
+        assign copy_word_data[16 * entry +: 16] = vector[4 * copy_word_index + entry];
+        assign copy_word_valid[entry] = vector_valid[4 * copy_word_index + entry];
+    end
+
+    // Read stage
+    always_ff @(posedge gated_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            stage_read_valid <= 1'b0;
+            stage_read_part <= 1'b0;
+        end else begin
+            stage_read_valid <= issue;
+            stage_read_part <= part;
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        if (issue) begin
+            stage_read_a <= operand_a;
+            stage_read_b <= operand_b;
+        end
+    end
+
+    // Partial products: the multiply is split on the second operand's bytes
+    always_ff @(posedge gated_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            stage_partial_valid <= 1'b0;
+            stage_partial_part <= 1'b0;
+        end else begin
+            stage_partial_valid <= stage_read_valid;
+            stage_partial_part <= stage_read_part;
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        if (stage_read_valid) begin
+            partial_high <= stage_read_a * $signed(stage_read_b[15:8]);
+            partial_low <= stage_read_a * $signed({1'b0, stage_read_b[7:0]});
+        end
+    end
+
+    // Final add
+    always_ff @(posedge gated_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            stage_product_valid <= 1'b0;
+            stage_product_part <= 1'b0;
+        end else begin
+            stage_product_valid <= stage_partial_valid;
+            stage_product_part <= stage_partial_part;
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        if (stage_partial_valid) begin
+            product <= (32'(partial_high) <<< 8) + 32'(partial_low);
+        end
+    end
+
+    // Accumulate
+    always_ff @(posedge gated_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            accumulator[0] <= '0;
+            accumulator[1] <= '0;
+        end else if (state == IDLE && job_valid) begin
+            accumulator[0] <= '0;
+            accumulator[1] <= '0;
+        end else if (stage_product_valid) begin
+            accumulator[stage_product_part] <= accumulator[stage_product_part] + 40'(product);
+        end
+    end
+
+    assign pipeline_busy = stage_read_valid || stage_partial_valid || stage_product_valid;
+
+    // Result
+    assign result_valid = (state == EMIT) && !pipeline_busy;
+    assign result_part = emit_part;
+    assign result_accumulator = accumulator[emit_part];
+    assign result_bias = bias[emit_part];
+    assign result_scale = scale[emit_part];
+    assign result_use_scale = (scale_source[emit_part] != SOURCE_EXTERNAL);
+    assign result_addend = held_addend[emit_part];
+    assign result_tag = tag;
+
+endmodule

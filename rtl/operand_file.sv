@@ -1,0 +1,68 @@
+// Operand file: 32 x 16-bit flops, one write port, one read port per lane.
+// Each entry has its own clock gate and a valid bit that the lanes wait on.
+module operand_file #(
+    parameter int LANES = 8
+) (
+    input  logic                    clk,
+    input  logic                    reset_n,
+    input  logic                    scan_enable,
+
+    input  logic                    write_enable,
+    input  logic [4:0]              write_index,
+    input  logic [15:0]             write_data,
+
+    input  logic                    clear_low,
+    input  logic                    clear_high,
+
+    input  logic [LANES-1:0][4:0]   read_index,
+    output logic [LANES-1:0][15:0]  read_data,
+    output logic [LANES-1:0]        read_valid
+);
+
+    logic [31:0][15:0] entry;
+    logic [31:0]       entry_valid;
+
+    // Entries
+    for (genvar index = 0; index < 32; index++) begin : g_entry
+        logic        gated_clk;
+        logic        load;
+        logic [15:0] value;
+
+        assign load = write_enable && (write_index == 5'(index));
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (load),
+            .test_enable (scan_enable),
+            .gated_clk   (gated_clk)
+        );
+
+        always_ff @(posedge gated_clk) begin
+            value <= write_data;
+        end
+
+        assign entry[index] = value;
+    end
+
+    // Valid bits
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            entry_valid <= '0;
+        end else begin
+            for (int index = 0; index < 32; index++) begin
+                if (write_enable && write_index == 5'(index)) begin
+                    entry_valid[index] <= 1'b1;
+                end else if ((index < 16 && clear_low) || (index >= 16 && clear_high)) begin
+                    entry_valid[index] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // Read ports
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_read
+        assign read_data[lane] = entry[read_index[lane]];
+        assign read_valid[lane] = entry_valid[read_index[lane]];
+    end
+
+endmodule

@@ -1,0 +1,2249 @@
+// Block Cholesky and solve engine.
+// A factorization pass builds Y[p], S = R0[p] - Y Y^T and the Cholesky factor of
+// S, and a solve pass runs the forward solve, the backward solve over three
+// symbols, the refinement of set p - 2 and its correction. Every value is one
+// dot product on a lane, finished by the shared result path (bias, rounding,
+// saturation, scale by a reciprocal pivot) and written to the operand file, a
+// lane's vector or memory. The sequencer only loads operands and starts jobs;
+// the lanes wait on valid bits, so data dependencies need no schedule.
+module solve_engine #(
+    parameter int LANES = 8
+) (
+    input  logic                clk,
+    input  logic                reset_n,
+    input  logic                scan_enable,
+
+    // Sequencing
+    input  logic                factor_allowed,
+    input  logic [7:0]          factored_sets,
+    output logic                factor_done,
+    input  logic                solve_allowed,
+    input  logic [7:0]          solved_sets,
+    output logic                solve_done,
+
+    // Flags
+    output logic                pivot_floor,
+    output logic                factor_saturated,
+    output logic                solve_saturated,
+
+    // Factor memories
+    output logic [1:0]          factor_enable,
+    output logic [1:0]          factor_write,
+    output logic [1:0][7:0]     factor_address,
+    output logic [1:0][63:0]    factor_write_data,
+    input  logic [1:0][63:0]    factor_read_data,
+
+    // Correlation memories, first requester of each arbiter
+    output logic [1:0]          corr_request,
+    output logic [1:0][7:0]     corr_address,
+    input  logic [1:0]          corr_read_valid,
+    input  logic [1:0][63:0]    corr_read_data,
+
+    // Vector memory, first requester of its arbiter
+    output logic                vector_request,
+    output logic                vector_write,
+    output logic [7:0]          vector_address,
+    output logic [47:0]         vector_write_data,
+    input  logic                vector_read_valid,
+    input  logic [47:0]         vector_read_data
+);
+
+    localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+    localparam int QUEUE_DEPTH = 8;
+
+    // Capture sources
+    localparam logic [1:0] SOURCE_EXTERNAL = 2'd0;
+    localparam logic [1:0] SOURCE_VECTOR = 2'd1;
+    localparam logic [1:0] SOURCE_OPERAND = 2'd2;
+
+    // Result destinations (job tag bits 11:9)
+    localparam logic [2:0] DEST_MEMORY = 3'd0;
+    localparam logic [2:0] DEST_TRIANGLE = 3'd1;
+    localparam logic [2:0] DEST_LANE = 3'd2;
+    localparam logic [2:0] DEST_GATHER = 3'd3;
+    localparam logic [2:0] DEST_PIVOT_PAIR = 3'd4;
+    localparam logic [2:0] DEST_PIVOT = 3'd5;
+
+    // Memories of a read
+    localparam logic [2:0] MEMORY_NONE = 3'd0;
+    localparam logic [2:0] MEMORY_FACTOR0 = 3'd1;
+    localparam logic [2:0] MEMORY_FACTOR1 = 3'd2;
+    localparam logic [2:0] MEMORY_CORR0 = 3'd3;
+    localparam logic [2:0] MEMORY_CORR1 = 3'd4;
+    localparam logic [2:0] MEMORY_VECTOR = 3'd5;
+
+    // Routing of returned words
+    localparam logic [2:0] ROUTE_VECTOR_WORD = 3'd0;
+    localparam logic [2:0] ROUTE_VECTOR_COLUMN = 3'd1;
+    localparam logic [2:0] ROUTE_OPERAND_ROW = 3'd2;
+    localparam logic [2:0] ROUTE_OPERAND_VECTOR = 3'd3;
+    localparam logic [2:0] ROUTE_EXTERNAL = 3'd4;
+    localparam logic [2:0] ROUTE_EXTERNAL_HOLD = 3'd5;
+    localparam logic [2:0] ROUTE_MATRIX_BIAS = 3'd6;
+    localparam logic [2:0] ROUTE_VECTOR_DIAGONAL = 3'd7;
+
+    // Bias conversions
+    localparam logic [1:0] CONVERT_SHORT = 2'd0;
+    localparam logic [1:0] CONVERT_MATCHED = 2'd1;
+    localparam logic [1:0] CONVERT_WIDE = 2'd2;
+
+    // Solve step kinds
+    localparam logic [2:0] STEP_LOAD = 3'd0;
+    localparam logic [2:0] STEP_DENSE_ROW = 3'd1;
+    localparam logic [2:0] STEP_DENSE_COLUMN = 3'd2;
+    localparam logic [2:0] STEP_FORWARD = 3'd3;
+    localparam logic [2:0] STEP_BACKWARD = 3'd4;
+    localparam logic [2:0] STEP_END = 3'd5;
+
+    // Vector memory kinds
+    localparam logic [1:0] KIND_MATCHED = 2'd0;
+    localparam logic [1:0] KIND_FORWARD = 2'd1;
+    localparam logic [1:0] KIND_FINAL = 2'd2;
+    localparam logic [1:0] KIND_SCRATCH = 2'd3;
+
+    //------------------------------------------------------------------
+    // Lanes and operand file
+    //------------------------------------------------------------------
+
+    logic [LANES-1:0]        lane_job_valid;
+    logic [LANES-1:0]        lane_job_ready;
+    logic [LANES-1:0]        lane_vector_clear;
+    logic [LANES-1:0][3:0]   lane_word_enable;
+    logic [1:0]              lane_word_index;
+    logic [63:0]             lane_word_data;
+    logic [LANES-1:0]        lane_entry_enable;
+    logic [LANES-1:0][3:0]   lane_entry_index;
+    logic [LANES-1:0][15:0]  lane_entry_data;
+    logic [LANES-1:0][1:0]   lane_copy_index;
+    logic [LANES-1:0][63:0]  lane_copy_data;
+    logic [LANES-1:0][3:0]   lane_copy_valid;
+    logic [LANES-1:0]        lane_external_write;
+    logic [LANES-1:0][23:0]  lane_external_bias_i;
+    logic [LANES-1:0][23:0]  lane_external_bias_q;
+    logic [15:0]             external_addend_i;
+    logic [15:0]             external_addend_q;
+    logic [LANES-1:0][4:0]   lane_operand_index;
+    logic [LANES-1:0][15:0]  lane_operand_data;
+    logic [LANES-1:0]        lane_operand_valid;
+    logic [LANES-1:0]        lane_result_valid;
+    logic [LANES-1:0]        lane_result_ready;
+    logic [LANES-1:0]        lane_result_part;
+    logic [LANES-1:0][39:0]  lane_result_accumulator;
+    logic [LANES-1:0][23:0]  lane_result_bias;
+    logic [LANES-1:0][15:0]  lane_result_scale;
+    logic [LANES-1:0]        lane_result_use_scale;
+    logic [LANES-1:0][15:0]  lane_result_addend;
+    logic [LANES-1:0][11:0]  lane_result_tag;
+
+    // Job fields, shared by every lane
+    logic [4:0]  job_count;
+    logic [3:0]  job_first;
+    logic        job_down;
+    logic        job_dual;
+    logic        job_square_q;
+    logic [4:0]  job_base_i;
+    logic        job_extra_q;
+    logic [3:0]  job_extra_index;
+    logic [1:0]  job_bias_source;
+    logic [4:0]  job_bias_index_i;
+    logic [4:0]  job_bias_index_q;
+    logic [1:0]  job_bias_source_q;
+    logic [1:0]  job_scale_source;
+    logic [4:0]  job_scale_index;
+    logic [1:0]  job_scale_source_q;
+    logic        job_consume_bias;
+    logic        job_addend;
+    logic [11:0] job_tag;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        mac_lane u_lane (
+            .clk                (clk),
+            .reset_n            (reset_n),
+            .scan_enable        (scan_enable),
+            .job_valid          (lane_job_valid[lane]),
+            .job_ready          (lane_job_ready[lane]),
+            .job_count          (job_count),
+            .job_first          (job_first),
+            .job_down           (job_down),
+            .job_dual           (job_dual),
+            .job_square_i       (1'b0),
+            .job_square_q       (job_square_q),
+            .job_base_i         (job_base_i),
+            .job_base_q         (5'd16),
+            .job_extra_q        (job_extra_q),
+            .job_extra_index    (job_extra_index),
+            .job_bias_source_i  (job_bias_source),
+            .job_bias_index_i   (job_bias_index_i),
+            .job_scale_source_i (job_scale_source),
+            .job_scale_index_i  (job_scale_index),
+            .job_bias_source_q  (job_bias_source_q),
+            .job_bias_index_q   (job_bias_index_q),
+            .job_scale_source_q (job_scale_source_q),
+            .job_scale_index_q  (job_scale_index),
+            .job_consume_bias   (job_consume_bias),
+            .job_addend         (job_addend),
+            .job_tag            (job_tag),
+            .external_write     (lane_external_write[lane]),
+            .external_bias_i    (lane_external_bias_i[lane]),
+            .external_bias_q    (lane_external_bias_q[lane]),
+            .external_addend_i  (external_addend_i),
+            .external_addend_q  (external_addend_q),
+            .vector_clear       (lane_vector_clear[lane]),
+            .word_write_enable  (lane_word_enable[lane]),
+            .word_write_index   (lane_word_index),
+            .word_write_data    (lane_word_data),
+            .entry_write_enable (lane_entry_enable[lane]),
+            .entry_write_index  (lane_entry_index[lane]),
+            .entry_write_data   (lane_entry_data[lane]),
+            .copy_word_index    (lane_copy_index[lane]),
+            .copy_word_data     (lane_copy_data[lane]),
+            .copy_word_valid    (lane_copy_valid[lane]),
+            .operand_index      (lane_operand_index[lane]),
+            .operand_data       (lane_operand_data[lane]),
+            .operand_valid      (lane_operand_valid[lane]),
+            .result_valid       (lane_result_valid[lane]),
+            .result_ready       (lane_result_ready[lane]),
+            .result_part        (lane_result_part[lane]),
+            .result_accumulator (lane_result_accumulator[lane]),
+            .result_bias        (lane_result_bias[lane]),
+            .result_scale       (lane_result_scale[lane]),
+            .result_use_scale   (lane_result_use_scale[lane]),
+            .result_addend      (lane_result_addend[lane]),
+            .result_tag         (lane_result_tag[lane])
+        );
+    end
+
+    logic        operand_write;
+    logic [4:0]  operand_write_index;
+    logic [15:0] operand_write_data;
+    logic        operand_clear_low;
+    logic        operand_clear_high;
+
+    operand_file #(
+        .LANES (LANES)
+    ) u_operands (
+        .clk          (clk),
+        .reset_n      (reset_n),
+        .scan_enable  (scan_enable),
+        .write_enable (operand_write),
+        .write_index  (operand_write_index),
+        .write_data   (operand_write_data),
+        .clear_low    (operand_clear_low),
+        .clear_high   (operand_clear_high),
+        .read_index   (lane_operand_index),
+        .read_data    (lane_operand_data),
+        .read_valid   (lane_operand_valid)
+    );
+
+    //------------------------------------------------------------------
+    // Sequencer registers
+    //------------------------------------------------------------------
+
+    typedef enum logic [5:0] {
+        IDLE,
+        F_START,
+        F1_ZERO,
+        F1_WAVE,
+        F1_COLUMN_LOAD,
+        F1_ROW_PREPARE,
+        F1_ROW_LOAD,
+        F1_ROW_JOBS,
+        F1_DRAIN,
+        F1_WRITE,
+        F2_WAVE,
+        F2_VECTOR_LOAD,
+        F2_ROW_PREPARE,
+        F2_ROW_LOAD,
+        F2_ROW_BIAS,
+        F2_ROW_JOBS,
+        F3_PANEL,
+        F3_VECTOR_LOAD,
+        F3_FIRST_PIVOT,
+        F3_COLUMN_PREPARE,
+        F3_COLUMN_FILL,
+        F3_COLUMN_JOBS,
+        F3_PANEL_END,
+        F3_WRITE,
+        F_DONE,
+        S_START,
+        S_STEP,
+        S_LOAD,
+        S_WAVE,
+        S_WAVE_JOBS,
+        S_WAVE_BIAS,
+        S_WAVE_ROW_LOAD,
+        S_WAVE_COLUMN_LOAD,
+        S_ROW_WAIT,
+        S_ROW_JOB,
+        S_ROW_BIAS,
+        S_ROW_ADDEND,
+        S_ROW_LOAD,
+        S_STEP_END,
+        S_DONE
+    } state_t;
+
+    state_t state;
+
+    logic [1:0]  set_number;
+    logic        factor_history;
+    logic [1:0]  solve_history;
+    logic        solving;
+
+    logic [4:0]  row;
+    logic [4:0]  column_base;
+    logic [4:0]  column;
+    logic [4:0]  count;
+    logic [LANE_BITS:0] lane_index;
+    logic [1:0]  word_index;
+    logic [1:0]  group;
+    logic [3:0]  step_index;
+
+    logic [LANES-1:0][3:0] lane_column;
+    logic [LANES-1:0]      lane_half;
+    logic [1:0][4:0]       half_row;
+
+    //------------------------------------------------------------------
+    // Quiescence
+    //------------------------------------------------------------------
+
+    logic result_path_busy;
+    logic reads_in_flight;
+    logic queue_empty;
+    logic copier_busy;
+    logic pivot_busy;
+    logic quiet;
+
+    assign quiet = (&lane_job_ready) && !(|lane_result_valid) && !result_path_busy && !reads_in_flight
+                   && queue_empty && !copier_busy && !pivot_busy;
+
+    //------------------------------------------------------------------
+    // Solve program
+    //------------------------------------------------------------------
+
+    logic [2:0]  step_kind;
+    logic [2:0]  step_matrix_memory;
+    logic [7:0]  step_matrix_base;
+    logic [7:0]  step_bias_base;
+    logic [1:0]  step_bias_convert;
+    logic        step_has_addend;
+    logic [7:0]  step_addend_base;
+    logic [4:0]  step_bias_shift;
+    logic [4:0]  step_out_shift;
+    logic        step_wide;
+    logic        step_has_destination;
+    logic [7:0]  step_destination_base;
+    logic        step_final;
+    logic        step_zero_load;
+
+    logic [2:0]  program_kind;
+    logic [2:0]  program_matrix_memory;
+    logic [7:0]  program_matrix_base;
+    logic [7:0]  program_bias_base;
+    logic [1:0]  program_bias_convert;
+    logic        program_has_addend;
+    logic [7:0]  program_addend_base;
+    logic [4:0]  program_bias_shift;
+    logic [4:0]  program_out_shift;
+    logic        program_wide;
+    logic        program_has_destination;
+    logic [7:0]  program_destination_base;
+    logic        program_final;
+    logic        program_zero_load;
+
+    function automatic logic [2:0] factor_memory(input logic [1:0] set);
+        return set[0] ? MEMORY_FACTOR1 : MEMORY_FACTOR0;
+    endfunction
+
+    function automatic logic [2:0] corr_memory(input logic [1:0] set);
+        return set[0] ? MEMORY_CORR1 : MEMORY_CORR0;
+    endfunction
+
+    function automatic logic [7:0] matrix_base(input logic [1:0] set, input logic region);
+        return {set[1], region, 6'd0};
+    endfunction
+
+    function automatic logic [7:0] vector_base(input logic [1:0] kind, input logic [1:0] slot);
+        return {kind, slot, 4'd0};
+    endfunction
+
+    logic [1:0] set_back_one;
+    logic [1:0] set_back_two;
+    logic [1:0] set_back_three;
+
+    assign set_back_one = set_number - 2'd1;
+    assign set_back_two = set_number - 2'd2;
+    assign set_back_three = set_number - 2'd3;
+
+    always_comb begin
+        program_kind = STEP_END;
+        program_matrix_memory = MEMORY_NONE;
+        program_matrix_base = '0;
+        program_bias_base = '0;
+        program_bias_convert = CONVERT_SHORT;
+        program_has_addend = 1'b0;
+        program_addend_base = '0;
+        program_bias_shift = 5'd14;
+        program_out_shift = 5'd14;
+        program_wide = 1'b0;
+        program_has_destination = 1'b0;
+        program_destination_base = '0;
+        program_final = 1'b0;
+        program_zero_load = 1'b0;
+
+        case (step_index)
+            // b = z[p] - Y[p] y[p-1]
+            4'd0: begin
+                if (solve_history != 2'd0) begin
+                    program_kind = STEP_LOAD;
+                    program_bias_base = vector_base(KIND_FORWARD, set_back_one);
+                end
+            end
+            4'd1: begin
+                if (solve_history != 2'd0) begin
+                    program_kind = STEP_DENSE_ROW;
+                    program_matrix_memory = factor_memory(set_number);
+                    program_matrix_base = matrix_base(set_number, 1'b1);
+                    program_bias_base = vector_base(KIND_MATCHED, set_number[1:0]);
+                    program_bias_convert = CONVERT_MATCHED;
+                    program_has_destination = 1'b1;
+                    program_destination_base = vector_base(KIND_SCRATCH, 2'd0);
+                end
+            end
+            // y[p]
+            4'd2: begin
+                program_kind = STEP_FORWARD;
+                program_matrix_memory = factor_memory(set_number);
+                program_matrix_base = matrix_base(set_number, 1'b0);
+                if (solve_history != 2'd0) begin
+                    program_bias_base = vector_base(KIND_SCRATCH, 2'd0);
+                end else begin
+                    program_bias_base = vector_base(KIND_MATCHED, set_number[1:0]);
+                    program_bias_convert = CONVERT_MATCHED;
+                end
+                program_has_destination = 1'b1;
+                program_destination_base = vector_base(KIND_FORWARD, set_number[1:0]);
+            end
+            // x[p]
+            4'd3: begin
+                if (solve_history >= 2'd2) begin
+                    program_kind = STEP_BACKWARD;
+                    program_matrix_memory = factor_memory(set_number);
+                    program_matrix_base = matrix_base(set_number, 1'b0);
+                    program_bias_base = vector_base(KIND_FORWARD, set_number[1:0]);
+                end
+            end
+            // g = y[p-1] - Y[p]^T x[p]
+            4'd4: begin
+                if (solve_history >= 2'd2) begin
+                    program_kind = STEP_DENSE_COLUMN;
+                    program_matrix_memory = factor_memory(set_number);
+                    program_matrix_base = matrix_base(set_number, 1'b1);
+                    program_bias_base = vector_base(KIND_FORWARD, set_back_one);
+                    program_has_destination = 1'b1;
+                    program_destination_base = vector_base(KIND_SCRATCH, 2'd0);
+                end
+            end
+            // x[p-1]
+            4'd5: begin
+                if (solve_history >= 2'd2) begin
+                    program_kind = STEP_BACKWARD;
+                    program_matrix_memory = factor_memory(set_back_one);
+                    program_matrix_base = matrix_base(set_back_one, 1'b0);
+                    program_bias_base = vector_base(KIND_SCRATCH, 2'd0);
+                end
+            end
+            // h = y[p-2] - Y[p-1]^T x[p-1]
+            4'd6: begin
+                if (solve_history >= 2'd2) begin
+                    program_kind = STEP_DENSE_COLUMN;
+                    program_matrix_memory = factor_memory(set_back_one);
+                    program_matrix_base = matrix_base(set_back_one, 1'b1);
+                    program_bias_base = vector_base(KIND_FORWARD, set_back_two);
+                    program_has_destination = 1'b1;
+                    program_destination_base = vector_base(KIND_SCRATCH, 2'd0);
+                end
+            end
+            // residual, first term: z[p-2] - C[p-1] x[p-1]
+            4'd7: begin
+                if (solve_history >= 2'd2) begin
+                    program_kind = STEP_DENSE_ROW;
+                    program_matrix_memory = corr_memory(set_back_one);
+                    program_matrix_base = matrix_base(set_back_one, 1'b1);
+                    program_bias_base = vector_base(KIND_MATCHED, set_back_two);
+                    program_bias_convert = CONVERT_WIDE;
+                    program_bias_shift = 5'd11;
+                    program_out_shift = 5'd10;
+                    program_wide = 1'b1;
+                    program_has_destination = 1'b1;
+                    program_destination_base = vector_base(KIND_SCRATCH, 2'd2);
+                end
+            end
+            // x[p-2]
+            4'd8: begin
+                if (solve_history >= 2'd2) begin
+                    program_kind = STEP_BACKWARD;
+                    program_matrix_memory = factor_memory(set_back_two);
+                    program_matrix_base = matrix_base(set_back_two, 1'b0);
+                    program_bias_base = vector_base(KIND_SCRATCH, 2'd0);
+                    program_has_destination = 1'b1;
+                    program_destination_base = vector_base(KIND_SCRATCH, 2'd1);
+                end
+            end
+            // residual, second term: - R0[p-2] x[p-2]
+            4'd9: begin
+                if (solve_history >= 2'd2) begin
+                    program_kind = STEP_DENSE_ROW;
+                    program_matrix_memory = corr_memory(set_back_two);
+                    program_matrix_base = matrix_base(set_back_two, 1'b0);
+                    program_bias_base = vector_base(KIND_SCRATCH, 2'd2);
+                    program_bias_convert = CONVERT_WIDE;
+                    program_bias_shift = 5'd10;
+                    program_out_shift = 5'd10;
+                    program_wide = 1'b1;
+                    program_has_destination = 1'b1;
+                    program_destination_base = vector_base(KIND_SCRATCH, 2'd2);
+                end
+            end
+            // final estimate of set p-3 into the operand file
+            4'd10: begin
+                if (solve_history >= 2'd2) begin
+                    program_kind = STEP_LOAD;
+                    program_bias_base = vector_base(KIND_FINAL, set_back_three);
+                    program_zero_load = (solve_history == 2'd2);
+                end
+            end
+            // residual, third term: - C[p-2]^T xhat[p-3]
+            4'd11: begin
+                if (solve_history >= 2'd2) begin
+                    program_kind = STEP_DENSE_COLUMN;
+                    program_matrix_memory = corr_memory(set_back_two);
+                    program_matrix_base = matrix_base(set_back_two, 1'b1);
+                    program_bias_base = vector_base(KIND_SCRATCH, 2'd2);
+                    program_bias_convert = CONVERT_WIDE;
+                    program_bias_shift = 5'd10;
+                    program_out_shift = 5'd10;
+                    program_has_destination = 1'b1;
+                    program_destination_base = vector_base(KIND_SCRATCH, 2'd0);
+                end
+            end
+            // correction, forward
+            4'd12: begin
+                if (solve_history >= 2'd2) begin
+                    program_kind = STEP_FORWARD;
+                    program_matrix_memory = factor_memory(set_back_two);
+                    program_matrix_base = matrix_base(set_back_two, 1'b0);
+                    program_bias_base = vector_base(KIND_SCRATCH, 2'd0);
+                    program_has_destination = 1'b1;
+                    program_destination_base = vector_base(KIND_SCRATCH, 2'd0);
+                end
+            end
+            // correction, backward, and the final estimate of set p-2
+            4'd13: begin
+                if (solve_history >= 2'd2) begin
+                    program_kind = STEP_BACKWARD;
+                    program_matrix_memory = factor_memory(set_back_two);
+                    program_matrix_base = matrix_base(set_back_two, 1'b0);
+                    program_bias_base = vector_base(KIND_SCRATCH, 2'd0);
+                    program_has_addend = 1'b1;
+                    program_addend_base = vector_base(KIND_SCRATCH, 2'd1);
+                    program_has_destination = 1'b1;
+                    program_destination_base = vector_base(KIND_FINAL, set_back_two);
+                    program_final = 1'b1;
+                end
+            end
+            default: begin
+                program_kind = STEP_END;
+            end
+        endcase
+    end
+
+    //------------------------------------------------------------------
+    // Memory operations of the sequencer
+    //------------------------------------------------------------------
+
+    logic        read_issue;
+    logic [2:0]  read_memory;
+    logic [7:0]  read_address;
+    logic [2:0]  read_route;
+    logic [LANES-1:0] read_lanes;
+    logic [3:0]  read_target;
+    logic [3:0]  read_mask;
+    logic [1:0]  read_convert;
+    logic        read_half;
+    logic        read_accepted;
+
+    logic        write_issue;
+    logic [2:0]  write_memory;
+    logic [7:0]  write_address;
+    logic [63:0] write_data;
+    logic        write_accepted;
+
+    // Writes of the result path
+    logic        result_memory_write;
+    logic [2:0]  result_write_memory;
+    logic [7:0]  result_write_address;
+    logic [63:0] result_write_data;
+
+    // Port choice: the result path writes first, then the sequencer
+    logic [2:0]  port_memory;
+    logic        port_write;
+    logic [7:0]  port_address;
+    logic [63:0] port_data;
+    logic        port_valid;
+
+    always_comb begin
+        port_valid = 1'b0;
+        port_memory = MEMORY_NONE;
+        port_write = 1'b0;
+        port_address = '0;
+        port_data = '0;
+        read_accepted = 1'b0;
+        write_accepted = 1'b0;
+        if (result_memory_write) begin
+            port_valid = 1'b1;
+            port_memory = result_write_memory;
+            port_write = 1'b1;
+            port_address = result_write_address;
+            port_data = result_write_data;
+        end else if (write_issue) begin
+            port_valid = 1'b1;
+            port_memory = write_memory;
+            port_write = 1'b1;
+            port_address = write_address;
+            port_data = write_data;
+            write_accepted = 1'b1;
+        end else if (read_issue) begin
+            port_valid = (read_memory != MEMORY_NONE);
+            port_memory = read_memory;
+            port_address = read_address;
+            read_accepted = 1'b1;
+        end
+    end
+
+    // Factor memory registers
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            factor_enable <= '0;
+            factor_write <= '0;
+        end else begin
+            factor_enable[0] <= port_valid && (port_memory == MEMORY_FACTOR0);
+            factor_enable[1] <= port_valid && (port_memory == MEMORY_FACTOR1);
+            factor_write[0] <= port_valid && port_write && (port_memory == MEMORY_FACTOR0);
+            factor_write[1] <= port_valid && port_write && (port_memory == MEMORY_FACTOR1);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (port_valid && (port_memory == MEMORY_FACTOR0)) begin
+            factor_address[0] <= port_address;
+            factor_write_data[0] <= port_data;
+        end
+        if (port_valid && (port_memory == MEMORY_FACTOR1)) begin
+            factor_address[1] <= port_address;
+            factor_write_data[1] <= port_data;
+        end
+    end
+
+    // Correlation and vector requests go to the arbiters, which register them
+    assign corr_request[0] = port_valid && (port_memory == MEMORY_CORR0);
+    assign corr_request[1] = port_valid && (port_memory == MEMORY_CORR1);
+    assign corr_address[0] = port_address;
+    assign corr_address[1] = port_address;
+    assign vector_request = port_valid && (port_memory == MEMORY_VECTOR);
+    assign vector_write = port_write;
+    assign vector_address = port_address;
+    assign vector_write_data = port_data[47:0];
+
+    //------------------------------------------------------------------
+    // Read returns, three cycles after the decision
+    //------------------------------------------------------------------
+
+    typedef struct packed {
+        logic             valid;
+        logic [2:0]       memory;
+        logic [2:0]       route;
+        logic [LANES-1:0] lanes;
+        logic [3:0]       target;
+        logic [3:0]       mask;
+        logic [1:0]       convert;
+        logic [1:0]       group;
+        logic             half;
+    } return_t;
+
+    return_t [2:0] return_pipe;
+    return_t       returned;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            return_pipe <= '0;
+        end else begin
+            return_pipe[0].valid <= read_accepted;
+            return_pipe[0].memory <= read_memory;
+            return_pipe[0].route <= read_route;
+            return_pipe[0].lanes <= read_lanes;
+            return_pipe[0].target <= read_target;
+            return_pipe[0].mask <= read_mask;
+            return_pipe[0].convert <= read_convert;
+            return_pipe[0].group <= read_address[1:0];
+            return_pipe[0].half <= read_half;
+            return_pipe[1] <= return_pipe[0];
+            return_pipe[2] <= return_pipe[1];
+        end
+    end
+
+    assign returned = return_pipe[2];
+
+    // The engine is first at both arbiters, so its reads return on a fixed cycle
+    always_ff @(posedge clk) begin
+        if (reset_n && returned.valid) begin
+            if (returned.memory == MEMORY_CORR0 || returned.memory == MEMORY_CORR1) begin
+                assert (corr_read_valid[returned.memory == MEMORY_CORR1])
+                    else $error("correlation read returned late");
+            end
+            if (returned.memory == MEMORY_VECTOR) begin
+                assert (vector_read_valid)
+                    else $error("vector read returned late");
+            end
+        end
+    end
+    assign reads_in_flight = return_pipe[0].valid || return_pipe[1].valid || return_pipe[2].valid;
+
+    logic [63:0] returned_word;
+
+    always_comb begin
+        case (returned.memory)
+            MEMORY_FACTOR0: returned_word = factor_read_data[0];
+            MEMORY_FACTOR1: returned_word = factor_read_data[1];
+            MEMORY_CORR0: returned_word = corr_read_data[0];
+            MEMORY_CORR1: returned_word = corr_read_data[1];
+            MEMORY_VECTOR: returned_word = {16'd0, vector_read_data};
+            default: returned_word = '0;
+        endcase
+    end
+
+    // Matched-filter sums enter the solve as Q4 values
+    logic        convert_clipped;
+
+    function automatic logic [23:0] field_value(input logic [23:0] field, input logic [1:0] convert,
+                                                 output logic clipped);
+        logic signed [23:0] rounded;
+        clipped = 1'b0;
+        if (convert == CONVERT_MATCHED) begin
+            rounded = ($signed(field) + 24'sd4) >>> 3;
+            if (rounded > 24'sd32767) begin
+                clipped = 1'b1;
+                return 24'd32767;
+            end else if (rounded < -24'sd32768) begin
+                clipped = 1'b1;
+                return 24'hFF8000;
+            end
+            return rounded;
+        end else if (convert == CONVERT_WIDE) begin
+            return field;
+        end
+        return {{8{field[15]}}, field[15:0]};
+    endfunction
+
+    logic [23:0] returned_i;
+    logic [23:0] returned_q;
+    logic        clipped_i;
+    logic        clipped_q;
+
+    always_comb begin
+        returned_i = field_value(returned_word[23:0], returned.convert, clipped_i);
+        returned_q = field_value(returned_word[47:24], returned.convert, clipped_q);
+    end
+
+    assign convert_clipped = returned.valid && (returned.route == ROUTE_EXTERNAL || returned.route == ROUTE_EXTERNAL_HOLD
+                                                 || returned.route == ROUTE_OPERAND_VECTOR)
+                             && (clipped_i || clipped_q);
+
+    // Held first word for a bias and addend pair
+    logic [23:0] held_bias_i;
+    logic [23:0] held_bias_q;
+
+    always_ff @(posedge clk) begin
+        if (returned.valid && returned.route == ROUTE_EXTERNAL_HOLD) begin
+            held_bias_i <= returned_i;
+            held_bias_q <= returned_q;
+        end
+    end
+
+    // Lane vector writes and external values from returns
+    logic [LANES-1:0]       return_entry_enable;
+    logic [LANES-1:0][15:0] return_entry_data;
+
+    always_comb begin
+        lane_word_enable = '0;
+        lane_word_index = returned.target[1:0];
+        lane_word_data = returned_word;
+        lane_external_write = '0;
+        external_addend_i = returned_i[15:0];
+        external_addend_q = returned_q[15:0];
+        return_entry_enable = '0;
+        return_entry_data = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_external_bias_i[lane] = returned_i;
+            lane_external_bias_q[lane] = returned_q;
+            if (returned.valid && returned.lanes[lane]) begin
+                case (returned.route)
+                    ROUTE_VECTOR_WORD: begin
+                        lane_word_enable[lane] = returned.mask;
+                    end
+                    ROUTE_VECTOR_DIAGONAL: begin
+                        lane_word_enable[lane] = returned.mask;
+                        lane_external_write[lane] = 1'b1;
+                        lane_external_bias_i[lane] = {{8{returned_word[16 * lane_column[lane][1:0] + 15]}},
+                                                      returned_word[16 * lane_column[lane][1:0] +: 16]};
+                        lane_external_bias_q[lane] = lane_external_bias_i[lane];
+                    end
+                    ROUTE_VECTOR_COLUMN: begin
+                        if (lane_column[lane][3:2] == returned.group) begin
+                            return_entry_enable[lane] = 1'b1;
+                            return_entry_data[lane] = returned_word[16 * lane_column[lane][1:0] +: 16];
+                        end
+                    end
+                    ROUTE_EXTERNAL: begin
+                        lane_external_write[lane] = 1'b1;
+                        if (step_has_addend && solving) begin
+                            lane_external_bias_i[lane] = held_bias_i;
+                            lane_external_bias_q[lane] = held_bias_q;
+                        end
+                    end
+                    ROUTE_MATRIX_BIAS: begin
+                        if (lane_column[lane][3:2] == returned.group) begin
+                            lane_external_write[lane] = 1'b1;
+                            lane_external_bias_i[lane] = {{8{returned_word[16 * lane_column[lane][1:0] + 15]}},
+                                                          returned_word[16 * lane_column[lane][1:0] +: 16]};
+                        end
+                    end
+                    default: begin
+                    end
+                endcase
+            end
+        end
+    end
+
+    //------------------------------------------------------------------
+    // Operand file write queue
+    //------------------------------------------------------------------
+
+    logic [QUEUE_DEPTH-1:0][20:0] queue;
+    logic [$clog2(QUEUE_DEPTH):0] queue_count;
+    logic [$clog2(QUEUE_DEPTH):0] queue_reserved;
+    logic [2:0]                   queue_push_count;
+    logic [3:0][20:0]             queue_push;
+    logic                         queue_pop;
+
+    always_comb begin
+        queue_push_count = '0;
+        queue_push = '0;
+        if (returned.valid && returned.route == ROUTE_OPERAND_ROW) begin
+            for (int entry = 0; entry < 4; entry++) begin
+                if (returned.mask[entry]) begin
+                    queue_push[queue_push_count[1:0]] = {returned.half, returned.target + 4'(entry),
+                                                         returned_word[16 * entry +: 16]};
+                    queue_push_count = queue_push_count + 3'd1;
+                end
+            end
+        end else if (returned.valid && returned.route == ROUTE_OPERAND_VECTOR) begin
+            queue_push[0] = {1'b0, returned.target, returned_i[15:0]};
+            queue_push[1] = {1'b1, returned.target, returned_q[15:0]};
+            queue_push_count = 3'd2;
+        end
+    end
+
+    logic pivot_writes_operand;
+    logic result_writes_operand;
+    logic copier_writes_operand;
+
+    assign queue_empty = (queue_count == '0);
+    assign queue_pop = !queue_empty && !pivot_writes_operand && !result_writes_operand && !copier_writes_operand;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            queue_count <= '0;
+            queue <= '0;
+        end else begin
+            logic [QUEUE_DEPTH-1:0][20:0] next_queue;
+            logic [$clog2(QUEUE_DEPTH):0] next_count;
+            next_queue = queue;
+            next_count = queue_count;
+            if (queue_pop) begin
+                for (int slot = 0; slot < QUEUE_DEPTH - 1; slot++) begin
+                    next_queue[slot] = next_queue[slot + 1];
+                end
+                next_count = next_count - 1'b1;
+            end
+            for (int entry = 0; entry < 4; entry++) begin
+                if (3'(entry) < queue_push_count) begin
+                    next_queue[next_count[$clog2(QUEUE_DEPTH)-1:0]] = queue_push[entry];
+                    next_count = next_count + 1'b1;
+                end
+            end
+            queue <= next_queue;
+            queue_count <= next_count;
+        end
+    end
+
+    // Entries promised to the queue by reads in flight
+    logic [$clog2(QUEUE_DEPTH):0] in_flight_entries;
+
+    always_comb begin
+        in_flight_entries = '0;
+        for (int stage = 0; stage < 3; stage++) begin
+            if (return_pipe[stage].valid && return_pipe[stage].route == ROUTE_OPERAND_ROW) begin
+                in_flight_entries = in_flight_entries + 4'd4;
+            end else if (return_pipe[stage].valid && return_pipe[stage].route == ROUTE_OPERAND_VECTOR) begin
+                in_flight_entries = in_flight_entries + 4'd2;
+            end
+        end
+        queue_reserved = queue_count + in_flight_entries;
+    end
+
+    logic queue_room;
+
+    assign queue_room = (int'(queue_reserved) + 4) <= QUEUE_DEPTH;
+
+    //------------------------------------------------------------------
+    // Result path
+    //------------------------------------------------------------------
+
+    logic                 taken_valid;
+    logic [LANE_BITS-1:0] taken_lane;
+    logic                 sticky_valid;
+    logic [LANE_BITS-1:0] sticky_lane;
+
+    always_comb begin
+        taken_valid = 1'b0;
+        taken_lane = '0;
+        if (sticky_valid && lane_result_valid[sticky_lane]) begin
+            taken_valid = 1'b1;
+            taken_lane = sticky_lane;
+        end else begin
+            for (int lane = LANES - 1; lane >= 0; lane--) begin
+                if (lane_result_valid[lane]) begin
+                    taken_valid = 1'b1;
+                    taken_lane = LANE_BITS'(lane);
+                end
+            end
+        end
+    end
+
+    always_comb begin
+        lane_result_ready = '0;
+        if (taken_valid) begin
+            lane_result_ready[taken_lane] = 1'b1;
+        end
+    end
+
+    logic [2:0] taken_destination;
+
+    assign taken_destination = lane_result_tag[taken_lane][11:9];
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            sticky_valid <= 1'b0;
+            sticky_lane <= '0;
+        end else begin
+            sticky_valid <= taken_valid && !lane_result_part[taken_lane]
+                            && (taken_destination == DEST_MEMORY || taken_destination == DEST_TRIANGLE);
+            sticky_lane <= taken_lane;
+        end
+    end
+
+    // Stage one: bias, rounding and saturation
+    logic [4:0]  active_bias_shift;
+    logic [4:0]  active_out_shift;
+    logic        active_wide;
+
+    assign active_bias_shift = solving ? step_bias_shift : 5'd14;
+    assign active_out_shift = solving ? step_out_shift : 5'd14;
+    assign active_wide = solving && step_wide;
+
+    logic signed [47:0] biased;
+    logic signed [47:0] rounded_sum;
+    logic signed [23:0] first_value;
+    logic               first_clipped;
+
+    always_comb begin
+        biased = ($signed({{24{lane_result_bias[taken_lane][23]}}, lane_result_bias[taken_lane]}) <<< active_bias_shift)
+                 - $signed({{8{lane_result_accumulator[taken_lane][39]}}, lane_result_accumulator[taken_lane]});
+        rounded_sum = (biased + (48'sd1 <<< (active_out_shift - 5'd1))) >>> active_out_shift;
+        first_clipped = 1'b0;
+        if (active_wide) begin
+            if (rounded_sum > 48'sd8388607) begin
+                first_value = 24'sd8388607;
+                first_clipped = 1'b1;
+            end else if (rounded_sum < -48'sd8388608) begin
+                first_value = -24'sd8388608;
+                first_clipped = 1'b1;
+            end else begin
+                first_value = rounded_sum[23:0];
+            end
+        end else begin
+            if (rounded_sum > 48'sd32767) begin
+                first_value = 24'sd32767;
+                first_clipped = 1'b1;
+            end else if (rounded_sum < -48'sd32768) begin
+                first_value = -24'sd32768;
+                first_clipped = 1'b1;
+            end else begin
+                first_value = rounded_sum[23:0];
+            end
+        end
+    end
+
+    logic                 stage_one_valid;
+    logic [LANE_BITS-1:0] stage_one_lane;
+    logic                 stage_one_part;
+    logic signed [23:0]   stage_one_value;
+    logic                 stage_one_clipped;
+    logic                 stage_one_use_scale;
+    logic [15:0]          stage_one_scale;
+    logic [15:0]          stage_one_addend;
+    logic [11:0]          stage_one_tag;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            stage_one_valid <= 1'b0;
+        end else begin
+            stage_one_valid <= taken_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (taken_valid) begin
+            stage_one_lane <= taken_lane;
+            stage_one_part <= lane_result_part[taken_lane];
+            stage_one_value <= first_value;
+            stage_one_clipped <= first_clipped;
+            stage_one_use_scale <= lane_result_use_scale[taken_lane];
+            stage_one_scale <= lane_result_scale[taken_lane];
+            stage_one_addend <= lane_result_addend[taken_lane];
+            stage_one_tag <= lane_result_tag[taken_lane];
+        end
+    end
+
+    // Pivots leave the result path here
+    logic stage_one_pivot;
+
+    assign stage_one_pivot = stage_one_valid
+                             && ((stage_one_tag[11:9] == DEST_PIVOT)
+                                 || (stage_one_tag[11:9] == DEST_PIVOT_PAIR && stage_one_part));
+
+    // Stage two: scale product
+    logic                 stage_two_valid;
+    logic [LANE_BITS-1:0] stage_two_lane;
+    logic                 stage_two_part;
+    logic signed [31:0]   stage_two_product;
+    logic signed [23:0]   stage_two_value;
+    logic                 stage_two_clipped;
+    logic                 stage_two_use_scale;
+    logic [15:0]          stage_two_addend;
+    logic [11:0]          stage_two_tag;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            stage_two_valid <= 1'b0;
+        end else begin
+            stage_two_valid <= stage_one_valid && !stage_one_pivot;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (stage_one_valid) begin
+            stage_two_lane <= stage_one_lane;
+            stage_two_part <= stage_one_part;
+            stage_two_product <= $signed(stage_one_value[15:0]) * $signed(stage_one_scale);
+            stage_two_value <= stage_one_value;
+            stage_two_clipped <= stage_one_clipped;
+            stage_two_use_scale <= stage_one_use_scale;
+            stage_two_addend <= stage_one_addend;
+            stage_two_tag <= stage_one_tag;
+        end
+    end
+
+    assign result_path_busy = stage_one_valid || stage_two_valid;
+
+    // Stage three: rounding of the scaled value, final sum, writes
+    logic signed [31:0] scaled_rounded;
+    logic signed [23:0] final_value;
+    logic               final_clipped;
+    logic signed [17:0] estimate_sum;
+    logic signed [15:0] estimate;
+    logic               estimate_clipped;
+
+    always_comb begin
+        scaled_rounded = (stage_two_product + 32'sd2048) >>> 12;
+        final_clipped = stage_two_clipped;
+        if (!stage_two_use_scale) begin
+            final_value = stage_two_value;
+        end else if (scaled_rounded > 32'sd32767) begin
+            final_value = 24'sd32767;
+            final_clipped = 1'b1;
+        end else if (scaled_rounded < -32'sd32768) begin
+            final_value = -24'sd32768;
+            final_clipped = 1'b1;
+        end else begin
+            final_value = 24'(scaled_rounded);
+        end
+
+        estimate_sum = 18'($signed(stage_two_addend)) + 18'((final_value + 24'sd8) >>> 4);
+        estimate_clipped = 1'b0;
+        if (estimate_sum > 18'sd32767) begin
+            estimate = 16'sd32767;
+            estimate_clipped = 1'b1;
+        end else if (estimate_sum < -18'sd32768) begin
+            estimate = -16'sd32768;
+            estimate_clipped = 1'b1;
+        end else begin
+            estimate = estimate_sum[15:0];
+        end
+    end
+
+    logic [2:0]  stage_two_destination;
+    logic [3:0]  stage_two_row;
+    logic        final_estimate;
+
+    assign stage_two_destination = stage_two_tag[11:9];
+    assign stage_two_row = stage_two_tag[3:0];
+    assign final_estimate = solving && step_final;
+
+    // Packing of I and Q into vector words
+    logic [23:0] packed_i;
+
+    always_ff @(posedge clk) begin
+        if (stage_two_valid && !stage_two_part) begin
+            packed_i <= final_estimate ? {{8{estimate[15]}}, estimate} : final_value;
+        end
+    end
+
+    // Gather of S rows, one word a lane
+    logic [LANES-1:0][63:0] gather;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            gather <= '0;
+        end else if (stage_two_valid && stage_two_destination == DEST_GATHER) begin
+            if (stage_two_row[1:0] == 2'd3 || stage_two_row == 4'd15) begin
+                gather[stage_two_lane] <= '0;
+            end else begin
+                gather[stage_two_lane][16 * stage_two_row[1:0] +: 16] <= final_value[15:0];
+            end
+        end
+    end
+
+    logic [63:0] gather_word;
+
+    always_comb begin
+        gather_word = '0;
+        result_memory_write = 1'b0;
+        result_write_memory = MEMORY_VECTOR;
+        result_write_address = '0;
+        result_write_data = '0;
+        if (stage_two_valid && stage_two_part && step_has_destination && solving
+            && (stage_two_destination == DEST_MEMORY || stage_two_destination == DEST_TRIANGLE)) begin
+            result_memory_write = 1'b1;
+            result_write_address = step_destination_base | {4'd0, stage_two_row};
+            if (final_estimate) begin
+                result_write_data = {16'd0, {8{estimate[15]}}, estimate, packed_i};
+            end else begin
+                result_write_data = {16'd0, final_value, packed_i};
+            end
+        end else if (stage_two_valid && stage_two_destination == DEST_GATHER
+                     && (stage_two_row[1:0] == 2'd3 || stage_two_row == 4'd15)) begin
+            gather_word = gather[stage_two_lane];
+            gather_word[16 * stage_two_row[1:0] +: 16] = final_value[15:0];
+            result_memory_write = 1'b1;
+            result_write_memory = factor_memory(set_number);
+            result_write_address = matrix_base(set_number, 1'b0)
+                                   | {2'd0, lane_column[stage_two_lane], stage_two_row[3:2]};
+            result_write_data = gather_word;
+        end
+    end
+
+    // Operand file and lane vector writes of the result path
+    logic [LANES-1:0]       result_entry_enable;
+    logic [3:0]             result_entry_index;
+    logic [15:0]            result_entry_data;
+
+    assign result_writes_operand = stage_two_valid && (stage_two_destination == DEST_TRIANGLE);
+    assign result_entry_index = stage_two_tag[3:0];
+    assign result_entry_data = final_value[15:0];
+
+    always_comb begin
+        result_entry_enable = '0;
+        if (stage_two_valid && (stage_two_destination == DEST_LANE || stage_two_destination == DEST_PIVOT_PAIR)) begin
+            result_entry_enable[stage_two_lane] = 1'b1;
+        end
+    end
+
+    //------------------------------------------------------------------
+    // Pivot unit
+    //------------------------------------------------------------------
+
+    logic        pivot_output_valid;
+    logic [15:0] pivot_reciprocal;
+    logic        pivot_floor_hit;
+    logic [2:0][LANE_BITS+3:0] pivot_owner;
+
+    pivot_unit u_pivot (
+        .clk              (clk),
+        .reset_n          (reset_n),
+        .pivot_valid      (stage_one_pivot),
+        .pivot            (stage_one_value[15:0]),
+        .reciprocal_valid (pivot_output_valid),
+        .reciprocal       (pivot_reciprocal),
+        .floor_hit        (pivot_floor_hit)
+    );
+
+    always_ff @(posedge clk) begin
+        pivot_owner[0] <= {stage_one_lane, stage_one_tag[7:4]};
+        pivot_owner[1] <= pivot_owner[0];
+        pivot_owner[2] <= pivot_owner[1];
+    end
+
+    logic [LANE_BITS-1:0] pivot_lane;
+    logic [3:0]           pivot_row;
+    logic [2:0]           pivot_stages;
+
+    assign pivot_lane = pivot_owner[2][LANE_BITS+3:4];
+    assign pivot_row = pivot_owner[2][3:0];
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            pivot_stages <= '0;
+        end else begin
+            pivot_stages <= {pivot_stages[1:0], stage_one_pivot};
+        end
+    end
+
+    assign pivot_busy = (|pivot_stages) || stage_one_pivot;
+    assign pivot_writes_operand = pivot_output_valid && (half_row[pivot_row[0]] == {1'b0, pivot_row});
+
+    //------------------------------------------------------------------
+    // Copier of a pivot row from a lane into the operand file
+    //------------------------------------------------------------------
+
+    logic                 copier_active;
+    logic [LANE_BITS-1:0] copier_lane;
+    logic                 copier_half;
+    logic [3:0]           copier_row;
+    logic [4:0]           copier_position;
+    logic [3:0]           copier_entry;
+    logic                 copier_start;
+    logic [LANE_BITS-1:0] copier_start_lane;
+
+    assign copier_entry = copier_row + 4'd1 + copier_position[3:0];
+    assign copier_writes_operand = copier_active && !pivot_writes_operand && !result_writes_operand
+                                   && lane_copy_valid[copier_lane][copier_entry[1:0]];
+    assign copier_busy = copier_active;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            copier_active <= 1'b0;
+            copier_lane <= '0;
+            copier_half <= 1'b0;
+            copier_row <= '0;
+            copier_position <= '0;
+        end else if (copier_start) begin
+            copier_active <= 1'b1;
+            copier_lane <= copier_start_lane;
+            copier_half <= column[0];
+            copier_row <= column[3:0];
+            copier_position <= '0;
+        end else if (copier_writes_operand) begin
+            copier_position <= copier_position + 5'd1;
+            if (copier_position == 5'd15) begin
+                copier_active <= 1'b0;
+            end
+        end
+    end
+
+    //------------------------------------------------------------------
+    // Operand file write port and lane entry writes
+    //------------------------------------------------------------------
+
+    always_comb begin
+        operand_write = 1'b0;
+        operand_write_index = '0;
+        operand_write_data = '0;
+        if (pivot_writes_operand) begin
+            operand_write = 1'b1;
+            operand_write_index = {pivot_row[0], pivot_row};
+            operand_write_data = pivot_reciprocal;
+        end else if (result_writes_operand) begin
+            operand_write = 1'b1;
+            operand_write_index = {stage_two_part, stage_two_tag[3:0]};
+            operand_write_data = final_value[15:0];
+        end else if (copier_writes_operand) begin
+            operand_write = 1'b1;
+            operand_write_index = {copier_half, copier_entry};
+            operand_write_data = lane_copy_data[copier_lane][16 * copier_entry[1:0] +: 16];
+        end else if (queue_pop) begin
+            operand_write = 1'b1;
+            operand_write_index = queue[0][20:16];
+            operand_write_data = queue[0][15:0];
+        end
+    end
+
+    logic [LANES-1:0][1:0] sequencer_copy_index;
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_copy_index[lane] = sequencer_copy_index[lane];
+            if (copier_active && copier_lane == LANE_BITS'(lane)) begin
+                lane_copy_index[lane] = copier_entry[3:2];
+            end
+            lane_entry_enable[lane] = 1'b0;
+            lane_entry_index[lane] = '0;
+            lane_entry_data[lane] = '0;
+            if (pivot_output_valid && pivot_lane == LANE_BITS'(lane)) begin
+                lane_entry_enable[lane] = 1'b1;
+                lane_entry_index[lane] = pivot_row;
+                lane_entry_data[lane] = pivot_reciprocal;
+            end else if (result_entry_enable[lane]) begin
+                lane_entry_enable[lane] = 1'b1;
+                lane_entry_index[lane] = result_entry_index;
+                lane_entry_data[lane] = result_entry_data;
+            end else if (return_entry_enable[lane]) begin
+                lane_entry_enable[lane] = 1'b1;
+                lane_entry_index[lane] = returned.target;
+                lane_entry_data[lane] = return_entry_data[lane];
+            end
+        end
+    end
+
+    //------------------------------------------------------------------
+    // Sequencer
+    //------------------------------------------------------------------
+
+    logic               half_busy;
+    logic               cholesky;
+
+    assign cholesky = (state == F3_COLUMN_PREPARE) || (state == F3_COLUMN_FILL) || (state == F3_COLUMN_JOBS);
+    logic [4:0]         panel_first;
+    logic [4:0]         panel_last;
+    logic [4:0]         lane_row;
+
+    assign panel_first = column_base;
+    assign panel_last = ((column_base + 5'(LANES) - 5'd1) > 5'd15) ? 5'd15 : (column_base + 5'(LANES) - 5'd1);
+    assign lane_row = column_base + 5'(lane_index);
+
+    always_comb begin
+        half_busy = 1'b0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (!lane_job_ready[lane] && lane_half[lane] == (cholesky ? column[0] : row[0])) begin
+                half_busy = 1'b1;
+            end
+        end
+    end
+
+    // Whether the current lane has work in this row or column
+    logic dispatch_in_range;
+
+    always_comb begin
+        dispatch_in_range = lane_index < (LANE_BITS+1)'(LANES);
+        case (state)
+            S_WAVE_JOBS: dispatch_in_range = dispatch_in_range && (lane_row <= 5'd15);
+            F3_COLUMN_JOBS: dispatch_in_range = dispatch_in_range && (lane_row <= panel_last);
+            F3_FIRST_PIVOT: dispatch_in_range = (lane_index == '0);
+            default: begin
+            end
+        endcase
+    end
+
+    // Broadcast dispatch: lanes that still need this row's job
+    logic [LANES-1:0] lane_dispatched;
+    logic [LANES-1:0] lane_wanted;
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (state == F2_ROW_JOBS) begin
+                lane_wanted[lane] = (column_base + 5'(lane)) <= row;
+            end else begin
+                lane_wanted[lane] = (column_base + 5'(lane)) <= 5'd15;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            lane_dispatched <= '0;
+        end else if (state == F1_ROW_JOBS || state == F2_ROW_JOBS) begin
+            lane_dispatched <= lane_dispatched | lane_job_valid;
+        end else begin
+            lane_dispatched <= '0;
+        end
+    end
+
+    logic broadcast_complete;
+
+    assign broadcast_complete = &(lane_dispatched | lane_job_valid | ~lane_wanted);
+
+    // Current lane selection
+    logic [LANE_BITS-1:0] current_lane;
+
+    assign current_lane = lane_index[LANE_BITS-1:0];
+
+    // Default job fields
+    always_comb begin
+        job_count = '0;
+        job_first = '0;
+        job_down = 1'b0;
+        job_dual = 1'b0;
+        job_square_q = 1'b0;
+        job_base_i = '0;
+        job_extra_q = 1'b0;
+        job_extra_index = '0;
+        job_bias_source = SOURCE_EXTERNAL;
+        job_bias_index_i = '0;
+        job_bias_index_q = '0;
+        job_bias_source_q = SOURCE_EXTERNAL;
+        job_scale_source = SOURCE_EXTERNAL;
+        job_scale_index = '0;
+        job_scale_source_q = SOURCE_EXTERNAL;
+        job_consume_bias = 1'b0;
+        job_addend = 1'b0;
+        job_tag = '0;
+
+        case (state)
+            F1_ROW_JOBS: begin
+                job_count = row;
+                job_base_i = {row[0], 4'd0};
+                job_bias_source = SOURCE_VECTOR;
+                job_bias_index_i = row;
+                job_consume_bias = 1'b1;
+                job_scale_source = SOURCE_OPERAND;
+                job_scale_index = {row[0], row[3:0]};
+                job_tag = {DEST_LANE, 5'd0, row[3:0]};
+            end
+            F2_ROW_JOBS: begin
+                job_count = 5'd16;
+                job_base_i = {row[0], 4'd0};
+                job_tag = {DEST_GATHER, 5'd0, row[3:0]};
+            end
+            F3_FIRST_PIVOT: begin
+                job_count = 5'd0;
+                job_tag = {DEST_PIVOT, 1'b0, 4'd0, 4'd0};
+            end
+            F3_COLUMN_JOBS: begin
+                job_count = column;
+                job_base_i = {column[0], 4'd0};
+                job_bias_source = SOURCE_OPERAND;
+                job_bias_index_i = {column[0], lane_row[3:0]};
+                job_scale_source = SOURCE_OPERAND;
+                job_scale_index = {column[0], column[3:0]};
+                if (lane_row == column + 5'd1) begin
+                    job_dual = 1'b1;
+                    job_square_q = 1'b1;
+                    job_extra_q = 1'b1;
+                    job_extra_index = column[3:0];
+                    job_bias_source_q = SOURCE_EXTERNAL;
+                    job_tag = {DEST_PIVOT_PAIR, 1'b0, lane_row[3:0], column[3:0]};
+                end else begin
+                    job_tag = {DEST_LANE, 5'd0, column[3:0]};
+                end
+            end
+            S_WAVE_JOBS: begin
+                job_count = 5'd16;
+                job_dual = 1'b1;
+                job_tag = {DEST_MEMORY, 5'd0, lane_row[3:0]};
+            end
+            S_ROW_JOB: begin
+                job_dual = 1'b1;
+                job_scale_source = SOURCE_VECTOR;
+                job_scale_source_q = SOURCE_VECTOR;
+                job_scale_index = row;
+                job_addend = step_has_addend;
+                job_tag = {DEST_TRIANGLE, 5'd0, row[3:0]};
+                if (step_kind == STEP_FORWARD) begin
+                    job_count = row;
+                end else begin
+                    job_count = 5'd15 - row;
+                    job_first = 4'd15;
+                    job_down = 1'b1;
+                end
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    // Sequencer outputs for this cycle
+    always_comb begin
+        lane_job_valid = '0;
+        lane_vector_clear = '0;
+        operand_clear_low = 1'b0;
+        operand_clear_high = 1'b0;
+        read_issue = 1'b0;
+        read_memory = MEMORY_NONE;
+        read_address = '0;
+        read_route = ROUTE_VECTOR_WORD;
+        read_lanes = '0;
+        read_target = '0;
+        read_mask = 4'hF;
+        read_convert = CONVERT_SHORT;
+        read_half = row[0];
+        write_issue = 1'b0;
+        write_memory = MEMORY_NONE;
+        write_address = '0;
+        copier_start = 1'b0;
+        copier_start_lane = '0;
+        sequencer_copy_index = '0;
+
+        case (state)
+            F1_ZERO: begin
+                write_issue = 1'b1;
+                write_memory = factor_memory(set_number);
+                write_address = matrix_base(set_number, 1'b1) | {2'd0, row[3:0], word_index};
+            end
+            F1_WAVE: begin
+                if (quiet) begin
+                    lane_vector_clear = '1;
+                    operand_clear_low = 1'b1;
+                    operand_clear_high = 1'b1;
+                end
+            end
+            F1_COLUMN_LOAD: begin
+                read_issue = 1'b1;
+                read_memory = corr_memory(set_number);
+                read_address = matrix_base(set_number, 1'b1) | {2'd0, row[3:0], group};
+                read_route = ROUTE_VECTOR_COLUMN;
+                read_lanes = '1;
+                read_target = row[3:0];
+            end
+            F1_ROW_PREPARE, F2_ROW_PREPARE: begin
+                if (!half_busy) begin
+                    operand_clear_low = !row[0];
+                    operand_clear_high = row[0];
+                end
+            end
+            F1_ROW_LOAD: begin
+                read_issue = queue_room;
+                read_memory = factor_memory(set_back_one);
+                read_address = matrix_base(set_back_one, 1'b0) | {2'd0, row[3:0], word_index};
+                read_route = ROUTE_OPERAND_ROW;
+                read_target = {word_index, 2'd0};
+                for (int entry = 0; entry < 4; entry++) begin
+                    read_mask[entry] = ({word_index, 2'(entry)} <= row[3:0]);
+                end
+            end
+            F1_ROW_JOBS, F2_ROW_JOBS: begin
+                for (int lane = 0; lane < LANES; lane++) begin
+                    lane_job_valid[lane] = lane_job_ready[lane] && !lane_dispatched[lane] && lane_wanted[lane];
+                end
+            end
+            F3_COLUMN_JOBS, S_WAVE_JOBS, F3_FIRST_PIVOT: begin
+                lane_job_valid[current_lane] = lane_job_ready[current_lane] && dispatch_in_range;
+            end
+            F1_WRITE, F3_WRITE: begin
+                write_issue = 1'b1;
+                write_memory = factor_memory(set_number);
+                write_address = matrix_base(set_number, state == F1_WRITE) | {2'd0, 4'(lane_row), word_index};
+                sequencer_copy_index[current_lane] = word_index;
+            end
+            F2_WAVE, F3_PANEL: begin
+                if (quiet) begin
+                    lane_vector_clear = '1;
+                    operand_clear_low = 1'b1;
+                    operand_clear_high = 1'b1;
+                end
+            end
+            F2_VECTOR_LOAD: begin
+                read_issue = 1'b1;
+                read_memory = factor_memory(set_number);
+                read_address = matrix_base(set_number, 1'b1) | {2'd0, 4'(lane_row), word_index};
+                read_route = ROUTE_VECTOR_WORD;
+                read_lanes[current_lane] = 1'b1;
+                read_target = {2'd0, word_index};
+            end
+            F2_ROW_LOAD: begin
+                read_issue = queue_room;
+                read_memory = factor_memory(set_number);
+                read_address = matrix_base(set_number, 1'b1) | {2'd0, row[3:0], word_index};
+                read_route = ROUTE_OPERAND_ROW;
+                read_target = {word_index, 2'd0};
+            end
+            F2_ROW_BIAS: begin
+                read_issue = 1'b1;
+                read_memory = corr_memory(set_number);
+                read_address = matrix_base(set_number, 1'b0) | {2'd0, row[3:0], group};
+                read_route = ROUTE_MATRIX_BIAS;
+                for (int lane = 0; lane < LANES; lane++) begin
+                    read_lanes[lane] = (column_base + 5'(lane)) <= row;
+                end
+            end
+            F3_VECTOR_LOAD: begin
+                read_issue = 1'b1;
+                read_memory = factor_memory(set_number);
+                read_address = matrix_base(set_number, 1'b0) | {2'd0, 4'(lane_row), word_index};
+                read_route = (word_index == lane_row[3:2]) ? ROUTE_VECTOR_DIAGONAL : ROUTE_VECTOR_WORD;
+                read_lanes[current_lane] = 1'b1;
+                read_target = {2'd0, word_index};
+                for (int entry = 0; entry < 4; entry++) begin
+                    read_mask[entry] = ({word_index, 2'(entry)} > lane_row[3:0]);
+                end
+            end
+            F3_COLUMN_PREPARE: begin
+                if (!half_busy && !copier_busy) begin
+                    operand_clear_low = !column[0];
+                    operand_clear_high = column[0];
+                end
+            end
+            F3_COLUMN_FILL: begin
+                if (column < panel_first) begin
+                    read_issue = queue_room;
+                    read_memory = factor_memory(set_number);
+                    read_address = matrix_base(set_number, 1'b0) | {2'd0, column[3:0], word_index};
+                    read_route = ROUTE_OPERAND_ROW;
+                    read_target = {word_index, 2'd0};
+                    read_half = column[0];
+                end else begin
+                    copier_start = 1'b1;
+                    copier_start_lane = LANE_BITS'(column - panel_first);
+                end
+            end
+            S_STEP: begin
+                if (quiet && (program_kind == STEP_LOAD || program_kind == STEP_FORWARD || program_kind == STEP_BACKWARD)) begin
+                    operand_clear_low = 1'b1;
+                    operand_clear_high = 1'b1;
+                end
+            end
+            S_LOAD: begin
+                read_issue = queue_room;
+                read_memory = step_zero_load ? MEMORY_NONE : MEMORY_VECTOR;
+                read_address = step_bias_base | {4'd0, row[3:0]};
+                read_route = ROUTE_OPERAND_VECTOR;
+                read_target = row[3:0];
+            end
+            S_WAVE: begin
+                if (quiet) begin
+                    lane_vector_clear = '1;
+                end
+            end
+            S_WAVE_BIAS: begin
+                read_issue = 1'b1;
+                read_memory = MEMORY_VECTOR;
+                read_address = step_bias_base | {4'd0, lane_row[3:0]};
+                read_route = ROUTE_EXTERNAL;
+                read_lanes[current_lane] = 1'b1;
+                read_convert = step_bias_convert;
+            end
+            S_WAVE_ROW_LOAD: begin
+                read_issue = 1'b1;
+                read_memory = step_matrix_memory;
+                read_address = step_matrix_base | {2'd0, 4'(lane_row), word_index};
+                read_route = ROUTE_VECTOR_WORD;
+                read_lanes[current_lane] = 1'b1;
+                read_target = {2'd0, word_index};
+            end
+            S_WAVE_COLUMN_LOAD: begin
+                read_issue = 1'b1;
+                read_memory = step_matrix_memory;
+                read_address = step_matrix_base | {2'd0, row[3:0], group};
+                read_route = ROUTE_VECTOR_COLUMN;
+                read_lanes = '1;
+                read_target = row[3:0];
+            end
+            S_ROW_WAIT: begin
+                if (lane_job_ready[current_lane]) begin
+                    lane_vector_clear[current_lane] = 1'b1;
+                end
+            end
+            S_ROW_JOB: begin
+                lane_job_valid[current_lane] = 1'b1;
+            end
+            S_ROW_BIAS: begin
+                read_issue = 1'b1;
+                read_memory = MEMORY_VECTOR;
+                read_address = step_bias_base | {4'd0, row[3:0]};
+                read_route = step_has_addend ? ROUTE_EXTERNAL_HOLD : ROUTE_EXTERNAL;
+                read_lanes[current_lane] = 1'b1;
+                read_convert = step_bias_convert;
+            end
+            S_ROW_ADDEND: begin
+                read_issue = 1'b1;
+                read_memory = MEMORY_VECTOR;
+                read_address = step_addend_base | {4'd0, row[3:0]};
+                read_route = ROUTE_EXTERNAL;
+                read_lanes[current_lane] = 1'b1;
+            end
+            S_ROW_LOAD: begin
+                read_issue = 1'b1;
+                read_memory = step_matrix_memory;
+                read_lanes[current_lane] = 1'b1;
+                if (step_kind == STEP_FORWARD) begin
+                    read_address = step_matrix_base | {2'd0, row[3:0], word_index};
+                    read_route = ROUTE_VECTOR_WORD;
+                    read_target = {2'd0, word_index};
+                end else begin
+                    read_address = step_matrix_base | {2'd0, count[3:0], row[3:2]};
+                    read_route = ROUTE_VECTOR_COLUMN;
+                    read_target = count[3:0];
+                end
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    assign write_data = lane_copy_data[current_lane];
+
+    // Column of each lane for column loads and matrix biases
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            lane_column <= '0;
+            lane_half <= '0;
+        end else begin
+            if ((state == F1_WAVE || state == F2_WAVE || state == S_WAVE || state == F3_PANEL) && quiet) begin
+                for (int lane = 0; lane < LANES; lane++) begin
+                    lane_column[lane] <= 4'(column_base + 5'(lane));
+                end
+            end
+            if (state == S_ROW_JOB) begin
+                lane_column[current_lane] <= row[3:0];
+            end
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (lane_job_valid[lane] && lane_job_ready[lane]) begin
+                    lane_half[lane] <= (state == F3_COLUMN_JOBS) ? column[0] : row[0];
+                end
+            end
+        end
+    end
+
+    // Rows held by the operand file halves during the Cholesky
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            half_row <= {5'h10, 5'h10};
+        end else if (state == F3_PANEL) begin
+            half_row <= {5'h10, 5'h10};
+        end else if (state == F3_COLUMN_PREPARE && !half_busy && !copier_busy) begin
+            half_row[column[0]] <= column;
+        end
+    end
+
+
+    // State machine
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            state <= IDLE;
+            set_number <= '0;
+            factor_history <= 1'b0;
+            solve_history <= '0;
+            solving <= 1'b0;
+            row <= '0;
+            column_base <= '0;
+            column <= '0;
+            count <= '0;
+            lane_index <= '0;
+            word_index <= '0;
+            group <= '0;
+            step_index <= '0;
+            step_kind <= STEP_END;
+            step_matrix_memory <= MEMORY_NONE;
+            step_matrix_base <= '0;
+            step_bias_base <= '0;
+            step_bias_convert <= CONVERT_SHORT;
+            step_has_addend <= 1'b0;
+            step_addend_base <= '0;
+            step_bias_shift <= 5'd14;
+            step_out_shift <= 5'd14;
+            step_wide <= 1'b0;
+            step_has_destination <= 1'b0;
+            step_destination_base <= '0;
+            step_final <= 1'b0;
+            step_zero_load <= 1'b0;
+        end else begin
+            case (state)
+                IDLE: begin
+                    if (solve_allowed) begin
+                        state <= S_START;
+                        set_number <= solved_sets[1:0];
+                        solving <= 1'b1;
+                        step_index <= '0;
+                    end else if (factor_allowed) begin
+                        state <= F_START;
+                        set_number <= factored_sets[1:0];
+                        solving <= 1'b0;
+                    end
+                end
+
+                //------------------------------------------------------
+                // Factorization, first part: Y = (L[p-1]^-1 C[p])^T
+                //------------------------------------------------------
+                F_START: begin
+                    column_base <= '0;
+                    row <= '0;
+                    word_index <= '0;
+                    state <= factor_history ? F1_WAVE : F1_ZERO;
+                end
+
+                F1_ZERO: begin
+                    if (write_accepted) begin
+                        word_index <= word_index + 2'd1;
+                        if (word_index == 2'd3) begin
+                            row <= row + 5'd1;
+                            if (row == 5'd15) begin
+                                state <= F2_WAVE;
+                                column_base <= '0;
+                            end
+                        end
+                    end
+                end
+
+                F1_WAVE: begin
+                    if (quiet) begin
+                        row <= '0;
+                        group <= column_base[3:2];
+                        state <= F1_COLUMN_LOAD;
+                    end
+                end
+
+                F1_COLUMN_LOAD: begin
+                    if (read_accepted) begin
+                        if (group == 2'(((column_base + 5'(LANES) - 5'd1) > 5'd15 ? 5'd15 : column_base + 5'(LANES) - 5'd1) >> 2)) begin
+                            group <= column_base[3:2];
+                            row <= row + 5'd1;
+                            if (row == 5'd15) begin
+                                row <= '0;
+                                state <= F1_ROW_PREPARE;
+                            end
+                        end else begin
+                            group <= group + 2'd1;
+                        end
+                    end
+                end
+
+                F1_ROW_PREPARE: begin
+                    if (!half_busy) begin
+                        word_index <= '0;
+                        state <= F1_ROW_LOAD;
+                    end
+                end
+
+                F1_ROW_LOAD: begin
+                    if (read_accepted) begin
+                        word_index <= word_index + 2'd1;
+                        if (word_index == row[3:2]) begin
+                            lane_index <= '0;
+                            state <= F1_ROW_JOBS;
+                        end
+                    end
+                end
+
+                F1_ROW_JOBS: begin
+                    if (broadcast_complete) begin
+                        lane_index <= '0;
+                        row <= row + 5'd1;
+                        state <= (row == 5'd15) ? F1_DRAIN : F1_ROW_PREPARE;
+                        word_index <= '0;
+                    end
+                end
+
+                F1_DRAIN: begin
+                    if (quiet) begin
+                        lane_index <= '0;
+                        word_index <= '0;
+                        state <= F1_WRITE;
+                    end
+                end
+
+                F1_WRITE: begin
+                    if (write_accepted) begin
+                        word_index <= word_index + 2'd1;
+                        if (word_index == 2'd3) begin
+                            lane_index <= lane_index + 1'b1;
+                            if (lane_row + 5'd1 > 5'd15 || lane_index + 1'b1 == (LANE_BITS+1)'(LANES)) begin
+                                lane_index <= '0;
+                                if (column_base + 5'(LANES) > 5'd15) begin
+                                    column_base <= '0;
+                                    state <= F2_WAVE;
+                                end else begin
+                                    column_base <= column_base + 5'(LANES);
+                                    state <= F1_WAVE;
+                                end
+                            end
+                        end
+                    end
+                end
+
+                //------------------------------------------------------
+                // Factorization, second part: S = R0[p] - Y Y^T
+                //------------------------------------------------------
+                F2_WAVE: begin
+                    if (quiet) begin
+                        lane_index <= '0;
+                        word_index <= '0;
+                        state <= F2_VECTOR_LOAD;
+                    end
+                end
+
+                F2_VECTOR_LOAD: begin
+                    if (read_accepted) begin
+                        word_index <= word_index + 2'd1;
+                        if (word_index == 2'd3) begin
+                            lane_index <= lane_index + 1'b1;
+                            if (lane_row + 5'd1 > 5'd15 || lane_index + 1'b1 == (LANE_BITS+1)'(LANES)) begin
+                                lane_index <= '0;
+                                row <= column_base;
+                                state <= F2_ROW_PREPARE;
+                            end
+                        end
+                    end
+                end
+
+                F2_ROW_PREPARE: begin
+                    if (!half_busy) begin
+                        word_index <= '0;
+                        state <= F2_ROW_LOAD;
+                    end
+                end
+
+                F2_ROW_LOAD: begin
+                    if (read_accepted) begin
+                        word_index <= word_index + 2'd1;
+                        if (word_index == 2'd3) begin
+                            lane_index <= '0;
+                            state <= F2_ROW_JOBS;
+                        end
+                    end
+                end
+
+                F2_ROW_BIAS: begin
+                    if (read_accepted) begin
+                        if (group == 2'(((column_base + 5'(LANES) - 5'd1) > 5'd15 ? 5'd15 : column_base + 5'(LANES) - 5'd1) >> 2)) begin
+                            row <= row + 5'd1;
+                            if (row == 5'd15) begin
+                                if (column_base + 5'(LANES) > 5'd15) begin
+                                    column_base <= '0;
+                                    state <= F3_PANEL;
+                                end else begin
+                                    column_base <= column_base + 5'(LANES);
+                                    state <= F2_WAVE;
+                                end
+                            end else begin
+                                state <= F2_ROW_PREPARE;
+                            end
+                        end else begin
+                            group <= group + 2'd1;
+                        end
+                    end
+                end
+
+                F2_ROW_JOBS: begin
+                    if (broadcast_complete) begin
+                        lane_index <= '0;
+                        group <= column_base[3:2];
+                        state <= F2_ROW_BIAS;
+                    end
+                end
+
+                //------------------------------------------------------
+                // Factorization, third part: Cholesky of S in panels
+                //------------------------------------------------------
+                F3_PANEL: begin
+                    if (quiet) begin
+                        lane_index <= '0;
+                        word_index <= '0;
+                        state <= F3_VECTOR_LOAD;
+                    end
+                end
+
+                F3_VECTOR_LOAD: begin
+                    if (read_accepted) begin
+                        word_index <= word_index + 2'd1;
+                        if (word_index == 2'd3) begin
+                            lane_index <= lane_index + 1'b1;
+                            if (lane_row + 5'd1 > 5'd15 || lane_index + 1'b1 == (LANE_BITS+1)'(LANES)) begin
+                                lane_index <= '0;
+                                column <= '0;
+                                state <= (column_base == '0) ? F3_FIRST_PIVOT : F3_COLUMN_PREPARE;
+                            end
+                        end
+                    end
+                end
+
+                F3_FIRST_PIVOT: begin
+                    if (lane_job_ready[0]) begin
+                        state <= F3_COLUMN_PREPARE;
+                    end
+                end
+
+                F3_COLUMN_PREPARE: begin
+                    if (column == panel_last) begin
+                        state <= F3_PANEL_END;
+                    end else if (!half_busy && !copier_busy) begin
+                        word_index <= '0;
+                        state <= F3_COLUMN_FILL;
+                    end
+                end
+
+                F3_COLUMN_FILL: begin
+                    if (column >= panel_first) begin
+                        lane_index <= (LANE_BITS+1)'(column + 5'd1 - panel_first);
+                        state <= F3_COLUMN_JOBS;
+                    end else if (read_accepted) begin
+                        word_index <= word_index + 2'd1;
+                        if (word_index == 2'd3) begin
+                            lane_index <= '0;
+                            state <= F3_COLUMN_JOBS;
+                        end
+                    end
+                end
+
+                F3_COLUMN_JOBS: begin
+                    if (lane_row > panel_last || lane_index == (LANE_BITS+1)'(LANES)) begin
+                        column <= column + 5'd1;
+                        state <= F3_COLUMN_PREPARE;
+                    end else if (lane_job_ready[current_lane]) begin
+                        lane_index <= lane_index + 1'b1;
+                    end
+                end
+
+                F3_PANEL_END: begin
+                    if (quiet) begin
+                        lane_index <= '0;
+                        word_index <= '0;
+                        state <= F3_WRITE;
+                    end
+                end
+
+                F3_WRITE: begin
+                    if (write_accepted) begin
+                        word_index <= word_index + 2'd1;
+                        if (word_index == 2'd3) begin
+                            lane_index <= lane_index + 1'b1;
+                            if (lane_row + 5'd1 > 5'd15 || lane_index + 1'b1 == (LANE_BITS+1)'(LANES)) begin
+                                lane_index <= '0;
+                                if (column_base + 5'(LANES) > 5'd15) begin
+                                    state <= F_DONE;
+                                end else begin
+                                    column_base <= column_base + 5'(LANES);
+                                    state <= F3_PANEL;
+                                end
+                            end
+                        end
+                    end
+                end
+
+                F_DONE: begin
+                    if (quiet) begin
+                        factor_history <= 1'b1;
+                        state <= IDLE;
+                    end
+                end
+
+                //------------------------------------------------------
+                // Solve
+                //------------------------------------------------------
+                S_START: begin
+                    state <= S_STEP;
+                end
+
+                S_STEP: begin
+                    if (quiet) begin
+                        step_kind <= program_kind;
+                        step_matrix_memory <= program_matrix_memory;
+                        step_matrix_base <= program_matrix_base;
+                        step_bias_base <= program_bias_base;
+                        step_bias_convert <= program_bias_convert;
+                        step_has_addend <= program_has_addend;
+                        step_addend_base <= program_addend_base;
+                        step_bias_shift <= program_bias_shift;
+                        step_out_shift <= program_out_shift;
+                        step_wide <= program_wide;
+                        step_has_destination <= program_has_destination;
+                        step_destination_base <= program_destination_base;
+                        step_final <= program_final;
+                        step_zero_load <= program_zero_load;
+                        row <= '0;
+                        column_base <= '0;
+                        lane_index <= '0;
+                        word_index <= '0;
+                        if (step_index == 4'd14) begin
+                            state <= S_DONE;
+                        end else begin
+                            step_index <= step_index + 4'd1;
+                            case (program_kind)
+                                STEP_LOAD: state <= S_LOAD;
+                                STEP_DENSE_ROW, STEP_DENSE_COLUMN: state <= S_WAVE;
+                                STEP_FORWARD: state <= S_ROW_WAIT;
+                                STEP_BACKWARD: begin
+                                    row <= 5'd15;
+                                    state <= S_ROW_WAIT;
+                                end
+                                default: state <= S_STEP;
+                            endcase
+                        end
+                    end
+                end
+
+                S_LOAD: begin
+                    if (read_accepted) begin
+                        row <= row + 5'd1;
+                        if (row == 5'd15) begin
+                            state <= S_STEP;
+                        end
+                    end
+                end
+
+                S_WAVE: begin
+                    if (quiet) begin
+                        lane_index <= '0;
+                        state <= S_WAVE_JOBS;
+                    end
+                end
+
+                S_WAVE_JOBS: begin
+                    if (lane_index == (LANE_BITS+1)'(LANES) || lane_row > 5'd15) begin
+                        lane_index <= '0;
+                        state <= S_WAVE_BIAS;
+                    end else if (lane_job_ready[current_lane]) begin
+                        lane_index <= lane_index + 1'b1;
+                    end
+                end
+
+                S_WAVE_BIAS: begin
+                    if (read_accepted) begin
+                        lane_index <= lane_index + 1'b1;
+                        if (lane_index + 1'b1 == (LANE_BITS+1)'(LANES) || lane_row + 5'd1 > 5'd15) begin
+                            lane_index <= '0;
+                            word_index <= '0;
+                            row <= '0;
+                            group <= column_base[3:2];
+                            state <= (step_kind == STEP_DENSE_ROW) ? S_WAVE_ROW_LOAD : S_WAVE_COLUMN_LOAD;
+                        end
+                    end
+                end
+
+                S_WAVE_ROW_LOAD: begin
+                    if (read_accepted) begin
+                        word_index <= word_index + 2'd1;
+                        if (word_index == 2'd3) begin
+                            lane_index <= lane_index + 1'b1;
+                            if (lane_index + 1'b1 == (LANE_BITS+1)'(LANES) || lane_row + 5'd1 > 5'd15) begin
+                                lane_index <= '0;
+                                if (column_base + 5'(LANES) > 5'd15) begin
+                                    state <= S_STEP;
+                                end else begin
+                                    column_base <= column_base + 5'(LANES);
+                                    state <= S_WAVE;
+                                end
+                            end
+                        end
+                    end
+                end
+
+                S_WAVE_COLUMN_LOAD: begin
+                    if (read_accepted) begin
+                        if (group == 2'(((column_base + 5'(LANES) - 5'd1) > 5'd15 ? 5'd15 : column_base + 5'(LANES) - 5'd1) >> 2)) begin
+                            group <= column_base[3:2];
+                            row <= row + 5'd1;
+                            if (row == 5'd15) begin
+                                row <= '0;
+                                if (column_base + 5'(LANES) > 5'd15) begin
+                                    state <= S_STEP;
+                                end else begin
+                                    column_base <= column_base + 5'(LANES);
+                                    state <= S_WAVE;
+                                end
+                            end
+                        end else begin
+                            group <= group + 2'd1;
+                        end
+                    end
+                end
+
+                S_ROW_WAIT: begin
+                    if (lane_job_ready[current_lane]) begin
+                        state <= S_ROW_JOB;
+                    end
+                end
+
+                S_ROW_JOB: begin
+                    state <= S_ROW_BIAS;
+                end
+
+                S_ROW_BIAS: begin
+                    if (read_accepted) begin
+                        word_index <= '0;
+                        count <= row;
+                        state <= step_has_addend ? S_ROW_ADDEND : S_ROW_LOAD;
+                    end
+                end
+
+                S_ROW_ADDEND: begin
+                    if (read_accepted) begin
+                        state <= S_ROW_LOAD;
+                    end
+                end
+
+                S_ROW_LOAD: begin
+                    if (read_accepted) begin
+                        logic last;
+                        if (step_kind == STEP_FORWARD) begin
+                            word_index <= word_index + 2'd1;
+                            last = (word_index == row[3:2]);
+                        end else begin
+                            count <= count + 5'd1;
+                            last = (count == 5'd15);
+                        end
+                        if (last) begin
+                            lane_index <= (lane_index + 1'b1 == (LANE_BITS+1)'(LANES)) ? '0 : lane_index + 1'b1;
+                            if ((step_kind == STEP_FORWARD && row == 5'd15) || (step_kind == STEP_BACKWARD && row == 5'd0)) begin
+                                state <= S_STEP;
+                            end else begin
+                                row <= (step_kind == STEP_FORWARD) ? row + 5'd1 : row - 5'd1;
+                                state <= S_ROW_WAIT;
+                            end
+                        end
+                    end
+                end
+
+                S_DONE: begin
+                    if (quiet) begin
+                        if (solve_history != 2'd3) begin
+                            solve_history <= solve_history + 2'd1;
+                        end
+                        solving <= 1'b0;
+                        state <= IDLE;
+                    end
+                end
+
+                default: begin
+                    state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+    assign factor_done = (state == F_DONE) && quiet;
+    assign solve_done = (state == S_DONE) && quiet;
+
+    //------------------------------------------------------------------
+    // Flags
+    //------------------------------------------------------------------
+
+    logic result_clipped;
+
+    assign result_clipped = (stage_two_valid && final_clipped)
+                            || (stage_two_valid && stage_two_part && final_estimate && estimate_clipped)
+                            || (stage_two_valid && !stage_two_part && final_estimate && estimate_clipped)
+                            || (stage_one_valid && stage_one_pivot && stage_one_clipped)
+                            || convert_clipped;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            pivot_floor <= 1'b0;
+            factor_saturated <= 1'b0;
+            solve_saturated <= 1'b0;
+        end else begin
+            pivot_floor <= pivot_floor_hit;
+            factor_saturated <= result_clipped && !solving;
+            solve_saturated <= result_clipped && solving;
+        end
+    end
+
+endmodule

@@ -1,0 +1,16 @@
+# Auburn-MUD multiuser detector, sky130 reference build: synthesized only, at 76.8 MHz.
+kind = "block"
+kit = "sky130hd"
+cells = 60000                      # ceiling: twice the planned 30,000 instances, SRAM macros aside
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 13.02
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.26]
