@@ -33,6 +33,7 @@ module mac_lane (
     input  logic [4:0]        job_scale_index_q,
     input  logic              job_consume_bias,
     input  logic              job_addend,
+    input  logic              job_capture_first,
     input  logic [11:0]       job_tag,
 
     // External bias and addend
@@ -104,6 +105,7 @@ module mac_lane (
     logic [4:0]  scale_index [2];
     logic        consume_bias;
     logic        addend_needed;
+    logic        capture_first;
     logic [11:0] tag;
     logic        part;
     logic        capture_step;
@@ -217,6 +219,7 @@ module mac_lane (
             extra_index <= '0;
             consume_bias <= 1'b0;
             addend_needed <= 1'b0;
+            capture_first <= 1'b0;
             tag <= '0;
             part <= 1'b0;
             capture_step <= 1'b0;
@@ -253,10 +256,11 @@ module mac_lane (
                         scale_index[1] <= job_scale_index_q;
                         consume_bias <= job_consume_bias;
                         addend_needed <= job_addend;
+                        capture_first <= job_capture_first;
                         tag <= job_tag;
                         part <= 1'b0;
                         capture_step <= 1'b0;
-                        if (job_count == 5'd0) begin
+                        if (job_count == 5'd0 || job_capture_first) begin
                             state <= CAPTURE;
                         end else begin
                             state <= PRODUCTS;
@@ -273,7 +277,8 @@ module mac_lane (
                             term <= down ? term - 4'd1 : term + 4'd1;
                             remaining <= remaining - 5'd1;
                             if (remaining == 5'd1) begin
-                                state <= CAPTURE;
+                                state <= capture_first ? EMIT : CAPTURE;
+                                emit_part <= 1'b0;
                             end
                         end
                     end
@@ -298,6 +303,9 @@ module mac_lane (
                             capture_step <= 1'b0;
                             if (dual && !extra_q && !part) begin
                                 part <= 1'b1;
+                            end else if (capture_first && remaining != 5'd0) begin
+                                state <= PRODUCTS;
+                                part <= 1'b0;
                             end else begin
                                 state <= EMIT;
                                 emit_part <= part;

@@ -153,7 +153,20 @@ module solve_engine #(
     logic [1:0]  job_scale_source_q;
     logic        job_consume_bias;
     logic        job_addend;
+    logic        job_capture_first;
     logic [11:0] job_tag;
+
+    // Dense waves start every lane at once; each lane's row goes in its tag
+    logic [LANES-1:0][11:0] lane_job_tag;
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_job_tag[lane] = job_tag;
+            if (state == S_WAVE_JOBS) begin
+                lane_job_tag[lane][3:0] = 4'(column_base + 5'(lane));
+            end
+        end
+    end
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
         mac_lane u_lane (
@@ -182,7 +195,8 @@ module solve_engine #(
             .job_scale_index_q  (job_scale_index),
             .job_consume_bias   (job_consume_bias),
             .job_addend         (job_addend),
-            .job_tag            (job_tag),
+            .job_capture_first  (job_capture_first),
+            .job_tag            (lane_job_tag[lane]),
             .external_write     (lane_external_write[lane]),
             .external_bias_i    (lane_external_bias_i[lane]),
             .external_bias_q    (lane_external_bias_q[lane]),
@@ -274,7 +288,6 @@ module solve_engine #(
         S_WAVE_ROW_LOAD,
         S_WAVE_COLUMN_LOAD,
         S_ROW_WAIT,
-        S_ROW_JOB,
         S_ROW_BIAS,
         S_ROW_ADDEND,
         S_ROW_LOAD,
@@ -292,7 +305,6 @@ module solve_engine #(
     logic [4:0]  row;
     logic [4:0]  column_base;
     logic [4:0]  column;
-    logic [4:0]  count;
     logic [LANE_BITS:0] lane_index;
     logic [1:0]  word_index;
     logic [1:0]  group;
@@ -1220,6 +1232,37 @@ module solve_engine #(
     end
 
     assign pivot_busy = (|pivot_stages) || stage_one_pivot;
+
+    // Pivot loop: the next row's lane reads r[j] from the operand file one cycle
+    // before its scaled entry enters the result path, and r[j+1] must be written
+    // within 14 cycles of that read.
+    logic pivot_loop_start;
+
+    assign pivot_loop_start = stage_one_valid && (stage_one_tag[11:9] == DEST_PIVOT_PAIR) && !stage_one_part;
+
+    logic       pivot_loop_open;
+    logic [3:0] pivot_loop_age;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            pivot_loop_open <= 1'b0;
+            pivot_loop_age <= '0;
+        end else if (pivot_output_valid) begin
+            pivot_loop_open <= 1'b0;
+        end else if (pivot_loop_start) begin
+            pivot_loop_open <= 1'b1;
+            pivot_loop_age <= '0;
+        end else if (pivot_loop_open) begin
+            pivot_loop_age <= pivot_loop_age + 4'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset_n && pivot_loop_open) begin
+            assert (pivot_loop_age < 4'd11)
+                else $error("pivot loop longer than 14 cycles");
+        end
+    end
     assign pivot_writes_operand = pivot_output_valid && (half_row[pivot_row[0]] == {1'b0, pivot_row});
 
     //------------------------------------------------------------------
@@ -1346,7 +1389,6 @@ module solve_engine #(
     always_comb begin
         dispatch_in_range = lane_index < (LANE_BITS+1)'(LANES);
         case (state)
-            S_WAVE_JOBS: dispatch_in_range = dispatch_in_range && (lane_row <= 5'd15);
             F3_COLUMN_JOBS: dispatch_in_range = dispatch_in_range && (lane_row <= panel_last);
             F3_FIRST_PIVOT: dispatch_in_range = (lane_index == '0);
             default: begin
@@ -1371,7 +1413,7 @@ module solve_engine #(
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             lane_dispatched <= '0;
-        end else if (state == F1_ROW_JOBS || state == F2_ROW_JOBS) begin
+        end else if (state == F1_ROW_JOBS || state == F2_ROW_JOBS || state == S_WAVE_JOBS) begin
             lane_dispatched <= lane_dispatched | lane_job_valid;
         end else begin
             lane_dispatched <= '0;
@@ -1406,6 +1448,7 @@ module solve_engine #(
         job_scale_source_q = SOURCE_EXTERNAL;
         job_consume_bias = 1'b0;
         job_addend = 1'b0;
+        job_capture_first = 1'b0;
         job_tag = '0;
 
         case (state)
@@ -1451,12 +1494,13 @@ module solve_engine #(
                 job_dual = 1'b1;
                 job_tag = {DEST_MEMORY, 5'd0, lane_row[3:0]};
             end
-            S_ROW_JOB: begin
+            S_ROW_WAIT: begin
                 job_dual = 1'b1;
                 job_scale_source = SOURCE_VECTOR;
                 job_scale_source_q = SOURCE_VECTOR;
                 job_scale_index = row;
                 job_addend = step_has_addend;
+                job_capture_first = 1'b1;
                 job_tag = {DEST_TRIANGLE, 5'd0, row[3:0]};
                 if (step_kind == STEP_FORWARD) begin
                     job_count = row;
@@ -1530,19 +1574,27 @@ module solve_engine #(
                     read_mask[entry] = ({word_index, 2'(entry)} <= row[3:0]);
                 end
             end
-            F1_ROW_JOBS, F2_ROW_JOBS: begin
+            F1_ROW_JOBS, F2_ROW_JOBS, S_WAVE_JOBS: begin
                 for (int lane = 0; lane < LANES; lane++) begin
                     lane_job_valid[lane] = lane_job_ready[lane] && !lane_dispatched[lane] && lane_wanted[lane];
                 end
             end
-            F3_COLUMN_JOBS, S_WAVE_JOBS, F3_FIRST_PIVOT: begin
+            F3_COLUMN_JOBS, F3_FIRST_PIVOT: begin
                 lane_job_valid[current_lane] = lane_job_ready[current_lane] && dispatch_in_range;
             end
-            F1_WRITE, F3_WRITE: begin
+            F1_WRITE: begin
                 write_issue = 1'b1;
                 write_memory = factor_memory(set_number);
-                write_address = matrix_base(set_number, state == F1_WRITE) | {2'd0, 4'(lane_row), word_index};
+                write_address = matrix_base(set_number, 1'b1) | {2'd0, 4'(lane_row), word_index};
                 sequencer_copy_index[current_lane] = word_index;
+            end
+            F3_WRITE: begin
+                write_issue = transpose_needed;
+                write_memory = factor_memory(set_number);
+                write_address = matrix_base(set_number, 1'b0) | {2'd0, row[3:0], word_index};
+                for (int lane = 0; lane < LANES; lane++) begin
+                    sequencer_copy_index[lane] = (5'(lane) == row - panel_first) ? word_index : row[3:2];
+                end
             end
             F2_WAVE, F3_PANEL: begin
                 if (quiet) begin
@@ -1619,7 +1671,7 @@ module solve_engine #(
                 read_target = row[3:0];
             end
             S_WAVE: begin
-                if (quiet) begin
+                if (&lane_job_ready) begin
                     lane_vector_clear = '1;
                 end
             end
@@ -1632,7 +1684,7 @@ module solve_engine #(
                 read_convert = step_bias_convert;
             end
             S_WAVE_ROW_LOAD: begin
-                read_issue = 1'b1;
+                read_issue = lane_row <= 5'd15;
                 read_memory = step_matrix_memory;
                 read_address = step_matrix_base | {2'd0, 4'(lane_row), word_index};
                 read_route = ROUTE_VECTOR_WORD;
@@ -1650,10 +1702,8 @@ module solve_engine #(
             S_ROW_WAIT: begin
                 if (lane_job_ready[current_lane]) begin
                     lane_vector_clear[current_lane] = 1'b1;
+                    lane_job_valid[current_lane] = 1'b1;
                 end
-            end
-            S_ROW_JOB: begin
-                lane_job_valid[current_lane] = 1'b1;
             end
             S_ROW_BIAS: begin
                 read_issue = 1'b1;
@@ -1674,22 +1724,41 @@ module solve_engine #(
                 read_issue = 1'b1;
                 read_memory = step_matrix_memory;
                 read_lanes[current_lane] = 1'b1;
-                if (step_kind == STEP_FORWARD) begin
-                    read_address = step_matrix_base | {2'd0, row[3:0], word_index};
-                    read_route = ROUTE_VECTOR_WORD;
-                    read_target = {2'd0, word_index};
-                end else begin
-                    read_address = step_matrix_base | {2'd0, count[3:0], row[3:2]};
-                    read_route = ROUTE_VECTOR_COLUMN;
-                    read_target = count[3:0];
-                end
+                read_address = step_matrix_base | {2'd0, row[3:0], word_index};
+                read_route = ROUTE_VECTOR_WORD;
+                read_target = {2'd0, word_index};
             end
             default: begin
             end
         endcase
     end
 
-    assign write_data = lane_copy_data[current_lane];
+    // Panel write-back: each row keeps its own entries up to the diagonal and
+    // takes the column of L above it from the lanes of the rows below, so the
+    // backward solves can load rows instead of columns.
+    logic        transpose_needed;
+    logic [63:0] transpose_word;
+
+    always_comb begin
+        transpose_needed = ((row >= panel_first) && (word_index <= row[3:2]))
+                           || (({word_index, 2'd0} >= panel_first[3:0]) && ({1'b0, word_index, 2'd0} <= panel_last)
+                               && (word_index > row[3:2]));
+        transpose_word = '0;
+        for (int entry = 0; entry < 4; entry++) begin
+            logic [4:0] position;
+            logic [4:0] source_row;
+            position = {1'b0, word_index, 2'(entry)};
+            if (position <= row) begin
+                source_row = row;
+                transpose_word[16 * entry +: 16] = lane_copy_data[LANE_BITS'(source_row - panel_first)][16 * entry +: 16];
+            end else begin
+                source_row = position;
+                transpose_word[16 * entry +: 16] = lane_copy_data[LANE_BITS'(source_row - panel_first)][16 * row[1:0] +: 16];
+            end
+        end
+    end
+
+    assign write_data = (state == F3_WRITE) ? transpose_word : lane_copy_data[current_lane];
 
     // Column of each lane for column loads and matrix biases
     always_ff @(posedge clk or negedge reset_n) begin
@@ -1697,12 +1766,12 @@ module solve_engine #(
             lane_column <= '0;
             lane_half <= '0;
         end else begin
-            if ((state == F1_WAVE || state == F2_WAVE || state == S_WAVE || state == F3_PANEL) && quiet) begin
+            if (((state == F1_WAVE || state == F2_WAVE || state == F3_PANEL) && quiet) || (state == S_WAVE && (&lane_job_ready))) begin
                 for (int lane = 0; lane < LANES; lane++) begin
                     lane_column[lane] <= 4'(column_base + 5'(lane));
                 end
             end
-            if (state == S_ROW_JOB) begin
+            if (state == S_ROW_WAIT) begin
                 lane_column[current_lane] <= row[3:0];
             end
             for (int lane = 0; lane < LANES; lane++) begin
@@ -1726,6 +1795,11 @@ module solve_engine #(
 
 
     // State machine
+    logic row_next;
+
+    assign row_next = read_accepted && (state == S_ROW_LOAD)
+                      && ((step_kind == STEP_FORWARD) ? (word_index == row[3:2]) : (word_index == 2'd3));
+
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             state <= IDLE;
@@ -1736,7 +1810,6 @@ module solve_engine #(
             row <= '0;
             column_base <= '0;
             column <= '0;
-            count <= '0;
             lane_index <= '0;
             word_index <= '0;
             group <= '0;
@@ -2006,17 +2079,17 @@ module solve_engine #(
                     if (quiet) begin
                         lane_index <= '0;
                         word_index <= '0;
+                        row <= '0;
                         state <= F3_WRITE;
                     end
                 end
 
                 F3_WRITE: begin
-                    if (write_accepted) begin
+                    if (write_accepted || !transpose_needed) begin
                         word_index <= word_index + 2'd1;
                         if (word_index == 2'd3) begin
-                            lane_index <= lane_index + 1'b1;
-                            if (lane_row + 5'd1 > 5'd15 || lane_index + 1'b1 == (LANE_BITS+1)'(LANES)) begin
-                                lane_index <= '0;
+                            row <= row + 5'd1;
+                            if (row == panel_last) begin
                                 if (column_base + 5'(LANES) > 5'd15) begin
                                     state <= F_DONE;
                                 end else begin
@@ -2090,47 +2163,29 @@ module solve_engine #(
                 end
 
                 S_WAVE: begin
-                    if (quiet) begin
-                        lane_index <= '0;
+                    if (&lane_job_ready) begin
                         state <= S_WAVE_JOBS;
                     end
                 end
 
                 S_WAVE_JOBS: begin
-                    if (lane_index == (LANE_BITS+1)'(LANES) || lane_row > 5'd15) begin
+                    if (broadcast_complete) begin
                         lane_index <= '0;
-                        state <= S_WAVE_BIAS;
-                    end else if (lane_job_ready[current_lane]) begin
-                        lane_index <= lane_index + 1'b1;
-                    end
-                end
-
-                S_WAVE_BIAS: begin
-                    if (read_accepted) begin
-                        lane_index <= lane_index + 1'b1;
-                        if (lane_index + 1'b1 == (LANE_BITS+1)'(LANES) || lane_row + 5'd1 > 5'd15) begin
-                            lane_index <= '0;
-                            word_index <= '0;
-                            row <= '0;
-                            group <= column_base[3:2];
-                            state <= (step_kind == STEP_DENSE_ROW) ? S_WAVE_ROW_LOAD : S_WAVE_COLUMN_LOAD;
-                        end
+                        word_index <= '0;
+                        row <= '0;
+                        group <= column_base[3:2];
+                        state <= (step_kind == STEP_DENSE_ROW) ? S_WAVE_ROW_LOAD : S_WAVE_COLUMN_LOAD;
                     end
                 end
 
                 S_WAVE_ROW_LOAD: begin
-                    if (read_accepted) begin
-                        word_index <= word_index + 2'd1;
-                        if (word_index == 2'd3) begin
-                            lane_index <= lane_index + 1'b1;
-                            if (lane_index + 1'b1 == (LANE_BITS+1)'(LANES) || lane_row + 5'd1 > 5'd15) begin
-                                lane_index <= '0;
-                                if (column_base + 5'(LANES) > 5'd15) begin
-                                    state <= S_STEP;
-                                end else begin
-                                    column_base <= column_base + 5'(LANES);
-                                    state <= S_WAVE;
-                                end
+                    if (read_accepted || lane_row > 5'd15) begin
+                        lane_index <= lane_index + 1'b1;
+                        if (lane_index + 1'b1 == (LANE_BITS+1)'(LANES)) begin
+                            lane_index <= '0;
+                            word_index <= word_index + 2'd1;
+                            if (word_index == 2'd3) begin
+                                state <= S_WAVE_BIAS;
                             end
                         end
                     end
@@ -2143,12 +2198,8 @@ module solve_engine #(
                             row <= row + 5'd1;
                             if (row == 5'd15) begin
                                 row <= '0;
-                                if (column_base + 5'(LANES) > 5'd15) begin
-                                    state <= S_STEP;
-                                end else begin
-                                    column_base <= column_base + 5'(LANES);
-                                    state <= S_WAVE;
-                                end
+                                lane_index <= '0;
+                                state <= S_WAVE_BIAS;
                             end
                         end else begin
                             group <= group + 2'd1;
@@ -2156,20 +2207,30 @@ module solve_engine #(
                     end
                 end
 
-                S_ROW_WAIT: begin
-                    if (lane_job_ready[current_lane]) begin
-                        state <= S_ROW_JOB;
+                S_WAVE_BIAS: begin
+                    if (read_accepted) begin
+                        lane_index <= lane_index + 1'b1;
+                        if (lane_index + 1'b1 == (LANE_BITS+1)'(LANES) || lane_row + 5'd1 > 5'd15) begin
+                            lane_index <= '0;
+                            if (column_base + 5'(LANES) > 5'd15) begin
+                                state <= S_STEP;
+                            end else begin
+                                column_base <= column_base + 5'(LANES);
+                                state <= S_WAVE;
+                            end
+                        end
                     end
                 end
 
-                S_ROW_JOB: begin
-                    state <= S_ROW_BIAS;
+                S_ROW_WAIT: begin
+                    if (lane_job_ready[current_lane]) begin
+                        word_index <= (step_kind == STEP_FORWARD) ? 2'd0 : row[3:2];
+                        state <= S_ROW_BIAS;
+                    end
                 end
 
                 S_ROW_BIAS: begin
                     if (read_accepted) begin
-                        word_index <= '0;
-                        count <= row;
                         state <= step_has_addend ? S_ROW_ADDEND : S_ROW_LOAD;
                     end
                 end
@@ -2182,23 +2243,7 @@ module solve_engine #(
 
                 S_ROW_LOAD: begin
                     if (read_accepted) begin
-                        logic last;
-                        if (step_kind == STEP_FORWARD) begin
-                            word_index <= word_index + 2'd1;
-                            last = (word_index == row[3:2]);
-                        end else begin
-                            count <= count + 5'd1;
-                            last = (count == 5'd15);
-                        end
-                        if (last) begin
-                            lane_index <= (lane_index + 1'b1 == (LANE_BITS+1)'(LANES)) ? '0 : lane_index + 1'b1;
-                            if ((step_kind == STEP_FORWARD && row == 5'd15) || (step_kind == STEP_BACKWARD && row == 5'd0)) begin
-                                state <= S_STEP;
-                            end else begin
-                                row <= (step_kind == STEP_FORWARD) ? row + 5'd1 : row - 5'd1;
-                                state <= S_ROW_WAIT;
-                            end
-                        end
+                        word_index <= word_index + 2'd1;
                     end
                 end
 
@@ -2216,6 +2261,16 @@ module solve_engine #(
                     state <= IDLE;
                 end
             endcase
+
+            if (row_next) begin
+                lane_index <= (lane_index + 1'b1 == (LANE_BITS+1)'(LANES)) ? '0 : lane_index + 1'b1;
+                if ((step_kind == STEP_FORWARD && row == 5'd15) || (step_kind == STEP_BACKWARD && row == 5'd0)) begin
+                    state <= S_STEP;
+                end else begin
+                    row <= (step_kind == STEP_FORWARD) ? row + 5'd1 : row - 5'd1;
+                    state <= S_ROW_WAIT;
+                end
+            end
         end
     end
 
