@@ -51,6 +51,7 @@
   "bench": {
     "top": "mud_top_tb",
     "files": [
+      "tb/mud_ring_node.sv",
       "tb/mud_top_tb.sv"
     ],
     "inc": [],

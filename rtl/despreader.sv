@@ -242,7 +242,7 @@ module despreader (
   // Status word first, then one matched-filter output per user
   assign vector_request = state == STATUS || state == WRITE;
   assign vector_write = 1'b1;
-  assign vector_address = state == STATUS ? {6'b111100, despread_sets[1:0]} : {2'b00, despread_sets[1:0], user};
+  assign vector_address = state == STATUS ? {5'b11110, despread_sets[2:0]} : {2'b00, despread_sets[1:0], user};
   assign vector_write_data = state == STATUS ? status : {{4{sum_q[19]}}, sum_q, {4{sum_i[19]}}, sum_i};
 
 endmodule

@@ -48,7 +48,7 @@ module soft_output (
   // Vector memory address
   always_comb begin
     if (reading_status) begin
-      vector_address = {STATUS_PAGE, 2'b00, slot};
+      vector_address = {STATUS_PAGE, 1'b0, output_sets[2:0]};
     end else begin
       vector_address = {KIND_ESTIMATE, slot, soft_user};
     end

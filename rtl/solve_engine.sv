@@ -1758,7 +1758,13 @@ module solve_engine #(
         end
     end
 
-    assign write_data = (state == F3_WRITE) ? transpose_word : lane_copy_data[current_lane];
+    always_comb begin
+        case (state)
+            F3_WRITE: write_data = transpose_word;
+            F1_WRITE: write_data = lane_copy_data[current_lane];
+            default: write_data = '0;
+        endcase
+    end
 
     // Column of each lane for column loads and matrix biases
     always_ff @(posedge clk or negedge reset_n) begin

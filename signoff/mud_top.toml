@@ -1,0 +1,69 @@
+# mud_top on IHP SG13G2: the implementation's part of the sign-off configuration.
+include = "signoff/mud_top.limits.toml"
+design = "designs/mud_top.json"
+patience = 3
+
+[files]
+synth = "build/mud_top/synth/mud_top.v"
+def = "build/mud_top/flow/results/ihp-sg13g2/mud_top/base/6_final.def"
+gds = "build/mud_top/flow/results/ihp-sg13g2/mud_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# Scan ports carry no functional data; in func they get the tester's share of the period, as in shift.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.472]
+output_ns = [0.0, 3.472]
+
+# Resets: asserted asynchronously, released through two-stage synchronizers.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside resets, released by reset synchronizers; ring_rst_n also releases the ring-alive flag in clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift scan_mode bypasses the reset synchronizers so that shifting does not clear a domain; the tester holds both resets high"
+
+[[crossing]]
+scheme = "static"
+from = ["ring_in_node"]
+reason = "node number tied off per instance by the chip"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_crossing.request_toggle", "u_config_crossing.acknowledge", "u_config_crossing.copy_wanted",
+        "u_config_crossing.status_toggle", "u_config_crossing.status_acknowledge"]
+reason = "toggle and level handshakes of the configuration and status copies"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.held_enable", "u_config_crossing.held_mask", "u_config_crossing.held_sigma2",
+        "u_config_crossing.snapshot_set_count", "u_config_crossing.snapshot_flags", "u_config_crossing.snapshot_slip_count"]
+reason = "held configuration and status words, captured only after the synchronized toggle has changed"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and the chains stitched after the first global placement"

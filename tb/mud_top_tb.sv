@@ -1,0 +1,1071 @@
+`timescale 1ns / 1ps
+
+// Self-checking top-level testbench of mud_top
+module mud_top_tb;
+
+  // Case limits
+  localparam int SET_LIMIT = 32;
+  localparam int SAMPLE_LIMIT = 128 * (SET_LIMIT + 1);
+  localparam int TRACK_LIMIT = 16 * (SET_LIMIT + 1);
+  localparam int SOFT_LIMIT = 16 * SET_LIMIT;
+  localparam int RETURN_LIMIT = 4096;
+
+  // Ring nodes
+  localparam logic [6:0] NODE = 7'h15;
+  localparam logic [6:0] NEXT_NODE = 7'h2A;
+
+  // Registers
+  localparam logic [7:0] CONTROL = 8'h00;
+  localparam logic [7:0] NOISE_LOADING = 8'h01;
+  localparam logic [7:0] USER_MASK = 8'h02;
+  localparam logic [7:0] COMMIT = 8'h03;
+  localparam logic [7:0] SET_COUNT = 8'h08;
+  localparam logic [7:0] ERROR_FLAGS = 8'h09;
+  localparam logic [7:0] SLIP_COUNT = 8'h0A;
+  localparam logic [7:0] BLOCK_ID = 8'h0F;
+  localparam logic [15:0] BLOCK_ID_VALUE = 16'h4D55;
+  localparam logic [15:0] TRACK_ORDER = 16'h0010;
+
+  // Source and sink modes
+  localparam int LINE_RATE = 0;
+  localparam int NEVER_IDLE = 1;
+  localparam int RANDOM_GAPS = 2;
+  localparam int JUST_IN_TIME = 3;
+  localparam int SAMPLE_SPACING = 30;
+
+  // Watchdogs
+  localparam int WATCHDOG_CYCLES = 3000000;
+  localparam int SILENCE_CYCLES = 200000;
+  localparam int RING_TIMEOUT = 5000;
+  localparam int STATUS_SETTLE = 40;
+
+  // Ports
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        smp_valid = 1'b0;
+  logic        smp_ready;
+  logic [11:0] smp_i = '0;
+  logic [11:0] smp_q = '0;
+  logic        trk_valid = 1'b0;
+  logic        trk_ready;
+  logic [3:0]  trk_user = '0;
+  logic [63:0] trk_code = '0;
+  logic [6:0]  trk_delay = '0;
+  logic [1:0]  trk_slip = '0;
+  logic        soft_valid;
+  logic        soft_ready = 1'b0;
+  logic [3:0]  soft_user;
+  logic [15:0] soft_i;
+  logic [15:0] soft_q;
+  logic        soft_erasure;
+  logic [1:0]  soft_slip;
+  logic        ring_clk = 1'b0;
+  logic        ring_rst_n = 1'b1;
+  logic        ring_in_valid = 1'b0;
+  logic        ring_in_ready;
+  logic [31:0] ring_in_data = '0;
+  logic        ring_out_valid;
+  logic        ring_out_ready;
+  logic [31:0] ring_out_data;
+  logic [8:0]  scan_out;
+
+  // Return path through the modeled next node
+  logic        next_reset_n = 1'b1;
+  int          next_accept_percent = 100;
+  logic        return_valid;
+  logic        return_ready = 1'b0;
+  logic [31:0] return_data;
+
+  mud_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .smp_valid     (smp_valid),
+    .smp_ready     (smp_ready),
+    .smp_i         (smp_i),
+    .smp_q         (smp_q),
+    .trk_valid     (trk_valid),
+    .trk_ready     (trk_ready),
+    .trk_user      (trk_user),
+    .trk_code      (trk_code),
+    .trk_delay     (trk_delay),
+    .trk_slip      (trk_slip),
+    .soft_valid    (soft_valid),
+    .soft_ready    (soft_ready),
+    .soft_user     (soft_user),
+    .soft_i        (soft_i),
+    .soft_q        (soft_q),
+    .soft_erasure  (soft_erasure),
+    .soft_slip     (soft_slip),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_ready (ring_in_ready),
+    .ring_in_data  (ring_in_data),
+    .ring_in_node  (NODE),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_ready(ring_out_ready),
+    .ring_out_data (ring_out_data),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (9'd0),
+    .scan_out      (scan_out)
+  );
+
+  mud_ring_node next_node (
+    .clk           (ring_clk),
+    .reset_n       (next_reset_n),
+    .node          (NEXT_NODE),
+    .accept_percent(next_accept_percent),
+    .in_valid      (ring_out_valid),
+    .in_ready      (ring_out_ready),
+    .in_data       (ring_out_data),
+    .out_valid     (return_valid),
+    .out_ready     (return_ready),
+    .out_data      (return_data)
+  );
+
+  // Run state
+  string test_name = "";
+  int    errors = 0;
+  int    cycle = 0;
+  real   clk_half = 4.34;
+
+  // Case data
+  logic [31:0] case_info [0:3];
+  logic [32:0] case_config [0:SET_LIMIT];
+  logic [72:0] case_track [0:TRACK_LIMIT-1];
+  logic [23:0] case_samples [0:SAMPLE_LIMIT-1];
+  logic [38:0] case_soft [0:SOFT_LIMIT-1];
+  int          set_total = 0;
+  int          sample_total = 0;
+  int          track_total = 0;
+  int          soft_total = 0;
+
+  // Sample source
+  bit sample_on = 1'b0;
+  int sample_mode = LINE_RATE;
+  int sample_next = 0;
+  int sample_gap = 0;
+  int sample_gap_max = 0;
+  int sample_epoch = 0;
+  int sample_cycle [SAMPLE_LIMIT];
+  bit sample_offer = 1'b0;
+  logic [23:0] sample_word = '0;
+
+  // Tracking source
+  bit          track_on = 1'b0;
+  int          track_mode = JUST_IN_TIME;
+  int          track_next = 0;
+  int          track_gate = 0;
+  int          track_gap = 0;
+  int          track_gap_max = 0;
+  int          track_cycle [TRACK_LIMIT];
+  int          track_slips = 0;
+  int          track_blocked = 0;
+  int          misorder_index = -1;
+  int          forced_slip_index [2] = '{-1, -1};
+  logic [1:0]  forced_slip [2] = '{2'd0, 2'd0};
+  bit          track_offer = 1'b0;
+  logic [72:0] track_word = '0;
+  logic [3:0]  track_user = '0;
+  logic [1:0]  track_slip = '0;
+
+  // Soft sink
+  bit          soft_on = 1'b0;
+  int          soft_percent = 100;
+  bit          soft_stall = 1'b0;
+  int          soft_expected = 0;
+  int          soft_next = 0;
+  int          soft_cycle [SOFT_LIMIT];
+  int          last_soft_cycle = 0;
+  bit          soft_held = 1'b0;
+  logic [38:0] soft_held_word = '0;
+  int          stall_blocked = 0;
+  bit          soft_accept = 1'b0;
+  logic [38:0] soft_word;
+
+  assign soft_word = {soft_slip, soft_erasure, soft_user, soft_q, soft_i};
+
+  // Ring master
+  logic [31:0] ring_queue [$];
+  int          ring_gap = 0;
+  int          ring_gap_max = 0;
+  int          return_percent = 100;
+  int          ring_issued = 0;
+  int          ring_returned = 0;
+  logic [31:0] ring_log [RETURN_LIMIT];
+  bit          ring_out_held = 1'b0;
+  logic [31:0] ring_out_held_data = '0;
+  bit          poll_on = 1'b0;
+  bit          ring_offer = 1'b0;
+  logic [31:0] ring_offer_data = '0;
+  bit          return_accept = 1'b0;
+
+  // Register mirrors
+  logic        mirror_enable = 1'b0;
+  logic [15:0] mirror_noise = 16'h0000;
+  logic [15:0] mirror_mask = 16'hFFFF;
+  logic [15:0] next_registers [0:255];
+
+  // Reset checks
+  bit core_checks = 1'b0;
+  bit ring_checks = 1'b0;
+  bit copy_watch = 1'b0;
+  int ring_edges_since_reset = 0;
+  int reset_faults = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL %s: %s (clk cycle %0d)", test_name, message, cycle);
+    if (errors >= 20) begin
+      $display("BENCH FAIL %s: stopped after %0d errors", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  // Clocks
+  initial begin
+    real period_ns;
+    period_ns = 8.68;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      clk_half = period_ns / 2.0;
+    else
+      clk_half = 4.34;
+    forever #(clk_half) clk = ~clk;
+  end
+
+  // The odd offset keeps ring_clk edges off every clk edge at 8.68 ns.
+  initial begin
+    #3.71;
+    forever #25 ring_clk = ~ring_clk;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle >= WATCHDOG_CYCLES) begin
+      $display("BENCH FAIL %s: watchdog, %0d clk cycles", test_name, cycle);
+      $finish;
+    end
+    if (soft_on && soft_next < soft_expected && cycle - last_soft_cycle > SILENCE_CYCLES) begin
+      $display("BENCH FAIL %s: watchdog, no soft output for %0d cycles, %0d of %0d received",
+               test_name, SILENCE_CYCLES, soft_next, soft_expected);
+      $finish;
+    end
+  end
+
+  always @(posedge ring_clk)
+    if (copy_watch)
+      ring_edges_since_reset <= ring_edges_since_reset + 1;
+
+  // Case files
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    foreach (case_info[index])
+      case_info[index] = '0;
+    $readmemh({folder, "info.hex"}, case_info);
+    set_total = int'(case_info[0]);
+    sample_total = int'(case_info[1]);
+    soft_total = int'(case_info[2]);
+    track_total = 16 * (set_total + 1);
+    if (set_total < 4 || set_total > SET_LIMIT || sample_total > SAMPLE_LIMIT
+        || sample_total < 128 * (set_total + 1) || soft_total != 16 * (set_total - 2)) begin
+      $display("BENCH FAIL %s: case %s is missing or out of range (sets %0d, samples %0d, outputs %0d)",
+               test_name, name, set_total, sample_total, soft_total);
+      $finish;
+    end
+    $readmemh({folder, "config.hex"}, case_config, 0, set_total);
+    $readmemh({folder, "track.hex"}, case_track, 0, track_total - 1);
+    $readmemh({folder, "samples.hex"}, case_samples, 0, sample_total - 1);
+    $readmemh({folder, "soft.hex"}, case_soft, 0, soft_total - 1);
+    $display("case %s: %0d sets, %0d samples, %0d outputs, flags %02h",
+             name, set_total, sample_total, soft_total, case_info[3]);
+  endtask
+
+  // Sample source
+  always @(posedge clk) begin
+    if (smp_valid && smp_ready) begin
+      if (copy_watch && ring_edges_since_reset < 2)
+        fail($sformatf("sample %0d accepted %0d ring_clk edges after the core reset, before a configuration copy could arrive",
+                       sample_next, ring_edges_since_reset));
+      sample_cycle[sample_next] = cycle;
+      sample_next++;
+      sample_gap = $urandom_range(sample_gap_max, 0);
+    end else if (!smp_valid && sample_gap > 0) begin
+      sample_gap--;
+    end
+
+    sample_offer = sample_on && sample_next < sample_total
+                   && (sample_mode == NEVER_IDLE
+                       || (sample_mode == LINE_RATE && cycle >= sample_epoch + SAMPLE_SPACING * sample_next)
+                       || (sample_mode == RANDOM_GAPS && sample_gap == 0));
+    if (sample_offer)
+      sample_word = case_samples[sample_next];
+  end
+
+  // Inputs change on the falling edge, away from any buffered copy of the rising one.
+  always @(negedge clk) begin
+    smp_valid <= sample_offer;
+    smp_i <= sample_word[11:0];
+    smp_q <= sample_word[23:12];
+    trk_valid <= track_offer;
+    trk_user <= track_user;
+    trk_code <= track_word[63:0];
+    trk_delay <= track_word[70:64];
+    trk_slip <= track_slip;
+    soft_ready <= soft_accept;
+  end
+
+  // Tracking source
+  always @(posedge clk) begin
+    if (trk_valid && trk_ready) begin
+      if (copy_watch && ring_edges_since_reset < 2)
+        fail($sformatf("tracking transfer %0d accepted %0d ring_clk edges after the core reset, before a configuration copy could arrive",
+                       track_next, ring_edges_since_reset));
+      track_cycle[track_next] = cycle;
+      if (trk_slip != 2'd0)
+        track_slips++;
+      track_next++;
+      track_gap = $urandom_range(track_gap_max, 0);
+    end else if (!trk_valid && track_gap > 0) begin
+      track_gap--;
+    end
+
+    if (track_next > 0 && trk_valid && !trk_ready && rst_n)
+      track_blocked++;
+
+    track_offer = track_on && track_next < track_total && track_next < track_gate
+                  && (track_mode == NEVER_IDLE
+                      || (track_mode == JUST_IN_TIME && (track_next < 32 || sample_next >= 128 * (track_next / 16 - 1)))
+                      || (track_mode == RANDOM_GAPS && track_gap == 0));
+    if (track_offer) begin
+      track_word = case_track[track_next];
+      track_user = track_next == misorder_index ? 4'(track_next + 5) : 4'(track_next);
+      track_slip = case_track[track_next][72:71];
+      for (int index = 0; index < 2; index++)
+        if (track_next == forced_slip_index[index])
+          track_slip = forced_slip[index];
+    end
+  end
+
+  // Soft sink
+  function automatic string soft_text(input logic [38:0] word);
+    return $sformatf("user %0d i %0d q %0d erasure %0d slip %0d", word[35:32],
+                     $signed(word[15:0]), $signed(word[31:16]), word[36], word[38:37]);
+  endfunction
+
+  always @(posedge clk) begin
+    if (soft_held && (!soft_valid || soft_word != soft_held_word))
+      fail($sformatf("soft output withdrawn or changed before its transfer: held %s, now valid %0d %s",
+                     soft_text(soft_held_word), soft_valid, soft_text(soft_word)));
+    soft_held = soft_valid && !soft_ready && rst_n;
+    soft_held_word = soft_word;
+
+    if (soft_valid && soft_ready) begin
+      if (soft_next >= soft_expected)
+        fail($sformatf("soft output beyond the %0d expected: %s", soft_expected, soft_text(soft_word)));
+      else if (soft_word != case_soft[soft_next])
+        fail($sformatf("soft output of set %0d user %0d: got %s, expected %s", soft_next / 16, soft_next % 16,
+                       soft_text(soft_word), soft_text(case_soft[soft_next])));
+      if (soft_next < SOFT_LIMIT)
+        soft_cycle[soft_next] = cycle;
+      soft_next++;
+      last_soft_cycle = cycle;
+    end
+
+    if (soft_stall && smp_valid && !smp_ready)
+      stall_blocked++;
+
+    soft_accept = soft_on && !soft_stall && (soft_percent >= 100 || $urandom_range(99, 0) < soft_percent);
+  end
+
+  always @(negedge rst_n)
+    soft_held = 1'b0;
+
+  // Ports held inactive in reset
+  always @(posedge clk or negedge clk) begin
+    if (core_checks && !rst_n && (soft_valid || smp_ready || trk_ready) && reset_faults < 3) begin
+      reset_faults++;
+      fail($sformatf("core reset asserted but soft_valid %0d smp_ready %0d trk_ready %0d",
+                     soft_valid, smp_ready, trk_ready));
+    end
+  end
+
+  // Ring master: sender, return path and slave checks
+  always @(posedge ring_clk) begin
+    if (ring_in_valid && ring_in_ready) begin
+      void'(ring_queue.pop_front());
+      ring_gap = $urandom_range(ring_gap_max, 0);
+    end else if (!ring_in_valid && ring_gap > 0) begin
+      ring_gap--;
+    end
+
+    ring_offer = ring_queue.size() > 0 && ring_gap == 0;
+    if (ring_offer)
+      ring_offer_data = ring_queue[0];
+  end
+
+  always @(negedge ring_clk) begin
+    ring_in_valid <= ring_offer;
+    ring_in_data <= ring_offer_data;
+    return_ready <= return_accept;
+  end
+
+  always @(posedge ring_clk) begin
+    if (return_valid && return_ready) begin
+      ring_log[ring_returned % RETURN_LIMIT] = return_data;
+      ring_returned++;
+    end
+    return_accept = return_percent >= 100 || $urandom_range(99, 0) < return_percent;
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_checks && !ring_rst_n && (ring_in_ready || ring_out_valid) && reset_faults < 3) begin
+      reset_faults++;
+      fail($sformatf("ring reset asserted but ring_in_ready %0d ring_out_valid %0d", ring_in_ready, ring_out_valid));
+    end
+    if (ring_out_held && (!ring_out_valid || ring_out_data != ring_out_held_data))
+      fail($sformatf("ring_out frame %08h withdrawn or changed before its transfer", ring_out_held_data));
+    if (ring_checks && ring_rst_n && ring_out_valid && !ring_out_ready && ring_in_ready)
+      fail("ring_in_ready high while a frame waits for ring_out_ready");
+    ring_out_held = ring_rst_n && ring_out_valid && !ring_out_ready;
+    ring_out_held_data = ring_out_data;
+  end
+
+  always @(negedge ring_rst_n)
+    ring_out_held = 1'b0;
+
+  // Ring transactions
+  function automatic logic [31:0] frame(input logic [6:0] node, input logic write, input logic [7:0] address,
+                                        input logic [15:0] data);
+    return {node, write, address, data};
+  endfunction
+
+  function automatic logic [15:0] next_reset_value(input logic [7:0] address);
+    return {address ^ 8'hC3, address};
+  endfunction
+
+  task automatic ring_issue(input logic [31:0] outgoing, output int ticket);
+    ticket = ring_issued;
+    ring_issued++;
+    ring_queue.push_back(outgoing);
+  endtask
+
+  task automatic ring_collect(input int ticket, output logic [31:0] answer);
+    int waited;
+    waited = 0;
+    while (ring_returned <= ticket) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited > RING_TIMEOUT) begin
+        $display("BENCH FAIL %s: watchdog, ring frame %0d not back after %0d ring_clk cycles (%0d sent, %0d back)",
+                 test_name, ticket, RING_TIMEOUT, ring_issued, ring_returned);
+        $finish;
+      end
+    end
+    answer = ring_log[ticket % RETURN_LIMIT];
+  endtask
+
+  task automatic ring_drain();
+    logic [31:0] answer;
+    if (ring_issued > 0)
+      ring_collect(ring_issued - 1, answer);
+  endtask
+
+  task automatic ring_write(input logic [7:0] address, input logic [15:0] data);
+    int ticket;
+    logic [31:0] outgoing;
+    logic [31:0] answer;
+    outgoing = frame(NODE, 1'b1, address, data);
+    ring_issue(outgoing, ticket);
+    ring_collect(ticket, answer);
+    if (answer != outgoing)
+      fail($sformatf("write frame %08h came back as %08h", outgoing, answer));
+    case (address)
+      CONTROL: mirror_enable = data[0];
+      NOISE_LOADING: mirror_noise = data;
+      USER_MASK: mirror_mask = data;
+      default: ;
+    endcase
+  endtask
+
+  task automatic ring_read(input logic [7:0] address, output logic [15:0] data);
+    int ticket;
+    logic [31:0] outgoing;
+    logic [31:0] answer;
+    outgoing = frame(NODE, 1'b0, address, 16'hA5C3);
+    ring_issue(outgoing, ticket);
+    ring_collect(ticket, answer);
+    if (answer[31:16] != outgoing[31:16])
+      fail($sformatf("read frame %08h came back as %08h", outgoing, answer));
+    data = answer[15:0];
+  endtask
+
+  task automatic ring_check(input logic [7:0] address, input logic [15:0] expected, input string name);
+    logic [15:0] data;
+    ring_read(address, data);
+    if (data != expected)
+      fail($sformatf("%s (0x%02h) reads %04h, expected %04h", name, address, data, expected));
+  endtask
+
+  // Expected answer of a frame while the core is idle and the registers are static
+  function automatic logic [31:0] static_answer(input logic [31:0] outgoing);
+    logic [7:0] address;
+    logic [15:0] value;
+    address = outgoing[23:16];
+    if (outgoing[31:25] == NEXT_NODE) begin
+      if (outgoing[24]) begin
+        next_registers[address] = outgoing[15:0];
+        return outgoing;
+      end
+      return {outgoing[31:16], next_registers[address]};
+    end
+    if (outgoing[31:25] != NODE)
+      return outgoing;
+    if (outgoing[24]) begin
+      case (address)
+        CONTROL: mirror_enable = outgoing[0];
+        NOISE_LOADING: mirror_noise = outgoing[15:0];
+        USER_MASK: mirror_mask = outgoing[15:0];
+        default: ;
+      endcase
+      return outgoing;
+    end
+    case (address)
+      CONTROL: value = {15'd0, mirror_enable};
+      NOISE_LOADING: value = mirror_noise;
+      USER_MASK: value = mirror_mask;
+      BLOCK_ID: value = BLOCK_ID_VALUE;
+      default: value = 16'h0000;
+    endcase
+    return {outgoing[31:16], value};
+  endfunction
+
+  // Issues a burst of frames without waiting, then checks every answer in order.
+  task automatic ring_burst(input logic [31:0] frames [$], input string what);
+    int tickets [$];
+    logic [31:0] expected [$];
+    logic [31:0] answer;
+    int ticket;
+    foreach (frames[index]) begin
+      expected.push_back(static_answer(frames[index]));
+      ring_issue(frames[index], ticket);
+      tickets.push_back(ticket);
+    end
+    foreach (tickets[index]) begin
+      ring_collect(tickets[index], answer);
+      if (answer != expected[index])
+        fail($sformatf("%s: frame %08h came back as %08h, expected %08h", what, frames[index], answer,
+                       expected[index]));
+    end
+  endtask
+
+  // Configuration
+  task automatic configure(input int set_index);
+    logic [32:0] word;
+    word = case_config[set_index];
+    ring_write(CONTROL, {15'd0, word[32]});
+    ring_write(NOISE_LOADING, word[15:0]);
+    ring_write(USER_MASK, word[31:16]);
+    ring_write(COMMIT, 16'h0001);
+    repeat (20) @(posedge clk);
+    @(negedge clk);
+  endtask
+
+  function automatic int gate_after(input int set_index);
+    for (int set = set_index + 1; set <= set_total; set++)
+      if (case_config[set] != case_config[set - 1])
+        return 16 * set + 15;
+    return track_total;
+  endfunction
+
+  // User 15 of a set whose configuration changes waits until the new values are applied.
+  task automatic follow_config_changes();
+    for (int set = 1; set <= set_total; set++) begin
+      if (case_config[set] == case_config[set - 1])
+        continue;
+      while (track_next < 16 * set)
+        @(negedge clk);
+      configure(set);
+      track_gate = gate_after(set);
+    end
+  endtask
+
+  // Traffic
+  task automatic clear_traffic();
+    sample_next = 0;
+    sample_gap = 0;
+    track_next = 0;
+    track_gap = 0;
+    track_slips = 0;
+    track_blocked = 0;
+    soft_next = 0;
+    soft_held = 1'b0;
+    for (int index = 0; index < SAMPLE_LIMIT; index++)
+      sample_cycle[index] = WATCHDOG_CYCLES;
+    for (int index = 0; index < TRACK_LIMIT; index++)
+      track_cycle[index] = 0;
+    for (int index = 0; index < SOFT_LIMIT; index++)
+      soft_cycle[index] = 0;
+    sample_epoch = cycle;
+    last_soft_cycle = cycle;
+    soft_expected = soft_total;
+    track_gate = gate_after(0);
+  endtask
+
+  task automatic start_traffic(input int samples, input int tracking, input int soft_ready_percent);
+    @(negedge clk);
+    sample_mode = samples;
+    track_mode = tracking;
+    soft_percent = soft_ready_percent;
+    clear_traffic();
+    sample_on = 1'b1;
+    track_on = 1'b1;
+    soft_on = 1'b1;
+  endtask
+
+  task automatic wait_outputs();
+    while (soft_next < soft_expected)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_samples(input int count);
+    while (sample_next < count)
+      @(negedge clk);
+  endtask
+
+  // Status after the last output
+  task automatic check_status(input logic [15:0] flags, input logic [15:0] sets);
+    logic [15:0] slips;
+    repeat (STATUS_SETTLE) @(posedge ring_clk);
+    slips = 16'(track_slips);
+    ring_check(ERROR_FLAGS, flags, "ERROR_FLAGS");
+    ring_check(SET_COUNT, sets, "SET_COUNT");
+    ring_check(SLIP_COUNT, slips, "SLIP_COUNT");
+    repeat (200) @(posedge clk);
+    if (soft_next != soft_expected)
+      fail($sformatf("%0d soft outputs received, expected %0d", soft_next, soft_expected));
+  endtask
+
+  // Resets
+  task automatic power_up();
+    #1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    next_reset_n = 1'b0;
+    for (int address = 0; address < 256; address++)
+      next_registers[address] = next_reset_value(8'(address));
+    repeat (2) @(posedge clk);
+    core_checks = 1'b1;
+    // A flop with an asynchronous clear that starts low sees no falling edge, so the ring's
+    // outputs are judged only from the second ring_clk edge of the reset on.
+    @(posedge ring_clk);
+    #1;
+    ring_checks = 1'b1;
+    repeat (3) @(posedge ring_clk);
+    #7.3;
+    ring_rst_n = 1'b1;
+    next_reset_n = 1'b1;
+    repeat (3) @(posedge clk);
+    #2.9;
+    rst_n = 1'b1;
+    repeat (20) @(posedge ring_clk);
+  endtask
+
+  // Restarts the sources with sample 0 and tracking transfer 0 offered at the first edge after rst_n rises.
+  task automatic core_reset(input int hold_cycles);
+    @(posedge clk);
+    #(clk_half * 0.6);
+    rst_n = 1'b0;
+    sample_on = 1'b0;
+    track_on = 1'b0;
+    repeat (hold_cycles) @(posedge clk);
+    @(negedge clk);
+    clear_traffic();
+    track_gate = track_total;
+    sample_on = 1'b1;
+    track_on = 1'b1;
+    @(posedge clk);
+    #(clk_half * 0.7);
+    rst_n = 1'b1;
+    ring_edges_since_reset = 0;
+    copy_watch = 1'b1;
+    sample_epoch = cycle;
+  endtask
+
+  // Reports the first wrong value only, so that the soft outputs still get their share of the error limit.
+  task automatic ring_poll();
+    logic [15:0] flags;
+    bit reported;
+    reported = 1'b0;
+    while (poll_on) begin
+      ring_check(BLOCK_ID, BLOCK_ID_VALUE, "BLOCK_ID");
+      ring_check(NOISE_LOADING, mirror_noise, "NOISE_LOADING");
+      ring_read(ERROR_FLAGS, flags);
+      if (flags != 16'h0000 && !reported) begin
+        fail($sformatf("ERROR_FLAGS (0x09) reads %04h while polled, expected 0000", flags));
+        reported = 1'b1;
+      end
+      repeat ($urandom_range(12, 2)) @(posedge ring_clk);
+    end
+  endtask
+
+  // Figures
+  task automatic report_latency();
+    int worst;
+    int latency;
+    int last;
+    worst = 0;
+    for (int index = 0; index < soft_total; index++) begin
+      last = 128 * (index / 16) + int'(case_track[index][70:64]) + 127;
+      latency = soft_cycle[index] - sample_cycle[last];
+      if (latency > worst)
+        worst = latency;
+    end
+    $display("FIGURE latency_cycles %0d", worst);
+  endtask
+
+  task automatic report_spacing();
+    int first;
+    int last;
+    int sets;
+    sets = soft_total / 16;
+    first = soft_cycle[16 * 3 + 15];
+    last = soft_cycle[16 * (sets - 1) + 15];
+    $display("FIGURE cycles_per_set %0d", (last - first + (sets - 4) / 2) / (sets - 4));
+  endtask
+
+  // Set t may only be accepted after set t - 4 can have been despread.
+  task automatic check_lookahead();
+    int first_sample;
+    for (int index = 64; index < track_next; index++) begin
+      first_sample = 128 * (index / 16 - 3) - 1;
+      if (track_cycle[index] <= sample_cycle[first_sample]) begin
+        fail($sformatf("tracking of set %0d user %0d accepted in cycle %0d, but sample %0d came only in cycle %0d",
+                       index / 16, index % 16, track_cycle[index], first_sample, sample_cycle[first_sample]));
+        break;
+      end
+    end
+  endtask
+
+  // Runs
+  task automatic run_case(input string name, input int samples, input int tracking, input int soft_ready_percent);
+    load_case(name);
+    power_up();
+    configure(0);
+    start_traffic(samples, tracking, soft_ready_percent);
+    follow_config_changes();
+    wait_outputs();
+    check_lookahead();
+    check_status(16'(case_info[3]), 16'(soft_total / 16));
+  endtask
+
+  task automatic run_core_reset(input int commits);
+    int hold;
+    load_case("workload");
+    power_up();
+    configure(0);
+    for (int count = 1; count < commits; count++) begin
+      ring_write(COMMIT, 16'h0001);
+      repeat (20) @(posedge clk);
+    end
+    start_traffic(LINE_RATE, JUST_IN_TIME, 100);
+    poll_on = 1'b1;
+    fork
+      ring_poll();
+    join_none
+    wait_samples(128 * 5 + $urandom_range(127, 0));
+    while (soft_next < 16)
+      @(negedge clk);
+    repeat ($urandom_range(29, 0)) @(posedge clk);
+    hold = $urandom_range(6, 2);
+    $display("core reset after %0d samples and %0d soft outputs, %0d cycles", sample_next, soft_next, hold + 1);
+    core_reset(hold);
+    wait_outputs();
+    copy_watch = 1'b0;
+    poll_on = 1'b0;
+    ring_drain();
+    check_lookahead();
+    check_status(16'(case_info[3]), 16'(soft_total / 16));
+  endtask
+
+  task automatic run_ring_reset();
+    int tickets [5];
+    logic [31:0] answer;
+    logic [15:0] expected [5] = '{16'h0000, 16'h0000, 16'hFFFF, 16'h0000, BLOCK_ID_VALUE};
+    logic [7:0] addresses [5] = '{CONTROL, NOISE_LOADING, USER_MASK, COMMIT, BLOCK_ID};
+    load_case("workload");
+    power_up();
+    configure(0);
+    start_traffic(LINE_RATE, JUST_IN_TIME, 100);
+    wait_samples(128 * 5 + $urandom_range(127, 0));
+    ring_check(BLOCK_ID, BLOCK_ID_VALUE, "BLOCK_ID");
+    @(posedge ring_clk);
+    #7.3;
+    $display("ring reset after %0d samples and %0d soft outputs", sample_next, soft_next);
+    ring_rst_n = 1'b0;
+    repeat ($urandom_range(5, 2)) @(posedge ring_clk);
+    foreach (addresses[index])
+      ring_issue(frame(NODE, 1'b0, addresses[index], 16'h3C5A), tickets[index]);
+    @(posedge ring_clk);
+    #11.9;
+    ring_rst_n = 1'b1;
+    mirror_enable = 1'b0;
+    mirror_noise = 16'h0000;
+    mirror_mask = 16'hFFFF;
+    foreach (tickets[index]) begin
+      ring_collect(tickets[index], answer);
+      if (answer != frame(NODE, 1'b0, addresses[index], expected[index]))
+        fail($sformatf("read of 0x%02h after the ring reset came back as %08h, expected data %04h",
+                       addresses[index], answer, expected[index]));
+    end
+
+    // Registers written without a commit leave the core's configuration alone.
+    ring_write(NOISE_LOADING, 16'h7FFF);
+    ring_write(USER_MASK, 16'h0F0F);
+    ring_check(NOISE_LOADING, 16'h7FFF, "NOISE_LOADING");
+    ring_check(USER_MASK, 16'h0F0F, "USER_MASK");
+    wait_outputs();
+    check_lookahead();
+    check_status(16'(case_info[3]), 16'(soft_total / 16));
+  endtask
+
+  task automatic run_lookahead();
+    run_case("workload", LINE_RATE, NEVER_IDLE, 100);
+    if (track_blocked == 0)
+      fail("trk_ready never fell while the tracking source ran ahead");
+    else
+      $display("trk_ready held back the tracking source for %0d cycles", track_blocked);
+  endtask
+
+  task automatic run_long_stall();
+    int stall_start;
+    load_case("workload");
+    power_up();
+    configure(0);
+    start_traffic(LINE_RATE, JUST_IN_TIME, 100);
+    while (soft_next < 8)
+      @(negedge clk);
+    soft_stall = 1'b1;
+    stall_start = cycle;
+    stall_blocked = 0;
+    repeat (40000) @(negedge clk);
+    soft_stall = 1'b0;
+    $display("decoder stalled from cycle %0d for 40000 cycles at output %0d; smp_ready held a sample back for %0d cycles",
+             stall_start, soft_next, stall_blocked);
+    if (stall_blocked == 0)
+      fail("smp_ready never fell during the decoder stall");
+    wait_outputs();
+    check_lookahead();
+    check_status(16'(case_info[3]), 16'(soft_total / 16));
+  endtask
+
+  task automatic run_register_map();
+    logic [31:0] frames [$];
+    logic [6:0] others [$] = '{7'h14, 7'h17, 7'h11, 7'h1D, 7'h05, 7'h35, 7'h55, 7'h00, 7'h7F, NEXT_NODE};
+    logic [15:0] value;
+    logic [31:0] random_frame;
+    int ticket;
+    logic [31:0] answer;
+
+    load_case("workload");
+    power_up();
+    soft_on = 1'b1;
+    soft_expected = 0;
+    last_soft_cycle = cycle;
+
+    // Reset values of the whole map, with frames for other nodes in between
+    for (int base = 0; base < 256; base += 16) begin
+      frames.delete();
+      for (int address = base; address < base + 16; address++) begin
+        frames.push_back(frame(NODE, 1'b0, 8'(address), 16'($urandom)));
+        if (address % 4 == 0)
+          frames.push_back(frame(others[$urandom_range(others.size() - 1, 0)], 1'($urandom), 8'(address),
+                                 16'($urandom)));
+      end
+      ring_burst(frames, "reset values");
+    end
+
+    // Read-write registers, every bit both ways
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      value = pattern == 0 ? 16'hFFFF : pattern == 1 ? 16'h0000 : pattern == 2 ? 16'hA5A5 : 16'h5A5A;
+      frames.delete();
+      frames.push_back(frame(NODE, 1'b1, CONTROL, value));
+      frames.push_back(frame(NODE, 1'b1, NOISE_LOADING, value));
+      frames.push_back(frame(NODE, 1'b1, USER_MASK, ~value));
+      frames.push_back(frame(NODE, 1'b0, CONTROL, 16'h0000));
+      frames.push_back(frame(NODE, 1'b0, NOISE_LOADING, 16'h0000));
+      frames.push_back(frame(NODE, 1'b0, USER_MASK, 16'h0000));
+      ring_burst(frames, "read-write registers");
+    end
+
+    // Read-only and unknown addresses ignore writes
+    frames.delete();
+    frames.push_back(frame(NODE, 1'b1, CONTROL, 16'h0001));
+    frames.push_back(frame(NODE, 1'b1, NOISE_LOADING, 16'h1357));
+    frames.push_back(frame(NODE, 1'b1, USER_MASK, 16'h8642));
+    for (int address = 4; address < 256; address++)
+      if (address < 8'h10 || address % 7 == 0 || address >= 8'h80)
+        frames.push_back(frame(NODE, 1'b1, 8'(address), 16'hFFFF ^ 16'(address)));
+    ring_burst(frames, "writes to read-only and unknown addresses");
+    for (int base = 0; base < 256; base += 32) begin
+      frames.delete();
+      for (int address = base; address < base + 32; address++)
+        frames.push_back(frame(NODE, 1'b0, 8'(address), 16'h0000));
+      ring_burst(frames, "map after writes");
+    end
+
+    // Writes for other nodes pass through and change nothing here
+    frames.delete();
+    foreach (others[index]) begin
+      frames.push_back(frame(others[index], 1'b1, NOISE_LOADING, 16'hDEAD));
+      frames.push_back(frame(others[index], 1'b1, CONTROL, 16'h0000));
+      frames.push_back(frame(NODE, 1'b0, NOISE_LOADING, 16'h0000));
+      frames.push_back(frame(others[index], 1'b0, USER_MASK, 16'hBEEF));
+    end
+    frames.push_back(frame(NODE, 1'b0, CONTROL, 16'h0000));
+    ring_burst(frames, "frames for other nodes");
+
+    // Random interleaving, with back-pressure on both ring ports
+    next_accept_percent = 40;
+    return_percent = 60;
+    ring_gap_max = 3;
+    for (int round = 0; round < 6; round++) begin
+      frames.delete();
+      for (int count = 0; count < 24; count++) begin
+        case ($urandom_range(5, 0))
+          0: random_frame = frame(NODE, 1'b0, 8'($urandom_range(15, 0)), 16'($urandom));
+          1: random_frame = frame(NODE, 1'b1, 8'($urandom_range(2, 0)), 16'($urandom));
+          2: random_frame = frame(NEXT_NODE, 1'($urandom), 8'($urandom), 16'($urandom));
+          3: random_frame = frame(NODE, 1'b0, 8'($urandom), 16'($urandom));
+          default: random_frame = $urandom;
+        endcase
+        if (random_frame[31:25] == NODE && random_frame[24] && random_frame[23:16] == COMMIT)
+          random_frame[24] = 1'b0;
+        frames.push_back(random_frame);
+      end
+      ring_burst(frames, "interleaved frames");
+    end
+    next_accept_percent = 100;
+    return_percent = 100;
+    ring_gap_max = 0;
+
+    // COMMIT pending: the core is held in reset, so no copy can be acknowledged.
+    @(posedge clk);
+    #(clk_half * 0.4);
+    rst_n = 1'b0;
+    ring_write(CONTROL, 16'h0001);
+    ring_write(NOISE_LOADING, 16'h0100);
+    ring_write(USER_MASK, 16'h00FF);
+    ring_write(COMMIT, 16'h0001);
+    ring_write(COMMIT, 16'h0001);
+    ring_read(COMMIT, value);
+    if (value[0] != 1'b1)
+      fail($sformatf("COMMIT reads %04h with a copy waiting while the core is in reset", value));
+    repeat (5) @(posedge ring_clk);
+    ring_read(COMMIT, value);
+    if (value[0] != 1'b1)
+      fail($sformatf("COMMIT reads %04h later with the copy still waiting", value));
+    @(posedge clk);
+    #(clk_half * 0.3);
+    rst_n = 1'b1;
+    for (int attempt = 0; attempt < 100 && value[0]; attempt++) begin
+      repeat (4) @(posedge ring_clk);
+      ring_read(COMMIT, value);
+    end
+    if (value[0])
+      fail("COMMIT pending bit never cleared after the core left reset");
+    ring_check(CONTROL, 16'h0001, "CONTROL");
+
+    // Status: a misordered user and two slips
+    @(negedge clk);
+    clear_traffic();
+    soft_expected = 0;
+    track_gate = 4;
+    misorder_index = 1;
+    forced_slip_index = '{2, 3};
+    forced_slip = '{2'd1, 2'd3};
+    track_mode = NEVER_IDLE;
+    track_on = 1'b1;
+    for (int waited = 0; waited < 2000 && track_next < 4; waited++)
+      @(negedge clk);
+    if (track_next < 4)
+      fail($sformatf("only %0d tracking transfers accepted after the commit", track_next));
+    repeat (STATUS_SETTLE) @(posedge ring_clk);
+    ring_check(ERROR_FLAGS, TRACK_ORDER, "ERROR_FLAGS");
+    ring_check(SLIP_COUNT, 16'd2, "SLIP_COUNT");
+    ring_check(SET_COUNT, 16'd0, "SET_COUNT");
+    ring_write(ERROR_FLAGS, 16'h0000);
+    ring_write(SLIP_COUNT, 16'h0000);
+    repeat (STATUS_SETTLE) @(posedge ring_clk);
+    ring_check(ERROR_FLAGS, TRACK_ORDER, "ERROR_FLAGS");
+    ring_check(SLIP_COUNT, 16'd2, "SLIP_COUNT");
+
+    // A core reset clears the status
+    track_on = 1'b0;
+    @(posedge clk);
+    #(clk_half * 0.5);
+    rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    #(clk_half * 0.5);
+    rst_n = 1'b1;
+    repeat (STATUS_SETTLE) @(posedge ring_clk);
+    ring_check(ERROR_FLAGS, 16'h0000, "ERROR_FLAGS");
+    ring_check(SLIP_COUNT, 16'h0000, "SLIP_COUNT");
+    ring_check(BLOCK_ID, BLOCK_ID_VALUE, "BLOCK_ID");
+    ring_issue(frame(7'h7F, 1'b1, 8'hFF, 16'hFFFF), ticket);
+    ring_collect(ticket, answer);
+    if (answer != 32'hFFFF_FFFF)
+      fail($sformatf("frame FFFFFFFF for node 7F came back as %08h", answer));
+  endtask
+
+  // Main
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+
+    if (test_name == "workload") begin
+      run_case("workload", LINE_RATE, JUST_IN_TIME, 100);
+      report_latency();
+    end else if (test_name == "throughput") begin
+      run_case("workload", NEVER_IDLE, NEVER_IDLE, 80);
+      report_spacing();
+    end else if (test_name == "slips") begin
+      run_case("slips", LINE_RATE, JUST_IN_TIME, 100);
+    end else if (test_name == "stress") begin
+      run_case("stress", LINE_RATE, JUST_IN_TIME, 100);
+    end else if (test_name == "backpressure") begin
+      sample_gap_max = 40;
+      track_gap_max = 6;
+      ring_gap_max = 4;
+      next_accept_percent = 50;
+      return_percent = 60;
+      run_case("slips", RANDOM_GAPS, RANDOM_GAPS, 50);
+    end else if (test_name == "core_reset_odd") begin
+      run_core_reset(1);
+    end else if (test_name == "core_reset_even") begin
+      run_core_reset(2);
+    end else if (test_name == "ring_reset") begin
+      run_ring_reset();
+    end else if (test_name == "ring") begin
+      run_register_map();
+    end else if (test_name == "lookahead") begin
+      run_lookahead();
+    end else if (test_name == "long_stall") begin
+      run_long_stall();
+    end else begin
+      fail($sformatf("unknown test '%s'", test_name));
+    end
+
+    repeat (10) @(posedge ring_clk);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  end
+
+endmodule
