@@ -156,17 +156,7 @@ module solve_engine #(
     logic        job_capture_first;
     logic [11:0] job_tag;
 
-    // Dense waves start every lane at once; each lane's row goes in its tag
     logic [LANES-1:0][11:0] lane_job_tag;
-
-    always_comb begin
-        for (int lane = 0; lane < LANES; lane++) begin
-            lane_job_tag[lane] = job_tag;
-            if (state == S_WAVE_JOBS) begin
-                lane_job_tag[lane][3:0] = 4'(column_base + 5'(lane));
-            end
-        end
-    end
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
         mac_lane u_lane (
@@ -313,6 +303,19 @@ module solve_engine #(
     logic [LANES-1:0][3:0] lane_column;
     logic [LANES-1:0]      lane_half;
     logic [1:0][4:0]       half_row;
+
+    // Dense waves start every lane at once; each lane's row goes in its tag
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_job_tag[lane] = job_tag;
+            if (state == S_WAVE_JOBS) begin
+                lane_job_tag[lane][3:0] = 4'(column_base + 5'(lane));
+            end
+        end
+    end
+
+    logic [4:0] panel_first;
+    logic [4:0] panel_last;
 
     //------------------------------------------------------------------
     // Quiescence
@@ -590,6 +593,9 @@ module solve_engine #(
     logic [63:0] write_data;
     logic        write_accepted;
 
+    logic        transpose_needed;
+    logic [63:0] transpose_word;
+
     // Writes of the result path
     logic        result_memory_write;
     logic [2:0]  result_write_memory;
@@ -736,35 +742,44 @@ module solve_engine #(
     // Matched-filter sums enter the solve as Q4 values
     logic        convert_clipped;
 
-    function automatic logic [23:0] field_value(input logic [23:0] field, input logic [1:0] convert,
-                                                 output logic clipped);
-        logic signed [23:0] rounded;
-        clipped = 1'b0;
-        if (convert == CONVERT_MATCHED) begin
-            rounded = ($signed(field) + 24'sd4) >>> 3;
-            if (rounded > 24'sd32767) begin
-                clipped = 1'b1;
-                return 24'd32767;
-            end else if (rounded < -24'sd32768) begin
-                clipped = 1'b1;
-                return 24'hFF8000;
-            end
-            return rounded;
-        end else if (convert == CONVERT_WIDE) begin
-            return field;
-        end
-        return {{8{field[15]}}, field[15:0]};
-    endfunction
+    logic [1:0][23:0]        returned_field;
+    logic [1:0][23:0]        returned_value;
+    logic [1:0]              returned_clipped;
+    logic signed [23:0]      returned_rounded [2];
+    logic [23:0]             returned_i;
+    logic [23:0]             returned_q;
+    logic                    clipped_i;
+    logic                    clipped_q;
 
-    logic [23:0] returned_i;
-    logic [23:0] returned_q;
-    logic        clipped_i;
-    logic        clipped_q;
+    assign returned_field[0] = returned_word[23:0];
+    assign returned_field[1] = returned_word[47:24];
 
     always_comb begin
-        returned_i = field_value(returned_word[23:0], returned.convert, clipped_i);
-        returned_q = field_value(returned_word[47:24], returned.convert, clipped_q);
+        for (int part = 0; part < 2; part++) begin
+            returned_rounded[part] = ($signed(returned_field[part]) + 24'sd4) >>> 3;
+            returned_clipped[part] = 1'b0;
+            if (returned.convert == CONVERT_MATCHED) begin
+                if (returned_rounded[part] > 24'sd32767) begin
+                    returned_value[part] = 24'd32767;
+                    returned_clipped[part] = 1'b1;
+                end else if (returned_rounded[part] < -24'sd32768) begin
+                    returned_value[part] = 24'hFF8000;
+                    returned_clipped[part] = 1'b1;
+                end else begin
+                    returned_value[part] = returned_rounded[part];
+                end
+            end else if (returned.convert == CONVERT_WIDE) begin
+                returned_value[part] = returned_field[part];
+            end else begin
+                returned_value[part] = {{8{returned_field[part][15]}}, returned_field[part][15:0]};
+            end
+        end
     end
+
+    assign returned_i = returned_value[0];
+    assign returned_q = returned_value[1];
+    assign clipped_i = returned_clipped[0];
+    assign clipped_q = returned_clipped[1];
 
     assign convert_clipped = returned.valid && (returned.route == ROUTE_EXTERNAL || returned.route == ROUTE_EXTERNAL_HOLD
                                                  || returned.route == ROUTE_OPERAND_VECTOR)
@@ -872,27 +887,31 @@ module solve_engine #(
     assign queue_empty = (queue_count == '0);
     assign queue_pop = !queue_empty && !pivot_writes_operand && !result_writes_operand && !copier_writes_operand;
 
+    logic [QUEUE_DEPTH-1:0][20:0] next_queue;
+    logic [$clog2(QUEUE_DEPTH):0] next_count;
+
+    always_comb begin
+        next_queue = queue;
+        next_count = queue_count;
+        if (queue_pop) begin
+            for (int slot = 0; slot < QUEUE_DEPTH - 1; slot++) begin
+                next_queue[slot] = next_queue[slot + 1];
+            end
+            next_count = next_count - 1'b1;
+        end
+        for (int entry = 0; entry < 4; entry++) begin
+            if (3'(entry) < queue_push_count) begin
+                next_queue[next_count[$clog2(QUEUE_DEPTH)-1:0]] = queue_push[entry];
+                next_count = next_count + 1'b1;
+            end
+        end
+    end
+
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             queue_count <= '0;
             queue <= '0;
         end else begin
-            logic [QUEUE_DEPTH-1:0][20:0] next_queue;
-            logic [$clog2(QUEUE_DEPTH):0] next_count;
-            next_queue = queue;
-            next_count = queue_count;
-            if (queue_pop) begin
-                for (int slot = 0; slot < QUEUE_DEPTH - 1; slot++) begin
-                    next_queue[slot] = next_queue[slot + 1];
-                end
-                next_count = next_count - 1'b1;
-            end
-            for (int entry = 0; entry < 4; entry++) begin
-                if (3'(entry) < queue_push_count) begin
-                    next_queue[next_count[$clog2(QUEUE_DEPTH)-1:0]] = queue_push[entry];
-                    next_count = next_count + 1'b1;
-                end
-            end
             queue <= next_queue;
             queue_count <= next_count;
         end
@@ -1141,7 +1160,11 @@ module solve_engine #(
             if (stage_two_row[1:0] == 2'd3 || stage_two_row == 4'd15) begin
                 gather[stage_two_lane] <= '0;
             end else begin
-                gather[stage_two_lane][16 * stage_two_row[1:0] +: 16] <= final_value[15:0];
+                case (stage_two_row[1:0])
+                    2'd0: gather[stage_two_lane][15:0] <= final_value[15:0];
+                    2'd1: gather[stage_two_lane][31:16] <= final_value[15:0];
+                    default: gather[stage_two_lane][47:32] <= final_value[15:0];
+                endcase
             end
         end
     end
@@ -1166,7 +1189,12 @@ module solve_engine #(
         end else if (stage_two_valid && stage_two_destination == DEST_GATHER
                      && (stage_two_row[1:0] == 2'd3 || stage_two_row == 4'd15)) begin
             gather_word = gather[stage_two_lane];
-            gather_word[16 * stage_two_row[1:0] +: 16] = final_value[15:0];
+            case (stage_two_row[1:0])
+                2'd0: gather_word[15:0] = final_value[15:0];
+                2'd1: gather_word[31:16] = final_value[15:0];
+                2'd2: gather_word[47:32] = final_value[15:0];
+                default: gather_word[63:48] = final_value[15:0];
+            endcase
             result_memory_write = 1'b1;
             result_write_memory = factor_memory(set_number);
             result_write_address = matrix_base(set_number, 1'b0)
@@ -1279,6 +1307,21 @@ module solve_engine #(
     logic [LANE_BITS-1:0] copier_start_lane;
 
     assign copier_entry = copier_row + 4'd1 + copier_position[3:0];
+
+    // Entry of the copied lane's word, by a plain select
+    logic [63:0] copier_word;
+    logic [15:0] copier_data;
+
+    assign copier_word = lane_copy_data[copier_lane];
+
+    always_comb begin
+        case (copier_entry[1:0])
+            2'd0: copier_data = copier_word[15:0];
+            2'd1: copier_data = copier_word[31:16];
+            2'd2: copier_data = copier_word[47:32];
+            default: copier_data = copier_word[63:48];
+        endcase
+    end
     assign copier_writes_operand = copier_active && !pivot_writes_operand && !result_writes_operand
                                    && lane_copy_valid[copier_lane][copier_entry[1:0]];
     assign copier_busy = copier_active;
@@ -1323,7 +1366,7 @@ module solve_engine #(
         end else if (copier_writes_operand) begin
             operand_write = 1'b1;
             operand_write_index = {copier_half, copier_entry};
-            operand_write_data = lane_copy_data[copier_lane][16 * copier_entry[1:0] +: 16];
+            operand_write_data = copier_data;
         end else if (queue_pop) begin
             operand_write = 1'b1;
             operand_write_index = queue[0][20:16];
@@ -1331,13 +1374,15 @@ module solve_engine #(
         end
     end
 
-    logic [LANES-1:0][1:0] sequencer_copy_index;
-
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
-            lane_copy_index[lane] = sequencer_copy_index[lane];
+            lane_copy_index[lane] = '0;
             if (copier_active && copier_lane == LANE_BITS'(lane)) begin
                 lane_copy_index[lane] = copier_entry[3:2];
+            end else if (state == F3_WRITE) begin
+                lane_copy_index[lane] = (5'(lane) == row - panel_first) ? word_index : row[3:2];
+            end else if (state == F1_WRITE) begin
+                lane_copy_index[lane] = word_index;
             end
             lane_entry_enable[lane] = 1'b0;
             lane_entry_index[lane] = '0;
@@ -1366,8 +1411,6 @@ module solve_engine #(
     logic               cholesky;
 
     assign cholesky = (state == F3_COLUMN_PREPARE) || (state == F3_COLUMN_FILL) || (state == F3_COLUMN_JOBS);
-    logic [4:0]         panel_first;
-    logic [4:0]         panel_last;
     logic [4:0]         lane_row;
 
     assign panel_first = column_base;
@@ -1535,7 +1578,6 @@ module solve_engine #(
         write_address = '0;
         copier_start = 1'b0;
         copier_start_lane = '0;
-        sequencer_copy_index = '0;
 
         case (state)
             F1_ZERO: begin
@@ -1586,15 +1628,11 @@ module solve_engine #(
                 write_issue = 1'b1;
                 write_memory = factor_memory(set_number);
                 write_address = matrix_base(set_number, 1'b1) | {2'd0, 4'(lane_row), word_index};
-                sequencer_copy_index[current_lane] = word_index;
             end
             F3_WRITE: begin
                 write_issue = transpose_needed;
                 write_memory = factor_memory(set_number);
                 write_address = matrix_base(set_number, 1'b0) | {2'd0, row[3:0], word_index};
-                for (int lane = 0; lane < LANES; lane++) begin
-                    sequencer_copy_index[lane] = (5'(lane) == row - panel_first) ? word_index : row[3:2];
-                end
             end
             F2_WAVE, F3_PANEL: begin
                 if (quiet) begin
@@ -1736,8 +1774,6 @@ module solve_engine #(
     // Panel write-back: each row keeps its own entries up to the diagonal and
     // takes the column of L above it from the lanes of the rows below, so the
     // backward solves can load rows instead of columns.
-    logic        transpose_needed;
-    logic [63:0] transpose_word;
 
     always_comb begin
         transpose_needed = ((row >= panel_first) && (word_index <= row[3:2]))
@@ -1745,15 +1781,19 @@ module solve_engine #(
                                && (word_index > row[3:2]));
         transpose_word = '0;
         for (int entry = 0; entry < 4; entry++) begin
-            logic [4:0] position;
-            logic [4:0] source_row;
-            position = {1'b0, word_index, 2'(entry)};
-            if (position <= row) begin
-                source_row = row;
-                transpose_word[16 * entry +: 16] = lane_copy_data[LANE_BITS'(source_row - panel_first)][16 * entry +: 16];
-            end else begin
-                source_row = position;
-                transpose_word[16 * entry +: 16] = lane_copy_data[LANE_BITS'(source_row - panel_first)][16 * row[1:0] +: 16];
+            for (int lane = 0; lane < LANES; lane++) begin
+                if ({1'b0, word_index, 2'(entry)} <= row) begin
+                    if (5'(lane) == row - panel_first) begin
+                        transpose_word[16 * entry +: 16] = lane_copy_data[lane][16 * entry +: 16];
+                    end
+                end else if (5'(lane) == {1'b0, word_index, 2'(entry)} - panel_first) begin
+                    case (row[1:0])
+                        2'd0: transpose_word[16 * entry +: 16] = lane_copy_data[lane][15:0];
+                        2'd1: transpose_word[16 * entry +: 16] = lane_copy_data[lane][31:16];
+                        2'd2: transpose_word[16 * entry +: 16] = lane_copy_data[lane][47:32];
+                        default: transpose_word[16 * entry +: 16] = lane_copy_data[lane][63:48];
+                    endcase
+                end
             end
         end
     end
