@@ -85,7 +85,7 @@ def workload_case():
         return level * bits(generator), level * bits(generator)
 
     return build_case("workload", 14, 7,
-                      lambda s: dict(enable=1, mask=0xFFFF, sigma2=1638),
+                      lambda s: dict(enable=1, mask=0xFFFF, sigma2=1637),
                       delays, lambda s, k: model.SLIP_NONE, amplitude, 30.0)
 
 

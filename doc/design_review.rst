@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements and
+the sign-off limits, by working concrete cases through it. A second review of
+the plan raised six more cases. Each row gives the failing case, its severity,
+what was done about it and the run or check that covers it. Run names are the
+testbench's (``+test=NAME``) unless stated otherwise.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - With delays 0 and 127 in one set, a solve that waits for the whole
+       factorization after the last sample misses the latency limit (15,166
+       cycles with a 2,560-cycle engine).
+     - serious
+     - The factorization runs ahead of the samples; only the solve follows the
+       last sample. Latency is counted per user from its own last sample.
+     - ``workload`` (every set has delays 0 and 127) prints
+       ``latency_cycles``, held by the goal ``bench_latency_cycles``.
+   * - R2
+     - A delay that drifts across the symbol boundary leaves a user with no
+       symbol, or two, in one set, and every later symbol is despread one set
+       off.
+     - serious
+     - ``trk_slip`` (none, skip, extra); the user is inactive for that set,
+       leaves as an erasure, and ``SLIP_COUNT`` counts it.
+     - ``slips`` (skip and extra in mid-stream, bit-exact).
+   * - R3
+     - Choosing the lane count by instance count alone gave engines that miss
+       the throughput or latency goal.
+     - serious
+     - The lane count is the smallest that meets both goals with margin; the
+       instance count is reported beside it.
+     - ``throughput`` and ``workload`` figures in the run table.
+   * - R4
+     - Two Newton steps and the next pivot's update make a 20-cycle pivot loop
+       against 14.
+     - serious
+     - One Newton step from a 192-entry seed table, the pivot normalized in the
+       seed cycle; the loop is 13 cycles (specification, pivot loop).
+     - RTL assertion in ``solve_engine``, active in every run.
+   * - R5
+     - After an even number of commits a core reset requests no copy; after an
+       odd number a ring reset sends the defaults into a running core.
+     - serious
+     - The core asks for a copy by a level after its own reset; a ring reset
+       blocks every copy until the handshake has realigned.
+     - ``core_reset_odd``, ``core_reset_even``, ``ring_reset``.
+   * - R6
+     - Two users with the same code and delay at sigma^2 = 0 give a zero pivot,
+       and the error is carried into every later set.
+     - serious
+     - Pivot floor, saturation of the loading and of L, error flags; zero
+       history after a reset.
+     - ``stress`` (flags 0x09 expected, later sets bit-exact); gate
+       simulation from random starts for the first sets.
+   * - R7
+     - Shifting a 0 through a reset synchronizer clears its domain; a bypass
+       that stays live in func breaks the reset crossing.
+     - serious
+     - ``scan_mode`` bypasses the synchronized resets in shift only; both
+       modes hold ``scan_mode`` and ``scan_en`` by case analysis, and the reset
+       crossing entry is limited to func.
+     - sign-off crossings in both modes; a scan shift simulation (not yet
+       run, see the README).
+   * - R8
+     - sigma^2 was added twice, once by the estimator and once in S.
+     - minor
+     - Added once, by the estimator, to the diagonal of R0.
+     - ``slips`` at two nonzero values of sigma^2.
+   * - R9
+     - A source that never idles overwrote correlation and sample slots still
+       in use.
+     - minor
+     - Interlocks on finished-set counts in the window sequencer
+       (specification, memories and slot rotation).
+     - ``throughput`` (never-idle source, stalling decoder, bit-exact).
+   * - R10
+     - A 16-set delay look-ahead needs 1,792 flops.
+     - minor
+     - Four sets in the delay table, three ahead at line rate.
+     - ``lookahead``.
+   * - R11
+     - The size check allows 1.5 times 60,000 cells.
+     - minor
+     - None needed; the ceiling is twice the planned 30,000 on purpose. The
+       count against 30,000 is reported.
+     - first synthesis count in the run table.
+   * - R12
+     - Row S held 1,967.5 um of macros in a core about 2,050 um wide.
+     - minor
+     - ``u_vector`` moves under ``u_factor1``; the outline is sized from the
+       area after the tree and repair.
+     - ``scripts/check_floorplan.py`` in CI.
+   * - R13
+     - The 512x32 read leaves about 1.1 ns at the slow corner, not 1.3 ns.
+     - minor
+     - Output register stays at the macro pins.
+     - placed timing at the slow corner (run records).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - Four copies of one hard macro on a ring cannot hold different node
+       numbers, so a write to one carrier's mask changes all four.
+     - serious
+     - Static input ``ring_in_node[6:0]``, tied per instance by the chip.
+     - ``ring`` (frames for this node and a modelled second node, forwarded
+       unchanged and in order).
+   * - S2
+     - With the tracking loop four sets ahead, set q + 4 overwrites the delays
+       of set q while the despreader and the estimator still need them.
+     - serious
+     - Set q is accepted only when the despreader has finished q - 4 and the
+       estimator has built q - 3, which reads set q - 4's delays.
+     - ``lookahead`` (bit-exact with tracking as far ahead as allowed).
+   * - S3
+     - The decoder cannot tell a skipped symbol from an extra one and loses its
+       symbol count.
+     - serious
+     - ``soft_slip`` carries the reported slip with every soft symbol; an extra
+       symbol erases both symbols of its set.
+     - ``slips``.
+   * - S4
+     - A mask change reaches the estimator, despreader and output unit in
+       different sets.
+     - serious
+     - The applied configuration is latched with a set when its last tracking
+       transfer is accepted, and every unit uses that copy.
+     - ``slips`` (mask changed for sets 3 to 6, loading at set 6).
+   * - S5
+     - A ring reset in the capture window of a copy can leave a configuration
+       that nobody wrote.
+     - serious
+     - Capture into a shadow register, apply three cycles later only if the
+       ring stayed out of reset, else discard.
+     - unit simulation of ``config_crossing`` with a ring reset in the capture
+       window (not part of the top-level runs); the metastable case itself
+       is not simulated.
+   * - S6
+     - With a stalled decoder the despreader overwrites matched-filter outputs
+       that a later refinement needs.
+     - serious
+     - The despreader starts set q only after the solve of set q - 2, so the
+       sample memories fill and ``smp_ready`` falls.
+     - ``long_stall`` (decoder stalled for over eight symbol periods).
