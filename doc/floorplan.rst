@@ -1,0 +1,178 @@
+Floorplan of mud_top
+====================
+
+The block follows its data flow from south to north. Samples and tracking words enter on the
+west edge into the front band, where they are written to the sample and code stores. The
+despreader and estimator read those stores and feed the compute band, whose lanes work out of
+the factor, vector and correlation stores. Soft outputs leave in the southeast corner, and the
+configuration ring enters in the northwest corner. Each SRAM sits in a row along the band that
+uses it, with its pin edge turned towards that band.
+
+Outline
+-------
+
+The outline is 3:2, with standard cells and macros at 53% of the core. The macros take
+0.838 mm²:
+
+===============================  =====  ===============  ==========
+Macro                            Count  Size (um)        Area (um²)
+===============================  =====  ===============  ==========
+RM_IHPSG13_2P_512x32_c2_bm_bist  2      685.49 x 219.77  301,300
+RM_IHPSG13_1P_256x64_c2_bm_bist  5      784.48 x 118.78  465,903
+RM_IHPSG13_1P_256x48_c2_bm_bist  1      596.48 x 118.78  70,850
+===============================  =====  ===============  ==========
+
+The cell area after the clock tree and repair is taken as the synthesized cell area times 1.3, for
+the scan flops (about 12%) and the tree and repair (15 to 20%), until a tree exists. The netlist
+of the full RTL (eight lanes) has 1.155 mm² of cells, so we plan for 1.501 mm². The core is then
+(0.838 + 1.501) / 0.53 = 4.41 mm², so its height is √(4.41 mm² / 1.5) = 1,715 um, which rounds to
+454 rows of 3.78 um (1,716.12 um), and its width is 1.5 times that, 2,574.24 um or 5,363 sites. The
+outline adds one row and five sites all round (2,579.04 x 1,723.68 um), which keeps the rails and
+Metal5 stripes off the edge.
+
+The cell area is ``CELL_AREA`` in ``flow/config.mk``, and ``make core-size`` gives the figure for
+the current netlist. When the RTL is frozen, that figure is written into ``CELL_AREA`` for the last
+time and the outline no longer moves. Until then it follows the RTL, which is still over the
+planned size (see the run records). The rows are placed from the core's edges, so they keep their
+gaps when the outline changes.
+
+Rows
+----
+
+Coordinates are from the core's lower left corner.
+
+===============  ==============  ===================================================================
+Row or band      y (um)          Content
+===============  ==============  ===================================================================
+Row S            0 to 220        ``u_sample0`` and ``u_sample1`` from the west edge, 40 um apart,
+                                 pins north (MX)
+Front band       220 to 420      sample and code stores' logic, despreader, estimator, soft output
+                                 in the southeast corner
+Rows C and M     420 to 657      west pair: ``u_code`` (R0, pins south) under ``u_factor0``
+                                 (MX, pins north); centre pair, 120 um further east:
+                                 ``u_vector`` (R0) under ``u_factor1`` (MX)
+Compute band     657 to 1,597    lanes around the operand file, pivot unit, engine and window
+                                 sequencers
+Row N            1,597 to 1,716  ``u_corr0`` and ``u_corr1``, 40 um apart, flush with the east
+                                 edge, pins south (R0); ring slave in the northwest corner
+===============  ==============  ===================================================================
+
+No macro is rotated. The SRAMs' supply pins run north to south on Metal4, and only a
+horizontal Metal5 stripe can cross them. A pair in rows C and M stands back to back, so both
+its pin edges face logic.
+
+Every macro has a halo of 20 um in which the rows are cut. The 120 um channel between the west
+and centre pairs and the 885 um channel east of ``u_factor1`` join the front band to the
+compute band. The channel between the pairs, and the 40 um gaps in rows S and N, are covered
+by soft placement blockages, so that global placement leaves them to the router and only
+legalization and repair may use them.
+
+Pins
+----
+
+=================================================  ==============================================
+Ports                                              Edge
+=================================================  ==============================================
+``clk``                                            west, southernmost pin of the front band
+``smp_*``                                          west, front band, above ``clk``
+``trk_*``                                          west, front band, above the samples
+``rst_n``, ``scan_en``, ``scan_mode``,             west, front band, north end
+``scan_in``, ``scan_out``
+``soft_*``                                         east, southeast corner (beside row S)
+``ring_clk``, then ``ring_*``                      north, northwest corner (west of row N)
+=================================================  ==============================================
+
+Signal pins are on Metal2 and Metal3, and signals route on Metal2 to Metal5. TopMetal2 is left
+to the chip.
+
+Clock
+-----
+
+``clk`` enters at the southwest corner and must reach the northeast of the compute band,
+about 4.2 mm of wire away, within 2.7 ns of insertion delay and 0.6 ns of skew. We build a
+trunk on Metal4 and Metal5 at double width and double spacing, east along the front band and
+north through the west channel to the centre of the compute band. The tree builder balances
+the leaves below the trunk's taps, and each SRAM's clock pin hangs on its nearest branch. Only
+the kit's buffers, inverters and clock gates are used. The trunk is not built yet: the flow
+stops at placement.
+
+Power grid
+----------
+
+The grid has three layers:
+
+=========  ==========  ==========  ==========  ===============================================
+Layer      Direction   Width (um)  Pitch (um)  Role
+=========  ==========  ==========  ==========  ===============================================
+Metal1     horizontal  0.44        3.78        rails along the rows
+Metal5     horizontal  2.0         37.8        stripes over the whole core and the SRAMs,
+                                               crossing the SRAMs' Metal4 pins
+TopMetal1  vertical    5.0         100         stripes from edge to edge; the block's supply
+                                               pins
+=========  ==========  ==========  ==========  ===============================================
+
+The pitch is that of one net; VDD and VSS alternate at half the pitch. The rails reach
+TopMetal1 through via stacks where the stripes cross them. A Metal5 stripe over a rail of the
+other net would block that stack, so the Metal5 stripes run in the middle of a row, ten rows
+apart. ``VDD!`` and ``VDDARRAY!`` of the SRAMs go to VDD and ``VSS!`` to VSS.
+
+The widths follow from the sustained workload. Each SRAM takes about 63 pJ for a write and
+50 pJ for a read (typical Liberty), so all eight macros busy in every cycle at 115.2 MHz take
+about 58 mW. We allow 40 mW for the logic and its tree, and size the grid for 100 mW, which is
+90 mA at the slow corner's 1.08 V. Spread over the core that is
+j = 90 mA / 4.41 mm² = 20 nA/um², and we take twice that in dense logic. The static drop must
+stay within 3% of 1.2 V, which is 36 mV, on each rail.
+
+- TopMetal1, fed by the chip only at both ends of a stripe (the worst case): a stripe serves a
+  strip 100 um wide and 1,716 um long, so the drop is
+  j x 100 um x (0.021 Ω / 5 um) x (1,716 um)² / 8 = 3.2 mV. The current at the feed is
+  j x 100 um x 858 um = 1.8 mA, against 75 mA for 5 um at 15 mA/um.
+- Metal1 rails between two TopMetal1 stripes of their net, 100 um apart: a row draws
+  2j x 3.78 um = 0.15 uA/um and the rail has 0.135 Ω / 0.44 um = 0.31 Ω/um, so the drop is
+  0.15 uA/um x 0.31 Ω/um x (100 um)² / 8 = 0.06 mV. Each via stack carries 15 uA, against
+  0.4 mA for one Via1 cut.
+- An SRAM writing in every cycle draws 6.1 mA. About three stripes of each net cross it and
+  eight TopMetal1 stripes feed them, so a Metal5 segment carries 0.13 mA, against 4 mA for
+  2 um at 2 mA/um, and drops under 0.2 mV over its 50 um. The Via4 arrays onto the Metal4 pins
+  (about 200 for each net and macro) carry some 30 uA each.
+
+The sum is under 4 mV on each rail, well inside the 36 mV. The TopMetal1 width is set by the
+chip, which lands its TopMetal2 vias on these pins, more than by the drop. The stripes cover 10%
+of TopMetal1, under its 25% minimum density, so the chip's fill must make up the rest.
+
+Scan
+----
+
+Every flop is swapped for its scan twin once the floorplan stands, before the grid is built.
+After the first global placement the flops are stitched by location into eight chains on
+``clk`` and one on ``ring_clk``, each along a snake through 40 um strips, and cut into equal
+lengths. No chain ends on a synchronizer's first stage. ``scan_en`` reaches the flops and clock
+gates through a buffer tree built by location, with a fanout of 8 at most.
+
+Placement
+---------
+
+Global placement is neither timing- nor routability-driven. After detailed placement the flow
+repairs setup at the slow corner and legalizes again. Hold is left for the clock tree, because
+with ideal clocks the hold misses into the SRAMs are not yet real. The reports folder then holds
+the ten worst setup paths of each group (``3_place_timing.rpt``), one read path for each SRAM
+from its clock pin to the wrapper's output register (``3_place_sram.rpt``), the timer's
+constraint check (``3_place_check_setup.rpt``) and the supply pins left without a net
+(``3_place_supply.rpt``). The last two are empty on a clean run.
+
+Checks
+------
+
+``make check-floorplan`` reads the placed DEF and the settings in ``flow/config.mk`` and fails
+unless the utilization is within the band for placement (43% to 56%, since the tree and repair
+add 7 to 10 points before the final 53%), the outline is 3:2, each macro is in its row at its
+place and orientation, the halos and channels hold, each port is on its edge, signals route on
+Metal1 to Metal5, the supply pins are on TopMetal1 alone, and the scan chains are complete,
+balanced within 10% and on one clock each. The chain check follows buffers and pairs of
+inverters, which timing repair puts on flop outputs, and fails on a link that is inverted.
+
+``make ci-place`` runs synthesis and placement and fails on a constraint that matches nothing,
+in synthesis or in layout, on an unconstrained endpoint, unclocked register or loop, on a macro
+that is rotated, off the manufacturing grid, outside the core or on top of another, and on a
+supply pin without a net. It leaves the floorplan checks above to ``make check-floorplan``,
+since the utilization band moves with the RTL until it is frozen.

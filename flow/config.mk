@@ -1,0 +1,72 @@
+export DESIGN_NAME = mud_top
+export DESIGN_NICKNAME = mud_top
+export PLATFORM = ihp-sg13g2
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../tools/flow.mk
+export OPENROAD_EXE = $(LAYOUT_TOOL)
+export NUM_CORES = $(THREADS)
+
+# Netlist and constraints
+MUD_BUILD ?= $(PROJECT_ROOT)/build/mud_top
+export SYNTH_NETLIST_FILES = $(MUD_BUILD)/synth/mud_top.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+
+# SRAMs
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(foreach sram,$(IHP_SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(IHP_SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(IHP_SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(IHP_SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(IHP_SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# Outline: 3:2, with cells and macros at 53% of the core. CELL_AREA is the cell area after the tree and
+# repair, taken from the synthesized netlist ('make core-size') until a tree exists.
+MACRO_AREA = 838053
+CELL_AREA ?= 1501000
+UTILIZATION = 0.53
+CORE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", int(sqrt(($(MACRO_AREA) + $(CELL_AREA)) / $(UTILIZATION) / 1.5) / 3.78 + 0.5) * 3.78 }')
+CORE_WIDTH := $(shell awk 'BEGIN { printf "%.2f", int(1.5 * $(CORE_HEIGHT) / 0.48 + 0.5) * 0.48 }')
+# A margin of a row and five sites keeps the rails and Metal5 stripes off the outline, where they would become pins.
+MARGIN_X = 2.40
+MARGIN_Y = 3.78
+export CORE_AREA = $(MARGIN_X) $(MARGIN_Y) $(shell awk 'BEGIN { print $(CORE_WIDTH) + $(MARGIN_X), $(CORE_HEIGHT) + $(MARGIN_Y) }')
+export DIE_AREA = 0 0 $(shell awk 'BEGIN { print $(CORE_WIDTH) + 2 * $(MARGIN_X), $(CORE_HEIGHT) + 2 * $(MARGIN_Y) }')
+# At placement the tree and repair are still to come: 7 to 10 points below the final 53%.
+export PLACED_UTILIZATION_BAND = 0.43 0.56
+
+# Floorplan
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/pins.tcl
+export FRONT_BAND = 200
+export MACRO_GAP = 40
+export WEST_CHANNEL = 120
+export MACRO_HALO = 20
+export MACRO_PLACE_HALO = 20 20
+
+# Grid (doc/floorplan.rst derives the sizes). The Metal5 stripes run mid-row, ten rows apart:
+# over a rail they block the rail's via stack to TopMetal1.
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+export PDN_M5_WIDTH = 2.0
+export PDN_M5_PITCH = 37.8
+export PDN_M5_OFFSET = 1.89
+export PDN_TM1_WIDTH = 5.0
+export PDN_TM1_PITCH = 100.0
+export PDN_TM1_OFFSET = 25.0
+
+# Scan
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan.tcl
+export SCAN_CHAINS_CLK = 8
+export SCAN_CHAINS_RING_CLK = 1
+export SCAN_STRIP = 40
+
+# Placement. Timing-driven placement would strip the scan_en tree with the synthesis buffers.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_timing.tcl
+
+# Routing: signals on Metal2 to Metal5
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

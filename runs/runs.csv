@@ -1,0 +1,6 @@
+run,date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,utilization,cells
+001,2026-12-22,7c571dc (working tree),placement,-6.457,-6562.510,-0.683,0.0994,,1403573,0.798,92862
+002,2026-12-22,afdfedd,placement,0.622,0.000,-0.671,0.1000,,1390839,0.505,93391
+003,2026-12-22,afdfedd,"placement (bad inputs, 3 checks failed)",0.738,0.000,-0.674,0.0993,,1397843,0.506,93664
+004,2026-12-22,c19a246,placement,0.752,0.000,-0.670,0.0987,,1389326,0.504,92972
+005,2026-12-22,c19a246 (working tree),placement,0.623,0.000,-0.664,0.0997,,1364563,0.499,90022
