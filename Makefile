@@ -115,3 +115,20 @@ $(UNIT_BUILD)/$(call unit_field,$(1),1)/cells.txt: $(IHP_SYNTH_INPUTS) constrain
 	$$(call synthesis_run,$$(@D),$$(IHP_SYNTH_LIBERTY),$$(IHP_TECH_LEF),$$(IHP_SYNTH_DONT_USE),constraints/unit.sdc,$$(IHP_RTL),$(call unit_field,$(1),2),$(subst $(comma), ,$(call unit_field,$(1),3)))
 endef
 $(foreach unit,$(UNITS),$(eval $(call unit_rule,$(unit))))
+
+# Continuous integration, the README's test command. The sign-off command judges the functional
+# checks and the early constraint checks; the project's placement and floorplan checks follow.
+CI_OUT ?= build/ci
+SKY130_NETLIST = $(SKY130_BUILD)/synth/mud_top.v
+
+.PHONY: ci ci-functional ci-early
+ci: ci-functional ci-place check-floorplan equivalence ci-early
+
+ci-functional:
+	python3 model/make_cases.py $(CI_OUT)/cases > /dev/null
+	diff -r $(CI_OUT)/cases tests/cases
+	signoff run signoff/mud_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/functional
+
+ci-early: $(PLACED_DEF) $(SKY130_NETLIST)
+	signoff run signoff/mud_top.toml --early $(PLACED_DEF) --out $(CI_OUT)/early
+	signoff run signoff/mud_top_sky130.toml --early $(SKY130_NETLIST) --out $(CI_OUT)/early_sky130
