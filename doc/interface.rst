@@ -337,10 +337,9 @@ synchronizers, so a port becomes usable on the third rising edge of its clock
 after the reset input rises. After a core reset no sample or tracking transfer
 is accepted until the ring has answered the core's request for a copy. A ring
 frame that is in the slave when ``ring_rst_n`` falls is lost. A ring reset
-alone does not change the configuration that the core uses, and it sends no
-copy, even if the core is waiting for one, until the next ``COMMIT``, unless
-the core is itself waiting after a core reset, in which case the ring answers
-with its reset values.
+alone does not change the configuration that the core uses and sends no copy.
+If the core is itself waiting for a copy after a core reset, the ring answers
+with its reset values once it is out of reset.
 
 Ordering where requests meet
 ----------------------------

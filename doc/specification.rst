@@ -294,7 +294,8 @@ Memories and slot rotation
      - sets p - 2 to p + 1
    * - ``u_vector``
      - {kind (z, y, xhat, scratch), set mod 4, user}
-     - four sets of each
+     - four sets of each; the last scratch page holds each set's erasure
+       status word (3 bits a user) for eight sets
 
 Four 16-bit entries make a 64-bit word, entry c of a row in word c >> 2. The
 interlocks that keep the slots apart are counts of finished sets compared in
@@ -323,7 +324,10 @@ the window sequencer:
 
 The solve of set p is the last reader of set p - 2's R0 and C, of the factor
 of set p - 2 and of z[p-2]; the next writer of those slots is set p + 2, which
-the rules above hold until that solve has finished.
+the rules above hold until that solve has finished. The status word of set s
+is written when the despreader starts the set and read by the output unit
+after the solve of s + 2; with eight slots, the despreader of set s + 8 (which
+waits for the solve of s + 6) can never overwrite it first.
 
 Resets, start-up and history
 ----------------------------
