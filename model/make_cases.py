@@ -71,11 +71,11 @@ def bits(generator):
 
 def workload_case():
     base = [random.Random(100 + k).randrange(2, 126) for k in range(USERS)]
-    base[0] = 0
-    base[1] = 127
+    base[0] = 127
+    base[15] = 0
 
     def delays(s, k):
-        if k in (0, 1):
+        if k in (0, 15):
             return base[k]
         drift = (s // 3) * (1 if k % 2 else -1)
         return max(0, min(127, base[k] + drift))

@@ -39,6 +39,9 @@ module mud_top_tb;
   localparam int RING_TIMEOUT = 5000;
   localparam int STATUS_SETTLE = 40;
 
+  // Soft output of a symbol at most four symbol periods after its last sample
+  localparam int LATENCY_LIMIT = 15360;
+
   // Ports
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
@@ -508,6 +511,30 @@ module mud_top_tb;
       fail($sformatf("%s (0x%02h) reads %04h, expected %04h", name, address, data, expected));
   endtask
 
+  // Pulses ring_rst_n with no frame in flight and reads one register as the first frame after it.
+  // The read arrives one ring cycle after the port becomes usable, so the slave must still
+  // execute it against the reset values.
+  task automatic ring_reset_first_read(input logic [7:0] address, output logic [15:0] data);
+    int ticket;
+    logic [31:0] answer;
+    @(posedge ring_clk);
+    #7.3;
+    ring_rst_n = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    #11.9;
+    ring_rst_n = 1'b1;
+    mirror_enable = 1'b0;
+    mirror_noise = 16'h0000;
+    mirror_mask = 16'hFFFF;
+    repeat (2) @(posedge ring_clk);
+    #1;
+    ring_issue(frame(NODE, 1'b0, address, 16'h3C5A), ticket);
+    ring_collect(ticket, answer);
+    if (answer[31:16] != {NODE, 1'b0, address})
+      fail($sformatf("first read of 0x%02h after a ring reset came back as %08h", address, answer));
+    data = answer[15:0];
+  endtask
+
   // Expected answer of a frame while the core is idle and the registers are static
   function automatic logic [31:0] static_answer(input logic [31:0] outgoing);
     logic [7:0] address;
@@ -711,7 +738,7 @@ module mud_top_tb;
   endtask
 
   // Figures
-  task automatic report_latency();
+  function automatic int worst_latency();
     int worst;
     int latency;
     int last;
@@ -722,7 +749,19 @@ module mud_top_tb;
       if (latency > worst)
         worst = latency;
     end
-    $display("FIGURE latency_cycles %0d", worst);
+    return worst;
+  endfunction
+
+  task automatic report_latency();
+    $display("FIGURE latency_cycles %0d", worst_latency());
+  endtask
+
+  // Only for runs at line rate with the decoder always ready
+  task automatic check_latency();
+    int worst;
+    worst = worst_latency();
+    if (worst > LATENCY_LIMIT)
+      fail($sformatf("worst latency %0d cycles, over the limit of %0d (four symbol periods)", worst, LATENCY_LIMIT));
   endtask
 
   task automatic report_spacing();
@@ -757,6 +796,8 @@ module mud_top_tb;
     follow_config_changes();
     wait_outputs();
     check_lookahead();
+    if (samples == LINE_RATE && soft_ready_percent == 100)
+      check_latency();
     check_status(16'(case_info[3]), 16'(soft_total / 16));
   endtask
 
@@ -786,6 +827,7 @@ module mud_top_tb;
     poll_on = 1'b0;
     ring_drain();
     check_lookahead();
+    check_latency();
     check_status(16'(case_info[3]), 16'(soft_total / 16));
   endtask
 
@@ -794,6 +836,10 @@ module mud_top_tb;
     logic [31:0] answer;
     logic [15:0] expected [5] = '{16'h0000, 16'h0000, 16'hFFFF, 16'h0000, BLOCK_ID_VALUE};
     logic [7:0] addresses [5] = '{CONTROL, NOISE_LOADING, USER_MASK, COMMIT, BLOCK_ID};
+    logic [6:0] foreign [3] = '{NEXT_NODE, 7'h14, 7'h55};
+    logic [31:0] frames [$];
+    logic [15:0] value;
+    int sets_before;
     load_case("workload");
     power_up();
     configure(0);
@@ -825,8 +871,30 @@ module mud_top_tb;
     ring_write(USER_MASK, 16'h0F0F);
     ring_check(NOISE_LOADING, 16'h7FFF, "NOISE_LOADING");
     ring_check(USER_MASK, 16'h0F0F, "USER_MASK");
+
+    // COMMIT writes for other nodes copy nothing here, so the outputs stay bit exact.
+    frames.delete();
+    foreach (foreign[index]) begin
+      frames.push_back(frame(foreign[index], 1'b1, COMMIT, 16'h0001));
+      frames.push_back(frame(NODE, 1'b0, COMMIT, 16'hFFFF));
+    end
+    ring_burst(frames, "COMMIT for other nodes");
+
+    // A second ring reset with the first read late, then SET_COUNT refreshed from the core
+    ring_reset_first_read(SET_COUNT, value);
+    if (value != 16'h0000)
+      fail($sformatf("first read of SET_COUNT (0x08) after a ring reset returned %04h, expected the reset value 0000",
+                     value));
+    repeat (STATUS_SETTLE) @(posedge ring_clk);
+    sets_before = soft_next / 16;
+    repeat (12) @(posedge ring_clk);
+    ring_read(SET_COUNT, value);
+    if (int'(value) < sets_before || int'(value) > soft_next / 16)
+      fail($sformatf("SET_COUNT (0x08) reads %0d after a ring reset, but %0d to %0d sets left in the last 12 ring cycles",
+                     value, sets_before, soft_next / 16));
     wait_outputs();
     check_lookahead();
+    check_latency();
     check_status(16'(case_info[3]), 16'(soft_total / 16));
   endtask
 
@@ -922,6 +990,8 @@ module mud_top_tb;
       frames.push_back(frame(others[index], 1'b1, CONTROL, 16'h0000));
       frames.push_back(frame(NODE, 1'b0, NOISE_LOADING, 16'h0000));
       frames.push_back(frame(others[index], 1'b0, USER_MASK, 16'hBEEF));
+      frames.push_back(frame(others[index], 1'b1, COMMIT, 16'h0001));
+      frames.push_back(frame(NODE, 1'b0, COMMIT, 16'h0000));
     end
     frames.push_back(frame(NODE, 1'b0, CONTROL, 16'h0000));
     ring_burst(frames, "frames for other nodes");
@@ -1000,6 +1070,16 @@ module mud_top_tb;
     repeat (STATUS_SETTLE) @(posedge ring_clk);
     ring_check(ERROR_FLAGS, TRACK_ORDER, "ERROR_FLAGS");
     ring_check(SLIP_COUNT, 16'd2, "SLIP_COUNT");
+
+    // A ring reset clears the status until the core refreshes it
+    ring_reset_first_read(ERROR_FLAGS, value);
+    if (value != 16'h0000)
+      fail($sformatf("first read of ERROR_FLAGS (0x09) after a ring reset returned %04h, expected the reset value 0000",
+                     value));
+    repeat (STATUS_SETTLE) @(posedge ring_clk);
+    ring_check(ERROR_FLAGS, TRACK_ORDER, "ERROR_FLAGS");
+    ring_check(SLIP_COUNT, 16'd2, "SLIP_COUNT");
+    ring_check(USER_MASK, 16'hFFFF, "USER_MASK");
 
     // A core reset clears the status
     track_on = 1'b0;
