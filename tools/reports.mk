@@ -1,0 +1,22 @@
+# Layout tool sessions outside the flow: clock report and layout picture
+
+# Fast corner, for the layout tool's own sessions
+IHP_FAST_LIBERTY := $(IHP_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach sram,$(IHP_SRAMS),$(IHP_REF)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+
+# Clock report, a laypnr session on a saved stage: $(1) database (its SDC and, if there is one,
+# its SPEF lie beside it), $(2) report, $(3) insertion delay bound, $(4) skew bound, both in ns
+clock_report = CLOCK_NAME=clk CLOCK_DB=$(1) CLOCK_SDC=$(basename $(1)).sdc CLOCK_SPEF="$(wildcard $(basename $(1)).spef)" \
+  CLOCK_REPORT=$(2) CLOCK_MAX_INSERTION=$(3) CLOCK_MAX_SKEW=$(4) \
+  CLOCK_SLOW_LIBERTY="$(IHP_SYNTH_LIBERTY)" CLOCK_FAST_LIBERTY="$(IHP_FAST_LIBERTY)" \
+  CLOCK_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+  $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(PROJECT_ROOT)/scripts/clock_report.tcl > $(2).log 2>&1; \
+  status=$$?; cat $(2) 2>/dev/null || tail -20 $(2).log; exit $$status
+
+# Picture of a layout. laypnr draws none, so openroad reads the DEF and saves the image offscreen.
+PICTURE_TOOL := openroad
+layout_picture = PICTURE_DEF=$(1) PICTURE_FILE=$(2) PICTURE_WIDTH=900 \
+  PICTURE_LEF="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach sram,$(IHP_SRAMS),$(IHP_REF)/sg13g2_sram/lef/$(sram).lef)" \
+  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -threads $(THREADS) -no_splash -exit \
+  $(PROJECT_ROOT)/scripts/layout_picture.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
