@@ -1,4 +1,4 @@
-# mud_top: synthesis and layout through placement
+# mud_top: synthesis, layout and sign-off
 
 DESIGN_JSON ?= designs/mud_top.json
 SKY130_JSON ?= designs/mud_top_sky130.json
@@ -10,8 +10,11 @@ FLOW_LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/mud_top/base
 FLOW_REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/mud_top/base
 PLACED_DEF := $(FLOW_DIR)/mud_top_placed.def
 FUNC_SDC ?= constraints/func.sdc
+FLOW_SDC ?= constraints/flow.sdc
 
 include tools/flow.mk
+include tools/reports.mk
+include tools/checks.mk
 
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -22,8 +25,8 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: all synth synth-sky130 place ci-place check-floorplan core-size FORCE
-all: place
+.PHONY: all synth synth-sky130 place cts grt route gds clock-report picture signoff ci-place check-floorplan core-size FORCE
+all: gds
 
 # Synthesis, IHP
 IHP_RTL = $(call rtl_files,$(DESIGN_JSON))
@@ -52,8 +55,10 @@ $(SKY130_BUILD)/synth/mud_top.v: $(SKY130_BUILD)/synth/inputs.sha
 	@grep -E "FLOW-040|^cells|^area" $(@D)/synth.log
 
 # Floorplan, grid, scan and placement: every stage is redone when any input changes
-LAYOUT_INPUTS = $(BUILD)/synth/mud_top.v $(FUNC_SDC) flow/config.mk flow/floorplan.tcl \
-  flow/pins.tcl flow/pdn.tcl flow/scan.tcl flow/place_timing.tcl tools/flow.mk
+LAYOUT_INPUTS = $(BUILD)/synth/mud_top.v $(FUNC_SDC) $(FLOW_SDC) flow/config.mk flow/tracks.tcl \
+  flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl flow/place_timing.tcl tools/flow.mk
+# The layout reads the flow's SDC, which takes the functional one from MUD_FUNC_SDC
+LAYOUT_VARIABLES = MUD_BUILD=$(abspath $(BUILD)) MUD_FUNC_SDC=$(abspath $(FUNC_SDC))
 
 place: $(PLACED_DEF)
 
@@ -64,10 +69,73 @@ $(PLACED_DEF): $(FLOW_DIR)/inputs.sha
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects
 	mkdir -p $(FLOW_RESULTS)
 	cp $(BUILD)/synth/mud_top.v $(FLOW_RESULTS)/1_2_yosys.v
-	cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
-	$(call layout_flow,$(FLOW_DIR),$(FLOW_RESULTS),MUD_BUILD=$(abspath $(BUILD)) place)
-	$(call layout_flow,$(FLOW_DIR),$(FLOW_RESULTS),MUD_BUILD=$(abspath $(BUILD)) 3_place.odb.def)
+	echo "source $(abspath $(FLOW_SDC))" > $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(call layout_flow,$(FLOW_DIR),$(FLOW_RESULTS),$(LAYOUT_VARIABLES) place)
+	$(call layout_flow,$(FLOW_DIR),$(FLOW_RESULTS),$(LAYOUT_VARIABLES) 3_place.odb.def)
 	cp $(FLOW_RESULTS)/3_place.odb.def $@
+
+# Later stages: each restarts from the database of the stage before it, and is redone when its
+# own settings change or that database is newer
+CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
+GRT_ODB := $(FLOW_RESULTS)/5_1_grt.odb
+ROUTED_ODB := $(FLOW_RESULTS)/5_route.odb
+FINAL_DEF := $(FLOW_RESULTS)/6_final.def
+FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
+
+cts: $(CTS_ODB)
+grt: $(GRT_ODB)
+route: $(FINAL_DEF)
+gds: $(FINAL_GDS)
+
+$(FLOW_DIR)/cts.sha: FORCE
+	$(call update_stamp,flow/cts.mk flow/clock_tree.tcl,)
+
+$(CTS_ODB): $(FLOW_DIR)/cts.sha $(PLACED_DEF)
+	$(call layout_flow,$(FLOW_DIR),$(FLOW_RESULTS),$(LAYOUT_VARIABLES) do-cts)
+
+$(FLOW_DIR)/grt.sha: FORCE
+	$(call update_stamp,flow/global_route.mk flow/global_route.tcl flow/antennas.tcl,)
+
+$(GRT_ODB): $(FLOW_DIR)/grt.sha $(CTS_ODB)
+	$(call layout_flow,$(FLOW_DIR),$(FLOW_RESULTS),$(LAYOUT_VARIABLES) do-grt)
+
+$(FLOW_DIR)/route.sha: FORCE
+	$(call update_stamp,flow/detail_route.mk,)
+
+$(ROUTED_ODB): $(FLOW_DIR)/route.sha $(GRT_ODB)
+	$(call layout_flow,$(FLOW_DIR),$(FLOW_RESULTS),$(LAYOUT_VARIABLES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Final database, DEF, netlist and extraction for sign-off
+$(FINAL_DEF): $(ROUTED_ODB)
+	$(call layout_flow,$(FLOW_DIR),$(FLOW_RESULTS),$(LAYOUT_VARIABLES) do-finish)
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(call layout_flow,$(FLOW_DIR),$(FLOW_RESULTS),$(LAYOUT_VARIABLES) do-gds)
+
+# Insertion delay and skew of clk at the slow corner, over every register and macro clock pin.
+# CLOCK_DB picks the database; the routed one is read with its extracted parasitics.
+CLOCK_MAX_INSERTION ?= 2.7
+CLOCK_MAX_SKEW ?= 0.6
+CLOCK_DB ?= $(CTS_ODB)
+CLOCK_REPORT ?= $(FLOW_REPORTS)/clock_$(basename $(notdir $(CLOCK_DB))).rpt
+clock-report:
+	$(call clock_report,$(CLOCK_DB),$(CLOCK_REPORT),$(CLOCK_MAX_INSERTION),$(CLOCK_MAX_SKEW))
+
+# Picture of the routed layout for the documents
+picture: doc/layout.png
+doc/layout.png: $(FINAL_DEF) scripts/layout_picture.tcl
+	$(call layout_picture,$(FINAL_DEF),$@)
+
+# Sign-off: every level from a clean build to GDS, the project's own checks, then both configurations
+SIGNOFF_OUT ?= build/signoff
+signoff: $(FINAL_GDS) synth-sky130
+	status=0; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	signoff run signoff/mud_top.toml --out $(SIGNOFF_OUT)/mud_top || status=1; \
+	signoff run signoff/mud_top_sky130.toml --out $(SIGNOFF_OUT)/mud_top_sky130 || status=1; \
+	exit $$status
 
 # CI: synthesis and placement, failing on a constraint that matches nothing, an unconstrained
 # endpoint, an illegal macro or a supply pin without a net
@@ -132,3 +200,89 @@ ci-functional:
 ci-early: $(PLACED_DEF) $(SKY130_NETLIST)
 	signoff run signoff/mud_top.toml --early $(PLACED_DEF) --out $(CI_OUT)/early
 	signoff run signoff/mud_top_sky130.toml --early $(SKY130_NETLIST) --out $(CI_OUT)/early_sky130
+
+# Own checks, each writing under build/checks. They read the layout and the netlists in place
+# and never rebuild them, since those belong to other targets.
+CHECKS ?= build/checks
+design_period = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(1))
+# $(1) log, $(2) its lines to show, $(3) the line of a pass; runs right after the command it judges
+check_verdict = status=$$?; grep -E "$(2)" $(1) | tail -14; test $$status -eq 0 && grep -q "$(3)" $(1)
+
+.PHONY: own-checks reset-check scan-check gate-compare current-check
+own-checks: reset-check scan-check gate-compare current-check
+
+# IHP cell models from the typical Liberty, for the netlist simulations. read_liberty leaves out
+# the clock gates, whose model is tests/models/sg13g2_slgcp_1.v.
+IHP_MODEL_LIBERTY := $(IHP_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+IHP_CELL_MODELS := $(CHECKS)/models/ihp_cells.v
+IHP_NETLIST_MODELS = $(IHP_CELL_MODELS) tests/models/sg13g2_slgcp_1.v $(IHP_SRAM_VERILOG)
+
+$(IHP_CELL_MODELS):
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $(IHP_MODEL_LIBERTY); write_verilog -noattr $@"
+
+# Reset from X: the RTL in four states. RESET_BAD=1 runs it on a copy of soft_output.sv whose
+# soft_valid has lost its reset, which must fail.
+RESET_DIR = $(CHECKS)/reset
+RESET_RTL = $(if $(RESET_BAD),$(IHP_RTL:rtl/soft_output.sv=$(RESET_DIR)/soft_output_bad.sv),$(IHP_RTL))
+
+reset-check:
+	mkdir -p $(RESET_DIR)
+	$(if $(RESET_BAD),sed '/if (!reset_n) begin/$(comma)/end else begin/{/soft_valid <= 1.b0;/d}' \
+	  rtl/soft_output.sv > $(RESET_DIR)/soft_output_bad.sv && ! cmp -s rtl/soft_output.sv $(RESET_DIR)/soft_output_bad.sv)
+	$(call four_state_sim,reset_check_tb,$(RESET_RTL) tests/reset_check_tb.sv,$(RESET_DIR)/reset_check.log); \
+	  $(call check_verdict,$(RESET_DIR)/reset_check.log,RESET CHECK|ERROR|rror:,RESET CHECK PASS)
+
+# Scan shift through every chain of the placed, stitched netlist. The chains are traced in the
+# netlist and their lengths compared with the stitching lines of the placement log.
+# SCAN_CUT=CHAIN:POSITION simulates a copy with that flop's scan input tied low, which must fail.
+SCAN_DIR = $(CHECKS)/scan
+SCAN_DEF ?= $(PLACED_DEF)
+SCAN_LOG ?= $(FLOW_LOGS)/3_1_place_gp_skip_io.log
+SCAN_NETLIST = $(SCAN_DIR)/$(if $(SCAN_CUT),placed_cut,placed).v
+
+scan-check: $(IHP_CELL_MODELS)
+	mkdir -p $(SCAN_DIR)
+	cp $(SCAN_DEF) $(SCAN_DIR)/placed.def
+	cp $(SCAN_LOG) $(SCAN_DIR)/stitch.log
+	$(call def_netlist,$(SCAN_DIR)/placed.def,$(SCAN_DIR)/placed.v)
+	python3 scripts/scan_chains.py $(SCAN_DIR)/placed.v --stitch-log $(SCAN_DIR)/stitch.log \
+	  --plusargs $(SCAN_DIR)/lengths.txt $(if $(SCAN_CUT),--cut $(SCAN_CUT) --cut-out $(SCAN_DIR)/placed_cut.v)
+	$(call netlist_build,$(SCAN_DIR)/sim,scan_check_tb,$(IHP_NETLIST_MODELS) $(SCAN_NETLIST) tests/scan_check_tb.sv)
+	$(call netlist_run,$(SCAN_DIR)/sim,$$(cat $(SCAN_DIR)/lengths.txt)) > $(SCAN_DIR)/scan_check.log; \
+	  $(call check_verdict,$(SCAN_DIR)/scan_check.log,^chain|SCAN CHECK|^exit,SCAN CHECK PASS)
+	grep -q "^exit 0" $(SCAN_DIR)/scan_check.log
+
+# The workload run on the sky130 and the IHP synthesized netlists, each at its design's clk period,
+# and their soft outputs compared line by line. GATE_BAD=1 compares against a copy of the IHP run
+# with one soft value changed, which must fail.
+GATE_DIR = $(CHECKS)/gate
+GATE_SKY130 ?= $(SKY130_BUILD)/synth/mud_top.v
+GATE_IHP ?= $(BUILD)/synth/mud_top.v
+GATE_BENCH = tb/mud_ring_node.sv tb/mud_top_tb.sv tests/soft_trace.sv
+SKY130_NETLIST_MODELS = $(SKY130_REF)/sky130_fd_sc_hd/verilog/primitives.v $(SKY130_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+  $(SKY130_REF)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+  $(SKY130_REF)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+
+gate-compare: $(IHP_CELL_MODELS)
+	mkdir -p $(GATE_DIR)
+	cp $(GATE_SKY130) $(GATE_DIR)/sky130.v
+	cp $(GATE_IHP) $(GATE_DIR)/ihp.v
+	$(call netlist_build,$(GATE_DIR)/sky130,mud_top_tb,$(SKY130_NETLIST_MODELS) $(GATE_DIR)/sky130.v $(GATE_BENCH))
+	$(call netlist_build,$(GATE_DIR)/ihp,mud_top_tb,$(IHP_NETLIST_MODELS) $(GATE_DIR)/ihp.v $(GATE_BENCH))
+	@# The sky130 SRAM models print every access, which is filtered out here.
+	$(call netlist_run,$(GATE_DIR)/sky130,+test=workload +period_ns=$(call design_period,$(SKY130_JSON))) \
+	  | grep -v -e " Reading " -e " Writing " > $(GATE_DIR)/sky130.log
+	$(call netlist_run,$(GATE_DIR)/ihp,+test=workload +period_ns=$(call design_period,$(DESIGN_JSON))) > $(GATE_DIR)/ihp.log
+	$(if $(GATE_BAD),awk '/^SOFT 5 / { $$8 = ($$8 == "0000" ? "0001" : "0000") } { print }' \
+	  $(GATE_DIR)/ihp.log > $(GATE_DIR)/ihp_bad.log)
+	python3 scripts/compare_soft.py $(GATE_DIR)/sky130.log $(GATE_DIR)/ihp$(if $(GATE_BAD),_bad).log
+
+# Current density of the supply grid, from the sign-off run's IR tables
+CURRENT_IR ?= build/signoff_full/ir
+CURRENT_DEF ?= $(FINAL_DEF)
+CURRENT_NETS ?= VDD VSS
+
+current-check:
+	python3 scripts/current_check.py --ir $(CURRENT_IR) --nets $(CURRENT_NETS) \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --def $(CURRENT_DEF)

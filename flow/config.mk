@@ -9,7 +9,11 @@ export NUM_CORES = $(THREADS)
 # Netlist and constraints
 MUD_BUILD ?= $(PROJECT_ROOT)/build/mud_top
 export SYNTH_NETLIST_FILES = $(MUD_BUILD)/synth/mud_top.v
-export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+# The flow's SDC leaves scan_en free. Hooks after the floorplan find it under a name of their own,
+# since the flow drops SDC_FILE after synthesis.
+export SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
+export MUD_FLOW_SDC := $(SDC_FILE)
+export MUD_FUNC_SDC ?= $(PROJECT_ROOT)/constraints/func.sdc
 
 # SRAMs
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -36,6 +40,7 @@ export DIE_AREA = 0 0 $(shell awk 'BEGIN { print $(CORE_WIDTH) + 2 * $(MARGIN_X)
 export PLACED_UTILIZATION_BAND = 0.43 0.56
 
 # Floorplan
+export MAKE_TRACKS = $(PROJECT_ROOT)/flow/tracks.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/pins.tcl
 export FRONT_BAND = 200
@@ -70,3 +75,8 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_timing.tcl
 # Routing: signals on Metal2 to Metal5
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Later stages keep their settings apart, so that each stamp follows its own
+include $(PROJECT_ROOT)/flow/cts.mk
+include $(PROJECT_ROOT)/flow/global_route.mk
+include $(PROJECT_ROOT)/flow/detail_route.mk

@@ -1,0 +1,15 @@
+# Clock tree and the repair behind it
+
+# Liberty's fanout limit of 8 binds the tree too. The tree builder trades skew for slack
+# unless -max_skew bounds it; 0.35 ns leaves room for routing under the 0.6 ns budget.
+# It builds without rules, because repair behind a ruled tree has stopped on ODB-0445;
+# flow/clock_tree.tcl rules the trunk once repair is done.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -distance_between_buffers 200 -max_skew 0.35 -apply_ndr none
+
+# Port budgets follow the tree, so the SDC is read again behind it before setup and hold repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/clock_tree.tcl
+
+# Hold into the SRAMs needed a margin of 0.1 ns at sign-off
+export HOLD_SLACK_MARGIN = 0.1
