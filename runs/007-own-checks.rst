@@ -14,10 +14,9 @@ Results
 Target             Input                                                Result       Time    Bad input
 =================  ===================================================  ===========  ======  ============
 ``reset-check``    RTL, four states from X                              pass         5 s     failed
-``scan-check``     placed, stitched IHP netlist (``mud_top_placed.def``  pass         13 s    failed
-                   of 06:59)
+``scan-check``     placed, stitched IHP netlist of 06:59                pass         13 s    failed
 ``gate-compare``   sky130 and IHP synthesized netlists, workload run    pass         76 s    failed
-``current-check``  hand-made tables in ``tests/cases/current``          see below    1 s     failed
+``current-check``  hand-made tables in ``tests/cases/current``          not run      1 s     failed
 =================  ===================================================  ===========  ======  ============
 
 Reset
