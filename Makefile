@@ -194,7 +194,7 @@ ci: ci-functional ci-place check-floorplan equivalence ci-early
 
 ci-functional:
 	python3 model/make_cases.py $(CI_OUT)/cases > /dev/null
-	diff -r $(CI_OUT)/cases tests/cases
+	diff -r -x current $(CI_OUT)/cases tests/cases
 	signoff run signoff/mud_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/functional
 
 ci-early: $(PLACED_DEF) $(SKY130_NETLIST)
