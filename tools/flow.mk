@@ -8,11 +8,14 @@ comma := ,
 GATESYN := gatesyn
 LAYOUT_TOOL := /usr/local/bin/laypnr
 
-# IHP views for synthesis: slow corner, standard cells before the SRAMs
+# IHP views for synthesis: slow corner, standard cells before the SRAMs. The standard cells' Liberty
+# is the flow platform's release (0.1.3), which the layout and sign-off time with. The kit's libs.ref
+# holds 0.1.4, whose tables differ: on one placement the clock tree read 3.72 ns there and 2.71 here.
 IHP_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+IHP_CELL_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 IHP_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 IHP_TECH_LEF := $(IHP_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
-IHP_SYNTH_LIBERTY := $(IHP_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+IHP_SYNTH_LIBERTY := $(IHP_CELL_LIBERTY)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach sram,$(IHP_SRAMS),$(IHP_REF)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 # Scan flops come in at the floorplan. The RTL's clock gates are instantiated, so gatesyn keeps them.
 IHP_SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2

@@ -1,7 +1,7 @@
 # Layout tool sessions outside the flow: clock report and layout picture
 
 # Fast corner, for the layout tool's own sessions
-IHP_FAST_LIBERTY := $(IHP_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+IHP_FAST_LIBERTY := $(IHP_CELL_LIBERTY)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach sram,$(IHP_SRAMS),$(IHP_REF)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 
 # Clock report, a laypnr session on a saved stage: $(1) database (its SDC and, if there is one,
