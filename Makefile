@@ -213,7 +213,7 @@ own-checks: reset-check scan-check gate-compare current-check
 
 # IHP cell models from the typical Liberty, for the netlist simulations. read_liberty leaves out
 # the clock gates, whose model is tests/models/sg13g2_slgcp_1.v.
-IHP_MODEL_LIBERTY := $(IHP_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+IHP_MODEL_LIBERTY := $(IHP_CELL_LIBERTY)/sg13g2_stdcell_typ_1p20V_25C.lib
 IHP_CELL_MODELS := $(CHECKS)/models/ihp_cells.v
 IHP_NETLIST_MODELS = $(IHP_CELL_MODELS) tests/models/sg13g2_slgcp_1.v $(IHP_SRAM_VERILOG)
 
