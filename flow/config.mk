@@ -45,6 +45,7 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/pins.tcl
 export FRONT_BAND = 200
 export MACRO_GAP = 40
+export PAIR_GAP = 3.78
 export WEST_CHANNEL = 120
 export MACRO_HALO = 20
 export MACRO_PLACE_HALO = 20 20

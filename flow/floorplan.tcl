@@ -58,9 +58,11 @@ place_row_macro $sample0 $core_left $core_bottom MX
 set sample1_left [snap [expr {$core_left + $sample_width + $::env(MACRO_GAP)}] $site_width]
 place_row_macro $sample1 $sample1_left $core_bottom MX
 
-# Rows C and M: two back-to-back pairs above the front band, lower macro pins south, upper pins north
+# Rows C and M: two back-to-back pairs above the front band, lower macro pins south, upper pins north.
+# A row stays free between the two macros of a pair. The 256x48 and 256x64 macros place their
+# Metal4 supply pins at different x, so abutting edges short VDD to VSS.
 set pair_bottom [snap [expr {$row_s_top + $::env(FRONT_BAND)}] $row_height]
-set pair_middle [expr {$pair_bottom + $wide_height}]
+set pair_middle [expr {$pair_bottom + $wide_height + $::env(PAIR_GAP)}]
 set pair_top [expr {$pair_middle + $wide_height}]
 place_row_macro $code $core_left $pair_bottom R0
 place_row_macro $factor0 $core_left $pair_middle MX

@@ -167,7 +167,8 @@ def check_macros(layout, sizes, settings, checker, macros):
     wide_width, wide_height = sizes[PLAN[2][1]]
     row_height = layout.row_height or 3.78
     pair_bottom = bottom + sample_height + float(settings["FRONT_BAND"])
-    row_bottom = {"S": bottom, "C": pair_bottom, "M": pair_bottom + wide_height, "N": top - wide_height}
+    pair_gap = float(settings["PAIR_GAP"])
+    row_bottom = {"S": bottom, "C": pair_bottom, "M": pair_bottom + wide_height + pair_gap, "N": top - wide_height}
     gap = float(settings["MACRO_GAP"])
     centre_left = left + wide_width + float(settings["WEST_CHANNEL"])
     corr1_left = right - wide_width
@@ -191,6 +192,11 @@ def check_macros(layout, sizes, settings, checker, macros):
                       "x %.2f, planned %s" % (box[0], planned_left[wrapper]))
         checker.check("macro %s orientation %s, not rotated" % (wrapper, orientation), placed == orientation,
                       "placed %s" % placed)
+    for lower, upper in (("u_code", "u_factor0"), ("u_vector", "u_factor1")):
+        if lower in macros and upper in macros:
+            space = macro_box(layout, sizes, macros[upper])[1] - macro_box(layout, sizes, macros[lower])[3]
+            checker.check("pair %s and %s a row apart" % (lower, upper), space >= pair_gap - 0.005,
+                          "%.2f um between them, %.2f planned" % (space, pair_gap))
 
 
 def check_keepouts(layout, sizes, settings, checker, macros):
