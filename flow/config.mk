@@ -67,6 +67,9 @@ export SCAN_CHAINS_CLK = 8
 export SCAN_CHAINS_RING_CLK = 1
 export SCAN_STRIP = 40
 
+# Wire values by corner, as sign-off extracts them, for every estimate
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/rc_corners.tcl
+
 # Placement. Timing-driven placement would strip the scan_en tree with the synthesis buffers.
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0

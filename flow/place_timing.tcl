@@ -1,5 +1,8 @@
 # Setup repair at placement, then the placement reports
 
+# The detailed placement step reads the platform's wire values again
+source [file join [file dirname [info script]] rc_corners.tcl]
+
 # Hold waits for the clock tree: with ideal clocks the SRAMs' hold misses are not yet real.
 repair_timing -setup -repair_tns 100
 detailed_placement
