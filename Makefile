@@ -56,7 +56,7 @@ $(SKY130_BUILD)/synth/mud_top.v: $(SKY130_BUILD)/synth/inputs.sha
 
 # Floorplan, grid, scan and placement: every stage is redone when any input changes
 LAYOUT_INPUTS = $(BUILD)/synth/mud_top.v $(FUNC_SDC) $(FLOW_SDC) flow/config.mk flow/tracks.tcl \
-  flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl flow/place_timing.tcl tools/flow.mk
+  flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl flow/place_timing.tcl flow/rc_corners.tcl tools/flow.mk
 # The layout reads the flow's SDC, which takes the functional one from MUD_FUNC_SDC
 LAYOUT_VARIABLES = MUD_BUILD=$(abspath $(BUILD)) MUD_FUNC_SDC=$(abspath $(FUNC_SDC))
 
@@ -88,13 +88,13 @@ route: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
 $(FLOW_DIR)/cts.sha: FORCE
-	$(call update_stamp,flow/cts.mk flow/clock_tree.tcl,)
+	$(call update_stamp,flow/cts.mk flow/clock_tree.tcl flow/rc_corners.tcl,)
 
 $(CTS_ODB): $(FLOW_DIR)/cts.sha $(PLACED_DEF)
 	$(call layout_flow,$(FLOW_DIR),$(FLOW_RESULTS),$(LAYOUT_VARIABLES) do-cts)
 
 $(FLOW_DIR)/grt.sha: FORCE
-	$(call update_stamp,flow/global_route.mk flow/global_route.tcl flow/antennas.tcl,)
+	$(call update_stamp,flow/global_route.mk flow/global_route.tcl flow/antennas.tcl flow/rc_corners.tcl,)
 
 $(GRT_ODB): $(FLOW_DIR)/grt.sha $(CTS_ODB)
 	$(call layout_flow,$(FLOW_DIR),$(FLOW_RESULTS),$(LAYOUT_VARIABLES) do-grt)
@@ -112,6 +112,34 @@ $(FINAL_DEF): $(ROUTED_ODB)
 $(FINAL_GDS): $(FINAL_DEF)
 	$(call layout_flow,$(FLOW_DIR),$(FLOW_RESULTS),$(LAYOUT_VARIABLES) do-gds)
 
+# ECO: timing repair of the routed block against sign-off's own extraction of it. Sign-off's
+# timing run fails while slack is missed, so only its parasitics are required of it.
+ECO_RESULTS := $(abspath $(FLOW_DIR))/results/ihp-sg13g2/mud_top/eco
+ECO_SPEF_DIR := $(BUILD)/eco/signoff_before/parasitics
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN ?= 0.05
+ECO_VARIABLES = $(LAYOUT_VARIABLES) FLOW_VARIANT=eco ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+ECO_DEF := $(ECO_RESULTS)/6_final.def
+ECO_GDS := $(ECO_RESULTS)/6_final.gds
+
+.PHONY: eco
+eco: $(ECO_GDS)
+
+$(ECO_SPEF_DIR)/slow_1p08V_125C.spef: $(FINAL_GDS)
+	signoff run signoff/mud_top.toml --only slack -D variant=base --out $(BUILD)/eco/signoff_before; test $$? -le 1
+	test -s $@ && test -s $(@D)/fast_1p32V_m40C.spef
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_SPEF_DIR)/slow_1p08V_125C.spef flow/eco.tcl
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
+	$(call layout_flow,$(FLOW_DIR),$(FLOW_RESULTS),$(ECO_VARIABLES) RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run)
+	test -s $@
+
+$(ECO_GDS): $(ECO_RESULTS)/6_1_fill.odb
+	$(call layout_flow,$(FLOW_DIR),$(FLOW_RESULTS),$(ECO_VARIABLES) do-6_report do-gds)
+
 # Insertion delay and skew of clk at the slow corner, over every register and macro clock pin.
 # CLOCK_DB picks the database; the routed one is read with its extracted parasitics.
 CLOCK_MAX_INSERTION ?= 2.7
@@ -123,17 +151,22 @@ clock-report:
 
 # Picture of the routed layout for the documents
 picture: doc/layout.png
-doc/layout.png: $(FINAL_DEF) scripts/layout_picture.tcl
-	$(call layout_picture,$(FINAL_DEF),$@)
+doc/layout.png: $(ECO_DEF) scripts/layout_picture.tcl
+	$(call layout_picture,$(ECO_DEF),$@)
 
-# Sign-off: every level from a clean build to GDS, the project's own checks, then both configurations
+# Sign-off: every level from a clean build to GDS, the project's own checks, then both configurations.
+# The current-density check reads the IR tables of the sign-off run, so it comes last.
 SIGNOFF_OUT ?= build/signoff
-signoff: $(FINAL_GDS) synth-sky130
+signoff: $(ECO_GDS) synth-sky130
 	status=0; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
-	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory reset-check || status=1; \
+	$(MAKE) --no-print-directory scan-check SCAN_DEF=$(ECO_DEF) || status=1; \
+	$(MAKE) --no-print-directory gate-compare || status=1; \
 	signoff run signoff/mud_top.toml --out $(SIGNOFF_OUT)/mud_top || status=1; \
+	$(MAKE) --no-print-directory current-check CURRENT_IR=$(SIGNOFF_OUT)/mud_top/ir || status=1; \
 	signoff run signoff/mud_top_sky130.toml --out $(SIGNOFF_OUT)/mud_top_sky130 || status=1; \
 	exit $$status
 
@@ -279,8 +312,8 @@ gate-compare: $(IHP_CELL_MODELS)
 	python3 scripts/compare_soft.py $(GATE_DIR)/sky130.log $(GATE_DIR)/ihp$(if $(GATE_BAD),_bad).log
 
 # Current density of the supply grid, from the sign-off run's IR tables
-CURRENT_IR ?= build/signoff_full/ir
-CURRENT_DEF ?= $(FINAL_DEF)
+CURRENT_IR ?= build/signoff/mud_top/ir
+CURRENT_DEF ?= $(ECO_DEF)
 CURRENT_NETS ?= VDD VSS
 
 current-check:

@@ -3,10 +3,15 @@ include = "signoff/mud_top.limits.toml"
 design = "designs/mud_top.json"
 patience = 3
 
+# The layout that is signed off: the routed block after its timing ECO. The ECO reads the
+# extraction of a run on the routed block before it (-D variant=base).
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/mud_top/synth/mud_top.v"
-def = "build/mud_top/flow/results/ihp-sg13g2/mud_top/base/6_final.def"
-gds = "build/mud_top/flow/results/ihp-sg13g2/mud_top/base/6_final.gds"
+def = "build/mud_top/flow/results/ihp-sg13g2/mud_top/$variant/6_final.def"
+gds = "build/mud_top/flow/results/ihp-sg13g2/mud_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
