@@ -160,9 +160,9 @@ proc buffer_scan_enable {} {
     set next {}
     set group_index 0
     foreach group [split_by_location $sinks 8] {
-      set name "scan_en_tree_${level}_${group_index}"
-      set inst [odb::dbInst_create $block $buffer $name]
-      set net [odb::dbNet_create $block $name]
+      set name "${level}_${group_index}"
+      set inst [odb::dbInst_create $block $buffer "scan_en_buffer_$name"]
+      set net [odb::dbNet_create $block "scan_en_$name"]
       set x [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / double([llength $group]))}]
       set y [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group]))}]
       $inst setLocation $x $y
