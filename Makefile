@@ -127,7 +127,7 @@ ECO_GDS := $(ECO_RESULTS)/6_final.gds
 eco: $(ECO_GDS)
 
 $(ECO_SPEF_DIR)/slow_1p08V_125C.spef: $(FINAL_GDS)
-	signoff run signoff/mud_top.toml --only slack -D variant=base --out $(BUILD)/eco/signoff_before; test $$? -le 1
+	signoff run signoff/mud_top.toml --only slack -D variant=base -D build=$(BUILD) --out $(BUILD)/eco/signoff_before; test $$? -le 1
 	test -s $@ && test -s $(@D)/fast_1p32V_m40C.spef
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_SPEF_DIR)/slow_1p08V_125C.spef flow/eco.tcl
@@ -138,6 +138,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_SPEF_DIR)/slow_1p08V_125C.spef flow/eco.tcl
 	test -s $@
 
 $(ECO_GDS): $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(call layout_flow,$(FLOW_DIR),$(FLOW_RESULTS),$(ECO_VARIABLES) do-6_report do-gds)
 
 # Insertion delay and skew of clk at the slow corner, over every register and macro clock pin.

@@ -4,14 +4,16 @@ design = "designs/mud_top.json"
 patience = 3
 
 # The layout that is signed off: the routed block after its timing ECO. The ECO reads the
-# extraction of a run on the routed block before it (-D variant=base).
+# extraction of a run on the routed block before it (-D variant=base). A build of the flow
+# elsewhere is judged with -D build=FOLDER.
 [vars]
 variant = "eco"
+build = "build/mud_top"
 
 [files]
-synth = "build/mud_top/synth/mud_top.v"
-def = "build/mud_top/flow/results/ihp-sg13g2/mud_top/$variant/6_final.def"
-gds = "build/mud_top/flow/results/ihp-sg13g2/mud_top/$variant/6_final.gds"
+synth = "$build/synth/mud_top.v"
+def = "$build/flow/results/ihp-sg13g2/mud_top/$variant/6_final.def"
+gds = "$build/flow/results/ihp-sg13g2/mud_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
