@@ -1,5 +1,5 @@
-Run 008: clock tree, global and detailed route
-==============================================
+Runs 008 to 011: clock tree, global and detailed route
+=====================================================
 
 This run takes the frozen RTL (79,759 cells after synthesis) from placement through detailed
 routing. The tracks are now on the cells' grid (0.48 um in x, 0.42 um in y up to Metal5), and the
@@ -38,8 +38,20 @@ Worst hold slack            +0.097 ns        not read        +0.057 ns
 Hold buffers                813
 ==========================  ===============  ==============  ===================
 
-Global routing ended with 22 gcell edges over their adjusted capacity, all with free tracks, and
-the router went on. The antenna repair after it put in 7 diodes, and ``check_antennas`` then
+Global routing first left 649 overflowed tracks, 399 of them on Metal2, with Metal2 derated to
+0.65 (run 009). The block uses 31% of its tracks, so the overflow came from the derating, not
+the placement. Metal2 at 0.5 left 47, and Metal3 at 0.4 as well left 22 of 2.87 million tracks,
+at most two on an edge (run 010).
+
+==========================  ================  ==========  =========
+Global route                Overflow          Setup (ns)  Antennas
+==========================  ================  ==========  =========
+Metal2 0.65, Metal3 0.5     649               +0.59       0
+Metal2 0.5, Metal3 0.5      47                +0.42       0
+Metal2 0.5, Metal3 0.4      22                +0.49       0
+==========================  ================  ==========  =========
+
+The 22 edges over their adjusted capacity all had free tracks, and the router went on. The antenna repair after it put in 7 diodes, and ``check_antennas`` then
 found no violation. Detailed routing stopped with 36 violations left after 7 rounds
 (``DRT-9910``).
 

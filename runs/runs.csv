@@ -4,7 +4,6 @@ run,date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,uti
 003,2026-12-22,afdfedd,"placement (bad inputs, 3 checks failed)",0.738,0.000,-0.674,0.0993,,1397843,0.506,93664
 004,2026-12-22,c19a246,placement,0.752,0.000,-0.670,0.0987,,1389326,0.504,92972
 005,2026-12-22,c19a246 (working tree),placement,0.623,0.000,-0.664,0.0997,,1364563,0.499,90022
-008,2026-12-22,d3e6ade,"detailed route (36 router violations, no GDS)",0.487,0.000,0.057,0,36,,,
 008,2026-12-22,1eeb5c4 (working tree),clock tree,0.634,0.000,0.097,,,2253542,0.51,
 009,2026-12-22,1eeb5c4 (working tree),global route (Metal2 0.65),0.59,0.000,,649 tracks,,,,
 010,2026-12-22,1eeb5c4 (working tree),global route (Metal2 0.5 Metal3 0.4),0.49,0.000,,22 tracks,,,,
