@@ -59,7 +59,9 @@ Row N            1,597 to 1,716  ``u_corr0`` and ``u_corr1``, 40 um apart, flush
 
 No macro is rotated. The SRAMs' supply pins run north to south on Metal4, and only a
 horizontal Metal5 stripe can cross them. A pair in rows C and M stands back to back, so both
-its pin edges face logic.
+its pin edges face logic. One row (3.78 um) is left between the two macros of a pair. The
+256x48 and 256x64 macros have their Metal4 supply pins at different x, so in the centre pair
+abutting edges would short VDD to VSS.
 
 Every macro has a halo of 20 um in which the rows are cut. The 120 um channel between the west
 and centre pairs and the 885 um channel east of ``u_factor1`` join the front band to the
@@ -89,12 +91,33 @@ Clock
 -----
 
 ``clk`` enters at the southwest corner and must reach the northeast of the compute band,
-about 4.2 mm of wire away, within 2.7 ns of insertion delay and 0.6 ns of skew. We build a
-trunk on Metal4 and Metal5 at double width and double spacing, east along the front band and
-north through the west channel to the centre of the compute band. The tree builder balances
-the leaves below the trunk's taps, and each SRAM's clock pin hangs on its nearest branch. Only
-the kit's buffers, inverters and clock gates are used. The trunk is not built yet: the flow
-stops at placement.
+about 4.2 mm of wire away, within 2.7 ns of insertion delay and 0.6 ns of skew. The plan was a
+hand-built trunk on Metal4 and Metal5, east along the front band and north through the west
+channel, with the tree builder balancing the leaves below its taps. The tree builder's own
+tree met the budget once it was given the right cells, so the hand-built trunk was not needed.
+
+The builder's default picks gave 25 to 30 levels of small buffers and 2.71 ns at the slow
+corner on the placed block. Inverters switch in about half the time of a buffer pair, so the
+tree is built from ``sg13g2_inv_16`` with a ``sg13g2_buf_16`` root and repeaters up to 500 um
+apart, and leaf clusters of 8 (the Liberty fanout limit). Skew is bounded at 0.35 ns in the
+builder, which leaves room for routing. Once setup and hold are repaired behind the tree, every
+clock net that drives only tree cells is our trunk. It gets a rule of double width and double
+spacing and is kept to Metal4 and Metal5. The SRAMs' clock pins are leaves like the registers,
+on the nearest cluster. Only the kit's buffers, inverters and clock gates are used.
+
+``make clock-report`` measures the insertion delay and skew of ``clk`` at both corners over
+every register and macro clock pin, on the database that ``CLOCK_DB`` names, with the
+extracted parasitics where the database has them. The figures are in the run records.
+
+Timing closure
+--------------
+
+Sign-off extracts with the capacitance scaled by 1.12 at the slow corner and by 0.88 at the
+fast one. Every estimate in the flow uses the platform's wire values scaled the same way
+(``flow/rc_corners.tcl``), so that repair aims at what sign-off will measure. After routing, a
+scripted ECO (``make eco``) reads the routed database with the parasitics of a sign-off timing
+run on it, repairs setup and hold to a margin of 0.05 ns, and routes again only the nets of
+cells that were added, sized or moved. Sign-off judges the ECO's layout.
 
 Power grid
 ----------
