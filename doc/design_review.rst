@@ -154,7 +154,10 @@ Second review
        that nobody wrote.
      - serious
      - Capture into a shadow register, apply three cycles later only if the
-       ring stayed out of reset, else discard.
+       ring stayed out of reset, else discard. The core sees the ring reset
+       through a two-stage data synchronizer, so the flag never changes
+       between ``clk`` edges (sign-off's crossing check failed the first
+       version, which asserted it asynchronously).
      - unit simulation of ``config_crossing`` with a ring reset in the capture
        window (not part of the top-level runs); the metastable case itself
        is not simulated.

@@ -306,7 +306,10 @@ Configuration copy
 A write to ``COMMIT`` copies the three configuration registers into a held
 configuration and toggles a request into the core. The core captures the held
 value into a shadow register and applies it three cycles later, unless the ring
-went into reset during that time, in which case the shadow is discarded. A
+went into reset during that time, in which case the shadow is discarded. The
+core learns of a ring reset through a two-stage synchronizer, at most two
+cycles after ``ring_rst_n`` falls, so a reset that clears the held value under
+the capture edge is always seen before the third cycle. A
 commit that arrives while a copy is still in flight is remembered and sent once
 the core has acknowledged the first. After its own reset the core requests a
 fresh copy, and the ring answers with the held configuration.
@@ -340,6 +343,11 @@ frame that is in the slave when ``ring_rst_n`` falls is lost. A ring reset
 alone does not change the configuration that the core uses and sends no copy.
 If the core is itself waiting for a copy after a core reset, the ring answers
 with its reset values once it is out of reset.
+
+The core also samples ``ring_rst_n`` as data, through a two-stage synchronizer
+on ``clk``, and blocks copies while it reads low. Each reset must therefore be
+held low for at least one period of its own clock, and ``ring_rst_n`` for at
+least two ``clk`` periods as well, which one ``ring_clk`` period (50 ns) covers.
 
 Ordering where requests meet
 ----------------------------

@@ -66,12 +66,14 @@ module mud_top #(
         .reset_out_n (ring_reset_n)
     );
 
-    // The ring's reset, seen from the core, blocks configuration copies
-    reset_synchronizer u_reset_sync_ring_alive (
-        .clk         (clk),
-        .reset_in_n  (ring_rst_n),
-        .scan_mode   (scan_mode),
-        .reset_out_n (ring_alive)
+    // The ring's reset, seen from the core, blocks configuration copies. It enters as data, so
+    // that the flag falls on a clk edge too: an asynchronous fall would reach the shadow's data
+    // inputs between edges.
+    synchronizer u_sync_ring_alive (
+        .clk      (clk),
+        .reset_n  (core_reset_n),
+        .data_in  (ring_rst_n),
+        .data_out (ring_alive)
     );
 
     //------------------------------------------------------------------

@@ -44,7 +44,7 @@ output_ns = [0.0, 3.472]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "outside resets, released by reset synchronizers; ring_rst_n also releases the ring-alive flag in clk"
+reason = "outside resets, released by reset synchronizers; ring_rst_n also enters a two-stage synchronizer in clk as the ring-alive flag"
 
 [[crossing]]
 scheme = "other"
