@@ -141,6 +141,29 @@ $(ECO_GDS): $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(call layout_flow,$(FLOW_DIR),$(FLOW_RESULTS),$(ECO_VARIABLES) do-6_report do-gds)
 
+# Hand-off views of the ECO's layout: GDS, abstract LEF, a timing model for each corner, netlist,
+# SPEF and the constraints. Each corner's model is written in a session of its own, because with
+# both corners loaded the fast model takes the slow clock-to-output. The models come from an SDC
+# without the drivers assumed at the ports, which the chip's own cells replace.
+HANDOFF ?= $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(ECO_GDS)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_abstract.odb
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_abstract.spef
+	grep -v '^set_driving_cell' $(ECO_RESULTS)/6_final.sdc > $(ECO_RESULTS)/6_abstract.sdc
+	for corner in slow fast; do \
+	  $(call layout_flow,$(FLOW_DIR),$(FLOW_RESULTS),$(ECO_VARIABLES) ABSTRACT_SOURCE=6_abstract CORNERS=$$corner do-generate_abstract) \
+	    > $(HANDOFF)/abstract_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/abstract_$$corner.log; exit 1; }; \
+	  test -s $(ECO_RESULTS)/mud_top_$$corner.lib && cp $(ECO_RESULTS)/mud_top_$$corner.lib $(HANDOFF)/ || exit 1; \
+	done
+	cp $(ECO_RESULTS)/mud_top.lef $(HANDOFF)/mud_top.lef
+	cp $(ECO_GDS) $(HANDOFF)/mud_top.gds
+	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/mud_top.v
+	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/mud_top.spef
+	cp $(FUNC_SDC) constraints/shift.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
+
 # Insertion delay and skew of clk at the slow corner, over every register and macro clock pin.
 # CLOCK_DB picks the database; the routed one is read with its extracted parasitics.
 CLOCK_MAX_INSERTION ?= 2.7

@@ -8,3 +8,6 @@ run,date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,uti
 009,2026-12-22,1eeb5c4 (working tree),global route (Metal2 0.65),0.59,0.000,,649 tracks,,,,
 010,2026-12-22,1eeb5c4 (working tree),global route (Metal2 0.5 Metal3 0.4),0.49,0.000,,22 tracks,,,,
 011,2026-12-22,d3e6ade,detailed route and fill,0.49,0.000,,,36,,,
+012,2026-12-22,7e5d4dd,"routed, sign-off timing",-0.553,-8.502,0.005,0,0,,,
+013,2026-12-22,7e5d4dd (working tree),"routed, sign-off timing",-0.149,-0.432,-0.051,0,0,,,
+014,2026-12-22,4fff550,"timing ECO, whole sign-off (netlist checks stopped)",0.096,0.000,0.106,0,0,1443876,0.517,96120
