@@ -99,8 +99,9 @@ tree met the budget once it was given the right cells, so the hand-built trunk w
 The builder's default picks gave 25 to 30 levels of small buffers and 2.71 ns at the slow
 corner on the placed block. Inverters switch in about half the time of a buffer pair, so the
 tree is built from ``sg13g2_inv_16`` with a ``sg13g2_buf_16`` root and repeaters up to 500 um
-apart, and leaf clusters of 8 (the Liberty fanout limit). Skew is bounded at 0.35 ns in the
-builder, which leaves room for routing. Once setup and hold are repaired behind the tree, every
+apart, and leaf clusters of 8 (the Liberty fanout limit). Skew is bounded at 0.12 ns in the
+builder. At 0.35 ns the registers behind the lanes' clock gates were clocked up to 0.38 ns
+after those of the engine, which the result paths between them could not spare. Once setup and hold are repaired behind the tree, every
 clock net that drives only tree cells is our trunk. It gets a rule of double width and double
 spacing and is kept to Metal4 and Metal5. The SRAMs' clock pins are leaves like the registers,
 on the nearest cluster. Only the kit's buffers, inverters and clock gates are used.
@@ -175,8 +176,12 @@ gates through a buffer tree built by location, with a fanout of 8 at most.
 Placement
 ---------
 
-Global placement is neither timing- nor routability-driven. After detailed placement the flow
-repairs setup at the slow corner and legalizes again. Hold is left for the clock tree, because
+Global placement is timing-driven and not routability-driven. The worst paths run from the
+lanes into the engine's result path (arbitration, lane select, two shifts and two 48-bit adds
+in one cycle), and without timing they missed by 0.6 ns after the tree. Timing-driven
+placement removes every buffer before it starts, so the ``scan_en`` tree's buffers are marked
+do-not-touch for that step and released after it. After detailed placement the flow repairs
+setup at the slow corner and legalizes again. Hold is left for the clock tree, because
 with ideal clocks the hold misses into the SRAMs are not yet real. The reports folder then holds
 the ten worst setup paths of each group (``3_place_timing.rpt``), one read path for each SRAM
 from its clock pin to the wrapper's output register (``3_place_sram.rpt``), the timer's
