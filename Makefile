@@ -18,10 +18,11 @@ include tools/checks.mk
 
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
-# A stamp is rewritten only when the content of its inputs changes, so stages follow content, not dates.
+# A stamp is rewritten only when the content of its inputs changes, so stages follow content, not
+# dates. The file names are left out, so that a build folder can be moved without a rebuild.
 define update_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@{ sha256sum $(1) | cut -d ' ' -f 1; echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
@@ -181,6 +182,8 @@ doc/layout.png: $(ECO_DEF) scripts/layout_picture.tcl
 # Sign-off: every level from a clean build to GDS, the project's own checks, then both configurations.
 # The current-density check reads the IR tables of the sign-off run, so it comes last.
 SIGNOFF_OUT ?= build/signoff
+# The sky130 reference is synthesized only, so it is judged for function and size alone
+SKY130_CHECKS = lock,design,bench,coverage,mutants,gatesim,size
 signoff: $(ECO_GDS) synth-sky130
 	status=0; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
@@ -191,7 +194,7 @@ signoff: $(ECO_GDS) synth-sky130
 	$(MAKE) --no-print-directory gate-compare || status=1; \
 	signoff run signoff/mud_top.toml --out $(SIGNOFF_OUT)/mud_top || status=1; \
 	$(MAKE) --no-print-directory current-check CURRENT_IR=$(SIGNOFF_OUT)/mud_top/ir || status=1; \
-	signoff run signoff/mud_top_sky130.toml --out $(SIGNOFF_OUT)/mud_top_sky130 || status=1; \
+	signoff run signoff/mud_top_sky130.toml --only $(SKY130_CHECKS) --out $(SIGNOFF_OUT)/mud_top_sky130 || status=1; \
 	exit $$status
 
 # CI: synthesis and placement, failing on a constraint that matches nothing, an unconstrained
