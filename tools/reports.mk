@@ -20,3 +20,9 @@ layout_picture = PICTURE_DEF=$(1) PICTURE_FILE=$(2) PICTURE_WIDTH=900 \
   $(foreach sram,$(IHP_SRAMS),$(IHP_REF)/sg13g2_sram/lef/$(sram).lef)" \
   QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -threads $(THREADS) -no_splash -exit \
   $(PROJECT_ROOT)/scripts/layout_picture.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+
+# SRAM read paths on a routed database, a laypnr session: $(1) database, $(2) its SPEF, $(3) report
+sram_report = SRAM_DB=$(1) SRAM_SDC=$(basename $(1)).sdc SRAM_SPEF=$(2) SRAM_REPORT=$(3) \
+  SRAM_SLOW_LIBERTY="$(IHP_SYNTH_LIBERTY)" \
+  $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(PROJECT_ROOT)/scripts/sram_paths.tcl > $(3).log 2>&1; \
+  status=$$?; cat $(3) 2>/dev/null || tail -20 $(3).log; exit $$status
