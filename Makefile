@@ -174,6 +174,13 @@ CLOCK_REPORT ?= $(FLOW_REPORTS)/clock_$(basename $(notdir $(CLOCK_DB))).rpt
 clock-report:
 	$(call clock_report,$(CLOCK_DB),$(CLOCK_REPORT),$(CLOCK_MAX_INSERTION),$(CLOCK_MAX_SKEW))
 
+# SRAM read paths (review row R13) on the ECO's layout, with the slow-corner extraction of a
+# sign-off run on it
+SRAM_SPEF ?= $(SIGNOFF_OUT)/mud_top/parasitics/slow_1p08V_125C.spef
+.PHONY: sram-report
+sram-report:
+	$(call sram_report,$(ECO_RESULTS)/6_final.odb,$(SRAM_SPEF),$(FLOW_DIR)/reports/ihp-sg13g2/mud_top/eco/sram_paths.rpt)
+
 # Picture of the routed layout for the documents
 picture: doc/layout.png
 doc/layout.png: $(ECO_DEF) scripts/layout_picture.tcl

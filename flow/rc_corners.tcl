@@ -6,7 +6,11 @@ set rc_file [open [file join $::env(PLATFORM_DIR) setRC.tcl]]
 set rc_lines [split [read $rc_file] "\n"]
 close $rc_file
 
-foreach {corner scale} {slow 1.12 fast 0.88} {
+set capacitance_scale {slow 1.12 fast 0.88}
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : [dict keys $capacitance_scale]}]
+
+foreach corner $corners {
+  set scale [dict get $capacitance_scale $corner]
   foreach line $rc_lines {
     if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command options]} continue
     set at [lsearch -exact $options -capacitance]
