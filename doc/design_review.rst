@@ -49,7 +49,10 @@ First review
      - serious
      - One Newton step from a 192-entry seed table, the pivot normalized in the
        seed cycle; the loop is 13 cycles (specification, pivot loop).
-     - RTL assertion in ``solve_engine``, active in every run.
+     - RTL assertion in ``solve_engine``, active in every run. It counts
+       from the pivot entry's first result stage, so a register added ahead
+       of that stage would lengthen the loop unseen (run 016); the
+       assertion is not yet changed.
    * - R5
      - After an even number of commits a core reset requests no copy; after an
        odd number a ring reset sends the defaults into a running core.
@@ -72,8 +75,8 @@ First review
      - ``scan_mode`` bypasses the synchronized resets in shift only; both
        modes hold ``scan_mode`` and ``scan_en`` by case analysis, and the reset
        crossing entry is limited to func.
-     - sign-off crossings in both modes; a scan shift simulation (not yet
-       run, see the README).
+     - sign-off crossings in both modes and ``make scan-check`` on the
+       routed netlist, both passing (run 017).
    * - R8
      - sigma^2 was added twice, once by the estimator and once in S.
      - minor
@@ -107,7 +110,9 @@ First review
      - The 512x32 read leaves about 1.1 ns at the slow corner, not 1.3 ns.
      - minor
      - Output register stays at the macro pins.
-     - placed timing at the slow corner (run records).
+     - ``make sram-report`` on the routed block with sign-off's extraction:
+       0.836 ns of slack on both 512x32 read paths, 0.97 to 2.47 ns on the
+       others (run 017).
 
 Second review
 -------------
