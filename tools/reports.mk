@@ -19,7 +19,7 @@ layout_picture = PICTURE_DEF=$(1) PICTURE_FILE=$(2) PICTURE_WIDTH=900 \
   PICTURE_LEF="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(foreach sram,$(IHP_SRAMS),$(IHP_REF)/sg13g2_sram/lef/$(sram).lef)" \
   QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -threads $(THREADS) -no_splash -exit \
-  $(PROJECT_ROOT)/scripts/layout_picture.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+  $(PROJECT_ROOT)/scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
 
 # SRAM read paths on a routed database, a laypnr session: $(1) database, $(2) its SPEF, $(3) report
 sram_report = SRAM_DB=$(1) SRAM_SDC=$(basename $(1)).sdc SRAM_SPEF=$(2) SRAM_REPORT=$(3) \
