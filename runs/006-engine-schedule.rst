@@ -1,5 +1,5 @@
 Run 006: engine cycles per set, lane count, and two faults found on the way
-==========================================================================
+===========================================================================
 
 The engine was run alone against the model on the workload case (14 sets),
 in a standalone bench with ideal memories that compares every stored

@@ -1,5 +1,5 @@
 Runs 008 to 011: clock tree, global and detailed route
-=====================================================
+======================================================
 
 This run takes the frozen RTL (79,759 cells after synthesis) from placement through detailed
 routing. The tracks are now on the cells' grid (0.48 um in x, 0.42 um in y up to Metal5), and the

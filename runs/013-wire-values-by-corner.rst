@@ -17,13 +17,13 @@ Build ``r3`` (commit 7e5d4dd with this change in the working tree) gave, in
     fail hold/func/fast_1p32V_m40C: -0.050693 ns (at least 0),
       u_despreader.code[22]$_DFFE_PP_/Q to u_code.read_data[8]$_DFF_P_/SCD; 6 of 20938 endpoints miss
 
-=====================  =========  =========
-Sign-off figure        Run 012    Run 013
-=====================  =========  =========
-worst setup slack      -0.553 ns  -0.149 ns
-setup endpoints missed 25         8
-worst hold slack       +0.005 ns  -0.051 ns
-=====================  =========  =========
+=========================  =========  =========
+Sign-off figure            Run 012    Run 013
+=========================  =========  =========
+worst setup slack          -0.553 ns  -0.149 ns
+setup endpoints missed     25         8
+worst hold slack           +0.005 ns  -0.051 ns
+=========================  =========  =========
 
 The setup misses are inside one lane, where two-input gates of the smallest size drive 145 to
 230 fF. Repair behind the tree had stopped at -0.109 ns. The hold misses are shift paths into

@@ -23,17 +23,18 @@ Sign-off
 
 The first whole ``signoff run`` on the ECO's layout:
 
-=========================================================  ========================================
-Checks                                                     Result
-=========================================================  ========================================
-lock, design, bench, size, coverage, mutants               pass
-placement, grid, routing, antenna, lvs                     pass
-slack, corners, clocks, electrical, sdc, constrained,      pass
+=============================================================  ==================================
+Checks                                                         Result
+=============================================================  ==================================
+lock, design, bench, size, coverage, mutants                   pass
+placement, grid, routing, antenna, lvs                         pass
+slack, corners, clocks, electrical, sdc, constrained,          pass
 exceptions
-rtl, structure, crossings, equiv, gatesim (routed), power,  error: the routed netlist could not be
-ir                                                         read
-drc                                                        stopped after 30 minutes, not judged
-=========================================================  ========================================
+rtl, structure, crossings, equiv, gatesim (routed), power, ir  error: the routed netlist could
+                                                               not be read
+drc                                                            stopped after 30 minutes, not
+                                                               judged
+=============================================================  ==================================
 
 The netlist checks stopped on::
 

@@ -11,3 +11,7 @@ run,date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,uti
 012,2026-12-22,7e5d4dd,"routed, sign-off timing",-0.553,-8.502,0.005,0,0,,,
 013,2026-12-22,7e5d4dd (working tree),"routed, sign-off timing",-0.149,-0.432,-0.051,0,0,,,
 014,2026-12-22,4fff550,"timing ECO, whole sign-off (netlist checks stopped)",0.096,0.000,0.106,0,0,1443876,0.517,96120
+015,2026-12-22,41397aa,"timing ECO, whole sign-off (crossings failed, DRC stopped)",0.075,0.000,0.092,0,0,1445380,0.531,
+016,2026-12-22,87ab2a9,"routed, sign-off timing before ECO",-0.344,-1.7,0.025,0,0,,,
+017,2026-12-22,c87361e (working tree),"routed, sign-off timing before ECO",-0.129,-0.610,-0.056,0,0,,,
+018,2026-12-22,5877765,"timing ECO, sign-off timing before ECO",0.283,0.000,0.004,0,0,,,
