@@ -76,7 +76,7 @@ First review
        modes hold ``scan_mode`` and ``scan_en`` by case analysis, and the reset
        crossing entry is limited to func.
      - sign-off crossings in both modes and ``make scan-check`` on the
-       routed netlist, both passing (run 017).
+       routed netlist, both passing (run 019).
    * - R8
      - sigma^2 was added twice, once by the estimator and once in S.
      - minor
@@ -112,7 +112,7 @@ First review
      - Output register stays at the macro pins.
      - ``make sram-report`` on the routed block with sign-off's extraction:
        0.836 ns of slack on both 512x32 read paths, 0.97 to 2.47 ns on the
-       others (run 017).
+       others (run 019).
 
 Second review
 -------------
