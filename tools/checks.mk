@@ -21,6 +21,9 @@ four_state_sim = $(POPPY) sim --threads $(CHECK_THREADS) --seed 1 --top $(1) +de
   -v $(IHP_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v -v $(IHP_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(IHP_SRAM_VERILOG) $(2) > $(3) 2>&1
 
+# RTL unit bench in four states: $(1) top, $(2) files, $(3) log
+rtl_sim = $(POPPY) sim --threads $(CHECK_THREADS) --seed 1 --timescale 1ns/1ps --top $(1) $(2) > $(3) 2>&1
+
 # Netlists in two states through Poppy's Verilator interface, every register and memory starting
 # at random: $(1) build folder, $(2) top, $(3) files
 netlist_build = $(POPPY) verilate --binary --timing -j $(CHECK_THREADS) --timescale 1ns/1ps \
