@@ -276,7 +276,7 @@ design_period = $(shell python3 -c 'import json, sys; print(json.load(open(sys.a
 check_verdict = status=$$?; grep -E "$(2)" $(1) | tail -14; test $$status -eq 0 && grep -q "$(3)" $(1)
 
 .PHONY: own-checks reset-check scan-check gate-compare current-check
-own-checks: reset-check scan-check gate-compare current-check
+own-checks: reset-check crossing-check scan-check gate-compare current-check
 
 # IHP cell models from the typical Liberty, for the netlist simulations. read_liberty leaves out
 # the clock gates, whose model is tests/models/sg13g2_slgcp_1.v.
@@ -299,6 +299,20 @@ reset-check:
 	  rtl/soft_output.sv > $(RESET_DIR)/soft_output_bad.sv && ! cmp -s rtl/soft_output.sv $(RESET_DIR)/soft_output_bad.sv)
 	$(call four_state_sim,reset_check_tb,$(RESET_RTL) tests/reset_check_tb.sv,$(RESET_DIR)/reset_check.log); \
 	  $(call check_verdict,$(RESET_DIR)/reset_check.log,RESET CHECK|ERROR|rror:,RESET CHECK PASS)
+
+# Ring reset swept across a configuration copy, in the RTL of the crossing alone. CROSSING_BAD=1
+# runs it on a copy that applies the copy without the wait and the discard, which must fail.
+CROSSING_DIR = $(CHECKS)/crossing
+CROSSING_RTL = rtl/synchronizer.sv rtl/reset_synchronizer.sv \
+  $(if $(CROSSING_BAD),$(CROSSING_DIR)/config_crossing_bad.sv,rtl/config_crossing.sv)
+
+crossing-check:
+	mkdir -p $(CROSSING_DIR)
+	$(if $(CROSSING_BAD),sed -e 's/{shadow_age\[1:0\]$(comma) capture} & {3{ring_alive}}/{shadow_age[1:0]$(comma) capture}/' \
+	  -e 's/if (shadow_age\[2\] & ring_alive)/if (shadow_age[2])/' \
+	  rtl/config_crossing.sv > $(CROSSING_DIR)/config_crossing_bad.sv && ! cmp -s rtl/config_crossing.sv $(CROSSING_DIR)/config_crossing_bad.sv)
+	$(call rtl_sim,config_crossing_tb,$(CROSSING_RTL) tests/config_crossing_tb.sv,$(CROSSING_DIR)/crossing_check.log); \
+	  $(call check_verdict,$(CROSSING_DIR)/crossing_check.log,config_crossing_tb:|CROSSING|ERROR|rror:,CROSSING PASS)
 
 # Scan shift through every chain of the placed, stitched netlist. The chains are traced in the
 # netlist and their lengths compared with the stitching lines of the placement log.

@@ -163,9 +163,11 @@ Second review
        through a two-stage data synchronizer, so the flag never changes
        between ``clk`` edges (sign-off's crossing check failed the first
        version, which asserted it asynchronously).
-     - unit simulation of ``config_crossing`` with a ring reset in the capture
-       window (not part of the top-level runs); the metastable case itself
-       is not simulated.
+     - ``make crossing-check``: the crossing alone, with a ring reset swept
+       over every clk edge of a copy at five offsets (835 cases). The applied
+       value is always the old or the new configuration, and a copy that
+       skips the discard fails it. The metastable case itself is not
+       simulated.
    * - S6
      - With a stalled decoder the despreader overwrites matched-filter outputs
        that a later refinement needs.

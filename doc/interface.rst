@@ -305,11 +305,13 @@ Configuration copy
 
 A write to ``COMMIT`` copies the three configuration registers into a held
 configuration and toggles a request into the core. The core captures the held
-value into a shadow register and applies it three cycles later, unless the ring
-went into reset during that time, in which case the shadow is discarded. The
+value into a shadow register and applies it three cycles later, unless the
+core has seen a ring reset by then, in which case the shadow is discarded. The
 core learns of a ring reset through a two-stage synchronizer, at most two
 cycles after ``ring_rst_n`` falls, so a reset that clears the held value under
-the capture edge is always seen before the third cycle. A
+the capture edge is always seen before the third cycle. A reset that falls
+later, in the second or third cycle, can still let the copy through, and the
+copy is then the committed value, since it was captured before the reset. A
 commit that arrives while a copy is still in flight is remembered and sent once
 the core has acknowledged the first. After its own reset the core requests a
 fresh copy, and the ring answers with the held configuration.
