@@ -276,7 +276,7 @@ design_period = $(shell python3 -c 'import json, sys; print(json.load(open(sys.a
 check_verdict = status=$$?; grep -E "$(2)" $(1) | tail -14; test $$status -eq 0 && grep -q "$(3)" $(1)
 
 .PHONY: own-checks reset-check scan-check gate-compare current-check
-own-checks: reset-check crossing-check scan-check gate-compare current-check
+own-checks: reset-check crossing-check two-node-check scan-check gate-compare current-check
 
 # IHP cell models from the typical Liberty, for the netlist simulations. read_liberty leaves out
 # the clock gates, whose model is tests/models/sg13g2_slgcp_1.v.
@@ -313,6 +313,16 @@ crossing-check:
 	  rtl/config_crossing.sv > $(CROSSING_DIR)/config_crossing_bad.sv && ! cmp -s rtl/config_crossing.sv $(CROSSING_DIR)/config_crossing_bad.sv)
 	$(call rtl_sim,config_crossing_tb,$(CROSSING_RTL) tests/config_crossing_tb.sv,$(CROSSING_DIR)/crossing_check.log); \
 	  $(call check_verdict,$(CROSSING_DIR)/crossing_check.log,config_crossing_tb:|CROSSING|ERROR|rror:,CROSSING PASS)
+
+# Two copies of the block chained on the ring with node numbers 0x15 and 0x14: each executes its
+# own frames and forwards the rest. TWO_NODE_BAD=1 gives both the same number, which must fail.
+TWO_NODE_DIR = $(CHECKS)/two_node
+two-node-check:
+	mkdir -p $(TWO_NODE_DIR)
+	$(call netlist_build,$(TWO_NODE_DIR)/sim,two_node_tb,$(IHP_SRAM_VERILOG) tests/models/sg13g2_slgcp_1.v $(IHP_RTL) tests/two_node_tb.sv)
+	$(call netlist_run,$(TWO_NODE_DIR)/sim,$(if $(TWO_NODE_BAD),+same_node)) > $(TWO_NODE_DIR)/two_node.log; \
+	  $(call check_verdict,$(TWO_NODE_DIR)/two_node.log,two_node_tb|TWO NODE|^note|^exit,TWO NODE PASS)
+	grep -q "^exit 0" $(TWO_NODE_DIR)/two_node.log
 
 # Scan shift through every chain of the placed, stitched netlist. The chains are traced in the
 # netlist and their lengths compared with the stitching lines of the placement log.

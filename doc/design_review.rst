@@ -131,8 +131,10 @@ Second review
        numbers, so a write to one carrier's mask changes all four.
      - serious
      - Static input ``ring_in_node[6:0]``, tied per instance by the chip.
-     - ``ring`` (frames for this node and a modelled second node, forwarded
-       unchanged and in order).
+     - ``ring`` (frames for other nodes forwarded unchanged and in order),
+       and ``make two-node-check``: two copies of the block chained on the
+       ring with nodes 0x15 and 0x14, each holding and applying its own
+       configuration. With both at 0x15 it fails.
    * - S2
      - With the tracking loop four sets ahead, set q + 4 overwrites the delays
        of set q while the despreader and the estimator still need them.

@@ -346,6 +346,14 @@ alone does not change the configuration that the core uses and sends no copy.
 If the core is itself waiting for a copy after a core reset, the ring answers
 with its reset values once it is out of reset.
 
+While the core is held in reset, ``COMMIT`` bit 0 follows the parity of the
+copy handshake, not a waiting commit. After an odd number of copies since the
+last ring reset (the copy that every core reset asks for counts as one) it
+reads 1, after an even number 0, with no commit written in either case. It
+reads 0 again once the core is out of reset and has realigned the handshake. A
+controller that polls ``COMMIT`` must therefore read it only while ``rst_n`` is
+high.
+
 The core also samples ``ring_rst_n`` as data, through a two-stage synchronizer
 on ``clk``, and blocks copies while it reads low. Each reset must therefore be
 held low for at least one period of its own clock, and ``ring_rst_n`` for at
