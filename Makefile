@@ -252,12 +252,13 @@ endef
 $(foreach unit,$(UNITS),$(eval $(call unit_rule,$(unit))))
 
 # Continuous integration, the README's test command. The sign-off command judges the functional
-# checks and the early constraint checks; the project's placement and floorplan checks follow.
+# checks and the early constraint checks. The crossing and two-node benches, and the project's
+# placement and floorplan checks, follow.
 CI_OUT ?= build/ci
 SKY130_NETLIST = $(SKY130_BUILD)/synth/mud_top.v
 
 .PHONY: ci ci-functional ci-early
-ci: ci-functional ci-place check-floorplan equivalence ci-early
+ci: ci-functional crossing-check two-node-check ci-place check-floorplan equivalence ci-early
 
 ci-functional:
 	python3 model/make_cases.py $(CI_OUT)/cases > /dev/null
