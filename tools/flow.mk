@@ -47,7 +47,8 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(abspath $(1)) \
   -o $(2)/1_2_yosys.v -o $(2)/1_2_yosys.sdc $(3)
 
-# Equivalence of the synthesized netlist with the RTL, by eqcheck. It refuses paths through a
+# Equivalence of the placed netlist, the flow's last before routing, with the RTL, by eqcheck. The
+# netlist is written from the placed DEF, with the scan chains stitched. It refuses paths through a
 # symbolic link (build/ is one) and inputs in its working folder, so it runs in the real folder
 # with its inputs one folder below. Both clocks are listed and control_rule is off, so glitches and
 # crossings go unchecked. The scan outputs come off the reference and off a copy of the netlist.
@@ -56,11 +57,14 @@ EQUIVALENCE_BUDGET ?= 1200
 EQUIVALENCE_LIBERTY = $(IHP_SYNTH_LIBERTY)
 
 .PHONY: equivalence
-equivalence: $(BUILD)/synth/mud_top.v
+EQUIVALENCE_DEF ?= $(PLACED_DEF)
+equivalence: $(EQUIVALENCE_DEF)
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
 	cp -r $(BUILD)/synth/stages $(EQUIVALENCE_DIR)/in/stages
-	sed -e 's/, scan_out);$$/);/' -e 's/^  output \[8:0\] scan_out;/  wire [8:0] scan_out;/' \
-	  $(BUILD)/synth/mud_top.v > $(EQUIVALENCE_DIR)/in/netlist.v
+	$(call def_netlist,$(EQUIVALENCE_DEF),$(EQUIVALENCE_DIR)/placed.v)
+	sed -e '/^    scan_out,$$/d' -e 's/^ output \[8:0\] scan_out;/ wire [8:0] scan_out;/' \
+	  $(EQUIVALENCE_DIR)/placed.v > $(EQUIVALENCE_DIR)/in/netlist.v
+	grep -q '^ wire \[8:0\] scan_out;' $(EQUIVALENCE_DIR)/in/netlist.v
 	$(GATESYN) ref --top mud_top --threads $(THREADS) $(foreach library,$(EQUIVALENCE_LIBERTY),--lib $(library)) \
 	  --remove-port scan_out --findings $(EQUIVALENCE_DIR)/in/findings.txt -o $(EQUIVALENCE_DIR)/in/reference.v \
 	  $(IHP_RTL) > $(EQUIVALENCE_DIR)/reference.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
