@@ -143,6 +143,75 @@ def stress_case():
                       lambda s, k: model.SLIP_NONE, amplitude, 20.0, same_as=same)
 
 
+def decorrelator(codes, sigma2, user):
+    """Per-sample weights of x[user] = ((R0 + sigma2 I)^-1 z)[user] for one set, in floating point."""
+    waveforms = [[model.code_sign(code, sample >> 1) for sample in range(model.SYMBOL_SAMPLES)] for code in codes]
+    size = len(codes)
+    loading = sigma2 / float(model.UNIT_Q14)
+    rows = []
+    for j in range(size):
+        row = [sum(a * b for a, b in zip(waveforms[j], waveforms[k])) / float(model.SYMBOL_SAMPLES) for k in range(size)]
+        row[j] += loading
+        row += [1.0 if k == j else 0.0 for k in range(size)]
+        rows.append(row)
+    for column in range(size):
+        pivot = max(range(column, size), key=lambda r: abs(rows[r][column]))
+        rows[column], rows[pivot] = rows[pivot], rows[column]
+        scale = rows[column][column]
+        rows[column] = [value / scale for value in rows[column]]
+        for r in range(size):
+            if r != column and rows[r][column] != 0.0:
+                factor = rows[r][column]
+                rows[r] = [a - factor * b for a, b in zip(rows[r], rows[column])]
+    inverse = [row[size:] for row in rows]
+    return [sum(inverse[user][k] * waveforms[k][sample] for k in range(size)) / float(model.SYMBOL_SAMPLES)
+            for sample in range(model.SYMBOL_SAMPLES)]
+
+
+def saturation_case():
+    # Users 0 to 4 of set 3 are nearly dependent, and the in-phase samples of set 3 follow user 0's
+    # decorrelator so that its x lands just under full scale. Only the backward partial sum for it
+    # (x times 1.036, the root of the first pivot) clips, so SOLVE_SAT rests on the first stage alone.
+    sets = 6
+    design = 3
+    sigma2 = 1200
+    generator = random.Random(3)
+    track = []
+    for s in range(sets + 1):
+        row = [dict(code=random_code(generator), delay=0, slip=model.SLIP_NONE) for _ in range(USERS)]
+        if s == design:
+            first, second, third = row[1]["code"], row[2]["code"], row[3]["code"]
+            row[4]["code"] = first ^ second ^ third
+            majority = (first & second) | (first & third) | (second & third)
+            for chip in generator.sample(range(model.CHIPS), 4):
+                majority ^= 1 << chip
+            row[0]["code"] = majority
+        track.append(row)
+    config = [dict(enable=1, mask=0xFFFF, sigma2=sigma2) for _ in range(sets + 1)]
+
+    samples = []
+    for s in range(sets + 1):
+        signal_i = [0.0] * model.SYMBOL_SAMPLES
+        signal_q = [0.0] * model.SYMBOL_SAMPLES
+        for k in range(USERS):
+            amplitude_i, amplitude_q = 60 * bits(generator), 60 * bits(generator)
+            for sample in range(model.SYMBOL_SAMPLES):
+                sign = model.code_sign(track[s][k]["code"], sample >> 1)
+                signal_i[sample] += sign * amplitude_i
+                signal_q[sample] += sign * amplitude_q
+        if s == design:
+            weights = decorrelator([entry["code"] for entry in track[s]], sigma2, 0)
+            level = min(2047.0, 2020.0 / sum(abs(weight) for weight in weights))
+            signal_i = [level if weight > 0 else -level for weight in weights]
+        for sample in range(model.SYMBOL_SAMPLES):
+            value_i = signal_i[sample] + generator.gauss(0.0, 8.0)
+            value_q = signal_q[sample] + generator.gauss(0.0, 8.0)
+            samples.append((max(-2047, min(2047, int(math.floor(value_i + 0.5)))),
+                            max(-2047, min(2047, int(math.floor(value_q + 0.5))))))
+
+    return dict(name="saturation", sets=sets, config=config, track=track, samples=samples)
+
+
 def write_case(case, folder):
     outputs, flags = model.Detector(case).run()
     path = os.path.join(folder, case["name"])
@@ -172,9 +241,9 @@ def write_case(case, folder):
 
 def main():
     folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(os.path.dirname(__file__), "..", "tests", "cases")
-    for case in (workload_case(), slips_case(), stress_case()):
+    for case in (workload_case(), slips_case(), stress_case(), saturation_case()):
         outputs, flags = write_case(case, folder)
-        print("%-9s sets %2d  samples %5d  outputs %3d  flags %02x" %
+        print("%-10s sets %2d  samples %5d  outputs %3d  flags %02x" %
               (case["name"], case["sets"], len(case["samples"]), len(outputs), flags))
 
 

@@ -651,6 +651,13 @@ module mud_top_tb;
     soft_on = 1'b1;
   endtask
 
+  task automatic stop_traffic();
+    @(negedge clk);
+    sample_on = 1'b0;
+    track_on = 1'b0;
+    soft_on = 1'b0;
+  endtask
+
   task automatic wait_outputs();
     while (soft_next < soft_expected)
       @(negedge clk);
@@ -1117,6 +1124,8 @@ module mud_top_tb;
       run_case("slips", LINE_RATE, JUST_IN_TIME, 100);
     end else if (test_name == "stress") begin
       run_case("stress", LINE_RATE, JUST_IN_TIME, 100);
+      stop_traffic();
+      run_case("saturation", LINE_RATE, JUST_IN_TIME, 100);
     end else if (test_name == "backpressure") begin
       sample_gap_max = 40;
       track_gap_max = 6;
