@@ -197,6 +197,8 @@ signoff: $(ECO_GDS) synth-sky130
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory reset-check || status=1; \
+	$(MAKE) --no-print-directory crossing-check || status=1; \
+	$(MAKE) --no-print-directory two-node-check || status=1; \
 	$(MAKE) --no-print-directory scan-check SCAN_DEF=$(ECO_DEF) || status=1; \
 	$(MAKE) --no-print-directory gate-compare || status=1; \
 	signoff run signoff/mud_top.toml --out $(SIGNOFF_OUT)/mud_top || status=1; \
