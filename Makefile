@@ -186,6 +186,14 @@ picture: doc/layout.png
 doc/layout.png: $(ECO_DEF) scripts/layout_picture.tcl
 	$(call layout_picture,$(ECO_DEF),$@)
 
+# Static drop with the grid fed only at both ends of each TopMetal1 stripe, the plan's worst case.
+# The configuration is written from the routed DEF, and sign-off judges its drop alone.
+END_FED_CONFIG = signoff/mud_top_end_fed.toml
+.PHONY: ir-end-fed
+ir-end-fed:
+	python3 scripts/ir_end_feed.py $(ECO_DEF) $(END_FED_CONFIG)
+	signoff run $(END_FED_CONFIG) --only ir --out $(SIGNOFF_OUT)/end_fed
+
 # Sign-off: every level from a clean build to GDS, the project's own checks, then both configurations.
 # The current-density check reads the IR tables of the sign-off run, so it comes last.
 SIGNOFF_OUT ?= build/signoff
@@ -203,6 +211,7 @@ signoff: $(ECO_GDS) synth-sky130
 	$(MAKE) --no-print-directory gate-compare || status=1; \
 	signoff run signoff/mud_top.toml --out $(SIGNOFF_OUT)/mud_top || status=1; \
 	$(MAKE) --no-print-directory current-check CURRENT_IR=$(SIGNOFF_OUT)/mud_top/ir || status=1; \
+	$(MAKE) --no-print-directory ir-end-fed || status=1; \
 	signoff run signoff/mud_top_sky130.toml --only $(SKY130_CHECKS) --out $(SIGNOFF_OUT)/mud_top_sky130 || status=1; \
 	exit $$status
 
