@@ -2,7 +2,7 @@ Run 019: whole sign-off of the routed block
 ===========================================
 
 The layout of run 018 was rebuilt from commit b4a656f in the default build folder (the same
-inputs as run 018, and the same figures: +0.284 ns of setup and +0.004 ns of hold before
+inputs as run 018, and the same figures: +0.283 ns of setup and +0.004 ns of hold before
 the ECO, 188 hold buffers and 530 nets in the ECO, no router violation). ``signoff run
 signoff/mud_top.toml --record`` then judged it, both modes, three corners.
 
@@ -67,10 +67,23 @@ structure, crossings, equiv, rtl, gatesim (22 items)           pass
 placement, macros, grid, routing, antenna, ir, lvs             pass
 slack (39 items), corners, clocks, electrical, sdc,            pass
 constrained, exceptions, parasitics, power
-drc: main rules, front end, back end, wells                    clean
-drc: extra rules, five decks of six                            clean
-drc: extra rules, latch-up deck (LU.c, LU.c1)                  not finished (see below)
+drc (862 rules, the kit's extra rules included)                pass, in 12,449 s
+goals (throughput and latency)                                 pass
+levels, faults, record, frozen, rebuilt                        not applicable
 =============================================================  ==================================
+
+The run ended in::
+
+    PASS  drc          3 of 3 items passed, 12449 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mud_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The extra DRC deck with the latch-up rules runs flat on one thread, and took most of the
+run's 3.5 hours. The figures it recorded are in runs/signoff.csv, and the main ones are
+52.2 mW on the workload at the typical corner (15.3 mW of it in the clock tree), 6.30 m of
+signal wire, 74,542 cells with buffers and ties aside, and an insertion delay of 2.04 ns at
+the slow corner by sign-off's own clock report.
 
 Excerpts of the notes that sign-off printed::
 
@@ -129,12 +142,11 @@ These are arguments from reading the RTL and from probes in the bench, not proof
 What was not checked
 --------------------
 
-- The extra DRC deck with the latch-up rules runs flat on one thread. It started at 18:01
-  with the other decks, and had not finished after more than three hours, when this record
-  was written. The first extra deck, with the well and active rules, took 7,389 s. Sign-off's
-  verdict and its last project checks (levels, goals, faults, record) wait for it.
-
-- The static drop was computed with the grid fed on every TopMetal1 pin. A feed at the ends
-  of the stripes alone was not run.
+- DRC ran without the kit's density rules, since the block has no metal fill.
 - The crossing check did not search mode ``shift``.
 - The SRAMs are the kit's black boxes in LVS, and their timing is the kit's Liberty.
+
+The static drop with the grid fed only at both ends of each TopMetal1 stripe, the plan's worst
+case, was judged afterwards by ``make ir-end-fed`` (sign-off's ``ir`` alone, on a configuration
+written from the routed DEF with 50 feed points on VDD and 52 on VSS). It gave 0.21% on VDD
+and 0.20% on VSS, against 3%.
