@@ -87,3 +87,9 @@ max = 3840
 [[goal]]
 figure = "bench_latency_cycles"    # soft outputs within four symbol periods of a symbol's last sample
 max = 15360
+
+# Outline, added at RTL freeze: 3:2, with standard cells and macros at 53% of the core.
+# The frozen RTL's cells after tree, repair and ECO give a die of 2,544.96 x 1,701.00 um.
+[[goal]]
+figure = "die_area_um2"
+max = 4330000
