@@ -1261,36 +1261,97 @@ module solve_engine #(
 
     assign pivot_busy = (|pivot_stages) || stage_one_pivot;
 
-    // Pivot loop: the next row's lane reads r[j] from the operand file one cycle
-    // before its scaled entry enters the result path, and r[j+1] must be written
-    // within 14 cycles of that read.
-    logic pivot_loop_start;
+    // Pivot loop, from the cycle in which the lane of row j + 1 reads r[j] from
+    // the operand file to the first cycle in which r[j + 1] can be read there.
+    // The read is recognized by its entry, which only the scale capture of that
+    // job reads. Pair jobs are dispatched ahead of their reads, so each lane is
+    // armed alone. A pivot that misses its half waits for the copier, and the
+    // last row of a panel ends the loop in its lane, since no read follows.
+    logic [LANES-1:0]      loop_armed;
+    logic [LANES-1:0][4:0] loop_entry;
+    logic [LANES-1:0]      loop_reads;
+    logic                  loop_read;
+    logic [LANE_BITS-1:0]  loop_read_lane;
+    logic                  loop_open;
+    logic                  loop_copied;
+    logic [LANE_BITS-1:0]  loop_lane;
+    logic [4:0]            loop_target;
+    logic [4:0]            loop_cycles;
+    logic                  loop_pivot;
+    logic                  loop_closes;
 
-    assign pivot_loop_start = stage_one_valid && (stage_one_tag[11:9] == DEST_PIVOT_PAIR) && !stage_one_part;
+    always_comb begin
+        loop_read = 1'b0;
+        loop_read_lane = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            loop_reads[lane] = loop_armed[lane] && lane_operand_valid[lane]
+                               && (lane_operand_index[lane] == loop_entry[lane]);
+            if (loop_reads[lane]) begin
+                loop_read = 1'b1;
+                loop_read_lane = LANE_BITS'(lane);
+            end
+        end
+    end
 
-    logic       pivot_loop_open;
-    logic [3:0] pivot_loop_age;
+    assign loop_pivot = loop_open && !loop_copied && pivot_output_valid && (pivot_lane == loop_lane);
+    assign loop_closes = (loop_pivot && (pivot_writes_operand || ({1'b0, pivot_row} == panel_last)))
+                         || (loop_copied && operand_write && (operand_write_index == loop_target));
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            pivot_loop_open <= 1'b0;
-            pivot_loop_age <= '0;
-        end else if (pivot_output_valid) begin
-            pivot_loop_open <= 1'b0;
-        end else if (pivot_loop_start) begin
-            pivot_loop_open <= 1'b1;
-            pivot_loop_age <= '0;
-        end else if (pivot_loop_open) begin
-            pivot_loop_age <= pivot_loop_age + 4'd1;
+            loop_armed <= '0;
+            loop_entry <= '0;
+            loop_open <= 1'b0;
+            loop_copied <= 1'b0;
+            loop_lane <= '0;
+            loop_target <= '0;
+            loop_cycles <= '0;
+        end else begin
+            loop_armed <= loop_armed & ~loop_reads;
+            if ((state == F3_COLUMN_JOBS) && lane_job_valid[current_lane]
+                && (job_tag[11:9] == DEST_PIVOT_PAIR)) begin
+                loop_armed[current_lane] <= 1'b1;
+                loop_entry[current_lane] <= {column[0], column[3:0]};
+            end
+
+            if (loop_read) begin
+                loop_open <= 1'b1;
+                loop_copied <= 1'b0;
+                loop_lane <= loop_read_lane;
+                loop_cycles <= 5'd1;
+            end else if (loop_closes) begin
+                loop_open <= 1'b0;
+                loop_copied <= 1'b0;
+            end else if (loop_open) begin
+                if (loop_pivot) begin
+                    loop_copied <= 1'b1;
+                    loop_target <= {pivot_row[0], pivot_row};
+                end
+                if (loop_cycles != 5'd31) begin
+                    loop_cycles <= loop_cycles + 5'd1;
+                end
+            end
+        end
+    end
+
+    logic [4:0] loop_longest;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            loop_longest <= '0;
+        end else if (loop_closes && (loop_cycles + 5'd1) > loop_longest) begin
+            loop_longest <= loop_cycles + 5'd1;
+            $display("pivot loop: %0d cycles, the longest so far", loop_cycles + 5'd1);
         end
     end
 
     always_ff @(posedge clk) begin
-        if (reset_n && pivot_loop_open) begin
-            assert (pivot_loop_age < 4'd11)
+        if (reset_n && loop_open) begin
+            assert (loop_cycles < 5'd14)
                 else $error("pivot loop longer than 14 cycles");
         end
     end
+
     assign pivot_writes_operand = pivot_output_valid && (half_row[pivot_row[0]] == {1'b0, pivot_row});
 
     //------------------------------------------------------------------
@@ -1408,6 +1469,7 @@ module solve_engine #(
     //------------------------------------------------------------------
 
     logic               half_busy;
+    logic               half_free;
     logic               cholesky;
 
     assign cholesky = (state == F3_COLUMN_PREPARE) || (state == F3_COLUMN_FILL) || (state == F3_COLUMN_JOBS);
@@ -1425,6 +1487,10 @@ module solve_engine #(
             end
         end
     end
+
+    // A column's half can be opened while the copier still fills the other half,
+    // so that the pivot of the column's row is written there directly.
+    assign half_free = !half_busy && !(copier_busy && (copier_half == column[0]));
 
     // Whether the current lane has work in this row or column
     logic dispatch_in_range;
@@ -1677,7 +1743,7 @@ module solve_engine #(
                 end
             end
             F3_COLUMN_PREPARE: begin
-                if (!half_busy && !copier_busy) begin
+                if (half_free) begin
                     operand_clear_low = !column[0];
                     operand_clear_high = column[0];
                 end
@@ -1691,7 +1757,7 @@ module solve_engine #(
                     read_target = {word_index, 2'd0};
                     read_half = column[0];
                 end else begin
-                    copier_start = 1'b1;
+                    copier_start = !copier_busy;
                     copier_start_lane = LANE_BITS'(column - panel_first);
                 end
             end
@@ -1834,7 +1900,7 @@ module solve_engine #(
             half_row <= {5'h10, 5'h10};
         end else if (state == F3_PANEL) begin
             half_row <= {5'h10, 5'h10};
-        end else if (state == F3_COLUMN_PREPARE && !half_busy && !copier_busy) begin
+        end else if (state == F3_COLUMN_PREPARE && half_free) begin
             half_row[column[0]] <= column;
         end
     end
@@ -2093,7 +2159,7 @@ module solve_engine #(
                 F3_COLUMN_PREPARE: begin
                     if (column == panel_last) begin
                         state <= F3_PANEL_END;
-                    end else if (!half_busy && !copier_busy) begin
+                    end else if (half_free) begin
                         word_index <= '0;
                         state <= F3_COLUMN_FILL;
                     end
@@ -2101,8 +2167,10 @@ module solve_engine #(
 
                 F3_COLUMN_FILL: begin
                     if (column >= panel_first) begin
-                        lane_index <= (LANE_BITS+1)'(column + 5'd1 - panel_first);
-                        state <= F3_COLUMN_JOBS;
+                        if (!copier_busy) begin
+                            lane_index <= (LANE_BITS+1)'(column + 5'd1 - panel_first);
+                            state <= F3_COLUMN_JOBS;
+                        end
                     end else if (read_accepted) begin
                         word_index <= word_index + 2'd1;
                         if (word_index == 2'd3) begin
