@@ -74,3 +74,34 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the chains stitched after the first global placement"
+
+# Hand-off views, committed in handoff/ and written again by make handoff from the layout above
+[[rebuilt]]
+committed = "handoff/mud_top.lef"
+built = "$build/handoff/mud_top.lef"
+
+[[rebuilt]]
+committed = "handoff/mud_top_slow.lib"
+built = "$build/handoff/mud_top_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/mud_top_fast.lib"
+built = "$build/handoff/mud_top_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/func.sdc"
+built = "$build/handoff/func.sdc"
+
+[[rebuilt]]
+committed = "handoff/shift.sdc"
+built = "$build/handoff/shift.sdc"
+
+# The pivot loop's assertion: a register ahead of the result path's first stage, and the column
+# rule of run 019 under which pivot 1 missed its operand-file half. Outputs stay bit exact in both.
+[[fault]]
+patch = "tests/faults/result_stage_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pivot_half_late.patch"
+fails = "bench"
