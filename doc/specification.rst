@@ -192,8 +192,10 @@ the reciprocal pivots on it and L^T above it.
 Pivot loop
 ----------
 
-The loop that runs 16 times in series per set, cycle by cycle, counted from
-the cycle in which r[j] is written to the operand file:
+The pivot loop runs 16 times in series per set. It is counted from the cycle
+in which the lane of row j + 1 reads r[j] from the operand file (the scale
+read of its pair job) to the first cycle in which a read of the operand file
+can see r[j + 1], and it must not exceed 14 cycles. Cycle by cycle:
 
 .. list-table::
    :header-rows: 1
@@ -201,31 +203,46 @@ the cycle in which r[j] is written to the operand file:
    * - cycle
      - action
    * - 0
-     - the pivot unit writes r[j] into the operand file and the pivot row's lane
-   * - 1
      - the lane of row j + 1 reads r[j] from the operand file (its products for column j are done)
-   * - 2
+   * - 1
      - its entry enters the result path: bias, rounding and saturation
-   * - 3, 4
-     - column scale by r[j], rounding; L[j+1][j] is written into the lane's vector at the end of 4
-   * - 5 to 8
+   * - 2, 3
+     - column scale by r[j], rounding; L[j+1][j] is written into the lane's vector at the end of 3
+   * - 4 to 7
      - the lane squares L[j+1][j] and adds it to the diagonal accumulator (read, two multiply stages, accumulate)
-   * - 9
+   * - 8
      - the diagonal leaves through the result path's first stage
-   * - 10
+   * - 9
      - pivot unit: floor, normalization and seed
-   * - 11, 12
+   * - 10, 11
      - seed squared, error term
+   * - 12
+     - Newton product and shift; r[j+1] is written into the operand file and the lane of row j + 1 at the end of the cycle
    * - 13
-     - Newton product and shift; r[j+1] is written at the end of the cycle
+     - the first cycle in which r[j+1] can be read
 
-The loop is therefore 13 cycles against the limit of 14. An RTL assertion in
-``solve_engine`` fails any run in which r[j+1] is written later than 14 cycles
-after the operand-file read of r[j]. The loop only closes this fast when the
-lane of row j + 1 has finished its products for column j before r[j] arrives;
-for the last columns of a panel those products (up to 14 terms for both
-accumulators) take longer, and the measured spacing of pivots is 20 to 24
-cycles there.
+This gives 13 cycles. Where the lane still has the last square of its
+diagonal in its multiply pipeline at cycle 0, the entry waits one cycle before
+it enters the result path, so every pivot but the first one of a set measures
+14 cycles.
+
+The pivot can only be written straight into the operand file when the half
+that broadcasts row j + 1 is already open to that row. A half opens in the
+preparation of its column, once no lane still reads the half and the copier
+is not filling it. The copier may meanwhile fill the other half. Had the
+preparation also waited for a copier busy on the other half, pivot 1 would
+arrive while the copier still broadcasts row 0, miss its half, and reach the
+operand file only as the last entry of the copy of row 1, 33 cycles after the
+read of r[0]. The last row of a panel is not broadcast in that panel, so its
+loop ends when r[j+1] is written into its lane.
+
+An RTL assertion in ``solve_engine`` measures this loop in every simulation
+and fails when it exceeds 14 cycles. It prints each new longest loop. The
+spacing of pivots is longer than the loop wherever the lane of row j + 1 has
+not finished its products for column j when r[j] is written (the last columns
+of a panel, 20 to 24 cycles), and between pivots 1 and 2, whose jobs wait for
+the copy of row 1. Those waits come before the read of r[j] and lie outside
+the loop.
 
 Schedule and cycle counts
 -------------------------
@@ -262,6 +279,16 @@ case (eight lanes):
 
 The engine alone therefore needs 3,537 of the 3,840 cycles of a set period,
 which leaves 8% (see the run records for the bench's throughput figure).
+
+The sky130 reference runs the same cycles at 76.8 MHz, where a set period is
+only 2,560 cycles (40 cycles a chip). The engine's 3,537 cycles (3,539 measured by the
+testbench's throughput run) exceed it by 38%, so a sky130 build of this RTL
+does not keep up with a 1.92 Mcps carrier. It sustains 72% of the symbol rate,
+and the samples back up into ``smp_ready``. Closing this needs the engine to
+work on two sets at once. The lanes are occupied in about 37% of the engine's
+cycles, and the idle cycles of the lanes during one set's factorization would
+take the solve of the set before. That is an architecture change, planned after
+release 1.0 with a design review of its own, and the RTL is left as it is.
 
 Latency is counted per user from the symbol's own last sample. The worst user
 has delay 0 while another user of set s + 2 has delay 127: set s + 2 is then

@@ -23,6 +23,11 @@ if {$::env(CLOCK_SPEF) ne ""} {
 } else {
   estimate_parasitics -placement
 }
+# The fast corner's own extraction, when given, replaces the shared one at that corner only
+set fast_spef [expr {[info exists ::env(CLOCK_FAST_SPEF)] ? $::env(CLOCK_FAST_SPEF) : ""}]
+if {$fast_spef ne ""} {
+  read_spef -corner fast $fast_spef
+}
 
 # Sinks: register clock pins and macro clock pins on this clock. Clock gates pass the clock on
 # and are part of the tree, not its leaves.
@@ -65,6 +70,9 @@ proc late_arrival {pin corner} {
 
 set out [open $report_file w]
 puts $out "clock $clock_name, [llength $registers] register and [llength $macros] macro clock pins, database [file tail $::env(CLOCK_DB)]"
+if {$fast_spef ne ""} {
+  puts $out "fast corner parasitics [file tail $fast_spef]"
+}
 puts $out [format "%-6s %-10s %-10s %-10s %-10s %s" corner insertion earliest skew macros latest_pin]
 set failed 0
 if {[llength $registers] == 0 || [llength $macros] == 0} {

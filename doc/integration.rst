@@ -1,0 +1,563 @@
+Integrating mud_top
+===================
+
+``mud_top`` is one flat hard block of 2,544.96 x 1,701.00 um on IHP SG13G2, with eight SRAM
+macros inside it. It runs ``clk`` at 115.2 MHz and ``ring_clk`` at 20 MHz, takes its supply on
+TopMetal1 and leaves TopMetal2 to the chip. The gateway demodulator holds four of them, one per
+carrier. This note gives what the chip team needs to place, supply, clock and test them. The
+ports and their behaviour are in the interface specification, and every figure below comes from
+the routed block after its ECO, signed off in run 019, unless a command is named with it.
+
+Views
+-----
+
+``make handoff`` writes the views from the ECO's routed database. The abstract, the timing
+models and the constraints are committed in ``handoff/``. The GDS, the netlist and the SPEF are
+built by ``make handoff`` into the build folder and are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - committed
+   * - abstract
+     - ``handoff/mud_top.lef``
+     - yes
+   * - timing model, slow corner (1.08 V, 125 C)
+     - ``handoff/mud_top_slow.lib``
+     - yes
+   * - timing model, fast corner (1.32 V, -40 C)
+     - ``handoff/mud_top_fast.lib``
+     - yes
+   * - constraints, functional mode
+     - ``handoff/func.sdc``
+     - yes
+   * - constraints, scan shift mode
+     - ``handoff/shift.sdc``
+     - yes
+   * - layout
+     - ``mud_top.gds``
+     - no, built by ``make handoff``
+   * - routed netlist
+     - ``mud_top.v``
+     - no, built by ``make handoff``
+   * - parasitics
+     - ``mud_top.spef``
+     - no, built by ``make handoff``
+
+The chip needs the GDS for its fill and its DRC and LVS over the block, since the abstract only
+marks the whole outline as occupied.
+
+Four blocks on one ring
+-----------------------
+
+The four instances share one configuration ring. The ring controller's output goes to the first
+block's ``ring_in``, each block's ``ring_out`` goes to the next block's ``ring_in``, and the last
+block's ``ring_out`` returns to the controller. Every block forwards every frame in arrival order
+and executes only the frames whose node field equals its own ``ring_in_node``. The order of the
+blocks on the ring therefore changes no result. Each block holds one frame, so a frame's round
+trip grows by at least one ``ring_clk`` cycle per block, and the controller takes a read result
+only from its frame when it comes back. We suggest the order of the blocks along the floorplan,
+to keep the ring's links short.
+
+``ring_in_node[6:0]`` is tied to a constant by the chip, once per instance, with tie cells. The
+four numbers must differ from each other and from every other node on the ring. For example:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - carrier
+     - ``ring_in_node``
+     - ring position
+   * - ``u_mud0``
+     - 0
+     - 0x10
+     - first after the controller
+   * - ``u_mud1``
+     - 1
+     - 0x11
+     - second
+   * - ``u_mud2``
+     - 2
+     - 0x12
+     - third
+   * - ``u_mud3``
+     - 3
+     - 0x13
+     - last, returns to the controller
+
+Two node numbers that differ only in bit 0 are enough. ``make two-node-check`` chains two
+copies of the RTL with nodes 0x15 and 0x14, configures each with its own registers and reads
+them back, and it fails when both are tied to 0x15. The block times
+``ring_in_node`` only as a static input (at most 50 ns from the port, no hold check), so it must
+never change while the ring runs.
+
+All four blocks take the same ``ring_clk``, since each ``ring_out`` is captured by its neighbour
+on that clock. The ring ports have a budget of 20 ns each way in a 50 ns period. The models give
+at most about 4 ns of clock-to-output and 2.5 ns of setup on these ports at the slow corner over
+their whole tables, so neighbours can be wired directly.
+
+Pins
+----
+
+Signal pins sit on three edges. Positions are pin centres, in um from the block's lower left
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - position (um)
+     - closest pitch (um)
+   * - ``clk``
+     - west
+     - Metal3
+     - y = 244.86
+     -
+   * - ``smp_*``
+     - west
+     - Metal3
+     - y = 245.70 to 275.10
+     - 0.84
+   * - ``trk_*``
+     - west
+     - Metal3
+     - y = 305.34 to 370.86
+     - 0.84
+   * - ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - west
+     - Metal3
+     - y = 371.70 to 402.78
+     - 0.84
+   * - ``soft_*``
+     - east
+     - Metal3
+     - y = 189.42 to 223.02
+     - 0.84
+   * - ``ring_clk``
+     - north
+     - Metal2
+     - x = 12.00
+     -
+   * - ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+     - north
+     - Metal2
+     - x = 430.56 to 526.56
+     - 0.96
+
+Each signal pin is a rectangle 0.20 um wide that reaches 0.72 um into the block from the edge.
+The pins lie on the block's routing tracks (0.42 um in y on the east and west edges, 0.48 um in x
+on the north edge), at two tracks or more apart. The pin regions are set in ``flow/pins.tcl``,
+and the positions above are read from the routed DEF.
+
+Supply
+------
+
+VDD and VSS are vertical TopMetal1 stripes from the south edge to the north edge, 5.0 um wide,
+100 um apart for each net and interleaved, so that a VDD stripe lies 50 um from each of its VSS
+neighbours. Each stripe is one pin with three shapes: the whole stripe and a 1.64 um piece at
+each end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - stripes
+     - stripe centres, x (um)
+     - width (um)
+     - pin shapes
+   * - VDD
+     - 25
+     - 77.4 to 2,477.4, every 100
+     - 5.0
+     - 75
+   * - VSS
+     - 26
+     - 27.4 to 2,527.4, every 100
+     - 5.0
+     - 78
+
+The block has no TopMetal2. The chip's TopMetal2 grid runs horizontally over the block and lands
+TopVia2 on every stripe of its net, at least within 5 um of both the north and the south edge.
+The block's static drop was signed off in two cases: fed along every pin shape (the sign-off
+``ir`` check) and fed only by a 5 x 5 um contact at each end of each stripe (``make
+ir-end-fed``, 50 feeds on VDD and 52 on VSS). The end-fed case is the one the chip must at least
+provide. Every TopMetal2 stripe that crosses the block adds feeds and brings the block's share
+down towards the first case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - VDD
+     - VSS
+     - source
+   * - static drop, fed along every pin shape
+     - 0.04% (0.53 mV)
+     - 0.04% (0.50 mV)
+     - sign-off ``ir``, run 019
+   * - static drop, fed at the stripes' ends only
+     - 0.21% (2.54 mV)
+     - 0.20% (2.41 mV)
+     - ``make ir-end-fed``, run 019
+   * - left for the chip's grid, of the 3% (36 mV) limit
+     - 2.79% (33.5 mV)
+     - 2.80% (33.6 mV)
+     - 3% less the end-fed drop
+   * - current per rail on the workload
+     - 43.5 mA
+     - 43.5 mA
+     - 52.2 mW at 1.2 V, sign-off ``power``, run 019
+   * - mean current per stripe
+     - 1.74 mA
+     - 1.67 mA
+     - 43.5 mA over 25 and 26 stripes
+   * - largest current at one end feed
+     - 1.02 mA
+     - 0.99 mA
+     - TopMetal1 segment currents of ``make ir-end-fed``
+
+The per-stripe currents of the end-fed run lie between 1.43 and 1.93 mA on VDD and between 1.21
+and 1.76 mA on VSS. The figures are static, at
+the typical corner, on the sustained workload. No dynamic drop was analysed. The grid itself was
+sized for 100 mW, about twice the measured power (see the floorplan description, power grid).
+
+Clocks
+------
+
+``clk`` enters on the west edge at y = 244.86 um and ``ring_clk`` on the north edge at x = 12.00
+um. The chip balances its own tree to the block's insertion delay, from the pin to the register
+clock pins inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - insertion, latest (ns)
+     - earliest (ns)
+     - skew (ns)
+     - parasitics
+     - source
+   * - ``clk``, slow
+     - 1.994
+     - 1.779
+     - 0.215
+     - the flow's extraction
+     - ``make clock-report`` on the ECO's database, run 019
+   * - ``clk``, fast
+     - 0.928
+     - 0.850
+     - 0.078
+     - the flow's extraction
+     - the same report
+   * - ``clk``, slow
+     - 2.208
+     - 2.022
+     - 0.186
+     - sign-off's extraction, slow
+     - ``scripts/clock_report.tcl`` with ``CLOCK_SPEF`` set to sign-off's slow SPEF
+   * - ``clk``, fast
+     - 1.153
+     - 1.064
+     - 0.089
+     - sign-off's extraction, fast
+     - ``make clock-report`` with ``CLOCK_FAST_SPEF`` set to sign-off's fast SPEF
+   * - ``clk``, slow, typical, fast
+     - mean 2.036, 1.409, 1.054
+     -
+     -
+     - sign-off's extraction
+     - sign-off ``clocks``, mean over the port registers, run 019
+   * - ``ring_clk``, slow, typical, fast
+     - mean 0.475, 0.314, 0.224
+     -
+     -
+     - sign-off's extraction
+     - sign-off ``clocks``, run 019
+
+The clock report takes 10,049 register and 10 macro clock pins, and its figures include the
+delay of the ``sg13g2_buf_8`` assumed at the port. The slow-corner bounds of the specification (2.7 ns and
+0.6 ns) hold with either extraction. Sign-off's extraction gives about 0.21 ns more at the slow
+corner and 0.23 ns more at the fast one than the flow's. Sign-off timed the block with its own,
+so we balance to it: 2.21 ns at the slow corner and 1.15 ns at the fast one.
+
+The timing models carry the insertion delay as clock tree paths, from the pin, against the
+transition at the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow, min to max (ns)
+     - fast, min to max (ns)
+   * - ``clk``
+     - 1.673 to 1.879
+     - 0.820 to 0.895
+   * - ``ring_clk``
+     - 0.450 to 0.463
+     - 0.218 to 0.222
+
+These are the rising-edge values at 0.097 ns of input transition. The models were written with
+the flow's extraction, so they sit about 0.2 ns below the sign-off figures (see Timing models).
+
+Drivers, loads and port budgets
+-------------------------------
+
+The block was timed with the drivers and loads below (``constraints/func.sdc`` and
+``constraints/shift.sdc``, held by ``signoff/mud_top.limits.toml``). A port budget is the part
+of the period that the chip may use outside the block, counted from the mean clock arrival at
+the block's registers. The minimum is 0 everywhere, so an input must not change before the
+clock edge reaches those registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - driver assumed
+     - load assumed
+     - budget, functional
+     - budget, shift
+   * - ``clk``, ``ring_clk``
+     - ``sg13g2_buf_8``
+     -
+     -
+     -
+   * - ``smp_*``
+     - ``sg13g2_buf_2``
+     - 20 fF
+     - 3.5 ns of 8.68 ns
+     - 16 ns of 40 ns
+   * - ``trk_*``
+     - ``sg13g2_buf_2``
+     - 20 fF
+     - 3.9 ns of 8.68 ns
+     - 16 ns of 40 ns
+   * - ``soft_*``
+     - ``sg13g2_buf_2``
+     - 20 fF
+     - 4.3 ns of 8.68 ns
+     - 16 ns of 40 ns
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``sg13g2_buf_2``
+     - 20 fF
+     - 20 ns of 50 ns
+     - 16 ns of 40 ns
+   * - ``scan_in``, ``scan_out``
+     - ``sg13g2_buf_2``
+     - 20 fF
+     - 40% of the period (idle)
+     - 16 ns of 40 ns
+   * - ``rst_n``, ``ring_rst_n``, ``ring_in_node``
+     - ``sg13g2_buf_2``
+     -
+     - at most 50 ns to the first flop, no hold
+     - at most 40 ns, no hold
+   * - ``scan_en``
+     - ``sg13g2_buf_2``
+     -
+     - held at 0
+     - held at 1
+
+A few inputs load their driver far more than the rest. From the slow model: ``scan_in[5]``
+283 fF, ``scan_in[4]`` 255 fF, ``scan_mode`` 246 fF, ``scan_in[3]`` 146 fF, ``soft_ready`` 126
+fF and ``clk`` 66 fF. The chip should drive these with a cell at least as strong as the one
+assumed, or time the port again with its own.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through two-stage synchronizers
+inside the block. A port becomes usable on the third rising edge of its clock after its reset
+rises. Each reset must be held low for at least one period of its own clock, and ``ring_rst_n``
+for at least two ``clk`` periods as well, which one ``ring_clk`` period (50 ns) covers.
+
+At power-up we assert both with both clocks running, then:
+
+1. release ``ring_rst_n``, then ``rst_n`` (the testbench waits three ``clk`` cycles between
+   them; the reset check releases them in the opposite order, and both orders work),
+2. write ``CONTROL``, ``NOISE_LOADING`` and ``USER_MASK`` of each block and then its ``COMMIT``,
+3. start the tracking and sample streams.
+
+After a core reset the block accepts no sample or tracking transfer until the ring has answered
+the core's request for a configuration copy, so step 3 simply waits on ``smp_ready`` and
+``trk_ready``. ``scan_mode`` must be 0 whenever the block runs, since in test mode the resets
+bypass their synchronizers. ``make reset-check`` finds every control output known after 400
+cycles of each clock (run 019).
+
+Test
+----
+
+The block has nine scan chains, stitched by location after the first global placement. There
+is no compression and no test pattern is handed off; ``make scan-check`` only shifts a flush and
+a random pattern through each chain of the routed netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - flops
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk``
+     - 1,254
+   * - 1 to 7
+     - ``scan_in[1:7]``, ``scan_out[1:7]``
+     - ``clk``
+     - 1,255 each
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``ring_clk``
+     - 151
+
+The lengths come from ``make scan-check`` on the routed DEF (``scripts/scan_chains.py`` traces
+the chains), 10,190 flops in all. One load of the longest chain takes 1,255 cycles, 50.2 us at
+the 25 MHz of the shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+     - signed off
+   * - functional
+     - 0
+     - 0
+     - ``clk`` 115.2 MHz, ``ring_clk`` 20 MHz
+     - yes (func)
+   * - shift
+     - 1
+     - 1
+     - both 25 MHz
+     - yes (shift)
+   * - capture
+     - 1
+     - 0
+     - the tester's
+     - no mode of its own
+
+``scan_mode`` takes the reset synchronizers out of the reset path, so that a shift does not
+clear a domain, and ``rst_n`` and ``ring_rst_n`` must stay high while shifting. ``scan_en``
+moves every flop to its scan input and holds every clock gate open. Each chain keeps to one
+clock, so the two clocks may run apart in shift.
+
+The SRAMs are in no chain, and their BIST ports are tied off inside the block, so the chip can
+test them only through the function. The wrappers in ``rtl/kit/ihp`` tie them as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro pins
+     - tied to
+     - reason
+   * - ``A_DLY``, ``B_DLY``
+     - 1
+     - the datasheet's setting
+   * - ``A_BIST_EN`` and every other ``*_BIST_*`` input
+     - 0
+     - BIST not used
+   * - ``A_BM``, ``B_BM``
+     - all ones
+     - whole words only
+   * - ``A_REN`` (512x32), ``B_WEN`` and ``B_DIN`` (512x32)
+     - 0
+     - port A writes, port B reads
+
+Fill and density
+----------------
+
+The block carries filler cells but no metal fill, and it was signed off without fill. Its DRC
+ran without the kit's density rules. The chip's fill must meet density over the block on every
+layer. TopMetal1 needs the most, since its stripes cover only 10% of the layer against a
+minimum of 25%. The fill tool has to read the block's GDS, because the abstract marks the whole outline
+as occupied.
+
+Fill adds capacitance to the block's nets. It may take up to the block's smallest slack from
+run 019, and the chip should confirm this by timing the block with fill in its extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup, slow corner
+     - hold, fast corner
+   * - functional
+     - +0.283 ns
+     - +0.096 ns
+   * - shift
+     - +20.30 ns
+     - +0.096 ns
+
+Abstract
+--------
+
+``handoff/mud_top.lef`` is a ``CLASS BLOCK`` macro of 2,544.96 x 1,701.00 um with its origin at
+the lower left corner and 247 pins. The signal pins carry their antenna data. It was written with the occupied
+layers bloated, so an obstruction covers the whole outline on Metal1 to Metal5 and on TopMetal1.
+Only TopMetal2 is free over the block.
+
+The LEF holds no halo. The block keeps its rows 2.40 um in x and 3.78 um in y inside the outline,
+but its signal pins and its TopMetal1 stripes reach the edge. The chip must keep its own shapes
+on those layers at least the layer's spacing from the outline, and more beside the pin groups, so
+that its router can reach the pins. Inside the block every SRAM has a 20 um halo without rows,
+which does not show in the abstract.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+   * - total
+     - 52.2
+   * - clock tree
+     - 15.3
+   * - sequential cells
+     - 29.0
+   * - combinational cells
+     - 7.1
+   * - SRAM macros
+     - 0.85
+   * - leakage
+     - 0.02
+
+These are the sign-off ``power`` figures of run 019, at the typical corner (1.20 V, 25 C) on the
+sustained workload of 521.6 us (27.2 uJ), with every pin annotated from the workload's activity.
+The internal and switching parts are 35.7 mW and 16.5 mW. The timing models carry no power, so
+the chip's power analysis takes these figures.
+
+Timing models
+-------------
+
+``make handoff`` copies the ECO's routed database, the flow's SPEF and the final constraints
+without their ``set_driving_cell`` lines, and runs the layout flow's abstract generation on
+them. Each corner is written in a session of its own, slow and then fast, because with both
+corners loaded the fast model took the slow clock-to-output. There is no typical model.
+
+Each model holds, per port, setup and hold checks on the inputs (159 and 149 arcs),
+clock-to-output on the outputs (170 arcs), the clock tree paths, minimum period and pulse width
+of both clocks, and the pin capacitances. What a model of this kind leaves out:
+
+- Paths inside the block. Only the ports' arcs remain, and sign-off timed the rest.
+- The scan mode. The models come from the functional constraints with ``scan_mode`` held at 0
+  and ``scan_en`` free, so ``scan_mode`` has no arc and the 25 MHz shift is not modelled. The
+  chip times shift with ``handoff/shift.sdc`` on the netlist and SPEF.
+- Exceptions with ``-through`` or ``-to``, which the generator drops (it says so in its log). The
+  crossing bounds between ``clk`` and ``ring_clk`` are such exceptions, and they lie inside.
+- Crosstalk. The models hold no noise data, and nothing covers coupling between the chip's
+  wires and the block's pins or TopMetal2 wires over the block.
+- On-chip variation beyond single values. Each arc is one table per corner. The block was timed
+  with 5% derates on cells and wires, and the chip's own derates apply to the model as to a cell.
+- Power, which is given above.
+- Sign-off's extraction. The models were written with the flow's SPEF, whose clock insertion
+  delay is about 0.2 ns below sign-off's (see Clocks). Where a chip path is tight, the chip should
+  time the block from the netlist and SPEF instead.
