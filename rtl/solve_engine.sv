@@ -1341,7 +1341,6 @@ module solve_engine #(
             loop_longest <= '0;
         end else if (loop_closes && (loop_cycles + 5'd1) > loop_longest) begin
             loop_longest <= loop_cycles + 5'd1;
-            $display("pivot loop: %0d cycles, the longest so far", loop_cycles + 5'd1);
         end
     end
 
@@ -1349,6 +1348,10 @@ module solve_engine #(
         if (reset_n && loop_open) begin
             assert (loop_cycles < 5'd14)
                 else $error("pivot loop longer than 14 cycles");
+        end
+        if (reset_n && loop_closes && (loop_cycles + 5'd1) > loop_longest) begin
+            assert (loop_cycles < 5'd14)
+                $display("pivot loop: %0d cycles, the longest so far", loop_cycles + 5'd1);
         end
     end
 
