@@ -143,6 +143,28 @@ def stress_case():
                       lambda s, k: model.SLIP_NONE, amplitude, 20.0, same_as=same)
 
 
+def solve_wait_case():
+    # Users 0 to 14 of every odd set from 3 on end on the same sample, so their despreading queues
+    # for about 1,000 cycles. The solve of that set ends late, the factorization of the set after
+    # next starts late, and the solve of the following even set finds it running.
+    base = [random.Random(100 + k).randrange(2, 126) for k in range(USERS)]
+    base[0] = 127
+    base[15] = 0
+
+    def delays(s, k):
+        if s % 2 and s >= 3 and k < 15:
+            return 127
+        return base[k]
+
+    def amplitude(s, k, generator):
+        level = 40 + 6 * k
+        return level * bits(generator), level * bits(generator)
+
+    return build_case("solve_wait", 14, 17,
+                      lambda s: dict(enable=1, mask=0xFFFF, sigma2=1637),
+                      delays, lambda s, k: model.SLIP_NONE, amplitude, 30.0)
+
+
 def decorrelator(codes, sigma2, user):
     """Per-sample weights of x[user] = ((R0 + sigma2 I)^-1 z)[user] for one set, in floating point."""
     waveforms = [[model.code_sign(code, sample >> 1) for sample in range(model.SYMBOL_SAMPLES)] for code in codes]
@@ -241,7 +263,7 @@ def write_case(case, folder):
 
 def main():
     folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(os.path.dirname(__file__), "..", "tests", "cases")
-    for case in (workload_case(), slips_case(), stress_case(), saturation_case()):
+    for case in (workload_case(), slips_case(), stress_case(), saturation_case(), solve_wait_case()):
         outputs, flags = write_case(case, folder)
         print("%-10s sets %2d  samples %5d  outputs %3d  flags %02x" %
               (case["name"], case["sets"], len(case["samples"]), len(outputs), flags))

@@ -31,6 +31,7 @@ module mud_top_tb;
   localparam int NEVER_IDLE = 1;
   localparam int RANDOM_GAPS = 2;
   localparam int JUST_IN_TIME = 3;
+  localparam int LATEST = 4;
   localparam int SAMPLE_SPACING = 30;
 
   // Watchdogs
@@ -41,6 +42,9 @@ module mud_top_tb;
 
   // Soft output of a symbol at most four symbol periods after its last sample
   localparam int LATENCY_LIMIT = 15360;
+
+  // A solve that starts this much later than the run's fastest one has waited for the engine.
+  localparam int WAIT_MARGIN = 100;
 
   // Ports
   logic        clk = 1'b0;
@@ -340,6 +344,7 @@ module mud_top_tb;
     track_offer = track_on && track_next < track_total && track_next < track_gate
                   && (track_mode == NEVER_IDLE
                       || (track_mode == JUST_IN_TIME && (track_next < 32 || sample_next >= 128 * (track_next / 16 - 1)))
+                      || (track_mode == LATEST && sample_next >= 128 * (track_next / 16) - 1)
                       || (track_mode == RANDOM_GAPS && track_gap == 0));
     if (track_offer) begin
       track_word = case_track[track_next];
@@ -763,6 +768,70 @@ module mud_top_tb;
     $display("FIGURE latency_cycles %0d", worst_latency());
   endtask
 
+  // Cycles from the sample that completes set s + 2 to the first soft output of set s. Only sets
+  // whose set s + 2 has one user at its largest delay are compared, because users that end on the
+  // same sample are despread one after another and start the solve later for that reason alone.
+  task automatic report_waits();
+    int gaps [$];
+    int reference;
+    int longest;
+    int waits;
+    int largest;
+    int at_largest;
+    int delay;
+    for (int set = 0; set < soft_total / 16; set++) begin
+      largest = 0;
+      at_largest = 0;
+      for (int user = 0; user < 16; user++) begin
+        delay = int'(case_track[16 * (set + 2) + user][70:64]);
+        if (delay > largest) begin
+          largest = delay;
+          at_largest = 0;
+        end
+        if (delay == largest)
+          at_largest++;
+      end
+      if (at_largest == 1)
+        gaps.push_back(soft_cycle[16 * set] - sample_cycle[128 * (set + 2) + largest + 127]);
+    end
+    if (gaps.size() == 0) begin
+      fail("no set has a single user at its largest delay, so no solve can be timed");
+      return;
+    end
+
+    reference = gaps[0];
+    foreach (gaps[index])
+      if (gaps[index] < reference)
+        reference = gaps[index];
+    waits = 0;
+    longest = 0;
+    foreach (gaps[index]) begin
+      if (gaps[index] > reference + WAIT_MARGIN)
+        waits++;
+      if (gaps[index] - reference > longest)
+        longest = gaps[index] - reference;
+    end
+    $display("solve of set s + 2 waited in %0d of %0d sets, by up to %0d cycles; %0d cycles from its last sample to the first soft output of set s without a wait",
+             waits, gaps.size(), longest, reference);
+    if (waits == 0)
+      fail("no solve waited for a factorization");
+  endtask
+
+  // The tracking of set s must be complete before sample 128s is due at line rate.
+  task automatic check_tracking_lead();
+    int lead;
+    int least;
+    least = WATCHDOG_CYCLES;
+    for (int set = 1; set <= set_total; set++) begin
+      lead = sample_epoch + SAMPLE_SPACING * 128 * set - track_cycle[16 * set + 15];
+      if (lead <= 0)
+        fail($sformatf("tracking of set %0d complete %0d cycles after sample %0d was due", set, -lead, 128 * set));
+      if (lead < least)
+        least = lead;
+    end
+    $display("tracking of each set complete at least %0d cycles before its first sample was due", least);
+  endtask
+
   // Only for runs at line rate with the decoder always ready
   task automatic check_latency();
     int worst;
@@ -1109,6 +1178,7 @@ module mud_top_tb;
   // Main
   initial begin
     int seed;
+    string case_name;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
     if ($value$plusargs("seed=%d", seed))
@@ -1117,6 +1187,13 @@ module mud_top_tb;
     if (test_name == "workload") begin
       run_case("workload", LINE_RATE, JUST_IN_TIME, 100);
       report_latency();
+    end else if (test_name == "solve_wait") begin
+      if (!$value$plusargs("case=%s", case_name))
+        case_name = "solve_wait";
+      run_case(case_name, LINE_RATE, LATEST, 100);
+      check_tracking_lead();
+      report_latency();
+      report_waits();
     end else if (test_name == "throughput") begin
       run_case("workload", NEVER_IDLE, NEVER_IDLE, 80);
       report_spacing();
