@@ -294,9 +294,24 @@ Latency is counted per user from the symbol's own last sample. The worst user
 has delay 0 while another user of set s + 2 has delay 127: set s + 2 is then
 complete 383 samples (11,490 cycles at 30 cycles a sample) after the first
 user's last sample of set s. The despreading of the last user (72 cycles), the
-solve (about 1,600 cycles, or one factorization more if the engine has just
-started one) and 16 output transfers follow, which gives about 13,200 to
-15,100 cycles against the limit of 15,360.
+solve (about 1,600 cycles) and 16 output transfers follow, which gives about
+13,200 cycles. The workload run measures 13,238.
+
+Two things can add to this. Users whose last samples coincide are despread one
+after another, 64 chips each, so a set whose users mostly share the largest
+delay starts its solve up to about 1,000 cycles later. The solve of set s + 2
+can also find the engine in the factorization of set s + 3, which it must wait
+for. That factorization needs the tracking of set s + 3, which the interface
+requires before the first sample of s + 3, 3,852 cycles before the solve of
+s + 2 can start at the earliest, while the estimate and the factorization take
+about 2,200. At line rate it can therefore only still be running when the solve
+of set s + 1 ended late, and the wait is then about 1,000 cycles, not a whole
+factorization. The solve-wait run of the testbench builds that case (odd sets
+with 15 users at delay 127) and measures 14,246 cycles, with five solves that
+waited by up to 998 cycles. A wait for a whole factorization (about 15,100
+cycles) was not reached by any run. Every run at line rate is held to the
+limit of 15,360 by the testbench, and the sign-off goals hold both the
+workload's figure and the worst over all runs.
 
 Memories and slot rotation
 --------------------------

@@ -96,6 +96,12 @@ built = "$build/handoff/func.sdc"
 committed = "handoff/shift.sdc"
 built = "$build/handoff/shift.sdc"
 
+# The worst latency of any bench run, the directed solve_wait run included, held to the same four
+# symbol periods as the workload's figure, which the limits hold.
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 15360
+
 # The pivot loop's assertion: a register ahead of the result path's first stage, and the column
 # rule of run 019 under which pivot 1 missed its operand-file half. Outputs stay bit exact in both.
 [[fault]]
