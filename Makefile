@@ -202,7 +202,7 @@ handoff-check:
 	  log=$(HANDOFF_CHECK_DIR)/$$(basename $$sdc .sdc).log; \
 	  CHECK_SDC=$$sdc CHECK_NETLIST=$(HANDOFF)/mud_top.v CHECK_SPEF=$(HANDOFF)/mud_top.spef \
 	  CHECK_LEF='$(HANDOFF_CHECK_LEF)' CHECK_LIBERTY='$(HANDOFF_CHECK_LIBERTY)' \
-	    openroad -exit -no_init -threads 4 scripts/check_handoff_sdc.tcl > $$log 2>&1; \
+	    $(LAYOUT_TOOL) -exit -no_init -threads 4 scripts/check_handoff_sdc.tcl > $$log 2>&1; \
 	  result=$$?; grep -E '^HANDOFF SDC|^  |^note|constraints, ' $$log | tail -14; \
 	  test $$result -eq 0 && grep -q '^HANDOFF SDC PASS' $$log || failed=1; \
 	done; \
