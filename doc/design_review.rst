@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before any design work, against the requirements and
 the sign-off limits, by working concrete cases through it. A second review of
-the plan raised six more cases. Each row gives the failing case, its severity,
+the plan raised six more cases, and a reading of the signed-off design at RTL
+freeze raised two more. Each row gives the failing case, its severity,
 what was done about it and the run or check that covers it. Run names are the
 testbench's (``+test=NAME``) unless stated otherwise.
 
@@ -177,3 +178,47 @@ Second review
      - The despreader starts set q only after the solve of set q - 2, so the
        sample memories fill and ``smp_ready`` falls.
      - ``long_stall`` (decoder stalled for over eight symbol periods).
+
+At RTL freeze
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - The pivot-loop assertion counted from the pivot entry's stage one, so a
+       register ahead of that stage made the loop 15 cycles without firing it.
+       Measured from the read of r[j] to the first cycle that can read
+       r[j + 1], pivot 1 took 33 cycles: its operand-file half opened only once
+       the copier had finished row 0, so r[1] reached the file as the last
+       entry of the copy of row 1.
+     - serious
+     - The specification defines the loop that way and the assertion measures
+       exactly it. A column's half now opens while the copier fills the other
+       half, so pivot 1 is written straight into it (13 cycles). Longest loop
+       over every bench run: 14 cycles. Throughput went from 3,539 to 3,532
+       cycles a set.
+     - The assertion in every bench run. Sign-off's ``faults`` plants the
+       register of run 016 and the old column rule, and the bench must fail on
+       each. Run 020.
+   * - F2
+     - The latency estimate's upper end (a solve of set s + 2 that waits for a
+       whole factorization, about 15,100 cycles) was reached by no run, so the
+       margin to 15,360 rested on arithmetic alone. Tracking at the latest
+       phase the interface allows cannot start that factorization late enough
+       (it ends at least 1,600 cycles early), but a solve of set s + 1 delayed
+       by users that share the largest delay can.
+     - serious
+     - No RTL change: the worst case reached waits about 1,000 cycles and
+       measures 14,246 cycles. The specification's latency estimate now counts
+       the despreading queue and the wait as measured.
+     - ``solve_wait`` (odd sets with 15 users at delay 127, tracking at the
+       latest phase), which counts the solves that waited at the ports and
+       fails with none. Sign-off goal on ``bench_max_latency_cycles``.
+       Run 020.
