@@ -240,7 +240,8 @@ ir-end-fed:
 # Sign-off: every level from a clean build to GDS, the hand-off views, the project's own checks,
 # then both configurations. The whole run of mud_top takes hours (DRC), so it runs beside the own
 # checks; the current-density and end-fed checks read its IR tables and come after it.
-# SIGNOFF_FLAGS passes --release or --record to that run.
+# SIGNOFF_FLAGS passes --release to that run. A release compares its figures with runs/signoff.csv,
+# which sign-off writes only in a run of its own: make signoff-record, then commit the file.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
 SKY130_CHECKS = lock,design,bench,coverage,mutants,gatesim,size
@@ -313,6 +314,13 @@ $(UNIT_BUILD)/$(call unit_field,$(1),1)/cells.txt: $(IHP_SYNTH_INPUTS) constrain
 	$$(call synthesis_run,$$(@D),$$(IHP_SYNTH_LIBERTY),$$(IHP_TECH_LEF),$$(IHP_SYNTH_DONT_USE),constraints/unit.sdc,$$(IHP_RTL),$(call unit_field,$(1),2),$(subst $(comma), ,$(call unit_field,$(1),3)))
 endef
 $(foreach unit,$(UNITS),$(eval $(call unit_rule,$(unit))))
+
+# The record of the main figures, from every check but DRC on the same layout
+SIGNOFF_RECORD_CHECKS = lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults,record
+.PHONY: signoff-record
+signoff-record: $(ECO_GDS)
+	$(MAKE) --no-print-directory handoff
+	signoff run signoff/mud_top.toml --record --only $(SIGNOFF_RECORD_CHECKS) --out $(SIGNOFF_OUT)/record
 
 # Continuous integration, the README's test command. The sign-off command judges the functional
 # checks and the early constraint checks. The crossing and two-node benches, and the project's
