@@ -6,7 +6,8 @@ macros inside it. It runs ``clk`` at 115.2 MHz and ``ring_clk`` at 20 MHz, takes
 TopMetal1 and leaves TopMetal2 to the chip. The gateway demodulator holds four of them, one per
 carrier. This note gives what the chip team needs to place, supply, clock and test them. The
 ports and their behaviour are in the interface specification, and every figure below comes from
-the routed block after its ECO, signed off in run 019, unless a command is named with it.
+the routed block after its ECO, signed off for release 1.0 in run 021, unless a command is named
+with it.
 
 Views
 -----
@@ -96,7 +97,7 @@ never change while the ring runs.
 
 All four blocks take the same ``ring_clk``, since each ``ring_out`` is captured by its neighbour
 on that clock. The ring ports have a budget of 20 ns each way in a 50 ns period. The models give
-at most about 4 ns of clock-to-output and 2.5 ns of setup on these ports at the slow corner over
+at most about 3 ns of clock-to-output and 2.5 ns of setup on these ports at the slow corner over
 their whole tables, so neighbours can be wired directly.
 
 Pins
@@ -197,31 +198,31 @@ down towards the first case.
      - VSS
      - source
    * - static drop, fed along every pin shape
-     - 0.04% (0.53 mV)
+     - 0.08% (0.93 mV)
      - 0.04% (0.50 mV)
-     - sign-off ``ir``, run 019
+     - sign-off ``ir``, run 021
    * - static drop, fed at the stripes' ends only
-     - 0.21% (2.54 mV)
-     - 0.20% (2.41 mV)
-     - ``make ir-end-fed``, run 019
+     - 0.23% (2.74 mV)
+     - 0.20% (2.39 mV)
+     - ``make ir-end-fed``, run 021
    * - left for the chip's grid, of the 3% (36 mV) limit
-     - 2.79% (33.5 mV)
+     - 2.77% (33.3 mV)
      - 2.80% (33.6 mV)
      - 3% less the end-fed drop
    * - current per rail on the workload
      - 43.5 mA
      - 43.5 mA
-     - 52.2 mW at 1.2 V, sign-off ``power``, run 019
+     - 52.2 mW at 1.2 V, sign-off ``power``, run 021
    * - mean current per stripe
      - 1.74 mA
      - 1.67 mA
      - 43.5 mA over 25 and 26 stripes
    * - largest current at one end feed
+     - 1.07 mA
      - 1.02 mA
-     - 0.99 mA
      - TopMetal1 segment currents of ``make ir-end-fed``
 
-The per-stripe currents of the end-fed run lie between 1.43 and 1.93 mA on VDD and between 1.21
+The per-stripe currents of the end-fed run lie between 1.47 and 1.94 mA on VDD and between 1.25
 and 1.76 mA on VSS. The figures are static, at
 the typical corner, on the sustained workload. No dynamic drop was analysed. The grid itself was
 sized for 100 mW, about twice the measured power (see the floorplan description, power grid).
@@ -243,47 +244,48 @@ clock pins inside.
      - parasitics
      - source
    * - ``clk``, slow
-     - 1.994
-     - 1.779
-     - 0.215
+     - 1.793
+     - 1.518
+     - 0.275
      - the flow's extraction
-     - ``make clock-report`` on the ECO's database, run 019
+     - ``make clock-report`` on the ECO's database, run 021
    * - ``clk``, fast
-     - 0.928
-     - 0.850
-     - 0.078
+     - 0.803
+     - 0.701
+     - 0.102
      - the flow's extraction
      - the same report
    * - ``clk``, slow
-     - 2.208
-     - 2.022
-     - 0.186
+     - 1.963
+     - 1.704
+     - 0.259
      - sign-off's extraction, slow
-     - ``scripts/clock_report.tcl`` with ``CLOCK_SPEF`` set to sign-off's slow SPEF
+     - ``scripts/clock_report.tcl`` with ``CLOCK_SPEF`` and ``CLOCK_FAST_SPEF`` set to the
+       SPEFs of sign-off's record run, run 021
    * - ``clk``, fast
-     - 1.153
-     - 1.064
-     - 0.089
+     - 1.002
+     - 0.874
+     - 0.128
      - sign-off's extraction, fast
-     - ``make clock-report`` with ``CLOCK_FAST_SPEF`` set to sign-off's fast SPEF
+     - the same report
    * - ``clk``, slow, typical, fast
-     - mean 2.036, 1.409, 1.054
+     - mean 1.767, 1.208, 0.892
      -
      -
      - sign-off's extraction
-     - sign-off ``clocks``, mean over the port registers, run 019
+     - sign-off ``clocks``, mean over the port registers, run 021
    * - ``ring_clk``, slow, typical, fast
-     - mean 0.475, 0.314, 0.224
+     - mean 0.393, 0.261, 0.187
      -
      -
      - sign-off's extraction
-     - sign-off ``clocks``, run 019
+     - sign-off ``clocks``, run 021
 
 The clock report takes 10,049 register and 10 macro clock pins, and its figures include the
 delay of the ``sg13g2_buf_8`` assumed at the port. The slow-corner bounds of the specification (2.7 ns and
-0.6 ns) hold with either extraction. Sign-off's extraction gives about 0.21 ns more at the slow
-corner and 0.23 ns more at the fast one than the flow's. Sign-off timed the block with its own,
-so we balance to it: 2.21 ns at the slow corner and 1.15 ns at the fast one.
+0.6 ns) hold with either extraction. Sign-off's extraction gives about 0.17 ns more at the slow
+corner and 0.20 ns more at the fast one than the flow's. Sign-off timed the block with its own,
+so we balance to it: 1.96 ns at the slow corner and 1.00 ns at the fast one.
 
 The timing models carry the insertion delay as clock tree paths, from the pin, against the
 transition at the pin:
@@ -295,11 +297,11 @@ transition at the pin:
      - slow, min to max (ns)
      - fast, min to max (ns)
    * - ``clk``
-     - 1.673 to 1.879
-     - 0.820 to 0.895
+     - 1.419 to 1.681
+     - 0.677 to 0.774
    * - ``ring_clk``
-     - 0.450 to 0.463
-     - 0.218 to 0.222
+     - 0.329 to 0.340
+     - 0.167 to 0.170
 
 These are the rising-edge values at 0.097 ns of input transition. The models were written with
 the flow's extraction, so they sit about 0.2 ns below the sign-off figures (see Timing models).
@@ -362,9 +364,9 @@ clock edge reaches those registers.
      - held at 0
      - held at 1
 
-A few inputs load their driver far more than the rest. From the slow model: ``scan_in[5]``
-283 fF, ``scan_in[4]`` 255 fF, ``scan_mode`` 246 fF, ``scan_in[3]`` 146 fF, ``soft_ready`` 126
-fF and ``clk`` 66 fF. The chip should drive these with a cell at least as strong as the one
+A few inputs load their driver far more than the rest. From the slow model: ``scan_in[8]``
+258 fF, ``scan_in[3]`` 243 fF, ``soft_ready`` 155 fF, ``scan_in[1]`` 150 fF, ``scan_in[2]`` 91
+fF and ``clk`` 73 fF. The chip should drive these with a cell at least as strong as the one
 assumed, or time the port again with its own.
 
 Resets
@@ -386,7 +388,7 @@ After a core reset the block accepts no sample or tracking transfer until the ri
 the core's request for a configuration copy, so step 3 simply waits on ``smp_ready`` and
 ``trk_ready``. ``scan_mode`` must be 0 whenever the block runs, since in test mode the resets
 bypass their synchronizers. ``make reset-check`` finds every control output known after 400
-cycles of each clock (run 019).
+cycles of each clock (run 021).
 
 Test
 ----
@@ -480,7 +482,7 @@ minimum of 25%. The fill tool has to read the block's GDS, because the abstract 
 as occupied.
 
 Fill adds capacitance to the block's nets. It may take up to the block's smallest slack from
-run 019, and the chip should confirm this by timing the block with fill in its extraction.
+run 021, and the chip should confirm this by timing the block with fill in its extraction.
 
 .. list-table::
    :header-rows: 1
@@ -489,11 +491,11 @@ run 019, and the chip should confirm this by timing the block with fill in its e
      - setup, slow corner
      - hold, fast corner
    * - functional
-     - +0.283 ns
-     - +0.096 ns
+     - +0.236 ns
+     - +0.097 ns
    * - shift
-     - +20.30 ns
-     - +0.096 ns
+     - +20.42 ns
+     - +0.097 ns
 
 Abstract
 --------
@@ -520,19 +522,19 @@ Power
    * - total
      - 52.2
    * - clock tree
-     - 15.3
+     - 15.2
    * - sequential cells
-     - 29.0
+     - 29.1
    * - combinational cells
-     - 7.1
+     - 7.0
    * - SRAM macros
      - 0.85
    * - leakage
      - 0.02
 
-These are the sign-off ``power`` figures of run 019, at the typical corner (1.20 V, 25 C) on the
+These are the sign-off ``power`` figures of run 021, at the typical corner (1.20 V, 25 C) on the
 sustained workload of 521.6 us (27.2 uJ), with every pin annotated from the workload's activity.
-The internal and switching parts are 35.7 mW and 16.5 mW. The timing models carry no power, so
+The internal and switching parts are 36.0 mW and 16.2 mW. The timing models carry no power, so
 the chip's power analysis takes these figures.
 
 Timing models
