@@ -17,3 +17,4 @@ run,date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,uti
 018,2026-12-22,5877765,"timing ECO, sign-off timing before ECO",0.283,0.000,0.004,0,0,,,
 019,2026-12-22,a354265,"timing ECO, whole sign-off: SIGNOFF PASS",0.283,0.000,0.096,0,0,1436186,0.529,
 020,2026-12-22,45a998a,"timing ECO, sign-off but DRC on the rebuilt layout",0.236,0.000,0.097,0,0,1436517,0.529,
+021,2026-12-23,fe01fc9,"release: clean build of 45a998a, sign-off --release: SIGNOFF PASS",0.236,0.000,0.097,0,0,1436517,0.529,
