@@ -92,6 +92,6 @@ Every other check passed as before. Mutant 29 (``stage_one_clipped`` stuck at 0)
 caught by the saturation case. The draw of mutants follows the RTL's lines, so it changed
 with this RTL, and one new survivor came up: lane 2, ``vector_valid[11]`` set instead of
 cleared when the lane's vector is cleared. The same mutation on every index of lane 2 fails
-10 runs, so the survivor lies in that one entry, which the lane never reads between a clear and
+the bench (11 of 16 items), so the survivor lies in that one entry, which the lane never reads between a clear and
 its next write. The engine wins every arbiter, so no traffic at the ports can change that
 order. This is an argument, not a proof.
