@@ -74,10 +74,10 @@ bit for bit by ``make gate-compare``.
 
 Because the cycle counts are the same, a sky130 build of this RTL does not keep up with a
 1.92 Mcps carrier. A symbol set lasts 64 chips, which is 2,560 cycles at 76.8 MHz, while the
-solve engine needs 3,537 cycles a set (3,539 measured by the testbench's throughput run). The
-reference thus sustains 2,560 / 3,539 = 72% of the carrier's symbol rate, and the sample store
+solve engine needs 3,537 cycles a set (3,532 measured by the testbench's throughput run, run 021). The
+reference thus sustains 2,560 / 3,532 = 72% of the carrier's symbol rate, and the sample store
 backs up into ``smp_ready``. Keeping up at these cycle counts would take ``clk`` at
-3,539 x 30,000 sets a second = 106.2 MHz. ``make gate-compare`` does not show the shortfall,
+3,532 x 30,000 sets a second = 106.0 MHz. ``make gate-compare`` does not show the shortfall,
 because the testbench offers a sample every 30 cycles whatever the period, so the sky130 run is
 fed at two thirds of the line rate. The reference is judged for function and size only, and the
 engine change that closes the gap is described in the specification, under Schedule and cycle

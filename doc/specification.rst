@@ -281,7 +281,7 @@ The engine alone therefore needs 3,537 of the 3,840 cycles of a set period,
 which leaves 8% (see the run records for the bench's throughput figure).
 
 The sky130 reference runs the same cycles at 76.8 MHz, where a set period is
-only 2,560 cycles (40 cycles a chip). The engine's 3,537 cycles (3,539 measured by the
+only 2,560 cycles (40 cycles a chip). The engine's 3,537 cycles (3,532 measured by the
 testbench's throughput run) exceed it by 38%, so a sky130 build of this RTL
 does not keep up with a 1.92 Mcps carrier. It sustains 72% of the symbol rate,
 and the samples back up into ``smp_ready``. Closing this needs the engine to
