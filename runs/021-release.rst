@@ -93,6 +93,7 @@ What was not checked
 
 - The release's DRC left out the kit's extra rules, which the tool runs only outside a release
   for a block of this size. They passed on the layout of run 019. A run of them alone on this
-  layout (``--only drc``, its own folder) was started after the release.
+  layout (``--only drc``, its own folder) was started after the release and stopped before it
+  finished, so they are unchecked here.
 - Density was not checked, since the block carries no fill.
 - The crossing check did not search mode ``shift``. The SRAMs are the kit's black boxes in LVS.
