@@ -22,18 +22,19 @@ RM_IHPSG13_1P_256x64_c2_bm_bist  5      784.48 x 118.78  465,903
 RM_IHPSG13_1P_256x48_c2_bm_bist  1      596.48 x 118.78  70,850
 ===============================  =====  ===============  ==========
 
-The cell area after the clock tree and repair is taken as the synthesized cell area times 1.3, for
-the scan flops (about 12%) and the tree and repair (15 to 20%), until a tree exists. The netlist
-of the full RTL (eight lanes) has 1.155 mm² of cells, so we plan for 1.501 mm². The core is then
-(0.838 + 1.501) / 0.53 = 4.41 mm², so its height is √(4.41 mm² / 1.5) = 1,715 um, which rounds to
-454 rows of 3.78 um (1,716.12 um), and its width is 1.5 times that, 2,574.24 um or 5,363 sites. The
-outline adds one row and five sites all round (2,579.04 x 1,723.68 um), which keeps the rails and
-Metal5 stripes off the edge.
+Until a tree exists, the cell area after the clock tree and repair is taken as the synthesized
+cell area times 1.3, for the scan flops (about 12%) and the tree and repair (15 to 20%). The
+first netlist of the full RTL (eight lanes) had 1.155 mm² of cells, which planned an outline of
+2,579.04 x 1,723.68 um. At RTL freeze the outline was set from the measured cell area after the
+tree, repair and ECO, 1,443,876 um² (run 014). The core is then (0.838 + 1.444) / 0.53 = 4.306
+mm², so its height is √(4.306 mm² / 1.5) = 1,694 um, which rounds to 448 rows of 3.78 um
+(1,693.44 um), and its width is 1.5 times that, 2,540.16 um or 5,292 sites. The outline adds one
+row and five sites all round (2,544.96 x 1,701.00 um), which keeps the rails and Metal5 stripes
+off the edge.
 
 The cell area is ``CELL_AREA`` in ``flow/config.mk``, and ``make core-size`` gives the figure for
 the current netlist. When the RTL is frozen, that figure is written into ``CELL_AREA`` for the last
-time and the outline no longer moves. Until then it follows the RTL, which is still over the
-planned size (see the run records). The rows are placed from the core's edges, so they keep their
+time and the outline no longer moves. The rows are placed from the core's edges, so they keep their
 gaps when the outline changes.
 
 Rows
