@@ -71,7 +71,8 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=lookahead",
-      "+test=long_stall"
+      "+test=long_stall",
+      "+test=solve_wait"
     ]
   },
   "spec": "doc/specification.rst",

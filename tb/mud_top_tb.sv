@@ -32,7 +32,14 @@ module mud_top_tb;
   localparam int RANDOM_GAPS = 2;
   localparam int JUST_IN_TIME = 3;
   localparam int LATEST = 4;
-  localparam int SAMPLE_SPACING = 30;
+
+  // Line rate: two samples a chip at 1.92 Mcps
+  localparam real SAMPLE_PERIOD_NS = 1000.0 / (2 * 1.92);
+
+  // A set's 16 tracking transfers take three clk cycles each, because trk_ready is registered and
+  // drops for the code write. The latest tracking phase therefore offers a set the first whole
+  // number of sample periods longer than this before its first sample is due.
+  localparam int TRACK_BURST_CYCLES = 48;
 
   // Watchdogs
   localparam int WATCHDOG_CYCLES = 3000000;
@@ -41,7 +48,7 @@ module mud_top_tb;
   localparam int STATUS_SETTLE = 40;
 
   // Soft output of a symbol at most four symbol periods after its last sample
-  localparam int LATENCY_LIMIT = 15360;
+  localparam int LATENCY_SAMPLES = 512;
 
   // A solve that starts this much later than the run's fastest one has waited for the engine.
   localparam int WAIT_MARGIN = 100;
@@ -135,7 +142,13 @@ module mud_top_tb;
   string test_name = "";
   int    errors = 0;
   int    cycle = 0;
+  real   period_ns = 8.68;
   real   clk_half = 4.34;
+
+  // Line rate in clk cycles, set from the period
+  int    sample_spacing;
+  int    latency_limit;
+  int    track_lead_samples;
 
   // Case data
   logic [31:0] case_info [0:3];
@@ -230,14 +243,15 @@ module mud_top_tb;
     end
   endfunction
 
-  // Clocks
+  // Clocks and line rate
   initial begin
-    real period_ns;
-    period_ns = 8.68;
-    if ($value$plusargs("period_ns=%f", period_ns))
-      clk_half = period_ns / 2.0;
-    else
-      clk_half = 4.34;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_half = period_ns / 2.0;
+    sample_spacing = int'(SAMPLE_PERIOD_NS / period_ns);
+    latency_limit = LATENCY_SAMPLES * sample_spacing;
+    track_lead_samples = TRACK_BURST_CYCLES / sample_spacing + 1;
+    $display("note: line rate %0d cycles a sample, latency limit %0d cycles (period %0.2f ns)",
+             sample_spacing, latency_limit, period_ns);
     forever #(clk_half) clk = ~clk;
   end
 
@@ -304,7 +318,7 @@ module mud_top_tb;
 
     sample_offer = sample_on && sample_next < sample_total
                    && (sample_mode == NEVER_IDLE
-                       || (sample_mode == LINE_RATE && cycle >= sample_epoch + SAMPLE_SPACING * sample_next)
+                       || (sample_mode == LINE_RATE && cycle >= sample_epoch + sample_spacing * sample_next)
                        || (sample_mode == RANDOM_GAPS && sample_gap == 0));
     if (sample_offer)
       sample_word = case_samples[sample_next];
@@ -344,7 +358,7 @@ module mud_top_tb;
     track_offer = track_on && track_next < track_total && track_next < track_gate
                   && (track_mode == NEVER_IDLE
                       || (track_mode == JUST_IN_TIME && (track_next < 32 || sample_next >= 128 * (track_next / 16 - 1)))
-                      || (track_mode == LATEST && sample_next >= 128 * (track_next / 16) - 1)
+                      || (track_mode == LATEST && sample_next >= 128 * (track_next / 16) - track_lead_samples + 1)
                       || (track_mode == RANDOM_GAPS && track_gap == 0));
     if (track_offer) begin
       track_word = case_track[track_next];
@@ -817,27 +831,39 @@ module mud_top_tb;
       fail("no solve waited for a factorization");
   endtask
 
-  // The tracking of set s must be complete before sample 128s is due at line rate.
+  // The tracking of set s must be complete before sample 128s is due at line rate. Late sets are
+  // reported as one error, so that a run held back by smp_ready still reaches its figures.
   task automatic check_tracking_lead();
     int lead;
     int least;
+    int late;
+    int first_late;
     least = WATCHDOG_CYCLES;
+    late = 0;
+    first_late = 0;
     for (int set = 1; set <= set_total; set++) begin
-      lead = sample_epoch + SAMPLE_SPACING * 128 * set - track_cycle[16 * set + 15];
-      if (lead <= 0)
-        fail($sformatf("tracking of set %0d complete %0d cycles after sample %0d was due", set, -lead, 128 * set));
+      lead = sample_epoch + sample_spacing * 128 * set - track_cycle[16 * set + 15];
+      if (lead <= 0) begin
+        if (late == 0)
+          first_late = set;
+        late++;
+      end
       if (lead < least)
         least = lead;
     end
-    $display("tracking of each set complete at least %0d cycles before its first sample was due", least);
+    if (late > 0)
+      fail($sformatf("tracking of %0d of %0d sets complete after their first sample was due (first set %0d, at worst %0d cycles late)",
+                     late, set_total, first_late, -least));
+    else
+      $display("tracking of each set complete at least %0d cycles before its first sample was due", least);
   endtask
 
   // Only for runs at line rate with the decoder always ready
   task automatic check_latency();
     int worst;
     worst = worst_latency();
-    if (worst > LATENCY_LIMIT)
-      fail($sformatf("worst latency %0d cycles, over the limit of %0d (four symbol periods)", worst, LATENCY_LIMIT));
+    if (worst > latency_limit)
+      fail($sformatf("worst latency %0d cycles, over the limit of %0d (four symbol periods)", worst, latency_limit));
   endtask
 
   task automatic report_spacing();
@@ -894,7 +920,7 @@ module mud_top_tb;
     wait_samples(128 * 5 + $urandom_range(127, 0));
     while (soft_next < 16)
       @(negedge clk);
-    repeat ($urandom_range(29, 0)) @(posedge clk);
+    repeat ($urandom_range(sample_spacing - 1, 0)) @(posedge clk);
     hold = $urandom_range(6, 2);
     $display("core reset after %0d samples and %0d soft outputs, %0d cycles", sample_next, soft_next, hold + 1);
     core_reset(hold);
