@@ -57,7 +57,7 @@ $(SKY130_BUILD)/synth/mud_top.v: $(SKY130_BUILD)/synth/inputs.sha
 
 # Floorplan, grid, scan and placement: every stage is redone when any input changes
 LAYOUT_INPUTS = $(BUILD)/synth/mud_top.v $(FUNC_SDC) $(FLOW_SDC) flow/config.mk flow/tracks.tcl \
-  flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl flow/place_timing.tcl flow/rc_corners.tcl flow/scan_tree_hold.tcl flow/scan_tree_release.tcl tools/flow.mk
+  flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl flow/place_timing.tcl flow/rc_corners.tcl flow/scan_tree_hold.tcl flow/after_global_place.tcl tools/flow.mk
 # The layout reads the flow's SDC, which takes the functional one from MUD_FUNC_SDC
 LAYOUT_VARIABLES = MUD_BUILD=$(abspath $(BUILD)) MUD_FUNC_SDC=$(abspath $(FUNC_SDC))
 

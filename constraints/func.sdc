@@ -1,11 +1,11 @@
 # mud_top, functional mode
 
-# Kit and clocks (the sky130 reference sets these first)
 if {![info exists clk_period]} { set clk_period 8.68 }
 if {![info exists ring_clk_period]} { set ring_clk_period 50.0 }
 if {![info exists clock_driver]} { set clock_driver sg13g2_buf_8 }
 if {![info exists port_driver]} { set port_driver sg13g2_buf_2 }
 
+# Clocks
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period $ring_clk_period [get_ports ring_clk]
 set_clock_uncertainty -setup 0.26 [all_clocks]

@@ -72,11 +72,11 @@ export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/rc_corners.tcl
 
 # Placement, timing-driven: the worst paths run from the lanes into the engine's result path.
 # Timing-driven placement first removes every buffer, so the scan_en tree's buffers are marked
-# do-not-touch around it.
+# do-not-touch around it. After it the input buffers go back to their pins.
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_tree_hold.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_tree_release.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/after_global_place.tcl
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_timing.tcl
 
