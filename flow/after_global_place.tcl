@@ -8,7 +8,8 @@ foreach inst [$block getInsts] {
 
 # Input buffers back at their pins
 # Global placement pulls each port buffer toward its loads, so the chip would drive the wire
-# in between (258 fF on scan_in[8]). Each goes back beside its pin; legalization follows.
+# in between (258 fF on scan_in[8]). Each goes back beside its pin, and stays there untouched,
+# since timing repair would otherwise replace it by buffers further in. Legalization follows.
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set moved 0
@@ -32,6 +33,7 @@ foreach bterm [$block getBTerms] {
   set longest [expr {max($longest, $distance)}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
   incr moved
 }
 utl::info FLW 915 [format "input buffers: %d moved to their pins, the farthest by %.0f um" $moved $longest]
