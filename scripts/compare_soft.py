@@ -11,6 +11,7 @@ SOFT = re.compile(r"^SOFT (\d+) cycle (\d+) user (\d+) i ([0-9a-fA-F]{4}) q ([0-
 def read_run(path):
     transfers, figures, verdicts = [], [], []
     status = None
+    rate = None
     with open(path, errors="replace") as stream:
         for line in stream:
             line = line.rstrip("\n")
@@ -25,7 +26,11 @@ def read_run(path):
                 verdicts.append(line)
             elif line.startswith("exit "):
                 status = int(line.split()[1])
-    return transfers, figures, verdicts, status
+            elif line.startswith("note: line rate "):
+                rate = line[len("note: "):]
+    if rate is None:
+        raise SystemExit(f"{path}: no line rate printed")
+    return transfers, figures, verdicts, status, rate
 
 
 def main():
@@ -36,7 +41,8 @@ def main():
 
     runs = {path: read_run(path) for path in (args.first, args.second)}
     failed = False
-    for path, (transfers, figures, verdicts, status) in runs.items():
+    for path, (transfers, figures, verdicts, status, rate) in runs.items():
+        print(f"{path}: {rate}")
         print(f"{path}: {len(transfers)} soft transfers, {' '.join(figures) or 'no figure'}, "
               f"{verdicts[-1] if verdicts else 'no verdict'}, exit {status}")
         if status != 0 or verdicts != ["BENCH PASS"]:

@@ -1,15 +1,16 @@
 # Stand-alone SDC of one mode, resolved on the routed database
 
-foreach name {HANDOFF_DB HANDOFF_SPEF HANDOFF_SOURCE_SDC HANDOFF_SDC HANDOFF_HEADER HANDOFF_SLOW_LIBERTY HANDOFF_FAST_LIBERTY} {
+foreach name {HANDOFF_DB HANDOFF_SLOW_SPEF HANDOFF_FAST_SPEF HANDOFF_SOURCE_SDC HANDOFF_SDC HANDOFF_HEADER HANDOFF_SLOW_LIBERTY HANDOFF_FAST_LIBERTY} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "handoff_sdc: $name is not set" }
 }
 
-# Design at both corners, as the flow timed it
+# Design at both corners, with sign-off's extraction of each
 define_corners slow fast
 foreach library $::env(HANDOFF_SLOW_LIBERTY) { read_liberty -corner slow $library }
 foreach library $::env(HANDOFF_FAST_LIBERTY) { read_liberty -corner fast $library }
 read_db $::env(HANDOFF_DB)
-read_spef $::env(HANDOFF_SPEF)
+read_spef -corner slow $::env(HANDOFF_SLOW_SPEF)
+read_spef -corner fast $::env(HANDOFF_FAST_SPEF)
 
 # The port budgets follow the built tree, so the mode SDC measures it on this database.
 set ::clock_tree_built 1
@@ -136,6 +137,8 @@ foreach item $items {
     continue
   }
   if {$kind eq "comment"} {
+    # The hand-off SDC is this kit's alone.
+    if {[regexp -nocase {sky130} $text]} { error "handoff_sdc: a comment names the other kit: $text" }
     set reasoned 1
     lappend output $text
     continue

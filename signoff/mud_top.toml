@@ -89,6 +89,10 @@ committed = "handoff/mud_top_fast.lib"
 built = "$build/handoff/mud_top_fast.lib"
 
 [[rebuilt]]
+committed = "handoff/mud_top_typ.lib"
+built = "$build/handoff/mud_top_typ.lib"
+
+[[rebuilt]]
 committed = "handoff/func.sdc"
 built = "$build/handoff/func.sdc"
 
