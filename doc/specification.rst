@@ -250,8 +250,10 @@ Schedule and cycle counts
 The estimator starts set s as soon as its tracking transfers are complete, and
 the engine factorizes it as soon as the estimate is in, so the factorization
 runs ahead of the samples. The solve of set p starts when the last user of set
-p has been despread. Measured on the standalone engine bench with the workload
-case (eight lanes):
+p has been despread. The figures below are from run 023, which ran the
+top-level testbench on the release RTL with a probe inside the engine and the
+estimator (``make schedule``). Every set after the first two takes the same
+number of engine cycles in the throughput, workload and solve-wait runs:
 
 .. list-table::
    :header-rows: 1
@@ -259,43 +261,46 @@ case (eight lanes):
    * - part
      - cycles
    * - Y[p]: two passes of eight columns, 16 chained rows each
-     - 640
+     - 641
    * - S: two passes, 24 broadcast rows of 16 entries
      - 603
    * - Cholesky: two panels
-     - 707
+     - 699
    * - factorization total
-     - 1,950
+     - 1,943
    * - forward solve (with z - Y y[p-1])
-     - 140
+     - 156
    * - backward solves over three sets and the Y^T products
-     - 650
+     - 636
    * - residual terms, correction and final estimate
-     - 800
+     - 795
    * - solve total
      - 1,587
    * - engine total per set
-     - 3,537
+     - 3,530
+   * - estimate (in parallel with the engine)
+     - 295 to 300
 
-The engine alone therefore needs 3,537 of the 3,840 cycles of a set period,
-which leaves 8% (see the run records for the bench's throughput figure).
+The engine alone therefore needs 3,530 of the 3,840 cycles of a set period,
+which leaves 8%. The throughput run, whose source is never idle, measures
+3,532 cycles a set in the same run.
 
 The sky130 reference runs the same cycles at 76.8 MHz, where a set period is
-only 2,560 cycles (40 cycles a chip). The engine's 3,537 cycles (3,532 measured by the
-testbench's throughput run) exceed it by 38%, so a sky130 build of this RTL
-does not keep up with a 1.92 Mcps carrier. It sustains 72% of the symbol rate,
-and the samples back up into ``smp_ready``. Closing this needs the engine to
-work on two sets at once. The lanes are occupied in about 37% of the engine's
-cycles, and the idle cycles of the lanes during one set's factorization would
-take the solve of the set before. That is an architecture change, planned after
-release 1.0 with a design review of its own, and the RTL is left as it is.
+only 2,560 cycles (40 cycles a chip, 20 a sample). The engine's 3,530 cycles
+exceed it by 38%, so a sky130 build of this RTL does not keep up with a 1.92
+Mcps carrier. It sustains 2,560 / 3,532 = 72% of the symbol rate, and the
+samples back up into ``smp_ready``. Run 023 drives the reference at its own
+line rate. There the workload's latency grows to 18,478 cycles against its
+limit of 10,240, and eight of the twelve testbench runs fail on latency.
+Closing this is an architecture change of the engine, planned as the next
+release with a design review of its own, and the RTL is left as it is.
 
 Latency is counted per user from the symbol's own last sample. The worst user
 has delay 0 while another user of set s + 2 has delay 127: set s + 2 is then
 complete 383 samples (11,490 cycles at 30 cycles a sample) after the first
 user's last sample of set s. The despreading of the last user (72 cycles), the
-solve (about 1,600 cycles) and 16 output transfers follow, which gives about
-13,200 cycles. The workload run measures 13,238.
+solve (1,587 cycles) and 16 output transfers follow, which gives about
+13,200 cycles. The workload run measures 13,238 (run 023).
 
 Two things can add to this. Users whose last samples coincide are despread one
 after another, 64 chips each, so a set whose users mostly share the largest
@@ -308,9 +313,11 @@ about 2,200. At line rate it can therefore only still be running when the solve
 of set s + 1 ended late, and the wait is then about 1,000 cycles, not a whole
 factorization. The solve-wait run of the testbench builds that case (odd sets
 with 15 users at delay 127) and measures 14,246 cycles, with five solves that
-waited by up to 998 cycles. A wait for a whole factorization (about 15,100
-cycles) was not reached by any run. Every run at line rate is held to the
-limit of 15,360 by the testbench, and the sign-off goals hold both the
+waited by up to 998 cycles (run 023). A wait for a whole factorization (about 15,100
+cycles) was not reached by any run. The testbench takes the line rate from the
+clock period (one sample every 260.42 ns, so 30 cycles at 8.68 ns and 20 at
+13.02 ns) and holds every run to four symbol periods, 512 samples: 15,360
+cycles at 115.2 MHz and 10,240 at 76.8 MHz. The sign-off goals hold both the
 workload's figure and the worst over all runs.
 
 Memories and slot rotation
@@ -418,7 +425,7 @@ Main sizes
      - two 16-entry halves (broadcast rows) or the I and Q vectors
    * - lanes
      - 8
-     - 3,537 engine cycles a set; with fewer lanes the column and dense steps slow down in proportion
+     - 3,530 engine cycles a set (run 023); with fewer lanes the column and dense steps slow down in proportion
    * - code look-ahead
      - three sets at line rate
      - the four-set delay table, less the set being despread
