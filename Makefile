@@ -162,13 +162,14 @@ HANDOFF_TYP_LIBERTY = $(IHP_CELL_LIBERTY)/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach sram,$(IHP_SRAMS),$(IHP_REF)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
 handoff_liberty = $(if $(filter slow,$(1)),$(IHP_SYNTH_LIBERTY),$(if $(filter fast,$(1)),$(HANDOFF_FAST_LIBERTY),$(HANDOFF_TYP_LIBERTY)))
 
-$(HANDOFF_EXTRACTION)/parasitics.log: $(ECO_GDS)
+# Sign-off empties its folder, so the log that marks the extraction done stands beside it.
+$(HANDOFF_EXTRACTION).log: $(ECO_GDS)
 	signoff run signoff/mud_top.toml --only parasitics --out $(HANDOFF_EXTRACTION) > $@.new 2>&1 \
 	  || { tail -20 $@.new; exit 1; }
 	mv $@.new $@
 
 .PHONY: handoff
-handoff: $(HANDOFF_EXTRACTION)/parasitics.log
+handoff: $(HANDOFF_EXTRACTION).log
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	for pair in $(HANDOFF_CORNERS); do \
 	  spef=$(HANDOFF_EXTRACTION)/parasitics/$${pair#*:}.spef; \

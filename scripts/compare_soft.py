@@ -61,6 +61,7 @@ def main():
     if differing or len(first) != len(second):
         print(f"GATE COMPARE FAIL: {len(differing)} transfers differ, counts {len(first)} and {len(second)}")
         failed = True
+    print(f"{min(len(first), len(second)) - len(differing)} of {max(len(first), len(second))} transfers equal")
     same_cycle = sum(1 for one, two in zip(first, second) if one[1] == two[1])
     print(f"{same_cycle} of {min(len(first), len(second))} transfers in the same clk cycle")
     if runs[args.first][1] != runs[args.second][1]:
