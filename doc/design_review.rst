@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before any design work, against the requirements and
 the sign-off limits, by working concrete cases through it. A second review of
-the plan raised six more cases, and a reading of the signed-off design at RTL
-freeze raised two more. Each row gives the failing case, its severity,
+the plan raised six more cases, a reading of the signed-off design at RTL
+freeze raised two more, and a reading of release 1.0's hand-off raised nine. Each row gives the failing case, its severity,
 what was done about it and the run or check that covers it. Run names are the
 testbench's (``+test=NAME``) unless stated otherwise.
 
@@ -222,3 +222,108 @@ At RTL freeze
        latest phase), which counts the solves that waited at the ports and
        fails with none. Sign-off goal on ``bench_max_latency_cycles``.
        Run 020.
+
+Reading of release 1.0's hand-off
+---------------------------------
+
+Release 1.0 was read as chip integration would receive it, views and bench
+included. Each case below was shown on release 1.0 (the layout rebuilt from
+its commit, run 022) and is fixed in release 1.0.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - H1
+     - The timing models were written from the flow's extraction, whose clock
+       insertion delay is about 0.17 ns below sign-off's. Timed on release
+       1.0's slow model and on its netlist with sign-off's SPEF, 33 of 36
+       port slacks differed by more than 20 ps, up to 0.34 ns: the setup
+       slack of ``soft_valid`` read 0.34 ns better on the model, the hold
+       slack of ``smp_i[0]`` 0.20 ns better.
+     - serious
+     - Each model is written from sign-off's own SPEF of its corner, in a
+       session of its own, and a typical model is added, since sign-off
+       extracts and times that corner too. The SPEFs handed off are the same
+       files.
+     - ``make model-check``: 18 ports per corner on the model and on the
+       netlist with its SPEF, under the same constraints and 5% derates,
+       fails beyond 20 ps. Sign-off ``rebuilt``. Run 022.
+   * - H2
+     - The hand-off netlist was the flow's final netlist, which leaves out
+       every cell without a logic function. The 9 antenna diodes of release
+       1.0's layout were in its SPEF and GDS but not in the netlist, so the
+       SPEF named instances that the netlist lacks.
+     - serious
+     - The netlist is written from the final database that the GDS and the
+       SPEFs come from, and it leaves out only cells with supply pins alone
+       (fill and decap).
+     - ``make netlist-spef-check`` compares instance and net names with
+       every SPEF and fails on release 1.0's pair. Run 022.
+   * - H3
+     - ``make handoff-check`` timed the hand-off SDCs with the kit's
+       Liberty release 0.1.4, while the layout and sign-off time with the
+       flow platform's 0.1.3, whose clock tree reads about 1 ns shorter.
+     - minor
+     - It reads the platform's release, and the integration notes name it.
+     - ``make handoff-check``. Run 022.
+   * - H4
+     - The functional SDC, and from it the hand-off SDC, carried a comment
+       about the sky130 reference, which the IHP hand-off has no part in.
+     - minor
+     - The comment is gone, and the hand-off SDC's generator stops on any
+       comment that names the other kit.
+     - ``make handoff``, which fails on release 1.0's functional SDC.
+       Run 022.
+   * - H5
+     - Inputs loaded the chip's drivers with up to 258 fF (``scan_in[8]``),
+       243 fF (``scan_in[3]``) and 155 fF (``soft_ready``). Global placement
+       had pulled their port buffers toward the loads, up to 1,302 um from
+       the pin, and timing repair replaced two of them further in.
+     - minor
+     - After global placement every input buffer goes back beside its pin and
+       is held untouched by repair. ``scan_mode`` and ``scan_en``, which get
+       no port buffer, get one there. The largest input load is now
+       PINCAP.
+     - Pin capacitances of the hand-off models; run 022.
+   * - H6
+     - The testbench offered a sample every 30 cycles at any clock period, so
+       the sky130 reference ran at two thirds of its line rate and passed
+       every run. At its own rate (20 cycles a sample) it misses both rate
+       goals: 3,532 cycles a set against 2,560, and a latency of 18,478
+       cycles against 10,240, with 8 of 12 runs failing.
+     - serious
+     - The testbench takes the sample spacing and the latency limit from the
+       clock period, and the sky130 configuration has the solve-wait run. The
+       misses stand in the pending list, since closing them is the engine
+       change of the next release. At 8.68 ns every run is unchanged cycle
+       for cycle.
+     - Sign-off ``bench`` and ``goals`` on both configurations; ``make
+       gate-compare`` states each run's rate. Run 023.
+   * - H7
+     - ``make -n signoff`` ran the sign-off, because its recipe line names
+       ``$(MAKE)``, which make executes even in a dry run.
+     - minor
+     - The recipe calls its sub-makes through a copy of ``MAKE``.
+     - A dry run that changes no file and starts no process. Run 022.
+   * - H8
+     - The specification's schedule table came from a development bench of
+       an earlier RTL (3,537 engine cycles a set), not from the signed-off
+       RTL.
+     - minor
+     - ``make schedule`` runs the top-level testbench on the RTL with a probe
+       in the engine and the estimator. The table now holds its figures
+       (3,530 cycles a set) and names the run.
+     - Run 023.
+   * - H9
+     - Release 1.0's DRC left out the kit's extra rules, as a release of over
+       10,000 cells does, so they were unchecked on that layout.
+     - minor
+     - The extra rules run on release 1.0.1's layout in a sign-off DRC of
+       their own.
+     - Run 024.

@@ -6,15 +6,19 @@ macros inside it. It runs ``clk`` at 115.2 MHz and ``ring_clk`` at 20 MHz, takes
 TopMetal1 and leaves TopMetal2 to the chip. The gateway demodulator holds four of them, one per
 carrier. This note gives what the chip team needs to place, supply, clock and test them. The
 ports and their behaviour are in the interface specification, and every figure below comes from
-the routed block after its ECO, signed off for release 1.0 in run 021, unless a command is named
-with it.
+the routed block after its ECO, signed off for release 1.0.1 in run 025, unless a command is
+named with it.
 
 Views
 -----
 
-``make handoff`` writes the views from the ECO's routed database. The abstract, the timing
-models and the constraints are committed in ``handoff/``. The GDS, the netlist and the SPEF are
-built by ``make handoff`` into the build folder and are not committed.
+``make handoff`` writes the views from the ECO's routed database and from sign-off's own
+extraction of it (``signoff run --only parasitics``). The abstract, the timing models and the
+constraints are committed in ``handoff/``. The GDS, the netlist and the SPEFs are built by ``make
+handoff`` into the build folder and are not committed. Every timing view was written and checked
+with the flow platform's standard-cell Liberty, release 0.1.3, and the kit's SRAM Liberty, which
+is what the layout and sign-off time with. The kit's own standard-cell release 0.1.4 has other
+tables and gives a different clock tree delay.
 
 .. list-table::
    :header-rows: 1
@@ -28,6 +32,9 @@ built by ``make handoff`` into the build folder and are not committed.
    * - timing model, slow corner (1.08 V, 125 C)
      - ``handoff/mud_top_slow.lib``
      - yes
+   * - timing model, typical corner (1.20 V, 25 C)
+     - ``handoff/mud_top_typ.lib``
+     - yes
    * - timing model, fast corner (1.32 V, -40 C)
      - ``handoff/mud_top_fast.lib``
      - yes
@@ -40,11 +47,11 @@ built by ``make handoff`` into the build folder and are not committed.
    * - layout
      - ``mud_top.gds``
      - no, built by ``make handoff``
-   * - routed netlist
+   * - routed netlist, antenna diodes included
      - ``mud_top.v``
      - no, built by ``make handoff``
-   * - parasitics
-     - ``mud_top.spef``
+   * - parasitics, sign-off's extraction, one file a corner
+     - ``mud_top_slow.spef``, ``mud_top_typ.spef``, ``mud_top_fast.spef``
      - no, built by ``make handoff``
 
 The chip needs the GDS for its fill and its DRC and LVS over the block, since the abstract only
@@ -540,14 +547,18 @@ the chip's power analysis takes these figures.
 Timing models
 -------------
 
-``make handoff`` copies the ECO's routed database, the flow's SPEF and the final constraints
-without their ``set_driving_cell`` lines, and runs the layout flow's abstract generation on
-them. Each corner is written in a session of its own, slow and then fast, because with both
-corners loaded the fast model took the slow clock-to-output. There is no typical model.
+``make handoff`` copies the ECO's routed database and the final constraints without their
+``set_driving_cell`` lines, and runs the layout flow's abstract generation once for each corner
+that sign-off extracts, slow, typical and fast, each in a session of its own with sign-off's SPEF
+of that corner. With several corners loaded the fast model took the slow clock-to-output.
 
-Each model holds, per port, setup and hold checks on the inputs (159 and 149 arcs),
-clock-to-output on the outputs (170 arcs), the clock tree paths, minimum period and pulse width
-of both clocks, and the pin capacitances. What a model of this kind leaves out:
+Each model holds, per port, setup and hold checks on the inputs, clock-to-output on the outputs,
+the clock tree paths, minimum period and pulse width of both clocks, and the pin capacitances.
+``make model-check`` times 18 ports of every interface on each model and on the hand-off netlist
+with the SPEF of the same corner, under the same clocks, slews, loads and 5% derates, and fails
+when a setup or hold slack differs by more than 20 ps. On release 1.0.1 the largest difference is
+8 ps (run 025). The model's check arcs already hold the block's derates, while its delay arcs
+take the chip's, as a cell's do. What a model of this kind leaves out:
 
 - Paths inside the block. Only the ports' arcs remain, and sign-off timed the rest.
 - The scan mode. The models come from the functional constraints with ``scan_mode`` held at 0
@@ -557,9 +568,10 @@ of both clocks, and the pin capacitances. What a model of this kind leaves out:
   crossing bounds between ``clk`` and ``ring_clk`` are such exceptions, and they lie inside.
 - Crosstalk. The models hold no noise data, and nothing covers coupling between the chip's
   wires and the block's pins or TopMetal2 wires over the block.
-- On-chip variation beyond single values. Each arc is one table per corner. The block was timed
-  with 5% derates on cells and wires, and the chip's own derates apply to the model as to a cell.
+- On-chip variation beyond single values. Each arc is one table per corner.
 - Power, which is given above.
-- Sign-off's extraction. The models were written with the flow's SPEF, whose clock insertion
-  delay is about 0.2 ns below sign-off's (see Clocks). Where a chip path is tight, the chip should
-  time the block from the netlist and SPEF instead.
+
+``make netlist-spef-check`` compares the instance and net names of the hand-off netlist with each
+SPEF. Every instance in a SPEF is in the netlist, and every net with two or more pins is in the
+SPEF. The nets left out of the SPEFs have one pin only (unread SRAM outputs), and the netlist
+instances without a pin in them are tie cells.

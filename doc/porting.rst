@@ -74,11 +74,33 @@ bit for bit by ``make gate-compare``.
 
 Because the cycle counts are the same, a sky130 build of this RTL does not keep up with a
 1.92 Mcps carrier. A symbol set lasts 64 chips, which is 2,560 cycles at 76.8 MHz, while the
-solve engine needs 3,537 cycles a set (3,532 measured by the testbench's throughput run, run 021). The
-reference thus sustains 2,560 / 3,532 = 72% of the carrier's symbol rate, and the sample store
-backs up into ``smp_ready``. Keeping up at these cycle counts would take ``clk`` at
-3,532 x 30,000 sets a second = 106.0 MHz. ``make gate-compare`` does not show the shortfall,
-because the testbench offers a sample every 30 cycles whatever the period, so the sky130 run is
-fed at two thirds of the line rate. The reference is judged for function and size only, and the
-engine change that closes the gap is described in the specification, under Schedule and cycle
-counts.
+solve engine needs 3,530 cycles a set (3,532 measured by the testbench's throughput run, run
+023). The reference thus sustains 2,560 / 3,532 = 72% of the carrier's symbol rate, and the
+sample store backs up into ``smp_ready``. Keeping up at these cycle counts would take ``clk`` at
+3,532 x 30,000 sets a second = 106.0 MHz.
+
+The testbench takes its line rate from the clock period, so the reference is driven at its own
+rate of 20 cycles a sample and held to four symbol periods, 10,240 cycles. Its sign-off limits
+hold the goals of 2,560 cycles a set and 10,240 cycles of latency. Release 1.0's engine misses
+both, as run 023 shows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, sky130 at 76.8 MHz
+     - goal
+     - measured
+   * - cycles a set, source never idle
+     - 2,560
+     - 3,532
+   * - latency, workload run
+     - 10,240
+     - 18,478
+   * - testbench runs that pass
+     - 12
+     - 4 (throughput, backpressure, ring, long stall)
+
+The eight failing runs fail on latency alone. ``make gate-compare`` runs the workload on each
+netlist at its own rate and finds all 192 soft outputs equal, but it fails because the
+reference's run fails. These misses stand in ``signoff/pending``. The engine change that closes
+them is the next release.
