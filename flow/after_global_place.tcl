@@ -63,5 +63,8 @@ foreach bterm [$block getBTerms] {
   place_at_pin $buffer $bterm
   lappend added [$bterm getName]
 }
+# The new buffers join the supply nets as every other cell has.
+global_connect
+
 utl::info FLW 915 [format "input buffers: %d moved to their pins, the farthest by %.0f um; added at %s" \
   $moved $longest [join $added ", "]]
