@@ -289,7 +289,7 @@ its commit, run 022) and is fixed in release 1.0.1.
      - After global placement every input buffer goes back beside its pin and
        is held untouched by repair. ``scan_mode`` and ``scan_en``, which get
        no port buffer, get one there. The largest input load is now
-       PINCAP.
+       9.3 fF (``scan_mode``), the clocks aside.
      - Pin capacitances of the hand-off models; run 022.
    * - H6
      - The testbench offered a sample every 30 cycles at any clock period, so

@@ -154,7 +154,7 @@ corner.
    * - ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
      - north
      - Metal2
-     - x = 430.56 to 526.56
+     - x = 413.28 to 525.60
      - 0.96
 
 Each signal pin is a rectangle 0.20 um wide that reaches 0.72 um into the block from the edge.
@@ -205,32 +205,32 @@ down towards the first case.
      - VSS
      - source
    * - static drop, fed along every pin shape
-     - 0.08% (0.93 mV)
-     - 0.04% (0.50 mV)
-     - sign-off ``ir``, run 021
+     - 0.05% (0.62 mV)
+     - 0.04% (0.43 mV)
+     - sign-off ``ir``, run 025
    * - static drop, fed at the stripes' ends only
-     - 0.23% (2.74 mV)
-     - 0.20% (2.39 mV)
-     - ``make ir-end-fed``, run 021
+     - 0.20% (2.43 mV)
+     - 0.19% (2.32 mV)
+     - ``make ir-end-fed``, run 025
    * - left for the chip's grid, of the 3% (36 mV) limit
-     - 2.77% (33.3 mV)
      - 2.80% (33.6 mV)
+     - 2.81% (33.7 mV)
      - 3% less the end-fed drop
    * - current per rail on the workload
-     - 43.5 mA
-     - 43.5 mA
-     - 52.2 mW at 1.2 V, sign-off ``power``, run 021
+     - 43.8 mA
+     - 43.8 mA
+     - 52.6 mW at 1.2 V, sign-off ``power``, run 025
    * - mean current per stripe
-     - 1.74 mA
-     - 1.67 mA
-     - 43.5 mA over 25 and 26 stripes
+     - 1.75 mA
+     - 1.68 mA
+     - 43.8 mA over 25 and 26 stripes
    * - largest current at one end feed
-     - 1.07 mA
-     - 1.02 mA
+     - 1.08 mA
+     - 1.03 mA
      - TopMetal1 segment currents of ``make ir-end-fed``
 
-The per-stripe currents of the end-fed run lie between 1.47 and 1.94 mA on VDD and between 1.25
-and 1.76 mA on VSS. The figures are static, at
+The per-stripe currents of the end-fed run lie between 1.47 and 1.95 mA on VDD and between 1.25
+and 1.78 mA on VSS. The figures are static, at
 the typical corner, on the sustained workload. No dynamic drop was analysed. The grid itself was
 sized for 100 mW, about twice the measured power (see the floorplan description, power grid).
 
@@ -251,67 +251,71 @@ clock pins inside.
      - parasitics
      - source
    * - ``clk``, slow
-     - 1.793
-     - 1.518
-     - 0.275
+     - 1.847
+     - 1.581
+     - 0.266
      - the flow's extraction
-     - ``make clock-report`` on the ECO's database, run 021
+     - ``make clock-report`` on the ECO's database, run 025
    * - ``clk``, fast
-     - 0.803
-     - 0.701
-     - 0.102
+     - 0.913
+     - 0.741
+     - 0.172
      - the flow's extraction
      - the same report
    * - ``clk``, slow
-     - 1.963
-     - 1.704
-     - 0.259
+     - 2.258
+     - 1.781
+     - 0.477
      - sign-off's extraction, slow
      - ``scripts/clock_report.tcl`` with ``CLOCK_SPEF`` and ``CLOCK_FAST_SPEF`` set to the
-       SPEFs of sign-off's record run, run 021
+       hand-off SPEFs, run 025
    * - ``clk``, fast
-     - 1.002
-     - 0.874
-     - 0.128
+     - 1.210
+     - 0.923
+     - 0.287
      - sign-off's extraction, fast
      - the same report
    * - ``clk``, slow, typical, fast
-     - mean 1.767, 1.208, 0.892
+     - mean 1.847, 1.266, 0.935
      -
      -
      - sign-off's extraction
-     - sign-off ``clocks``, mean over the port registers, run 021
+     - sign-off ``clocks``, mean over the port registers, run 025
    * - ``ring_clk``, slow, typical, fast
-     - mean 0.393, 0.261, 0.187
+     - mean 0.401, 0.267, 0.192
      -
      -
      - sign-off's extraction
-     - sign-off ``clocks``, run 021
+     - sign-off ``clocks``, run 025
 
 The clock report takes 10,049 register and 10 macro clock pins, and its figures include the
-delay of the ``sg13g2_buf_8`` assumed at the port. The slow-corner bounds of the specification (2.7 ns and
-0.6 ns) hold with either extraction. Sign-off's extraction gives about 0.17 ns more at the slow
-corner and 0.20 ns more at the fast one than the flow's. Sign-off timed the block with its own,
-so we balance to it: 1.96 ns at the slow corner and 1.00 ns at the fast one.
+delay of the ``sg13g2_buf_8`` assumed at the port. The slow-corner bounds of the specification
+(2.7 ns and 0.6 ns) hold with either extraction. Sign-off's extraction puts the latest pins about
+0.4 ns later at the slow corner than the flow's, and the earliest about 0.2 ns later, because it
+gives the vias more resistance. The latest pins hang on leaf buffers at the far end of one long
+branch net (``clknet_13_5__f_clk``, about 0.3 pF), whose slew grows with that resistance. Sign-off
+timed the block with its own extraction, so the chip balances to it.
 
-The timing models carry the insertion delay as clock tree paths, from the pin, against the
-transition at the pin:
+The timing models carry the insertion delay as clock tree paths from the pin, without the port's
+driver, written from sign-off's SPEFs:
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - slow, min to max (ns)
+     - typical, min to max (ns)
      - fast, min to max (ns)
    * - ``clk``
-     - 1.419 to 1.681
-     - 0.677 to 0.774
+     - 1.670 to 2.124
+     - 1.172 to 1.525
+     - 0.893 to 1.166
    * - ``ring_clk``
-     - 0.329 to 0.340
-     - 0.167 to 0.170
+     - 0.379 to 0.388
+     - 0.270 to 0.280
+     - 0.203 to 0.213
 
-These are the rising-edge values at 0.097 ns of input transition. The models were written with
-the flow's extraction, so they sit about 0.2 ns below the sign-off figures (see Timing models).
+These are the rising-edge values at 0.097 ns of input transition.
 
 Drivers, loads and port budgets
 -------------------------------
@@ -371,10 +375,10 @@ clock edge reaches those registers.
      - held at 0
      - held at 1
 
-A few inputs load their driver far more than the rest. From the slow model: ``scan_in[8]``
-258 fF, ``scan_in[3]`` 243 fF, ``soft_ready`` 155 fF, ``scan_in[1]`` 150 fF, ``scan_in[2]`` 91
-fF and ``clk`` 73 fF. The chip should drive these with a cell at least as strong as the one
-assumed, or time the port again with its own.
+Every input but the two clocks enters the block through one buffer beside its pin, so the chip
+drives at most 9.3 fF on an input (``scan_mode``, slow model). ``clk`` and ``ring_clk`` load it
+with 78 and 77 fF, mostly the wire to the root buffer of each tree. The assumed drivers above
+meet these loads.
 
 Resets
 ------
@@ -395,7 +399,7 @@ After a core reset the block accepts no sample or tracking transfer until the ri
 the core's request for a configuration copy, so step 3 simply waits on ``smp_ready`` and
 ``trk_ready``. ``scan_mode`` must be 0 whenever the block runs, since in test mode the resets
 bypass their synchronizers. ``make reset-check`` finds every control output known after 400
-cycles of each clock (run 021).
+cycles of each clock (run 025).
 
 Test
 ----
@@ -489,7 +493,7 @@ minimum of 25%. The fill tool has to read the block's GDS, because the abstract 
 as occupied.
 
 Fill adds capacitance to the block's nets. It may take up to the block's smallest slack from
-run 021, and the chip should confirm this by timing the block with fill in its extraction.
+run 025, and the chip should confirm this by timing the block with fill in its extraction.
 
 .. list-table::
    :header-rows: 1
@@ -498,11 +502,11 @@ run 021, and the chip should confirm this by timing the block with fill in its e
      - setup, slow corner
      - hold, fast corner
    * - functional
-     - +0.236 ns
-     - +0.097 ns
+     - +0.338 ns
+     - +0.098 ns
    * - shift
-     - +20.42 ns
-     - +0.097 ns
+     - +20.45 ns
+     - +0.098 ns
 
 Abstract
 --------
@@ -527,21 +531,21 @@ Power
    * - part
      - power (mW)
    * - total
-     - 52.2
+     - 52.6
    * - clock tree
-     - 15.2
+     - 15.6
    * - sequential cells
      - 29.1
    * - combinational cells
-     - 7.0
+     - 7.1
    * - SRAM macros
      - 0.85
    * - leakage
      - 0.02
 
-These are the sign-off ``power`` figures of run 021, at the typical corner (1.20 V, 25 C) on the
-sustained workload of 521.6 us (27.2 uJ), with every pin annotated from the workload's activity.
-The internal and switching parts are 36.0 mW and 16.2 mW. The timing models carry no power, so
+These are the sign-off ``power`` figures of run 025, at the typical corner (1.20 V, 25 C) on the
+sustained workload of 521.6 us (27.4 uJ), with every pin annotated from the workload's activity.
+The internal and switching parts are 36.3 mW and 16.2 mW. The timing models carry no power, so
 the chip's power analysis takes these figures.
 
 Timing models
