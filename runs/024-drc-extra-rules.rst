@@ -9,8 +9,8 @@ that of run 025's clean build apart from its header, and whose GDS equals it apa
 (compared with the GDS's date fields blanked). The run started at 04:29 and shared the machine
 with runs 025's record and release runs.
 
-At the time of this record, 4 h 25 min in, the standard decks and four of the six extra decks had
-finished, each without a marker. Two extra decks were still running, one thread each:
+At the time of this record, 5 h in, the standard decks and five of the six extra decks had
+finished, each without a marker. One extra deck was still running, on one thread:
 
 ==========================  ===================================  ==================
 deck                        rules                                state
@@ -18,7 +18,7 @@ deck                        rules                                state
 front, back, wells          590 rules of the kit's main deck     0 markers
 extra 1, 2, 3               latch-up LU.a, LU.d, LU.d1           0 markers
 extra 5                     88 rules of the maximal set          0 markers
-extra 0                     179 rules, wells and others          running
+extra 0                     179 rules, wells and others          0 markers, 15,735 s
 extra 4                     latch-up LU.c, LU.c1                 running
 ==========================  ===================================  ==================
 
