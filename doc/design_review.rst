@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before any design work, against the requirements and
 the sign-off limits, by working concrete cases through it. A second review of
 the plan raised six more cases, a reading of the signed-off design at RTL
-freeze raised two more, and a reading of release 1.0's hand-off raised nine. Each row gives the failing case, its severity,
-what was done about it and the run or check that covers it. Run names are the
+freeze raised two more, a reading of release 1.0's hand-off raised nine, and
+the review of release 1.1's plan four. Each row gives the failing case, its
+severity, what was done about it and the run or check that covers it. Run names are the
 testbench's (``+test=NAME``) unless stated otherwise.
 
 First review
@@ -327,3 +328,72 @@ its commit, run 022) and is fixed in release 1.0.1.
      - The extra rules run on release 1.0.1's layout in a sign-off DRC of
        their own.
      - Run 024.
+
+Plan of release 1.1
+-------------------
+
+Release 1.1 changes the engine so that the sky130 reference keeps its line
+rate (2,560 cycles a set at 76.8 MHz, a latency within 10,240 cycles). Its
+plan was reviewed by reading, with the budgets recomputed from release 1.0's
+measured figures, before any RTL change. The plan was fixed as stated below.
+No release 1.1 RTL exists yet, so the last column names the runs that must
+hold each fix, none of which has been run on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - The latency budget counted 16 users at 64 cycles and a 16-cycle tail.
+       With one user at delay 0 only 15 can share delay 127, the despreader
+       takes 72 cycles a user and the output tail is 89 cycles
+       (13,238 = 11,490 + 72 + 1,587 + 89 at 30 cycles a sample). The
+       solve-wait case at 20 cycles a sample then gives
+       7,660 + 1,080 + 1,587 + 89 = 10,416 cycles against 10,240.
+     - serious
+     - The solve and any wait for the engine get 1,411 cycles. The solve must
+       get shorter (about 1,300 cycles), the despreading queue shorter, or
+       both.
+     - ``solve_wait`` and ``workload`` on the sky130 configuration, latency
+       within 10,240 cycles.
+   * - E2
+     - The estimator starts set q only after the solve of q - 2, so at line
+       rate a solve, an estimate (about 290 cycles) and a factorization run
+       in series before the next solve can start. With a solve of 1,200 and
+       a factorization of 1,232 that is 2,725 cycles against 2,560, and from
+       reset the solve of set 4 waits 1,173 cycles (set 3's latency 10,359).
+       The never-idle throughput run hides it.
+     - serious
+     - Solve, estimate and factorization must fit one set period with 5%
+       margin, so solve and factorization together take at most about 2,140
+       cycles.
+     - The line-rate runs at 76.8 MHz from reset with the solve-wait pattern,
+       in which no solve may wait for a factorization (the testbench's wait
+       count), beside the throughput figure.
+   * - E3
+     - With two passes sharing the result path and the operand file's write
+       port, a solve result ready in cycle 8 of a pivot goes first, the
+       diagonal enters in cycle 9 and r[j + 1] can be read only in cycle 15,
+       so the loop measures 15 cycles and the assertion fails. The solve puts
+       about one result in four cycles through the path.
+     - serious
+     - The pivot loop's slots take precedence over every other result on the
+       result path and on the write port.
+     - The engine's pivot-loop assertion in every testbench run.
+   * - E4
+     - Working on two sets at once needs 64 operand words, a second vector and
+       two more accumulators in every lane: about 7,960 cells before control
+       against an allowance of 7,423, and a 64-word operand file against the
+       32 words that the requirements fix.
+     - serious
+     - Two sets at once is dropped. The speed-up must come within the fixed
+       sizes: interleaved chains in a lane, packed dense steps, overlapped
+       steps of one solve and a despreader that takes two users at a time.
+       The specification lists every added register with its cells.
+     - Sign-off ``size`` within 10% above release 1.0's 74,233 cells, and the
+       specification's list of added state.
