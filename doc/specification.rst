@@ -250,7 +250,7 @@ Schedule and cycle counts
 The estimator starts set s as soon as its tracking transfers are complete, and
 the engine factorizes it as soon as the estimate is in, so the factorization
 runs ahead of the samples. The solve of set p starts when the last user of set
-p has been despread. The figures below are from run 023, which ran the
+p has been despread. The figures below are from run 026, which ran the
 top-level testbench on the release RTL with a probe inside the engine and the
 estimator (``make schedule``). Every set after the first two takes the same
 number of engine cycles in the throughput, workload and solve-wait runs:
@@ -268,12 +268,12 @@ number of engine cycles in the throughput, workload and solve-wait runs:
      - 699
    * - factorization total
      - 1,943
-   * - forward solve (with z - Y y[p-1])
-     - 156
+   * - forward solve, with the load of y[p-1] and z - Y y[p-1]
+     - 290
    * - backward solves over three sets and the Y^T products
      - 636
    * - residual terms, correction and final estimate
-     - 795
+     - 661
    * - solve total
      - 1,587
    * - engine total per set
@@ -281,8 +281,11 @@ number of engine cycles in the throughput, workload and solve-wait runs:
    * - estimate (in parallel with the engine)
      - 295 to 300
 
-The engine alone therefore needs 3,530 of the 3,840 cycles of a set period,
-which leaves 8%. The throughput run, whose source is never idle, measures
+Inside the solve, each of the six triangular solves takes 134 cycles
+(16 rows, one every 8 cycles, since a row's result must pass the result path
+and be written back before the next row can read it), each of the six dense
+steps 117 and each of the two loads 37 to 39. The engine alone therefore
+needs 3,530 of the 3,840 cycles of a set period, which leaves 8%. The throughput run, whose source is never idle, measures
 3,532 cycles a set in the same run.
 
 The sky130 reference runs the same cycles at 76.8 MHz, where a set period is

@@ -79,3 +79,7 @@ The same runs print 3,532 cycles a set (throughput), latency 13,238 (workload) a
 (solve wait). The specification, the porting note and the testbench notes take these figures.
 The probe reads the engine's state, so it runs on the RTL only, and it is a measurement, not a
 check.
+
+The three solve rows of this table are grouped one step off: the probe counts by the engine's step
+index, which advances as a step is launched, and the grouping took the counts as program steps.
+Their sum, 1,587, is right. Run 026 gives the corrected rows (290, 636 and 661).

@@ -22,3 +22,4 @@ run,date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,uti
 023,2026-12-23,7efd0a3 and 5a572af,"bench at each build's line rate: sky130 misses 2,560 cycles a set (3,532) and latency 10,240 (18,478); schedule probe",,,,,,,,
 024,2026-12-23,4f94653 (layout of run 025),"DRC with the kit's extra rules alone: main deck and 5 of 6 extra decks clean, 1 still running",,,,,,,,
 025,2026-12-23,4f94653,"release 1.0.1: clean build of 75bce4c, sign-off --release: SIGNOFF PASS",0.338,0.000,0.098,0,0,1439808,0.530,95574
+026,2026-12-23,0f257c8 (with the schedule script change),"schedule probe grouped by program step: solve parts 290, 636, 661 (1,587)",,,,,,,,
