@@ -327,7 +327,7 @@ its commit, run 022) and is fixed in release 1.0.1.
      - minor
      - The extra rules run on release 1.0.1's layout in a sign-off DRC of
        their own.
-     - Run 024.
+     - Run 024: sign-off ``drc`` passed, 862 rules and no marker.
 
 Plan of release 1.1
 -------------------

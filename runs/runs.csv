@@ -20,6 +20,6 @@ run,date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,uti
 021,2026-12-23,fe01fc9,"release: clean build of 45a998a, sign-off --release: SIGNOFF PASS",0.236,0.000,0.097,0,0,1436517,0.529,
 022,2026-12-23,bbc22d5 (rebuilt) and 59e15ff,"release 1.0's layout rebuilt: its models fail the model check (33 of 36 slacks over 20 ps), its netlist and SPEF differ by 9 diodes; layout figures as run 021",,,,,,,,
 023,2026-12-23,7efd0a3 and 5a572af,"bench at each build's line rate: sky130 misses 2,560 cycles a set (3,532) and latency 10,240 (18,478); schedule probe",,,,,,,,
-024,2026-12-23,4f94653 (layout of run 025),"DRC with the kit's extra rules alone: main deck and 5 of 6 extra decks clean, 1 still running",,,,,,,,
+024,2026-12-23,d168be0 (layout of run 025 rebuilt),"DRC with the kit's extra rules alone: SIGNOFF drc pass, 862 rules, 0 markers, 12,610 s",,,,,0,,,
 025,2026-12-23,4f94653,"release 1.0.1: clean build of 75bce4c, sign-off --release: SIGNOFF PASS",0.338,0.000,0.098,0,0,1439808,0.530,95574
 026,2026-12-23,0f257c8 (with the schedule script change),"schedule probe grouped by program step: solve parts 290, 636, 661 (1,587)",,,,,,,,
