@@ -5,7 +5,8 @@ The plan was reviewed before any design work, against the requirements and
 the sign-off limits, by working concrete cases through it. A second review of
 the plan raised six more cases, a reading of the signed-off design at RTL
 freeze raised two more, a reading of release 1.0's hand-off raised nine, and
-the review of release 1.1's plan four. Each row gives the failing case, its
+the review of release 1.1's plan four, and a reading of the testbench against
+release 1.1's targets one more. Each row gives the failing case, its
 severity, what was done about it and the run or check that covers it. Run names are the
 testbench's (``+test=NAME``) unless stated otherwise.
 
@@ -373,8 +374,8 @@ hold each fix, none of which has been run on it.
        margin, so solve and factorization together take at most about 2,140
        cycles.
      - The line-rate runs at 76.8 MHz from reset with the solve-wait pattern,
-       in which no solve may wait for a factorization (the testbench's wait
-       count), beside the throughput figure.
+       whose wait figures (``solve_waits``, ``solve_wait_cycles``) are
+       compared with the specification's, beside the throughput figure.
    * - E3
      - With two passes sharing the result path and the operand file's write
        port, a solve result ready in cycle 8 of a pivot goes first, the
@@ -397,3 +398,20 @@ hold each fix, none of which has been run on it.
        The specification lists every added register with its cells.
      - Sign-off ``size`` within 10% above release 1.0's 74,233 cells, and the
        specification's list of added state.
+   * - E5
+     - Found when release 1.0.1's testbench was read against these targets.
+       The ``solve_wait`` run failed with "no solve waited for a
+       factorization" when no timed set's gap exceeded the fastest by more
+       than 100 cycles. An engine that meets E2 never waits at line rate on
+       either build, so the run would fail a design that meets its targets,
+       and a testbench held fixed through the engine change could not be
+       corrected.
+     - serious
+     - Before the testbench is held fixed, the run checks its own stimulus
+       (every set's tracking at its latest phase, the timed sets present)
+       instead of the engine's speed, and prints the wait count and the
+       longest wait as figures. Latency, held in every run, stays the
+       requirement.
+     - ``solve_wait`` passing on release 1.0.1's RTL with the new check and
+       failing on a stimulus that misses its phase. The specification gives
+       the wait figures expected of the new engine at both clocks.
