@@ -782,53 +782,129 @@ module mud_top_tb;
     $display("FIGURE latency_cycles %0d", worst_latency());
   endtask
 
-  // Cycles from the sample that completes set s + 2 to the first soft output of set s. Only sets
-  // whose set s + 2 has one user at its largest delay are compared, because users that end on the
-  // same sample are despread one after another and start the solve later for that reason alone.
+  // Largest delay of a set and the number of users that have it
+  function automatic int largest_delay(input int set, output int users);
+    int largest;
+    int delay;
+    largest = 0;
+    users = 0;
+    for (int user = 0; user < 16; user++) begin
+      delay = int'(case_track[16 * set + user][70:64]);
+      if (delay > largest) begin
+        largest = delay;
+        users = 0;
+      end
+      if (delay == largest)
+        users++;
+    end
+    return largest;
+  endfunction
+
+  // Users of a set that share one delay, so that their last samples coincide
+  function automatic int users_on_one_sample(input int set);
+    int most;
+    int count;
+    most = 0;
+    for (int user = 0; user < 16; user++) begin
+      count = 0;
+      for (int other = 0; other < 16; other++)
+        if (case_track[16 * set + other][70:64] == case_track[16 * set + user][70:64])
+          count++;
+      if (count > most)
+        most = count;
+    end
+    return most;
+  endfunction
+
+  // The solve of set s + 2 is timed when that set has one user at its largest delay. It can wait
+  // for the engine when set s + 1 queues 15 or more users for the despreader, so the case must
+  // hold such pairs.
+  task automatic check_timed_sets();
+    int users;
+    int timed;
+    int queued;
+    timed = 0;
+    queued = 0;
+    for (int set = 0; set < soft_total / 16; set++) begin
+      void'(largest_delay(set + 2, users));
+      if (users != 1)
+        continue;
+      timed++;
+      if (users_on_one_sample(set + 1) >= 15)
+        queued++;
+    end
+    if (timed == 0 || queued == 0)
+      fail($sformatf("case has %0d timed sets, %0d of them after a set with 15 users ending on one sample; the run needs both",
+                     timed, queued));
+    else
+      $display("%0d timed sets, %0d of them after a set with 15 users ending on one sample", timed, queued);
+  endtask
+
+  // Cycles from the sample that completes set s + 2 to the first soft output of set s, for each
+  // timed set. A wait is the excess over the fastest of them. The figures are measurements only,
+  // since an engine with time to spare never waits at line rate.
   task automatic report_waits();
     int gaps [$];
     int reference;
     int longest;
     int waits;
     int largest;
-    int at_largest;
-    int delay;
+    int users;
     for (int set = 0; set < soft_total / 16; set++) begin
-      largest = 0;
-      at_largest = 0;
-      for (int user = 0; user < 16; user++) begin
-        delay = int'(case_track[16 * (set + 2) + user][70:64]);
-        if (delay > largest) begin
-          largest = delay;
-          at_largest = 0;
-        end
-        if (delay == largest)
-          at_largest++;
-      end
-      if (at_largest == 1)
+      largest = largest_delay(set + 2, users);
+      if (users == 1)
         gaps.push_back(soft_cycle[16 * set] - sample_cycle[128 * (set + 2) + largest + 127]);
     end
-    if (gaps.size() == 0) begin
-      fail("no set has a single user at its largest delay, so no solve can be timed");
-      return;
-    end
 
-    reference = gaps[0];
-    foreach (gaps[index])
-      if (gaps[index] < reference)
-        reference = gaps[index];
+    reference = 0;
     waits = 0;
     longest = 0;
-    foreach (gaps[index]) begin
-      if (gaps[index] > reference + WAIT_MARGIN)
-        waits++;
-      if (gaps[index] - reference > longest)
-        longest = gaps[index] - reference;
+    if (gaps.size() > 0) begin
+      reference = gaps[0];
+      foreach (gaps[index])
+        if (gaps[index] < reference)
+          reference = gaps[index];
+      foreach (gaps[index]) begin
+        if (gaps[index] > reference + WAIT_MARGIN)
+          waits++;
+        if (gaps[index] - reference > longest)
+          longest = gaps[index] - reference;
+      end
     end
     $display("solve of set s + 2 waited in %0d of %0d sets, by up to %0d cycles; %0d cycles from its last sample to the first soft output of set s without a wait",
              waits, gaps.size(), longest, reference);
-    if (waits == 0)
-      fail("no solve waited for a factorization");
+    $display("FIGURE solve_waits %0d", waits);
+    $display("FIGURE solve_wait_cycles %0d", longest);
+  endtask
+
+  // The tracking of set s may start only once sample 128s - k has been accepted, the latest phase
+  // that the solve-wait run offers. check_tracking_lead holds the other side.
+  task automatic check_tracking_phase();
+    int margin;
+    int least;
+    int early;
+    int first_early;
+    int last_sample;
+    least = WATCHDOG_CYCLES;
+    early = 0;
+    first_early = 0;
+    for (int set = 1; set <= set_total; set++) begin
+      last_sample = 128 * set - track_lead_samples;
+      margin = track_cycle[16 * set] - sample_cycle[last_sample];
+      if (margin <= 0) begin
+        if (early == 0)
+          first_early = set;
+        early++;
+      end
+      if (margin < least)
+        least = margin;
+    end
+    if (early > 0)
+      fail($sformatf("tracking of %0d of %0d sets started before sample 128s - %0d was accepted (first set %0d, at worst %0d cycles early)",
+                     early, set_total, track_lead_samples, first_early, 1 - least));
+    else
+      $display("tracking of each set started at least %0d cycles after sample 128s - %0d was accepted", least,
+               track_lead_samples);
   endtask
 
   // The tracking of set s must be complete before sample 128s is due at line rate. Late sets are
@@ -1216,7 +1292,9 @@ module mud_top_tb;
     end else if (test_name == "solve_wait") begin
       if (!$value$plusargs("case=%s", case_name))
         case_name = "solve_wait";
-      run_case(case_name, LINE_RATE, LATEST, 100);
+      run_case(case_name, LINE_RATE, $test$plusargs("early_tracking") ? JUST_IN_TIME : LATEST, 100);
+      check_timed_sets();
+      check_tracking_phase();
       check_tracking_lead();
       report_latency();
       report_waits();
