@@ -517,6 +517,48 @@ gate-compare: $(IHP_CELL_MODELS)
 	  $(GATE_DIR)/ihp.log > $(GATE_DIR)/ihp_bad.log)
 	python3 scripts/compare_soft.py $(GATE_DIR)/sky130.log $(GATE_DIR)/ihp$(if $(GATE_BAD),_bad).log
 
+# Survivors of the mutants check in units that the next engine keeps, each as a changed copy of
+# its file: the output unit's erasure flag loaded in every cycle but the load cycle, and the
+# correlation memory reading in its write cycles as well
+MUTANT_DIR = $(CHECKS)/mutants
+
+$(MUTANT_DIR)/soft_erasure/soft_output.sv: rtl/soft_output.sv
+	mkdir -p $(@D)
+	sed -e '/^      soft_erasure <= user_status\[0\];$$/d' \
+	  -e 's/^endmodule$$/  always_ff @(posedge clk) begin\n    if (!(reading_user \& vector_read_valid)) begin\n      soft_erasure <= user_status[0];\n    end\n  end\n\nendmodule/' \
+	  $< > $@
+	! cmp -s $< $@
+
+$(MUTANT_DIR)/corr_read_enable/mem_1p_256x64.sv: rtl/kit/ihp/mem_1p_256x64.sv
+	mkdir -p $(@D)
+	sed 's/\.A_REN(enable & ~write),/.A_REN(enable),/' $< > $@
+	! cmp -s $< $@
+
+# Formal proofs in SymbiYosys, outside CI. soft-output-proof holds every transfer and the vector
+# memory traffic of the output unit equal to those of the erasure survivor, each unit behind its
+# own arbiter. PROOF_BAD=1 inverts the load condition of the whole symbol instead, which must fail.
+# memory-return-proof shows that the correlation arbiter answers a read only two cycles after the
+# memory saw a read. PROOF_BAD=1 returns it one cycle early, which must fail.
+PROOF_DIR = $(CHECKS)/proofs
+.PHONY: proofs soft-output-proof memory-return-proof
+proofs: soft-output-proof memory-return-proof
+
+soft-output-proof: $(MUTANT_DIR)/soft_erasure/soft_output.sv
+	rm -rf $(PROOF_DIR)/soft_output && mkdir -p $(PROOF_DIR)/soft_output
+	cp tests/formal/soft_output.sby tests/formal/soft_output_miter.sv rtl/soft_output.sv rtl/memory_arbiter.sv $(PROOF_DIR)/soft_output/
+	$(if $(PROOF_BAD),sed '/Status word and symbol/$(comma)$$s/if (reading_user & vector_read_valid) begin/if (!(reading_user \& vector_read_valid)) begin/' rtl/soft_output.sv,cat $<) \
+	  | sed 's/^module soft_output (/module soft_output_changed (/' > $(PROOF_DIR)/soft_output/soft_output_changed.sv
+	cd $(PROOF_DIR)/soft_output && sby -f soft_output.sby > sby.log 2>&1; \
+	  $(call check_verdict,sby.log,Assert failed|summary: engine|DONE,DONE .PASS)
+
+memory-return-proof:
+	rm -rf $(PROOF_DIR)/memory_return && mkdir -p $(PROOF_DIR)/memory_return
+	cp tests/formal/memory_return.sby tests/formal/memory_return.sv $(PROOF_DIR)/memory_return/
+	$(if $(PROOF_BAD),sed 's/read_valid <= read_sampled;/read_valid <= read_issued;/',cat) rtl/memory_arbiter.sv \
+	  > $(PROOF_DIR)/memory_return/memory_arbiter.sv
+	cd $(PROOF_DIR)/memory_return && sby -f memory_return.sby > sby.log 2>&1; \
+	  $(call check_verdict,sby.log,Assert failed|summary: engine|DONE,DONE .PASS)
+
 # Current density of the supply grid, from the sign-off run's IR tables
 CURRENT_IR ?= build/signoff/mud_top/ir
 CURRENT_DEF ?= $(ECO_DEF)
