@@ -31,3 +31,43 @@ netlist_build = $(POPPY) verilate --binary --timing -j $(CHECK_THREADS) --timesc
   --Mdir $(1) --top-module $(2) -o sim $(3) > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
 # $(1) build folder, $(2) plusargs; the exit status is printed last, for runs whose output is filtered
 netlist_run = { $(1)/sim +verilator+seed+1 +verilator+rand+reset+2 $(2) 2>&1; echo "exit $$?"; }
+
+# Equivalence of a changed copy of one unit with that unit's RTL, by eqcheck: the copy is
+# synthesized alone and proved against gatesyn's reference of the unit. MUTANT picks the copy
+# (soft_erasure, corr_read_enable). Macros are compared at their pins. eqcheck refuses a path
+# through the build link and inputs in its working folder, so it runs in the real folder with
+# the inputs one folder below. Only exit 0 is a pass.
+MUTANT_UNITS = soft_erasure:soft_output:rtl/soft_output.sv \
+  corr_read_enable:mem_1p_256x64:rtl/kit/ihp/mem_1p_256x64.sv
+mutant_field = $(word $(1),$(subst :, ,$(filter $(MUTANT):%,$(MUTANT_UNITS))))
+MUTANT_EQUIVALENCE_DIR = $(shell readlink -f $(PROJECT_ROOT)/build)/checks/mutant_equivalence/$(MUTANT)
+MUTANT_COPY = $(MUTANT_DIR)/$(MUTANT)/$(notdir $(call mutant_field,3))
+
+.PHONY: mutant-equivalence
+mutant-equivalence: THREADS := $(CHECK_THREADS)
+mutant-equivalence:
+	test -n "$(call mutant_field,2)" || { echo "MUTANT must be one of: $(foreach unit,$(MUTANT_UNITS),$(firstword $(subst :, ,$(unit))))"; exit 1; }
+	$(MAKE) --no-print-directory $(MUTANT_COPY)
+	rm -rf $(MUTANT_EQUIVALENCE_DIR) && mkdir -p $(MUTANT_EQUIVALENCE_DIR)/in
+	$(call synthesis_run,$(MUTANT_EQUIVALENCE_DIR),$(IHP_SYNTH_LIBERTY),$(IHP_TECH_LEF),$(IHP_SYNTH_DONT_USE),constraints/unit.sdc,$(MUTANT_COPY),$(call mutant_field,2),,$(MUTANT_EQUIVALENCE_DIR)/in/stages)
+	mv $(MUTANT_EQUIVALENCE_DIR)/$(call mutant_field,2).v $(MUTANT_EQUIVALENCE_DIR)/in/netlist.v
+	$(GATESYN) ref --top $(call mutant_field,2) --threads $(THREADS) $(foreach library,$(IHP_SYNTH_LIBERTY),--lib $(library)) \
+	  --findings $(MUTANT_EQUIVALENCE_DIR)/in/findings.txt -o $(MUTANT_EQUIVALENCE_DIR)/in/reference.v \
+	  $(call mutant_field,3) > $(MUTANT_EQUIVALENCE_DIR)/reference.log 2>&1 || { tail -20 $(MUTANT_EQUIVALENCE_DIR)/reference.log; exit 1; }
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(call mutant_field,2)'"; \
+	  echo "verilog_design2_top: '$(call mutant_field,2)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(IHP_SYNTH_LIBERTY)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 600"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(MUTANT_EQUIVALENCE_DIR)/job.yaml
+	cd $(MUTANT_EQUIVALENCE_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -E "Found difference|Verdict" run.log; echo "eqcheck exit $$status"; exit $$status
