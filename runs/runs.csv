@@ -23,3 +23,5 @@ run,date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,uti
 024,2026-12-23,d168be0 (layout of run 025 rebuilt),"DRC with the kit's extra rules alone: SIGNOFF drc pass, 862 rules, 0 markers, 12,610 s",,,,,0,,,
 025,2026-12-23,4f94653,"release 1.0.1: clean build of 75bce4c, sign-off --release: SIGNOFF PASS",0.338,0.000,0.098,0,0,1439808,0.530,95574
 026,2026-12-23,0f257c8 (with the schedule script change),"schedule probe grouped by program step: solve parts 290, 636, 661 (1,587)",,,,,,,,
+027,2026-12-23,930ae19,"bench: solve_wait checks its stimulus, waits as figures (5, 998 cycles at 8.68 ns); IHP bench 16 of 16, sky130 8 of 16 as pending",,,,,,,,
+028,2026-12-23,6e23ea4,"mutant survivors in kept units: equivalence check differs at a compare point for both; soft_output proof and arbiter read-return proof in SymbiYosys",,,,,,,,
