@@ -20,12 +20,9 @@ Equivalence check
 
 ``make mutant-equivalence`` synthesizes the changed copy of the unit alone and
 runs the equivalence check against the unit's RTL. It passes on an unchanged
-copy and fails on both survivors::
-
-    soft_erasure:     Found difference for PO: soft_erasure (index 0)
-    corr_read_enable: Found difference for PO: u_macro.A_REN (index 0)
-
-Both differences are real. With survivor 101 the flop follows the current
+copy and finds a difference for both survivors, at ``soft_erasure`` and at the
+macro's ``A_REN`` (the lines are in Tools, section Notes). Both differences
+are real. With survivor 101 the flop follows the current
 user's status outside its load cycle, so ``soft_erasure`` changes between
 transfers, while ``soft_valid`` is low. With survivor 16 the macro's read
 enable is high in write cycles, and the equivalence check compares macros at
