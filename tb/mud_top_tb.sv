@@ -840,9 +840,11 @@ module mud_top_tb;
       $display("%0d timed sets, %0d of them after a set with 15 users ending on one sample", timed, queued);
   endtask
 
-  // Cycles from the sample that completes set s + 2 to the first soft output of set s, for each
-  // timed set. A wait is the excess over the fastest of them. The figures are measurements only,
-  // since an engine with time to spare never waits at line rate.
+  // Cycles from the sample that completes set s + 2 to the first soft output of set s, for the
+  // timed sets only, because users that end on one sample are despread one after another and start
+  // the solve later for that reason alone. A wait is the excess over the fastest timed set. The
+  // waits are measurements and never fail the run, since an engine with time to spare never waits
+  // at line rate.
   task automatic report_waits();
     int gaps [$];
     int reference;
