@@ -67,8 +67,9 @@ Not checked
 -----------
 
 No engine that never waits exists yet, so the run has not been seen to pass
-with zero waits. Gate-level runs of the new testbench were made only on the
-sky130 synthesized netlist (``signoff run --only gatesim``, 154 s), where the
-same eight runs fail on latency from every start, as signoff/pending lists.
-The IHP netlists were not built for this run, so its gate-level runs and the
-rest of sign-off were not repeated.
+with zero waits. ``signoff run --only gatesim`` ran the new testbench on both
+synthesized netlists. On the IHP netlist all twelve runs pass from every
+start (128 s), and ``solve_wait`` prints the same latency and waits. On the
+sky130 netlist the same eight runs fail on latency from every start (154 s),
+as signoff/pending lists. The IHP layout was not rebuilt for this run, so the
+routed netlist's gate-level runs and the rest of sign-off were not repeated.
