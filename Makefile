@@ -472,6 +472,12 @@ schedule:
 	done
 	python3 scripts/schedule_figures.py $(foreach run,$(SCHEDULE_RUNS),$(SCHEDULE_DIR)/$(run).log) | tee $(SCHEDULE_DIR)/figures.txt
 
+# Cycle counts of the engine's schedule from its model: the release engine against its
+# measured steps, then the engine of release 1.1, its budgets and the line-rate timeline.
+.PHONY: schedule-model
+schedule-model:
+	cd model && python3 engine_schedule.py
+
 # Scan shift through every chain of the placed, stitched netlist. The chains are traced in the
 # netlist and their lengths compared with the stitching lines of the placement log.
 # SCAN_CUT=CHAIN:POSITION simulates a copy with that flop's scan input tied low, which must fail.
