@@ -2056,9 +2056,12 @@ SOLVE_STEP_NAMES = ['load y[p-1]', 'b = z[p] - Y[p] y[p-1]', 'forward y[p]', 'ba
 def release_counts():
     engine = ReleaseEngine()
     for _ in range(3):
+        issues = engine.issues
         factor = engine.run_phase('factor')
+        factor_issues = engine.issues - issues
         factor_counts = dict(engine.counts)
         solve_cycles = engine.run_phase('solve')
+        solve_issues = engine.issues - issues - factor_issues
         solve_counts = dict(engine.counts)
     parts = collections.Counter()
     for (solving, part, state), n in factor_counts.items():
@@ -2069,7 +2072,8 @@ def release_counts():
     # The step index advances as a step is launched, so count k holds program step k - 1.
     steps = [by_index[k + 1] for k in range(14)]
     steps[0] += by_index[0]
-    return factor, [parts[k] for k in range(3)], solve_cycles, steps
+    use = (100.0 * factor_issues / 8 / factor, 100.0 * solve_issues / 8 / solve_cycles)
+    return factor, [parts[k] for k in range(3)], solve_cycles, steps, use
 
 
 def release_step_check():
@@ -2349,7 +2353,7 @@ def margin(value, limit):
 
 def main():
     print('Release engine, model against run 026')
-    factor, parts, solve_cycles, steps = release_counts()
+    factor, parts, solve_cycles, steps, use = release_counts()
     rows = list(zip(['Y', 'S', 'Cholesky'], parts, MEASURED_FACTOR.values()))
     rows += [('factorization', factor, 1943)]
     rows += [('solve step %d, %s' % (k, SOLVE_STEP_NAMES[k]), steps[k], MEASURED_SOLVE_STEPS[k]) for k in range(14)]
@@ -2358,6 +2362,7 @@ def main():
     for name, modelled, measured in rows:
         mismatches += modelled != measured
         print('  %-52s %5d  measured %5d%s' % (name, modelled, measured, '' if modelled == measured else '  DIFFERS'))
+    print('  lanes issue in %.1f%% of lane cycles (factorization), %.1f%% (solve)' % use)
     print('Release-style steps on the new engine\'s stream sequencer (release 134, 134, 117, 117, 37)')
     check = release_step_check()
     print('  ' + ', '.join('%s %d' % item for item in check.items()))
