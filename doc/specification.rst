@@ -432,3 +432,571 @@ Main sizes
    * - code look-ahead
      - three sets at line rate
      - the four-set delay table, less the set being despread
+
+Engine of release 1.1
+---------------------
+
+Release 1.1 changes the engine so that one RTL keeps a 1.92 Mcps carrier on both kits. At
+76.8 MHz a set period is 2,560 cycles and a sample 20 cycles, while the engine above needs
+3,530 cycles a set. This section specifies the new engine. It is not built yet: the sections
+above still describe release 1.0.1, and every figure below comes from the schedule model
+(``model/engine_schedule.py``, printed by ``make schedule-model``) until ``make schedule``
+measures the new RTL.
+
+What stays is everything that the soft outputs depend on. The reference model, its arithmetic,
+the order of its steps and every rounding point are unchanged, so every soft output is bit-exact
+to release 1.0's and tests/cases stays as it is. The eight SRAM macros keep their sizes and
+ports, the operand file keeps 32 words with one write port and one read port per lane, the
+lanes keep their multiplier, their two 40-bit accumulators and their one-cycle accumulate add,
+and ``LANES`` stays 8. The pivot loop keeps its 14-cycle limit.
+
+The lanes of release 1.0.1 issue a product in only 31% of their cycles in the factorization and
+36% in the solve. Three things hold them back. A lane takes its next job only after the last
+one has drained its pipeline and left through the result path, and most steps are chains in
+which the next job needs the last result. The operand file's single write port carries every
+broadcast entry, and the Cholesky broadcasts 16 entries a column where it needs j + 1. The
+steps run one after another behind barriers, with one memory access a cycle for the whole
+engine. The means below remove these limits without adding operand words, accumulators or
+memory ports.
+
+Means
+~~~~~
+
+**Two jobs in a lane.** A lane holds a second job, which has issued all its products and only
+waits for its scale capture and for the result path, on its own accumulator. Meanwhile the next
+job issues on the other accumulator. For this, the jobs of Y, S and the Cholesky capture their
+bias at job start, so the retiring job only captures its scale. In a chain such as a column of
+Y, row r + 1 issues its first r terms while row r retires, and only its last term waits for row
+r's result. A dual job (both accumulators, the solve's I and Q) still has the lane alone. This
+is the form of interleaved chains that fits two accumulators. Interleaving two issuing jobs was
+modelled as well and saved only 24 cycles of the factorization, for a second issue context in
+every lane.
+
+**Per-part emit.** Part I of a dual result leaves the lane as soon as its own products are out of
+the multiplier, without waiting for part Q's last product. This shortens the link of a
+triangular solve from 8 to 7 cycles (below).
+
+**A vector-memory port of its own.** The engine's accesses to ``u_vector`` (biases, addends,
+loads of vectors into the operand file, results) are issued beside its reads of the factor and
+correlation memories, not in turn with them. Both still go through the arbiters in which the
+engine is first. This is a second request stream of the engine, not a second port of a macro.
+
+**Overlapped steps.** The sequencer is rewritten as a set of streams, each in program order: one
+per lane for its jobs, one per lane for the rows it loads into its vector, one for the column
+loads of the dense steps, one for the biases and addends, one for the loads into the operand
+file and one for broadcast rows. A stream goes ahead as soon as its data allow. Dense steps are
+thereby packed across all lanes: each lane takes its two outputs of the next dense step when the
+triangular solve before frees it, and the dense products trail the triangular solve's results.
+The backward solves after a forward solve take their right-hand side from the operand file in
+place, where the forward solve left it. Which values a job may read is settled by valid bits and
+generation bits (section on hazards), not by barriers.
+
+**The factorization.** Y results are gathered into the factor memory as they come, so Y has no
+write-back phase. S is computed and stored as its lower triangle, and its pass over columns 8 to
+15, whose Y columns are already in the lanes after the second Y wave, runs first. In the
+Cholesky, lane i holds row i of S. The job of column j in lane i takes its bias S[i][j] from its
+own vector and writes L[i][j] there in place, so no bias is broadcast. The broadcast of row j
+carries only L[j][0] to L[j][j-1] and r[j], j + 1 writes instead of 17. The pivot pair becomes two
+single-accumulator jobs in the lane of row j + 1: job A makes L[j+1][j] and job B sums the
+squares of the row, its last square waiting for A's result. Each row of the factor is written
+back as soon as it and its transposed entries are final.
+
+**Split bias of the forward solve.** The release computes b = z[p] - Y[p] y[p-1] as the dense step
+b = sat16(rnd(z * 2^14 - s, 14)), where s is the exact sum of the products and z the Q4 value
+sat16(rnd(z_raw, 3)). Because z * 2^14 is a multiple of 2^14, rnd(z * 2^14 - s, 14) equals
+z + rnd(-s, 14) exactly, so b = sat16(z + t) with t = rnd(-s, 14). We compute t for set p right
+after the solve of set p - 1 (the precompute), when the engine would otherwise wait for the
+estimator. The sum s stays below 2^35 in magnitude and t below 2^21, so t fits a 24-bit field of
+a vector word without clamping. It is stored in the y page of set p + 1 (``u_vector`` kind y, slot (p + 1) mod 4),
+which is free from the end of the solve of p - 1, whose step h is the last reader of y[p-3],
+until the solve of p + 1 writes y[p+1] there. The forward solve reads z and t for each row and
+adds them in the return path, in a register stage of its own, before the lane's bias register.
+``SOLVE_SAT`` is set when sat16(z + t) clips, which is exactly when the release's dense step
+clipped. ``make schedule-model`` checks the identity against the dense step of
+``model/mud_model.py`` on 32,000 rows with extreme values (no difference).
+
+**Early start of the estimator.** The estimator of set q overwrites the correlation slot of set
+q - 4, whose last reader is the solve of q - 2 (R0[p-2] in its step r2 and C[p-2] in its step
+r). The estimator may therefore start when that solve has made its last read of the slot,
+256 cycles before the solve ends, not at its end. The solve's remaining steps read only the
+factor and vector memories, so the estimator's writes meet no engine request at the correlation
+arbiters.
+
+**Despreader passes of up to three users.** Users queue in the despreader only when their last
+samples come less than one despreading time apart, so they read nearly the same samples. One
+pass then serves up to three ready users whose delays lie within 3 samples of the first one's,
+with one code register and one pair of sums per user, over the union of their windows. An odd
+sample is held one cycle for a user of the other delay parity, so both sample memories are still
+read once a cycle by their one read port. Each user's sum stays exact, and its write to the
+vector memory is its own.
+
+Not chosen:
+
+- A bypass of result-path writes to the lanes' reads in the same cycle saves 97 cycles a set
+  (``make schedule-model``), but it lies on the result path, which met timing at IHP with
+  +0.28 ns (run 018), and would add a forwarding hazard across generations.
+- Two sets at once needs a second operand file and two more accumulators a lane (review row
+  E4).
+- Fewer lanes. A dense step has 16 outputs of 32 products (I and Q) each. With 8 lanes that is
+  64 issue cycles a lane, with 6 lanes 96, which adds about 190 cycles over the five dense steps
+  and the precompute, and Y needs three waves instead of two. The set would exceed 2,432 cycles,
+  so ``LANES`` stays 8.
+
+Cycle counts
+~~~~~~~~~~~~
+
+The cycle counts below follow from the mechanics that the release already has: a lane issues
+one term (or one part of a dual term) a cycle, products pass a read, a partial-product and a
+final-add stage before the accumulate, the result path takes one result a cycle, and a value
+that the result path takes in cycle t is written at the end of t + 2 and can be read at t + 3.
+
+The factorization of a set takes 1,146 cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - part
+     - cycles
+     - derivation
+   * - Y[p], two waves of 8 columns
+     - 420
+     - Each wave loads its 8 columns (32 reads, 37 cycles) and then runs 16 chained rows. Rows 0
+       to 7 are paced by the result path, which must take 8 results a row (one per lane), and by
+       the link of the chain, 8 to 11 cycles a row. Rows 8 to 15 are paced by the broadcast of
+       row r of L[p-1] (r + 1 writes) and by the r products of each lane, r + 1 cycles a row.
+       That is about 206 cycles a wave, and wave 1 follows wave 0 as its lanes free up.
+   * - S, lower triangle
+     - 439
+     - 24 broadcast rows of 16 entries (16 rows for the pass over columns 8 to 15, 8 for columns 0
+       to 7) are 384 writes on the operand file's one write port, which binds. The lanes need only
+       272 issue cycles each for the 136 jobs of 16 products. The rest is the pass's start and the
+       hand-overs of the copier.
+   * - Cholesky, after the end of S
+     - 287
+     - Pivot 0 is formed while S still runs. In the first panel the pivots follow 13 cycles apart,
+       which is the pivot loop. The second panel takes rows 0 to 7 from memory (a chain like Y of
+       about 88 cycles), then its pivots follow 13 to 19 cycles apart, the later ones bound by the
+       pair lane's products. The write-back of the last rows adds about 40 cycles.
+
+The lanes issue in 52% of their cycles, and the operand file's write port is busy in 804 of the
+1,146 cycles.
+
+The solve takes 1,054 cycles. A triangular solve is a chain of 16 rows on the lanes in turn, and
+its link is 7 cycles: the row's part I is taken in cycle t, written into the operand file at the
+end of t + 2, the next row issues its I term on it in t + 3 and its Q term in t + 4, and with
+per-part emit its part I is out of the multiplier and taken in t + 7. Sixteen rows take 112
+cycles. A dense step puts two dual jobs of 16 terms on each lane, 64 issue cycles, and trails the
+step before, so it adds 74 cycles after that step's end. The figures give what each step adds
+after the end of the step before (steps are named as in the model):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 10 38
+
+   * - step
+     - computes
+     - cycles
+     - derivation
+   * - T2
+     - forward y[p], bias sat16(z + t)
+     - 119
+     - 16 links of 7, and the first row's loads and its two bias reads
+   * - T3
+     - backward x[p], bias y[p] from the operand file
+     - 112
+     - 16 links of 7
+   * - D4
+     - g = y[p-1] - Y[p]^T x[p]
+     - 74
+     - 64 issue cycles a lane, trailing T3
+   * - T5
+     - backward x[p-1]
+     - 107
+     - 16 links of 7, its first rows overlapping D4
+   * - D6
+     - h = y[p-2] - Y[p-1]^T x[p-1]
+     - 74
+     - as D4
+   * - D7
+     - r1 = sat24(rnd(z[p-2] * 2^11 - C[p-1] x[p-1], 10))
+     - 74
+     - as D4, on the same x[p-1]
+   * - T8
+     - backward x[p-2]
+     - 107
+     - its first write waits until D6 and D7 have read x[p-1]
+   * - D9
+     - r2 = sat24(rnd(r1 * 2^10 - R0[p-2] x[p-2], 10))
+     - 74
+     - as D4
+   * - D11
+     - load of xhat[p-3], r = sat16(rnd(r2 * 2^10 - C[p-2]^T xhat[p-3], 10))
+     - 92
+     - 32 operand writes of the load after D9's reads, then the products
+   * - T12
+     - correction, forward
+     - 103
+     - 16 links of 7
+   * - T13
+     - correction, backward, and xhat[p-2] = sat16(x[p-2] + rnd(d, 4))
+     - 117
+     - 16 links of 7 and the addend reads of x[p-2]
+
+The solves of sets 0 and 1 stop after the forward solve (119 cycles). The precompute of t takes
+95 cycles: 16 reads load y[p-1] into the operand file, and two dual jobs of 16 terms a lane form
+t. The estimate keeps its 295 to 300 cycles. A despreader pass of n users takes
+70 + 2n + ceil((d_max - d_min) / 2) cycles: the selection, n code reads, three cycles until the
+last code returns, 64 chips and the spread of the windows, two pipeline cycles and n writes. One
+user takes 72 cycles, as in the release, and three users of equal delay 76.
+
+The contribution of each means, added one at a time, from ``make schedule-model``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 12 12 12
+
+   * - configuration
+     - factorization
+     - solve
+     - precompute
+     - a set
+   * - release program order, steps in series, release lane
+     - 1,438
+     - 1,570
+     -
+     - 3,008
+   * - steps overlapped where their data allow
+     - 1,438
+     - 1,360
+     -
+     - 2,798
+   * - two jobs a lane, bias at job start
+     - 1,146
+     - 1,360
+     -
+     - 2,506
+   * - per-part emit
+     - 1,146
+     - 1,270
+     -
+     - 2,416
+   * - vector-memory port of its own
+     - 1,146
+     - 1,134
+     -
+     - 2,280
+   * - split bias of the forward solve (chosen engine)
+     - 1,146
+     - 1,054
+     - 95
+     - 2,295
+   * - chosen, without per-part emit
+     - 1,146
+     - 1,147
+     - 97
+     - 2,390
+   * - chosen, without the vector-memory port
+     - 1,146
+     - 1,170
+     - 122
+     - 2,438
+
+The first row already includes the new factorization program (lower-triangle S, short Cholesky
+broadcasts, Y gathered), which alone saves 505 cycles of the factorization.
+
+Budgets
+~~~~~~~
+
+With a source that is never idle, the engine runs factorization, precompute and solve of each set
+back to back: 1,146 + 95 + 1,054 = 2,295 cycles a set at either clock, 137 cycles (5.6%) under
+the target of 2,432.
+
+At line rate the engine runs the solve of set p, the precompute of p + 1 and the factorization of
+p + 2 before the solve of p + 1 can start. The estimate of p + 2 starts at the solve's last
+correlation read, cycle 798, and ends 300 - 256 = 44 cycles after the solve, inside the
+precompute. Solve, estimate and factorization thus take 1,054 + max(95, 44) + 1,146 = 2,295
+cycles, 137 cycles (5.6%) under 2,432 and 265 cycles under the period of 2,560. Without the early
+start of the estimator they would take 1,054 + 300 + 1,146 = 2,500, over the target. The counts
+are the same at both clocks, so at 115.2 MHz (3,840 cycles a set) the same chain leaves 1,545
+cycles.
+
+The worst latency at 76.8 MHz comes with the solve-wait pattern: user 15 at delay 0 in set s and
+users 0 to 14 at delay 127 in set s + 2. Set s + 2 is complete 383 samples after user 15's last
+sample of set s (7,660 cycles). The 15 users then leave the despreader in five passes of 76
+cycles (380), the solve takes 1,054 cycles, and the last soft output of set s leaves 89 cycles
+later: 7,660 + 380 + 1,054 + 89 = 9,183 cycles, 1,057 cycles (10.3%) under the limit of 10,240.
+With one user a pass the queue would take 1,080 cycles and the latency 9,883 (3.5% margin). At
+115.2 MHz the same case gives 11,490 + 380 + 1,054 + 89 = 13,013 against 15,360.
+
+The model's timeline runs the testbench's cases from reset, at the window sequencer's rules, with
+the testbench's tracking phases (one set ahead in the workload, the latest phase in the
+solve-wait run) and its count of waits (a timed solve that starts more than 100 cycles later
+than the fastest one). It reproduces release 1.0.1's runs at 30 cycles a sample exactly
+(workload 13,238, solve-wait 14,246 with 5 of 6 timed solves waiting by up to 998 cycles, run
+023).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 32
+
+   * - run
+     - cycles a sample
+     - latency
+     - limit
+     - solves that waited
+   * - workload
+     - 30
+     - 12,705
+     - 15,360
+     - 0 of 12
+   * - solve_wait
+     - 30
+     - 13,013
+     - 15,360
+     - 0 of 6
+   * - workload
+     - 20
+     - 8,899
+     - 10,240
+     - 0 of 12 (longest 24 cycles)
+   * - solve_wait
+     - 20
+     - 9,183
+     - 10,240
+     - 0 of 6 (longest 19 cycles)
+   * - throughput
+     - never idle
+     - 2,295 cycles a set
+     - 2,432
+     -
+
+The testbench's ``solve_wait`` run should therefore print no solve that waited at either clock,
+with a longest wait of 0 cycles at 115.2 MHz and about 19 cycles at 76.8 MHz. The 19 cycles are
+real: after an odd set the queue of 15 users ends its solve 308 cycles later than a single user
+would, and the precompute and factorization that follow end 19 cycles after the next even set
+has been despread. The testbench's margin of 100 cycles hides them, but an RTL whose chain comes out
+more than 81 cycles (3.5%) longer than the model would show 5 waits. With passes of two users the
+model gives 5 waits of up to 229 cycles, with passes of four no wait.
+
+Hazards and their order
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Results of one chain consumed by another chain are ordered by valid bits, as in the release. A
+row of Y waits in its last term for the entry that the job before it in the same lane writes. A
+row of a triangular solve waits in the operand file for the rows before it, and a dense step's
+terms wait, entry by entry, for the solution of the triangular step before.
+
+Values of an older generation are kept apart by generation bits. Each operand-file entry has a
+generation bit, which a write sets to the writing step's generation, and each job carries the
+generation that its terms (and, separately, its bias) expect. A solve step that writes the
+operand file (a load or a triangular solve) flips the generation and holds its first write until
+every job that reads the previous generation has made its reads. Every such step writes all 32
+entries, so one bit suffices: a reader can meet an entry of the generation before its own, which
+it waits on, but never one two generations back. For example T3 reads y[p] as its bias while it
+overwrites y[p] with x[p] in place: the job of row 14 reads entry 15 as a term only once x[15]
+has replaced y[15]. In the factorization the broadcast rows take the two halves in turn, and a
+half is cleared when it is given to its next row, after the readers of its last row are done, as
+in the release. Each word of a lane's vector also has a generation bit, and the sequencer loads a
+word for a lane's next job only when the current job's terms have passed that word.
+
+Values in ``u_vector`` are ordered by the program. Every dense step needs the whole solution of
+the triangular step before it, whose bias reads are all made before its last row, so a dense
+step's results never overwrite a scratch entry that is still to be read. The steps r2 and the
+forward correction read and write the same entry in one job, bias first. The t of set p is
+written by the precompute, which the solve of p waits for, and the solve of p + 1 writes that page
+only after the solve of p.
+
+The pivot loop's slots go first. The results of the pivot pair's jobs A and B, and the pivot unit's
+output, take precedence over every other result on the result path and over every other write on
+the operand file's write port (pivot unit, then job A's entry, then a triangular result, the
+copier and the queue). The loop then runs as in the release: cycle 0 reads r[j], job A is taken in
+cycle 1 and writes L[j+1][j] at the end of cycle 3, job B squares it in cycles 4 to 7 and is taken
+in cycle 8, and r[j+1] is written at the end of cycle 12 and can be read in cycle 13. Job B's
+earlier squares are on its own accumulator, so they never hold job A back, and the loop measures
+13 cycles whatever else is in flight. The precedence must not lengthen the result path, which
+starts in the lanes and met timing at IHP with +0.28 ns (run 018). Each lane therefore registers,
+one cycle ahead, that a pivot-slot result of its own will offer next, and that registered bit
+masks the other lanes ahead of the existing arbitration. Per-part emit uses a registered bit per
+part (a product of the part is in the multiplier next cycle), so a lane's result valid comes from
+registers as today. The part-I value that waits for its part Q in the result path's last stage is
+loaded only by part I of a dual result, so a pivot-slot result between the two parts leaves it
+intact. The existing assertion measures the loop in every run.
+
+The memory arbiters keep their order: the engine first, then the despreader, the estimator, the
+output unit and the code store. The engine now requests ``u_vector`` in up to 22 consecutive
+cycles in a solve, where a despreader write or an output read then waits. The estimator writes
+a correlation slot during the end of a solve that no longer reads it, and its code reads meet
+the despreader's three consecutive code reads of a pass at the code arbiter, where the
+despreader goes first.
+
+A core reset in the middle of an interleaved solve clears both jobs of every lane, the
+generation bits, the stream pointers, the operand write queue and both return pipelines, and no
+result is written after it. Every set count returns to zero, including the new counts of
+precomputes and of solves past their last correlation read. The first sets then start from zero
+history as in the release: the solve of set 0 reads no t, and the t of set 1 is computed after
+the solve of set 0, so a t left in ``u_vector`` from before the reset is never read.
+
+Window rules
+~~~~~~~~~~~~
+
+The window sequencer gets two counts and two rules change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - may start set q when
+   * - estimator
+     - the tracking of q is complete and the solve of q - 2 has made its last correlation read
+   * - engine, precompute
+     - the solve of q - 1 and the factorization of q are done
+   * - engine, solve
+     - as before, and the precompute of q is done (sets 1 on)
+
+The engine takes, at each start, a solve before a precompute before a factorization. With a
+source that is never idle the order is factorization of p, precompute of p and solve of p. At
+line rate it is solve of p, precompute of p + 1 and factorization of p + 2.
+
+Added state and cells
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 may add 7,423 logic cells (10% above release 1.0's 74,233, sign-off ``size``). No
+added unit has been synthesized, so each figure is an estimate: the added flops times the cells
+per flop that run 005 measured for the unit that takes them (logic cells over flops, unit by
+unit): 6.8 for ``mac_lane``, 13.0 for the engine outside its lanes, operand file and pivot unit
+(15,621 over 1,198), 7.3 for the whole block, 11.7 for ``despreader``, 3.2 for ``code_store``
+(register tables) and 5.8 for ``window_sequencer``. The adders of the split bias are counted as
+bits of datapath at the block's ratio.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 10 20
+
+   * - item
+     - added state
+     - flops
+     - cells (basis)
+   * - second job in each lane
+     - busy, accumulator, emit part, capture step, scale source and index, tag and addend flag
+       (24), and vector word generation bits (4), in each of 8 lanes
+     - 224
+     - 1,523 (6.8)
+   * - operand-file generation bits
+     - one per entry, compared on each lane's read
+     - 32
+     - 416 (13.0)
+   * - vector-memory request stream
+     - a second return pipeline, three stages of about 22 bits
+     - 66
+     - 482 (7.3)
+   * - split bias
+     - two 24-bit adds with sat16 and their register stage
+     - 48
+     - 350 (7.3)
+   * - pivot-slot precedence
+     - registered offer bits, job A's second write
+     - 10
+     - 130 (13.0)
+   * - sequencer of streams
+     - job and load pointers of each lane (112), broadcast, bias, column-load and write-back
+       streams (41), generation holds and the pass kind (8), less 11 flops of the release
+       sequencer that go away
+     - 150
+     - 1,950 (13.0)
+   * - window sequencer
+     - counts of precomputes and of released correlation slots
+     - 16
+     - 100 (5.8)
+   * - despreader, passes of three users
+     - two more code registers (128), two more pairs of 20-bit sums (80), the held odd sample
+       (24), selection of the pass (16)
+     - 248
+     - 1,610 (3.2 for codes and the sample, 11.7 for the rest)
+   * - total
+     -
+     - 794
+     - 6,561
+
+This leaves 862 cells of the allowance (11.6% of it), and the block would reach about 80,800 logic
+cells against 81,656, 1.1% under the limit. The sequencer is the largest and least certain item.
+Passes of two users would save about 720 cells, at the cost of the waits given above.
+
+What the model covers
+~~~~~~~~~~~~~~~~~~~~~
+
+The schedule model has two levels. At the cycle level it models the lane (states, captures,
+pipeline, emits), the result path with its arbitration, the pivot unit's latency, the operand file
+with its valid and generation bits, its write queue and the copier, and the memory timing (a read
+returns three cycles after it is accepted). For release 1.0.1 it follows the RTL's sequencer
+state by state and gives its measured counts exactly: Y 641, S 603, Cholesky 699, factorization
+1,943, the 14 solve steps (39, 117 and 134 and so on to 139), solve 1,587 and engine 3,530 (run
+026). The new engine runs on the same parts under a sequencer of streams. Written with release
+steps, that sequencer gives the release's 134, 117 and 37 cycles. At the set level it runs the
+testbench's cases from reset at the window rules, with the despreader's passes, the estimator's
+300 cycles and the output tail of 89 cycles after a solve.
+
+It leaves out data values (the schedule of the engine does not depend on them), clock gating and
+scan, flags, the estimator's internals, contention at the arbiters from the other units (the
+engine wins every one of them), the first factorizations after a reset (timed as later ones), and
+``smp_ready`` backpressure beyond the 1,024-sample window, which is why it gives 18,459 for the
+release at 20 cycles a sample against the 18,478 that run 023 measured. Its sequencer decides from
+the state at the start of each cycle with ideal ordering inside a lane, and its generation
+checks are exact. A sequencer in RTL that does not reach the same overlap will lose cycles, which
+the margins above are meant to absorb.
+
+Targets and margins
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 16 24
+
+   * - figure
+     - target
+     - model
+     - margin
+   * - latency, worst at 76.8 MHz (solve-wait pattern)
+     - 10,240
+     - 9,183
+     - 1,057 (10.3%)
+   * - latency, worst at 115.2 MHz (solve-wait run)
+     - 15,360
+     - 13,013
+     - 2,347 (15.3%)
+   * - engine cycles a set, source never idle
+     - 2,432
+     - 2,295
+     - 137 (5.6%)
+   * - solve, estimate and factorization at line rate
+     - 2,432
+     - 2,295
+     - 137 (5.6%)
+   * - pivot loop
+     - 14
+     - 13
+     - 1
+   * - accumulate add with its feedback
+     - 1 cycle
+     - 1 cycle
+     - unchanged
+   * - logic cells (estimate)
+     - 81,656
+     - about 80,800
+     - about 860 (1.1%)
+   * - solves that waited in ``solve_wait`` at 76.8 MHz
+     - none
+     - none counted, 19 cycles real
+     - 81 cycles to the testbench's count
+
+Two targets are met with less than the margin we aim at. The cell estimate leaves 1.1% of the
+limit. It would grow to the 3% we aim at with passes of two users in the despreader (about 1.9%)
+and a sequencer at the lower end of its estimate, and only the first synthesis of the new RTL can
+tell. The aim that no solve waits for a factorization at 76.8 MHz holds in the testbench's count,
+but not to the cycle in the solve-wait run: its even solves start 19 cycles late. Passes of four
+users would close that (no wait in the model) for about 720 more cells, which would leave only
+about 140 cells of the allowance on this estimate. The new paths that IHP timing must show within 8.68 ns at the slow
+corner are the pivot-slot mask and the per-part valid bits ahead of the result path's
+arbitration, the generation compare after each lane's 32-to-1 read of the operand file, and the
+register stage of the split bias. Each is a gate or an adder behind a register, and none has been
+synthesized yet.
