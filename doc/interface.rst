@@ -371,3 +371,46 @@ Ordering where requests meet
   tracking transfer was accepted before the copy was applied.
 - A ring frame that meets a ring reset is lost; the first frame after the
   reset ends is executed against the reset values.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the solve engine and the despreader so that the block keeps a 1.92 Mcps
+carrier at 76.8 MHz (40 cycles a chip) as well as at 115.2 MHz. It is specified and not yet
+built. No port, register, reset value, flag or ring frame changes, and every rule above stands.
+What a port can see changes as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - release 1.1
+   * - rate
+     - At either clock the block keeps up with samples at line rate and sends each soft symbol
+       within 512 sample periods of its symbol's last sample (10,240 cycles at 76.8 MHz, 15,360
+       at 115.2 MHz). With a source that is never idle it takes a set in at most 2,432 cycles.
+   * - soft outputs
+     - Values bit-exact to release 1.0's, 16 transfers a set in user order, as above. They leave
+       earlier than in release 1.0.1.
+   * - tracking
+     - The rule for set t is unchanged. The estimator of set t - 3 now starts when the solve of
+       set t - 5 has made its last read of the correlation slot it overwrites, which is up to 256
+       cycles before that solve ends, so ``trk_ready`` can rise earlier.
+   * - error flags
+     - ``SOLVE_SAT`` is set by exactly the values that set it in release 1.0.1. The forward
+       solve's right-hand side is formed as sat16(z + t), which clips exactly when the release's
+       step did.
+
+Two rules of the ordering where requests meet are added:
+
+- The engine has two request streams, one to the factor and correlation memories and one to the
+  vector memory, so it can be granted at a correlation arbiter and at the vector arbiter in the
+  same cycle. The order at each arbiter is unchanged, and the engine may hold the vector memory
+  for up to 22 consecutive cycles.
+- The estimator's writes of set q's correlations can be granted while the solve of q - 2 still
+  runs, after that solve's last read of the slot. The two never touch the same word, so the
+  order between them changes no result.
+
+The despreader can serve up to three users in one pass, so the matched-filter outputs of a set
+are written in a different order. This is not visible at the ports.

@@ -789,16 +789,21 @@ terms wait, entry by entry, for the solution of the triangular step before.
 
 Values of an older generation are kept apart by generation bits. Each operand-file entry has a
 generation bit, which a write sets to the writing step's generation, and each job carries the
-generation that its terms (and, separately, its bias) expect. A solve step that writes the
-operand file (a load or a triangular solve) flips the generation and holds its first write until
-every job that reads the previous generation has made its reads. Every such step writes all 32
-entries, so one bit suffices: a reader can meet an entry of the generation before its own, which
-it waits on, but never one two generations back. For example T3 reads y[p] as its bias while it
-overwrites y[p] with x[p] in place: the job of row 14 reads entry 15 as a term only once x[15]
-has replaced y[15]. In the factorization the broadcast rows take the two halves in turn, and a
-half is cleared when it is given to its next row, after the readers of its last row are done, as
-in the release. Each word of a lane's vector also has a generation bit, and the sequencer loads a
-word for a lane's next job only when the current job's terms have passed that word.
+generation that its terms (and, separately, its bias) expect. In a solve, the steps that write the
+operand file are the load of xhat[p-3] and the triangular solves, and each writes all 32 entries.
+A step that overwrites the vector which a dense step reads (T5, T8, the load and T12) holds its
+first write until that dense step has made all its reads. A backward solve that takes its
+right-hand side in place (T3 after T2, T13 after T12) needs no hold, because row i reads entry i
+as its bias before it writes x[i] there, and no other row reads that entry as a bias. Every writing
+step starts only after the one before has written all its entries, since it needs either that
+step's last row or a dense step that read them all. A reader can therefore meet an entry of the
+generation just before its own, which it waits on, but never one two generations back, and one
+bit suffices. For example the job of row 14 of T3 reads entry 15 as a term only once x[15] has
+replaced y[15], while it still reads y[14] as its bias. In the factorization the broadcast rows
+take the two halves in turn, and a half is cleared when it is given to its next row, after the
+readers of its last row are done, as in the release. Each word of a lane's vector also has a
+generation bit, and the sequencer loads a word for a lane's next job only when the current job's
+terms have passed that word.
 
 Values in ``u_vector`` are ordered by the program. Every dense step needs the whole solution of
 the triangular step before it, whose bias reads are all made before its last row, so a dense
@@ -835,7 +840,8 @@ generation bits, the stream pointers, the operand write queue and both return pi
 result is written after it. Every set count returns to zero, including the new counts of
 precomputes and of solves past their last correlation read. The first sets then start from zero
 history as in the release: the solve of set 0 reads no t, and the t of set 1 is computed after
-the solve of set 0, so a t left in ``u_vector`` from before the reset is never read.
+the solve of set 0, so a t left in ``u_vector`` from before the reset is never read. A ring reset
+alone does not reach the engine.
 
 Window rules
 ~~~~~~~~~~~~
