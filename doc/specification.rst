@@ -438,7 +438,7 @@ Engine of release 1.1
 
 Release 1.1 changes the engine so that one RTL keeps a 1.92 Mcps carrier on both kits. At
 76.8 MHz a set period is 2,560 cycles and a sample 20 cycles, while the engine above needs
-3,530 cycles a set. This section specifies the new engine. It is not built yet: the sections
+3,530 cycles a set. This section specifies the new engine, which is not built yet. The sections
 above still describe release 1.0.1, and every figure below comes from the schedule model
 (``model/engine_schedule.py``, printed by ``make schedule-model``) until ``make schedule``
 measures the new RTL.
@@ -468,9 +468,9 @@ job issues on the other accumulator. For this, the jobs of Y, S and the Cholesky
 bias at job start, so the retiring job only captures its scale. In a chain such as a column of
 Y, row r + 1 issues its first r terms while row r retires, and only its last term waits for row
 r's result. A dual job (both accumulators, the solve's I and Q) still has the lane alone. This
-is the form of interleaved chains that fits two accumulators. Interleaving two issuing jobs was
-modelled as well and saved only 24 cycles of the factorization, for a second issue context in
-every lane.
+is the form of interleaved chains that fits two accumulators. Two issuing jobs in a lane were
+not chosen, because they need a second issue context in every lane, while the factorization's
+chains are bound by their links and by the write port rather than by issue slots.
 
 **Per-part emit.** Part I of a dual result leaves the lane as soon as its own products are out of
 the multiplier, without waiting for part Q's last product. This shortens the link of a
@@ -498,8 +498,12 @@ Cholesky, lane i holds row i of S. The job of column j in lane i takes its bias 
 own vector and writes L[i][j] there in place, so no bias is broadcast. The broadcast of row j
 carries only L[j][0] to L[j][j-1] and r[j], j + 1 writes instead of 17. The pivot pair becomes two
 single-accumulator jobs in the lane of row j + 1: job A makes L[j+1][j] and job B sums the
-squares of the row, its last square waiting for A's result. Each row of the factor is written
-back as soon as it and its transposed entries are final.
+squares of the row, its last square waiting for A's result. The copier broadcasts row j from
+lane j entry by entry as the entries become final. An entry still holding S[j][e] is valid as
+well, so the copier takes entry e only when the lane's issuing job is past column e (its
+column is held in the job's tag) or has taken its bias, and the bias capture clears the entry's
+valid bit. Each row of the factor is written back as soon as it and its transposed entries are
+final.
 
 **Split bias of the forward solve.** The release computes b = z[p] - Y[p] y[p-1] as the dense step
 b = sat16(rnd(z * 2^14 - s, 14)), where s is the exact sum of the products and z the Q4 value
@@ -507,8 +511,8 @@ sat16(rnd(z_raw, 3)). Because z * 2^14 is a multiple of 2^14, rnd(z * 2^14 - s, 
 z + rnd(-s, 14) exactly, so b = sat16(z + t) with t = rnd(-s, 14). We compute t for set p right
 after the solve of set p - 1 (the precompute), when the engine would otherwise wait for the
 estimator. The sum s stays below 2^35 in magnitude and t below 2^21, so t fits a 24-bit field of
-a vector word without clamping. It is stored in the y page of set p + 1 (``u_vector`` kind y, slot (p + 1) mod 4),
-which is free from the end of the solve of p - 1, whose step h is the last reader of y[p-3],
+a vector word without clamping. It is stored in the y page of set p + 1 (``u_vector`` kind y,
+slot (p + 1) mod 4), which is free from the end of the solve of p - 1, whose step h is the last reader of y[p-3],
 until the solve of p + 1 writes y[p+1] there. The forward solve reads z and t for each row and
 adds them in the return path, in a register stage of its own, before the lane's bias register.
 ``SOLVE_SAT`` is set when sat16(z + t) clips, which is exactly when the release's dense step
@@ -535,8 +539,8 @@ Not chosen:
 - A bypass of result-path writes to the lanes' reads in the same cycle saves 97 cycles a set
   (``make schedule-model``), but it lies on the result path, which met timing at IHP with
   +0.28 ns (run 018), and would add a forwarding hazard across generations.
-- Two sets at once needs a second operand file and two more accumulators a lane (review row
-  E4).
+- Two sets at once needs a second operand file and two more accumulators a lane (design
+  review, plan of release 1.1, row E4).
 - Fewer lanes. A dense step has 16 outputs of 32 products (I and Q) each. With 8 lanes that is
   64 issue cycles a lane, with 6 lanes 96, which adds about 190 cycles over the five dense steps
   and the precompute, and Y needs three waves instead of two. The set would exceed 2,432 cycles,
@@ -731,10 +735,10 @@ With one user a pass the queue would take 1,080 cycles and the latency 9,883 (3.
 
 The model's timeline runs the testbench's cases from reset, at the window sequencer's rules, with
 the testbench's tracking phases (one set ahead in the workload, the latest phase in the
-solve-wait run) and its count of waits (a timed solve that starts more than 100 cycles later
-than the fastest one). It reproduces release 1.0.1's runs at 30 cycles a sample exactly
-(workload 13,238, solve-wait 14,246 with 5 of 6 timed solves waiting by up to 998 cycles, run
-023).
+solve-wait run) and its count of waits (a timed set whose time from its last sample to its soft
+outputs exceeds the shortest one by more than 100 cycles). It reproduces release 1.0.1's runs
+at 30 cycles a sample exactly (workload 13,238, solve-wait 14,246 with 5 of 6 timed solves
+waiting by up to 998 cycles, run 023).
 
 .. list-table::
    :header-rows: 1
@@ -775,9 +779,11 @@ The testbench's ``solve_wait`` run should therefore print no solve that waited a
 with a longest wait of 0 cycles at 115.2 MHz and about 19 cycles at 76.8 MHz. The 19 cycles are
 real: after an odd set the queue of 15 users ends its solve 308 cycles later than a single user
 would, and the precompute and factorization that follow end 19 cycles after the next even set
-has been despread. The testbench's margin of 100 cycles hides them, but an RTL whose chain comes out
-more than 81 cycles (3.5%) longer than the model would show 5 waits. With passes of two users the
-model gives 5 waits of up to 229 cycles, with passes of four no wait.
+has been despread. The testbench's margin of 100 cycles hides them, but an RTL whose chain comes
+out more than 81 cycles (3.5%) longer than the model would show 5 waits. With passes of two users
+the model gives 5 waits of up to 229 cycles, with passes of four no wait. The run's present check,
+which fails when no solve waited, would fail on these figures. The testbench change planned for
+release 1.1 replaces it with a check of the run's stimulus before the testbench is locked.
 
 Hazards and their order
 ~~~~~~~~~~~~~~~~~~~~~~~

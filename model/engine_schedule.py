@@ -23,7 +23,7 @@ class Job:
                  'words_done', 'lane', 'hold', 'reads_done', 'square_i', 'terms_done', 'dispatched',
                  'info', 'captures_done', 'bias_first')
 
-    def __init__(self, **kw):
+    def __init__(self, **fields):
         self.count = 0
         self.first = 0
         self.down = False
@@ -61,7 +61,7 @@ class Job:
         self.info = None
         self.captures_done = INF
         self.bias_first = False
-        for k, v in kw.items():
+        for k, v in fields.items():
             setattr(self, k, v)
 
 
@@ -183,15 +183,15 @@ class Lane:
                 continue
             j = s.job
             src = j.scale_source[s.part] if s.capture_step else j.bias_source[s.part]
-            idx = j.scale_index[s.part] if s.capture_step else j.bias_index[s.part]
+            index = j.scale_index[s.part] if s.capture_step else j.bias_index[s.part]
             takes_external = (not s.capture_step) and (src == EXTERNAL or j.addend)
             ready = (not takes_external) or self.held_valid[s.part]
             if takes_external and self.per_job_external:
                 ready = (src != EXTERNAL or j.external_ready[s.part] <= now) and ((not j.addend) or j.addend_ready <= now)
             if src == OPERAND:
-                ready = ready and operand_ready(idx, now, j, 'scale' if s.capture_step else 'bias')
+                ready = ready and operand_ready(index, now, j, 'scale' if s.capture_step else 'bias')
             elif src == VECTOR:
-                ready = ready and vector_ready(idx & 15, j)
+                ready = ready and vector_ready(index & 15, j)
             if ready and s.phase == 'pre':
                 # bias at job start, then products, then the scale
                 used_port = True
@@ -199,7 +199,7 @@ class Lane:
                 if takes_external and not self.per_job_external:
                     self.held_valid[s.part] = False
                 if src == VECTOR and j.consume_bias:
-                    self.consume_now = idx & 15
+                    self.consume_now = index & 15
                 if j.dual and s.part == 0:
                     s.part = 1
                 else:
@@ -221,7 +221,7 @@ class Lane:
                 if takes_external and not self.per_job_external:
                     self.held_valid[s.part] = False
                 if (not s.capture_step) and src == VECTOR and j.consume_bias:
-                    self.consume_now = idx & 15
+                    self.consume_now = index & 15
                 if (not s.capture_step) and j.scale_source[s.part] != EXTERNAL:
                     s.capture_step = True
                 else:
@@ -248,14 +248,14 @@ class Lane:
                     continue
                 j = s.job
                 if s.state == EXTRA:
-                    ok = vector_ready(j.extra_index, j)
+                    ready = vector_ready(j.extra_index, j)
                 else:
                     square = j.square_q if s.part else j.square_i
-                    ok = vector_ready(s.term, j)
+                    ready = vector_ready(s.term, j)
                     if not square:
                         base = j.base_q if s.part else j.base_i
-                        ok = ok and operand_ready((base + s.term) & 31, now, j, 'term')
-                if ok:
+                        ready = ready and operand_ready((base + s.term) & 31, now, j, 'term')
+                if ready:
                     issued = True
                     self.issues += 1
                     if self.on_issue:
@@ -524,7 +524,7 @@ class ReleaseEngine:
 
         # lanes
         operands = self.operands
-        operand_ready = lambda idx, t, job=None, role=None: operands[idx] <= t
+        operand_ready = lambda index, t, job=None, role=None: operands[index] <= t
         external_by_lane = {i: [0] for i in external_writes}
         taken_part = taken_slot.emit_part if taken_slot is not None else None
         for i, l in enumerate(lanes):
@@ -721,8 +721,8 @@ class ReleaseEngine:
 
     def transpose_needed(self):
         row, w = self.row, self.word_index
-        pf, pl = self.column_base, self.panel_last()
-        return ((row >= pf) and (w <= row >> 2)) or ((w * 4 >= pf) and (w * 4 <= pl) and (w > row >> 2))
+        first_row, last_row = self.column_base, self.panel_last()
+        return ((row >= first_row) and (w <= row >> 2)) or ((w * 4 >= first_row) and (w * 4 <= last_row) and (w > row >> 2))
 
     # sequencer state
     def sequencer_update(self, out, read_accepted, write_accepted, jobs):
@@ -1045,14 +1045,14 @@ PORT_MATRIX, PORT_VECTOR = 0, 1
 # Release 1.1 engine: the same lanes and result path under a sequencer of streams
 
 class Config:
-    def __init__(self, **kw):
+    def __init__(self, **fields):
         self.contexts = 1
         self.part_emit = False
         self.bypass = False
         self.ports = 1
         self.queue_depth = 8
         self.one_dispatch = False
-        for k, v in kw.items():
+        for k, v in fields.items():
             setattr(self, k, v)
 
 
@@ -1061,7 +1061,7 @@ class Request:
     __slots__ = ('kind', 'port', 'route', 'lanes', 'entries', 'jobs', 'on_return', 'copier', 'half',
                  'tag', 'granted')
 
-    def __init__(self, kind, **kw):
+    def __init__(self, kind, **fields):
         self.kind = kind          # 'read', 'write', 'dispatch', 'copier', 'wait'
         self.port = PORT_MATRIX
         self.route = None         # 'vector' (lane entries), 'queue' (operand entries), 'ext', None
@@ -1073,7 +1073,7 @@ class Request:
         self.half = None
         self.tag = None
         self.granted = False
-        for k, v in kw.items():
+        for k, v in fields.items():
             setattr(self, k, v)
 
 
@@ -1115,22 +1115,22 @@ class StreamEngine:
             j.terms_done = getattr(j, 'terms_done', 0) + 1
 
     # helpers for streams
-    def operand_ready(self, idx, now, job=None, role=None):
-        if self.operand_time[idx] > now:
+    def operand_ready(self, index, now, job=None, role=None):
+        if self.operand_time[index] > now:
             return False
         if job is None:
             return True
         gen = job.bias_generation if (role == 'bias' and job.bias_generation is not None) else job.operand_generation
-        return gen is None or self.operand_generation[idx] == gen
+        return gen is None or self.operand_generation[index] == gen
 
-    def new_job(self, **kw):
-        j = Job(**kw)
+    def new_job(self, **fields):
+        j = Job(**fields)
         self.job_count += 1
         j.id = self.job_count
         return j
 
-    def add_stream(self, gen, name=''):
-        self.streams.append([gen, name, None])
+    def add_stream(self, generator, name=''):
+        self.streams.append([generator, name, None])
 
     def mark(self, name):
         self.marks.setdefault(name, self.now)
@@ -1175,10 +1175,10 @@ class StreamEngine:
             if d == DEST_TRIANGLE:
                 result_operand = (tag['base'][second['part']] + tag['row'], tag['gen'])
             if tag.get('operand_also') is not None:
-                key, ent = tag['operand_also']
+                key, entry = tag['operand_also']
                 if key in self.row_slot:
-                    off, g = self.row_slot[key]
-                    result_operand = ((off + ent) & 31, g)
+                    offset, g = self.row_slot[key]
+                    result_operand = ((offset + entry) & 31, g)
                     tag['opf_written'] = now
             if d in (DEST_LANE, DEST_PIVOT_PAIR):
                 result_lane = (second['lane'], tag['row'], tag.get('vtag'), d == DEST_PIVOT_PAIR)
@@ -1191,8 +1191,8 @@ class StreamEngine:
             pivot_lane = (pivot_out['lane'], pivot_out['prow'])
             key = pivot_out.get('slot_key')
             if key is not None and key in self.row_slot:
-                off, g = self.row_slot[key]
-                pivot_operand = ((off + pivot_out['prow']) & 31, g)
+                offset, g = self.row_slot[key]
+                pivot_operand = ((offset + pivot_out['prow']) & 31, g)
             elif key is None and pivot_out['half'] is not None and self.half_open[pivot_out['half']] == pivot_out['prow']:
                 pivot_operand = (pivot_out['half'] * 16 + pivot_out['prow'], pivot_out['gen'])
             if pivot_out.get('on_pivot'):
@@ -1211,65 +1211,65 @@ class StreamEngine:
         clears = []
         order = list(self.streams)
         if self.rotate_prefix:
-            idx = [k for k, st in enumerate(order) if st[1].startswith(self.rotate_prefix)]
-            if idx:
-                sub = [order[k] for k in idx]
-                r = now % len(sub)
-                sub = sub[r:] + sub[:r]
-                for k, st in zip(idx, sub):
+            index = [k for k, st in enumerate(order) if st[1].startswith(self.rotate_prefix)]
+            if index:
+                rotated = [order[k] for k in index]
+                r = now % len(rotated)
+                rotated = rotated[r:] + rotated[:r]
+                for k, st in zip(index, rotated):
                     order[k] = st
         for st in order:
             if st not in self.streams:
                 continue
-            gen, name, pending = st
+            generator, name, pending = st
             try:
-                req = pending if pending is not None else next(gen)
+                request = pending if pending is not None else next(generator)
             except StopIteration:
                 self.streams.remove(st)
                 continue
             while True:
-                if req is None:
+                if request is None:
                     st[2] = None
                     break
-                k = req.kind
-                ok = False
+                k = request.kind
+                ready = False
                 if k in ('read', 'write'):
-                    p = req.port if config.ports == 2 else 0
+                    p = request.port if config.ports == 2 else 0
                     if not port_busy[p]:
                         port_busy[p] = True
                         self.port_use[p] += 1
-                        ok = True
+                        ready = True
                         if k == 'read':
-                            accepted_reads.append(req)
+                            accepted_reads.append(request)
                 elif k == 'dispatch':
-                    one = config.one_dispatch and dispatched and set(dispatched) - set(req.jobs)
-                    if (not one) and all(i not in dispatched and lanes[i].job_ready(j.dual) for i, j in req.jobs.items()):
-                        for i, j in req.jobs.items():
+                    one = config.one_dispatch and dispatched and set(dispatched) - set(request.jobs)
+                    if (not one) and all(i not in dispatched and lanes[i].job_ready(j.dual) for i, j in request.jobs.items()):
+                        for i, j in request.jobs.items():
                             dispatched[i] = j
-                        ok = True
+                        ready = True
                 elif k == 'copier':
                     if self.copier is None and copier_req is None:
-                        copier_req = req
-                        ok = True
+                        copier_req = request
+                        ready = True
                 elif k == 'clear':
-                    clears.append(req)
-                    ok = True
-                if ok:
-                    req.granted = True
+                    clears.append(request)
+                    ready = True
+                if ready:
+                    request.granted = True
                     try:
-                        req = gen.send(True)
+                        request = generator.send(True)
                     except StopIteration:
                         self.streams.remove(st)
-                        req = None
+                        request = None
                         break
-                    if req is not None and req.kind in ('read', 'write', 'copier'):
-                        st[2] = req   # one access of a kind a cycle: the next one waits
+                    if request is not None and request.kind in ('read', 'write', 'copier'):
+                        st[2] = request   # one access of a kind a cycle: the next one waits
                         break
-                    if req is not None and req.kind == 'dispatch' and any(i in dispatched for i in req.jobs):
-                        st[2] = req
+                    if request is not None and request.kind == 'dispatch' and any(i in dispatched for i in request.jobs):
+                        st[2] = request
                         break
                     continue
-                st[2] = req
+                st[2] = request
                 break
 
         # returns (three cycles after the accept)
@@ -1279,8 +1279,8 @@ class StreamEngine:
         for r in self.returns[2]:
             if r.route == 'vector':
                 for i, entries_now in r.lanes.items():
-                    for (e, tg) in entries_now:
-                        vector_writes.append((i, e, tg))
+                    for (e, word_tag) in entries_now:
+                        vector_writes.append((i, e, word_tag))
             elif r.route == 'queue':
                 pushes += r.entries
             elif r.route == 'ext':
@@ -1294,11 +1294,11 @@ class StreamEngine:
             c = self.copier
             if c['position'] < len(c['entries']):
                 e = c['entries'][c['position']]
-                ln = lanes[c['lane']]
-                ok = ln.vector_valid[e] <= now
-                if ok and c.get('need_tag') is not None and e != c.get('pivot_entry'):
-                    ok = ln.vector_tag[e] == c['need_tag']
-                if ok:
+                copied_lane = lanes[c['lane']]
+                ready = copied_lane.vector_valid[e] <= now
+                if ready and c.get('need_tag') is not None and e != c.get('pivot_entry'):
+                    ready = copied_lane.vector_tag[e] == c['need_tag']
+                if ready:
                     base = c['base'] if c.get('base') is not None else c['half'] * 16
                     copier_write = ((base + e) & 31, c['gen'])
         queue_pop = bool(self.queue) and pivot_operand is None and result_operand is None and copier_write is None
@@ -1312,31 +1312,31 @@ class StreamEngine:
                 self.operand_time[operand_write[0]] = now
                 self.operand_generation[operand_write[0]] = operand_write[1]
             if result_lane and not result_lane[3] and not second['tag'].get('pivot_slot'):
-                i, ent, tg, pair = result_lane
-                lanes[i].vector_valid[ent] = now
-                if tg is not None:
-                    lanes[i].vector_tag[ent] = tg
+                i, entry, word_tag, pair = result_lane
+                lanes[i].vector_valid[entry] = now
+                if word_tag is not None:
+                    lanes[i].vector_tag[entry] = word_tag
         # lanes
         for i, l in enumerate(lanes):
             if l.cycle(now, self.operand_ready, taken_slot if taken == i else None, []):
                 self.issues += 1
 
         # end of cycle: clears, dispatches, writes
-        for req in clears:
-            for h in req.half:
+        for request in clears:
+            for h in request.half:
                 for k in range(16):
                     if self.operand_time[h * 16 + k] < INF:
                         self.operand_time[h * 16 + k] = INF
-                if req.tag is not None:
-                    self.half_open[h] = req.tag
+                if request.tag is not None:
+                    self.half_open[h] = request.tag
         for i, j in dispatched.items():
             lanes[i].accept(j, now)
         for i, l in enumerate(lanes):
             if l.consume_now is not None:
                 l.vector_valid[l.consume_now] = INF
-        for (i, e, tg) in vector_writes:
+        for (i, e, word_tag) in vector_writes:
             lanes[i].vector_valid[e] = now + 1
-            lanes[i].vector_tag[e] = tg
+            lanes[i].vector_tag[e] = word_tag
         for (job, part) in external_marks:
             if part == 'addend':
                 job.addend_ready = now + 1
@@ -1344,17 +1344,17 @@ class StreamEngine:
                 job.external_ready[part] = now + 1
         wb = 0 if config.bypass else 1
         if result_lane:
-            i, e, tg, pair = result_lane
+            i, e, word_tag, pair = result_lane
             lanes[i].vector_valid[e] = now + (1 if pair else wb)
-            if tg is not None:
-                lanes[i].vector_tag[e] = tg
+            if word_tag is not None:
+                lanes[i].vector_tag[e] = word_tag
         if pivot_lane:
             lanes[pivot_lane[0]].vector_valid[pivot_lane[1]] = now + 1
         if operand_write is not None:
-            idx, g = operand_write
+            index, g = operand_write
             bypassed = config.bypass and operand_write is result_operand
-            self.operand_time[idx] = now + (0 if bypassed else 1)
-            self.operand_generation[idx] = g
+            self.operand_time[index] = now + (0 if bypassed else 1)
+            self.operand_generation[index] = g
         if queue_pop:
             self.queue.pop(0)
         self.queue += pushes
@@ -1403,33 +1403,33 @@ class StreamEngine:
 
 
 # stream helpers
-def wait(cond):
-    while not cond():
+def wait(condition):
+    while not condition():
         yield None
 
 
-def read(port, route, **kw):
-    req = Request('read', port=port, route=route, **kw)
+def read(port, route, **fields):
+    request = Request('read', port=port, route=route, **fields)
     while True:
-        g = yield req
+        g = yield request
         if g:
-            return req
+            return request
 
 
 def write(port):
-    req = Request('write', port=port)
+    request = Request('write', port=port)
     while True:
-        g = yield req
+        g = yield request
         if g:
-            return req
+            return request
 
 
 def dispatch(jobs):
-    req = Request('dispatch', jobs=jobs)
+    request = Request('dispatch', jobs=jobs)
     while True:
-        g = yield req
+        g = yield request
         if g:
-            return req
+            return request
 
 
 
@@ -1481,7 +1481,7 @@ class Halves:
         return offset
 
 
-def factorization(e, opt):
+def factorization(e, options):
     """The factorization of one set. Options: y_gather (Y results go to memory as they come,
     with no write-back phase) and early_reload (lanes are reloaded one by one)."""
     events = {}
@@ -1496,7 +1496,7 @@ def factorization(e, opt):
                                               consume_bias=True, scale_source=[OPERAND, EXTERNAL],
                                               operand_generation=('Lp', w, r), vector_tag=('Y', w),
                                               tag=dict(dest=DEST_LANE, row=r, vtag=('Y', w)))
-                if opt['y_gather']:
+                if options['y_gather']:
                     jobs_y[(w, l, r)].tag.update(mem=PORT_MATRIX, mem_when=(lambda second, r=r: (r & 3) == 3))
     written_back = {}
 
@@ -1505,7 +1505,7 @@ def factorization(e, opt):
             for g in (0, 1):
                 lanes_g = [4 * g + k for k in range(4)]
                 if w == 1:
-                    if opt['y_gather']:
+                    if options['y_gather']:
                         # the lane's wave-0 chain is over and its last result written
                         yield from wait(lambda: all(emitted(jobs_y[(0, l, 15)], e.now) for l in lanes_g))
                     else:
@@ -1517,14 +1517,14 @@ def factorization(e, opt):
     def y_row(w):
         for r in range(16):
             readers = [jobs_y[(w, l, r)] for l in range(8)]
-            off = yield from halves.alloc(readers, 16 * w + r)
+            offset = yield from halves.alloc(readers, 16 * w + r)
             g = ('Lp', w, r)
             for j in readers:
-                j.base_i = off
-                j.scale_index = [(off + r) & 31, 0]
+                j.base_i = offset
+                j.scale_index = [(offset + r) & 31, 0]
             for word in range(r // 4 + 1):
                 yield from wait(lambda: queue_room(e))
-                entries_now = [((off + 4 * word + k) & 31, g) for k in range(4) if 4 * word + k <= r]
+                entries_now = [((offset + 4 * word + k) & 31, g) for k in range(4) if 4 * word + k <= r]
                 yield from read(PORT_MATRIX, 'queue', entries=entries_now)
 
     def y_jobs(w, l):
@@ -1538,7 +1538,7 @@ def factorization(e, opt):
             for l in range(8):
                 rows = [jobs_y[(w, l, r)] for r in range(4 * word, 4 * word + 4)]
                 yield from wait(lambda: all(emitted(j, e.now) for j in rows))
-                if not opt['y_gather']:
+                if not options['y_gather']:
                     yield from write(PORT_MATRIX)
                 written_back[(w, l, word)] = e.now
         events[f'Y{w} write-back end'] = e.now
@@ -1568,22 +1568,22 @@ def factorization(e, opt):
 
     def s_broadcast():
         for n, (p, r) in enumerate(broadcasts):
-            readers = [j for (pp, rr, l), j in jobs_s.items() if (pp, rr) == (p, r)]
-            off = yield from halves.alloc(readers, 32 + n)
+            readers = [j for (other_pass, other_row, l), j in jobs_s.items() if (other_pass, other_row) == (p, r)]
+            offset = yield from halves.alloc(readers, 32 + n)
             g = ('S', p, r)
             for j in readers:
-                j.base_i = off
+                j.base_i = offset
             if p == 'B' and r >= 8:
                 lane = r - 8
-                yield from wait(lambda: all(emitted(jobs_y[(1, lane, rr)], e.now) for rr in range(16)))
-                yield Request('copier', copier=dict(lane=lane, base=off, entries=list(range(16)), gen=g))
+                yield from wait(lambda: all(emitted(jobs_y[(1, lane, other_row)], e.now) for other_row in range(16)))
+                yield Request('copier', copier=dict(lane=lane, base=offset, entries=list(range(16)), gen=g))
                 yield None
                 yield from wait(lambda: e.copier is None or e.copier['gen'] != g)
                 copied[lane] = e.now
             else:
                 for word in range(4):
                     yield from wait(lambda: queue_room(e))
-                    yield from read(PORT_MATRIX, 'queue', entries=[((off + 4 * word + k) & 31, g) for k in range(4)])
+                    yield from read(PORT_MATRIX, 'queue', entries=[((offset + 4 * word + k) & 31, g) for k in range(4)])
         events['S broadcast end'] = e.now
 
     def s_bias():
@@ -1607,7 +1607,7 @@ def factorization(e, opt):
         mine = [jobs_s[('B', r, l)] for r in range(9 + l)]
         cond_own = lambda: (all(done(j, e.now) for j in mine) and copied.get(l, INF) < e.now
                             and written_back.get((1, l, 3), INF) < e.now and emitted(jobs_y[(1, l, 15)], e.now, 0, 4))
-        if opt['early_reload']:
+        if options['early_reload']:
             yield from wait(cond_own)
         else:
             yield from wait(lambda: all(done(jobs_s[('B', 15, ll)], e.now) for ll in range(8) if ('B', 15, ll) in jobs_s)
@@ -1666,11 +1666,11 @@ def factorization(e, opt):
         i = 8 * panel + l
         if panel == 0:
             yield from wait(lambda: all(emitted(jobs_s[('A', r, l)], e.now, 0, 4) for r in range(i + 1)))
-            if not opt['early_reload']:
+            if not options['early_reload']:
                 yield from wait(lambda: all(emitted(j, e.now, 0, 4) for j in jobs_s.values()))
         else:
             yield from wait(lambda: all(rows_written.get(k, INF) < e.now for k in range(l + 1)))
-            if not opt['early_reload']:
+            if not options['early_reload']:
                 yield from wait(lambda: all(rows_written.get(k, INF) < e.now for k in range(8)))
         for word in range(i // 4 + 1):
             entries_now = [(4 * word + k, ('C', panel)) for k in range(4) if 4 * word + k <= i]
@@ -1684,25 +1684,25 @@ def factorization(e, opt):
         for j in cols:
             key = ('C', panel, j)
             readers = [ch[(i, j)] for i in range(8 * panel, 8 * panel + 8) if i > j]
-            off = yield from halves.alloc(readers, (56 + j) if panel == 0 else (63 + j))
+            offset = yield from halves.alloc(readers, (56 + j) if panel == 0 else (63 + j))
             for job in readers:
-                job.base_i = off
-                job.scale_index = [(off + j) & 31, 0]
+                job.base_i = offset
+                job.scale_index = [(offset + j) & 31, 0]
             if panel == 1 and j < 8:
                 yield from wait(lambda: rows_written.get(j, INF) < e.now)
                 for word in range(j // 4 + 1):
                     yield from wait(lambda: queue_room(e))
-                    entries_now = [((off + 4 * word + k) & 31, key) for k in range(4) if 4 * word + k <= j]
+                    entries_now = [((offset + 4 * word + k) & 31, key) for k in range(4) if 4 * word + k <= j]
                     yield from read(PORT_MATRIX, 'queue', entries=entries_now)
             else:
-                e.row_slot[key] = (off, key)
+                e.row_slot[key] = (offset, key)
                 lane = j - 8 * panel
                 early = pivot_time.get(j, INF) <= e.now
                 a_job = ch.get((j, j - 1))
                 a_early = j == 0 or a_job.emitted[0] + 2 <= e.now
                 entries_now = list(range(j - 1)) + ([j - 1] if (j > 0 and a_early) else []) + ([j] if early else [])
                 if entries_now:
-                    yield Request('copier', copier=dict(lane=lane, base=off, entries=entries_now, gen=key,
+                    yield Request('copier', copier=dict(lane=lane, base=offset, entries=entries_now, gen=key,
                                                         need_tag=('L', panel), pivot_entry=j))
                     yield None
                     yield from wait(lambda: e.copier is None or e.copier['gen'] != key)
@@ -1774,18 +1774,18 @@ def word_free(job, w, now):
     return n >= 4 * w + 4 - job.first
 
 
-def solve(e, opt):
+def solve(e, options):
     """The solve of set p over the three-set window.
-    opt: trail (a step starts on lanes as they free up, dense steps follow the vector that
+    options: trail (a step starts on lanes as they free up, dense steps follow the vector that
     the previous step writes into the operand file), bias_from_operands (the backward solves
     after a forward solve take their right-hand side from the operand file)."""
     events = {}
-    seq = {l: [] for l in range(8)}        # jobs of each lane in program order
+    lane_jobs = {l: [] for l in range(8)}        # jobs of each lane in program order
     steps = []                             # (name, jobs)
     V, M = PORT_VECTOR, PORT_MATRIX
 
-    def make_job(**kw):
-        j = e.new_job(**kw)
+    def make_job(**fields):
+        j = e.new_job(**fields)
         j.info = {}
         return j
 
@@ -1799,7 +1799,7 @@ def solve(e, opt):
             j = make_job(kind=name, count=16, dual=True, first=15 if down else 0, down=down, operand_generation=gen,
                    vector_tag=(name, out), tag=dict(dest=DEST_MEMORY, row=out, mem=V if dest else None))
             j.info.update(step=name, form=form, out=out, bias_after=bias_after, wave=n // 8)
-            seq[lane].append(j)
+            lane_jobs[lane].append(j)
             jobs.append(j)
         steps.append((name, jobs))
         return jobs
@@ -1818,7 +1818,7 @@ def solve(e, opt):
                 j.bias_index = [row, 16 + row]
                 j.bias_generation = bias_generation
             j.info.update(step=name, form='triangular', row=row, forward=forward, bias_after=bias, addend_after=addend)
-            seq[lane].append(j)
+            lane_jobs[lane].append(j)
             jobs.append(j)
         steps.append((name, jobs))
         if hold_gen is not None:
@@ -1832,7 +1832,7 @@ def solve(e, opt):
         return dict(name=name, gen=gen, after=after_readers)
 
     # the program (steady state, history >= 2)
-    if opt.get('hoist_d1'):
+    if options.get('hoist_d1'):
         # t = rnd(-Y[p] y[p-1], 14) was made after the previous solve (precompute());
         # b = sat16(z + t) is formed on the way into T2's bias register: two reads a row
         L0 = None
@@ -1844,7 +1844,7 @@ def solve(e, opt):
         L0 = load('L0', 'y1', lambda: [])
         D1 = dense('D1', 'row', 'y1', None)                                 # b = z[p] - Y[p] y[p-1]
         T2 = triangular('T2', True, 'y', bias=D1, hold_gen=lambda: D1)             # y[p]
-    if opt['bias_from_operands']:
+    if options['bias_from_operands']:
         T3 = triangular('T3', False, 'x3', bias_generation='y', mem=False)                # x[p], rhs y[p] in place
     else:
         T3 = triangular('T3', False, 'x3', bias=T2, mem=False)
@@ -1857,15 +1857,15 @@ def solve(e, opt):
     L10 = load('L10', 'xh', lambda: D9)
     D11 = dense('D11', 'column', 'xh', D9)                                   # r
     T12 = triangular('T12', True, 'u', bias=D11, hold_gen=lambda: D11)              # u
-    if opt['bias_from_operands']:
+    if options['bias_from_operands']:
         T13 = triangular('T13', False, 'd', bias_generation='u', addend=T8)               # xhat[p-2]
     else:
         T13 = triangular('T13', False, 'd', bias=T12, addend=T8)
     all_jobs = [j for _, js in steps for j in js]
     prev_on_lane = {}
     for l in range(8):
-        for k, j in enumerate(seq[l]):
-            prev_on_lane[j.id] = seq[l][:k]
+        for k, j in enumerate(lane_jobs[l]):
+            prev_on_lane[j.id] = lane_jobs[l][:k]
 
     # Without trailing, a step waits until the one before is complete, as in the release.
     step_of = {j.id: n for n, (_, js) in enumerate(steps) for j in js}
@@ -1876,7 +1876,7 @@ def solve(e, opt):
         return all(emitted(j, now, 1 if j.dual else 0) for j in js)
 
     def may_start(j, now):
-        if opt['trail']:
+        if options['trail']:
             return True
         n = step_of[j.id]
         return all(step_complete(m, now) for m in range(n) if step_jobs[m])
@@ -1884,7 +1884,7 @@ def solve(e, opt):
     # loads into the operand file (L0, L10)
     def operand_load(L, prev_step_jobs):
         yield from wait(lambda: all(r.reads_done < e.now for r in L['after']()))
-        if not opt['trail']:
+        if not options['trail']:
             yield from wait(lambda: all(emitted(j, e.now, 1) for j in prev_step_jobs()))
         events[L['name'] + ' start'] = e.now
         for r in range(16):
@@ -1894,13 +1894,13 @@ def solve(e, opt):
 
     # lanes: dispatch in program order
     def lane_stream(l):
-        for j in seq[l]:
+        for j in lane_jobs[l]:
             yield from wait(lambda: may_start(j, e.now))
             yield from dispatch({l: j})
 
     # vector loads of row-form and triangular jobs, per lane
     def lane_loads(l):
-        for j in seq[l]:
+        for j in lane_jobs[l]:
             f = j.info['form']
             if f == 'column':
                 continue
@@ -1911,8 +1911,8 @@ def solve(e, opt):
                 row = j.info['row']
                 words = list(range(0, row // 4 + 1)) if j.info['forward'] else list(range(3, row // 4 - 1, -1))
             for w in words:
-                prev = prev_on_lane[j.id]
-                yield from wait(lambda: all(word_free(p, w, e.now) for p in prev))
+                earlier = prev_on_lane[j.id]
+                yield from wait(lambda: all(word_free(p, w, e.now) for p in earlier))
                 yield from read(M, 'vector', lanes={l: [(4 * w + k, j.vector_tag) for k in range(4)]})
                 if j.kind == 'D9':
                     events['D9 last read'] = e.now
@@ -1934,7 +1934,7 @@ def solve(e, opt):
 
     def seq_lane(j):
         for l in range(8):
-            if j in seq[l]:
+            if j in lane_jobs[l]:
                 return l
 
     # biases (and addends) from the vector memory, per step in job order
@@ -1979,7 +1979,7 @@ def solve(e, opt):
     for l in range(8):
         streams.append((lane_stream(l), f'lane{l}'))
     run_streams(e, streams)
-    if opt.get('round_robin', True):
+    if options.get('round_robin', True):
         e.rotate_prefix = 'loads'
 
     def marks():
@@ -1992,31 +1992,31 @@ def solve(e, opt):
     return events
 
 
-def precompute(e, opt):
+def precompute(e, options):
     """After the solve of set p-1, while the estimator builds set p+1: load y[p-1] and form
     t[p] = rnd(-Y[p] y[p-1], 14) (24-bit, exact), written to the free y slot of set p+1."""
     events = {}
-    opt = dict(opt)
+    options = dict(options)
     # load of y[p-1] and the 16 rows of D1
-    seq = {l: [] for l in range(8)}
+    lane_jobs = {l: [] for l in range(8)}
     jobs = []
     for n in range(16):
         lane = n % 8
         j = e.new_job(kind='D1p', count=16, dual=True, operand_generation='y1', vector_tag=('D1p', n),
                       tag=dict(dest=DEST_MEMORY, row=n, mem=PORT_VECTOR))
         j.info = dict(step='D1p', form='row', out=n)
-        seq[lane].append(j)
+        lane_jobs[lane].append(j)
         jobs.append(j)
 
     def lane_stream(l):
-        for j in seq[l]:
+        for j in lane_jobs[l]:
             yield from dispatch({l: j})
 
     def lane_loads(l):
-        for k, j in enumerate(seq[l]):
+        for k, j in enumerate(lane_jobs[l]):
             for w in range(4):
-                prev = seq[l][:k]
-                yield from wait(lambda: all(word_free(p, w, e.now) for p in prev))
+                earlier = lane_jobs[l][:k]
+                yield from wait(lambda: all(word_free(p, w, e.now) for p in earlier))
                 yield from read(PORT_MATRIX, 'vector', lanes={l: [(4 * w + q, j.vector_tag) for q in range(4)]})
 
     def load():
