@@ -932,6 +932,8 @@ bits of datapath at the block's ratio.
 
 This leaves 862 cells of the allowance (11.6% of it), and the block would reach about 80,800 logic
 cells against 81,656, 1.1% under the limit. The sequencer is the largest and least certain item.
+The estimate adds about 9% to the logic cells, more than the 2% within which the outline
+stands, so the outline is set again from the measured area at the freeze of release 1.1.
 Passes of two users would save about 720 cells, at the cost of the waits given above.
 
 What the model covers
