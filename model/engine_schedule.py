@@ -345,7 +345,7 @@ class ReleaseEngine:
         self.port_busy = 0
         self.operand_writes = 0
 
-    # helpers
+    # views
     def lane_row(self):
         return self.column_base + self.lane_index
 
@@ -1114,7 +1114,7 @@ class StreamEngine:
             j.words_done = max(j.words_done, 0)
             j.terms_done = getattr(j, 'terms_done', 0) + 1
 
-    # helpers for streams
+    # views for streams
     def operand_ready(self, index, now, job=None, role=None):
         if self.operand_time[index] > now:
             return False
@@ -1402,7 +1402,7 @@ class StreamEngine:
         return self.now - start
 
 
-# stream helpers
+# stream requests
 def wait(condition):
     while not condition():
         yield None
