@@ -385,7 +385,8 @@ signoff-record: $(ECO_GDS)
 	signoff run signoff/mud_top.toml --record --only $(SIGNOFF_RECORD_CHECKS) --out $(SIGNOFF_OUT)/record
 
 # Continuous integration, the README's test command. The sign-off command judges the functional
-# checks and the early constraint checks. The crossing and two-node benches, and the project's
+# checks and the early constraint checks. The bench also runs on the sky130 configuration, the only
+# place where its runs meet the reference's line rate of 20 cycles a sample. The crossing and two-node benches, and the project's
 # placement and floorplan checks, follow.
 CI_OUT ?= build/ci
 SKY130_NETLIST = $(SKY130_BUILD)/synth/mud_top.v
@@ -397,6 +398,7 @@ ci-functional:
 	python3 model/make_cases.py $(CI_OUT)/cases > /dev/null
 	diff -r -x current $(CI_OUT)/cases tests/cases
 	signoff run signoff/mud_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/functional
+	signoff run signoff/mud_top_sky130.toml --only lock,design,bench --out $(CI_OUT)/functional_sky130
 
 ci-early: $(PLACED_DEF) $(SKY130_NETLIST)
 	signoff run signoff/mud_top.toml --early $(PLACED_DEF) --out $(CI_OUT)/early
