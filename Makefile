@@ -476,6 +476,7 @@ schedule:
 
 # Cycle counts of the engine's schedule from its model: the release engine against its
 # measured steps, then the engine of release 1.1, its budgets and the line-rate timeline.
+# SCHEDULE_READ_LATENCY=4 models a memory read one cycle slower, and the target must then fail.
 .PHONY: schedule-model
 schedule-model:
 	cd model && python3 engine_schedule.py

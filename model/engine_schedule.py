@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Cycle model of the solve engine's schedule, release 1.0.1 and release 1.1."""
 import collections
+import itertools
 import os
 import random
 import sys
@@ -9,6 +10,10 @@ import mud_model
 
 
 INF = 1 << 60
+
+# A memory read returns this many cycles after it is accepted. Any other value breaks the
+# release's measured counts, so make schedule-model fails, which shows that its check can fail.
+READ_LATENCY = int(os.environ.get('SCHEDULE_READ_LATENCY', '3'))
 EXTERNAL, VECTOR, OPERAND = 0, 1, 2
 PRODUCTS, CAPTURE, EMIT, EXTRA = 1, 2, 3, 4
 
@@ -21,7 +26,7 @@ class Job:
                  'consume_bias', 'addend', 'capture_first', 'tag', 'clear', 'kind', 'operand_generation',
                  'bias_generation', 'vector_tag', 'external_ready', 'addend_ready', 'done_products', 'emitted', 'id',
                  'words_done', 'lane', 'hold', 'reads_done', 'square_i', 'terms_done', 'dispatched',
-                 'info', 'captures_done', 'bias_first')
+                 'info', 'captures_done', 'bias_first', 'capture_hold')
 
     def __init__(self, **fields):
         self.count = 0
@@ -61,6 +66,7 @@ class Job:
         self.info = None
         self.captures_done = INF
         self.bias_first = False
+        self.capture_hold = None
         for k, v in fields.items():
             setattr(self, k, v)
 
@@ -190,6 +196,8 @@ class Lane:
                 ready = (src != EXTERNAL or j.external_ready[s.part] <= now) and ((not j.addend) or j.addend_ready <= now)
             if src == OPERAND:
                 ready = ready and operand_ready(index, now, j, 'scale' if s.capture_step else 'bias')
+            if s.capture_step and j.capture_hold is not None:
+                ready = ready and j.capture_hold(now)
             elif src == VECTOR:
                 ready = ready and vector_ready(index & 15, j)
             if ready and s.phase == 'pre':
@@ -322,7 +330,7 @@ class ReleaseEngine:
         self.lanes = [Lane(i) for i in range(LANES)]
         self.operands = [INF] * 32            # readable-from cycle of each operand entry
         self.queue = []                  # entries waiting for the operand write port
-        self.returns = [None, None, None]    # read return pipeline
+        self.returns = [None] * READ_LATENCY    # read return pipeline
         self.sticky = None
         self.stage_one = None
         self.stage_two = None
@@ -473,7 +481,7 @@ class ReleaseEngine:
                 self.port_busy += 1
 
         # returned reads
-        r = self.returns[2]
+        r = self.returns[-1]
         word_writes = []      # (lane, word, mask, diag)
         entry_writes = {}     # lane -> entry (return routes)
         external_writes = set()
@@ -575,7 +583,7 @@ class ReleaseEngine:
             if self.copier['position'] == 16:
                 self.copier = None
         # read returns
-        self.returns = [out['read'] if read_accepted else None, self.returns[0], self.returns[1]]
+        self.returns = [out['read'] if read_accepted else None] + self.returns[:-1]
         # result path registers
         pivot_in = None
         if self.stage_one and self.stage_one['pivot']:
@@ -1087,7 +1095,7 @@ class StreamEngine:
         self.operand_time = [INF] * 32
         self.operand_generation = [None] * 32
         self.queue = []
-        self.returns = [[], [], []]       # returns in flight (list per stage, up to one per port)
+        self.returns = [[] for _ in range(READ_LATENCY)]       # returns in flight, up to one a port a stage
         self.sticky = None
         self.stage_one = None
         self.stage_two = None
@@ -1105,6 +1113,13 @@ class StreamEngine:
         self.job_count = 0
         self.trace = None
         self.rotate_prefix = None
+        self.hold_lane = None
+        self.hold_waits = 0
+        self.reload_faults = 0
+        self.generation_bit = None
+        self.generation_faults = 0
+        self.order_faults = 0
+        self.vector_run = self.longest_vector_run = 0
 
     @staticmethod
     def _on_issue(lane, slot, now):
@@ -1121,7 +1136,14 @@ class StreamEngine:
         if job is None:
             return True
         gen = job.bias_generation if (role == 'bias' and job.bias_generation is not None) else job.operand_generation
-        return gen is None or self.operand_generation[index] == gen
+        held = self.operand_generation[index]
+        if gen is None or held == gen:
+            return True
+        # The RTL keeps one generation bit an entry, and in the factorization none beyond the
+        # clear of a half. A value that those would pass, though the exact label differs, is a fault.
+        if self.generation_bit is None or self.generation_bit.get(held, -1) == self.generation_bit.get(gen, -2):
+            self.generation_faults += 1
+        return False
 
     def new_job(self, **fields):
         j = Job(**fields)
@@ -1142,6 +1164,14 @@ class StreamEngine:
         lanes = self.lanes
         # result path take: pivot slots first, then the sticky lane, then the lowest lane
         offers = [l.emit_offer(now) for l in lanes]
+        # The part I of a dual result waits in the last stage's one hold register for its part Q,
+        # so no other lane's part I is taken until that part Q has been.
+        for i in range(LANES):
+            s = offers[i]
+            if (s is not None and self.hold_lane is not None and i != self.hold_lane and s.job.dual
+                    and not s.job.extra_q and s.emit_part == 0):
+                offers[i] = None
+                self.hold_waits += 1
         taken = None
         for i in range(LANES):
             s = offers[i]
@@ -1272,11 +1302,17 @@ class StreamEngine:
                 st[2] = request
                 break
 
+        if port_busy[PORT_VECTOR] and config.ports == 2:
+            self.vector_run += 1
+            self.longest_vector_run = max(self.longest_vector_run, self.vector_run)
+        else:
+            self.vector_run = 0
+
         # returns (three cycles after the accept)
         vector_writes = []
         external_marks = []
         pushes = []
-        for r in self.returns[2]:
+        for r in self.returns[-1]:
             if r.route == 'vector':
                 for i, entries_now in r.lanes.items():
                     for (e, word_tag) in entries_now:
@@ -1335,6 +1371,7 @@ class StreamEngine:
             if l.consume_now is not None:
                 l.vector_valid[l.consume_now] = INF
         for (i, e, word_tag) in vector_writes:
+            self.reload_faults += self.entry_pending(i, e)
             lanes[i].vector_valid[e] = now + 1
             lanes[i].vector_tag[e] = word_tag
         for (job, part) in external_marks:
@@ -1365,7 +1402,7 @@ class StreamEngine:
             self.copier['position'] += 1
             if self.copier['position'] >= len(self.copier['entries']):
                 self.copier = None
-        self.returns = [accepted_reads, self.returns[0], self.returns[1]]
+        self.returns = [accepted_reads] + self.returns[:-1]
         # result path registers
         pivot_in = None
         if self.stage_one and self.stage_one['pivot']:
@@ -1381,12 +1418,40 @@ class StreamEngine:
             self.stage_one = dict(lane=taken, part=taken_part, tag=tag, pivot=pivot, dual=taken_slot.job.dual,
                                job=taken_slot.job)
             self.sticky = taken if (taken_part == 0 and taken_slot.job.dual and not taken_slot.job.extra_q) else None
+            if taken_slot.job.dual and not taken_slot.job.extra_q:
+                if taken_part == 0:
+                    assert self.hold_lane is None, 'part I taken over a held part I'
+                    self.hold_lane = taken
+                else:
+                    assert self.hold_lane == taken, 'part Q without its part I'
+                    self.hold_lane = None
+            if tag['dest'] in (DEST_PIVOT, DEST_PIVOT_PAIR) or tag.get('pivot_slot'):
+                assert self.hold_lane is None, 'pivot slot between the parts of a dual result'
         else:
             self.stage_one = None
             self.sticky = None
         if self.trace is not None:
             self.trace(self, now, taken, operand_write, accepted_reads)
         self.now += 1
+
+    def entry_pending(self, lane, entry):
+        """A load into a lane's vector entry that a job still writes in place, or that the copier
+        has still to read, would be lost or copied wrong."""
+        in_place = (DEST_LANE, DEST_PIVOT_PAIR)
+        for s in self.lanes[lane].slots:
+            # a job that has still to take its bias from the entry is waiting for this load
+            if s.job.tag['dest'] in in_place and s.job.tag['row'] == entry and s.phase != 'pre':
+                return 1
+        for stage in (self.stage_one, self.stage_two):
+            if stage and stage['lane'] == lane and stage['tag']['dest'] in in_place and stage['tag']['row'] == entry:
+                return 1
+        for stage in self.pivot_pipe:
+            if stage and stage['lane'] == lane and stage['prow'] == entry:
+                return 1
+        c = self.copier
+        if c is not None and c['lane'] == lane and entry in c['entries'][c['position']:]:
+            return 1
+        return 0
 
     def quiet(self):
         return (all(l.idle() for l in self.lanes) and self.stage_one is None and self.stage_two is None
@@ -1477,6 +1542,7 @@ class Halves:
         yield from wait(lambda: all(done(j, e.now) for readers_before in previous for j in readers_before))
         for k in entries:
             self.owner[k] = readers
+            e.operand_time[k] = INF
         self.next_ticket += 1
         return offset
 
@@ -1486,6 +1552,19 @@ def factorization(e, options):
     with no write-back phase) and early_reload (lanes are reloaded one by one)."""
     events = {}
     halves = Halves(e)
+    broadcasts = [('B', r) for r in range(16)] + [('A', r) for r in range(8)]
+    tickets = {('Lp', w, r): 16 * w + r for w in (0, 1) for r in range(16)}
+    tickets.update({('S',) + b: 32 + n for n, b in enumerate(broadcasts)})
+    tickets.update({('C', 0, j): 56 + j for j in range(7)})
+    tickets.update({('C', 1, j): 63 + j for j in range(15)})
+
+    def take(lane, job):
+        # One generation bit tells a row from the one before it on its half, not from the one
+        # two before, so a job is taken only once the row two before its own has been given.
+        if job.operand_generation in tickets:
+            yield from wait(lambda: halves.next_ticket >= tickets[job.operand_generation] - 1)
+        yield from dispatch({lane: job})
+
     # Y
     jobs_y = {}
     for w in (0, 1):
@@ -1529,7 +1608,7 @@ def factorization(e, options):
 
     def y_jobs(w, l):
         for r in range(16):
-            yield from dispatch({l: jobs_y[(w, l, r)]})
+            yield from take(l, jobs_y[(w, l, r)])
             if e.config.contexts == 1:
                 yield None
 
@@ -1553,7 +1632,6 @@ def factorization(e, options):
     e.add_stream(y_end(), 'yend')
 
     # S = R0 - Y Y^T, lower triangle
-    broadcasts = [('B', r) for r in range(16)] + [('A', r) for r in range(8)]
     jobs_s = {}
     for (p, r) in broadcasts:
         for l in range(8):
@@ -1599,7 +1677,7 @@ def factorization(e, options):
                 continue
             if p == 'A':
                 yield from wait(lambda: s_reload_done.get(l, INF) < e.now)
-            yield from dispatch({l: jobs_s[(p, r, l)]})
+            yield from take(l, jobs_s[(p, r, l)])
             if e.config.contexts == 1:
                 yield None
 
@@ -1649,6 +1727,13 @@ def factorization(e, options):
                                         tag=dict(dest=DEST_PIVOT, row=i, prow=i, slot_key=key,
                                                  on_pivot=(lambda t, i=i: pivot_time.__setitem__(i, t))))
                 ch[(i, j)] = job
+    for i in range(1, 16 if e.config.contexts > 1 else 1):
+        # Job A takes r[i-1] only when its own last product has left the multiplier and job B
+        # has at most three earlier squares still to issue, so that the loop from that read is
+        # the pivot loop alone.
+        ch[(i, i - 1)].capture_hold = (lambda now, a=ch[(i, i - 1)], b=diag[i], i=i:
+                                       (i == 1 or b.dispatched < now and i - 1 - b.terms_done <= options['pair_squares_left'])
+                                       and now - a.done_products >= options['pair_product_clear'])
     p0 = e.new_job(kind='P0', count=0, tag=dict(dest=DEST_PIVOT, row=0, prow=0, slot_key=('C', 0, 0),
                                                  on_pivot=lambda t: pivot_time.__setitem__(0, t)))
     loaded = {}
@@ -1715,7 +1800,7 @@ def factorization(e, options):
             yield from dispatch({0: p0})
             return
         for j in range(i):
-            yield from dispatch({l: ch[(i, j)]})
+            yield from take(l, ch[(i, j)])
             if e.config.contexts == 1:
                 yield None
             if j == i - 1:
@@ -1747,7 +1832,28 @@ def factorization(e, options):
         yield from wait(lambda: rows_written.get(15, INF) < e.now)
         events['C end'] = e.now
     e.add_stream(c_end(), 'cend')
+    events['pivot state'] = (ch, diag, pivot_time)
+
+    # The halves alternate in ticket order, so a job knows its half when it is dispatched, and
+    # a half's generation bit toggles each time it is given to a row.
+    for job in list(jobs_y.values()) + list(jobs_s.values()) + list(ch.values()):
+        offset = 16 * (tickets[job.operand_generation] & 1)
+        job.base_i = offset
+        if job.scale_source[0] == OPERAND:
+            job.scale_index = [(offset + job.operand_generation[-1]) & 31, 0]
+    e.generation_bit = {label: (n >> 1) & 1 for label, n in tickets.items()}
     return events
+
+
+def pivot_loops(events):
+    """Each pivot loop as the engine's assertion measures it, from the cycle in which job A of row
+    j + 1 reads r[j] to the first cycle in which r[j + 1] can be read, and the pivots' spacing."""
+    ch, diag, pivot_time = events['pivot state']
+    loops, spacing = {}, {}
+    for i in range(1, 16):
+        loops[i - 1] = pivot_time[i] + 1 - ch[(i, i - 1)].reads_done
+        spacing[i - 1] = pivot_time[i] - pivot_time[i - 1]
+    return loops, spacing
 
 
 # solve
@@ -1848,9 +1954,10 @@ def solve(e, options):
         T3 = triangular('T3', False, 'x3', bias_generation='y', mem=False)                # x[p], rhs y[p] in place
     else:
         T3 = triangular('T3', False, 'x3', bias=T2, mem=False)
-    D4 = dense('D4', 'column', 'x3', T2, rows_order=list(range(15, 7, -1)) + list(range(7, -1, -1)), down=True)
+    # Lane l makes outputs l + 8 and l of D4 and D6, which are the biases of its own rows of T5 and T8.
+    D4 = dense('D4', 'column', 'x3', T2, rows_order=list(range(8, 16)) + list(range(8)), down=True)
     T5 = triangular('T5', False, 'x5', bias=D4, mem=False, hold_gen=lambda: D4)     # x[p-1]
-    D6 = dense('D6', 'column', 'x5', None, rows_order=list(range(15, 7, -1)) + list(range(7, -1, -1)), down=True)
+    D6 = dense('D6', 'column', 'x5', None, rows_order=list(range(8, 16)) + list(range(8)), down=True)
     D7 = dense('D7', 'row', 'x5', None, down=True)                           # r1
     T8 = triangular('T8', False, 'x8', bias=D6, hold_gen=lambda: D6 + D7)           # x[p-2]
     D9 = dense('D9', 'row', 'x8', D7, down=True)                             # r2
@@ -1938,27 +2045,36 @@ def solve(e, options):
                 return l
 
     # biases (and addends) from the vector memory, per step in job order
+    # A value that a job reads from u_vector was written by an earlier job of its own lane, and
+    # the read waits until every earlier job of the lane has written its result there.
+    def lane_written(j, now):
+        return all(emitted(p, now, 1, 3) for p in prev_on_lane[j.id] if p.tag.get('mem') is not None)
+
+    def same_lane(j, producers):
+        if any(p not in prev_on_lane[j.id] for p in producers):
+            e.order_faults += 1
+
     def biases(js):
         for j in js:
             if j.bias_source[0] != EXTERNAL:
                 if j.addend:
                     yield from wait(lambda: j.dispatched < e.now)
-                    producer = [p for p in j.info['addend_after'] if p.tag['row'] == j.info['row']]
-                    yield from wait(lambda: all(emitted(p, e.now, 1, 3) for p in producer))
+                    same_lane(j, [p for p in j.info['addend_after'] if p.tag['row'] == j.info['row']])
+                    yield from wait(lambda: lane_written(j, e.now))
                     yield from read(V, 'ext', jobs=[(j, 'addend')])
                 continue
             src = j.info.get('bias_after')
             yield from wait(lambda: j.dispatched < e.now)
             if src is not None:
                 key = j.info.get('out', j.info.get('row'))
-                producer = [p for p in src if p.tag['row'] == key]
-                yield from wait(lambda: all(emitted(p, e.now, 1, 3) for p in producer))
+                same_lane(j, [p for p in src if p.tag['row'] == key])
+                yield from wait(lambda: lane_written(j, e.now))
             if j.info.get('two_reads'):
                 yield from read(V, None)
                 yield from read(V, 'ext', jobs=[(j, 0), (j, 1)])
             elif j.addend:
-                producer = [p for p in j.info['addend_after'] if p.tag['row'] == j.info['row']]
-                yield from wait(lambda: all(emitted(p, e.now, 1, 3) for p in producer))
+                same_lane(j, [p for p in j.info['addend_after'] if p.tag['row'] == j.info['row']])
+                yield from wait(lambda: lane_written(j, e.now))
                 yield from read(V, None)
                 yield from read(V, 'ext', jobs=[(j, 0), (j, 1), (j, 'addend')])
             else:
@@ -2147,7 +2263,7 @@ def release_step_check():
 # New engine
 
 CHOSEN = dict(contexts=2, part_emit=True, ports=2, one_dispatch=True)
-FACTOR_OPTIONS = dict(y_gather=True, early_reload=True)
+FACTOR_OPTIONS = dict(y_gather=True, early_reload=True, pair_squares_left=3, pair_product_clear=3)
 SOLVE_OPTIONS = dict(trail=True, bias_from_operands=True, hoist_d1=True)
 NEW_STEPS = ['T2', 'T3', 'D4', 'T5', 'D6', 'D7', 'T8', 'D9', 'D11', 'T12', 'T13']
 NEW_STEP_NAMES = dict(T2='forward y[p], bias sat16(z + t)', T3='backward x[p]', D4='g = y[p-1] - Y[p]^T x[p]',
@@ -2157,6 +2273,10 @@ NEW_STEP_NAMES = dict(T2='forward y[p], bias sat16(z + t)', T3='backward x[p]', 
                       T13='correction, backward and final estimate')
 
 
+# Generation bit of each writing step; every pass starts with all 32 entries invalid at bit 0.
+SOLVE_GENERATIONS = dict(y1=0, y1p=0, y=0, x3=1, x5=0, x8=1, xh=0, u=1, d=0)
+
+
 def new_engine(config_fields=CHOSEN, solve_options=SOLVE_OPTIONS):
     config = Config(**config_fields)
     engine = StreamEngine(config)
@@ -2164,12 +2284,14 @@ def new_engine(config_fields=CHOSEN, solve_options=SOLVE_OPTIONS):
     factor = engine.run()
     factor_engine = engine
     engine = StreamEngine(config)
+    engine.generation_bit = SOLVE_GENERATIONS
     solve_events = solve(engine, solve_options)
     solve_cycles = engine.run()
     solve_engine = engine
     pre = 0
     if solve_options.get('hoist_d1'):
         engine = StreamEngine(config)
+        engine.generation_bit = SOLVE_GENERATIONS
         precompute(engine, {})
         pre = engine.run()
     return dict(factor=factor, solve=solve_cycles, precompute=pre, factor_events=factor_events,
@@ -2191,7 +2313,7 @@ def despread_pass_cycles(delays):
 # Line-rate timeline
 
 RELEASE = dict(factor=1943, solve=1587, early_solve=290, precompute=0, estimate=300,
-               correlation_read=None, pass_users=1)
+               correlation_read=None, pass_users=1, rule='release')
 
 
 def read_case(name):
@@ -2202,25 +2324,42 @@ def read_case(name):
 
 
 def timeline(engine, delays, spacing, tracking, never_idle=False, tail=89, wait_margin=100):
-    """Set by set, at the window sequencer's rules. The engine takes, at the earliest time any of
-    them can start, a solve before a precompute before a factorization."""
+    """Set by set from reset, at the window sequencer's rules. The engine takes, at the earliest
+    time any of them can start, a solve before a precompute before a factorization.
+    engine['rule'] is 'release' (the estimator and the factorization of q after the solve of
+    q - 2), 'early_start' (the estimator of q from the last correlation read of the solve of
+    q - 2, none for q < 4) or 'in_order' (the factorization of q after the solve of q - 1)."""
+    rule = engine['rule']
     sets = len(delays)
     solved_sets = sets - 1
     lead = TRACK_BURST // spacing + 1
     sample_time = {}
-    track_end, estimate_end, despread_end = {}, {}, {}
+    track_start, track_end, estimate_end, despread_end = {}, {}, {}, {}
     factor_end, pre_end, solve_start, solve_end, released = {}, {}, {}, {}, {}
 
     def accept(n):
+        # a sample waits for its set's tracking and for room in the sample memories
         if n not in sample_time:
             t = 0 if never_idle else n * spacing
             if n >= 1024:
                 t = max(t, despread_end[(n - 1024) // 128])
+            if n // 128 in track_end:
+                t = max(t, track_end[n // 128])
             sample_time[n] = t
         return sample_time[n]
 
     def known(table, q):
         return q < 0 or q in table
+
+    def estimator_free(q):
+        if rule == 'early_start':
+            return q < 4 or q - 2 in released
+        return known(solve_end, q - 2)
+
+    def estimator_start(q):
+        if rule == 'early_start':
+            return released.get(q - 2, 0) if q >= 4 else 0
+        return solve_end.get(q - 2, 0)
 
     def settle():
         changed = True
@@ -2235,11 +2374,12 @@ def timeline(engine, delays, spacing, tracking, never_idle=False, tail=89, wait_
                         start = accept(128 * (q - 1))
                     else:
                         start = 0
+                    track_start[q] = start
                     track_end[q] = max(start, allowed) + TRACK_BURST
                     changed = True
                 if (q not in estimate_end and q in track_end and known(estimate_end, q - 1)
-                        and known(released, q - 2)):
-                    start = max(track_end[q], estimate_end.get(q - 1, 0), released.get(q - 2, 0))
+                        and estimator_free(q)):
+                    start = max(track_end[q], estimate_end.get(q - 1, 0), estimator_start(q))
                     estimate_end[q] = start + engine['estimate']
                     changed = True
                 if (q not in despread_end and q in track_end and known(despread_end, q - 1)
@@ -2257,8 +2397,12 @@ def timeline(engine, delays, spacing, tracking, never_idle=False, tail=89, wait_
             if not available:
                 now = min(ready[k] for k in left)
                 continue
+            # The oldest last sample goes first, then user order, and a pass takes users of its
+            # own set within DESPREAD_SPAN samples above the first one's delay.
+            if engine['pass_users'] > 1:
+                available.sort(key=lambda k: (delays[q][k], k))
             first = available[0]
-            near = [k for k in available[1:] if abs(delays[q][k] - delays[q][first]) <= DESPREAD_SPAN]
+            near = [k for k in available[1:] if 0 <= delays[q][k] - delays[q][first] <= DESPREAD_SPAN]
             group = [first] + near[:engine['pass_users'] - 1]
             now += despread_pass_cycles([delays[q][k] for k in group])
             left -= set(group)
@@ -2277,21 +2421,20 @@ def timeline(engine, delays, spacing, tracking, never_idle=False, tail=89, wait_
         if engine['precompute'] and p < next_factor and p - 1 in solve_end and p not in pre_end:
             candidates.append((max(engine_free, solve_end[p - 1], factor_end[p]), 1, 'precompute', p))
         f = next_factor
-        if f < sets and f in estimate_end and known(solve_end, f - 2):
-            candidates.append((max(engine_free, estimate_end[f]), 2, 'factor', f))
+        before = f - 1 if rule == 'in_order' else f - 2
+        if f < sets and f in estimate_end and known(solve_end, before):
+            candidates.append((max(engine_free, estimate_end[f], solve_end.get(before, 0)), 2, 'factor', f))
         if not candidates:
             raise RuntimeError('timeline stalled at set %d' % q)
         first = min(c[0] for c in candidates)
         start, _, kind, q = min(c for c in candidates if c[0] <= first)
         if kind == 'solve':
+            # the solves of sets 0 and 1 stop after the forward solve and read no correlation
             duration = engine['solve'] if q >= 2 else engine['early_solve']
             solve_start[q] = start
             solve_end[q] = start + duration
-            read = engine['correlation_read']
-            if read is None:
-                released[q] = solve_end[q]
-            else:
-                released[q] = start + read if q >= 2 else start
+            if q >= 2 and engine['correlation_read'] is not None:
+                released[q] = start + engine['correlation_read']
             engine_free = solve_end[q]
             next_solve += 1
         elif kind == 'precompute':
@@ -2312,10 +2455,18 @@ def timeline(engine, delays, spacing, tracking, never_idle=False, tail=89, wait_
         largest = max(delays[s + 2])
         if delays[s + 2].count(largest) == 1:
             gaps.append(solve_end[s + 2] - accept(128 * (s + 2) + largest + 127))
-    reference = min(gaps)
+    reference = min(gaps) if gaps else 0
     ends = [solve_end[q] for q in range(4, solved_sets)]
+    # how long the block held a set's tracking past the source's offer, and the latest finish of
+    # a set's tracking against the time at which its first sample is due
+    held = max(track_end[q] - TRACK_BURST - track_start[q] for q in track_end)
+    late = max(track_end[q] - (0 if never_idle else 128 * q * spacing) for q in track_end if q)
+    sample_waits = sum(1 for n, t in sample_time.items() if not never_idle and t > n * spacing)
     return dict(latency=worst, waits=sum(1 for g in gaps if g > reference + wait_margin), timed=len(gaps),
-                longest=max(g - reference for g in gaps), per_set=(ends[-1] - ends[0]) / (len(ends) - 1),
+                longest=max(g - reference for g in gaps) if gaps else 0,
+                per_set=(ends[-1] - ends[0]) / (len(ends) - 1),
+                engine_waits=[solve_start[q] - despread_end[q] for q in range(solved_sets)],
+                held=held, late=late, sample_waits=sample_waits,
                 solve_start=solve_start, solve_end=solve_end, factor_end=factor_end, despread_end=despread_end,
                 estimate_end=estimate_end, pre_end=pre_end)
 
@@ -2323,32 +2474,64 @@ def timeline(engine, delays, spacing, tracking, never_idle=False, tail=89, wait_
 TRACK_BURST = 48
 
 
-def bias_split_check(trials=2000):
-    """The model's b = sat16(rnd(z 2^14 - Y y, 14)) against sat16(z + t), t = rnd(-Y y, 14) held in 24 bits."""
+def bias_split_check(trials=2000, ties=500):
+    """The model's b = sat16(rnd(z 2^14 - Y y, 14)) against sat16(z + t), t = rnd(-Y y, 14) held in
+    24 bits, on random rows and on rows whose sum is a rounding tie (s = 2^13 mod 2^14)."""
     generator = random.Random(5)
 
     def value():
         return generator.choice([-32768, 32767, 0, generator.randint(-32768, 32767), generator.randint(-64, 64)])
 
-    compared = failures = 0
-    for _ in range(trials):
+    def tie_row(vector):
+        # Entry 0 of the vector is 2^13 and the others multiples of 2^14, so an odd entry 0 of
+        # the row makes the sum a tie, positive or negative as the other products fall.
+        vector[0] = generator.choice([8192, -8192])
+        for k in range(1, 16):
+            vector[k] = generator.choice([0, 16384, -16384, -32768])
+        row = [value() for _ in range(16)]
+        row[0] = generator.choice([1, -1, 3, -32767, 32767, 2 * generator.randint(-16383, 16383) + 1])
+        return row
+
+    compared = failures = tied = 0
+    for trial in range(trials + ties):
         z = [value() for _ in range(16)]
-        rows = [[value() for _ in range(16)] for _ in range(16)]
         vector = [value() for _ in range(16)]
+        if trial < trials:
+            rows = [[value() for _ in range(16)] for _ in range(16)]
+        else:
+            rows = [tie_row(vector) for _ in range(16)]
         saturate = mud_model.Saturator()
         reference = mud_model.dense_step(z, rows, vector, saturate)
         split_saturate = mud_model.Saturator()
         for i in range(16):
-            t = mud_model.rnd(-sum(a * b for a, b in zip(rows[i], vector)), 14)
+            total = sum(a * b for a, b in zip(rows[i], vector))
+            tied += total % (1 << 14) == 1 << 13
+            t = mud_model.rnd(-total, 14)
             held = max(-(1 << 23), min((1 << 23) - 1, t))
             compared += 1
             failures += held != t or split_saturate(z[i] + held) != reference[i]
         failures += split_saturate.clipped != saturate.clipped
-    return compared, failures
+    return compared, tied, failures
 
 
 def margin(value, limit):
     return '%d against %d, margin %d (%.1f%%)' % (value, limit, limit - value, 100.0 * (limit - value) / limit)
+
+
+# Sets of 16 delays for the search of the worst latency and of the longest wait
+PATTERNS = dict(one_early=[127] * 15 + [0], all_last=[127] * 16, staggered=[127] * 13 + [123, 124, 0],
+                one_before=[127] * 14 + [126, 0], one_last=[127] + [0] * 15, all_first=[0] * 16)
+
+
+def worst_case(engine, spacing):
+    """Every sequence of period four over PATTERNS and the workload's first set, from reset."""
+    types = dict(PATTERNS, workload=read_case('workload')[0])
+    latency = longest = (0, ())
+    for sequence in itertools.product(sorted(types), repeat=4):
+        result = timeline(engine, [types[sequence[s % 4]] for s in range(16)], spacing, 'latest')
+        latency = max(latency, (result['latency'], sequence))
+        longest = max(longest, (max(result['engine_waits'][4:]), sequence))
+    return latency, longest
 
 
 def main():
@@ -2372,6 +2555,10 @@ def main():
     events = chosen['factor_events']
     y_end, s_end, factor = events['Y end'], events['S end'], chosen['factor']
     print('  factorization %d: Y ends at %d, S %d later, Cholesky %d after S' % (factor, y_end, s_end - y_end, factor - s_end))
+    loops, spacing = pivot_loops(events)
+    print('  pivot loops, read of r[j] to r[j+1] readable: %s, longest %d'
+          % (' '.join(str(loops[j]) for j in range(15)), max(loops.values())))
+    print('  pivot spacing: %s' % ' '.join(str(spacing[j]) for j in range(15)))
     solve_events = chosen['solve_events']
     previous = 0
     print('  solve %d, cycles each step adds after the end of the one before:' % chosen['solve'])
@@ -2379,13 +2566,22 @@ def main():
         end = solve_events[step + ' end']
         print('    %-4s %-46s %4d  (ends at %d)' % (step, NEW_STEP_NAMES[step], end - previous, end))
         previous = end
-    read = max(solve_events['D9 last read'], solve_events['D11 last read'])
-    print('  last read of the correlation slot of set p-2 at cycle %d, %d before the solve ends' % (read, chosen['solve'] - read))
+    print('    end of the pass, the cycle in which the engine takes its next pass %4d' % (chosen['solve'] - previous))
     print('  precompute of t %d' % chosen['precompute'])
     factor_engine, solve_engine = chosen['factor_engine'], chosen['solve_engine']
     print('  lanes issue in %.1f%% of lane cycles (factorization), %.1f%% (solve)'
           % (100.0 * factor_engine.issues / 8 / factor, 100.0 * solve_engine.issues / 8 / chosen['solve']))
     print('  operand-file writes: %d in the factorization, %d in the solve' % (factor_engine.operand_writes, solve_engine.operand_writes))
+    print('  longest run of vector-memory requests in the solve %d cycles; a part I waited for the hold register %d times'
+          % (solve_engine.longest_vector_run, solve_engine.hold_waits))
+    faults = dict(reload=0, generation=0, order=0)
+    for engine in (factor_engine, solve_engine):
+        faults['reload'] += engine.reload_faults
+        faults['generation'] += engine.generation_faults
+        faults['order'] += engine.order_faults
+    print('  loads over a pending in-place write %(reload)d, values that one generation bit would pass %(generation)d, '
+          'u_vector reads of another lane\'s result %(order)d' % faults)
+    failures = sum(faults.values()) + (max(loops.values()) > 14)
 
     print('Means, added one at a time (factorization, solve, precompute, engine a set)')
     single = dict(one_dispatch=True)
@@ -2412,35 +2608,39 @@ def main():
         '%d users %d' % (n, despread_pass_cycles([127] * n)) for n in (1, 2, 3, 4)))
 
     solve_cycles, pre = chosen['solve'], chosen['precompute']
-    never_idle = factor + pre + solve_cycles
-    estimate = RELEASE['estimate']
-    chain = solve_cycles + max(pre, estimate - (solve_cycles - read)) + factor
+    chain = factor + pre + solve_cycles
     print('Budgets')
-    print('  engine a set, source never idle: ' + margin(never_idle, 2432))
-    print('  solve, estimate and factorization at line rate: ' + margin(chain, 2432))
-    queue = 5 * despread_pass_cycles([127] * 3)
-    worst = 383 * 20 + queue + solve_cycles + 89
-    print('  latency at 76.8 MHz, user 15 at 0 and users 0 to 14 at 127: 7660 + %d + %d + 89 = %s'
-          % (queue, solve_cycles, margin(worst, 10240)))
-    print('  same, users despread one at a time: ' + margin(383 * 20 + 15 * 72 + solve_cycles + 89, 10240))
+    print('  engine a set, source never idle, and the chain of solve, factorization and precompute at line rate: '
+          + margin(chain, 2432))
+    new = dict(factor=factor, solve=solve_cycles, early_solve=solve_events['T2 end'] + 1, precompute=pre,
+               estimate=RELEASE['estimate'], correlation_read=max(solve_events['D9 last read'], solve_events['D11 last read']),
+               pass_users=3, rule='in_order')
+    for spacing in (20, 30):
+        (latency, sequence), (longest, waited) = worst_case(new, spacing)
+        print('  worst latency at %d cycles a sample over the patterns: %s (%s); longest wait %d (%s)'
+              % (spacing, margin(latency, 512 * spacing), ' '.join(sequence), longest, ' '.join(waited)))
+    for users in (1, 2):
+        (latency, sequence), _ = worst_case(dict(new, pass_users=users), 20)
+        print('  same at 20 cycles a sample, %d user%s a pass: %s' % (users, 's' if users > 1 else '', margin(latency, 10240)))
 
-    new = dict(factor=factor, solve=solve_cycles, early_solve=solve_events['T2 end'], precompute=pre,
-               estimate=estimate, correlation_read=read, pass_users=3)
     print('Timeline from reset (latency worst over the run, waits as the testbench counts them)')
-    for label, engine, spacings in (('release', RELEASE, (30, 20)), ('new', new, (30, 20))):
+    rules = (('release', RELEASE, (30, 20)), ('new', new, (30, 20)),
+             ('new, estimator from the last correlation read', dict(new, rule='early_start'), (20,)))
+    for label, engine, spacings in rules:
         for spacing in spacings:
             limit = 512 * spacing
             for case, tracking in (('workload', 'just_in_time'), ('solve_wait', 'latest')):
                 result = timeline(engine, read_case(case), spacing, tracking)
-                print('  %-21s %2d cycles a sample  %-10s latency %5d (limit %5d)  waited %d of %d, longest %d'
-                      % (label, spacing, case, result['latency'], limit, result['waits'], result['timed'], result['longest']))
+                print('  %-46s %2d  %-10s latency %5d (limit %5d)  waited %d of %d, longest %d; tracking held %d, '
+                      'done %d cycles before its first sample'
+                      % (label, spacing, case, result['latency'], limit, result['waits'], result['timed'],
+                         result['longest'], result['held'], -result['late']))
             result = timeline(engine, read_case('workload'), spacing, 'never_idle', never_idle=True)
-            print('  %-21s %2d cycles a sample  throughput engine cycles a set %.0f' % (label, spacing, result['per_set']))
+            print('  %-46s %2d  throughput engine cycles a set %.0f' % (label, spacing, result['per_set']))
 
     print('Solve-wait run at 20 cycles a sample with other despreader passes or the result bypass')
     bypass = new_engine(dict(CHOSEN, bypass=True), SOLVE_OPTIONS)
-    bypassed = dict(new, factor=bypass['factor'], solve=bypass['solve'], early_solve=bypass['solve_events']['T2 end'],
-                    correlation_read=max(bypass['solve_events']['D9 last read'], bypass['solve_events']['D11 last read']))
+    bypassed = dict(new, factor=bypass['factor'], solve=bypass['solve'], early_solve=bypass['solve_events']['T2 end'] + 1)
     for label, engine in (('one user a pass', dict(new, pass_users=1)), ('two users a pass', dict(new, pass_users=2)),
                           ('four users a pass', dict(new, pass_users=4)),
                           ('result bypass, two users a pass', dict(bypassed, pass_users=2))):
@@ -2448,9 +2648,13 @@ def main():
         print('  %-34s latency %5d  waited %d of %d, longest %d'
               % (label, result['latency'], result['waits'], result['timed'], result['longest']))
 
-    cases, failures = bias_split_check()
-    print('b = sat16(z + t) against the model\'s dense step: %d cases, %d differ' % (cases, failures))
-    return 1 if (mismatches or failures) else 0
+    cases, tied, wrong = bias_split_check()
+    print('b = sat16(z + t) against the model\'s dense step: %d rows, %d of them ties, %d differ' % (cases, tied, wrong))
+    failures += wrong
+    if mismatches or failures:
+        print('FAILED: %d release counts differ, %d checks of the new engine failed' % (mismatches, failures))
+        return 1
+    return 0
 
 
 if __name__ == '__main__':
