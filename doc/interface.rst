@@ -402,15 +402,12 @@ What a port can see changes as follows.
        solve's right-hand side is formed as sat16(z + t), which clips exactly when the release's
        step did.
 
-Two rules of the ordering where requests meet are added:
+One rule of the ordering where requests meet is added. The engine has two request streams, one
+to the factor and correlation memories and one to the vector memory, so it can be granted at a
+correlation arbiter and at the vector arbiter in the same cycle. The order at each arbiter is
+unchanged, and the engine may hold the vector memory for up to 22 consecutive cycles. The
+estimator still writes a correlation slot only after the solve that last read it has finished,
+so that rule of release 1.0.1 stands as it is.
 
-- The engine has two request streams, one to the factor and correlation memories and one to the
-  vector memory, so it can be granted at a correlation arbiter and at the vector arbiter in the
-  same cycle. The order at each arbiter is unchanged, and the engine may hold the vector memory
-  for up to 22 consecutive cycles.
-- The estimator's writes of set q's correlations can be granted while the solve of q - 2 still
-  runs, after that solve's last read of the slot. The two never touch the same word, so the
-  order between them changes no result.
-
-The despreader can serve up to three users in one pass, so the matched-filter outputs of a set
-are written in a different order. This is not visible at the ports.
+The despreader can serve up to three users of one set in one pass, so the matched-filter outputs
+of a set are written in a different order. This is not visible at the ports.

@@ -519,12 +519,15 @@ adds them in the return path, in a register stage of its own, before the lane's 
 clipped. ``make schedule-model`` checks the identity against the dense step of
 ``model/mud_model.py`` on 32,000 rows with extreme values (no difference).
 
-**Early start of the estimator.** The estimator of set q overwrites the correlation slot of set
-q - 4, whose last reader is the solve of q - 2 (R0[p-2] in its step r2 and C[p-2] in its step
-r). The estimator may therefore start when that solve has made its last read of the slot,
-256 cycles before the solve ends, not at its end. The solve's remaining steps read only the
-factor and vector memories, so the estimator's writes meet no engine request at the correlation
-arbiters.
+**Passes in set order.** The engine runs its passes in one fixed order: the factorization, the
+precompute and the solve of set q, then those of set q + 1. A factorization therefore starts only
+after the solve of the set before it, at every rate. With a source that is never idle this is the
+order the release already takes. At line rate it puts the factorization of p + 1 and the
+precompute of p + 1 between the solves of p and p + 1, so the chain between two solves is
+1,054 + 1,146 + 95 = 2,295 cycles. The estimator keeps the release's rule (it starts set q after
+the solve of q - 2), and the estimate of p + 1 is then due only after the solve of p, which leaves
+it a whole solve of slack. The engine never chooses between passes, and the window sequencer
+needs no new count.
 
 **Despreader passes of up to three users.** Users queue in the despreader only when their last
 samples come less than one despreading time apart, so they read nearly the same samples. One
@@ -536,6 +539,12 @@ vector memory is its own.
 
 Not chosen:
 
+- An early start of the estimator, at the solve's last read of the correlation slot it
+  overwrites, with the factorization of p + 2 after the solve of p. At the latest tracking phase
+  that the interface allows it gives the same latencies, waits and throughput as the set order
+  (``make schedule-model``), because the estimate is never late there. It needs two more counts
+  in the window sequencer, a release event that the solves of sets 0 and 1 never make (they read
+  no correlation), and it lets estimator writes meet a running solve at the correlation arbiters.
 - A bypass of result-path writes to the lanes' reads in the same cycle saves 97 cycles a set
   (``make schedule-model``), but it lies on the result path, which met timing at IHP with
   +0.28 ns (run 018), and would add a forwarding hazard across generations.
@@ -714,31 +723,41 @@ Budgets
 
 With a source that is never idle, the engine runs factorization, precompute and solve of each set
 back to back: 1,146 + 95 + 1,054 = 2,295 cycles a set at either clock, 137 cycles (5.6%) under
-the target of 2,432.
+the target of 2,432. At line rate the passes keep the same order, and the solve of p, the
+factorization of p + 1 and the precompute of p + 1 take the same 2,295 cycles before the solve
+of p + 1 can start, 265 cycles under the period of 2,560. The estimate of p + 1 is not on this
+chain, since it starts after the solve of p - 1. At 115.2 MHz (3,840 cycles a set) the chain
+leaves 1,545 cycles.
 
-At line rate the engine runs the solve of set p, the precompute of p + 1 and the factorization of
-p + 2 before the solve of p + 1 can start. The estimate of p + 2 starts at the solve's last
-correlation read, cycle 798, and ends 300 - 256 = 44 cycles after the solve, inside the
-precompute. Solve, estimate and factorization thus take 1,054 + max(95, 44) + 1,146 = 2,295
-cycles, 137 cycles (5.6%) under 2,432 and 265 cycles under the period of 2,560. Without the early
-start of the estimator they would take 1,054 + 300 + 1,146 = 2,500, over the target. The counts
-are the same at both clocks, so at 115.2 MHz (3,840 cycles a set) the same chain leaves 1,545
-cycles.
+The latency of a set depends on how long the despreader's queue of its last users is. With passes
+of up to three users the longest queue comes with all 16 users of set s + 2 on the same last
+sample: five passes of three and one of one, 5 x 76 + 72 = 452 cycles after that sample. A
+search of the model over every sequence of four sets built from a few extreme sets (all users at
+delay 127, all at 0, one early user, users at 123, 124 and 126 beside the rest at 127, and the
+workload's set) finds no longer queue and no worse latency. The worst case at 76.8 MHz is then a
+user at delay 0 in set s and all 16 users at delay 127 in set s + 2, so one user moves from 0 to
+127 within two sets, as in the solve-wait run. Set s + 2 is complete 383 samples after that
+user's last sample (7,660 cycles), and 7,660 + 452 + 1,054 + 89 = 9,255 cycles, 985 cycles
+(9.6%) under the limit of 10,240. At 115.2 MHz the same case gives 11,490 + 452 + 1,054 + 89 =
+13,085 against 15,360 (14.8%). With passes of two users the case gives 9,395 (8.3%), and with
+one user a pass 9,955 (2.8%).
 
-The worst latency at 76.8 MHz comes with the solve-wait pattern: user 15 at delay 0 in set s and
-users 0 to 14 at delay 127 in set s + 2. Set s + 2 is complete 383 samples after user 15's last
-sample of set s (7,660 cycles). The 15 users then leave the despreader in five passes of 76
-cycles (380), the solve takes 1,054 cycles, and the last soft output of set s leaves 89 cycles
-later: 7,660 + 380 + 1,054 + 89 = 9,183 cycles, 1,057 cycles (10.3%) under the limit of 10,240.
-With one user a pass the queue would take 1,080 cycles and the latency 9,883 (3.5% margin). At
-115.2 MHz the same case gives 11,490 + 380 + 1,054 + 89 = 13,013 against 15,360.
+A solve waits for the engine when the chain is longer than the time between the ends of two
+queues, which is the period plus the difference of the two queues. The queue after a set's last
+sample ranges from 72 to 452 cycles, so no solve waits only if the chain is at most
+2,560 - (452 - 72) = 2,180 cycles, and 2,295 is not. Waits therefore occur, but each one follows
+a queue that ended early, and the worst latency above already holds the longest queue. A queue
+of 452 cycles followed by one of 72 gives a wait of 380 - 265 = 115 cycles, and the longest wait
+in the pattern search, 2,010 cycles, comes where the delays fall from 127 to 0 between two sets,
+so that the second set is complete 127 samples early. No wait raises the worst latency.
 
-The model's timeline runs the testbench's cases from reset, at the window sequencer's rules, with
-the testbench's tracking phases (one set ahead in the workload, the latest phase in the
-solve-wait run) and its count of waits (a timed set whose time from its last sample to its soft
-outputs exceeds the shortest one by more than 100 cycles). It reproduces release 1.0.1's runs
-at 30 cycles a sample exactly (workload 13,238, solve-wait 14,246 with 5 of 6 timed solves
-waiting by up to 998 cycles, run 023).
+The model's timeline runs the testbench's cases from reset at the window rules, with the
+testbench's tracking phases (one set ahead in the workload, the latest phase in the solve-wait
+run) and its count of waits (a timed set whose time from its last sample to its soft outputs
+exceeds the shortest one by more than 100 cycles). A sample is accepted only after its set's
+tracking, as the interface requires. The timeline reproduces release 1.0.1's runs at 30 cycles
+a sample exactly (workload 13,238, solve-wait 14,246 with 5 of 6 timed solves waiting by up to
+998 cycles, run 023).
 
 .. list-table::
    :header-rows: 1
@@ -777,13 +796,18 @@ waiting by up to 998 cycles, run 023).
 
 The testbench's ``solve_wait`` run should therefore print no solve that waited at either clock,
 with a longest wait of 0 cycles at 115.2 MHz and about 19 cycles at 76.8 MHz. The 19 cycles are
-real: after an odd set the queue of 15 users ends its solve 308 cycles later than a single user
-would, and the precompute and factorization that follow end 19 cycles after the next even set
-has been despread. The testbench's margin of 100 cycles hides them, but an RTL whose chain comes
-out more than 81 cycles (3.5%) longer than the model would show 5 waits. With passes of two users
-the model gives 5 waits of up to 229 cycles, with passes of four no wait. The run's present check,
-which fails when no solve waited, would fail on these figures. The testbench change planned for
-release 1.1 replaces it with a check of the run's stimulus before the testbench is locked.
+real. After an odd set the queue of 15 users ends 380 cycles after its last sample, while the
+even set that follows has users at delays 121, 124 and 127, which are despread one after
+another and end 96 cycles after its last sample. The chain then ends
+380 - 96 - (2,560 - 2,295) = 19 cycles after the even set has been despread. The testbench's
+margin of 100 cycles hides them, but an RTL whose chain comes out more than 81 cycles (3.5%)
+longer than the model would show 5 waits. With passes of two users the model gives 5 waits of
+up to 229 cycles, with passes of four no wait.
+
+At the latest tracking phase, every set's tracking ends 12 cycles before its first sample is
+due, and the block never holds a tracking transfer in any of these runs. A tracking source that
+is later than that stalls the samples of its set, by the interface's rule, whatever the engine
+does.
 
 Hazards and their order
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -836,39 +860,48 @@ intact. The existing assertion measures the loop in every run.
 
 The memory arbiters keep their order: the engine first, then the despreader, the estimator, the
 output unit and the code store. The engine now requests ``u_vector`` in up to 22 consecutive
-cycles in a solve, where a despreader write or an output read then waits. The estimator writes
-a correlation slot during the end of a solve that no longer reads it, and its code reads meet
+cycles in a solve, where a despreader write or an output read then waits. After a solve the
+engine runs a factorization, which makes no request to ``u_vector``, so the output unit's reads
+of xhat meet no engine request and the output tail of 89 cycles stands. The estimator writes a
+correlation slot only after the solve that last read it, as in the release. Its code reads meet
 the despreader's three consecutive code reads of a pass at the code arbiter, where the
 despreader goes first.
 
 A core reset in the middle of an interleaved solve clears both jobs of every lane, the
-generation bits, the stream pointers, the operand write queue and both return pipelines, and no
-result is written after it. Every set count returns to zero, including the new counts of
-precomputes and of solves past their last correlation read. The first sets then start from zero
-history as in the release: the solve of set 0 reads no t, and the t of set 1 is computed after
-the solve of set 0, so a t left in ``u_vector`` from before the reset is never read. A ring reset
-alone does not reach the engine.
+operand file's valid and generation bits (to 0), the stream pointers, the operand write queue,
+the hold register's busy bit, the reservation bits and both return pipelines, and no result is
+written after it. Every set count returns to zero and the pass order restarts at the
+factorization of set 0. The first sets then start from zero history as in the release: the
+solve of set 0 reads no t, and the t of set 1 is computed after the solve of set 0, so a t left
+in ``u_vector`` from before the reset is never read. A ring reset alone does not reach the
+engine.
 
 Window rules
 ~~~~~~~~~~~~
 
-The window sequencer gets two counts and two rules change:
+The window sequencer keeps its counts. One rule changes and the precompute is added:
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - may start set q when
-   * - estimator
-     - the tracking of q is complete and the solve of q - 2 has made its last correlation read
-   * - engine, precompute
-     - the solve of q - 1 and the factorization of q are done
+   * - engine, factorization
+     - the estimate of q is in and the solve of q - 1 has finished (release: q - 2)
+   * - engine, precompute (q >= 1)
+     - the factorization of q and the solve of q - 1 are done
    * - engine, solve
-     - as before, and the precompute of q is done (sets 1 on)
+     - as before, and for q >= 1 the precompute of q is done
 
-The engine takes, at each start, a solve before a precompute before a factorization. With a
-source that is never idle the order is factorization of p, precompute of p and solve of p. At
-line rate it is solve of p, precompute of p + 1 and factorization of p + 2.
+Every other rule stands, the estimator's among them. Since the engine runs one pass at a time,
+these rules give the fixed order of passes F0, S0, F1, P1, S1, F2, P2, S2 and so on, where S0
+and S1 stop after the forward solve and S2 refines with xhat[-1] = 0. No rule waits on an event
+that the first sets lack. The estimators of sets 0 and 1 wait for no solve, and those of sets 2
+and 3 wait for the ends of S0 and S1, which every run reaches. The factorization of set 0
+waits only for its estimate, and the factorization of set 1 for S0. Set 5's tracking is
+accepted once set 1 is despread and set 2 estimated, both of which follow S0. The testbench's
+runs from reset (every run, and ``core_reset_odd`` in mid-traffic) must reach the soft outputs
+of set 0, and the model's timeline starts from reset by these same rules.
 
 Added state and cells
 ~~~~~~~~~~~~~~~~~~~~~
