@@ -587,10 +587,12 @@ The factorization of a set takes 1,146 cycles:
        hand-overs of the copier.
    * - Cholesky, after the end of S
      - 287
-     - Pivot 0 is formed while S still runs. In the first panel the pivots follow 13 cycles apart,
-       which is the pivot loop. The second panel takes rows 0 to 7 from memory (a chain like Y of
-       about 88 cycles), then its pivots follow 13 to 19 cycles apart, the later ones bound by the
-       pair lane's products. The write-back of the last rows adds about 40 cycles.
+     - Pivot 0 is formed while S still runs, and pivot 1 follows 123 cycles later, once row 1 of
+       S is in its lane. In the first panel the pivots then follow 20, 15 and 13 cycles apart, the
+       last ones at the pivot loop. The second panel takes rows 0 to 7 from memory (a chain like Y
+       of about 88 cycles, pivot 8 92 cycles after pivot 7), then its pivots follow 13 to 19
+       cycles apart, the later ones bound by the pair lane's column jobs, job A's products and job
+       B's squares. The write-back of the last rows adds about 40 cycles.
 
 The lanes issue in 52% of their cycles, and the operand file's write port is busy in 804 of the
 1,146 cycles.
@@ -817,46 +819,102 @@ row of Y waits in its last term for the entry that the job before it in the same
 row of a triangular solve waits in the operand file for the rows before it, and a dense step's
 terms wait, entry by entry, for the solution of the triangular step before.
 
-Values of an older generation are kept apart by generation bits. Each operand-file entry has a
-generation bit, which a write sets to the writing step's generation, and each job carries the
-generation that its terms (and, separately, its bias) expect. In a solve, the steps that write the
-operand file are the load of xhat[p-3] and the triangular solves, and each writes all 32 entries.
-A step that overwrites the vector which a dense step reads (T5, T8, the load and T12) holds its
-first write until that dense step has made all its reads. A backward solve that takes its
-right-hand side in place (T3 after T2, T13 after T12) needs no hold, because row i reads entry i
-as its bias before it writes x[i] there, and no other row reads that entry as a bias. Every writing
-step starts only after the one before has written all its entries, since it needs either that
-step's last row or a dense step that read them all. A reader can therefore meet an entry of the
-generation just before its own, which it waits on, but never one two generations back, and one
-bit suffices. For example the job of row 14 of T3 reads entry 15 as a term only once x[15] has
-replaced y[15], while it still reads y[14] as its bias. In the factorization the broadcast rows
-take the two halves in turn, and a half is cleared when it is given to its next row, after the
-readers of its last row are done, as in the release. Each word of a lane's vector also has a
-generation bit, and the sequencer loads a word for a lane's next job only when the current job's
-terms have passed that word.
+Values of an older generation are kept apart by a generation bit on each operand-file entry,
+which a write sets to the writing step's generation, and each job carries the generation that
+its terms (and, separately, its bias) expect. Every pass (factorization, precompute, solve)
+begins by clearing the valid bits of all 32 entries, and its first writing step has generation
+0, which is also the reset value. The factorization's last rows and the solve's last step
+therefore leave nothing that the next pass could read, in either order of passes (F, P, S with a
+source that is never idle, S, F, P at line rate, and F0, S0 after a reset). The generations of
+the writing steps are:
 
-Values in ``u_vector`` are ordered by the program. Every dense step needs the whole solution of
-the triangular step before it, whose bias reads are all made before its last row, so a dense
-step's results never overwrite a scratch entry that is still to be read. The steps r2 and the
-forward correction read and write the same entry in one job, bias first. The t of set p is
-written by the precompute, which the solve of p waits for, and the solve of p + 1 writes that page
-only after the solve of p.
+.. list-table::
+   :header-rows: 1
 
-The pivot loop's slots go first. The results of the pivot pair's jobs A and B, and the pivot unit's
-output, take precedence over every other result on the result path and over every other write on
-the operand file's write port (pivot unit, then job A's entry, then a triangular result, the
-copier and the queue). The loop then runs as in the release: cycle 0 reads r[j], job A is taken in
-cycle 1 and writes L[j+1][j] at the end of cycle 3, job B squares it in cycles 4 to 7 and is taken
-in cycle 8, and r[j+1] is written at the end of cycle 12 and can be read in cycle 13. Job B's
-earlier squares are on its own accumulator, so they never hold job A back, and the loop measures
-13 cycles whatever else is in flight. The precedence must not lengthen the result path, which
-starts in the lanes and met timing at IHP with +0.28 ns (run 018). Each lane therefore registers,
-one cycle ahead, that a pivot-slot result of its own will offer next, and that registered bit
-masks the other lanes ahead of the existing arbitration. Per-part emit uses a registered bit per
-part (a product of the part is in the multiplier next cycle), so a lane's result valid comes from
-registers as today. The part-I value that waits for its part Q in the result path's last stage is
-loaded only by part I of a dual result, so a pivot-slot result between the two parts leaves it
-intact. The existing assertion measures the loop in every run.
+   * - pass
+     - writing steps and their generation
+   * - precompute
+     - load of y[p-1] 0
+   * - solve
+     - T2 0, T3 1, T5 0, T8 1, load of xhat[p-3] 0, T12 1, T13 0
+   * - factorization
+     - each broadcast row; the two halves are given to the rows in turn, and each give clears the
+       half and toggles its bit
+
+In a solve each writing step writes all 32 entries. A step that overwrites the vector which a
+dense step reads (T5, T8, the load and T12) holds its first write until that dense step has made
+all its reads. A backward solve that takes its right-hand side in place (T3 after T2, T13 after
+T12) needs no hold, because row i reads entry i as its bias before it writes x[i] there, and no
+other row reads that entry as a bias. Every writing step starts only after the one before has
+written all its entries, since it needs either that step's last row or a dense step that read
+them all. A reader can therefore meet an entry of the generation just before its own, which it
+waits on, but never one two generations back, and one bit suffices. For example the job of row
+14 of T3 reads entry 15 as a term only once x[15] has replaced y[15], while it still reads y[14]
+as its bias. In the factorization a lane may take the job of a broadcast row before that row
+has its half, so a lane takes the job of row n only once row n - 2 has been given its half. The
+half then holds row n - 2 or a later row, whose bit differs from that of row n until row n
+itself is written. The model checks both passes with exact labels and counts every read that one
+bit would have passed against its label: there is none.
+
+Each word of a lane's vector also has a generation bit, and the sequencer loads a word for a
+lane's next job only when the current job's terms have passed that word. The lane's entry valid
+bits (``vector_valid`` in ``mac_lane``) are the release's. In the factorization a lane's
+results are written in place into its own vector (Y, the Cholesky) and the copier and the
+write-back read them there, so a word may be loaded only when no job of the lane has a result
+still to be written into it and no copy or write-back still has to read it. The sequencer gets
+this the simple way: it loads a lane's words for the next Y wave or Cholesky panel only after
+the lane's last job of the previous one has been written and the row has been copied and
+written back. The solve writes nothing into the lanes' vectors. The model checks every load of
+a lane word against pending writes and reads and finds none.
+
+Values in ``u_vector`` are ordered by the lanes. D4 and D6 give lane l the outputs l + 8 and
+then l, and D7, D9 and D11 give it outputs l and l + 8, so every value that a step reads from
+``u_vector`` (the biases of T5, T8, D9, D11 and T12 and the addends of T13) was written by an
+earlier job of the reader's own lane. The bias stream reads a job's bias or addend only when
+every earlier job of that lane has written its result, which the sequencer sees from the lane's
+retiring job and the lane fields of the result path's two stages, so no written bits are
+needed. The model checks that each of these reads has its writer on the same lane. Every dense
+step needs the whole solution of the triangular step before it, whose bias reads are all made
+before its last row, so a dense step's results never overwrite a scratch entry that is still to
+be read. The steps r2 and the forward correction read and write the same entry in one job, bias
+first. The t of set p is written by the precompute, which the solve of p waits for, and the
+solve of p + 1 writes that page only after the solve of p.
+
+A dual result leaves the lane in two parts, and the result path's last stage has one register
+for a part I that waits for its part Q. Once a part I has been taken, no other lane's part I is
+taken until that part Q has been, so a lane whose part I is ready waits while the register is
+busy. In the solve that happened 63 times without changing a count. Pivot-slot results come only
+from the factorization, which has no dual results, so none falls between two parts. An
+assertion in ``solve_engine`` must check that a part Q is always paired with the part I of its
+own lane.
+
+The pivot loop's slots go first. The results of the pivot pair's jobs A and B, and the pivot
+unit's output, take precedence over every other result on the result path and over every other
+write on the operand file's write port (pivot unit, then job A's entry, then a triangular
+result, the copier and the queue). In the lane of row j + 1 the jobs run in program order: the
+column jobs of the row, then job A, then job B, which is taken once A has issued its products
+and issues the squares of the row while A waits for r[j]. On the lane's one read port of the
+operand file a retiring job's capture goes before the issuing job's term. Job A takes r[j] only
+when its own last product has left the multiplier (three cycles after its issue) and job B has
+at most three earlier squares still to issue. From that read the loop runs as in the release:
+cycle 0 reads r[j], job A is taken in cycle 1 and writes L[j+1][j] at the end of cycle 3, job B
+issues its last square on it in cycle 4 and is taken in cycle 8, and r[j+1] is written at the end
+of cycle 12 and can be read in cycle 13. The model measures 13 cycles for every pivot of both
+panels. Without the hold on job A's read the same schedule measures up to 19 cycles (the loop
+that ends with r[15]), because job B's squares, which do not depend on r[j], then fall
+inside the loop. The hold moves no pivot, and the factorization keeps its 1,146 cycles.
+
+The precedence must not lengthen the result path, which starts in the lanes and met timing at
+IHP with +0.28 ns (run 018). Its arbitration therefore keeps flops as its only inputs. A pivot
+slot is known two cycles ahead: job A is taken in the cycle after its read of r[j], which the
+lane can decide one cycle before from r[j]'s write, and job B four cycles after its last square.
+Each lane registers its reservation two cycles ahead, and in the cycle between, each lane
+registers its request as its next result valid AND NOT the OR of the other lanes' reservation
+flops, so the arbitration sees one request flop a lane as today and the OR stands between two
+flops on a path of its own. Per-part emit works the
+same way: the lane registers its request from the part's last product, so no OR of part bits
+stands ahead of the arbitration. The existing assertion measures the loop in every run, from the
+read of r[j] by job A.
 
 The memory arbiters keep their order: the engine first, then the despreader, the estimator, the
 output unit and the code store. The engine now requests ``u_vector`` in up to 22 consecutive
