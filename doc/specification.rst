@@ -508,16 +508,20 @@ final.
 **Split bias of the forward solve.** The release computes b = z[p] - Y[p] y[p-1] as the dense step
 b = sat16(rnd(z * 2^14 - s, 14)), where s is the exact sum of the products and z the Q4 value
 sat16(rnd(z_raw, 3)). Because z * 2^14 is a multiple of 2^14, rnd(z * 2^14 - s, 14) equals
-z + rnd(-s, 14) exactly, so b = sat16(z + t) with t = rnd(-s, 14). We compute t for set p right
-after the solve of set p - 1 (the precompute), when the engine would otherwise wait for the
-estimator. The sum s stays below 2^35 in magnitude and t below 2^21, so t fits a 24-bit field of
-a vector word without clamping. It is stored in the y page of set p + 1 (``u_vector`` kind y,
+z + rnd(-s, 14) exactly, so b = sat16(z + t) with t = rnd(-s, 14). This holds for the rounding
+that the model and the release use, rnd(v, n) = floor((v + 2^(n-1)) / 2^n), which sends a tie
+upward whatever the sign. With rounding half away from zero it would fail on ties: for z = 1 and
+s = 2^13 the dense step gives 1, and z + t gives 1 + 0 = 1 with the model's rnd but 1 - 1 = 0
+with rounding away from zero. We compute t for set p in a pass of its own (the precompute) after the
+factorization of set p. The sum s is at most 2^34 in magnitude and t at most 2^20, so t fits a
+24-bit field of a vector word without clamping. It is stored in the y page of set p + 1 (``u_vector`` kind y,
 slot (p + 1) mod 4), which is free from the end of the solve of p - 1, whose step h is the last reader of y[p-3],
 until the solve of p + 1 writes y[p+1] there. The forward solve reads z and t for each row and
 adds them in the return path, in a register stage of its own, before the lane's bias register.
 ``SOLVE_SAT`` is set when sat16(z + t) clips, which is exactly when the release's dense step
 clipped. ``make schedule-model`` checks the identity against the dense step of
-``model/mud_model.py`` on 32,000 rows with extreme values (no difference).
+``model/mud_model.py`` on 32,000 rows with extreme values and 8,000 rows whose sum is a tie
+(s = 2^13 mod 2^14, of both signs), and finds no difference.
 
 **Passes in set order.** The engine runs its passes in one fixed order: the factorization, the
 precompute and the solve of set q, then those of set q + 1. A factorization therefore starts only
@@ -531,11 +535,19 @@ needs no new count.
 
 **Despreader passes of up to three users.** Users queue in the despreader only when their last
 samples come less than one despreading time apart, so they read nearly the same samples. One
-pass then serves up to three ready users whose delays lie within 3 samples of the first one's,
-with one code register and one pair of sums per user, over the union of their windows. An odd
-sample is held one cycle for a user of the other delay parity, so both sample memories are still
-read once a cycle by their one read port. Each user's sum stays exact, and its write to the
-vector memory is its own.
+pass then serves up to three ready users of one set, with one code register and one pair of sums
+per user, over the union of their windows. The despreader works on one set at a time, as in the
+release, and a user is ready when its last sample of that set has been written. A pass takes
+first the ready user with the smallest delay (the oldest last sample), the lower user index
+first among equal delays, and then, in user order, up to two more ready users whose delays
+d satisfy d_first <= d <= d_first + 3. Delays are compared as the plain 7-bit values of the set's
+tracking transfers, without wrap, so every user of a pass reads its window from the same set
+base (sample 128q + d), and a pass never holds users of two sets or one user twice. The reads of
+both sample memories are aligned to the parity of d_first: a pass reads the pairs (E[k], O[k])
+when d_first is even and (O[k], E[k+1]) when it is odd. A user of the other parity takes the
+same pair one sample later, so the one held register keeps whichever sample of the pair comes
+first for it, and both memories are still read once a cycle by their one read port. Each
+user's sum stays exact, and its write to the vector memory is its own.
 
 Not chosen:
 
@@ -582,13 +594,14 @@ The factorization of a set takes 1,146 cycles:
    * - S, lower triangle
      - 439
      - 24 broadcast rows of 16 entries (16 rows for the pass over columns 8 to 15, 8 for columns 0
-       to 7) are 384 writes on the operand file's one write port, which binds. The lanes need only
-       272 issue cycles each for the 136 jobs of 16 products. The rest is the pass's start and the
-       hand-overs of the copier.
+       to 7) are 384 writes on the operand file's one write port. Lane l takes columns 8 + l and
+       l, so it runs 10 + 2l of the 136 jobs of 16 products, and lane 7 needs 384 issue cycles,
+       as many as the write port. Both bind. The rest is the pass's start and the hand-overs of
+       the copier.
    * - Cholesky, after the end of S
      - 287
-     - Pivot 0 is formed while S still runs, and pivot 1 follows 123 cycles later, once row 1 of
-       S is in its lane. In the first panel the pivots then follow 20, 15 and 13 cycles apart, the
+     - Pivot 0 is formed while S still runs, and pivot 1 follows 123 cycles later, once S has
+       finished row 1 and it has been loaded into its lane. In the first panel the pivots then follow 20, 15 and 13 cycles apart, the
        last ones at the pivot loop. The second panel takes rows 0 to 7 from memory (a chain like Y
        of about 88 cycles, pivot 8 92 cycles after pivot 7), then its pivots follow 13 to 19
        cycles apart, the later ones bound by the pair lane's column jobs, job A's products and job
@@ -597,7 +610,8 @@ The factorization of a set takes 1,146 cycles:
 The lanes issue in 52% of their cycles, and the operand file's write port is busy in 804 of the
 1,146 cycles.
 
-The solve takes 1,054 cycles. A triangular solve is a chain of 16 rows on the lanes in turn, and
+The solve takes 1,054 cycles, the last of which is the cycle in which the engine takes its next
+pass. A triangular solve is a chain of 16 rows on the lanes in turn, and
 its link is 7 cycles: the row's part I is taken in cycle t, written into the operand file at the
 end of t + 2, the next row issues its I term on it in t + 3 and its Q term in t + 4, and with
 per-part emit its part I is out of the multiplier and taken in t + 7. Sixteen rows take 112
@@ -628,7 +642,8 @@ after the end of the step before (steps are named as in the model):
    * - T5
      - backward x[p-1]
      - 107
-     - 16 links of 7, its first rows overlapping D4
+     - 16 links of 7, its first rows overlapping D4, each row's bias read after its own lane's
+       D4 output
    * - D6
      - h = y[p-2] - Y[p-1]^T x[p-1]
      - 74
@@ -652,18 +667,25 @@ after the end of the step before (steps are named as in the model):
    * - T12
      - correction, forward
      - 103
-     - 16 links of 7
+     - 16 links of 7, its first rows overlapping the last outputs of D11
    * - T13
      - correction, backward, and xhat[p-2] = sat16(x[p-2] + rnd(d, 4))
      - 117
      - 16 links of 7 and the addend reads of x[p-2]
+   * - end
+     - the engine takes its next pass
+     - 1
+     -
 
-The solves of sets 0 and 1 stop after the forward solve (119 cycles). The precompute of t takes
+The solves of sets 0 and 1 stop after the forward solve (120 cycles with the end cycle). The
+precompute of t takes
 95 cycles: 16 reads load y[p-1] into the operand file, and two dual jobs of 16 terms a lane form
 t. The estimate keeps its 295 to 300 cycles. A despreader pass of n users takes
 70 + 2n + ceil((d_max - d_min) / 2) cycles: the selection, n code reads, three cycles until the
 last code returns, 64 chips and the spread of the windows, two pipeline cycles and n writes. One
-user takes 72 cycles, as in the release, and three users of equal delay 76.
+user takes 72 cycles, as in the release, and three users of equal delay 76. For example three
+users at delay 127 read the pairs (O[63], E[64]) to (O[127], E[128]), 64 pairs, in 76 cycles,
+where reads aligned to even samples would need 65.
 
 The contribution of each means, added one at a time, from ``make schedule-model``:
 
@@ -677,15 +699,15 @@ The contribution of each means, added one at a time, from ``make schedule-model`
      - precompute
      - a set
    * - release program order, steps in series, release lane
-     - 1,438
+     - 1,435
      - 1,570
      -
-     - 3,008
+     - 3,005
    * - steps overlapped where their data allow
-     - 1,438
+     - 1,435
      - 1,360
      -
-     - 2,798
+     - 2,795
    * - two jobs a lane, bias at job start
      - 1,146
      - 1,360
@@ -718,7 +740,7 @@ The contribution of each means, added one at a time, from ``make schedule-model`
      - 2,438
 
 The first row already includes the new factorization program (lower-triangle S, short Cholesky
-broadcasts, Y gathered), which alone saves 505 cycles of the factorization.
+broadcasts, Y gathered), which alone saves 508 cycles of the factorization.
 
 Budgets
 ~~~~~~~
