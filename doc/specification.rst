@@ -990,9 +990,11 @@ Release 1.1 may add 7,423 logic cells (10% above release 1.0's 74,233, sign-off 
 added unit has been synthesized, so each figure is an estimate: the added flops times the cells
 per flop that run 005 measured for the unit that takes them (logic cells over flops, unit by
 unit): 6.8 for ``mac_lane``, 13.0 for the engine outside its lanes, operand file and pivot unit
-(15,621 over 1,198), 7.3 for the whole block, 11.7 for ``despreader``, 3.2 for ``code_store``
-(register tables) and 5.8 for ``window_sequencer``. The adders of the split bias are counted as
-bits of datapath at the block's ratio.
+(15,621 over 1,198), 7.3 for the whole block, 11.7 for ``despreader`` and 3.2 for
+``code_store`` (register tables). The adders of the split bias are counted as bits of datapath
+at the block's ratio. The lanes' entry valid bits, which the copier and the chains of Y wait on,
+are not added: every lane of release 1.0.1 already has them (``vector_valid`` in ``mac_lane``,
+16 a lane). The window sequencer keeps its counts.
 
 .. list-table::
    :header-rows: 1
@@ -1020,19 +1022,24 @@ bits of datapath at the block's ratio.
      - 48
      - 350 (7.3)
    * - pivot-slot precedence
-     - registered offer bits, job A's second write
-     - 10
-     - 130 (13.0)
+     - reservation bits two cycles ahead (8), request flops behind the mask (8), the hold
+       register's busy bit (1), job A's second write (2)
+     - 19
+     - 247 (13.0)
+   * - pivot pair hold
+     - job B's squares left against 3 and the age of job A's last product (2 bits), in each lane
+     - 16
+     - 109 (6.8)
+   * - order of u_vector reads
+     - compare of the lane fields of the result path's two stages with the bias's lane, no flops
+     - 0
+     - about 40 (gates)
    * - sequencer of streams
      - job and load pointers of each lane (112), broadcast, bias, column-load and write-back
        streams (41), generation holds and the pass kind (8), less 11 flops of the release
        sequencer that go away
      - 150
      - 1,950 (13.0)
-   * - window sequencer
-     - counts of precomputes and of released correlation slots
-     - 16
-     - 100 (5.8)
    * - despreader, passes of three users
      - two more code registers (128), two more pairs of 20-bit sums (80), the held odd sample
        (24), selection of the pass (16)
@@ -1040,37 +1047,50 @@ bits of datapath at the block's ratio.
      - 1,610 (3.2 for codes and the sample, 11.7 for the rest)
    * - total
      -
-     - 794
-     - 6,561
+     - 803
+     - 6,727
 
-This leaves 862 cells of the allowance (11.6% of it), and the block would reach about 80,800 logic
-cells against 81,656, 1.1% under the limit. The sequencer is the largest and least certain item.
+This leaves 696 cells of the allowance (9.4% of it), and the block would reach about 80,960 logic
+cells against 81,656, 0.9% under the limit. The sequencer is the largest and least certain item.
 The estimate adds about 9% to the logic cells, more than the 2% within which the outline
 stands, so the outline is set again from the measured area at the freeze of release 1.1.
-Passes of two users would save about 720 cells, at the cost of the waits given above.
+Passes of two users would save about 720 cells (1,416 left, 1.7%), and one user a pass 1,610
+(2,306 left, 2.8%).
 
 What the model covers
 ~~~~~~~~~~~~~~~~~~~~~
 
 The schedule model has two levels. At the cycle level it models the lane (states, captures,
-pipeline, emits), the result path with its arbitration, the pivot unit's latency, the operand file
-with its valid and generation bits, its write queue and the copier, and the memory timing (a read
-returns three cycles after it is accepted). For release 1.0.1 it follows the RTL's sequencer
-state by state and gives its measured counts exactly: Y 641, S 603, Cholesky 699, factorization
-1,943, the 14 solve steps (39, 117 and 134 and so on to 139), solve 1,587 and engine 3,530 (run
-026). The new engine runs on the same parts under a sequencer of streams. Written with release
-steps, that sequencer gives the release's 134, 117 and 37 cycles. At the set level it runs the
-testbench's cases from reset at the window rules, with the despreader's passes, the estimator's
-300 cycles and the output tail of 89 cycles after a solve.
+pipeline, emits), the result path with its arbitration and its one part-I hold register, the
+pivot unit's latency, the operand file with its valid and generation bits, its write queue and
+the copier, and the memory timing (a read returns three cycles after it is accepted). For
+release 1.0.1 it follows the RTL's sequencer state by state and gives its measured counts
+exactly: Y 641, S 603, Cholesky 699, factorization 1,943, the 14 solve steps (39, 117 and 134
+and so on to 139), solve 1,587 and engine 3,530 (run 026). The new engine runs on the same parts
+under a sequencer of streams. Written with release steps, that sequencer gives the release's
+134, 117 and 37 cycles. At the set level it runs the testbench's cases and the pattern search
+from reset at the window rules, with the first sets as those rules give them, the despreader's
+passes, the estimator's 300 cycles and the output tail of 89 cycles after a solve.
+
+Besides the counts, the model checks the new engine's hazards as it runs. It measures every
+pivot loop from job A's read of r[j], keeps exact labels for generations and counts every read
+that one generation bit would have passed against its label, checks every load of a lane word
+against pending in-place writes, copies and write-backs, checks that each ``u_vector`` read has
+its writer on the reader's lane, and asserts that a part Q is always paired with its own part I.
+It checks the split bias on random rows and on directed ties. ``make schedule-model`` returns 1
+when a release count differs from its measurement, a loop exceeds 14 cycles or a check finds a
+fault. With ``SCHEDULE_READ_LATENCY=4``, which makes every memory read one cycle slower, 20 of the
+release's counts differ (Y 657 against 641, solve 1,618 against 1,587) and the target fails, so
+the check is seen to fail on a bad input.
 
 It leaves out data values (the schedule of the engine does not depend on them), clock gating and
 scan, flags, the estimator's internals, contention at the arbiters from the other units (the
-engine wins every one of them), the first factorizations after a reset (timed as later ones), and
-``smp_ready`` backpressure beyond the 1,024-sample window, which is why it gives 18,459 for the
-release at 20 cycles a sample against the 18,478 that run 023 measured. Its sequencer decides from
-the state at the start of each cycle with ideal ordering inside a lane, and its generation
-checks are exact. A sequencer in RTL that does not reach the same overlap will lose cycles, which
-the margins above are meant to absorb.
+engine wins every one of them), and ``smp_ready`` backpressure beyond the 1,024-sample window,
+which is why it gives 18,459 for the release at 20 cycles a sample against the 18,478 that run
+023 measured. The factorization of set 0, whose Y is zero, is timed as a full one, which can
+only make the first sets later. Its sequencer decides from the state at the start of each cycle
+with ideal ordering inside a lane. A sequencer in RTL that does not reach the same overlap will
+lose cycles, which the margins above are meant to absorb.
 
 Targets and margins
 ~~~~~~~~~~~~~~~~~~~
@@ -1083,47 +1103,51 @@ Targets and margins
      - target
      - model
      - margin
-   * - latency, worst at 76.8 MHz (solve-wait pattern)
+   * - latency, worst at 76.8 MHz (16 users on one sample)
      - 10,240
-     - 9,183
-     - 1,057 (10.3%)
-   * - latency, worst at 115.2 MHz (solve-wait run)
+     - 9,255
+     - 985 (9.6%)
+   * - latency, worst at 115.2 MHz (16 users on one sample)
      - 15,360
-     - 13,013
-     - 2,347 (15.3%)
+     - 13,085
+     - 2,275 (14.8%)
    * - engine cycles a set, source never idle
      - 2,432
      - 2,295
      - 137 (5.6%)
-   * - solve, estimate and factorization at line rate
+   * - solve, factorization and precompute at line rate
      - 2,432
      - 2,295
      - 137 (5.6%)
-   * - pivot loop
+   * - pivot loop, every pivot of both panels
      - 14
      - 13
-     - 1
+     - 1 (7%)
    * - accumulate add with its feedback
      - 1 cycle
      - 1 cycle
      - unchanged
    * - logic cells (estimate)
      - 81,656
-     - about 80,800
-     - about 860 (1.1%)
-   * - solves that waited in ``solve_wait`` at 76.8 MHz
-     - none
-     - none counted, 19 cycles real
-     - 81 cycles to the testbench's count
+     - about 80,960
+     - about 700 (0.9%)
 
-Two targets are met with less than the margin we aim at. The cell estimate leaves 1.1% of the
-limit. It would grow to the 3% we aim at with passes of two users in the despreader (about 1.9%)
-and a sequencer at the lower end of its estimate, and only the first synthesis of the new RTL can
-tell. The aim that no solve waits for a factorization at 76.8 MHz holds in the testbench's count,
-but not to the cycle in the solve-wait run: its even solves start 19 cycles late. Passes of four
-users would close that (no wait in the model) for about 720 more cells, which would leave only
-about 140 cells of the allowance on this estimate. The new paths that IHP timing must show within 8.68 ns at the slow
-corner are the pivot-slot mask and the per-part valid bits ahead of the result path's
-arbitration, the generation compare after each lane's 32-to-1 read of the operand file, and the
-register stage of the split bias. Each is a gate or an adder behind a register, and none has been
-synthesized yet.
+One target is met with less than the margin we aim at. The cell estimate leaves 0.9% of the
+limit, about 1,750 cells short of 3% (2,450 cells). Passes of two users in the despreader would
+bring it to 1.7% and keep the latency at 9,395 (8.3%), and one user a pass would bring it to
+2.8% but the latency margin down to 2.8% (9,955). Neither reaches 3% on this estimate, so 3% on
+cells needs the sequencer of streams, the least certain item, to come in at least 340 cells
+under its estimate as well as passes of one user, or a means dropped, and every means in the
+table above is needed for the 2,432-cycle target. Only the first synthesis of the new RTL can
+tell, and we decide on the despreader's pass size then. The ``solve_wait`` run should count no
+wait at either clock, and its longest wait at 76.8 MHz (19 cycles) is 81 cycles short of the
+testbench's count.
+
+The new paths that IHP timing must show within 8.68 ns at the slow corner are the OR of the
+reservation bits into each lane's request flop, the generation compare of each lane's read of
+the operand file, and the register stage of the split bias. The arbitration of the result path
+keeps flops as its only inputs. The generation compare is made on each entry against the lane's
+expected bit before the 32-to-1 selection and selected beside the valid bit, so it adds an XOR
+on a one-bit path in parallel with the data. The release quotes no slack for that read path,
+which the requirements list as a known risk, so none of these is known to fit until the first
+synthesis.
