@@ -979,7 +979,7 @@ and S1 stop after the forward solve and S2 refines with xhat[-1] = 0. No rule wa
 that the first sets lack. The estimators of sets 0 and 1 wait for no solve, and those of sets 2
 and 3 wait for the ends of S0 and S1, which every run reaches. The factorization of set 0
 waits only for its estimate, and the factorization of set 1 for S0. Set 5's tracking is
-accepted once set 1 is despread and set 2 estimated, both of which follow S0. The testbench's
+accepted once set 1 is despread and set 2 estimated, and the estimate of set 2 follows S0. The testbench's
 runs from reset (every run, and ``core_reset_odd`` in mid-traffic) must reach the soft outputs
 of set 0, and the model's timeline starts from reset by these same rules.
 
@@ -1135,10 +1135,11 @@ Targets and margins
 One target is met with less than the margin we aim at. The cell estimate leaves 0.9% of the
 limit, about 1,750 cells short of 3% (2,450 cells). Passes of two users in the despreader would
 bring it to 1.7% and keep the latency at 9,395 (8.3%), and one user a pass would bring it to
-2.8% but the latency margin down to 2.8% (9,955). Neither reaches 3% on this estimate, so 3% on
-cells needs the sequencer of streams, the least certain item, to come in at least 340 cells
-under its estimate as well as passes of one user, or a means dropped, and every means in the
-table above is needed for the 2,432-cycle target. Only the first synthesis of the new RTL can
+2.8% but the latency margin down to 2.8% (9,955). Neither reaches 3% on this estimate. It needs passes of one user and
+about 150 cells fewer elsewhere, which costs the latency its 3%, or passes of two users and
+about 1,030 cells fewer elsewhere, most likely in the sequencer of streams, the least certain
+item. No means can be dropped instead, since every means in the table above is needed for the
+2,432-cycle target. Only the first synthesis of the new RTL can
 tell, and we decide on the despreader's pass size then. The ``solve_wait`` run should count no
 wait at either clock, and its longest wait at 76.8 MHz (19 cycles) is 81 cycles short of the
 testbench's count.
