@@ -4,9 +4,10 @@ Design review
 The plan was reviewed before any design work, against the requirements and
 the sign-off limits, by working concrete cases through it. A second review of
 the plan raised six more cases, a reading of the signed-off design at RTL
-freeze raised two more, a reading of release 1.0's hand-off raised nine, and
-the review of release 1.1's plan four, and a reading of the testbench against
-release 1.1's targets one more. Each row gives the failing case, its
+freeze raised two more, a reading of release 1.0's hand-off raised nine, the
+review of release 1.1's plan four, a reading of the testbench against release
+1.1's targets one more, and the review of the release 1.1 engine's
+specification 29, which share 20 rows. Each row gives the failing case, its
 severity, what was done about it and the run or check that covers it. Run names are the
 testbench's (``+test=NAME``) unless stated otherwise.
 
@@ -415,3 +416,208 @@ hold each fix, none of which has been run on it.
      - ``solve_wait`` passing on release 1.0.1's RTL with the new check and
        failing on a stimulus that misses its phase. The specification gives
        the wait figures expected of the new engine at both clocks.
+
+Specification of the release 1.1 engine
+---------------------------------------
+
+The section of the specification on the engine of release 1.1 was reviewed by reading it from
+three sides: ordinary operation, limits and resets, and budgets. Each side worked concrete cases
+through it cycle by cycle and recomputed its figures. The specification was then fixed as
+stated below, and every count, margin and wait that changed was taken again from ``make
+schedule-model``. Where findings coincide they share a row, which says so. No release 1.1 RTL
+exists yet, so the last column names the run, assertion or figure that must hold each fix once
+it does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V1
+     - Three findings on one case. After a core reset the solves of sets 0 and 1 stop after the
+       forward solve and read no correlation, so an estimator that waits for the last
+       correlation read of the solve of q - 2 never starts set 2. Factorization 2 and solve 2
+       never run, ``trk_ready`` for set 5 stays low, the sample memories fill and no soft output
+       leaves.
+     - serious
+     - The estimator keeps the release's rule (after the solve of q - 2 has finished) and the
+       engine runs its passes in set order (V2), so no window rule waits on an event that sets 0
+       and 1 lack. The window rules for the first sets are stated, and the model's timeline runs
+       them from reset.
+     - Every testbench run from reset reaching the soft outputs of set 0, and
+       ``core_reset_odd`` in mid-traffic; the model's timeline from reset.
+   * - V2
+     - With the tracking of every set completing at sample 126 of its own set at 76.8 MHz, the
+       factorization of p + 2 takes the engine just before the solve of p + 1 is ready, which
+       waits 1,066 cycles: latency 10,249 against 10,240.
+     - minor (outside the interface)
+     - The case needs tracking later than the interface allows: sample 128s is accepted only
+       after set s's tracking, so those samples would stall. At the latest phase allowed the
+       model gives the same latencies, waits and throughput with the early estimator and with
+       the factorization of q after the solve of q - 1. The second is adopted: it needs no new
+       count, removes the cause of V1, V13 and V14 and leaves the estimate a whole solve of slack.
+     - ``solve_wait`` at the latest tracking phase on both builds (latency 9,183 at 76.8 MHz);
+       the model's figures for both orders and its count of held tracking transfers (none).
+   * - V3
+     - Three findings on one case. Jobs A and B of the pivot pair share the lane's one read port
+       and issue context. When job A reads r[j] while job B still has earlier squares to issue,
+       B's last square issues late, and the loop from the read of r[j] measures 16 cycles by
+       hand and up to 19 in the model (the loop that ends with r[15]) against 14.
+     - serious
+     - The jobs run in program order (column jobs, A, B). On the read port a retiring job's
+       capture goes first. Job A reads r[j] only once its last product has left the multiplier
+       and job B has at most three earlier squares left. Every loop of both panels measures 13
+       cycles, and the factorization keeps 1,146.
+     - The engine's loop assertion, from job A's read of r[j], in every run; ``make
+       schedule-model`` fails on a loop over 14.
+   * - V4
+     - D4 gave g[15] to the lane that frees last from T3 while T5's row 15 runs on another lane,
+       which reads g[15] from ``u_vector`` about 28 cycles before it is written and takes the
+       word left by the previous solve. Every later value of the window is then wrong.
+     - serious
+     - D4 and D6 give lane l the outputs l + 8 and then l, so every value a step reads from
+       ``u_vector`` was written by an earlier job of its own lane. The bias stream reads only
+       once every earlier job of the lane has been written, with no written bits. No count
+       changes.
+     - The model's check that every such read has its writer on the reader's lane (none
+       found); bit-exact soft outputs in every run.
+   * - V5
+     - With per-part emit, lane b's part I can be taken between lane a's part I and part Q and
+       overwrite the result path's one hold register, so lane a's output is paired wrong.
+     - serious
+     - No other lane's part I is taken while the register holds one. Pivot slots come only from
+       the factorization, which has no dual results. In the solve a part I waits 63 times and
+       no count changes.
+     - An assertion in ``solve_engine`` that each part Q meets its own part I; the model's
+       assertion; bit-exact runs.
+   * - V6
+     - At the hand-over from Y wave 0 to wave 1 the loader could request word 3 of lane c's next
+       column once row 15's last term had passed it, and row 15's in-place result lands over
+       the loaded entry, so Y[p][15][8 + c] and everything after it is wrong.
+     - serious
+     - A lane's words for the next wave or panel are loaded only after the lane's last job has
+       been written and its row copied and written back. No count changes.
+     - The model's check of every lane load against pending in-place writes, copies and
+       write-backs (none found); bit-exact runs.
+   * - V7
+     - Three findings on one case. A factorization leaves both broadcast halves valid (row 14
+       writes 15 of 16 entries over S's row), with no stated generation, and T2 of the next solve
+       or the precompute's terms could take such an entry as y.
+     - serious
+     - Every pass clears all 32 valid bits and starts at generation 0, the reset value, and
+       the generation of every writing step is listed. In the factorization each give of a half
+       clears it and toggles its bit, and the job of broadcast row n is taken only once row
+       n - 2 has been given its half. No count changes.
+     - The model's count of reads that one generation bit would pass against their exact label
+       (none); bit-exact runs at line rate, with a never-idle source and from reset.
+   * - V8
+     - A pass could take users of two sets: after 15 users at delay 127 in set s + 2, user 15 of
+       set s + 3 at delay 0 is one sample later, so set s + 2 takes 453 cycles instead of 380,
+       or with 7-bit wrap reads the wrong window. "Within 3 samples of the first one's" also
+       allowed a spread of 6 (79 cycles).
+     - serious
+     - A pass serves one set. It takes the oldest ready user first, then in user order users
+       with d_first <= d <= d_first + 3 on plain 7-bit delays. The queue is recounted (380 for
+       15 users on one sample, 452 for 16).
+     - Bit-exact runs (``workload``, ``solve_wait``). No run yet has a delay that wraps from 127
+       to 0 between sets while other users are queued.
+   * - V9
+     - The pivot-slot mask puts an OR of seven offer bits and an AND ahead of the result path's
+       arbitration, which met IHP timing with +0.28 ns, about two levels (0.6 ns) at the slow
+       corner.
+     - serious
+     - Reservations are registered two cycles ahead, and each lane registers its request as its
+       result valid AND NOT the OR of the others' reservations, so the arbitration keeps flops
+       as its inputs. Per-part requests are registered the same way. 19 flops, 247 cells.
+     - Sign-off setup at the slow corner on the result path; the loop assertion.
+   * - V10
+     - The copier's rule and the chains of Y need 128 entry valid bits in the lanes, which the
+       list of added state lacked; at 6.8 cells a flop they would use up the allowance.
+     - none
+     - Every lane of release 1.0.1 already has them (``vector_valid`` in ``mac_lane``), and the
+       list holds only new state.
+     - Sign-off ``size`` at the first synthesis.
+   * - V11
+     - Three findings on one sum. The solve's steps add up to 1,053 cycles, not 1,054, and the
+       estimator's start at cycle 798 rested on 1,054.
+     - minor
+     - The 1,054 holds the cycle in which the engine takes its next pass, and the table now has
+       that row. The cycle 798 is gone with the early estimator (V2).
+     - ``make schedule-model``; ``make schedule`` on the new RTL.
+   * - V12
+     - Two findings on one case. The split bias's identity holds only for rounding with floor:
+       with rounding half away from zero, z = 1 and s = 2^13 give 1 against 0. Random rows meet
+       a tie about once in 16,384.
+     - minor
+     - The identity is tied to the model's rnd, which the number formats define, and
+       ``make schedule-model`` adds 8,000 rows of directed ties of both signs (no difference).
+     - ``make schedule-model``; ``saturation`` and ``stress`` bit-exact.
+   * - V13
+     - The interface said the early estimator and the solve never touch the same word. They
+       do, and only the window rule orders the writes after the solve's last read.
+     - minor
+     - The early estimator is dropped (V2). The estimator writes a slot only after the solve that
+       read it has finished, and the interface keeps release 1.0.1's rule.
+     - Bit-exact runs at line rate.
+   * - V14
+     - Two findings on one case. At line rate the precompute's 16 reads of y followed each solve
+       and went ahead of the output unit's reads, so the 89-cycle tail could grow by 16 cycles.
+     - minor
+     - In set order a factorization follows each solve, and it makes no request to ``u_vector``,
+       so the tail stands.
+     - Latency in ``workload`` and ``solve_wait`` at both clocks.
+   * - V15
+     - Three users at delay 127 with reads aligned to even samples need 65 pairs, 77 cycles a
+       pass and 385 for five.
+     - minor
+     - The reads are aligned to the first user's parity, and the held register keeps whichever
+       sample of the pair comes first for a user of the other parity: 64 pairs, 76 cycles.
+     - ``solve_wait`` latency at 76.8 MHz.
+   * - V16
+     - Two findings on one point. The solve-wait pattern is not the worst: users at 126 or at
+       123 and 124 beside users at 127 give queues of 430 and 440, and 16 users on one sample
+       give 452, so the worst latency is 9,255 at 76.8 MHz and 13,085 at 115.2 MHz.
+     - minor
+     - The worst case now comes from a pattern search in the model, 16 users on one sample:
+       9,255 (9.6%) and 13,085 (14.8%). No design change.
+     - ``make schedule-model``. No testbench run yet puts 16 users on one sample.
+   * - V17
+     - By the specification's figures the even solves of ``solve_wait`` wait 43 cycles, not 19.
+       Also a chain of 2,295 cycles cannot avoid waits when queues range from 72 to 452 cycles:
+       452 followed by 72 waits 115.
+     - minor
+     - The 19 stands: those even sets end their queue 96 cycles after their last sample (users
+       at 121, 124 and 127 in turn), and 380 - 96 - 265 = 19. The condition for no wait is
+       stated (a chain of at most 2,180), and waits are accepted because none raises the worst
+       latency.
+     - ``solve_wait``'s wait figures against the specification's (0 of 6, longest 19 cycles at
+       76.8 MHz).
+   * - V18
+     - T12 was derived as 16 links of 7 (112) but given 103. S's 272 issue cycles a lane hold
+       only if the second pass reverses the lanes: lane 7 runs 24 jobs, 384 cycles.
+     - minor
+     - T12's first rows overlap D11's last outputs, and S's derivation gives the lane
+       assignment, with lane 7 as binding as the write port. The counts are the model's and do
+       not change.
+     - ``make schedule`` on the new RTL.
+   * - V19
+     - A ring write landing in the 256 cycles by which the estimator started earlier could apply
+       to set q + 1 where release 1.0 applied it to set q.
+     - none
+     - The configuration is latched with each set at its last tracking transfer and every unit
+       uses that copy (interface, tracking), so the estimator's start never decides it, and the
+       early start is gone.
+     - ``slips`` (mask changed for sets 3 to 6).
+   * - V20
+     - Two findings on the cell list. The window sequencer's 16 flops at 5.8 are 93 cells, not
+       100, and 3% of the limit (2,450 cells) is out of reach with passes of two users and a
+       sequencer at the low end of its estimate.
+     - minor
+     - The window sequencer adds nothing in set order. The cells are recounted (6,727, 0.9%
+       under the limit), and the specification says that 3% is out of reach on this estimate
+       and what would close it.
+     - Sign-off ``size`` at the first synthesis.
