@@ -498,7 +498,8 @@ Cholesky, lane i holds row i of S. The job of column j in lane i takes its bias 
 own vector and writes L[i][j] there in place, so no bias is broadcast. The broadcast of row j
 carries only L[j][0] to L[j][j-1] and r[j], j + 1 writes instead of 17. The pivot pair becomes two
 single-accumulator jobs in the lane of row j + 1: job A makes L[j+1][j] and job B sums the
-squares of the row, its last square waiting for A's result. The copier broadcasts row j from
+squares of the row, its last square waiting for A's result. Their order and their use of the
+lane's read port are given with the hazards below. The copier broadcasts row j from
 lane j entry by entry as the entries become final. An entry still holding S[j][e] is valid as
 well, so the copier takes entry e only when the lane's issuing job is past column e (its
 column is held in the job's tag) or has taken its bias, and the bias capture clears the entry's
@@ -508,15 +509,14 @@ final.
 **Split bias of the forward solve.** The release computes b = z[p] - Y[p] y[p-1] as the dense step
 b = sat16(rnd(z * 2^14 - s, 14)), where s is the exact sum of the products and z the Q4 value
 sat16(rnd(z_raw, 3)). Because z * 2^14 is a multiple of 2^14, rnd(z * 2^14 - s, 14) equals
-z + rnd(-s, 14) exactly, so b = sat16(z + t) with t = rnd(-s, 14). This holds for the rounding
-that the model and the release use, rnd(v, n) = floor((v + 2^(n-1)) / 2^n), which sends a tie
-upward whatever the sign. With rounding half away from zero it would fail on ties: for z = 1 and
-s = 2^13 the dense step gives 1, and z + t gives 1 + 0 = 1 with the model's rnd but 1 - 1 = 0
-with rounding away from zero. We compute t for set p in a pass of its own (the precompute) after the
-factorization of set p. The sum s is at most 2^34 in magnitude and t at most 2^20, so t fits a
-24-bit field of a vector word without clamping. It is stored in the y page of set p + 1 (``u_vector`` kind y,
-slot (p + 1) mod 4), which is free from the end of the solve of p - 1, whose step h is the last reader of y[p-3],
-until the solve of p + 1 writes y[p+1] there. The forward solve reads z and t for each row and
+z + rnd(-s, 14) exactly, so b = sat16(z + t) with t = rnd(-s, 14). This holds for the model's
+rounding, rnd(v, n) = floor((v + 2^(n-1)) / 2^n), which sends every tie upward. It would not
+hold for rounding half away from zero: with z = 1 and s = 2^13 the dense step gives 1, while
+z + t would give 1 - 1 = 0. We compute t for set p in a pass of its own (the precompute) after
+the factorization of set p. The sum s is at most 2^34 in magnitude and t at most 2^20, so t
+fits a 24-bit field of a vector word without clamping. It is stored in the y page of set p + 1
+(``u_vector`` kind y, slot (p + 1) mod 4), which is free from the end of the solve of p - 1,
+whose step h is the last reader of y[p-3], until the solve of p + 1 writes y[p+1] there. The forward solve reads z and t for each row and
 adds them in the return path, in a register stage of its own, before the lane's bias register.
 ``SOLVE_SAT`` is set when sat16(z + t) clips, which is exactly when the release's dense step
 clipped. ``make schedule-model`` checks the identity against the dense step of
@@ -544,9 +544,10 @@ d satisfy d_first <= d <= d_first + 3. Delays are compared as the plain 7-bit va
 tracking transfers, without wrap, so every user of a pass reads its window from the same set
 base (sample 128q + d), and a pass never holds users of two sets or one user twice. The reads of
 both sample memories are aligned to the parity of d_first: a pass reads the pairs (E[k], O[k])
-when d_first is even and (O[k], E[k+1]) when it is odd. A user of the other parity takes the
-same pair one sample later, so the one held register keeps whichever sample of the pair comes
-first for it, and both memories are still read once a cycle by their one read port. Each
+when d_first is even and (O[k], E[k+1]) when it is odd. A user whose delay has the other
+parity needs the first sample of each pair together with the second sample of the pair before,
+so the one held register keeps the first sample of the pair for one cycle, odd or even as the
+alignment gives, and both memories are still read once a cycle by their one read port. Each
 user's sum stays exact, and its write to the vector memory is its own.
 
 Not chosen:
@@ -590,7 +591,7 @@ The factorization of a set takes 1,146 cycles:
        to 7 are paced by the result path, which must take 8 results a row (one per lane), and by
        the link of the chain, 8 to 11 cycles a row. Rows 8 to 15 are paced by the broadcast of
        row r of L[p-1] (r + 1 writes) and by the r products of each lane, r + 1 cycles a row.
-       That is about 206 cycles a wave, and wave 1 follows wave 0 as its lanes free up.
+       That is about 206 cycles a wave, and wave 1 loads each group of four lanes once their wave-0 chains have written their last results.
    * - S, lower triangle
      - 439
      - 24 broadcast rows of 16 entries (16 rows for the pass over columns 8 to 15, 8 for columns 0
