@@ -1078,9 +1078,9 @@ pivot loop from job A's read of r[j], keeps exact labels for generations and cou
 that one generation bit would have passed against its label, checks every load of a lane word
 against pending in-place writes, copies and write-backs, checks that each ``u_vector`` read has
 its writer on the reader's lane, and asserts that a part Q is always paired with its own part I.
-It checks the split bias on random rows and on directed ties. ``make schedule-model`` returns 1
-when a release count differs from its measurement, a loop exceeds 14 cycles or a check finds a
-fault. With ``SCHEDULE_READ_LATENCY=4``, which makes every memory read one cycle slower, 20 of the
+It checks the split bias on random rows and on directed ties. The model exits with 1, so
+``make schedule-model`` fails, when a release count differs from its measurement, a loop exceeds
+14 cycles or a check finds a fault. With ``SCHEDULE_READ_LATENCY=4``, which makes every memory read one cycle slower, 20 of the
 release's counts differ (Y 657 against 641, solve 1,618 against 1,587) and the target fails, so
 the check is seen to fail on a bad input.
 
