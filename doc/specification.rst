@@ -874,9 +874,8 @@ them all. A reader can therefore meet an entry of the generation just before its
 waits on, but never one two generations back, and one bit suffices. For example the job of row
 14 of T3 reads entry 15 as a term only once x[15] has replaced y[15], while it still reads y[14]
 as its bias. In the factorization a lane may take the job of a broadcast row before that row
-has its half, so a lane takes the job of row n only once row n - 2 has been given its half. The
-half then holds row n - 2 or a later row, whose bit differs from that of row n until row n
-itself is written. The model checks both passes with exact labels and counts every read that one
+has its half, so a lane takes the job of row n only once row n - 2 has been given its half. Until
+row n is given that half, it holds row n - 2, whose bit differs from row n's. The model checks both passes with exact labels and counts every read that one
 bit would have passed against its label: there is none.
 
 Each word of a lane's vector also has a generation bit, and the sequencer loads a word for a
