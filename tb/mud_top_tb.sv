@@ -36,10 +36,21 @@ module mud_top_tb;
   // Line rate: two samples a chip at 1.92 Mcps
   localparam real SAMPLE_PERIOD_NS = 1000.0 / (2 * 1.92);
 
-  // A set's 16 tracking transfers take three clk cycles each, because trk_ready is registered and
-  // drops for the code write. The latest tracking phase therefore offers a set the first whole
-  // number of sample periods longer than this before its first sample is due.
-  localparam int TRACK_BURST_CYCLES = 48;
+  // The block may take up to this many clk cycles for a set's 16 tracking transfers, counted from
+  // the first offer of user 0 (interface, section Tracking). The latest tracking phase offers a set
+  // the first whole number of sample periods longer than this before its first sample is due.
+  localparam int TRACK_HOLD_CYCLES = 400;
+
+  // Longest configuration copy after a core reset, from the RTL of the crossing: the request and
+  // the answer each cross a two-stage synchronizer, the ring answers once its channel has been free
+  // for two cycles and sends the toggle a cycle after the data, and the core applies the copy three
+  // cycles after its capture.
+  localparam int COPY_RING_CYCLES = 8;
+  localparam int COPY_CLK_CYCLES = 16;
+  localparam real RING_PERIOD_NS = 50.0;
+
+  // One user's despreading, 64 chips and the code read
+  localparam int DESPREAD_CYCLES = 72;
 
   // Watchdogs
   localparam int WATCHDOG_CYCLES = 3000000;
@@ -50,8 +61,15 @@ module mud_top_tb;
   // Soft output of a symbol at most four symbol periods after its last sample
   localparam int LATENCY_SAMPLES = 512;
 
-  // A solve that starts this much later than the run's fastest one has waited for the engine.
-  localparam int WAIT_MARGIN = 100;
+  // Core reset placement, in clk cycles after a port event (testbench notes, section Core resets)
+  localparam int SOLVE_RESET_FIRST = 100;
+  localparam int SOLVE_RESET_LAST = 300;
+  localparam int ESTIMATE_RESET_LAST = 16;
+  localparam int FACTOR_RESET_FIRST = 320;
+  localparam int FACTOR_RESET_LAST = 640;
+  localparam int SOLVE_PHASE = 0;
+  localparam int ESTIMATE_PHASE = 1;
+  localparam int FACTOR_PHASE = 2;
 
   // Ports
   logic        clk = 1'b0;
@@ -149,6 +167,16 @@ module mud_top_tb;
   int    sample_spacing;
   int    latency_limit;
   int    track_lead_samples;
+  int    copy_cycles;
+  int    wait_margin;
+
+  // Plusargs that break the stimulus, each to show one check failing
+  bit    early_tracking = 1'b0;
+  bit    late_tracking = 1'b0;
+  bit    late_reset = 1'b0;
+  bit    lookahead_behind = 1'b0;
+  bit    tracking_pause = 1'b0;
+  int    decoder_drift = 0;
 
   // Case data
   logic [31:0] case_info [0:3];
@@ -169,6 +197,9 @@ module mud_top_tb;
   int sample_gap_max = 0;
   int sample_epoch = 0;
   int sample_cycle [SAMPLE_LIMIT];
+  int sample_offered [SAMPLE_LIMIT];
+  int hold_longest = 0;
+  bit copy_after_reset = 1'b0;
   bit sample_offer = 1'b0;
   logic [23:0] sample_word = '0;
 
@@ -180,8 +211,11 @@ module mud_top_tb;
   int          track_gap = 0;
   int          track_gap_max = 0;
   int          track_cycle [TRACK_LIMIT];
+  int          track_offered [SET_LIMIT + 1];
   int          track_slips = 0;
-  int          track_blocked = 0;
+  int          lookahead_blocked = 0;
+  int          lookahead_streak = 0;
+  int          lookahead_longest = 0;
   int          misorder_index = -1;
   int          forced_slip_index [2] = '{-1, -1};
   logic [1:0]  forced_slip [2] = '{2'd0, 2'd0};
@@ -201,6 +235,8 @@ module mud_top_tb;
   bit          soft_held = 1'b0;
   logic [38:0] soft_held_word = '0;
   int          stall_blocked = 0;
+  int          drift_count = 0;
+  bit          drift_hold = 1'b0;
   bit          soft_accept = 1'b0;
   logic [38:0] soft_word;
 
@@ -249,7 +285,9 @@ module mud_top_tb;
     clk_half = period_ns / 2.0;
     sample_spacing = int'(SAMPLE_PERIOD_NS / period_ns);
     latency_limit = LATENCY_SAMPLES * sample_spacing;
-    track_lead_samples = TRACK_BURST_CYCLES / sample_spacing + 1;
+    track_lead_samples = TRACK_HOLD_CYCLES / sample_spacing + 1;
+    copy_cycles = int'($ceil(COPY_RING_CYCLES * RING_PERIOD_NS / period_ns)) + COPY_CLK_CYCLES;
+    wait_margin = DESPREAD_CYCLES + sample_spacing;
     $display("note: line rate %0d cycles a sample, latency limit %0d cycles (period %0.2f ns)",
              sample_spacing, latency_limit, period_ns);
     forever #(clk_half) clk = ~clk;
@@ -305,6 +343,9 @@ module mud_top_tb;
 
   // Sample source
   always @(posedge clk) begin
+    if (smp_valid && sample_next < SAMPLE_LIMIT && sample_offered[sample_next] == WATCHDOG_CYCLES)
+      sample_offered[sample_next] = cycle;
+
     if (smp_valid && smp_ready) begin
       if (copy_watch && ring_edges_since_reset < 2)
         fail($sformatf("sample %0d accepted %0d ring_clk edges after the core reset, before a configuration copy could arrive",
@@ -339,6 +380,21 @@ module mud_top_tb;
 
   // Tracking source
   always @(posedge clk) begin
+    if (trk_valid && track_next % 16 == 0 && track_offered[track_next / 16] == WATCHDOG_CYCLES)
+      track_offered[track_next / 16] = cycle;
+
+    // Waits of a set's first transfer that only the look-ahead bound explains, because sample
+    // 128(t - 3) - 1 is the last one that set t - 4 needs at delay 0.
+    if (track_next >= 64 && track_next % 16 == 0 && trk_valid && !trk_ready && rst_n
+        && sample_next <= 128 * (track_next / 16 - 3) - 1) begin
+      lookahead_blocked++;
+      lookahead_streak++;
+      if (lookahead_streak > lookahead_longest)
+        lookahead_longest = lookahead_streak;
+    end else begin
+      lookahead_streak = 0;
+    end
+
     if (trk_valid && trk_ready) begin
       if (copy_watch && ring_edges_since_reset < 2)
         fail($sformatf("tracking transfer %0d accepted %0d ring_clk edges after the core reset, before a configuration copy could arrive",
@@ -352,14 +408,14 @@ module mud_top_tb;
       track_gap--;
     end
 
-    if (track_next > 0 && trk_valid && !trk_ready && rst_n)
-      track_blocked++;
-
     track_offer = track_on && track_next < track_total && track_next < track_gate
                   && (track_mode == NEVER_IDLE
                       || (track_mode == JUST_IN_TIME && (track_next < 32 || sample_next >= 128 * (track_next / 16 - 1)))
-                      || (track_mode == LATEST && sample_next >= 128 * (track_next / 16) - track_lead_samples + 1)
-                      || (track_mode == RANDOM_GAPS && track_gap == 0));
+                      || (track_mode == LATEST
+                          && sample_next >= 128 * (track_next / 16) - track_lead_samples + 1 + int'(late_tracking))
+                      || (track_mode == RANDOM_GAPS && track_gap == 0))
+                  && !(tracking_pause && track_next == 16 * 6 + 8
+                       && cycle < sample_epoch + sample_spacing * (128 * 6 + 3));
     if (track_offer) begin
       track_word = case_track[track_next];
       track_user = track_next == misorder_index ? 4'(track_next + 5) : 4'(track_next);
@@ -383,6 +439,12 @@ module mud_top_tb;
     soft_held = soft_valid && !soft_ready && rst_n;
     soft_held_word = soft_word;
 
+    if (soft_valid && soft_ready)
+      drift_count = 0;
+    drift_hold = decoder_drift > 0 && soft_next % 16 == 0 && drift_count < decoder_drift * (soft_next / 16);
+    if (drift_hold && soft_valid)
+      drift_count++;
+
     if (soft_valid && soft_ready) begin
       if (soft_next >= soft_expected)
         fail($sformatf("soft output beyond the %0d expected: %s", soft_expected, soft_text(soft_word)));
@@ -398,7 +460,7 @@ module mud_top_tb;
     if (soft_stall && smp_valid && !smp_ready)
       stall_blocked++;
 
-    soft_accept = soft_on && !soft_stall && (soft_percent >= 100 || $urandom_range(99, 0) < soft_percent);
+    soft_accept = soft_on && !soft_stall && !drift_hold && (soft_percent >= 100 || $urandom_range(99, 0) < soft_percent);
   end
 
   always @(negedge rst_n)
@@ -644,13 +706,20 @@ module mud_top_tb;
     track_next = 0;
     track_gap = 0;
     track_slips = 0;
-    track_blocked = 0;
+    lookahead_blocked = 0;
+    lookahead_streak = 0;
+    lookahead_longest = 0;
     soft_next = 0;
+    drift_count = 0;
     soft_held = 1'b0;
-    for (int index = 0; index < SAMPLE_LIMIT; index++)
+    for (int index = 0; index < SAMPLE_LIMIT; index++) begin
       sample_cycle[index] = WATCHDOG_CYCLES;
+      sample_offered[index] = WATCHDOG_CYCLES;
+    end
     for (int index = 0; index < TRACK_LIMIT; index++)
       track_cycle[index] = 0;
+    for (int set = 0; set <= SET_LIMIT; set++)
+      track_offered[set] = WATCHDOG_CYCLES;
     for (int index = 0; index < SOFT_LIMIT; index++)
       soft_cycle[index] = 0;
     sample_epoch = cycle;
@@ -664,6 +733,7 @@ module mud_top_tb;
     sample_mode = samples;
     track_mode = tracking;
     soft_percent = soft_ready_percent;
+    copy_after_reset = 1'b0;
     clear_traffic();
     sample_on = 1'b1;
     track_on = 1'b1;
@@ -738,6 +808,7 @@ module mud_top_tb;
     track_gate = track_total;
     sample_on = 1'b1;
     track_on = 1'b1;
+    copy_after_reset = 1'b1;
     @(posedge clk);
     #(clk_half * 0.7);
     rst_n = 1'b1;
@@ -842,36 +913,48 @@ module mud_top_tb;
 
   // Cycles from the sample that completes set s + 2 to the first soft output of set s, for the
   // timed sets only, because users that end on one sample are despread one after another and start
-  // the solve later for that reason alone. A wait is the excess over the fastest timed set. The
-  // waits are measurements and never fail the run, since an engine with time to spare never waits
-  // at line rate.
+  // the solve later for that reason alone.
+  function automatic void solve_gaps(output int gaps [$], output int sets [$]);
+    int largest;
+    int users;
+    gaps.delete();
+    sets.delete();
+    for (int set = 0; set < soft_total / 16; set++) begin
+      largest = largest_delay(set + 2, users);
+      if (users == 1) begin
+        gaps.push_back(soft_cycle[16 * set] - sample_cycle[128 * (set + 2) + largest + 127]);
+        sets.push_back(set);
+      end
+    end
+  endfunction
+
+  function automatic int least_gap(input int gaps [$]);
+    int least;
+    least = gaps.size() > 0 ? gaps[0] : 0;
+    foreach (gaps[index])
+      if (gaps[index] < least)
+        least = gaps[index];
+    return least;
+  endfunction
+
+  // A wait is the excess over the fastest timed set. In the solve-wait run the waits are figures
+  // only, since an engine that meets its period budget can still wait there behind the
+  // despreading queue.
   task automatic report_waits();
     int gaps [$];
+    int sets [$];
     int reference;
     int longest;
     int waits;
-    int largest;
-    int users;
-    for (int set = 0; set < soft_total / 16; set++) begin
-      largest = largest_delay(set + 2, users);
-      if (users == 1)
-        gaps.push_back(soft_cycle[16 * set] - sample_cycle[128 * (set + 2) + largest + 127]);
-    end
-
-    reference = 0;
+    solve_gaps(gaps, sets);
+    reference = least_gap(gaps);
     waits = 0;
     longest = 0;
-    if (gaps.size() > 0) begin
-      reference = gaps[0];
-      foreach (gaps[index])
-        if (gaps[index] < reference)
-          reference = gaps[index];
-      foreach (gaps[index]) begin
-        if (gaps[index] > reference + WAIT_MARGIN)
-          waits++;
-        if (gaps[index] - reference > longest)
-          longest = gaps[index] - reference;
-      end
+    foreach (gaps[index]) begin
+      if (gaps[index] > reference + wait_margin)
+        waits++;
+      if (gaps[index] - reference > longest)
+        longest = gaps[index] - reference;
     end
     $display("solve of set s + 2 waited in %0d of %0d sets, by up to %0d cycles; %0d cycles from its last sample to the first soft output of set s without a wait",
              waits, gaps.size(), longest, reference);
@@ -879,8 +962,44 @@ module mud_top_tb;
     $display("FIGURE solve_wait_cycles %0d", longest);
   endtask
 
-  // The tracking of set s may start only once sample 128s - k has been accepted, the latest phase
-  // that the solve-wait run offers. check_tracking_lead holds the other side.
+  // The workload has no despreading queue, so at line rate every solve from set 2 on must start as
+  // early after its set's last sample as the fastest one did.
+  task automatic check_solve_gaps();
+    int gaps [$];
+    int sets [$];
+    int reference;
+    int longest;
+    int longest_set;
+    int late;
+    solve_gaps(gaps, sets);
+    if (gaps.size() < 3) begin
+      fail($sformatf("case has %0d timed sets, too few to compare the solve gaps", gaps.size()));
+      return;
+    end
+    reference = least_gap(gaps);
+    late = 0;
+    longest = 0;
+    longest_set = 0;
+    foreach (gaps[index]) begin
+      if (sets[index] < 2)
+        continue;
+      if (gaps[index] - reference > longest) begin
+        longest = gaps[index] - reference;
+        longest_set = sets[index];
+      end
+      if (gaps[index] > reference + wait_margin)
+        late++;
+    end
+    if (late > 0)
+      fail($sformatf("solve of set s + 2 waited in %0d of %0d sets from 2 on, by up to %0d cycles (set %0d) over the least gap of %0d; the margin is %0d",
+                     late, gaps.size() - 2, longest, longest_set, reference, wait_margin));
+    else
+      $display("solve gaps from set 2 on at most %0d cycles over the least of %0d, within the margin of %0d",
+               longest, reference, wait_margin);
+  endtask
+
+  // The tracking of set s is first offered only once sample 128s - k has been accepted, the
+  // latest phase that the solve-wait run offers. check_tracking_lead holds the other side.
   task automatic check_tracking_phase();
     int margin;
     int least;
@@ -892,7 +1011,7 @@ module mud_top_tb;
     first_early = 0;
     for (int set = 1; set <= set_total; set++) begin
       last_sample = 128 * set - track_lead_samples;
-      margin = track_cycle[16 * set] - sample_cycle[last_sample];
+      margin = track_offered[set] - sample_cycle[last_sample];
       if (margin <= 0) begin
         if (early == 0)
           first_early = set;
@@ -902,38 +1021,82 @@ module mud_top_tb;
         least = margin;
     end
     if (early > 0)
-      fail($sformatf("tracking of %0d of %0d sets started before sample 128s - %0d was accepted (first set %0d, at worst %0d cycles early)",
+      fail($sformatf("tracking of %0d of %0d sets offered before sample 128s - %0d was accepted (first set %0d, at worst %0d cycles early)",
                      early, set_total, track_lead_samples, first_early, 1 - least));
     else
-      $display("tracking of each set started at least %0d cycles after sample 128s - %0d was accepted", least,
+      $display("tracking of each set offered at least %0d cycles after sample 128s - %0d was accepted", least,
                track_lead_samples);
   endtask
 
-  // The tracking of set s must be complete before sample 128s is due at line rate. Late sets are
-  // reported as one error, so that a run held back by smp_ready still reaches its figures.
+  // User 0 of set s must be offered at least the interface's tracking bound before sample 128s is
+  // due at line rate. The block's side of the bound is held by check_sample_holds.
   task automatic check_tracking_lead();
     int lead;
     int least;
-    int late;
-    int first_late;
+    int short_sets;
+    int first_short;
     least = WATCHDOG_CYCLES;
-    late = 0;
-    first_late = 0;
+    short_sets = 0;
+    first_short = 0;
     for (int set = 1; set <= set_total; set++) begin
-      lead = sample_epoch + sample_spacing * 128 * set - track_cycle[16 * set + 15];
-      if (lead <= 0) begin
-        if (late == 0)
-          first_late = set;
-        late++;
+      lead = sample_epoch + sample_spacing * 128 * set - track_offered[set];
+      if (lead < TRACK_HOLD_CYCLES) begin
+        if (short_sets == 0)
+          first_short = set;
+        short_sets++;
       end
       if (lead < least)
         least = lead;
     end
-    if (late > 0)
-      fail($sformatf("tracking of %0d of %0d sets complete after their first sample was due (first set %0d, at worst %0d cycles late)",
-                     late, set_total, first_late, -least));
+    if (short_sets > 0)
+      fail($sformatf("tracking of %0d of %0d sets offered less than %0d cycles before their first sample was due (first set %0d, at worst %0d cycles)",
+                     short_sets, set_total, TRACK_HOLD_CYCLES, first_short, least));
     else
-      $display("tracking of each set complete at least %0d cycles before its first sample was due", least);
+      $display("tracking of each set offered at least %0d cycles before its first sample was due", least);
+  endtask
+
+  // A due sample must be taken within one sample period of its offer, or the block falls behind
+  // the line. The tracking rule may hold the samples of a set until its transfers are complete,
+  // which the interface bounds from the first offer of user 0, and after a core reset the
+  // transfers of set 0 also wait for the configuration copy.
+  function automatic int hold_allowed(input int index);
+    int set;
+    int tracked;
+    set = index / 128;
+    tracked = track_offered[set] + TRACK_HOLD_CYCLES + (set == 0 && copy_after_reset ? copy_cycles : 0);
+    return tracked - sample_offered[index] > sample_spacing ? tracked - sample_offered[index] : sample_spacing;
+  endfunction
+
+  task automatic check_sample_holds();
+    int hold;
+    int over;
+    int first_over;
+    int first_hold;
+    int first_allowed;
+    over = 0;
+    first_over = 0;
+    first_hold = 0;
+    first_allowed = 0;
+    for (int index = 0; index < sample_next; index++) begin
+      hold = sample_cycle[index] - sample_offered[index];
+      if (hold > hold_longest)
+        hold_longest = hold;
+      if (hold > hold_allowed(index)) begin
+        if (over == 0) begin
+          first_over = index;
+          first_hold = hold;
+          first_allowed = hold_allowed(index);
+        end
+        over++;
+      end
+    end
+    if (over > 0)
+      fail($sformatf("%0d due samples held longer than the interface allows (first sample %0d, %0d cycles against %0d)",
+                     over, first_over, first_hold, first_allowed));
+  endtask
+
+  task automatic report_holds();
+    $display("FIGURE sample_hold_cycles %0d", hold_longest);
   endtask
 
   // Only for runs at line rate with the decoder always ready
@@ -976,13 +1139,62 @@ module mud_top_tb;
     follow_config_changes();
     wait_outputs();
     check_lookahead();
-    if (samples == LINE_RATE && soft_ready_percent == 100)
+    if (samples == LINE_RATE && soft_ready_percent == 100) begin
       check_latency();
+      check_sample_holds();
+    end
     check_status(16'(case_info[3]), 16'(soft_total / 16));
   endtask
 
+  function automatic string phase_name(input int phase);
+    if (phase == SOLVE_PHASE)
+      return "solve";
+    if (phase == ESTIMATE_PHASE)
+      return "estimate";
+    return "factorization";
+  endfunction
+
+  // Waits for the port event that places a reset in the given phase of set p, then for the offset.
+  task automatic place_core_reset(input int phase, input int set, output string where);
+    int anchor;
+    int offset;
+    int last_sample;
+    int users;
+    if (phase == SOLVE_PHASE) begin
+      last_sample = 128 * set + largest_delay(set, users) + 127;
+      wait_samples(last_sample + 1);
+      anchor = sample_cycle[last_sample];
+      offset = $urandom_range(SOLVE_RESET_LAST, SOLVE_RESET_FIRST);
+      where = $sformatf("solve of set %0d, %0d cycles after its last sample", set, offset);
+    end else begin
+      while (soft_next <= 16 * (set - 2))
+        @(negedge clk);
+      anchor = soft_cycle[16 * (set - 2)];
+      offset = phase == ESTIMATE_PHASE ? $urandom_range(ESTIMATE_RESET_LAST, 0)
+                                       : $urandom_range(FACTOR_RESET_LAST, FACTOR_RESET_FIRST);
+      where = $sformatf("%s of set %0d, %0d cycles after the first soft output of set %0d",
+                        phase_name(phase), set + 2, offset, set - 2);
+    end
+    if (late_reset)
+      offset += 128 * sample_spacing;
+    while (cycle < anchor + offset)
+      @(negedge clk);
+
+    // The solve of p has not ended while set p - 2 has not started to leave, and the estimate and
+    // factorization of p + 2 come before the solve of p + 1, whose set p - 1 has not left.
+    if (phase == SOLVE_PHASE && soft_next > 16 * (set - 2))
+      fail($sformatf("core reset meant for the %s came after the first soft output of set %0d", where, set - 2));
+    if (phase != SOLVE_PHASE && (soft_next > 16 * (set - 1) || track_next < 16 * (set + 3)))
+      fail($sformatf("core reset meant for the %s found %0d soft outputs and %0d tracking transfers taken",
+                     where, soft_next, track_next));
+  endtask
+
+  // Each reset restarts the case from set 0. The copy that every core reset asks for changes the
+  // handshake's parity, so the two runs meet each phase at both parities.
   task automatic run_core_reset(input int commits);
     int hold;
+    int set;
+    string where;
     load_case("workload");
     power_up();
     configure(0);
@@ -995,19 +1207,23 @@ module mud_top_tb;
     fork
       ring_poll();
     join_none
-    wait_samples(128 * 5 + $urandom_range(127, 0));
-    while (soft_next < 16)
-      @(negedge clk);
-    repeat ($urandom_range(sample_spacing - 1, 0)) @(posedge clk);
-    hold = $urandom_range(6, 2);
-    $display("core reset after %0d samples and %0d soft outputs, %0d cycles", sample_next, soft_next, hold + 1);
-    core_reset(hold);
+    for (int phase = SOLVE_PHASE; phase <= FACTOR_PHASE; phase++) begin
+      set = $urandom_range(5, 3);
+      place_core_reset(phase, set, where);
+      check_sample_holds();
+      hold = $urandom_range(6, 2);
+      $display("core reset in the %s, after %0d samples and %0d soft outputs, %0d cycles", where, sample_next,
+               soft_next, hold + 1);
+      core_reset(hold);
+    end
     wait_outputs();
     copy_watch = 1'b0;
     poll_on = 1'b0;
     ring_drain();
     check_lookahead();
     check_latency();
+    check_sample_holds();
+    report_holds();
     check_status(16'(case_info[3]), 16'(soft_total / 16));
   endtask
 
@@ -1075,15 +1291,21 @@ module mud_top_tb;
     wait_outputs();
     check_lookahead();
     check_latency();
+    check_sample_holds();
+    report_holds();
     check_status(16'(case_info[3]), 16'(soft_total / 16));
   endtask
 
+  // Any other hold of a set's first transfer is shorter than the tracking bound.
   task automatic run_lookahead();
-    run_case("workload", LINE_RATE, NEVER_IDLE, 100);
-    if (track_blocked == 0)
-      fail("trk_ready never fell while the tracking source ran ahead");
+    run_case("workload", LINE_RATE, lookahead_behind ? JUST_IN_TIME : NEVER_IDLE, 100);
+    report_holds();
+    if (lookahead_longest <= TRACK_HOLD_CYCLES)
+      fail($sformatf("the look-ahead bound held a set's first transfer for at most %0d cycles at once, not more than %0d",
+                     lookahead_longest, TRACK_HOLD_CYCLES));
     else
-      $display("trk_ready held back the tracking source for %0d cycles", track_blocked);
+      $display("the look-ahead bound held a set's first transfer for %0d cycles, at most %0d at once",
+               lookahead_blocked, lookahead_longest);
   endtask
 
   task automatic run_long_stall();
@@ -1287,28 +1509,39 @@ module mud_top_tb;
       test_name = "";
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
+    early_tracking = $test$plusargs("early_tracking");
+    late_tracking = $test$plusargs("late_tracking");
+    late_reset = $test$plusargs("late_reset");
+    lookahead_behind = $test$plusargs("lookahead_behind");
+    tracking_pause = $test$plusargs("tracking_pause");
+    void'($value$plusargs("decoder_drift=%d", decoder_drift));
 
     if (test_name == "workload") begin
       run_case("workload", LINE_RATE, JUST_IN_TIME, 100);
+      check_solve_gaps();
       report_latency();
+      report_holds();
     end else if (test_name == "solve_wait") begin
       if (!$value$plusargs("case=%s", case_name))
         case_name = "solve_wait";
-      run_case(case_name, LINE_RATE, $test$plusargs("early_tracking") ? JUST_IN_TIME : LATEST, 100);
+      run_case(case_name, LINE_RATE, early_tracking ? JUST_IN_TIME : LATEST, 100);
       check_timed_sets();
       check_tracking_phase();
       check_tracking_lead();
       report_latency();
+      report_holds();
       report_waits();
     end else if (test_name == "throughput") begin
       run_case("workload", NEVER_IDLE, NEVER_IDLE, 80);
       report_spacing();
     end else if (test_name == "slips") begin
       run_case("slips", LINE_RATE, JUST_IN_TIME, 100);
+      report_holds();
     end else if (test_name == "stress") begin
       run_case("stress", LINE_RATE, JUST_IN_TIME, 100);
       stop_traffic();
       run_case("saturation", LINE_RATE, JUST_IN_TIME, 100);
+      report_holds();
     end else if (test_name == "backpressure") begin
       sample_gap_max = 40;
       track_gap_max = 6;
