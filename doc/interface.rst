@@ -182,6 +182,22 @@ estimator has built the correlations of set t - 3 (which read set t - 4's
 delays). This gives a look-ahead of about three sets at line rate. Codes and
 delays of set s must be complete before sample 128s can be accepted.
 
+Once the look-ahead allows set t, the block takes its 16 transfers within 400
+``clk`` cycles of the first offer of user 0, provided each transfer is offered
+as soon as the one before it is taken. A source at line rate must therefore
+offer user 0 of set s at least 400 cycles before sample 128s is due, or that
+sample can be held back. Each transfer takes three cycles, because
+``trk_ready`` falls while its code word is written, and the write waits at the
+code memory's arbiter behind the despreader and the estimator. Every cycle
+that the write waits is a code read of one of them. An estimate reads 288 code
+words (two row codes and 16 column codes for each of 16 rows) and needs its own
+set's transfers first. The next estimate waits for the last correlation read of
+the next solve, more than 400 cycles later, so at most one estimate falls in a
+set's transfers. The despreader reads at most three codes a pass and a pass
+takes at least 64 cycles, so it reads at most 21 codes in 400 cycles. The
+transfers therefore take at most 48 + 288 + 21 = 357 cycles, which the bound
+rounds up to 400.
+
 A user is active in set s when the set's enable bit and the user's mask bit are
 both 1 and ``trk_slip`` is 0. An inactive user has no symbol in set s: its
 matched-filter output is zero, its rows and columns of R0[s], C[s] and C[s+1]
@@ -396,7 +412,9 @@ What a port can see changes as follows.
    * - tracking
      - The rule for set t is unchanged. The estimator of set t - 3 now starts when the solve of
        set t - 5 has made its last read of the correlation slot it overwrites, which is up to 256
-       cycles before that solve ends, so ``trk_ready`` can rise earlier.
+       cycles before that solve ends, so ``trk_ready`` can rise earlier. The bound of 400 cycles
+       for a set's transfers stands, since it already counts three code reads in every pass of
+       the despreader.
    * - error flags
      - ``SOLVE_SAT`` is set by exactly the values that set it in release 1.0.1. The forward
        solve's right-hand side is formed as sat16(z + t), which clips exactly when the release's
