@@ -83,3 +83,13 @@ check.
 The three solve rows of this table are grouped one step off: the probe counts by the engine's step
 index, which advances as a step is launched, and the grouping took the counts as program steps.
 Their sum, 1,587, is right. Run 026 gives the corrected rows (290, 636 and 661).
+
+Correction
+----------
+
+The late tracking of set 11 in the solve-wait run at 13.02 ns was not caused by ``smp_ready``.
+The samples were on time (sample 1,407 at cycle 28,314). The estimate of set 10 ran from cycle
+28,075 to 28,371 and took the code memory ahead of the code store, which comes last at that
+arbiter, so the 16 transfers of set 11 took 135 cycles (28,276 to 28,411, 88 of them waiting for
+a grant) against the 48 that the bench assumed. Run 029 gives the bound that the interface now
+states for a set's transfers and the bench's new latest phase.
