@@ -1165,18 +1165,20 @@ module mud_top_tb;
       wait_samples(last_sample + 1);
       anchor = sample_cycle[last_sample];
       offset = $urandom_range(SOLVE_RESET_LAST, SOLVE_RESET_FIRST);
-      where = $sformatf("solve of set %0d, %0d cycles after its last sample", set, offset);
     end else begin
       while (soft_next <= 16 * (set - 2))
         @(negedge clk);
       anchor = soft_cycle[16 * (set - 2)];
       offset = phase == ESTIMATE_PHASE ? $urandom_range(ESTIMATE_RESET_LAST, 0)
                                        : $urandom_range(FACTOR_RESET_LAST, FACTOR_RESET_FIRST);
-      where = $sformatf("%s of set %0d, %0d cycles after the first soft output of set %0d",
-                        phase_name(phase), set + 2, offset, set - 2);
     end
     if (late_reset)
       offset += 128 * sample_spacing;
+    if (phase == SOLVE_PHASE)
+      where = $sformatf("solve of set %0d, %0d cycles after its last sample", set, offset);
+    else
+      where = $sformatf("%s of set %0d, %0d cycles after the first soft output of set %0d",
+                        phase_name(phase), set + 2, offset, set - 2);
     while (cycle < anchor + offset)
       @(negedge clk);
 
