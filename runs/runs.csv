@@ -25,3 +25,4 @@ run,date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,uti
 026,2026-12-23,0f257c8 (with the schedule script change),"schedule probe grouped by program step: solve parts 290, 636, 661 (1,587)",,,,,,,,
 027,2026-12-23,930ae19,"bench: solve_wait checks its stimulus, waits as figures (5, 998 cycles at 8.68 ns); IHP bench 16 of 16, sky130 8 of 16 as pending",,,,,,,,
 028,2026-12-23,6e23ea4,"mutant survivors in kept units: equivalence check differs at a compare point for both; soft_output proof and arbiter read-return proof in SymbiYosys",,,,,,,,
+029,2026-12-23,3a59a8e,"bench for release 1.1: tracking bound of 400 cycles, sample holds, workload solve gaps, three core resets by phase, look-ahead count; IHP bench 16 of 16, coverage, mutants 26 of 30; sky130 8 of 16 as pending",,,,,,,,
