@@ -403,19 +403,24 @@ hold each fix, none of which has been run on it.
      - Found when release 1.0.1's testbench was read against these targets.
        The ``solve_wait`` run failed with "no solve waited for a
        factorization" when no timed set's gap exceeded the fastest by more
-       than 100 cycles. An engine that meets E2 never waits at line rate on
-       either build, so the run would fail a design that meets its targets,
-       and a testbench held fixed through the engine change could not be
-       corrected.
+       than 100 cycles. An engine that meets E2 need not wait at line rate
+       (the specification's engine counts no wait at either clock), so the
+       run would fail a design that meets its targets, and a testbench held
+       fixed through the engine change could not be corrected. Waits behind
+       a despreading queue remain possible on such an engine, so they cannot
+       be forbidden either.
      - serious
      - Before the testbench is held fixed, the run checks its own stimulus
        (every set's tracking at its latest phase, the timed sets present)
        instead of the engine's speed, and prints the wait count and the
        longest wait as figures. Latency, held in every run, stays the
        requirement.
-     - ``solve_wait`` passing on release 1.0.1's RTL with the new check and
-       failing on a stimulus that misses its phase. The specification gives
-       the wait figures expected of the new engine at both clocks.
+     - Run 027: ``solve_wait`` passes on release 1.0.1's RTL at 8.68 ns
+       (latency 14,246, ``solve_waits`` 5, ``solve_wait_cycles`` 998) and
+       fails with ``+early_tracking`` and with ``+case=workload``. At
+       13.02 ns it fails on latency only, as signoff/pending lists. The
+       specification gives the wait figures expected of the new engine at
+       both clocks.
 
 Specification of the release 1.1 engine
 ---------------------------------------

@@ -191,8 +191,8 @@ sample can be held back. Each transfer takes three cycles, because
 code memory's arbiter behind the despreader and the estimator. Every cycle
 that the write waits is a code read of one of them. An estimate reads 288 code
 words (two row codes and 16 column codes for each of 16 rows) and needs its own
-set's transfers first. The next estimate waits for the last correlation read of
-the next solve, more than 400 cycles later, so at most one estimate falls in a
+set's transfers first. The next estimate waits for the end of the next solve,
+more than 400 cycles later, so at most one estimate falls in a
 set's transfers. The despreader reads at most three codes a pass and a pass
 takes at least 64 cycles, so it reads at most 21 codes in 400 cycles. The
 transfers therefore take at most 48 + 288 + 21 = 357 cycles, which the bound
@@ -410,11 +410,11 @@ What a port can see changes as follows.
      - Values bit-exact to release 1.0's, 16 transfers a set in user order, as above. They leave
        earlier than in release 1.0.1.
    * - tracking
-     - The rule for set t is unchanged. The estimator of set t - 3 now starts when the solve of
-       set t - 5 has made its last read of the correlation slot it overwrites, which is up to 256
-       cycles before that solve ends, so ``trk_ready`` can rise earlier. The bound of 400 cycles
-       for a set's transfers stands, since it already counts three code reads in every pass of
-       the despreader.
+     - The rule for set t is unchanged. The estimator of set t - 3 starts when the solve of set
+       t - 5 has finished, as in release 1.0.1, and since the solve is shorter ``trk_ready`` can
+       rise earlier. The bound of 400 cycles for a set's transfers stands, because two estimates
+       are still at least a whole solve apart and a despreader pass still reads at most three
+       codes.
    * - error flags
      - ``SOLVE_SAT`` is set by exactly the values that set it in release 1.0.1. The forward
        solve's right-hand side is formed as sat16(z + t), which clips exactly when the release's

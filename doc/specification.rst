@@ -779,7 +779,8 @@ so that the second set is complete 127 samples early. No wait raises the worst l
 The model's timeline runs the testbench's cases from reset at the window rules, with the
 testbench's tracking phases (one set ahead in the workload, the latest phase in the solve-wait
 run) and its count of waits (a timed set whose time from its last sample to its soft outputs
-exceeds the shortest one by more than 100 cycles). A sample is accepted only after its set's
+exceeds the shortest one by more than one despreading time and one sample period, 102 cycles at
+115.2 MHz and 92 at 76.8 MHz). A sample is accepted only after its set's
 tracking, as the interface requires. The timeline reproduces release 1.0.1's runs at 30 cycles
 a sample exactly (workload 13,238, solve-wait 14,246 with 5 of 6 timed solves waiting by up to
 998 cycles, run 023).
@@ -825,12 +826,15 @@ real. After an odd set the queue of 15 users ends 380 cycles after its last samp
 even set that follows has users at delays 121, 124 and 127, which are despread one after
 another and end 96 cycles after its last sample. The chain then ends
 380 - 96 - (2,560 - 2,295) = 19 cycles after the even set has been despread. The testbench's
-margin of 100 cycles hides them, but an RTL whose chain comes out more than 81 cycles (3.5%)
-longer than the model would show 5 waits. With passes of two users the model gives 5 waits of
+margin of 92 cycles at 76.8 MHz hides them, but an RTL whose chain comes out more than 73 cycles
+(3.2%) longer than the model would show 5 waits. With passes of two users the model gives 5 waits of
 up to 229 cycles, with passes of four no wait.
 
-At the latest tracking phase, every set's tracking ends 12 cycles before its first sample is
-due, and the block never holds a tracking transfer in any of these runs. A tracking source that
+At the latest tracking phase the source offers user 0 of set s once sample 128s - k has been
+accepted, k being the first whole number of samples longer than the interface's bound of 400
+cycles for a set's transfers (14 at 115.2 MHz, 21 at 76.8 MHz). Every set's tracking then ends
+372 cycles before its first sample is due, and the block never holds a tracking transfer in any
+of these runs. A tracking source that
 is later than that stalls the samples of its set, by the interface's rule, whatever the engine
 does.
 
@@ -1141,7 +1145,7 @@ about 1,030 cells fewer elsewhere, most likely in the sequencer of streams, the 
 item. No means can be dropped instead, since every means in the table above is needed for the
 2,432-cycle target. Only the first synthesis of the new RTL can
 tell, and we decide on the despreader's pass size then. The ``solve_wait`` run should count no
-wait at either clock, and its longest wait at 76.8 MHz (19 cycles) is 81 cycles short of the
+wait at either clock, and its longest wait at 76.8 MHz (19 cycles) is 73 cycles short of the
 testbench's count.
 
 The new paths that IHP timing must show within 8.68 ns at the slow corner are the OR of the

@@ -2323,7 +2323,7 @@ def read_case(name):
     return [[(words[16 * s + k] >> 64) & 0x7F for k in range(16)] for s in range(sets)]
 
 
-def timeline(engine, delays, spacing, tracking, never_idle=False, tail=89, wait_margin=100):
+def timeline(engine, delays, spacing, tracking, never_idle=False, tail=89, wait_margin=None):
     """Set by set from reset, at the window sequencer's rules. The engine takes, at the earliest
     time any of them can start, a solve before a precompute before a factorization.
     engine['rule'] is 'release' (the estimator and the factorization of q after the solve of
@@ -2332,7 +2332,9 @@ def timeline(engine, delays, spacing, tracking, never_idle=False, tail=89, wait_
     rule = engine['rule']
     sets = len(delays)
     solved_sets = sets - 1
-    lead = TRACK_BURST // spacing + 1
+    lead = TRACK_BOUND // spacing + 1
+    if wait_margin is None:
+        wait_margin = 72 + spacing
     sample_time = {}
     track_start, track_end, estimate_end, despread_end = {}, {}, {}, {}
     factor_end, pre_end, solve_start, solve_end, released = {}, {}, {}, {}, {}
@@ -2471,7 +2473,11 @@ def timeline(engine, delays, spacing, tracking, never_idle=False, tail=89, wait_
                 estimate_end=estimate_end, pre_end=pre_end)
 
 
+# A set's 16 tracking transfers take 48 cycles, and the interface lets the block hold them for up to
+# 400, so the testbench's latest phase offers user 0 the first whole number of samples over 400
+# cycles ahead of the set's first sample.
 TRACK_BURST = 48
+TRACK_BOUND = 400
 
 
 def bias_split_check(trials=2000, ties=500):
