@@ -5,8 +5,8 @@ The plan was reviewed before any design work, against the requirements and
 the sign-off limits, by working concrete cases through it. A second review of
 the plan raised six more cases, a reading of the signed-off design at RTL
 freeze raised two more, a reading of release 1.0's hand-off raised nine, the
-review of release 1.1's plan four, a reading of the testbench against release
-1.1's targets one more, and the review of the release 1.1 engine's
+review of release 1.1's plan four, readings of the testbench against release
+1.1's targets eight (E5, and T1 to T7 before the testbench is held fixed), and the review of the release 1.1 engine's
 specification 29, which share 20 rows. Each row gives the failing case, its
 severity, what was done about it and the run or check that covers it. Run names are the
 testbench's (``+test=NAME``) unless stated otherwise.
@@ -421,6 +421,91 @@ hold each fix, none of which has been run on it.
        13.02 ns it fails on latency only, as signoff/pending lists. The
        specification gives the wait figures expected of the new engine at
        both clocks.
+
+Testbench before it is held fixed
+---------------------------------
+
+The testbench is held fixed through release 1.1's engine change, so it was read whole against
+release 1.1's targets by an engineer who had not written it, looking for checks that hold the
+engine's speed or an order that the specification leaves free, and for cases that a faster
+engine needs and no run drives. Each finding was worked through with release 1.0.1's runs at
+both clocks and a set-level count of the schedule. Run 029 gives the fixes' results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - The latest tracking phase assumed that the block takes a set's 16 transfers in 48 cycles.
+       The code store is last at the code memory's arbiter, behind the estimator's 288 code
+       reads of an estimate, so at 13.02 ns set 11's transfers took 135 cycles (88 without a
+       grant) and the set was reported 76 cycles late, which run 023 had blamed on
+       ``smp_ready``. A release 1.1 engine whose estimate overlaps a set's transfers would fail
+       the check although it meets every target.
+     - serious
+     - The interface bounds a set's transfers at 400 cycles (48 + 288 + 21 despreader reads,
+       rounded up), the testbench's latest phase leaves that bound (user 0 offered 14 samples
+       ahead at 8.68 ns, 21 at 13.02 ns), and its stimulus check tests its own offers. Run 023
+       has a correction note.
+     - ``solve_wait`` at both clocks; ``+late_tracking`` fails (run 029).
+   * - T2
+     - CI ran the testbench only on the IHP configuration, at 8.68 ns. An engine with a solve of
+       1,200 and a factorization of 1,232 cycles (review row E2) passes every run there and
+       misses only at 13.02 ns, which ran outside CI.
+     - serious
+     - CI also runs the testbench on the sky130 configuration. Its listed misses stay open, and
+       an unlisted failure fails CI (seen with one pending row removed).
+     - ``make ci``.
+   * - T3
+     - No run without a despreading queue held that no solve waits for a factorization at line
+       rate. An engine of 2,575 cycles a chain (never idle 2,432) falls 15 cycles a set behind
+       and passes every run, crossing the latency limit only after about 95 sets.
+     - serious
+     - The workload run fails when a solve from set 2 on starts more than one despreading time
+       and one sample period (102 cycles at 8.68 ns, 92 at 13.02 ns) later after its last sample
+       than the fastest. Over its 12 output sets that catches a drift of about 10 cycles a set.
+       The solve-wait run only prints its waits, because an engine within the period budget can
+       still wait there behind the despreading queue.
+     - ``workload``; ``+decoder_drift=10`` fails and ``=9`` passes (run 029). A slower drift
+       passes.
+   * - T4
+     - Both core-reset runs reset once at a fixed sample count, where an engine within the
+       period budget is idle at 8.68 ns and past its solve and estimate at 13.02 ns, so no run
+       reset the core in a solve, an estimate or a factorization.
+     - serious
+     - Each core-reset run resets three times, placed from port events: in the solve of a set,
+       in the next estimate and in the next factorization, at both copy parities, each with an
+       access in the first cycle after it and checked against the outputs that had left.
+     - ``core_reset_odd``, ``core_reset_even``; ``+late_reset`` fails (run 029). For the
+       estimate and the factorization the phases rest on the specification's figures until the
+       new engine is built.
+   * - T5
+     - The target of 2,432 engine cycles a set is held by no goal: an engine of 2,440 cycles
+       passes every run and both goals (3,840 and 2,560).
+     - minor
+     - The goal belongs to the sign-off configuration of release 1.1 and joins it with the new
+       RTL. The testbench already prints the figure (``cycles_per_set``), so it needs no change.
+     - ``throughput`` figure; the goal in the release 1.1 sign-off configuration.
+   * - T6
+     - The look-ahead run's check that ``trk_ready`` falls could not fail, because ``trk_ready``
+       falls after every transfer.
+     - minor
+     - The run counts only waits of a set's first transfer that the look-ahead bound explains,
+       and one of them must be longer than 400 cycles.
+     - ``lookahead``; ``+lookahead_behind`` fails (run 029).
+   * - T7
+     - Latency counts from a sample's acceptance, so a due sample that the block holds back
+       hides the time it was held (sample 1,408 was held 77 cycles at 13.02 ns).
+     - minor
+     - Every line-rate run prints the longest hold of a due sample (``sample_hold_cycles``) and
+       fails a hold longer than one sample period, except for the first sample after a reset,
+       which may wait for its set's tracking and the configuration copy.
+     - Every line-rate run; ``+tracking_pause`` fails (run 029).
 
 Specification of the release 1.1 engine
 ---------------------------------------
