@@ -165,6 +165,37 @@ def solve_wait_case():
                       delays, lambda s, k: model.SLIP_NONE, amplitude, 30.0)
 
 
+def queue_case():
+    # Sets 5 and 10 put all 16 users on sample 128s + 254, so the despreader queues all of them.
+    # The set after each starts one sample later with most users at delays 0 to 3, which a pass of
+    # the queued set must not take. User 9 falls to 0 with a skip, the others without a slip.
+    base = [random.Random(100 + k).randrange(2, 126) for k in range(USERS)]
+    base[0] = 127
+    base[15] = 0
+    full = (5, 10)
+    small = [0, 0, 1, 2, 3, 0, 1, 2, 0, 0, 1, 2, 0, 1, 2, base[15]]
+
+    def delays(s, k):
+        if s in full:
+            return 127
+        if s - 1 in full:
+            return small[k]
+        return base[k]
+
+    def slips(s, k):
+        if s - 1 in full and k == 9:
+            return model.SLIP_SKIP
+        return model.SLIP_NONE
+
+    def amplitude(s, k, generator):
+        level = 40 + 6 * k
+        return level * bits(generator), level * bits(generator)
+
+    return build_case("queue", 14, 19,
+                      lambda s: dict(enable=1, mask=0xFFFF, sigma2=1637),
+                      delays, slips, amplitude, 30.0)
+
+
 def decorrelator(codes, sigma2, user):
     """Per-sample weights of x[user] = ((R0 + sigma2 I)^-1 z)[user] for one set, in floating point."""
     waveforms = [[model.code_sign(code, sample >> 1) for sample in range(model.SYMBOL_SAMPLES)] for code in codes]
@@ -263,7 +294,8 @@ def write_case(case, folder):
 
 def main():
     folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(os.path.dirname(__file__), "..", "tests", "cases")
-    for case in (workload_case(), slips_case(), stress_case(), saturation_case(), solve_wait_case()):
+    for case in (workload_case(), slips_case(), stress_case(), saturation_case(), solve_wait_case(),
+                 queue_case()):
         outputs, flags = write_case(case, folder)
         print("%-10s sets %2d  samples %5d  outputs %3d  flags %02x" %
               (case["name"], case["sets"], len(case["samples"]), len(outputs), flags))
