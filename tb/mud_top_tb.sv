@@ -849,8 +849,8 @@ module mud_top_tb;
     return worst;
   endfunction
 
-  task automatic report_latency();
-    $display("FIGURE latency_cycles %0d", worst_latency());
+  task automatic report_latency(input string prefix = "");
+    $display("FIGURE %slatency_cycles %0d", prefix, worst_latency());
   endtask
 
   // Largest delay of a set and the number of users that have it
@@ -911,6 +911,41 @@ module mud_top_tb;
       $display("%0d timed sets, %0d of them after a set with 15 users ending on one sample", timed, queued);
   endtask
 
+  function automatic bit user_active(input int set, input int user);
+    return case_config[set][32] && case_config[set][16 + user] && case_track[16 * set + user][72:71] == 2'd0;
+  endfunction
+
+  // A set p whose 16 users are all active at delay 127 queues every user on one sample. The set
+  // after it must start one sample later with at least three active users at delays 0 to 3, one of
+  // them at 0, so that one pass of the wrong set could take them. Both solves must give outputs.
+  task automatic check_queue_sets();
+    int late_users;
+    int near_users;
+    int zero_users;
+    int pairs;
+    pairs = 0;
+    for (int set = 2; set < soft_total / 16 + 1; set++) begin
+      late_users = 0;
+      near_users = 0;
+      zero_users = 0;
+      for (int user = 0; user < 16; user++) begin
+        if (user_active(set, user) && case_track[16 * set + user][70:64] == 7'd127)
+          late_users++;
+        if (user_active(set + 1, user) && case_track[16 * (set + 1) + user][70:64] <= 7'd3)
+          near_users++;
+        if (user_active(set + 1, user) && case_track[16 * (set + 1) + user][70:64] == 7'd0)
+          zero_users++;
+      end
+      if (late_users == 16 && near_users >= 3 && zero_users >= 1) begin
+        $display("set %0d: 16 users at delay 127, then %0d users at delays 0 to 3 (%0d at 0) in set %0d",
+                 set, near_users, zero_users, set + 1);
+        pairs++;
+      end
+    end
+    if (pairs == 0)
+      fail("case has no set with 16 active users at delay 127 followed by three or more at delays 0 to 3; the run needs one");
+  endtask
+
   // Cycles from the sample that completes set s + 2 to the first soft output of set s, for the
   // timed sets only, because users that end on one sample are despread one after another and start
   // the solve later for that reason alone.
@@ -940,7 +975,7 @@ module mud_top_tb;
   // A wait is the excess over the fastest timed set. In the solve-wait run the waits are figures
   // only, since an engine that meets its period budget can still wait there behind the
   // despreading queue.
-  task automatic report_waits();
+  task automatic report_waits(input string prefix = "");
     int gaps [$];
     int sets [$];
     int reference;
@@ -958,8 +993,8 @@ module mud_top_tb;
     end
     $display("solve of set s + 2 waited in %0d of %0d sets, by up to %0d cycles; %0d cycles from its last sample to the first soft output of set s without a wait",
              waits, gaps.size(), longest, reference);
-    $display("FIGURE solve_waits %0d", waits);
-    $display("FIGURE solve_wait_cycles %0d", longest);
+    $display("FIGURE %ssolve_waits %0d", prefix, waits);
+    $display("FIGURE %ssolve_wait_cycles %0d", prefix, longest);
   endtask
 
   // The workload has no despreading queue, so at line rate every solve from set 2 on must start as
@@ -1095,8 +1130,8 @@ module mud_top_tb;
                      over, first_over, first_hold, first_allowed));
   endtask
 
-  task automatic report_holds();
-    $display("FIGURE sample_hold_cycles %0d", hold_longest);
+  task automatic report_holds(input string prefix = "");
+    $display("FIGURE %ssample_hold_cycles %0d", prefix, hold_longest);
   endtask
 
   // Only for runs at line rate with the decoder always ready
@@ -1144,6 +1179,22 @@ module mud_top_tb;
       check_sample_holds();
     end
     check_status(16'(case_info[3]), 16'(soft_total / 16));
+  endtask
+
+  // The bench of the sign-off takes twelve runs at most, so the solve-wait run carries this case as
+  // its second part, with figures of its own. +test=queue runs it alone.
+  task automatic run_queue();
+    string case_name;
+    if (!$value$plusargs("queue_case=%s", case_name))
+      case_name = "queue";
+    hold_longest = 0;
+    run_case(case_name, LINE_RATE, LATEST, 100);
+    check_queue_sets();
+    check_tracking_phase();
+    check_tracking_lead();
+    report_latency("queue_");
+    report_holds("queue_");
+    report_waits("queue_");
   endtask
 
   function automatic string phase_name(input int phase);
@@ -1533,6 +1584,10 @@ module mud_top_tb;
       report_latency();
       report_holds();
       report_waits();
+      stop_traffic();
+      run_queue();
+    end else if (test_name == "queue") begin
+      run_queue();
     end else if (test_name == "throughput") begin
       run_case("workload", NEVER_IDLE, NEVER_IDLE, 80);
       report_spacing();
