@@ -26,3 +26,4 @@ run,date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,uti
 027,2026-12-23,930ae19,"bench: solve_wait checks its stimulus, waits as figures (5, 998 cycles at 8.68 ns); IHP bench 16 of 16, sky130 8 of 16 as pending",,,,,,,,
 028,2026-12-23,6e23ea4,"mutant survivors in kept units: equivalence check differs at a compare point for both; soft_output proof and arbiter read-return proof in SymbiYosys",,,,,,,,
 029,2026-12-23,3a59a8e,"bench for release 1.1: tracking bound of 400 cycles, sample holds, workload solve gaps, three core resets by phase, look-ahead count; IHP bench 16 of 16, coverage, mutants 26 of 30; sky130 8 of 16 as pending",,,,,,,,
+030,2026-12-23,0dc67b0,"bench: queue case with 16 users at delay 127 and delays falling to 0 to 3, as the second part of solve_wait (twelve runs at most); IHP bench 16 of 16 (queue latency 14,331, 7 waits up to 2,548), coverage, mutants 26 of 30; sky130 8 of 16 as pending",,,,,,,,
