@@ -613,8 +613,10 @@ it does.
      - A pass serves one set. It takes the oldest ready user first, then in user order users
        with d_first <= d <= d_first + 3 on plain 7-bit delays. The queue is recounted (380 for
        15 users on one sample, 452 for 16).
-     - Bit-exact runs (``workload``, ``solve_wait``). No run yet has a delay that wraps from 127
-       to 0 between sets while other users are queued.
+     - Bit-exact runs (``workload``, ``solve_wait``). The queue part of ``solve_wait`` (run 030)
+       drops every user from 127 to delays 0 to 3, with and without a skip, after sets of 16
+       users at delay 127 while those sets are still queued, and checks every output bit for
+       bit. No built despreader that mixes sets has been seen to fail it yet.
    * - V9
      - The pivot-slot mask puts an OR of seven offer bits and an AND ahead of the result path's
        arbitration, which met IHP timing with +0.28 ns, about two levels (0.6 ns) at the slow
@@ -674,7 +676,9 @@ it does.
      - minor
      - The worst case now comes from a pattern search in the model, 16 users on one sample:
        9,255 (9.6%) and 13,085 (14.8%). No design change.
-     - ``make schedule-model``. No testbench run yet puts 16 users on one sample.
+     - ``make schedule-model``; the queue part of ``solve_wait`` puts all 16 users on one
+       sample at the latest tracking phase and holds the latency (14,331 against 15,360 on
+       release 1.0.1's RTL at 8.68 ns, run 030).
    * - V17
      - By the specification's figures the even solves of ``solve_wait`` wait 43 cycles, not 19.
        Also a chain of 2,295 cycles cannot avoid waits when queues range from 72 to 452 cycles:

@@ -445,7 +445,7 @@ measures the new RTL.
 
 What stays is everything that the soft outputs depend on. The reference model, its arithmetic,
 the order of its steps and every rounding point are unchanged, so every soft output is bit-exact
-to release 1.0's and tests/cases stays as it is. The eight SRAM macros keep their sizes and
+to release 1.0's, and no case in tests/cases changes. The eight SRAM macros keep their sizes and
 ports, the operand file keeps 32 words with one write port and one read port per lane, the
 lanes keep their multiplier, their two 40-bit accumulators and their one-cycle accumulate add,
 and ``LANES`` stays 8. The pivot loop keeps its 14-cycle limit.
