@@ -4,8 +4,9 @@ Run 027: the solve-wait run checks its stimulus
 The ``solve_wait`` run of release 1.0.1 failed with "no solve waited for a
 factorization" when no timed set's spacing came more than 100 cycles above the
 fastest one. Release 1.1's engine must fit a solve, an estimate and a
-factorization into one set period, and such an engine never waits at line rate
-on either build, so the run would have failed a design that meets its targets.
+factorization into one set period, and such an engine need not wait at line
+rate on either build (the specification's engine counts no wait), so the run
+would have failed a design that meets its targets.
 Because the testbench is held fixed through the engine change, the check had
 to go before that.
 
