@@ -24,7 +24,7 @@ Runs
 ----
 
 ``signoff run --only lock,design,bench`` with each configuration, on commit
-930ae19. The release RTL at 8.68 ns prints::
+ae4a473. The release RTL at 8.68 ns prints::
 
     6 timed sets, 5 of them after a set with 15 users ending on one sample
     tracking of each set started at least 1 cycles after sample 128s - 2 was accepted

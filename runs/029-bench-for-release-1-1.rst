@@ -75,7 +75,7 @@ Runs
 ----
 
 ``signoff run signoff/mud_top.toml -j 4 --only lock,design,bench,coverage,mutants`` on the
-release RTL, with the bench of commit 3a59a8e::
+release RTL, with the bench of commit e8e72a6::
 
     PASS  bench        16 of 16 items passed, 46 s
     PASS  coverage     3 of 3 items passed, 48 s

@@ -31,7 +31,7 @@ Runs
 ----
 
 ``signoff run signoff/mud_top.toml -j 4 --only lock,design,bench`` on the release RTL, with the
-bench of commit 0dc67b0::
+bench of commit 1135043::
 
     PASS  bench        16 of 16 items passed, 20 s
     figures: bench_latency_cycles=13238 bench_sample_hold_cycles=49 bench_cycles_per_set=3532

@@ -23,7 +23,7 @@ run,date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,uti
 024,2026-12-23,d168be0 (layout of run 025 rebuilt),"DRC with the kit's extra rules alone: SIGNOFF drc pass, 862 rules, 0 markers, 12,610 s",,,,,0,,,
 025,2026-12-23,4f94653,"release 1.0.1: clean build of 75bce4c, sign-off --release: SIGNOFF PASS",0.338,0.000,0.098,0,0,1439808,0.530,95574
 026,2026-12-23,0f257c8 (with the schedule script change),"schedule probe grouped by program step: solve parts 290, 636, 661 (1,587)",,,,,,,,
-027,2026-12-23,930ae19,"bench: solve_wait checks its stimulus, waits as figures (5, 998 cycles at 8.68 ns); IHP bench 16 of 16, sky130 8 of 16 as pending",,,,,,,,
-028,2026-12-23,6e23ea4,"mutant survivors in kept units: equivalence check differs at a compare point for both; soft_output proof and arbiter read-return proof in SymbiYosys",,,,,,,,
-029,2026-12-23,3a59a8e,"bench for release 1.1: tracking bound of 400 cycles, sample holds, workload solve gaps, three core resets by phase, look-ahead count; IHP bench 16 of 16, coverage, mutants 26 of 30; sky130 8 of 16 as pending",,,,,,,,
-030,2026-12-23,0dc67b0,"bench: queue case with 16 users at delay 127 and delays falling to 0 to 3, as the second part of solve_wait (twelve runs at most); IHP bench 16 of 16 (queue latency 14,331, 7 waits up to 2,548), coverage, mutants 26 of 30; sky130 8 of 16 as pending",,,,,,,,
+027,2026-12-23,ae4a473,"bench: solve_wait checks its stimulus, waits as figures (5, 998 cycles at 8.68 ns); IHP bench 16 of 16, sky130 8 of 16 as pending",,,,,,,,
+028,2026-12-23,9de6039,"mutant survivors in kept units: equivalence check differs at a compare point for both; soft_output proof and arbiter read-return proof in SymbiYosys",,,,,,,,
+029,2026-12-23,e8e72a6,"bench for release 1.1: tracking bound of 400 cycles, sample holds, workload solve gaps, three core resets by phase, look-ahead count; IHP bench 16 of 16, coverage, mutants 26 of 30; sky130 8 of 16 as pending",,,,,,,,
+030,2026-12-23,1135043,"bench: queue case with 16 users at delay 127 and delays falling to 0 to 3, as the second part of solve_wait (twelve runs at most); IHP bench 16 of 16 (queue latency 14,331, 7 waits up to 2,548), coverage, mutants 26 of 30; sky130 8 of 16 as pending",,,,,,,,
