@@ -267,13 +267,17 @@ netlist-spef-check:
 	python3 scripts/compare_netlist_spef.py $(NETLIST_SPEF_DIR)/mud_top.v $(wildcard $(NETLIST_SPEF_DIR)/mud_top*.spef)
 
 # Insertion delay and skew of clk at the slow corner, over every register and macro clock pin.
-# CLOCK_DB picks the database; the routed one is read with its extracted parasitics.
+# CLOCK_DB picks the database; a routed one is read with the flow's extraction beside it. The
+# ECO's database is read a second time with sign-off's slow and fast SPEFs, those of the hand-off
+# extraction, and each set of parasitics is held to the bounds. CLOCK_SIGNOFF_DIR names the
+# parasitics folder of another sign-off run, for another database.
 CLOCK_MAX_INSERTION ?= 2.7
 CLOCK_MAX_SKEW ?= 0.6
 CLOCK_DB ?= $(CTS_ODB)
 CLOCK_REPORT ?= $(FLOW_REPORTS)/clock_$(basename $(notdir $(CLOCK_DB))).rpt
-clock-report:
-	$(call clock_report,$(CLOCK_DB),$(CLOCK_REPORT),$(CLOCK_MAX_INSERTION),$(CLOCK_MAX_SKEW))
+CLOCK_SIGNOFF_DIR ?= $(if $(filter $(ECO_RESULTS)/%,$(abspath $(CLOCK_DB))),$(HANDOFF_EXTRACTION)/parasitics)
+clock-report: $(if $(filter $(HANDOFF_EXTRACTION)/%,$(CLOCK_SIGNOFF_DIR)),$(HANDOFF_EXTRACTION).log)
+	$(call clock_report,$(CLOCK_DB),$(CLOCK_REPORT),$(CLOCK_MAX_INSERTION),$(CLOCK_MAX_SKEW),$(CLOCK_SIGNOFF_DIR))
 
 # SRAM read paths (review row R13) on the ECO's layout, with the slow-corner extraction of a
 # sign-off run on it

@@ -4,6 +4,7 @@ set clock_name $::env(CLOCK_NAME)
 set max_insertion $::env(CLOCK_MAX_INSERTION)
 set max_skew $::env(CLOCK_MAX_SKEW)
 set report_file $::env(CLOCK_REPORT)
+set parasitics $::env(CLOCK_PARASITICS)
 
 # Design, views and parasitics
 define_corners slow fast
@@ -18,8 +19,10 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 source $::env(CLOCK_RC)
+set spef_files {}
 if {$::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
+  lappend spef_files [file tail $::env(CLOCK_SPEF)]
 } else {
   estimate_parasitics -placement
 }
@@ -27,6 +30,7 @@ if {$::env(CLOCK_SPEF) ne ""} {
 set fast_spef [expr {[info exists ::env(CLOCK_FAST_SPEF)] ? $::env(CLOCK_FAST_SPEF) : ""}]
 if {$fast_spef ne ""} {
   read_spef -corner fast $fast_spef
+  lappend spef_files [file tail $fast_spef]
 }
 
 # Sinks: register clock pins and macro clock pins on this clock. Clock gates pass the clock on
@@ -70,9 +74,7 @@ proc late_arrival {pin corner} {
 
 set out [open $report_file w]
 puts $out "clock $clock_name, [llength $registers] register and [llength $macros] macro clock pins, database [file tail $::env(CLOCK_DB)]"
-if {$fast_spef ne ""} {
-  puts $out "fast corner parasitics [file tail $fast_spef]"
-}
+puts $out "$parasitics extraction: [expr {[llength $spef_files] ? [join $spef_files {, }] : {placement estimate}}]"
 puts $out [format "%-6s %-10s %-10s %-10s %-10s %s" corner insertion earliest skew macros latest_pin]
 set failed 0
 if {[llength $registers] == 0 || [llength $macros] == 0} {
@@ -104,16 +106,16 @@ foreach corner {slow fast} {
 
 # Bounds hold at the slow corner
 if {$slow_insertion > $max_insertion} {
-  puts $out [format "FAIL insertion delay %.3f ns over %.3f ns" $slow_insertion $max_insertion]
+  puts $out [format "FAIL insertion delay %.3f ns over %.3f ns, slow corner, %s extraction" $slow_insertion $max_insertion $parasitics]
   set failed 1
 } else {
-  puts $out [format "PASS insertion delay %.3f ns within %.3f ns" $slow_insertion $max_insertion]
+  puts $out [format "PASS insertion delay %.3f ns within %.3f ns, slow corner, %s extraction" $slow_insertion $max_insertion $parasitics]
 }
 if {$slow_skew > $max_skew} {
-  puts $out [format "FAIL skew %.3f ns over %.3f ns" $slow_skew $max_skew]
+  puts $out [format "FAIL skew %.3f ns over %.3f ns, slow corner, %s extraction" $slow_skew $max_skew $parasitics]
   set failed 1
 } else {
-  puts $out [format "PASS skew %.3f ns within %.3f ns" $slow_skew $max_skew]
+  puts $out [format "PASS skew %.3f ns within %.3f ns, slow corner, %s extraction" $slow_skew $max_skew $parasitics]
 }
 close $out
 exit $failed
