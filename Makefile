@@ -230,10 +230,11 @@ handoff-check:
 	done; \
 	if [ $$failed -eq 0 ]; then echo "HANDOFF CHECK PASS"; else echo "HANDOFF CHECK FAIL"; exit 1; fi
 
-# Timing models against the netlist they stand for: a few paths per interface timed on each corner's
-# model and on the hand-off netlist with that corner's SPEF, under the same constraints. The slacks
-# must agree within MODEL_TOLERANCE. MODEL_DIR picks other models, MODEL_NETLIST_DIR another
-# netlist and SPEF.
+# Timing models against the netlist they stand for: the worst setup and hold path of every port
+# against each clock, timed on each corner's model and on the hand-off netlist with that corner's
+# SPEF under the same constraints. The slacks must agree within MODEL_TOLERANCE, and every port
+# but the clocks and scan_mode must be timed. MODEL_DIR picks other models, MODEL_NETLIST_DIR
+# another netlist and SPEF.
 MODEL_CHECK_DIR = $(CHECKS)/model
 MODEL_DIR ?= $(HANDOFF)
 MODEL_NETLIST_DIR ?= $(HANDOFF)

@@ -1,5 +1,6 @@
-# Slack of a few paths per interface, on the block's timing model or on its netlist with a SPEF.
-# Both sides get the same clocks, port delays, slews and loads, so the slacks must agree.
+# Worst setup and hold slack of every port against each clock, on the block's timing model or on
+# its netlist with a SPEF. Both sides get the same clocks, port delays, slews and loads, so the
+# slacks must agree.
 
 foreach name {ARCS_SIDE ARCS_LIBERTY ARCS_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "model_arcs: $name is not set" }
@@ -39,36 +40,39 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Sampled ports: clock, direction, name
-set arcs {
-  clk in smp_valid      clk in {smp_i[0]}       clk out smp_ready
-  clk in trk_valid      clk in {trk_code[63]}   clk out trk_ready
-  clk in soft_ready     clk out soft_valid      clk out {soft_i[15]}
-  ring_clk in ring_in_valid  ring_clk in {ring_in_data[31]}  ring_clk out ring_in_ready  ring_clk out {ring_out_data[0]}
-  clk in scan_en        clk in {scan_in[0]}     clk out {scan_out[0]}
-  ring_clk in {scan_in[8]}  ring_clk out {scan_out[8]}
+# Every port but the clocks and scan_mode, with a delay of 0 on each clock. The clocks are
+# asynchronous, so a port's paths to the other clock's registers stay untimed.
+set clocks {clk ring_clk}
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ne "scan_mode"} { lappend inputs $port }
 }
-foreach {clock direction port} $arcs {
-  if {$direction eq "in"} {
-    set_input_delay 0.0 -clock $clock [get_ports $port]
-  } else {
-    set_output_delay 0.0 -clock $clock [get_ports $port]
-  }
+set outputs [all_outputs]
+foreach clock $clocks {
+  set_input_delay 0.0 -clock $clock -add_delay $inputs
+  set_output_delay 0.0 -clock $clock -add_delay $outputs
 }
 
+# The SDC gives the asynchronous inputs no hold (removal) check, so the model has no such arc
+set_false_path -hold -from [get_ports {rst_n ring_rst_n ring_in_node[*]}]
+
 set out [open $::env(ARCS_OUT) w]
-foreach {clock direction port} $arcs {
-  foreach {check delay} {setup max hold min} {
-    if {$direction eq "in"} {
-      set ends [find_timing_paths -from [get_ports $port] -path_delay $delay -group_path_count 1]
-    } else {
-      set ends [find_timing_paths -to [get_ports $port] -path_delay $delay -group_path_count 1]
+foreach port [concat $inputs $outputs] {
+  set name [get_full_name $port]
+  set direction [get_property $port direction]
+  foreach clock $clocks {
+    foreach {check delay} {setup max hold min} {
+      if {$direction eq "input"} {
+        set ends [find_timing_paths -from $port -to [get_clocks $clock] -path_delay $delay -group_path_count 1]
+      } else {
+        set ends [find_timing_paths -from [get_clocks $clock] -to $port -path_delay $delay -group_path_count 1]
+      }
+      if {[llength $ends] == 0} {
+        puts $out "$name $clock $check none"
+      } else {
+        puts $out "$name $clock $check [sta::format_time [[lindex $ends 0] slack] 4]"
+      }
     }
-    if {[llength $ends] == 0} {
-      puts $out "$port $check none"
-      continue
-    }
-    puts $out "$port $check [sta::format_time [[lindex $ends 0] slack] 4]"
   }
 }
 close $out
