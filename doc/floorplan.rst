@@ -32,6 +32,19 @@ mm², so its height is √(4.306 mm² / 1.5) = 1,694 um, which rounds to 448 row
 row and five sites all round (2,544.96 x 1,701.00 um), which keeps the rails and Metal5 stripes
 off the edge.
 
+Placement comes before the tree, the repair behind it and the ECO, so the placed utilization
+lies below 53%. On release 1.0.1 those steps grew the cell area from 1,357,980 um² at placement
+to 1,439,808 um² on the routed block, by a factor of 1.060. The outline's own figures therefore
+give a placed utilization of (0.838 + 1.444 / 1.060) / 4.306 = 51.1%, and the placement measured
+51.05%. An outline drawn 2% too large in area lowers the placed utilization by 2% of itself, to
+about 50.0%, and one drawn 2% too small raises it to about 52.1%. The band for placement is the
+expected figure within 1% of itself, 50.6% to 51.6%, which leaves half of the 2% for the spread of
+a placement and the rounding to rows and sites (0.1%), and half as a margin before a wrong outline.
+``make check-floorplan`` works the band out from ``MACRO_AREA``, ``CELL_AREA``, ``UTILIZATION``,
+``PLACED_CELL_GROWTH`` (1.060) and ``PLACED_UTILIZATION_TOLERANCE`` (0.01) in ``flow/config.mk``,
+so the band follows the outline when it is set again. The growth factor must be measured again
+at that point, from the placed and routed cell areas of the new RTL (run 042).
+
 The cell area is ``CELL_AREA`` in ``flow/config.mk``, and ``make core-size`` gives the figure for
 the current netlist. When the RTL is frozen, that figure is written into ``CELL_AREA`` for the last
 time and the outline no longer moves. The rows are placed from the core's edges, so they keep their
@@ -204,8 +217,8 @@ Checks
 ------
 
 ``make check-floorplan`` reads the placed DEF and the settings in ``flow/config.mk`` and fails
-unless the utilization is within the band for placement (43% to 56%, since the tree and repair
-add 7 to 10 points before the final 53%), the outline is 3:2, each macro is in its row at its
+unless the utilization is within the band for placement (within 1% of the figure that the
+outline gives, see Outline), the outline is 3:2, each macro is in its row at its
 place and orientation, the halos and channels hold, each port is on its edge, signals route on
 Metal1 to Metal5, the supply pins are on TopMetal1 alone, and the scan chains are complete,
 balanced within 10% and on one clock each. The chain check follows buffers and pairs of

@@ -36,8 +36,11 @@ MARGIN_X = 2.40
 MARGIN_Y = 3.78
 export CORE_AREA = $(MARGIN_X) $(MARGIN_Y) $(shell awk 'BEGIN { print $(CORE_WIDTH) + $(MARGIN_X), $(CORE_HEIGHT) + $(MARGIN_Y) }')
 export DIE_AREA = 0 0 $(shell awk 'BEGIN { print $(CORE_WIDTH) + 2 * $(MARGIN_X), $(CORE_HEIGHT) + 2 * $(MARGIN_Y) }')
-# At placement the tree and repair are still to come: 7 to 10 points below the final 53%.
-export PLACED_UTILIZATION_BAND = 0.43 0.56
+# Placed utilization, for check-floorplan: the tree, repair and ECO are still to come and add
+# PLACED_CELL_GROWTH to the cell area. The band lies within PLACED_UTILIZATION_TOLERANCE of what
+# these figures give, so that an outline drawn 2% too large or too small fails (doc/floorplan.rst).
+export PLACED_CELL_GROWTH = 1.060
+export PLACED_UTILIZATION_TOLERANCE = 0.01
 
 # Floorplan
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/tracks.tcl

@@ -281,15 +281,31 @@ def check_settings_and_supply(layout, settings, checker):
     checker.check("nothing of the grid on TopMetal2", "TopMetal2" not in layout.special_layers)
 
 
+def placed_band(settings):
+    """Placed utilization that the outline's own figures give, and the band around it.
+
+    The outline is drawn for the cell area after the tree, repair and ECO. Placement has that
+    area less their growth, over the core that the outline's figures give before rounding to
+    rows and sites, which moves it by 0.1% at most.
+    """
+    macros = float(settings["MACRO_AREA"])
+    cells = float(settings["CELL_AREA"])
+    core = (macros + cells) / float(settings["UTILIZATION"])
+    expected = (macros + cells / float(settings["PLACED_CELL_GROWTH"])) / core
+    tolerance = float(settings["PLACED_UTILIZATION_TOLERANCE"])
+    return expected, expected * (1 - tolerance), expected * (1 + tolerance)
+
+
 def check_utilization(layout, sizes, settings, checker):
     core = layout.core
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     missing = {master for master, *_ in layout.components.values() if master not in sizes}
     area = sum(sizes[master][0] * sizes[master][1] for master, *_ in layout.components.values() if master in sizes)
-    low, high = (float(v) for v in settings["PLACED_UTILIZATION_BAND"].split())
+    expected, low, high = placed_band(settings)
     checker.check("LEF sizes for every cell", not missing, ", ".join(sorted(missing)[:5]))
-    checker.check("utilization within %.0f%% to %.0f%%" % (100 * low, 100 * high), low <= area / core_area <= high,
-                  "%.1f%% (%.0f um2 of cells and macros over %.0f um2)" % (100 * area / core_area, area, core_area))
+    checker.check("utilization within %.2f%% to %.2f%%" % (100 * low, 100 * high), low <= area / core_area <= high,
+                  "%.2f%% against %.2f%% expected (%.0f um2 of cells and macros over %.0f um2)"
+                  % (100 * area / core_area, 100 * expected, area, core_area))
     width, height = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
     checker.check("outline 3:2", abs(width / height - 1.5) <= 0.015, "%.2f x %.2f um" % (width, height))
 
