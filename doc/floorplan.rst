@@ -123,13 +123,13 @@ on the nearest cluster. Only the kit's buffers, inverters and clock gates are us
 The builder measures the way between two tree cells in a straight line, so it can hang cells on both
 sides of a macro row on one net, which the router then takes round the row. In release 1.0.1 one
 such net (``clknet_13_5__f_clk``) fed three leaf buffers of the code store below the west pair from
-above it, through about 1.3 mm of trunk and 0.3 pF. Sign-off's extraction gives the vias more
+above it, through 2.3 mm of trunk and 0.3 pF. Sign-off's extraction gives the vias more
 resistance than the flow's, and under it those registers came 0.48 ns after the earliest. Once the
 tree is built, every tree cell that a macro row (halo included) separates from its driver moves to
 the nearest tree net on its own side that is nearer than its driver, with the same source, the same
 polarity and an arrival within 40 ps. A cell without such a net stays where it is and is listed in
-the log (``FLW-0932``). On release 1.0.1 three leaf buffers moved, and four cells on three nets
-stayed, and the registers below them come at most 13 ps before the latest (run 040).
+the log (``FLW-0932``). On release 1.0.1 three leaf buffers moved. Four cells on three nets
+stayed, and the registers below them are clocked at least 13 ps before the latest (run 040).
 
 ``make clock-report`` measures the insertion delay and skew of ``clk`` at both corners over
 every register and macro clock pin, on the database that ``CLOCK_DB`` names, with the
