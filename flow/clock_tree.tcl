@@ -91,8 +91,9 @@ foreach net $tree_nets {
     }
   }
   if {![llength $far]} continue
-  set source [tree_source $net]
   set arrival [late_arrival [driver_of $net]]
+  if {$arrival eq ""} continue
+  set source [tree_source $net]
   foreach iterm $far {
     set at [[$iterm getInst] getLocation]
     set best ""
