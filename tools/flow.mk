@@ -20,6 +20,15 @@ IHP_SYNTH_LIBERTY := $(IHP_CELL_LIBERTY)/sg13g2_stdcell_slow_1p08V_125C.lib \
 # Scan flops come in at the floorplan. The RTL's clock gates are instantiated, so gatesyn keeps them.
 IHP_SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
+# Options of the layout tool's own, which the flow's scripts take through these variables.
+# Its tree builder trades skew for slack unless -max_skew bounds it. At 0.35 ns the registers
+# behind the lanes' clock gates were clocked up to 0.38 ns after the engine's, which their result
+# paths into the engine could not spare; 0.12 ns keeps the gated branches level with the rest.
+export CTS_TOOL_ARGS := -max_skew 0.12
+# The clock trunk's nets are kept to Metal4 and Metal5 by its per-net layer command, sourced by
+# flow/clock_tree.tcl with the trunk's nets in ::trunk_net_names.
+export CLOCK_TRUNK_LAYERS_TCL := $(PROJECT_ROOT)/tools/clock_trunk_layers.tcl
+
 # sky130 reference views
 SKY130_REF := $(PDK_ROOT)/sky130A/libs.ref
 SKY130_TECH_LEF := $(SKY130_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
