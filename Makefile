@@ -89,7 +89,7 @@ route: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
 $(FLOW_DIR)/cts.sha: FORCE
-	$(call update_stamp,flow/cts.mk flow/clock_tree.tcl flow/rc_corners.tcl,)
+	$(call update_stamp,flow/cts.mk flow/clock_tree.tcl flow/rc_corners.tcl tools/clock_trunk_layers.tcl,)
 
 $(CTS_ODB): $(FLOW_DIR)/cts.sha $(PLACED_DEF)
 	$(call layout_flow,$(FLOW_DIR),$(FLOW_RESULTS),$(LAYOUT_VARIABLES) do-cts)

@@ -130,7 +130,7 @@ estimate_parasitics -placement
 
 # Trunk: every clock net that drives only tree cells gets double width and spacing on Metal4 and Metal5
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
-set trunk_nets 0
+set ::trunk_net_names {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set loads 0
@@ -142,10 +142,10 @@ foreach net [$block getNets] {
   }
   if {!$trunk || $loads == 0} continue
   assign_ndr -ndr clock_trunk -net [$net getName]
-  set_net_routing -layers Metal4-Metal5 [get_nets [$net getName]]
-  incr trunk_nets
+  lappend ::trunk_net_names [$net getName]
 }
-utl::info FLW 931 "clock trunk: $trunk_nets nets on Metal4 and Metal5 at double width and spacing"
+source $::env(CLOCK_TRUNK_LAYERS_TCL)
+utl::info FLW 931 "clock trunk: [llength $::trunk_net_names] nets on Metal4 and Metal5 at double width and spacing"
 
 # Slack and clock reports behind the tree
 set reports $::env(REPORTS_DIR)

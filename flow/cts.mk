@@ -1,9 +1,7 @@
 # Clock tree and the repair behind it
 
-# Liberty's fanout limit of 8 binds the tree too. The tree builder trades skew for slack
-# unless -max_skew bounds it. At 0.35 ns the registers behind the lanes' clock gates were
-# clocked up to 0.38 ns after the engine's, which their result paths into the engine could not
-# spare; 0.12 ns keeps the gated branches level with the rest.
+# Liberty's fanout limit of 8 binds the tree too. The skew bound of 0.12 ns keeps the branches
+# behind the lanes' clock gates level with the rest (tools/flow.mk).
 # Inverters above the leaves switch in about half the time of a buffer pair, and repeaters
 # 500 um apart keep the way from the southwest corner short: on the placed block the tree came
 # to 1.78 ns at the slow corner against 2.71 ns with the builder's own picks and 200 um.
@@ -11,7 +9,7 @@
 # flow/clock_tree.tcl rules the trunk once repair is done.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -distance_between_buffers 500 -root_buf sg13g2_buf_16 -tree_buf sg13g2_inv_16 \
-  -max_skew 0.12 -apply_ndr none
+  -apply_ndr none $(CTS_TOOL_ARGS)
 
 # Port budgets follow the tree, so the SDC is read again behind it before setup and hold repair.
 export SKIP_CTS_REPAIR_TIMING = 1
