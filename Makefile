@@ -360,7 +360,7 @@ UNITS = solve_engine:solve_engine:LANES=8 \
   solve_engine_lanes4:solve_engine:LANES=4 solve_engine_lanes5:solve_engine:LANES=5 \
   solve_engine_lanes6:solve_engine:LANES=6 solve_engine_lanes7:solve_engine:LANES=7 \
   mac_lane:mac_lane: operand_file:operand_file:LANES=8 pivot_unit:pivot_unit: \
-  corr_estimator:corr_estimator: despreader:despreader: code_store:code_store: sample_store:sample_store: \
+  corr_estimator:corr_estimator: despreader:despreader: despreader_pass2:despreader:PASS_USERS=2 code_store:code_store: sample_store:sample_store: \
   soft_output:soft_output: ring_slave:ring_slave: config_crossing:config_crossing: \
   window_sequencer:window_sequencer: \
   code_arbiter:memory_arbiter:REQUESTERS=3,ADDRESS_BITS=8,DATA_BITS=64 \
@@ -478,6 +478,24 @@ schedule:
 	  grep -q "^BENCH PASS" $(SCHEDULE_DIR)/$$run.log || { echo "$$run: no BENCH PASS"; exit 1; }; \
 	done
 	python3 scripts/schedule_figures.py $(foreach run,$(SCHEDULE_RUNS),$(SCHEDULE_DIR)/$(run).log) | tee $(SCHEDULE_DIR)/figures.txt
+
+# Despreader passes of the RTL: the top-level bench's runs with a probe that times each pass, less
+# the cycles its requests wait at the arbiters, against 70 + 2n + ceil((d_max - d_min) / 2).
+# It fails when a pass differs from that count.
+DESPREAD_DIR = $(CHECKS)/despread
+DESPREAD_RUNS = throughput stress backpressure long_stall solve_wait
+.PHONY: despread-passes
+despread-passes:
+	mkdir -p $(DESPREAD_DIR)
+	$(call netlist_build,$(DESPREAD_DIR)/sim,mud_top_tb,$(IHP_SRAM_VERILOG) tests/models/sg13g2_slgcp_1.v $(IHP_RTL) tb/mud_ring_node.sv tb/mud_top_tb.sv tests/despread_probe.sv)
+	for run in $(DESPREAD_RUNS); do \
+	  $(call netlist_run,$(DESPREAD_DIR)/sim,+test=$$run +period_ns=$(call design_period,$(DESIGN_JSON))) > $(DESPREAD_DIR)/$$run.log; \
+	  grep -q "^BENCH PASS" $(DESPREAD_DIR)/$$run.log || { echo "$$run: no BENCH PASS"; exit 1; }; \
+	  grep -q "^DESPREAD passes .* 0 whose own cycles differ" $(DESPREAD_DIR)/$$run.log || { echo "$$run: a pass differs from the count"; exit 1; }; \
+	done
+	cat $(foreach run,$(DESPREAD_RUNS),$(DESPREAD_DIR)/$(run).log) | \
+	  awk '/^DESPREAD set/ { key = sprintf("%s users, spread %s: %s cycles", $$5, $$7, $$9); count[key]++ } \
+	       END { for (key in count) print key ",", count[key], "passes" }' | sort -n | tee $(DESPREAD_DIR)/passes.txt
 
 # Cycle counts of the engine's schedule from its model: the release engine against its
 # measured steps, then the engine of release 1.1, its budgets and the line-rate timeline.
