@@ -85,7 +85,9 @@ solve-wait latency of 13,756 and a queue latency of 13,771.
 Coverage and mutants on IHP pass (``-j 3 --only coverage`` and ``--only mutants``). The four
 mutants drawn in the despreader are caught, and the six survivors lie in other units. The
 uncovered lines of the despreader are the waits for a grant in the status write and the code
-reads.
+reads. On the synthesized netlist of the block, ``--only size,gatesim`` passes size and all
+twelve runs from three random starts and from all ones. Its item for the final netlist fails,
+since no layout was routed.
 
 Cells and timing
 ----------------
@@ -111,6 +113,12 @@ choice. The second user adds 1,039 cells with the window and the partner logic, 
 mostly its code register with load and shift and its two adders with enable. With the other items
 of the estimate (5,117 cells) the block would reach about 82,270 logic cells with three users and
 81,710 with two, both over the limit of 81,656.
+
+We also tried a choice by scan, which finds the smallest delay and then the window in 32 cycles
+over one multiplexed delay, during the pass before. It passes the twelve IHP runs with the same
+latencies and takes 332 cells less in the unit at three users and 376 at two, but only 10 less in
+the block (77,145), and it starts the first pass of a set up to 28 cycles late when its users are
+already ready. It was not kept.
 
 Synthesis of the block meets 8.68 ns by its estimate of the layout with 0.17 ns to spare, and
 its latest path lies in the engine. Alone, the despreader meets it with 0.02 ns at three users and
@@ -149,6 +157,8 @@ first set starts, and the wait is what keeps such a pass from starting.
 Not checked
 -----------
 
-No clock tree, routing or sign-off timing was run, and neither gatesim, equivalence nor the size
-check. The placement is not committed. The sky130 bench was not run with two users, and no
-sky130 coverage or mutants were run. The pass size stays at three until the count is decided.
+No clock tree, routing or sign-off timing was run, nor any equivalence check, so the final
+netlist, hold and the despreader's paths after the clock tree are open. The placement is not
+committed. Two users a pass were run on the IHP bench and synthesized, but not placed, not run
+on the sky130 bench and not put through coverage or mutants. No sky130 coverage, mutants or
+gatesim were run. The pass size stays at three until the count is decided.
