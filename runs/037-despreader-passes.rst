@@ -9,11 +9,11 @@ the unit entry commit d698f98.
 Design
 ------
 
-A set starts as before with its status word. The zero outputs of the inactive users follow at
-once, one write each, since no user is ready that early in a normal set. A pass then takes the
-pending user with the smallest delay and, in user order, up to two more ready users whose delay
-is at most three above it. Each user of the pass has its own code register and pair of sums, and
-each sum is written to ``u_vector`` on its own.
+A set starts as before with its status word. The zero outputs of the inactive users follow at once,
+one write each, since no user is ready that early in a normal set. A pass then takes the pending
+user with the smallest delay once it is ready and, in user order, up to two more ready users whose
+delay is at most three above it. Each user of the pass has its own code register and pair of sums,
+and each sum is written to ``u_vector`` on its own.
 
 The choice of the pass is registered in five steps (the smallest delay by elimination over bits
 6 to 3 and then 2 to 0, the first user, the window of delays, the partners). Readiness enters
@@ -131,10 +131,10 @@ before any hold repair (run 005, 0.623 and -0.664 ns)::
     worst slack max 0.562
     worst slack min -0.673
 
-The despreader's worst setup endpoint after the repair is the first elimination step, at +0.871
-ns (from ``u_window_sequencer.despread_sets`` through the delay table). The sky130 synthesis
-misses 13.02 ns by 0.10 ns on an engine path (lane to ``stage_one_value``), where release 1.0.1's
-netlist met it with 0.14 ns. The despreader is not on that path.
+The despreader's worst setup endpoint after the repair is the first elimination step, at +0.871 ns
+(from ``u_window_sequencer.despread_sets`` through the delay table). By its estimate of the layout,
+the sky130 synthesis misses 13.02 ns by 0.10 ns on an engine path (lane to ``stage_one_value``),
+where release 1.0.1's netlist met it with 0.14 ns. The despreader is not on that path.
 
 Bad inputs
 ----------
