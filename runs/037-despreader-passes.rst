@@ -47,7 +47,8 @@ Five bench runs at 8.68 ns give::
     3 users, spread 2: 77 cycles, 7 passes
     3 users, spread 3: 78 cycles, 6 passes
 
-Every pass agrees with the formula. The queue part of ``solve_wait`` takes its 16 users at delay
+Every pass agrees with the formula, and so do the 991 passes of the same runs at 13.02 ns, where
+the bench fails on latency as listed. The queue part of ``solve_wait`` takes its 16 users at delay
 127 as five passes of 76 cycles and one of 72. A copy that reads one pair more than needed fails
 the target on every pass of the throughput run.
 
