@@ -3,8 +3,8 @@ Run 037: despreader passes of up to three users
 
 The despreader of release 1.1 serves up to three ready users of one set in one pass, as the
 specification gives it (section Engine of release 1.1, Means). The release engine is unchanged
-in this run, so the figures show the despreader alone. The RTL is commit b894494, the probe and
-the unit entry commit d698f98.
+in this run, so the figures show the despreader alone. The RTL is commit 3d889ad, the probe and
+the unit entry commit dcc93a2.
 
 Design
 ------
@@ -61,7 +61,7 @@ Bench
 =========================================  ======================  ======================
 figure                                     before                  after
 =========================================  ======================  ======================
-IHP bench                                  16 of 16                16 of 16
+IHP bench, sign-off items passed          16 of 16                16 of 16
 IHP workload latency                       13,238                  13,238
 IHP solve-wait latency, waits              14,246, 5 of 6 (998)    13,546, 5 of 6 (296)
 IHP queue latency, waits                   14,331, 7 of 10         13,631, 2 of 10
