@@ -27,3 +27,8 @@ run,date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,uti
 028,2026-12-23,9de6039,"mutant survivors in kept units: equivalence check differs at a compare point for both; soft_output proof and arbiter read-return proof in SymbiYosys",,,,,,,,
 029,2026-12-23,e8e72a6,"bench for release 1.1: tracking bound of 400 cycles, sample holds, workload solve gaps, three core resets by phase, look-ahead count; IHP bench 16 of 16, coverage, mutants 26 of 30; sky130 8 of 16 as pending",,,,,,,,
 030,2026-12-23,1135043,"bench: queue case with 16 users at delay 127 and delays falling to 0 to 3, as the second part of solve_wait (twelve runs at most); IHP bench 16 of 16 (queue latency 14,331, 7 waits up to 2,548), coverage, mutants 26 of 30; sky130 8 of 16 as pending",,,,,,,,
+037,2026-12-24,3d889ad,"despreader passes of up to three users: IHP bench 16 of 16 (solve-wait 13,546, queue 13,631), coverage, mutants, gatesim on the synthesized netlist; despreader 4,646 logic cells (two users 3,846), block 77,155; placement with setup repair",0.562,0.000,-0.673,0.0984,,1433291,0.530,94949
+040,2026-12-24,96eed3f,"timing ECO, sign-off slack and electrical: tree cells moved off nets across macro rows; clk slow skew 0.255 ns and insertion 2.031 ns on sign-off's extraction (0.477, 2.258 before)",0.402,0.000,0.096,0,0,1440973,0.530,95284
+041,2026-12-24,ce0f0b5,"model check on every port: 242 ports, 478 slacks a corner, 6, 5 and 5 ps at most (slow, fast, typical); release 1.0.1's views pass (5, 4, 5 ps); release 1.0.1's models on this layout fail (255, 146, 185 beyond 20 ps)",,,,,,,,
+042,2026-12-24,c69600f,"placement with the outline 1.8% larger and smaller: check-floorplan fails on utilization alone (50.15%, 52.04% against 50.59% to 51.61%)",,,,,,,,
+043,2026-12-24,ce0f0b5,"sign-off crossings on the layout of run 040: 430 crossings, all mode func, shift not searched; crossing-check in mode func, 835 phases",,,,,,,,
