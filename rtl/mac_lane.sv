@@ -56,11 +56,14 @@ module mac_lane (
     input  logic [1:0]        copy_word_index,
     output logic [63:0]       copy_word_data,
     output logic [3:0]        copy_word_valid,
+    output logic              bias_pending,
+    output logic [3:0]        bias_pending_index,
 
     // Operand file port
     output logic [4:0]        operand_index,
     input  logic [15:0]       operand_data,
     input  logic              operand_valid,
+    output logic              operand_scale_read,
 
     // Results
     output logic              result_valid,
@@ -402,6 +405,13 @@ module mac_lane (
             end
         end
     end
+
+    assign operand_scale_read = (state == CAPTURE) && capture_step;
+
+    // Bias still in the vector: a copy of that entry would take the old value
+    assign bias_pending = consume_bias && (bias_source[0] == SOURCE_VECTOR)
+                          && ((state == PRODUCTS) || (state == CAPTURE && !capture_step && !part));
+    assign bias_pending_index = bias_index[0][3:0];
 
     // Copy port
     for (genvar entry = 0; entry < 4; entry++) begin : g_copy

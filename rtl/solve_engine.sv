@@ -117,6 +117,8 @@ module solve_engine #(
     logic [LANES-1:0][1:0]   lane_copy_index;
     logic [LANES-1:0][63:0]  lane_copy_data;
     logic [LANES-1:0][3:0]   lane_copy_valid;
+    logic [LANES-1:0]        lane_bias_pending;
+    logic [LANES-1:0][3:0]   lane_bias_pending_index;
     logic [LANES-1:0]        lane_external_write;
     logic [LANES-1:0][23:0]  lane_external_bias_i;
     logic [LANES-1:0][23:0]  lane_external_bias_q;
@@ -125,6 +127,7 @@ module solve_engine #(
     logic [LANES-1:0][4:0]   lane_operand_index;
     logic [LANES-1:0][15:0]  lane_operand_data;
     logic [LANES-1:0]        lane_operand_valid;
+    logic [LANES-1:0]        lane_scale_read;
     logic [LANES-1:0]        lane_result_valid;
     logic [LANES-1:0]        lane_result_ready;
     logic [LANES-1:0]        lane_result_part;
@@ -202,9 +205,12 @@ module solve_engine #(
             .copy_word_index    (lane_copy_index[lane]),
             .copy_word_data     (lane_copy_data[lane]),
             .copy_word_valid    (lane_copy_valid[lane]),
+            .bias_pending       (lane_bias_pending[lane]),
+            .bias_pending_index (lane_bias_pending_index[lane]),
             .operand_index      (lane_operand_index[lane]),
             .operand_data       (lane_operand_data[lane]),
             .operand_valid      (lane_operand_valid[lane]),
+            .operand_scale_read (lane_scale_read[lane]),
             .result_valid       (lane_result_valid[lane]),
             .result_ready       (lane_result_ready[lane]),
             .result_part        (lane_result_part[lane]),
@@ -1157,7 +1163,7 @@ module solve_engine #(
         if (!reset_n) begin
             gather <= '0;
         end else if (stage_two_valid && stage_two_destination == DEST_GATHER) begin
-            if (stage_two_row[1:0] == 2'd3 || stage_two_row == 4'd15) begin
+            if (stage_two_row[1:0] == 2'd3 || stage_two_row == lane_column[stage_two_lane]) begin
                 gather[stage_two_lane] <= '0;
             end else begin
                 case (stage_two_row[1:0])
@@ -1187,7 +1193,7 @@ module solve_engine #(
                 result_write_data = {16'd0, final_value, packed_i};
             end
         end else if (stage_two_valid && stage_two_destination == DEST_GATHER
-                     && (stage_two_row[1:0] == 2'd3 || stage_two_row == 4'd15)) begin
+                     && (stage_two_row[1:0] == 2'd3 || stage_two_row == lane_column[stage_two_lane])) begin
             gather_word = gather[stage_two_lane];
             case (stage_two_row[1:0])
                 2'd0: gather_word[15:0] = final_value[15:0];
@@ -1263,8 +1269,8 @@ module solve_engine #(
 
     // Pivot loop, from the cycle in which the lane of row j + 1 reads r[j] from
     // the operand file to the first cycle in which r[j + 1] can be read there.
-    // The read is recognized by its entry, which only the scale capture of that
-    // job reads. Pair jobs are dispatched ahead of their reads, so each lane is
+    // The read is the scale capture of that job at its entry; the operand index
+    // of a bias capture from the lane's vector can point there too. Pair jobs are dispatched ahead of their reads, so each lane is
     // armed alone. A pivot that misses its half waits for the copier, and the
     // last row of a panel ends the loop in its lane, since no read follows.
     logic [LANES-1:0]      loop_armed;
@@ -1284,7 +1290,7 @@ module solve_engine #(
         loop_read = 1'b0;
         loop_read_lane = '0;
         for (int lane = 0; lane < LANES; lane++) begin
-            loop_reads[lane] = loop_armed[lane] && lane_operand_valid[lane]
+            loop_reads[lane] = loop_armed[lane] && lane_scale_read[lane] && lane_operand_valid[lane]
                                && (lane_operand_index[lane] == loop_entry[lane]);
             if (loop_reads[lane]) begin
                 loop_read = 1'b1;
@@ -1370,7 +1376,7 @@ module solve_engine #(
     logic                 copier_start;
     logic [LANE_BITS-1:0] copier_start_lane;
 
-    assign copier_entry = copier_row + 4'd1 + copier_position[3:0];
+    assign copier_entry = copier_position[3:0];
 
     // Entry of the copied lane's word, by a plain select
     logic [63:0] copier_word;
@@ -1387,7 +1393,9 @@ module solve_engine #(
         endcase
     end
     assign copier_writes_operand = copier_active && !pivot_writes_operand && !result_writes_operand
-                                   && lane_copy_valid[copier_lane][copier_entry[1:0]];
+                                   && lane_copy_valid[copier_lane][copier_entry[1:0]]
+                                   && !(lane_bias_pending[copier_lane]
+                                        && lane_bias_pending_index[copier_lane] == copier_entry);
     assign copier_busy = copier_active;
 
     always_ff @(posedge clk or negedge reset_n) begin
@@ -1405,7 +1413,7 @@ module solve_engine #(
             copier_position <= '0;
         end else if (copier_writes_operand) begin
             copier_position <= copier_position + 5'd1;
-            if (copier_position == 5'd15) begin
+            if (copier_position[3:0] == copier_row) begin
                 copier_active <= 1'b0;
             end
         end
@@ -1515,7 +1523,7 @@ module solve_engine #(
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
             if (state == F2_ROW_JOBS) begin
-                lane_wanted[lane] = (column_base + 5'(lane)) <= row;
+                lane_wanted[lane] = row <= (column_base + 5'(lane));
             end else begin
                 lane_wanted[lane] = (column_base + 5'(lane)) <= 5'd15;
             end
@@ -1586,8 +1594,9 @@ module solve_engine #(
             F3_COLUMN_JOBS: begin
                 job_count = column;
                 job_base_i = {column[0], 4'd0};
-                job_bias_source = SOURCE_OPERAND;
-                job_bias_index_i = {column[0], lane_row[3:0]};
+                job_bias_source = SOURCE_VECTOR;
+                job_bias_index_i = {1'b0, column[3:0]};
+                job_consume_bias = 1'b1;
                 job_scale_source = SOURCE_OPERAND;
                 job_scale_index = {column[0], column[3:0]};
                 if (lane_row == column + 5'd1) begin
@@ -1731,7 +1740,7 @@ module solve_engine #(
                 read_address = matrix_base(set_number, 1'b0) | {2'd0, row[3:0], group};
                 read_route = ROUTE_MATRIX_BIAS;
                 for (int lane = 0; lane < LANES; lane++) begin
-                    read_lanes[lane] = (column_base + 5'(lane)) <= row;
+                    read_lanes[lane] = row <= (column_base + 5'(lane));
                 end
             end
             F3_VECTOR_LOAD: begin
@@ -1742,7 +1751,7 @@ module solve_engine #(
                 read_lanes[current_lane] = 1'b1;
                 read_target = {2'd0, word_index};
                 for (int entry = 0; entry < 4; entry++) begin
-                    read_mask[entry] = ({word_index, 2'(entry)} > lane_row[3:0]);
+                    read_mask[entry] = ({word_index, 2'(entry)} < lane_row[3:0]);
                 end
             end
             F3_COLUMN_PREPARE: begin
@@ -1759,6 +1768,9 @@ module solve_engine #(
                     read_route = ROUTE_OPERAND_ROW;
                     read_target = {word_index, 2'd0};
                     read_half = column[0];
+                    for (int entry = 0; entry < 4; entry++) begin
+                        read_mask[entry] = ({word_index, 2'(entry)} <= column[3:0]);
+                    end
                 end else begin
                     copier_start = !copier_busy;
                     copier_start_lane = LANE_BITS'(column - panel_first);
@@ -1975,7 +1987,7 @@ module solve_engine #(
                             row <= row + 5'd1;
                             if (row == 5'd15) begin
                                 state <= F2_WAVE;
-                                column_base <= '0;
+                                column_base <= 5'(LANES);
                             end
                         end
                     end
@@ -2046,7 +2058,7 @@ module solve_engine #(
                             if (lane_row + 5'd1 > 5'd15 || lane_index + 1'b1 == (LANE_BITS+1)'(LANES)) begin
                                 lane_index <= '0;
                                 if (column_base + 5'(LANES) > 5'd15) begin
-                                    column_base <= '0;
+                                    column_base <= 5'(LANES);
                                     state <= F2_WAVE;
                                 end else begin
                                     column_base <= column_base + 5'(LANES);
@@ -2075,7 +2087,7 @@ module solve_engine #(
                             lane_index <= lane_index + 1'b1;
                             if (lane_row + 5'd1 > 5'd15 || lane_index + 1'b1 == (LANE_BITS+1)'(LANES)) begin
                                 lane_index <= '0;
-                                row <= column_base;
+                                row <= '0;
                                 state <= F2_ROW_PREPARE;
                             end
                         end
@@ -2103,14 +2115,9 @@ module solve_engine #(
                     if (read_accepted) begin
                         if (group == 2'(((column_base + 5'(LANES) - 5'd1) > 5'd15 ? 5'd15 : column_base + 5'(LANES) - 5'd1) >> 2)) begin
                             row <= row + 5'd1;
-                            if (row == 5'd15) begin
-                                if (column_base + 5'(LANES) > 5'd15) begin
-                                    column_base <= '0;
-                                    state <= F3_PANEL;
-                                end else begin
-                                    column_base <= column_base + 5'(LANES);
-                                    state <= F2_WAVE;
-                                end
+                            if (row == panel_last) begin
+                                column_base <= '0;
+                                state <= (column_base == '0) ? F3_PANEL : F2_WAVE;
                             end else begin
                                 state <= F2_ROW_PREPARE;
                             end
@@ -2142,7 +2149,8 @@ module solve_engine #(
                 F3_VECTOR_LOAD: begin
                     if (read_accepted) begin
                         word_index <= word_index + 2'd1;
-                        if (word_index == 2'd3) begin
+                        if (word_index == lane_row[3:2]) begin
+                            word_index <= '0;
                             lane_index <= lane_index + 1'b1;
                             if (lane_row + 5'd1 > 5'd15 || lane_index + 1'b1 == (LANE_BITS+1)'(LANES)) begin
                                 lane_index <= '0;
@@ -2176,7 +2184,7 @@ module solve_engine #(
                         end
                     end else if (read_accepted) begin
                         word_index <= word_index + 2'd1;
-                        if (word_index == 2'd3) begin
+                        if (word_index == column[3:2]) begin
                             lane_index <= '0;
                             state <= F3_COLUMN_JOBS;
                         end
