@@ -487,8 +487,25 @@ module mac_lane (
 
     assign pipeline_busy = stage_read_valid || stage_partial_valid || stage_product_valid;
 
+    // Products of each part still ahead of the accumulator, registered so that
+    // the request to the result path comes from a flop. Part I of a dual job
+    // leaves as soon as its own products are in, without waiting for part Q.
+    logic [1:0] part_busy;
+
+    always_ff @(posedge gated_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            part_busy <= '0;
+        end else begin
+            for (int index = 0; index < 2; index++) begin
+                part_busy[index] <= (issue && part == 1'(index))
+                                    || (stage_read_valid && stage_read_part == 1'(index))
+                                    || (stage_partial_valid && stage_partial_part == 1'(index));
+            end
+        end
+    end
+
     // Result
-    assign result_valid = (state == EMIT) && !pipeline_busy;
+    assign result_valid = (state == EMIT) && !part_busy[emit_part];
     assign result_part = emit_part;
     assign result_accumulator = accumulator[emit_part];
     assign result_bias = bias[emit_part];

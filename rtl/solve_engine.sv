@@ -1156,6 +1156,38 @@ module solve_engine #(
         end
     end
 
+    // Part I in the hold register until its part Q passes. Parts leave a lane
+    // one by one, and a part Q packed with another lane's part I would write a
+    // wrong word without any other sign.
+    logic                 hold_busy;
+    logic [LANE_BITS-1:0] hold_lane;
+    logic                 stage_two_dual;
+
+    assign stage_two_dual = stage_two_valid
+                            && (stage_two_destination == DEST_MEMORY || stage_two_destination == DEST_TRIANGLE);
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            hold_busy <= 1'b0;
+            hold_lane <= '0;
+        end else if (stage_two_dual) begin
+            hold_busy <= !stage_two_part;
+            hold_lane <= stage_two_lane;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset_n && stage_two_dual) begin
+            if (stage_two_part) begin
+                assert (hold_busy && hold_lane == stage_two_lane)
+                    else $error("part Q of lane %0d not paired with its own part I", stage_two_lane);
+            end else begin
+                assert (!hold_busy)
+                    else $error("part I of lane %0d while lane %0d's part I is held", stage_two_lane, hold_lane);
+            end
+        end
+    end
+
     // Gather of S rows, one word a lane
     logic [LANES-1:0][63:0] gather;
 
