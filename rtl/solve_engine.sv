@@ -63,6 +63,7 @@ module solve_engine #(
     localparam logic [2:0] DEST_GATHER = 3'd3;
     localparam logic [2:0] DEST_PIVOT_PAIR = 3'd4;
     localparam logic [2:0] DEST_PIVOT = 3'd5;
+    localparam logic [2:0] DEST_LANE_GATHER = 3'd6;
 
     // Memories of a read
     localparam logic [2:0] MEMORY_NONE = 3'd0;
@@ -258,8 +259,6 @@ module solve_engine #(
         F1_ROW_PREPARE,
         F1_ROW_LOAD,
         F1_ROW_JOBS,
-        F1_DRAIN,
-        F1_WRITE,
         F2_WAVE,
         F2_VECTOR_LOAD,
         F2_ROW_PREPARE,
@@ -1188,14 +1187,21 @@ module solve_engine #(
         end
     end
 
-    // Gather of S rows, one word a lane
+    // Gather of Y and S rows, one word a lane. A row of S ends at its diagonal.
     logic [LANES-1:0][63:0] gather;
+    logic                   gathered;
+    logic                   gather_last;
+
+    assign gathered = stage_two_valid
+                      && (stage_two_destination == DEST_GATHER || stage_two_destination == DEST_LANE_GATHER);
+    assign gather_last = (stage_two_row[1:0] == 2'd3)
+                         || (stage_two_destination == DEST_GATHER && stage_two_row == lane_column[stage_two_lane]);
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             gather <= '0;
-        end else if (stage_two_valid && stage_two_destination == DEST_GATHER) begin
-            if (stage_two_row[1:0] == 2'd3 || stage_two_row == lane_column[stage_two_lane]) begin
+        end else if (gathered) begin
+            if (gather_last) begin
                 gather[stage_two_lane] <= '0;
             end else begin
                 case (stage_two_row[1:0])
@@ -1224,8 +1230,7 @@ module solve_engine #(
             end else begin
                 result_write_data = {16'd0, final_value, packed_i};
             end
-        end else if (stage_two_valid && stage_two_destination == DEST_GATHER
-                     && (stage_two_row[1:0] == 2'd3 || stage_two_row == lane_column[stage_two_lane])) begin
+        end else if (gathered && gather_last) begin
             gather_word = gather[stage_two_lane];
             case (stage_two_row[1:0])
                 2'd0: gather_word[15:0] = final_value[15:0];
@@ -1235,7 +1240,7 @@ module solve_engine #(
             endcase
             result_memory_write = 1'b1;
             result_write_memory = factor_memory(set_number);
-            result_write_address = matrix_base(set_number, 1'b0)
+            result_write_address = matrix_base(set_number, stage_two_destination == DEST_LANE_GATHER)
                                    | {2'd0, lane_column[stage_two_lane], stage_two_row[3:2]};
             result_write_data = gather_word;
         end
@@ -1252,7 +1257,8 @@ module solve_engine #(
 
     always_comb begin
         result_entry_enable = '0;
-        if (stage_two_valid && (stage_two_destination == DEST_LANE || stage_two_destination == DEST_PIVOT_PAIR)) begin
+        if (stage_two_valid && (stage_two_destination == DEST_LANE || stage_two_destination == DEST_LANE_GATHER
+                                || stage_two_destination == DEST_PIVOT_PAIR)) begin
             result_entry_enable[stage_two_lane] = 1'b1;
         end
     end
@@ -1485,8 +1491,6 @@ module solve_engine #(
                 lane_copy_index[lane] = copier_entry[3:2];
             end else if (state == F3_WRITE) begin
                 lane_copy_index[lane] = (5'(lane) == row - panel_first) ? word_index : row[3:2];
-            end else if (state == F1_WRITE) begin
-                lane_copy_index[lane] = word_index;
             end
             lane_entry_enable[lane] = 1'b0;
             lane_entry_index[lane] = '0;
@@ -1514,6 +1518,12 @@ module solve_engine #(
     logic               half_busy;
     logic               half_free;
     logic               cholesky;
+    logic               y_in_lanes;
+
+    // The second Y wave leaves rows 8 to 15 of Y in the lanes, which the first
+    // wave of S (columns 8 to 15) reads as they are. Without history Y is only
+    // written to memory as zeros, and the lanes hold nothing.
+    assign y_in_lanes = (state == F2_WAVE) && (column_base == 5'(LANES)) && factor_history;
 
     assign cholesky = (state == F3_COLUMN_PREPARE) || (state == F3_COLUMN_FILL) || (state == F3_COLUMN_JOBS);
     logic [4:0]         lane_row;
@@ -1612,7 +1622,7 @@ module solve_engine #(
                 job_consume_bias = 1'b1;
                 job_scale_source = SOURCE_OPERAND;
                 job_scale_index = {row[0], row[3:0]};
-                job_tag = {DEST_LANE, 5'd0, row[3:0]};
+                job_tag = {DEST_LANE_GATHER, 5'd0, row[3:0]};
             end
             F2_ROW_JOBS: begin
                 job_count = 5'd16;
@@ -1734,11 +1744,6 @@ module solve_engine #(
             F3_COLUMN_JOBS, F3_FIRST_PIVOT: begin
                 lane_job_valid[current_lane] = lane_job_ready[current_lane] && dispatch_in_range;
             end
-            F1_WRITE: begin
-                write_issue = 1'b1;
-                write_memory = factor_memory(set_number);
-                write_address = matrix_base(set_number, 1'b1) | {2'd0, 4'(lane_row), word_index};
-            end
             F3_WRITE: begin
                 write_issue = transpose_needed;
                 write_memory = factor_memory(set_number);
@@ -1746,7 +1751,7 @@ module solve_engine #(
             end
             F2_WAVE, F3_PANEL: begin
                 if (quiet) begin
-                    lane_vector_clear = '1;
+                    lane_vector_clear = {LANES{!y_in_lanes}};
                     operand_clear_low = 1'b1;
                     operand_clear_high = 1'b1;
                 end
@@ -1914,7 +1919,6 @@ module solve_engine #(
     always_comb begin
         case (state)
             F3_WRITE: write_data = transpose_word;
-            F1_WRITE: write_data = lane_copy_data[current_lane];
             default: write_data = '0;
         endcase
     end
@@ -2069,35 +2073,16 @@ module solve_engine #(
                     if (broadcast_complete) begin
                         lane_index <= '0;
                         row <= row + 5'd1;
-                        state <= (row == 5'd15) ? F1_DRAIN : F1_ROW_PREPARE;
-                        word_index <= '0;
-                    end
-                end
-
-                F1_DRAIN: begin
-                    if (quiet) begin
-                        lane_index <= '0;
-                        word_index <= '0;
-                        state <= F1_WRITE;
-                    end
-                end
-
-                F1_WRITE: begin
-                    if (write_accepted) begin
-                        word_index <= word_index + 2'd1;
-                        if (word_index == 2'd3) begin
-                            lane_index <= lane_index + 1'b1;
-                            if (lane_row + 5'd1 > 5'd15 || lane_index + 1'b1 == (LANE_BITS+1)'(LANES)) begin
-                                lane_index <= '0;
-                                if (column_base + 5'(LANES) > 5'd15) begin
-                                    column_base <= 5'(LANES);
-                                    state <= F2_WAVE;
-                                end else begin
-                                    column_base <= column_base + 5'(LANES);
-                                    state <= F1_WAVE;
-                                end
+                        state <= (row == 5'd15) ? F1_WAVE : F1_ROW_PREPARE;
+                        if (row == 5'd15) begin
+                            if (column_base + 5'(LANES) > 5'd15) begin
+                                column_base <= 5'(LANES);
+                                state <= F2_WAVE;
+                            end else begin
+                                column_base <= column_base + 5'(LANES);
                             end
                         end
+                        word_index <= '0;
                     end
                 end
 
@@ -2108,7 +2093,8 @@ module solve_engine #(
                     if (quiet) begin
                         lane_index <= '0;
                         word_index <= '0;
-                        state <= F2_VECTOR_LOAD;
+                        row <= '0;
+                        state <= y_in_lanes ? F2_ROW_PREPARE : F2_VECTOR_LOAD;
                     end
                 end
 
