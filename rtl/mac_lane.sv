@@ -3,8 +3,10 @@
 // first operand comes from the lane's own 16-entry vector, the second from the
 // operand file or from the vector itself (squares). The lane waits on the valid
 // bits of both stores, so the sequencer can start jobs before their data exist.
-// After the products it captures a bias and a scale for each accumulator and
-// hands both results to the engine's result path.
+// A single-accumulator job that has issued its products moves to the retiring
+// context, where it waits for its scale and the result path on its own
+// accumulator while the next job issues on the other one. A dual job has the
+// lane alone and captures, then emits each part as its products are in.
 module mac_lane (
     input  logic              clk,
     input  logic              reset_n,
@@ -13,16 +15,14 @@ module mac_lane (
     // Job
     input  logic              job_valid,
     output logic              job_ready,
+    output logic              lane_idle,
     input  logic [4:0]        job_count,
     input  logic [3:0]        job_first,
     input  logic              job_down,
     input  logic              job_dual,
-    input  logic              job_square_i,
-    input  logic              job_square_q,
+    input  logic              job_square,
     input  logic [4:0]        job_base_i,
     input  logic [4:0]        job_base_q,
-    input  logic              job_extra_q,
-    input  logic [3:0]        job_extra_index,
     input  logic [1:0]        job_bias_source_i,
     input  logic [4:0]        job_bias_index_i,
     input  logic [1:0]        job_scale_source_i,
@@ -34,6 +34,8 @@ module mac_lane (
     input  logic              job_consume_bias,
     input  logic              job_addend,
     input  logic              job_capture_first,
+    input  logic              job_bias_first,
+    input  logic              job_pair,
     input  logic [11:0]       job_tag,
 
     // External bias and addend
@@ -59,11 +61,16 @@ module mac_lane (
     output logic              bias_pending,
     output logic [3:0]        bias_pending_index,
 
-    // Operand file port
+    // Operand file port, the valid bit of the retiring job's scale and the file's writes
     output logic [4:0]        operand_index,
     input  logic [15:0]       operand_data,
     input  logic              operand_valid,
     output logic              operand_scale_read,
+    output logic [4:0]        probe_index,
+    input  logic              probe_valid,
+    input  logic              operand_write,
+    input  logic [4:0]        operand_write_index,
+    output logic [1:0]        half_in_use,
 
     // Results
     output logic              result_valid,
@@ -86,22 +93,19 @@ module mac_lane (
         PRODUCTS,
         CAPTURE,
         EMIT,
-        EXTRA
+        HANDOFF
     } state_t;
 
     state_t state;
 
-    // Job registers
+    // Issuing job
     logic [4:0]  remaining;
     logic [3:0]  term;
     logic        down;
     logic        dual;
-    logic        square_i;
-    logic        square_q;
+    logic        square;
     logic [4:0]  base_i;
     logic [4:0]  base_q;
-    logic        extra_q;
-    logic [3:0]  extra_index;
     logic [1:0]  bias_source [2];
     logic [4:0]  bias_index [2];
     logic [1:0]  scale_source [2];
@@ -109,12 +113,25 @@ module mac_lane (
     logic        consume_bias;
     logic        addend_needed;
     logic        capture_first;
+    logic        bias_first;
+    logic        pair;
     logic [11:0] tag;
     logic        part;
     logic        capture_step;
     logic        emit_part;
+    logic        single_accumulator;
 
-    // Captured values
+    // Retiring job
+    logic        retire_busy;
+    logic        retire_accumulator;
+    logic        retire_scale_wanted;
+    logic        retire_use_scale;
+    logic [4:0]  retire_scale_index;
+    logic        retire_pair;
+    logic [11:0] retire_tag;
+    logic        scale_ready;
+
+    // Captured values, by accumulator
     logic [23:0] bias [2];
     logic [15:0] scale [2];
     logic [23:0] held_bias [2];
@@ -127,6 +144,7 @@ module mac_lane (
 
     // Multiplier pipeline
     logic               issue;
+    logic               issue_accumulator;
     logic [3:0]         vector_index;
     logic signed [15:0] operand_a;
     logic signed [15:0] operand_b;
@@ -143,12 +161,13 @@ module mac_lane (
     logic signed [31:0] product;
     logic signed [39:0] accumulator [2];
     logic               pipeline_busy;
+    logic [1:0]         part_busy;
 
     // Clock gate
     logic lane_active;
     logic gated_clk;
 
-    assign lane_active = (state != IDLE) || job_valid || pipeline_busy || vector_clear
+    assign lane_active = (state != IDLE) || retire_busy || job_valid || pipeline_busy || vector_clear
                          || (|word_write_enable) || entry_write_enable || external_write;
 
     clock_gate u_gate (
@@ -159,52 +178,86 @@ module mac_lane (
     );
 
     assign job_ready = (state == IDLE);
+    assign lane_idle = (state == IDLE) && !retire_busy;
+
+    assign issue_accumulator = dual ? part : single_accumulator;
+
+    // Retiring job: scale capture and result
+    logic retire_taken;
+    logic retire_free;
+    logic pair_hold;
+    logic retire_capture;
+
+    // Job A of a pivot pair reads r[j] only once its own products are in and
+    // job B, issuing behind it, has at most three squares left before the one
+    // that waits for A. The pivot loop then holds no square that could have
+    // been issued before it.
+    assign pair_hold = retire_pair
+                       && (part_busy[retire_accumulator]
+                           || !((state == PRODUCTS || state == CAPTURE) && square && remaining <= 5'd4));
+
+    assign retire_capture = retire_busy && retire_scale_wanted && scale_ready && !pair_hold;
+    assign retire_taken = retire_busy && result_valid && result_ready;
+    assign retire_free = !retire_busy || retire_taken;
 
     // Operand selection
     logic capture_source_is_vector;
     logic [4:0] capture_index;
     logic [1:0] capture_source;
+    logic       capture_accumulator;
 
     assign capture_source = capture_step ? scale_source[part] : bias_source[part];
     assign capture_index = capture_step ? scale_index[part] : bias_index[part];
     assign capture_source_is_vector = (capture_source == SOURCE_VECTOR);
+    assign capture_accumulator = issue_accumulator;
 
     always_comb begin
         vector_index = term;
         operand_index = (part ? base_q : base_i) + {1'b0, term};
-        if (state == EXTRA) begin
-            vector_index = extra_index;
-        end else if (state == CAPTURE) begin
+        if (state == CAPTURE) begin
             vector_index = capture_index[3:0];
             operand_index = capture_index;
         end
+        if (retire_capture) begin
+            operand_index = retire_scale_index;
+        end
     end
+
+    assign operand_scale_read = retire_capture || ((state == CAPTURE) && capture_step);
 
     logic square_now;
     logic operands_ready;
 
-    assign square_now = (state == EXTRA) || (part ? square_q : square_i);
+    assign square_now = square && !dual;
 
     assign operand_a = vector[vector_index];
     assign operand_b = square_now ? vector[vector_index] : operand_data;
-    assign operands_ready = vector_valid[vector_index] && (square_now || operand_valid);
-    assign issue = ((state == PRODUCTS) || (state == EXTRA)) && operands_ready;
+    assign operands_ready = vector_valid[vector_index] && (square_now || (operand_valid && !retire_capture));
+    assign issue = (state == PRODUCTS) && operands_ready;
 
     // Capture readiness
     logic capture_ready;
-
     logic takes_external;
 
     assign takes_external = !capture_step && ((capture_source == SOURCE_EXTERNAL) || addend_needed);
 
     always_comb begin
-        capture_ready = !takes_external || held_valid[part];
+        capture_ready = !takes_external || held_valid[dual ? part : 1'b0];
         if (capture_source == SOURCE_OPERAND) begin
-            capture_ready = capture_ready && operand_valid;
+            capture_ready = capture_ready && operand_valid && !retire_capture;
         end else if (capture_source == SOURCE_VECTOR) begin
             capture_ready = capture_ready && vector_valid[capture_index[3:0]];
         end
     end
+
+    // A single job hands its accumulator, scale and tag to the retiring context
+    // once its bias is taken and its products are issued
+    logic handoff;
+
+    assign handoff = !dual && retire_free
+                     && ((state == HANDOFF)
+                         || ((state == PRODUCTS) && issue && bias_first && remaining == 5'd1)
+                         || ((state == CAPTURE) && capture_ready && remaining == 5'd0));
 
     // Control
     always_ff @(posedge gated_clk or negedge reset_n) begin
@@ -214,19 +267,19 @@ module mac_lane (
             term <= '0;
             down <= 1'b0;
             dual <= 1'b0;
-            square_i <= 1'b0;
-            square_q <= 1'b0;
+            square <= 1'b0;
             base_i <= '0;
             base_q <= '0;
-            extra_q <= 1'b0;
-            extra_index <= '0;
             consume_bias <= 1'b0;
             addend_needed <= 1'b0;
             capture_first <= 1'b0;
+            bias_first <= 1'b0;
+            pair <= 1'b0;
             tag <= '0;
             part <= 1'b0;
             capture_step <= 1'b0;
             emit_part <= 1'b0;
+            single_accumulator <= 1'b0;
             for (int index = 0; index < 2; index++) begin
                 bias_source[index] <= SOURCE_EXTERNAL;
                 bias_index[index] <= '0;
@@ -243,12 +296,9 @@ module mac_lane (
                         term <= job_first;
                         down <= job_down;
                         dual <= job_dual;
-                        square_i <= job_square_i;
-                        square_q <= job_square_q;
+                        square <= job_square;
                         base_i <= job_base_i;
                         base_q <= job_base_q;
-                        extra_q <= job_extra_q;
-                        extra_index <= job_extra_index;
                         bias_source[0] <= job_bias_source_i;
                         bias_index[0] <= job_bias_index_i;
                         scale_source[0] <= job_scale_source_i;
@@ -260,10 +310,13 @@ module mac_lane (
                         consume_bias <= job_consume_bias;
                         addend_needed <= job_addend;
                         capture_first <= job_capture_first;
+                        bias_first <= job_bias_first;
+                        pair <= job_pair;
                         tag <= job_tag;
                         part <= 1'b0;
                         capture_step <= 1'b0;
-                        if (job_count == 5'd0 || job_capture_first) begin
+                        single_accumulator <= retire_busy && !retire_accumulator;
+                        if (job_count == 5'd0 || job_capture_first || job_bias_first) begin
                             state <= CAPTURE;
                         end else begin
                             state <= PRODUCTS;
@@ -280,8 +333,14 @@ module mac_lane (
                             term <= down ? term - 4'd1 : term + 4'd1;
                             remaining <= remaining - 5'd1;
                             if (remaining == 5'd1) begin
-                                state <= capture_first ? EMIT : CAPTURE;
                                 emit_part <= 1'b0;
+                                if (capture_first) begin
+                                    state <= EMIT;
+                                end else if (!bias_first) begin
+                                    state <= CAPTURE;
+                                end else begin
+                                    state <= handoff ? IDLE : HANDOFF;
+                                end
                             end
                         end
                     end
@@ -291,52 +350,52 @@ module mac_lane (
                     if (capture_ready) begin
                         if (!capture_step) begin
                             if (capture_source == SOURCE_EXTERNAL) begin
-                                bias[part] <= held_bias[part];
+                                bias[capture_accumulator] <= held_bias[dual ? part : 1'b0];
                             end else if (capture_source_is_vector) begin
-                                bias[part] <= {{8{operand_a[15]}}, operand_a};
+                                bias[capture_accumulator] <= {{8{operand_a[15]}}, operand_a};
                             end else begin
-                                bias[part] <= {{8{operand_data[15]}}, operand_data};
+                                bias[capture_accumulator] <= {{8{operand_data[15]}}, operand_data};
                             end
                         end else begin
-                            scale[part] <= capture_source_is_vector ? operand_a : operand_data;
+                            scale[capture_accumulator] <= capture_source_is_vector ? operand_a : operand_data;
                         end
-                        if (!capture_step && scale_source[part] != SOURCE_EXTERNAL) begin
+                        if (!dual) begin
+                            // the scale of a single job is taken by the retiring context
+                            if (remaining != 5'd0 && (capture_first || bias_first)) begin
+                                state <= PRODUCTS;
+                            end else begin
+                                state <= handoff ? IDLE : HANDOFF;
+                            end
+                        end else if (!capture_step && scale_source[part] != SOURCE_EXTERNAL) begin
                             capture_step <= 1'b1;
                         end else begin
                             capture_step <= 1'b0;
-                            if (dual && !extra_q && !part) begin
+                            if (!part) begin
                                 part <= 1'b1;
                             end else if (capture_first && remaining != 5'd0) begin
                                 state <= PRODUCTS;
                                 part <= 1'b0;
                             end else begin
                                 state <= EMIT;
-                                emit_part <= part;
-                                if (dual && !extra_q) begin
-                                    emit_part <= 1'b0;
-                                end
+                                emit_part <= 1'b0;
                             end
                         end
                     end
                 end
 
-                EMIT: begin
-                    if (result_valid && result_ready) begin
-                        if (dual && !extra_q && !emit_part) begin
-                            emit_part <= 1'b1;
-                        end else if (extra_q && !emit_part) begin
-                            state <= EXTRA;
-                            part <= 1'b1;
-                        end else begin
-                            state <= IDLE;
-                        end
+                HANDOFF: begin
+                    if (handoff) begin
+                        state <= IDLE;
                     end
                 end
 
-                EXTRA: begin
-                    if (issue) begin
-                        state <= CAPTURE;
-                        part <= 1'b1;
+                EMIT: begin
+                    if (result_valid && result_ready) begin
+                        if (!emit_part) begin
+                            emit_part <= 1'b1;
+                        end else begin
+                            state <= IDLE;
+                        end
                     end
                 end
 
@@ -344,6 +403,58 @@ module mac_lane (
                     state <= IDLE;
                 end
             endcase
+
+            // The scale of a retiring job
+            if (retire_capture) begin
+                scale[retire_accumulator] <= operand_data;
+            end
+        end
+    end
+
+    always_ff @(posedge gated_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            retire_busy <= 1'b0;
+            retire_accumulator <= 1'b0;
+            retire_scale_wanted <= 1'b0;
+            retire_use_scale <= 1'b0;
+            retire_scale_index <= '0;
+            retire_pair <= 1'b0;
+            retire_tag <= '0;
+            scale_ready <= 1'b0;
+        end else begin
+            if (handoff) begin
+                retire_busy <= 1'b1;
+                retire_accumulator <= single_accumulator;
+                retire_scale_wanted <= (scale_source[0] != SOURCE_EXTERNAL);
+                retire_use_scale <= (scale_source[0] != SOURCE_EXTERNAL);
+                retire_scale_index <= scale_index[0];
+                retire_pair <= pair;
+                retire_tag <= tag;
+            end else if (retire_taken) begin
+                retire_busy <= 1'b0;
+            end else if (retire_capture) begin
+                retire_scale_wanted <= 1'b0;
+            end
+
+            // An entry once valid stays so while a job waits on its half, so the
+            // valid bit or a write seen in this cycle holds for the next. The
+            // probe follows the retiring job, or the issuing one when none
+            // retires; a hand-over behind a leaving job is looked at again.
+            scale_ready <= (probe_valid || (operand_write && operand_write_index == probe_index))
+                           && !(handoff && retire_busy);
+        end
+    end
+
+    assign probe_index = retire_busy ? retire_scale_index : scale_index[0];
+
+    // Halves of the operand file that this lane still reads
+    always_comb begin
+        half_in_use = '0;
+        if ((state == PRODUCTS || state == CAPTURE) && !square_now) begin
+            half_in_use[base_i[4]] = 1'b1;
+        end
+        if (retire_busy && retire_scale_wanted) begin
+            half_in_use[retire_scale_index[4]] = 1'b1;
         end
     end
 
@@ -360,7 +471,7 @@ module mac_lane (
                 held_valid <= '0;
             end
             if (state == CAPTURE && capture_ready && takes_external) begin
-                held_valid[part] <= 1'b0;
+                held_valid[dual ? part : 1'b0] <= 1'b0;
             end
             if (external_write) begin
                 held_bias[0] <= external_bias_i;
@@ -406,11 +517,9 @@ module mac_lane (
         end
     end
 
-    assign operand_scale_read = (state == CAPTURE) && capture_step;
-
     // Bias still in the vector: a copy of that entry would take the old value
     assign bias_pending = consume_bias && (bias_source[0] == SOURCE_VECTOR)
-                          && ((state == PRODUCTS) || (state == CAPTURE && !capture_step && !part));
+                          && (((state == CAPTURE) && !capture_step && !part) || ((state == PRODUCTS) && !bias_first));
     assign bias_pending_index = bias_index[0][3:0];
 
     // Copy port
@@ -426,7 +535,7 @@ module mac_lane (
             stage_read_part <= 1'b0;
         end else begin
             stage_read_valid <= issue;
-            stage_read_part <= part;
+            stage_read_part <= issue_accumulator;
         end
     end
 
@@ -472,16 +581,33 @@ module mac_lane (
         end
     end
 
-    // Accumulate
+    // Accumulate. A new job clears only its own accumulators, since the
+    // retiring job's last products may still be on their way into the other.
+    logic [1:0] clear_accumulator;
+
+    always_comb begin
+        clear_accumulator = '0;
+        if (state == IDLE && job_valid) begin
+            if (job_dual) begin
+                clear_accumulator = 2'b11;
+            end else begin
+                clear_accumulator[retire_busy && !retire_accumulator] = 1'b1;
+            end
+        end
+    end
+
     always_ff @(posedge gated_clk or negedge reset_n) begin
         if (!reset_n) begin
             accumulator[0] <= '0;
             accumulator[1] <= '0;
-        end else if (state == IDLE && job_valid) begin
-            accumulator[0] <= '0;
-            accumulator[1] <= '0;
-        end else if (stage_product_valid) begin
-            accumulator[stage_product_part] <= accumulator[stage_product_part] + 40'(product);
+        end else begin
+            for (int index = 0; index < 2; index++) begin
+                if (clear_accumulator[index]) begin
+                    accumulator[index] <= '0;
+                end else if (stage_product_valid && stage_product_part == 1'(index)) begin
+                    accumulator[index] <= accumulator[index] + 40'(product);
+                end
+            end
         end
     end
 
@@ -490,28 +616,40 @@ module mac_lane (
     // Products of each part still ahead of the accumulator, registered so that
     // the request to the result path comes from a flop. Part I of a dual job
     // leaves as soon as its own products are in, without waiting for part Q.
-    logic [1:0] part_busy;
-
     always_ff @(posedge gated_clk or negedge reset_n) begin
         if (!reset_n) begin
             part_busy <= '0;
         end else begin
             for (int index = 0; index < 2; index++) begin
-                part_busy[index] <= (issue && part == 1'(index))
+                part_busy[index] <= (issue && issue_accumulator == 1'(index))
                                     || (stage_read_valid && stage_read_part == 1'(index))
                                     || (stage_partial_valid && stage_partial_part == 1'(index));
             end
         end
     end
 
-    // Result
-    assign result_valid = (state == EMIT) && !part_busy[emit_part];
-    assign result_part = emit_part;
-    assign result_accumulator = accumulator[emit_part];
-    assign result_bias = bias[emit_part];
-    assign result_scale = scale[emit_part];
-    assign result_use_scale = (scale_source[emit_part] != SOURCE_EXTERNAL);
-    assign result_addend = held_addend[emit_part];
-    assign result_tag = tag;
+    // Result: the retiring job is older and goes first
+    logic output_accumulator;
+
+    assign output_accumulator = retire_busy ? retire_accumulator : emit_part;
+
+    assign result_valid = retire_busy ? (!retire_scale_wanted && !part_busy[retire_accumulator])
+                                      : ((state == EMIT) && !part_busy[emit_part]);
+    assign result_part = !retire_busy && emit_part;
+    assign result_accumulator = accumulator[output_accumulator];
+    assign result_bias = bias[output_accumulator];
+    assign result_scale = scale[output_accumulator];
+    assign result_use_scale = retire_busy ? retire_use_scale : (scale_source[emit_part] != SOURCE_EXTERNAL);
+    assign result_addend = held_addend[output_accumulator];
+    assign result_tag = retire_busy ? retire_tag : tag;
+
+    always_ff @(posedge clk) begin
+        if (reset_n && job_valid && job_ready) begin
+            assert (!(job_dual && retire_busy))
+                else $error("dual job offered while a single job retires");
+            assert (job_dual || (job_scale_source_i != SOURCE_VECTOR && !job_capture_first))
+                else $error("single job with its scale in the vector or its captures first");
+        end
+    end
 
 endmodule

@@ -16,7 +16,11 @@ module operand_file #(
 
     input  logic [LANES-1:0][4:0]   read_index,
     output logic [LANES-1:0][15:0]  read_data,
-    output logic [LANES-1:0]        read_valid
+    output logic [LANES-1:0]        read_valid,
+
+    // Valid bit alone, for a lane's retiring job
+    input  logic [LANES-1:0][4:0]   probe_index,
+    output logic [LANES-1:0]        probe_valid
 );
 
     logic [31:0][15:0] entry;
@@ -63,6 +67,7 @@ module operand_file #(
     for (genvar lane = 0; lane < LANES; lane++) begin : g_read
         assign read_data[lane] = entry[read_index[lane]];
         assign read_valid[lane] = entry_valid[read_index[lane]];
+        assign probe_valid[lane] = entry_valid[probe_index[lane]];
     end
 
 endmodule

@@ -61,7 +61,6 @@ module solve_engine #(
     localparam logic [2:0] DEST_TRIANGLE = 3'd1;
     localparam logic [2:0] DEST_LANE = 3'd2;
     localparam logic [2:0] DEST_GATHER = 3'd3;
-    localparam logic [2:0] DEST_PIVOT_PAIR = 3'd4;
     localparam logic [2:0] DEST_PIVOT = 3'd5;
     localparam logic [2:0] DEST_LANE_GATHER = 3'd6;
 
@@ -108,6 +107,10 @@ module solve_engine #(
 
     logic [LANES-1:0]        lane_job_valid;
     logic [LANES-1:0]        lane_job_ready;
+    logic [LANES-1:0]        lane_idle;
+    logic [LANES-1:0][1:0]   lane_half_in_use;
+    logic [LANES-1:0][4:0]   lane_probe_index;
+    logic [LANES-1:0]        lane_probe_valid;
     logic [LANES-1:0]        lane_vector_clear;
     logic [LANES-1:0][3:0]   lane_word_enable;
     logic [1:0]              lane_word_index;
@@ -144,10 +147,8 @@ module solve_engine #(
     logic [3:0]  job_first;
     logic        job_down;
     logic        job_dual;
-    logic        job_square_q;
+    logic        job_square;
     logic [4:0]  job_base_i;
-    logic        job_extra_q;
-    logic [3:0]  job_extra_index;
     logic [1:0]  job_bias_source;
     logic [4:0]  job_bias_index_i;
     logic [4:0]  job_bias_index_q;
@@ -158,6 +159,8 @@ module solve_engine #(
     logic        job_consume_bias;
     logic        job_addend;
     logic        job_capture_first;
+    logic        job_bias_first;
+    logic        job_pair;
     logic [11:0] job_tag;
 
     logic [LANES-1:0][11:0] lane_job_tag;
@@ -169,16 +172,14 @@ module solve_engine #(
             .scan_enable        (scan_enable),
             .job_valid          (lane_job_valid[lane]),
             .job_ready          (lane_job_ready[lane]),
+            .lane_idle          (lane_idle[lane]),
             .job_count          (job_count),
             .job_first          (job_first),
             .job_down           (job_down),
             .job_dual           (job_dual),
-            .job_square_i       (1'b0),
-            .job_square_q       (job_square_q),
+            .job_square         (job_square),
             .job_base_i         (job_base_i),
             .job_base_q         (5'd16),
-            .job_extra_q        (job_extra_q),
-            .job_extra_index    (job_extra_index),
             .job_bias_source_i  (job_bias_source),
             .job_bias_index_i   (job_bias_index_i),
             .job_scale_source_i (job_scale_source),
@@ -190,6 +191,8 @@ module solve_engine #(
             .job_consume_bias   (job_consume_bias),
             .job_addend         (job_addend),
             .job_capture_first  (job_capture_first),
+            .job_bias_first     (job_bias_first),
+            .job_pair           (job_pair),
             .job_tag            (lane_job_tag[lane]),
             .external_write     (lane_external_write[lane]),
             .external_bias_i    (lane_external_bias_i[lane]),
@@ -212,6 +215,11 @@ module solve_engine #(
             .operand_data       (lane_operand_data[lane]),
             .operand_valid      (lane_operand_valid[lane]),
             .operand_scale_read (lane_scale_read[lane]),
+            .probe_index        (lane_probe_index[lane]),
+            .probe_valid        (lane_probe_valid[lane]),
+            .operand_write      (operand_write),
+            .operand_write_index(operand_write_index),
+            .half_in_use        (lane_half_in_use[lane]),
             .result_valid       (lane_result_valid[lane]),
             .result_ready       (lane_result_ready[lane]),
             .result_part        (lane_result_part[lane]),
@@ -243,7 +251,9 @@ module solve_engine #(
         .clear_high   (operand_clear_high),
         .read_index   (lane_operand_index),
         .read_data    (lane_operand_data),
-        .read_valid   (lane_operand_valid)
+        .read_valid   (lane_operand_valid),
+        .probe_index  (lane_probe_index),
+        .probe_valid  (lane_probe_valid)
     );
 
     //------------------------------------------------------------------
@@ -271,6 +281,7 @@ module solve_engine #(
         F3_COLUMN_PREPARE,
         F3_COLUMN_FILL,
         F3_COLUMN_JOBS,
+        F3_PIVOT_SQUARES,
         F3_PANEL_END,
         F3_WRITE,
         F_DONE,
@@ -306,7 +317,6 @@ module solve_engine #(
     logic [3:0]  step_index;
 
     logic [LANES-1:0][3:0] lane_column;
-    logic [LANES-1:0]      lane_half;
     logic [1:0][4:0]       half_row;
 
     // Dense waves start every lane at once; each lane's row goes in its tag
@@ -333,7 +343,7 @@ module solve_engine #(
     logic pivot_busy;
     logic quiet;
 
-    assign quiet = (&lane_job_ready) && !(|lane_result_valid) && !result_path_busy && !reads_in_flight
+    assign quiet = (&lane_idle) && !(|lane_result_valid) && !result_path_busy && !reads_in_flight
                    && queue_empty && !copier_busy && !pivot_busy;
 
     //------------------------------------------------------------------
@@ -1065,8 +1075,7 @@ module solve_engine #(
     logic stage_one_pivot;
 
     assign stage_one_pivot = stage_one_valid
-                             && ((stage_one_tag[11:9] == DEST_PIVOT)
-                                 || (stage_one_tag[11:9] == DEST_PIVOT_PAIR && stage_one_part));
+                             && (stage_one_tag[11:9] == DEST_PIVOT);
 
     // Stage two: scale product
     logic                 stage_two_valid;
@@ -1257,8 +1266,7 @@ module solve_engine #(
 
     always_comb begin
         result_entry_enable = '0;
-        if (stage_two_valid && (stage_two_destination == DEST_LANE || stage_two_destination == DEST_LANE_GATHER
-                                || stage_two_destination == DEST_PIVOT_PAIR)) begin
+        if (stage_two_valid && (stage_two_destination == DEST_LANE || stage_two_destination == DEST_LANE_GATHER)) begin
             result_entry_enable[stage_two_lane] = 1'b1;
         end
     end
@@ -1352,8 +1360,7 @@ module solve_engine #(
             loop_cycles <= '0;
         end else begin
             loop_armed <= loop_armed & ~loop_reads;
-            if ((state == F3_COLUMN_JOBS) && lane_job_valid[current_lane]
-                && (job_tag[11:9] == DEST_PIVOT_PAIR)) begin
+            if ((state == F3_COLUMN_JOBS) && lane_job_valid[current_lane] && job_pair) begin
                 loop_armed[current_lane] <= 1'b1;
                 loop_entry[current_lane] <= {column[0], column[3:0]};
             end
@@ -1525,7 +1532,8 @@ module solve_engine #(
     // written to memory as zeros, and the lanes hold nothing.
     assign y_in_lanes = (state == F2_WAVE) && (column_base == 5'(LANES)) && factor_history;
 
-    assign cholesky = (state == F3_COLUMN_PREPARE) || (state == F3_COLUMN_FILL) || (state == F3_COLUMN_JOBS);
+    assign cholesky = (state == F3_COLUMN_PREPARE) || (state == F3_COLUMN_FILL) || (state == F3_COLUMN_JOBS)
+                      || (state == F3_PIVOT_SQUARES);
     logic [4:0]         lane_row;
 
     assign panel_first = column_base;
@@ -1535,7 +1543,7 @@ module solve_engine #(
     always_comb begin
         half_busy = 1'b0;
         for (int lane = 0; lane < LANES; lane++) begin
-            if (!lane_job_ready[lane] && lane_half[lane] == (cholesky ? column[0] : row[0])) begin
+            if (lane_half_in_use[lane][cholesky ? column[0] : row[0]]) begin
                 half_busy = 1'b1;
             end
         end
@@ -1597,10 +1605,8 @@ module solve_engine #(
         job_first = '0;
         job_down = 1'b0;
         job_dual = 1'b0;
-        job_square_q = 1'b0;
+        job_square = 1'b0;
         job_base_i = '0;
-        job_extra_q = 1'b0;
-        job_extra_index = '0;
         job_bias_source = SOURCE_EXTERNAL;
         job_bias_index_i = '0;
         job_bias_index_q = '0;
@@ -1611,6 +1617,8 @@ module solve_engine #(
         job_consume_bias = 1'b0;
         job_addend = 1'b0;
         job_capture_first = 1'b0;
+        job_bias_first = 1'b0;
+        job_pair = 1'b0;
         job_tag = '0;
 
         case (state)
@@ -1622,16 +1630,26 @@ module solve_engine #(
                 job_consume_bias = 1'b1;
                 job_scale_source = SOURCE_OPERAND;
                 job_scale_index = {row[0], row[3:0]};
+                job_bias_first = 1'b1;
                 job_tag = {DEST_LANE_GATHER, 5'd0, row[3:0]};
             end
             F2_ROW_JOBS: begin
                 job_count = 5'd16;
                 job_base_i = {row[0], 4'd0};
+                job_bias_first = 1'b1;
                 job_tag = {DEST_GATHER, 5'd0, row[3:0]};
             end
             F3_FIRST_PIVOT: begin
                 job_count = 5'd0;
+                job_bias_first = 1'b1;
                 job_tag = {DEST_PIVOT, 1'b0, 4'd0, 4'd0};
+            end
+            // job B of the pair: the squares of row j + 1, the last one on job A's result
+            F3_PIVOT_SQUARES: begin
+                job_count = 5'(lane_row);
+                job_square = 1'b1;
+                job_bias_first = 1'b1;
+                job_tag = {DEST_PIVOT, 1'b0, lane_row[3:0], 4'd0};
             end
             F3_COLUMN_JOBS: begin
                 job_count = column;
@@ -1641,16 +1659,9 @@ module solve_engine #(
                 job_consume_bias = 1'b1;
                 job_scale_source = SOURCE_OPERAND;
                 job_scale_index = {column[0], column[3:0]};
-                if (lane_row == column + 5'd1) begin
-                    job_dual = 1'b1;
-                    job_square_q = 1'b1;
-                    job_extra_q = 1'b1;
-                    job_extra_index = column[3:0];
-                    job_bias_source_q = SOURCE_EXTERNAL;
-                    job_tag = {DEST_PIVOT_PAIR, 1'b0, lane_row[3:0], column[3:0]};
-                end else begin
-                    job_tag = {DEST_LANE, 5'd0, column[3:0]};
-                end
+                job_bias_first = 1'b1;
+                job_pair = (lane_row == column + 5'd1);
+                job_tag = {DEST_LANE, 5'd0, column[3:0]};
             end
             S_WAVE_JOBS: begin
                 job_count = 5'd16;
@@ -1741,7 +1752,7 @@ module solve_engine #(
                     lane_job_valid[lane] = lane_job_ready[lane] && !lane_dispatched[lane] && lane_wanted[lane];
                 end
             end
-            F3_COLUMN_JOBS, F3_FIRST_PIVOT: begin
+            F3_COLUMN_JOBS, F3_FIRST_PIVOT, F3_PIVOT_SQUARES: begin
                 lane_job_valid[current_lane] = lane_job_ready[current_lane] && dispatch_in_range;
             end
             F3_WRITE: begin
@@ -1827,7 +1838,7 @@ module solve_engine #(
                 read_target = row[3:0];
             end
             S_WAVE: begin
-                if (&lane_job_ready) begin
+                if (&lane_idle) begin
                     lane_vector_clear = '1;
                 end
             end
@@ -1927,20 +1938,14 @@ module solve_engine #(
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             lane_column <= '0;
-            lane_half <= '0;
         end else begin
-            if (((state == F1_WAVE || state == F2_WAVE || state == F3_PANEL) && quiet) || (state == S_WAVE && (&lane_job_ready))) begin
+            if (((state == F1_WAVE || state == F2_WAVE || state == F3_PANEL) && quiet) || (state == S_WAVE && (&lane_idle))) begin
                 for (int lane = 0; lane < LANES; lane++) begin
                     lane_column[lane] <= 4'(column_base + 5'(lane));
                 end
             end
             if (state == S_ROW_WAIT) begin
                 lane_column[current_lane] <= row[3:0];
-            end
-            for (int lane = 0; lane < LANES; lane++) begin
-                if (lane_job_valid[lane] && lane_job_ready[lane]) begin
-                    lane_half[lane] <= (state == F3_COLUMN_JOBS) ? column[0] : row[0];
-                end
             end
         end
     end
@@ -2211,10 +2216,22 @@ module solve_engine #(
 
                 F3_COLUMN_JOBS: begin
                     if (lane_row > panel_last || lane_index == (LANE_BITS+1)'(LANES)) begin
-                        column <= column + 5'd1;
-                        state <= F3_COLUMN_PREPARE;
+                        if (column + 5'd1 >= panel_first) begin
+                            lane_index <= (LANE_BITS+1)'(column + 5'd1 - panel_first);
+                            state <= F3_PIVOT_SQUARES;
+                        end else begin
+                            column <= column + 5'd1;
+                            state <= F3_COLUMN_PREPARE;
+                        end
                     end else if (lane_job_ready[current_lane]) begin
                         lane_index <= lane_index + 1'b1;
+                    end
+                end
+
+                F3_PIVOT_SQUARES: begin
+                    if (lane_job_ready[current_lane]) begin
+                        column <= column + 5'd1;
+                        state <= F3_COLUMN_PREPARE;
                     end
                 end
 
@@ -2306,7 +2323,7 @@ module solve_engine #(
                 end
 
                 S_WAVE: begin
-                    if (&lane_job_ready) begin
+                    if (&lane_idle) begin
                         state <= S_WAVE_JOBS;
                     end
                 end
