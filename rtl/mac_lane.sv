@@ -118,12 +118,11 @@ module mac_lane (
     logic [11:0] tag;
     logic        part;
     logic        capture_step;
-    logic        emit_part;
+    logic        output_accumulator;
     logic        single_accumulator;
 
     // Retiring job
     logic        retire_busy;
-    logic        retire_accumulator;
     logic        retire_scale_wanted;
     logic        retire_use_scale;
     logic [4:0]  retire_scale_index;
@@ -193,7 +192,7 @@ module mac_lane (
     // that waits for A. The pivot loop then holds no square that could have
     // been issued before it.
     assign pair_hold = retire_pair
-                       && (part_busy[retire_accumulator]
+                       && (part_busy[output_accumulator]
                            || !((state == PRODUCTS || state == CAPTURE) && square && remaining <= 5'd4));
 
     assign retire_capture = retire_busy && retire_scale_wanted && scale_ready && !pair_hold;
@@ -278,7 +277,7 @@ module mac_lane (
             tag <= '0;
             part <= 1'b0;
             capture_step <= 1'b0;
-            emit_part <= 1'b0;
+            output_accumulator <= 1'b0;
             single_accumulator <= 1'b0;
             for (int index = 0; index < 2; index++) begin
                 bias_source[index] <= SOURCE_EXTERNAL;
@@ -315,7 +314,7 @@ module mac_lane (
                         tag <= job_tag;
                         part <= 1'b0;
                         capture_step <= 1'b0;
-                        single_accumulator <= retire_busy && !retire_accumulator;
+                        single_accumulator <= retire_busy && !output_accumulator;
                         if (job_count == 5'd0 || job_capture_first || job_bias_first) begin
                             state <= CAPTURE;
                         end else begin
@@ -333,9 +332,9 @@ module mac_lane (
                             term <= down ? term - 4'd1 : term + 4'd1;
                             remaining <= remaining - 5'd1;
                             if (remaining == 5'd1) begin
-                                emit_part <= 1'b0;
                                 if (capture_first) begin
                                     state <= EMIT;
+                                    output_accumulator <= 1'b0;
                                 end else if (!bias_first) begin
                                     state <= CAPTURE;
                                 end else begin
@@ -377,7 +376,7 @@ module mac_lane (
                                 part <= 1'b0;
                             end else begin
                                 state <= EMIT;
-                                emit_part <= 1'b0;
+                                output_accumulator <= 1'b0;
                             end
                         end
                     end
@@ -391,8 +390,8 @@ module mac_lane (
 
                 EMIT: begin
                     if (result_valid && result_ready) begin
-                        if (!emit_part) begin
-                            emit_part <= 1'b1;
+                        if (!output_accumulator) begin
+                            output_accumulator <= 1'b1;
                         end else begin
                             state <= IDLE;
                         end
@@ -404,9 +403,12 @@ module mac_lane (
                 end
             endcase
 
-            // The scale of a retiring job
+            // The retiring job: its accumulator, which the result port selects, and its scale
+            if (handoff) begin
+                output_accumulator <= single_accumulator;
+            end
             if (retire_capture) begin
-                scale[retire_accumulator] <= operand_data;
+                scale[output_accumulator] <= operand_data;
             end
         end
     end
@@ -414,7 +416,6 @@ module mac_lane (
     always_ff @(posedge gated_clk or negedge reset_n) begin
         if (!reset_n) begin
             retire_busy <= 1'b0;
-            retire_accumulator <= 1'b0;
             retire_scale_wanted <= 1'b0;
             retire_use_scale <= 1'b0;
             retire_scale_index <= '0;
@@ -424,7 +425,6 @@ module mac_lane (
         end else begin
             if (handoff) begin
                 retire_busy <= 1'b1;
-                retire_accumulator <= single_accumulator;
                 retire_scale_wanted <= (scale_source[0] != SOURCE_EXTERNAL);
                 retire_use_scale <= (scale_source[0] != SOURCE_EXTERNAL);
                 retire_scale_index <= scale_index[0];
@@ -591,7 +591,7 @@ module mac_lane (
             if (job_dual) begin
                 clear_accumulator = 2'b11;
             end else begin
-                clear_accumulator[retire_busy && !retire_accumulator] = 1'b1;
+                clear_accumulator[retire_busy && !output_accumulator] = 1'b1;
             end
         end
     end
@@ -628,18 +628,14 @@ module mac_lane (
         end
     end
 
-    // Result: the retiring job is older and goes first
-    logic output_accumulator;
-
-    assign output_accumulator = retire_busy ? retire_accumulator : emit_part;
-
-    assign result_valid = retire_busy ? (!retire_scale_wanted && !part_busy[retire_accumulator])
-                                      : ((state == EMIT) && !part_busy[emit_part]);
-    assign result_part = !retire_busy && emit_part;
+    // Result: the retiring job is older and goes first. Its accumulator and a
+    // dual job's emitted part share one flop, since they never meet in a lane.
+    assign result_valid = (retire_busy ? !retire_scale_wanted : (state == EMIT)) && !part_busy[output_accumulator];
+    assign result_part = !retire_busy && output_accumulator;
     assign result_accumulator = accumulator[output_accumulator];
     assign result_bias = bias[output_accumulator];
     assign result_scale = scale[output_accumulator];
-    assign result_use_scale = retire_busy ? retire_use_scale : (scale_source[emit_part] != SOURCE_EXTERNAL);
+    assign result_use_scale = retire_busy ? retire_use_scale : (scale_source[output_accumulator] != SOURCE_EXTERNAL);
     assign result_addend = held_addend[output_accumulator];
     assign result_tag = retire_busy ? retire_tag : tag;
 
