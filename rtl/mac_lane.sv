@@ -44,6 +44,7 @@ module mac_lane (
     input  logic [23:0]       external_bias_q,
     input  logic [15:0]       external_addend_i,
     input  logic [15:0]       external_addend_q,
+    output logic              external_free,
 
     // Vector writes
     input  logic              vector_clear,
@@ -482,6 +483,8 @@ module mac_lane (
             end
         end
     end
+
+    assign external_free = !held_valid[0];
 
     // Lane vector
     logic consume_now;

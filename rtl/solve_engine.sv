@@ -108,6 +108,7 @@ module solve_engine #(
     logic [LANES-1:0]        lane_job_valid;
     logic [LANES-1:0]        lane_job_ready;
     logic [LANES-1:0]        lane_idle;
+    logic [LANES-1:0]        lane_external_free;
     logic [LANES-1:0][1:0]   lane_half_in_use;
     logic [LANES-1:0][4:0]   lane_probe_index;
     logic [LANES-1:0]        lane_probe_valid;
@@ -164,6 +165,7 @@ module solve_engine #(
     logic [11:0] job_tag;
 
     logic [LANES-1:0][11:0] lane_job_tag;
+    logic [LANES-1:0][4:0]  lane_job_base;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
         mac_lane u_lane (
@@ -178,7 +180,7 @@ module solve_engine #(
             .job_down           (job_down),
             .job_dual           (job_dual),
             .job_square         (job_square),
-            .job_base_i         (job_base_i),
+            .job_base_i         (lane_job_base[lane]),
             .job_base_q         (5'd16),
             .job_bias_source_i  (job_bias_source),
             .job_bias_index_i   (job_bias_index_i),
@@ -199,6 +201,7 @@ module solve_engine #(
             .external_bias_q    (lane_external_bias_q[lane]),
             .external_addend_i  (external_addend_i),
             .external_addend_q  (external_addend_q),
+            .external_free      (lane_external_free[lane]),
             .vector_clear       (lane_vector_clear[lane]),
             .word_write_enable  (lane_word_enable[lane]),
             .word_write_index   (lane_word_index),
@@ -271,10 +274,7 @@ module solve_engine #(
         F1_ROW_JOBS,
         F2_WAVE,
         F2_VECTOR_LOAD,
-        F2_ROW_PREPARE,
-        F2_ROW_LOAD,
-        F2_ROW_BIAS,
-        F2_ROW_JOBS,
+        F2_ROWS,
         F3_PANEL,
         F3_VECTOR_LOAD,
         F3_FIRST_PIVOT,
@@ -319,12 +319,19 @@ module solve_engine #(
     logic [LANES-1:0][3:0] lane_column;
     logic [1:0][4:0]       half_row;
 
-    // Dense waves start every lane at once; each lane's row goes in its tag
+    // Dense waves start every lane at once, each lane's row in its tag; in S
+    // each lane takes its broadcast rows on its own
+    logic [LANES-1:0][4:0] lane_next_row;
+
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
             lane_job_tag[lane] = job_tag;
+            lane_job_base[lane] = job_base_i;
             if (state == S_WAVE_JOBS) begin
                 lane_job_tag[lane][3:0] = 4'(column_base + 5'(lane));
+            end else if (state == F2_ROWS) begin
+                lane_job_tag[lane][3:0] = lane_next_row[lane][3:0];
+                lane_job_base[lane] = {lane_next_row[lane][0], 4'd0};
             end
         end
     end
@@ -1543,7 +1550,7 @@ module solve_engine #(
     always_comb begin
         half_busy = 1'b0;
         for (int lane = 0; lane < LANES; lane++) begin
-            if (lane_half_in_use[lane][cholesky ? column[0] : row[0]]) begin
+            if (lane_half_in_use[lane][cholesky ? column[0] : (state == F2_ROWS) ? s_given_rows[0] : row[0]]) begin
                 half_busy = 1'b1;
             end
         end
@@ -1572,18 +1579,14 @@ module solve_engine #(
 
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
-            if (state == F2_ROW_JOBS) begin
-                lane_wanted[lane] = row <= (column_base + 5'(lane));
-            end else begin
-                lane_wanted[lane] = (column_base + 5'(lane)) <= 5'd15;
-            end
+            lane_wanted[lane] = (column_base + 5'(lane)) <= 5'd15;
         end
     end
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             lane_dispatched <= '0;
-        end else if (state == F1_ROW_JOBS || state == F2_ROW_JOBS || state == S_WAVE_JOBS) begin
+        end else if (state == F1_ROW_JOBS || state == S_WAVE_JOBS) begin
             lane_dispatched <= lane_dispatched | lane_job_valid;
         end else begin
             lane_dispatched <= '0;
@@ -1593,6 +1596,94 @@ module solve_engine #(
     logic broadcast_complete;
 
     assign broadcast_complete = &(lane_dispatched | lane_job_valid | ~lane_wanted);
+
+    // Streams of S. A row is given its half once no lane still has to take or
+    // issue the row two before it on that half, and the rows' words go to the
+    // queue in order as the rows are given. Each lane takes the jobs of its
+    // rows in order as soon as their half is given. A lane holds one bias
+    // ahead of its job, so the bias of a row is read for a group of lanes once
+    // each of them has taken the row before and used its bias, with no bias
+    // for the group still on its way.
+    logic [4:0]       s_given_rows;
+    logic             s_loading;
+    logic [4:0]       s_load_row;
+    logic [4:0]       s_bias_row;
+    logic             s_half_free;
+    logic             s_bias_ready;
+    logic             s_bias_skip;
+    logic             s_done;
+    logic [LANES-1:0] s_lane_may_take;
+
+    assign s_loading = (s_load_row < s_given_rows);
+
+    always_comb begin
+        logic [4:0] lane_column_of;
+        logic       lanes_past;
+        logic       group_wanted;
+        logic       group_taken;
+        logic       lanes_done;
+
+        lanes_past = 1'b1;
+        group_wanted = 1'b0;
+        group_taken = 1'b1;
+        lanes_done = 1'b1;
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_column_of = column_base + 5'(lane);
+            s_lane_may_take[lane] = (lane_next_row[lane] < s_given_rows) && (lane_next_row[lane] <= lane_column_of);
+            if ((s_given_rows >= 5'd2) && (lane_next_row[lane] <= s_given_rows - 5'd2)
+                && (s_given_rows - 5'd2 <= lane_column_of)) begin
+                lanes_past = 1'b0;
+            end
+            if ((lane_column_of[3:2] == group) && (s_bias_row <= lane_column_of)) begin
+                group_wanted = 1'b1;
+                if ((lane_next_row[lane] < s_bias_row) || !lane_external_free[lane]) begin
+                    group_taken = 1'b0;
+                end
+            end
+            if (lane_next_row[lane] <= lane_column_of) begin
+                lanes_done = 1'b0;
+            end
+        end
+        s_half_free = (state == F2_ROWS) && (s_given_rows <= panel_last) && !half_busy && lanes_past;
+        for (int stage = 0; stage < 3; stage++) begin
+            if (return_pipe[stage].valid && return_pipe[stage].route == ROUTE_MATRIX_BIAS
+                && return_pipe[stage].group == group) begin
+                group_taken = 1'b0;
+            end
+        end
+        s_bias_ready = (state == F2_ROWS) && (s_bias_row <= panel_last) && group_wanted && group_taken;
+        s_bias_skip = (state == F2_ROWS) && (s_bias_row <= panel_last) && !group_wanted;
+        s_done = (s_given_rows > panel_last) && !s_loading && (s_bias_row > panel_last) && lanes_done;
+    end
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            s_given_rows <= '0;
+            s_load_row <= '0;
+            s_bias_row <= '0;
+            lane_next_row <= '0;
+        end else if (state != F2_ROWS) begin
+            s_given_rows <= '0;
+            s_load_row <= '0;
+            s_bias_row <= '0;
+            lane_next_row <= '0;
+        end else begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (lane_job_valid[lane]) begin
+                    lane_next_row[lane] <= lane_next_row[lane] + 5'd1;
+                end
+            end
+            if (s_half_free) begin
+                s_given_rows <= s_given_rows + 5'd1;
+            end
+            if (s_loading && !s_bias_ready && read_accepted && word_index == 2'd3) begin
+                s_load_row <= s_load_row + 5'd1;
+            end
+            if ((s_bias_ready ? read_accepted : s_bias_skip) && group == panel_last[3:2]) begin
+                s_bias_row <= s_bias_row + 5'd1;
+            end
+        end
+    end
 
     // Current lane selection
     logic [LANE_BITS-1:0] current_lane;
@@ -1633,11 +1724,10 @@ module solve_engine #(
                 job_bias_first = 1'b1;
                 job_tag = {DEST_LANE_GATHER, 5'd0, row[3:0]};
             end
-            F2_ROW_JOBS: begin
+            F2_ROWS: begin
                 job_count = 5'd16;
-                job_base_i = {row[0], 4'd0};
                 job_bias_first = 1'b1;
-                job_tag = {DEST_GATHER, 5'd0, row[3:0]};
+                job_tag = {DEST_GATHER, 9'd0};
             end
             F3_FIRST_PIVOT: begin
                 job_count = 5'd0;
@@ -1731,7 +1821,7 @@ module solve_engine #(
                 read_lanes = '1;
                 read_target = row[3:0];
             end
-            F1_ROW_PREPARE, F2_ROW_PREPARE: begin
+            F1_ROW_PREPARE: begin
                 if (!half_busy) begin
                     operand_clear_low = !row[0];
                     operand_clear_high = row[0];
@@ -1747,7 +1837,7 @@ module solve_engine #(
                     read_mask[entry] = ({word_index, 2'(entry)} <= row[3:0]);
                 end
             end
-            F1_ROW_JOBS, F2_ROW_JOBS, S_WAVE_JOBS: begin
+            F1_ROW_JOBS, S_WAVE_JOBS: begin
                 for (int lane = 0; lane < LANES; lane++) begin
                     lane_job_valid[lane] = lane_job_ready[lane] && !lane_dispatched[lane] && lane_wanted[lane];
                 end
@@ -1775,20 +1865,29 @@ module solve_engine #(
                 read_lanes[current_lane] = 1'b1;
                 read_target = {2'd0, word_index};
             end
-            F2_ROW_LOAD: begin
-                read_issue = queue_room;
-                read_memory = factor_memory(set_number);
-                read_address = matrix_base(set_number, 1'b1) | {2'd0, row[3:0], word_index};
-                read_route = ROUTE_OPERAND_ROW;
-                read_target = {word_index, 2'd0};
-            end
-            F2_ROW_BIAS: begin
-                read_issue = 1'b1;
-                read_memory = corr_memory(set_number);
-                read_address = matrix_base(set_number, 1'b0) | {2'd0, row[3:0], group};
-                read_route = ROUTE_MATRIX_BIAS;
+            F2_ROWS: begin
                 for (int lane = 0; lane < LANES; lane++) begin
-                    read_lanes[lane] = row <= (column_base + 5'(lane));
+                    lane_job_valid[lane] = lane_job_ready[lane] && s_lane_may_take[lane];
+                end
+                if (s_bias_ready) begin
+                    read_issue = 1'b1;
+                    read_memory = corr_memory(set_number);
+                    read_address = matrix_base(set_number, 1'b0) | {2'd0, s_bias_row[3:0], group};
+                    read_route = ROUTE_MATRIX_BIAS;
+                    for (int lane = 0; lane < LANES; lane++) begin
+                        read_lanes[lane] = s_bias_row <= (column_base + 5'(lane));
+                    end
+                end else if (s_loading) begin
+                    read_issue = queue_room;
+                    read_memory = factor_memory(set_number);
+                    read_address = matrix_base(set_number, 1'b1) | {2'd0, s_load_row[3:0], word_index};
+                    read_route = ROUTE_OPERAND_ROW;
+                    read_target = {word_index, 2'd0};
+                    read_half = s_load_row[0];
+                end
+                if (s_half_free) begin
+                    operand_clear_low = !s_given_rows[0];
+                    operand_clear_high = s_given_rows[0];
                 end
             end
             F3_VECTOR_LOAD: begin
@@ -2098,8 +2197,8 @@ module solve_engine #(
                     if (quiet) begin
                         lane_index <= '0;
                         word_index <= '0;
-                        row <= '0;
-                        state <= y_in_lanes ? F2_ROW_PREPARE : F2_VECTOR_LOAD;
+                        group <= column_base[3:2];
+                        state <= y_in_lanes ? F2_ROWS : F2_VECTOR_LOAD;
                     end
                 end
 
@@ -2110,51 +2209,25 @@ module solve_engine #(
                             lane_index <= lane_index + 1'b1;
                             if (lane_row + 5'd1 > 5'd15 || lane_index + 1'b1 == (LANE_BITS+1)'(LANES)) begin
                                 lane_index <= '0;
-                                row <= '0;
-                                state <= F2_ROW_PREPARE;
+                                state <= F2_ROWS;
                             end
                         end
                     end
                 end
 
-                F2_ROW_PREPARE: begin
-                    if (!half_busy) begin
-                        word_index <= '0;
-                        state <= F2_ROW_LOAD;
-                    end
-                end
-
-                F2_ROW_LOAD: begin
-                    if (read_accepted) begin
+                F2_ROWS: begin
+                    if (s_loading && !s_bias_ready && read_accepted) begin
                         word_index <= word_index + 2'd1;
-                        if (word_index == 2'd3) begin
-                            lane_index <= '0;
-                            state <= F2_ROW_JOBS;
+                    end
+                    if (s_bias_ready ? read_accepted : s_bias_skip) begin
+                        group <= group + 2'd1;
+                        if (group == panel_last[3:2]) begin
+                            group <= column_base[3:2];
                         end
                     end
-                end
-
-                F2_ROW_BIAS: begin
-                    if (read_accepted) begin
-                        if (group == 2'(((column_base + 5'(LANES) - 5'd1) > 5'd15 ? 5'd15 : column_base + 5'(LANES) - 5'd1) >> 2)) begin
-                            row <= row + 5'd1;
-                            if (row == panel_last) begin
-                                column_base <= '0;
-                                state <= (column_base == '0) ? F3_PANEL : F2_WAVE;
-                            end else begin
-                                state <= F2_ROW_PREPARE;
-                            end
-                        end else begin
-                            group <= group + 2'd1;
-                        end
-                    end
-                end
-
-                F2_ROW_JOBS: begin
-                    if (broadcast_complete) begin
-                        lane_index <= '0;
-                        group <= column_base[3:2];
-                        state <= F2_ROW_BIAS;
+                    if (s_done) begin
+                        column_base <= '0;
+                        state <= (column_base == '0) ? F3_PANEL : F2_WAVE;
                     end
                 end
 
