@@ -161,11 +161,11 @@ module solve_engine #(
     logic        job_addend;
     logic        job_capture_first;
     logic        job_bias_first;
-    logic        job_pair;
     logic [11:0] job_tag;
 
     logic [LANES-1:0][11:0] lane_job_tag;
     logic [LANES-1:0][4:0]  lane_job_base;
+    logic [LANES-1:0]       lane_job_pair;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
         mac_lane u_lane (
@@ -194,7 +194,7 @@ module solve_engine #(
             .job_addend         (job_addend),
             .job_capture_first  (job_capture_first),
             .job_bias_first     (job_bias_first),
-            .job_pair           (job_pair),
+            .job_pair           (lane_job_pair[lane]),
             .job_tag            (lane_job_tag[lane]),
             .external_write     (lane_external_write[lane]),
             .external_bias_i    (lane_external_bias_i[lane]),
@@ -327,6 +327,7 @@ module solve_engine #(
         for (int lane = 0; lane < LANES; lane++) begin
             lane_job_tag[lane] = job_tag;
             lane_job_base[lane] = job_base_i;
+            lane_job_pair[lane] = (state == F3_COLUMN_JOBS) && (column_base + 5'(lane) == column + 5'd1);
             if (state == S_WAVE_JOBS) begin
                 lane_job_tag[lane][3:0] = 4'(column_base + 5'(lane));
             end else if (state == F2_ROWS) begin
@@ -615,7 +616,6 @@ module solve_engine #(
     logic [63:0] write_data;
     logic        write_accepted;
 
-    logic        transpose_needed;
     logic [63:0] transpose_word;
 
     // Writes of the result path
@@ -1367,9 +1367,11 @@ module solve_engine #(
             loop_cycles <= '0;
         end else begin
             loop_armed <= loop_armed & ~loop_reads;
-            if ((state == F3_COLUMN_JOBS) && lane_job_valid[current_lane] && job_pair) begin
-                loop_armed[current_lane] <= 1'b1;
-                loop_entry[current_lane] <= {column[0], column[3:0]};
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (lane_job_valid[lane] && lane_job_pair[lane]) begin
+                    loop_armed[lane] <= 1'b1;
+                    loop_entry[lane] <= {column[0], column[3:0]};
+                end
             end
 
             if (loop_read) begin
@@ -1566,7 +1568,6 @@ module solve_engine #(
     always_comb begin
         dispatch_in_range = lane_index < (LANE_BITS+1)'(LANES);
         case (state)
-            F3_COLUMN_JOBS: dispatch_in_range = dispatch_in_range && (lane_row <= panel_last);
             F3_FIRST_PIVOT: dispatch_in_range = (lane_index == '0);
             default: begin
             end
@@ -1579,14 +1580,18 @@ module solve_engine #(
 
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
-            lane_wanted[lane] = (column_base + 5'(lane)) <= 5'd15;
+            if (state == F3_COLUMN_JOBS) begin
+                lane_wanted[lane] = (column_base + 5'(lane) > column) && (column_base + 5'(lane) <= panel_last);
+            end else begin
+                lane_wanted[lane] = (column_base + 5'(lane)) <= 5'd15;
+            end
         end
     end
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             lane_dispatched <= '0;
-        end else if (state == F1_ROW_JOBS || state == S_WAVE_JOBS) begin
+        end else if (state == F1_ROW_JOBS || state == S_WAVE_JOBS || state == F3_COLUMN_JOBS) begin
             lane_dispatched <= lane_dispatched | lane_job_valid;
         end else begin
             lane_dispatched <= '0;
@@ -1709,7 +1714,6 @@ module solve_engine #(
         job_addend = 1'b0;
         job_capture_first = 1'b0;
         job_bias_first = 1'b0;
-        job_pair = 1'b0;
         job_tag = '0;
 
         case (state)
@@ -1750,7 +1754,6 @@ module solve_engine #(
                 job_scale_source = SOURCE_OPERAND;
                 job_scale_index = {column[0], column[3:0]};
                 job_bias_first = 1'b1;
-                job_pair = (lane_row == column + 5'd1);
                 job_tag = {DEST_LANE, 5'd0, column[3:0]};
             end
             S_WAVE_JOBS: begin
@@ -1837,16 +1840,16 @@ module solve_engine #(
                     read_mask[entry] = ({word_index, 2'(entry)} <= row[3:0]);
                 end
             end
-            F1_ROW_JOBS, S_WAVE_JOBS: begin
+            F1_ROW_JOBS, S_WAVE_JOBS, F3_COLUMN_JOBS: begin
                 for (int lane = 0; lane < LANES; lane++) begin
                     lane_job_valid[lane] = lane_job_ready[lane] && !lane_dispatched[lane] && lane_wanted[lane];
                 end
             end
-            F3_COLUMN_JOBS, F3_FIRST_PIVOT, F3_PIVOT_SQUARES: begin
+            F3_FIRST_PIVOT, F3_PIVOT_SQUARES: begin
                 lane_job_valid[current_lane] = lane_job_ready[current_lane] && dispatch_in_range;
             end
             F3_WRITE: begin
-                write_issue = transpose_needed;
+                write_issue = 1'b1;
                 write_memory = factor_memory(set_number);
                 write_address = matrix_base(set_number, 1'b0) | {2'd0, row[3:0], word_index};
             end
@@ -2004,9 +2007,6 @@ module solve_engine #(
     // backward solves can load rows instead of columns.
 
     always_comb begin
-        transpose_needed = ((row >= panel_first) && (word_index <= row[3:2]))
-                           || (({word_index, 2'd0} >= panel_first[3:0]) && ({1'b0, word_index, 2'd0} <= panel_last)
-                               && (word_index > row[3:2]));
         transpose_word = '0;
         for (int entry = 0; entry < 4; entry++) begin
             for (int lane = 0; lane < LANES; lane++) begin
@@ -2288,7 +2288,7 @@ module solve_engine #(
                 end
 
                 F3_COLUMN_JOBS: begin
-                    if (lane_row > panel_last || lane_index == (LANE_BITS+1)'(LANES)) begin
+                    if (broadcast_complete) begin
                         if (column + 5'd1 >= panel_first) begin
                             lane_index <= (LANE_BITS+1)'(column + 5'd1 - panel_first);
                             state <= F3_PIVOT_SQUARES;
@@ -2296,8 +2296,6 @@ module solve_engine #(
                             column <= column + 5'd1;
                             state <= F3_COLUMN_PREPARE;
                         end
-                    end else if (lane_job_ready[current_lane]) begin
-                        lane_index <= lane_index + 1'b1;
                     end
                 end
 
@@ -2311,16 +2309,18 @@ module solve_engine #(
                 F3_PANEL_END: begin
                     if (quiet) begin
                         lane_index <= '0;
-                        word_index <= '0;
+                        word_index <= (panel_first != '0) ? panel_first[3:2] : 2'd0;
                         row <= '0;
                         state <= F3_WRITE;
                     end
                 end
 
+                // Rows above the panel take only the panel's words of their column
                 F3_WRITE: begin
-                    if (write_accepted || !transpose_needed) begin
+                    if (write_accepted) begin
                         word_index <= word_index + 2'd1;
-                        if (word_index == 2'd3) begin
+                        if (word_index == panel_last[3:2]) begin
+                            word_index <= (row + 5'd1 < panel_first) ? panel_first[3:2] : 2'd0;
                             row <= row + 5'd1;
                             if (row == panel_last) begin
                                 if (column_base + 5'(LANES) > 5'd15) begin
