@@ -624,12 +624,61 @@ module solve_engine #(
     logic [7:0]  result_write_address;
     logic [63:0] result_write_data;
 
-    // Port choice: the result path writes first, then the sequencer
+    // Two request streams, one to the factor and correlation memories and one
+    // to the vector memory; on each the result path writes first, then the
+    // sequencer. A load of zeros (MEMORY_NONE) runs on the vector stream.
     logic [2:0]  port_memory;
     logic        port_write;
     logic [7:0]  port_address;
     logic [63:0] port_data;
     logic        port_valid;
+    logic        read_on_vector;
+    logic        result_vector_write;
+
+    logic        bias_issue;
+    logic [7:0]  bias_address;
+    logic [LANES-1:0] bias_lanes;
+    logic        bias_accepted;
+
+    // Biases of a dense wave, one a lane on the vector stream beside the wave's
+    // matrix loads. The jobs take them after their products, and the next
+    // wave's jobs start only once every lane of this one is idle.
+    logic                 dense_bias_pending;
+    logic [LANE_BITS:0]   dense_bias_lane;
+    logic [4:0]           dense_bias_row;
+
+    assign dense_bias_row = column_base + 5'(dense_bias_lane);
+    assign bias_issue = dense_bias_pending;
+    assign bias_address = step_bias_base | {4'd0, dense_bias_row[3:0]};
+
+    always_comb begin
+        bias_lanes = '0;
+        bias_lanes[dense_bias_lane[LANE_BITS-1:0]] = 1'b1;
+    end
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            dense_bias_pending <= 1'b0;
+            dense_bias_lane <= '0;
+        end else if (state == S_WAVE_JOBS && broadcast_complete) begin
+            dense_bias_pending <= 1'b1;
+            dense_bias_lane <= '0;
+        end else if (bias_accepted) begin
+            dense_bias_lane <= dense_bias_lane + 1'b1;
+            if (dense_bias_lane + 1'b1 == (LANE_BITS+1)'(LANES) || dense_bias_row + 5'd1 > 5'd15) begin
+                dense_bias_pending <= 1'b0;
+            end
+        end
+    end
+
+    logic        vector_port_valid;
+    logic        vector_port_write;
+    logic [7:0]  vector_port_address;
+    logic [47:0] vector_port_data;
+    logic        vector_read_accepted;
+
+    assign read_on_vector = (read_memory == MEMORY_VECTOR) || (read_memory == MEMORY_NONE);
+    assign result_vector_write = result_memory_write && (result_write_memory == MEMORY_VECTOR);
 
     always_comb begin
         port_valid = 1'b0;
@@ -639,7 +688,7 @@ module solve_engine #(
         port_data = '0;
         read_accepted = 1'b0;
         write_accepted = 1'b0;
-        if (result_memory_write) begin
+        if (result_memory_write && !result_vector_write) begin
             port_valid = 1'b1;
             port_memory = result_write_memory;
             port_write = 1'b1;
@@ -652,11 +701,33 @@ module solve_engine #(
             port_address = write_address;
             port_data = write_data;
             write_accepted = 1'b1;
-        end else if (read_issue) begin
-            port_valid = (read_memory != MEMORY_NONE);
+        end else if (read_issue && !read_on_vector) begin
+            port_valid = 1'b1;
             port_memory = read_memory;
             port_address = read_address;
             read_accepted = 1'b1;
+        end
+
+        vector_port_valid = 1'b0;
+        vector_port_write = 1'b0;
+        vector_port_address = '0;
+        vector_port_data = '0;
+        vector_read_accepted = 1'b0;
+        bias_accepted = 1'b0;
+        if (result_vector_write) begin
+            vector_port_valid = 1'b1;
+            vector_port_write = 1'b1;
+            vector_port_address = result_write_address;
+            vector_port_data = result_write_data[47:0];
+        end else if (read_issue && read_on_vector) begin
+            vector_port_valid = (read_memory == MEMORY_VECTOR);
+            vector_port_address = read_address;
+            vector_read_accepted = 1'b1;
+            read_accepted = 1'b1;
+        end else if (bias_issue) begin
+            vector_port_valid = 1'b1;
+            vector_port_address = bias_address;
+            bias_accepted = 1'b1;
         end
     end
 
@@ -689,10 +760,10 @@ module solve_engine #(
     assign corr_request[1] = port_valid && (port_memory == MEMORY_CORR1);
     assign corr_address[0] = port_address;
     assign corr_address[1] = port_address;
-    assign vector_request = port_valid && (port_memory == MEMORY_VECTOR);
-    assign vector_write = port_write;
-    assign vector_address = port_address;
-    assign vector_write_data = port_data[47:0];
+    assign vector_request = vector_port_valid;
+    assign vector_write = vector_port_write;
+    assign vector_address = vector_port_address;
+    assign vector_write_data = vector_port_data;
 
     //------------------------------------------------------------------
     // Read returns, three cycles after the decision
@@ -712,12 +783,31 @@ module solve_engine #(
 
     return_t [2:0] return_pipe;
     return_t       returned;
+    return_t [2:0] vector_pipe;
+    return_t       vector_returned;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             return_pipe <= '0;
+            vector_pipe <= '0;
         end else begin
-            return_pipe[0].valid <= read_accepted;
+            vector_pipe[0] <= '0;
+            vector_pipe[0].valid <= vector_read_accepted || bias_accepted;
+            vector_pipe[0].convert <= vector_read_accepted ? read_convert : step_bias_convert;
+            if (vector_read_accepted) begin
+                vector_pipe[0].memory <= read_memory;
+                vector_pipe[0].route <= read_route;
+                vector_pipe[0].lanes <= read_lanes;
+                vector_pipe[0].target <= read_target;
+            end else begin
+                vector_pipe[0].memory <= MEMORY_VECTOR;
+                vector_pipe[0].route <= ROUTE_EXTERNAL;
+                vector_pipe[0].lanes <= bias_lanes;
+            end
+            vector_pipe[1] <= vector_pipe[0];
+            vector_pipe[2] <= vector_pipe[1];
+
+            return_pipe[0].valid <= read_accepted && !read_on_vector;
             return_pipe[0].memory <= read_memory;
             return_pipe[0].route <= read_route;
             return_pipe[0].lanes <= read_lanes;
@@ -732,23 +822,29 @@ module solve_engine #(
     end
 
     assign returned = return_pipe[2];
+    assign vector_returned = vector_pipe[2];
 
     // The engine is first at both arbiters, so its reads return on a fixed cycle
     always_ff @(posedge clk) begin
-        if (reset_n && returned.valid) begin
-            if (returned.memory == MEMORY_CORR0 || returned.memory == MEMORY_CORR1) begin
-                assert (corr_read_valid[returned.memory == MEMORY_CORR1])
-                    else $error("correlation read returned late");
-            end
-            if (returned.memory == MEMORY_VECTOR) begin
-                assert (vector_read_valid)
-                    else $error("vector read returned late");
-            end
+        if (reset_n && returned.valid && (returned.memory == MEMORY_CORR0 || returned.memory == MEMORY_CORR1)) begin
+            assert (corr_read_valid[returned.memory == MEMORY_CORR1])
+                else $error("correlation read returned late");
+        end
+        if (reset_n && vector_returned.valid && vector_returned.memory == MEMORY_VECTOR) begin
+            assert (vector_read_valid)
+                else $error("vector read returned late");
+        end
+        if (reset_n && returned.valid && vector_returned.valid) begin
+            assert (returned.route != ROUTE_OPERAND_ROW && returned.route != ROUTE_MATRIX_BIAS
+                    && returned.route != ROUTE_VECTOR_DIAGONAL)
+                else $error("a matrix word for the operand file or a lane's bias met a vector word");
         end
     end
-    assign reads_in_flight = return_pipe[0].valid || return_pipe[1].valid || return_pipe[2].valid;
+    assign reads_in_flight = return_pipe[0].valid || return_pipe[1].valid || return_pipe[2].valid
+                             || vector_pipe[0].valid || vector_pipe[1].valid || vector_pipe[2].valid;
 
     logic [63:0] returned_word;
+    logic [47:0] vector_word;
 
     always_comb begin
         case (returned.memory)
@@ -756,10 +852,11 @@ module solve_engine #(
             MEMORY_FACTOR1: returned_word = factor_read_data[1];
             MEMORY_CORR0: returned_word = corr_read_data[0];
             MEMORY_CORR1: returned_word = corr_read_data[1];
-            MEMORY_VECTOR: returned_word = {16'd0, vector_read_data};
             default: returned_word = '0;
         endcase
     end
+
+    assign vector_word = (vector_returned.memory == MEMORY_VECTOR) ? vector_read_data : '0;
 
     // Matched-filter sums enter the solve as Q4 values
     logic        convert_clipped;
@@ -773,14 +870,14 @@ module solve_engine #(
     logic                    clipped_i;
     logic                    clipped_q;
 
-    assign returned_field[0] = returned_word[23:0];
-    assign returned_field[1] = returned_word[47:24];
+    assign returned_field[0] = vector_word[23:0];
+    assign returned_field[1] = vector_word[47:24];
 
     always_comb begin
         for (int part = 0; part < 2; part++) begin
             returned_rounded[part] = ($signed(returned_field[part]) + 24'sd4) >>> 3;
             returned_clipped[part] = 1'b0;
-            if (returned.convert == CONVERT_MATCHED) begin
+            if (vector_returned.convert == CONVERT_MATCHED) begin
                 if (returned_rounded[part] > 24'sd32767) begin
                     returned_value[part] = 24'd32767;
                     returned_clipped[part] = 1'b1;
@@ -790,7 +887,7 @@ module solve_engine #(
                 end else begin
                     returned_value[part] = returned_rounded[part];
                 end
-            end else if (returned.convert == CONVERT_WIDE) begin
+            end else if (vector_returned.convert == CONVERT_WIDE) begin
                 returned_value[part] = returned_field[part];
             end else begin
                 returned_value[part] = {{8{returned_field[part][15]}}, returned_field[part][15:0]};
@@ -803,16 +900,14 @@ module solve_engine #(
     assign clipped_i = returned_clipped[0];
     assign clipped_q = returned_clipped[1];
 
-    assign convert_clipped = returned.valid && (returned.route == ROUTE_EXTERNAL || returned.route == ROUTE_EXTERNAL_HOLD
-                                                 || returned.route == ROUTE_OPERAND_VECTOR)
-                             && (clipped_i || clipped_q);
+    assign convert_clipped = vector_returned.valid && (clipped_i || clipped_q);
 
     // Held first word for a bias and addend pair
     logic [23:0] held_bias_i;
     logic [23:0] held_bias_q;
 
     always_ff @(posedge clk) begin
-        if (returned.valid && returned.route == ROUTE_EXTERNAL_HOLD) begin
+        if (vector_returned.valid && vector_returned.route == ROUTE_EXTERNAL_HOLD) begin
             held_bias_i <= returned_i;
             held_bias_q <= returned_q;
         end
@@ -852,13 +947,6 @@ module solve_engine #(
                             return_entry_data[lane] = returned_word[16 * lane_column[lane][1:0] +: 16];
                         end
                     end
-                    ROUTE_EXTERNAL: begin
-                        lane_external_write[lane] = 1'b1;
-                        if (step_has_addend && solving) begin
-                            lane_external_bias_i[lane] = held_bias_i;
-                            lane_external_bias_q[lane] = held_bias_q;
-                        end
-                    end
                     ROUTE_MATRIX_BIAS: begin
                         if (lane_column[lane][3:2] == returned.group) begin
                             lane_external_write[lane] = 1'b1;
@@ -869,6 +957,13 @@ module solve_engine #(
                     default: begin
                     end
                 endcase
+            end
+            if (vector_returned.valid && vector_returned.lanes[lane] && vector_returned.route == ROUTE_EXTERNAL) begin
+                lane_external_write[lane] = 1'b1;
+                if (step_has_addend && solving) begin
+                    lane_external_bias_i[lane] = held_bias_i;
+                    lane_external_bias_q[lane] = held_bias_q;
+                end
             end
         end
     end
@@ -895,9 +990,9 @@ module solve_engine #(
                     queue_push_count = queue_push_count + 3'd1;
                 end
             end
-        end else if (returned.valid && returned.route == ROUTE_OPERAND_VECTOR) begin
-            queue_push[0] = {1'b0, returned.target, returned_i[15:0]};
-            queue_push[1] = {1'b1, returned.target, returned_q[15:0]};
+        end else if (vector_returned.valid && vector_returned.route == ROUTE_OPERAND_VECTOR) begin
+            queue_push[0] = {1'b0, vector_returned.target, returned_i[15:0]};
+            queue_push[1] = {1'b1, vector_returned.target, returned_q[15:0]};
             queue_push_count = 3'd2;
         end
     end
@@ -947,7 +1042,8 @@ module solve_engine #(
         for (int stage = 0; stage < 3; stage++) begin
             if (return_pipe[stage].valid && return_pipe[stage].route == ROUTE_OPERAND_ROW) begin
                 in_flight_entries = in_flight_entries + 4'd4;
-            end else if (return_pipe[stage].valid && return_pipe[stage].route == ROUTE_OPERAND_VECTOR) begin
+            end
+            if (vector_pipe[stage].valid && vector_pipe[stage].route == ROUTE_OPERAND_VECTOR) begin
                 in_flight_entries = in_flight_entries + 4'd2;
             end
         end
@@ -1944,14 +2040,6 @@ module solve_engine #(
                     lane_vector_clear = '1;
                 end
             end
-            S_WAVE_BIAS: begin
-                read_issue = 1'b1;
-                read_memory = MEMORY_VECTOR;
-                read_address = step_bias_base | {4'd0, lane_row[3:0]};
-                read_route = ROUTE_EXTERNAL;
-                read_lanes[current_lane] = 1'b1;
-                read_convert = step_bias_convert;
-            end
             S_WAVE_ROW_LOAD: begin
                 read_issue = lane_row <= 5'd15;
                 read_memory = step_matrix_memory;
@@ -2441,16 +2529,13 @@ module solve_engine #(
                 end
 
                 S_WAVE_BIAS: begin
-                    if (read_accepted) begin
-                        lane_index <= lane_index + 1'b1;
-                        if (lane_index + 1'b1 == (LANE_BITS+1)'(LANES) || lane_row + 5'd1 > 5'd15) begin
-                            lane_index <= '0;
-                            if (column_base + 5'(LANES) > 5'd15) begin
-                                state <= S_STEP;
-                            end else begin
-                                column_base <= column_base + 5'(LANES);
-                                state <= S_WAVE;
-                            end
+                    if (!dense_bias_pending) begin
+                        lane_index <= '0;
+                        if (column_base + 5'(LANES) > 5'd15) begin
+                            state <= S_STEP;
+                        end else begin
+                            column_base <= column_base + 5'(LANES);
+                            state <= S_WAVE;
                         end
                     end
                 end
