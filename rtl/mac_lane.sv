@@ -36,6 +36,7 @@ module mac_lane (
     input  logic              job_capture_first,
     input  logic              job_bias_first,
     input  logic              job_pair,
+    input  logic              job_consume_terms,
     input  logic [11:0]       job_tag,
 
     // External bias and addend
@@ -59,6 +60,7 @@ module mac_lane (
     input  logic [1:0]        copy_word_index,
     output logic [63:0]       copy_word_data,
     output logic [3:0]        copy_word_valid,
+    output logic [15:0]       entry_valid,
     output logic              bias_pending,
     output logic [3:0]        bias_pending_index,
 
@@ -116,6 +118,7 @@ module mac_lane (
     logic        capture_first;
     logic        bias_first;
     logic        pair;
+    logic        consume_terms;
     logic [11:0] tag;
     logic        part;
     logic        capture_step;
@@ -275,6 +278,7 @@ module mac_lane (
             capture_first <= 1'b0;
             bias_first <= 1'b0;
             pair <= 1'b0;
+            consume_terms <= 1'b0;
             tag <= '0;
             part <= 1'b0;
             capture_step <= 1'b0;
@@ -312,6 +316,7 @@ module mac_lane (
                         capture_first <= job_capture_first;
                         bias_first <= job_bias_first;
                         pair <= job_pair;
+                        consume_terms <= job_consume_terms;
                         tag <= job_tag;
                         part <= 1'b0;
                         capture_step <= 1'b0;
@@ -484,13 +489,20 @@ module mac_lane (
         end
     end
 
-    assign external_free = !held_valid[0];
+    assign external_free = !held_valid[0] && !(dual && held_valid[1]);
+    assign entry_valid = vector_valid;
 
     // Lane vector
     logic consume_now;
 
     assign consume_now = (state == CAPTURE) && capture_ready && !capture_step
                          && capture_source_is_vector && consume_bias;
+
+    // A job that consumes its terms frees each vector entry once its last part
+    // has been read, so that the next job's row can be loaded behind it
+    logic consume_term_now;
+
+    assign consume_term_now = issue && consume_terms && (!dual || part);
 
     always_ff @(posedge gated_clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -504,6 +516,8 @@ module mac_lane (
                 end else if (vector_clear) begin
                     vector_valid[index] <= 1'b0;
                 end else if (consume_now && capture_index[3:0] == 4'(index)) begin
+                    vector_valid[index] <= 1'b0;
+                end else if (consume_term_now && vector_index == 4'(index)) begin
                     vector_valid[index] <= 1'b0;
                 end
             end

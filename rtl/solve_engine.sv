@@ -109,6 +109,8 @@ module solve_engine #(
     logic [LANES-1:0]        lane_job_ready;
     logic [LANES-1:0]        lane_idle;
     logic [LANES-1:0]        lane_external_free;
+    logic [LANES-1:0][15:0]  lane_entry_valid;
+    logic                    job_consume_terms;
     logic [LANES-1:0][1:0]   lane_half_in_use;
     logic [LANES-1:0][4:0]   lane_probe_index;
     logic [LANES-1:0]        lane_probe_valid;
@@ -195,6 +197,7 @@ module solve_engine #(
             .job_capture_first  (job_capture_first),
             .job_bias_first     (job_bias_first),
             .job_pair           (lane_job_pair[lane]),
+            .job_consume_terms  (job_consume_terms),
             .job_tag            (lane_job_tag[lane]),
             .external_write     (lane_external_write[lane]),
             .external_bias_i    (lane_external_bias_i[lane]),
@@ -212,6 +215,7 @@ module solve_engine #(
             .copy_word_index    (lane_copy_index[lane]),
             .copy_word_data     (lane_copy_data[lane]),
             .copy_word_valid    (lane_copy_valid[lane]),
+            .entry_valid        (lane_entry_valid[lane]),
             .bias_pending       (lane_bias_pending[lane]),
             .bias_pending_index (lane_bias_pending_index[lane]),
             .operand_index      (lane_operand_index[lane]),
@@ -288,11 +292,7 @@ module solve_engine #(
         S_START,
         S_STEP,
         S_LOAD,
-        S_WAVE,
-        S_WAVE_JOBS,
-        S_WAVE_BIAS,
-        S_WAVE_ROW_LOAD,
-        S_WAVE_COLUMN_LOAD,
+        S_DENSE,
         S_ROW_WAIT,
         S_ROW_BIAS,
         S_ROW_ADDEND,
@@ -328,8 +328,8 @@ module solve_engine #(
             lane_job_tag[lane] = job_tag;
             lane_job_base[lane] = job_base_i;
             lane_job_pair[lane] = (state == F3_COLUMN_JOBS) && (column_base + 5'(lane) == column + 5'd1);
-            if (state == S_WAVE_JOBS) begin
-                lane_job_tag[lane][3:0] = 4'(column_base + 5'(lane));
+            if (state == S_DENSE) begin
+                lane_job_tag[lane][3:0] = {dense_lane_wave[lane][0], 3'(lane)};
             end else if (state == F2_ROWS) begin
                 lane_job_tag[lane][3:0] = lane_next_row[lane][3:0];
                 lane_job_base[lane] = {lane_next_row[lane][0], 4'd0};
@@ -640,33 +640,106 @@ module solve_engine #(
     logic [LANES-1:0] bias_lanes;
     logic        bias_accepted;
 
-    // Biases of a dense wave, one a lane on the vector stream beside the wave's
-    // matrix loads. The jobs take them after their products, and the next
-    // wave's jobs start only once every lane of this one is idle.
-    logic                 dense_bias_pending;
-    logic [LANE_BITS:0]   dense_bias_lane;
-    logic [4:0]           dense_bias_row;
+    // Dense step as streams. Each lane has two outputs of the step, l and
+    // l + 8 (wave 0 and wave 1), whose jobs it takes in turn. The matrix loads
+    // of wave 1 go into a lane's vector behind its wave-0 job, which frees each
+    // entry as it reads it, and the biases of wave 1 once the lane has taken
+    // its wave-0 bias, so that nothing of wave 1 lands on a value still in use.
+    logic [6:0]             dense_load_count;
+    logic [4:0]             dense_bias_count;
+    logic [LANES-1:0][1:0]  dense_lane_wave;
+    logic                   dense_load_wave;
+    logic [1:0]             dense_load_word;
+    logic [LANE_BITS-1:0]   dense_load_lane;
+    logic [3:0]             dense_load_row;
+    logic                   dense_load_group;
+    logic                   dense_load_free;
+    logic                   dense_load_issue;
+    logic                   dense_bias_wave;
+    logic [LANE_BITS-1:0]   dense_bias_lane;
+    logic                   dense_done;
 
-    assign dense_bias_row = column_base + 5'(dense_bias_lane);
-    assign bias_issue = dense_bias_pending;
-    assign bias_address = step_bias_base | {4'd0, dense_bias_row[3:0]};
+    assign dense_load_wave = dense_load_count[5];
+    assign dense_load_word = dense_load_count[4:3];
+    assign dense_load_lane = dense_load_count[2:0];
+    assign dense_load_row = dense_load_count[4:1];
+    assign dense_load_group = dense_load_count[0];
+    assign dense_bias_wave = dense_bias_count[3];
+    assign dense_bias_lane = dense_bias_count[2:0];
 
     always_comb begin
+        dense_load_free = 1'b1;
+        if (dense_load_wave) begin
+            if (step_kind == STEP_DENSE_ROW) begin
+                dense_load_free = (lane_entry_valid[dense_load_lane][4 * dense_load_word +: 4] == 4'd0);
+                for (int stage = 0; stage < 3; stage++) begin
+                    if (return_pipe[stage].valid && return_pipe[stage].lanes[dense_load_lane]
+                        && return_pipe[stage].target[1:0] == dense_load_word) begin
+                        dense_load_free = 1'b0;
+                    end
+                end
+            end else begin
+                for (int lane = 0; lane < LANES; lane++) begin
+                    if (lane_column[lane][2] == dense_load_group && lane_entry_valid[lane][dense_load_row]) begin
+                        dense_load_free = 1'b0;
+                    end
+                end
+                for (int stage = 0; stage < 3; stage++) begin
+                    if (return_pipe[stage].valid && return_pipe[stage].target == dense_load_row
+                        && return_pipe[stage].group[0] == dense_load_group) begin
+                        dense_load_free = 1'b0;
+                    end
+                end
+            end
+        end
+    end
+
+    assign dense_load_issue = (state == S_DENSE) && !dense_load_count[6] && dense_load_free;
+
+    always_comb begin
+        bias_issue = (state == S_DENSE) && !dense_bias_count[4];
+        if (dense_bias_wave) begin
+            bias_issue = bias_issue && lane_external_free[dense_bias_lane];
+            for (int stage = 0; stage < 3; stage++) begin
+                if (vector_pipe[stage].valid && vector_pipe[stage].lanes[dense_bias_lane]) begin
+                    bias_issue = 1'b0;
+                end
+            end
+        end
+        bias_address = step_bias_base | {4'd0, dense_bias_wave, 3'(dense_bias_lane)};
         bias_lanes = '0;
-        bias_lanes[dense_bias_lane[LANE_BITS-1:0]] = 1'b1;
+        bias_lanes[dense_bias_lane] = 1'b1;
+    end
+
+    always_comb begin
+        dense_done = dense_load_count[6] && dense_bias_count[4];
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (dense_lane_wave[lane] != 2'd2) begin
+                dense_done = 1'b0;
+            end
+        end
     end
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            dense_bias_pending <= 1'b0;
-            dense_bias_lane <= '0;
-        end else if (state == S_WAVE_JOBS && broadcast_complete) begin
-            dense_bias_pending <= 1'b1;
-            dense_bias_lane <= '0;
-        end else if (bias_accepted) begin
-            dense_bias_lane <= dense_bias_lane + 1'b1;
-            if (dense_bias_lane + 1'b1 == (LANE_BITS+1)'(LANES) || dense_bias_row + 5'd1 > 5'd15) begin
-                dense_bias_pending <= 1'b0;
+            dense_load_count <= '0;
+            dense_bias_count <= '0;
+            dense_lane_wave <= '0;
+        end else if (state != S_DENSE) begin
+            dense_load_count <= '0;
+            dense_bias_count <= '0;
+            dense_lane_wave <= '0;
+        end else begin
+            if (dense_load_issue && read_accepted) begin
+                dense_load_count <= dense_load_count + 7'd1;
+            end
+            if (bias_accepted) begin
+                dense_bias_count <= dense_bias_count + 5'd1;
+            end
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (lane_job_valid[lane]) begin
+                    dense_lane_wave[lane] <= dense_lane_wave[lane] + 2'd1;
+                end
             end
         end
     end
@@ -942,7 +1015,7 @@ module solve_engine #(
                         lane_external_bias_q[lane] = lane_external_bias_i[lane];
                     end
                     ROUTE_VECTOR_COLUMN: begin
-                        if (lane_column[lane][3:2] == returned.group) begin
+                        if (lane_column[lane][2] == returned.group[0]) begin
                             return_entry_enable[lane] = 1'b1;
                             return_entry_data[lane] = returned_word[16 * lane_column[lane][1:0] +: 16];
                         end
@@ -1687,7 +1760,7 @@ module solve_engine #(
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             lane_dispatched <= '0;
-        end else if (state == F1_ROW_JOBS || state == S_WAVE_JOBS || state == F3_COLUMN_JOBS) begin
+        end else if (state == F1_ROW_JOBS || state == F3_COLUMN_JOBS) begin
             lane_dispatched <= lane_dispatched | lane_job_valid;
         end else begin
             lane_dispatched <= '0;
@@ -1810,6 +1883,7 @@ module solve_engine #(
         job_addend = 1'b0;
         job_capture_first = 1'b0;
         job_bias_first = 1'b0;
+        job_consume_terms = 1'b0;
         job_tag = '0;
 
         case (state)
@@ -1852,10 +1926,11 @@ module solve_engine #(
                 job_bias_first = 1'b1;
                 job_tag = {DEST_LANE, 5'd0, column[3:0]};
             end
-            S_WAVE_JOBS: begin
+            S_DENSE: begin
                 job_count = 5'd16;
                 job_dual = 1'b1;
-                job_tag = {DEST_MEMORY, 5'd0, lane_row[3:0]};
+                job_consume_terms = 1'b1;
+                job_tag = {DEST_MEMORY, 9'd0};
             end
             S_ROW_WAIT: begin
                 job_dual = 1'b1;
@@ -1936,7 +2011,7 @@ module solve_engine #(
                     read_mask[entry] = ({word_index, 2'(entry)} <= row[3:0]);
                 end
             end
-            F1_ROW_JOBS, S_WAVE_JOBS, F3_COLUMN_JOBS: begin
+            F1_ROW_JOBS, F3_COLUMN_JOBS: begin
                 for (int lane = 0; lane < LANES; lane++) begin
                     lane_job_valid[lane] = lane_job_ready[lane] && !lane_dispatched[lane] && lane_wanted[lane];
                 end
@@ -2027,6 +2102,9 @@ module solve_engine #(
                     operand_clear_low = 1'b1;
                     operand_clear_high = 1'b1;
                 end
+                if (quiet && (program_kind == STEP_DENSE_ROW || program_kind == STEP_DENSE_COLUMN)) begin
+                    lane_vector_clear = '1;
+                end
             end
             S_LOAD: begin
                 read_issue = queue_room;
@@ -2035,26 +2113,23 @@ module solve_engine #(
                 read_route = ROUTE_OPERAND_VECTOR;
                 read_target = row[3:0];
             end
-            S_WAVE: begin
-                if (&lane_idle) begin
-                    lane_vector_clear = '1;
+            S_DENSE: begin
+                for (int lane = 0; lane < LANES; lane++) begin
+                    lane_job_valid[lane] = lane_job_ready[lane] && (dense_lane_wave[lane] < 2'd2);
                 end
-            end
-            S_WAVE_ROW_LOAD: begin
-                read_issue = lane_row <= 5'd15;
+                read_issue = dense_load_issue;
                 read_memory = step_matrix_memory;
-                read_address = step_matrix_base | {2'd0, 4'(lane_row), word_index};
-                read_route = ROUTE_VECTOR_WORD;
-                read_lanes[current_lane] = 1'b1;
-                read_target = {2'd0, word_index};
-            end
-            S_WAVE_COLUMN_LOAD: begin
-                read_issue = 1'b1;
-                read_memory = step_matrix_memory;
-                read_address = step_matrix_base | {2'd0, row[3:0], group};
-                read_route = ROUTE_VECTOR_COLUMN;
-                read_lanes = '1;
-                read_target = row[3:0];
+                if (step_kind == STEP_DENSE_ROW) begin
+                    read_address = step_matrix_base | {2'd0, dense_load_wave, 3'(dense_load_lane), dense_load_word};
+                    read_route = ROUTE_VECTOR_WORD;
+                    read_lanes[dense_load_lane] = 1'b1;
+                    read_target = {2'd0, dense_load_word};
+                end else begin
+                    read_address = step_matrix_base | {2'd0, dense_load_row, dense_load_wave, dense_load_group};
+                    read_route = ROUTE_VECTOR_COLUMN;
+                    read_lanes = '1;
+                    read_target = dense_load_row;
+                end
             end
             S_ROW_WAIT: begin
                 if (lane_job_ready[current_lane]) begin
@@ -2126,7 +2201,7 @@ module solve_engine #(
         if (!reset_n) begin
             lane_column <= '0;
         end else begin
-            if (((state == F1_WAVE || state == F2_WAVE || state == F3_PANEL) && quiet) || (state == S_WAVE && (&lane_idle))) begin
+            if (((state == F1_WAVE || state == F2_WAVE || state == F3_PANEL) && quiet) || (state == S_DENSE)) begin
                 for (int lane = 0; lane < LANES; lane++) begin
                     lane_column[lane] <= 4'(column_base + 5'(lane));
                 end
@@ -2462,7 +2537,7 @@ module solve_engine #(
                             step_index <= step_index + 4'd1;
                             case (program_kind)
                                 STEP_LOAD: state <= S_LOAD;
-                                STEP_DENSE_ROW, STEP_DENSE_COLUMN: state <= S_WAVE;
+                                STEP_DENSE_ROW, STEP_DENSE_COLUMN: state <= S_DENSE;
                                 STEP_FORWARD: state <= S_ROW_WAIT;
                                 STEP_BACKWARD: begin
                                     row <= 5'd15;
@@ -2483,60 +2558,9 @@ module solve_engine #(
                     end
                 end
 
-                S_WAVE: begin
-                    if (&lane_idle) begin
-                        state <= S_WAVE_JOBS;
-                    end
-                end
-
-                S_WAVE_JOBS: begin
-                    if (broadcast_complete) begin
-                        lane_index <= '0;
-                        word_index <= '0;
-                        row <= '0;
-                        group <= column_base[3:2];
-                        state <= (step_kind == STEP_DENSE_ROW) ? S_WAVE_ROW_LOAD : S_WAVE_COLUMN_LOAD;
-                    end
-                end
-
-                S_WAVE_ROW_LOAD: begin
-                    if (read_accepted || lane_row > 5'd15) begin
-                        lane_index <= lane_index + 1'b1;
-                        if (lane_index + 1'b1 == (LANE_BITS+1)'(LANES)) begin
-                            lane_index <= '0;
-                            word_index <= word_index + 2'd1;
-                            if (word_index == 2'd3) begin
-                                state <= S_WAVE_BIAS;
-                            end
-                        end
-                    end
-                end
-
-                S_WAVE_COLUMN_LOAD: begin
-                    if (read_accepted) begin
-                        if (group == 2'(((column_base + 5'(LANES) - 5'd1) > 5'd15 ? 5'd15 : column_base + 5'(LANES) - 5'd1) >> 2)) begin
-                            group <= column_base[3:2];
-                            row <= row + 5'd1;
-                            if (row == 5'd15) begin
-                                row <= '0;
-                                lane_index <= '0;
-                                state <= S_WAVE_BIAS;
-                            end
-                        end else begin
-                            group <= group + 2'd1;
-                        end
-                    end
-                end
-
-                S_WAVE_BIAS: begin
-                    if (!dense_bias_pending) begin
-                        lane_index <= '0;
-                        if (column_base + 5'(LANES) > 5'd15) begin
-                            state <= S_STEP;
-                        end else begin
-                            column_base <= column_base + 5'(LANES);
-                            state <= S_WAVE;
-                        end
+                S_DENSE: begin
+                    if (dense_done) begin
+                        state <= S_STEP;
                     end
                 end
 
