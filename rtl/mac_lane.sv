@@ -7,7 +7,9 @@
 // context, where it waits for its scale and the result path on its own
 // accumulator while the next job issues on the other one. A dual job has the
 // lane alone and captures, then emits each part as its products are in.
-module mac_lane (
+module mac_lane #(
+    parameter int TAG_BITS = 18
+) (
     input  logic              clk,
     input  logic              reset_n,
     input  logic              scan_enable,
@@ -16,6 +18,7 @@ module mac_lane (
     input  logic              job_valid,
     output logic              job_ready,
     output logic              lane_idle,
+    output logic              issuing,
     input  logic [4:0]        job_count,
     input  logic [3:0]        job_first,
     input  logic              job_down,
@@ -37,7 +40,7 @@ module mac_lane (
     input  logic              job_bias_first,
     input  logic              job_pair,
     input  logic              job_consume_terms,
-    input  logic [11:0]       job_tag,
+    input  logic [TAG_BITS-1:0] job_tag,
 
     // External bias and addend
     input  logic              external_write,
@@ -84,7 +87,7 @@ module mac_lane (
     output logic [15:0]       result_scale,
     output logic              result_use_scale,
     output logic [15:0]       result_addend,
-    output logic [11:0]       result_tag
+    output logic [TAG_BITS-1:0] result_tag
 );
 
     localparam logic [1:0] SOURCE_EXTERNAL = 2'd0;
@@ -119,7 +122,7 @@ module mac_lane (
     logic        bias_first;
     logic        pair;
     logic        consume_terms;
-    logic [11:0] tag;
+    logic [TAG_BITS-1:0] tag;
     logic        part;
     logic        capture_step;
     logic        output_accumulator;
@@ -131,7 +134,7 @@ module mac_lane (
     logic        retire_use_scale;
     logic [4:0]  retire_scale_index;
     logic        retire_pair;
-    logic [11:0] retire_tag;
+    logic [TAG_BITS-1:0] retire_tag;
     logic        scale_ready;
 
     // Captured values, by accumulator
@@ -182,6 +185,7 @@ module mac_lane (
 
     assign job_ready = (state == IDLE);
     assign lane_idle = (state == IDLE) && !retire_busy;
+    assign issuing = (state == PRODUCTS);
 
     assign issue_accumulator = dual ? part : single_accumulator;
 

@@ -51,6 +51,12 @@ module solve_engine #(
     localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
     localparam int QUEUE_DEPTH = 8;
 
+    // Job tag: row (3:0), pivot row (7:4), result kept in memory (8), result
+    // destination (11:9), rounding form (13:12) and vector-memory page (17:14).
+    // A result carries its own form and page, so that results of two steps can
+    // share the result path.
+    localparam int TAG_BITS = 18;
+
     // Capture sources
     localparam logic [1:0] SOURCE_EXTERNAL = 2'd0;
     localparam logic [1:0] SOURCE_VECTOR = 2'd1;
@@ -95,6 +101,13 @@ module solve_engine #(
     localparam logic [2:0] STEP_BACKWARD = 3'd4;
     localparam logic [2:0] STEP_END = 3'd5;
 
+    // Rounding forms of the result path's first stage: bias shift, output
+    // shift and width
+    localparam logic [1:0] FORM_SHORT = 2'd0;
+    localparam logic [1:0] FORM_FIRST_RESIDUAL = 2'd1;
+    localparam logic [1:0] FORM_RESIDUAL = 2'd2;
+    localparam logic [1:0] FORM_LAST_RESIDUAL = 2'd3;
+
     // Vector memory kinds
     localparam logic [1:0] KIND_MATCHED = 2'd0;
     localparam logic [1:0] KIND_FORWARD = 2'd1;
@@ -108,6 +121,7 @@ module solve_engine #(
     logic [LANES-1:0]        lane_job_valid;
     logic [LANES-1:0]        lane_job_ready;
     logic [LANES-1:0]        lane_idle;
+    logic [LANES-1:0]        lane_issuing;
     logic [LANES-1:0]        lane_external_free;
     logic [LANES-1:0][15:0]  lane_entry_valid;
     logic                    job_consume_terms;
@@ -143,7 +157,7 @@ module solve_engine #(
     logic [LANES-1:0][15:0]  lane_result_scale;
     logic [LANES-1:0]        lane_result_use_scale;
     logic [LANES-1:0][15:0]  lane_result_addend;
-    logic [LANES-1:0][11:0]  lane_result_tag;
+    logic [LANES-1:0][TAG_BITS-1:0] lane_result_tag;
 
     // Job fields, shared by every lane
     logic [4:0]  job_count;
@@ -163,20 +177,23 @@ module solve_engine #(
     logic        job_addend;
     logic        job_capture_first;
     logic        job_bias_first;
-    logic [11:0] job_tag;
+    logic [TAG_BITS-1:0] job_tag;
 
-    logic [LANES-1:0][11:0] lane_job_tag;
+    logic [LANES-1:0][TAG_BITS-1:0] lane_job_tag;
     logic [LANES-1:0][4:0]  lane_job_base;
     logic [LANES-1:0]       lane_job_pair;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-        mac_lane u_lane (
+        mac_lane #(
+            .TAG_BITS (TAG_BITS)
+        ) u_lane (
             .clk                (clk),
             .reset_n            (reset_n),
             .scan_enable        (scan_enable),
             .job_valid          (lane_job_valid[lane]),
             .job_ready          (lane_job_ready[lane]),
             .lane_idle          (lane_idle[lane]),
+            .issuing            (lane_issuing[lane]),
             .job_count          (job_count),
             .job_first          (job_first),
             .job_down           (job_down),
@@ -329,7 +346,7 @@ module solve_engine #(
             lane_job_base[lane] = job_base_i;
             lane_job_pair[lane] = (state == F3_COLUMN_JOBS) && (column_base + 5'(lane) == column + 5'd1);
             if (state == S_DENSE) begin
-                lane_job_tag[lane][3:0] = {dense_lane_wave[lane][0], 3'(lane)};
+                lane_job_tag[lane][3:0] = {dense_lane_wave[lane][0] ^ step_reverse, 3'(lane)};
             end else if (state == F2_ROWS) begin
                 lane_job_tag[lane][3:0] = lane_next_row[lane][3:0];
                 lane_job_base[lane] = {lane_next_row[lane][0], 4'd0};
@@ -365,9 +382,8 @@ module solve_engine #(
     logic [1:0]  step_bias_convert;
     logic        step_has_addend;
     logic [7:0]  step_addend_base;
-    logic [4:0]  step_bias_shift;
-    logic [4:0]  step_out_shift;
-    logic        step_wide;
+    logic [1:0]  step_form;
+    logic        step_reverse;
     logic        step_has_destination;
     logic [7:0]  step_destination_base;
     logic        step_final;
@@ -380,9 +396,8 @@ module solve_engine #(
     logic [1:0]  program_bias_convert;
     logic        program_has_addend;
     logic [7:0]  program_addend_base;
-    logic [4:0]  program_bias_shift;
-    logic [4:0]  program_out_shift;
-    logic        program_wide;
+    logic [1:0]  program_form;
+    logic        program_reverse;
     logic        program_has_destination;
     logic [7:0]  program_destination_base;
     logic        program_final;
@@ -420,9 +435,8 @@ module solve_engine #(
         program_bias_convert = CONVERT_SHORT;
         program_has_addend = 1'b0;
         program_addend_base = '0;
-        program_bias_shift = 5'd14;
-        program_out_shift = 5'd14;
-        program_wide = 1'b0;
+        program_form = FORM_SHORT;
+        program_reverse = 1'b0;
         program_has_destination = 1'b0;
         program_destination_base = '0;
         program_final = 1'b0;
@@ -479,6 +493,7 @@ module solve_engine #(
                     program_bias_base = vector_base(KIND_FORWARD, set_back_one);
                     program_has_destination = 1'b1;
                     program_destination_base = vector_base(KIND_SCRATCH, 2'd0);
+                    program_reverse = 1'b1;
                 end
             end
             // x[p-1]
@@ -499,6 +514,7 @@ module solve_engine #(
                     program_bias_base = vector_base(KIND_FORWARD, set_back_two);
                     program_has_destination = 1'b1;
                     program_destination_base = vector_base(KIND_SCRATCH, 2'd0);
+                    program_reverse = 1'b1;
                 end
             end
             // residual, first term: z[p-2] - C[p-1] x[p-1]
@@ -509,9 +525,7 @@ module solve_engine #(
                     program_matrix_base = matrix_base(set_back_one, 1'b1);
                     program_bias_base = vector_base(KIND_MATCHED, set_back_two);
                     program_bias_convert = CONVERT_WIDE;
-                    program_bias_shift = 5'd11;
-                    program_out_shift = 5'd10;
-                    program_wide = 1'b1;
+                    program_form = FORM_FIRST_RESIDUAL;
                     program_has_destination = 1'b1;
                     program_destination_base = vector_base(KIND_SCRATCH, 2'd2);
                 end
@@ -535,9 +549,7 @@ module solve_engine #(
                     program_matrix_base = matrix_base(set_back_two, 1'b0);
                     program_bias_base = vector_base(KIND_SCRATCH, 2'd2);
                     program_bias_convert = CONVERT_WIDE;
-                    program_bias_shift = 5'd10;
-                    program_out_shift = 5'd10;
-                    program_wide = 1'b1;
+                    program_form = FORM_RESIDUAL;
                     program_has_destination = 1'b1;
                     program_destination_base = vector_base(KIND_SCRATCH, 2'd2);
                 end
@@ -558,8 +570,7 @@ module solve_engine #(
                     program_matrix_base = matrix_base(set_back_two, 1'b1);
                     program_bias_base = vector_base(KIND_SCRATCH, 2'd2);
                     program_bias_convert = CONVERT_WIDE;
-                    program_bias_shift = 5'd10;
-                    program_out_shift = 5'd10;
+                    program_form = FORM_LAST_RESIDUAL;
                     program_has_destination = 1'b1;
                     program_destination_base = vector_base(KIND_SCRATCH, 2'd0);
                 end
@@ -641,13 +652,19 @@ module solve_engine #(
     logic        bias_accepted;
 
     // Dense step as streams. Each lane has two outputs of the step, l and
-    // l + 8 (wave 0 and wave 1), whose jobs it takes in turn. The matrix loads
-    // of wave 1 go into a lane's vector behind its wave-0 job, which frees each
-    // entry as it reads it, and the biases of wave 1 once the lane has taken
-    // its wave-0 bias, so that nothing of wave 1 lands on a value still in use.
+    // l + 8, whose jobs it takes in turn (l + 8 first where a backward solve
+    // follows). A lane joins the step once it is idle, so that a dense step
+    // can start while the triangular solve before it still runs its last
+    // rows; its terms then wait in the operand file for that solve's results.
+    // The loads of a lane's second job go into its vector behind the first,
+    // which frees each entry as it reads it, and the second bias is read once
+    // the lane has taken the first, so that nothing lands on a value in use.
     logic [6:0]             dense_load_count;
     logic [4:0]             dense_bias_count;
     logic [LANES-1:0][1:0]  dense_lane_wave;
+    logic [LANES-1:0]       dense_joined;
+    logic [LANES-1:0]       dense_join;
+    logic                   dense_lane_major;
     logic                   dense_load_wave;
     logic [1:0]             dense_load_word;
     logic [LANE_BITS-1:0]   dense_load_lane;
@@ -660,30 +677,50 @@ module solve_engine #(
     logic                   dense_done;
 
     assign dense_load_wave = dense_load_count[5];
-    assign dense_load_word = dense_load_count[4:3];
-    assign dense_load_lane = dense_load_count[2:0];
-    assign dense_load_row = dense_load_count[4:1];
-    assign dense_load_group = dense_load_count[0];
     assign dense_bias_wave = dense_bias_count[3];
     assign dense_bias_lane = dense_bias_count[2:0];
 
+    // Lanes that join one by one take their words lane by lane (row form) or
+    // group by group (column form); lanes that start together interleave.
+    always_comb begin
+        if (dense_lane_major) begin
+            dense_load_lane = dense_load_count[4:2];
+            dense_load_word = dense_load_count[1:0];
+            dense_load_group = dense_load_count[4];
+            dense_load_row = dense_load_count[3:0];
+        end else begin
+            dense_load_lane = dense_load_count[2:0];
+            dense_load_word = dense_load_count[4:3];
+            dense_load_group = dense_load_count[0];
+            dense_load_row = dense_load_count[4:1];
+        end
+    end
+
     always_comb begin
         dense_load_free = 1'b1;
-        if (dense_load_wave) begin
-            if (step_kind == STEP_DENSE_ROW) begin
-                dense_load_free = (lane_entry_valid[dense_load_lane][4 * dense_load_word +: 4] == 4'd0);
+        if (step_kind == STEP_DENSE_ROW) begin
+            if (!dense_joined[dense_load_lane]) begin
+                dense_load_free = 1'b0;
+            end
+            if (dense_load_wave) begin
+                if (lane_entry_valid[dense_load_lane][4 * dense_load_word +: 4] != 4'd0) begin
+                    dense_load_free = 1'b0;
+                end
                 for (int stage = 0; stage < 3; stage++) begin
                     if (return_pipe[stage].valid && return_pipe[stage].lanes[dense_load_lane]
                         && return_pipe[stage].target[1:0] == dense_load_word) begin
                         dense_load_free = 1'b0;
                     end
                 end
-            end else begin
-                for (int lane = 0; lane < LANES; lane++) begin
-                    if (lane_column[lane][2] == dense_load_group && lane_entry_valid[lane][dense_load_row]) begin
-                        dense_load_free = 1'b0;
-                    end
+            end
+        end else begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (lane_column[lane][2] == dense_load_group
+                    && (!dense_joined[lane] || (dense_load_wave && lane_entry_valid[lane][dense_load_row]))) begin
+                    dense_load_free = 1'b0;
                 end
+            end
+            if (dense_load_wave) begin
                 for (int stage = 0; stage < 3; stage++) begin
                     if (return_pipe[stage].valid && return_pipe[stage].target == dense_load_row
                         && return_pipe[stage].group[0] == dense_load_group) begin
@@ -697,7 +734,7 @@ module solve_engine #(
     assign dense_load_issue = (state == S_DENSE) && !dense_load_count[6] && dense_load_free;
 
     always_comb begin
-        bias_issue = (state == S_DENSE) && !dense_bias_count[4];
+        bias_issue = (state == S_DENSE) && !dense_bias_count[4] && dense_joined[dense_bias_lane];
         if (dense_bias_wave) begin
             bias_issue = bias_issue && lane_external_free[dense_bias_lane];
             for (int stage = 0; stage < 3; stage++) begin
@@ -706,7 +743,7 @@ module solve_engine #(
                 end
             end
         end
-        bias_address = step_bias_base | {4'd0, dense_bias_wave, 3'(dense_bias_lane)};
+        bias_address = step_bias_base | {4'd0, dense_bias_wave ^ step_reverse, 3'(dense_bias_lane)};
         bias_lanes = '0;
         bias_lanes[dense_bias_lane] = 1'b1;
     end
@@ -714,6 +751,7 @@ module solve_engine #(
     always_comb begin
         dense_done = dense_load_count[6] && dense_bias_count[4];
         for (int lane = 0; lane < LANES; lane++) begin
+            dense_join[lane] = (state == S_DENSE) && !dense_joined[lane] && lane_idle[lane];
             if (dense_lane_wave[lane] != 2'd2) begin
                 dense_done = 1'b0;
             end
@@ -725,10 +763,12 @@ module solve_engine #(
             dense_load_count <= '0;
             dense_bias_count <= '0;
             dense_lane_wave <= '0;
+            dense_joined <= '0;
         end else if (state != S_DENSE) begin
             dense_load_count <= '0;
             dense_bias_count <= '0;
             dense_lane_wave <= '0;
+            dense_joined <= '0;
         end else begin
             if (dense_load_issue && read_accepted) begin
                 dense_load_count <= dense_load_count + 7'd1;
@@ -736,6 +776,7 @@ module solve_engine #(
             if (bias_accepted) begin
                 dense_bias_count <= dense_bias_count + 5'd1;
             end
+            dense_joined <= dense_joined | dense_join;
             for (int lane = 0; lane < LANES; lane++) begin
                 if (lane_job_valid[lane]) begin
                     dense_lane_wave[lane] <= dense_lane_wave[lane] + 2'd1;
@@ -1179,9 +1220,30 @@ module solve_engine #(
     logic [4:0]  active_out_shift;
     logic        active_wide;
 
-    assign active_bias_shift = solving ? step_bias_shift : 5'd14;
-    assign active_out_shift = solving ? step_out_shift : 5'd14;
-    assign active_wide = solving && step_wide;
+    always_comb begin
+        case (lane_result_tag[taken_lane][13:12])
+            FORM_FIRST_RESIDUAL: begin
+                active_bias_shift = 5'd11;
+                active_out_shift = 5'd10;
+                active_wide = 1'b1;
+            end
+            FORM_RESIDUAL: begin
+                active_bias_shift = 5'd10;
+                active_out_shift = 5'd10;
+                active_wide = 1'b1;
+            end
+            FORM_LAST_RESIDUAL: begin
+                active_bias_shift = 5'd10;
+                active_out_shift = 5'd10;
+                active_wide = 1'b0;
+            end
+            default: begin
+                active_bias_shift = 5'd14;
+                active_out_shift = 5'd14;
+                active_wide = 1'b0;
+            end
+        endcase
+    end
 
     logic signed [47:0] biased;
     logic signed [47:0] rounded_sum;
@@ -1224,7 +1286,7 @@ module solve_engine #(
     logic                 stage_one_use_scale;
     logic [15:0]          stage_one_scale;
     logic [15:0]          stage_one_addend;
-    logic [11:0]          stage_one_tag;
+    logic [TAG_BITS-1:0] stage_one_tag;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -1262,7 +1324,7 @@ module solve_engine #(
     logic                 stage_two_clipped;
     logic                 stage_two_use_scale;
     logic [15:0]          stage_two_addend;
-    logic [11:0]          stage_two_tag;
+    logic [TAG_BITS-1:0] stage_two_tag;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -1406,10 +1468,10 @@ module solve_engine #(
         result_write_memory = MEMORY_VECTOR;
         result_write_address = '0;
         result_write_data = '0;
-        if (stage_two_valid && stage_two_part && step_has_destination && solving
+        if (stage_two_valid && stage_two_part && stage_two_tag[8]
             && (stage_two_destination == DEST_MEMORY || stage_two_destination == DEST_TRIANGLE)) begin
             result_memory_write = 1'b1;
-            result_write_address = step_destination_base | {4'd0, stage_two_row};
+            result_write_address = {stage_two_tag[17:14], stage_two_row};
             if (final_estimate) begin
                 result_write_data = {16'd0, {8{estimate[15]}}, estimate, packed_i};
             end else begin
@@ -1930,7 +1992,7 @@ module solve_engine #(
                 job_count = 5'd16;
                 job_dual = 1'b1;
                 job_consume_terms = 1'b1;
-                job_tag = {DEST_MEMORY, 9'd0};
+                job_tag = {step_destination_base[7:4], step_form, DEST_MEMORY, 1'b1, 8'd0};
             end
             S_ROW_WAIT: begin
                 job_dual = 1'b1;
@@ -1939,7 +2001,7 @@ module solve_engine #(
                 job_scale_index = row;
                 job_addend = step_has_addend;
                 job_capture_first = 1'b1;
-                job_tag = {DEST_TRIANGLE, 5'd0, row[3:0]};
+                job_tag = {step_destination_base[7:4], FORM_SHORT, DEST_TRIANGLE, step_has_destination, 4'd0, row[3:0]};
                 if (step_kind == STEP_FORWARD) begin
                     job_count = row;
                 end else begin
@@ -2098,12 +2160,9 @@ module solve_engine #(
                 end
             end
             S_STEP: begin
-                if (quiet && (program_kind == STEP_LOAD || program_kind == STEP_FORWARD || program_kind == STEP_BACKWARD)) begin
+                if (step_ready && (program_kind == STEP_LOAD || program_kind == STEP_FORWARD || program_kind == STEP_BACKWARD)) begin
                     operand_clear_low = 1'b1;
                     operand_clear_high = 1'b1;
-                end
-                if (quiet && (program_kind == STEP_DENSE_ROW || program_kind == STEP_DENSE_COLUMN)) begin
-                    lane_vector_clear = '1;
                 end
             end
             S_LOAD: begin
@@ -2114,18 +2173,20 @@ module solve_engine #(
                 read_target = row[3:0];
             end
             S_DENSE: begin
+                lane_vector_clear = dense_join;
                 for (int lane = 0; lane < LANES; lane++) begin
-                    lane_job_valid[lane] = lane_job_ready[lane] && (dense_lane_wave[lane] < 2'd2);
+                    lane_job_valid[lane] = lane_job_ready[lane] && dense_joined[lane] && (dense_lane_wave[lane] < 2'd2);
                 end
                 read_issue = dense_load_issue;
                 read_memory = step_matrix_memory;
                 if (step_kind == STEP_DENSE_ROW) begin
-                    read_address = step_matrix_base | {2'd0, dense_load_wave, 3'(dense_load_lane), dense_load_word};
+                    read_address = step_matrix_base
+                                   | {2'd0, dense_load_wave ^ step_reverse, 3'(dense_load_lane), dense_load_word};
                     read_route = ROUTE_VECTOR_WORD;
                     read_lanes[dense_load_lane] = 1'b1;
                     read_target = {2'd0, dense_load_word};
                 end else begin
-                    read_address = step_matrix_base | {2'd0, dense_load_row, dense_load_wave, dense_load_group};
+                    read_address = step_matrix_base | {2'd0, dense_load_row, dense_load_wave ^ step_reverse, dense_load_group};
                     read_route = ROUTE_VECTOR_COLUMN;
                     read_lanes = '1;
                     read_target = dense_load_row;
@@ -2138,7 +2199,7 @@ module solve_engine #(
                 end
             end
             S_ROW_BIAS: begin
-                read_issue = 1'b1;
+                read_issue = !((step_bias_base[7:4] == dense_page) && !dense_written[row[3:0]]);
                 read_memory = MEMORY_VECTOR;
                 read_address = step_bias_base | {4'd0, row[3:0]};
                 read_route = step_has_addend ? ROUTE_EXTERNAL_HOLD : ROUTE_EXTERNAL;
@@ -2224,6 +2285,43 @@ module solve_engine #(
     end
 
 
+    // A step may start before the one before it has drained. A dense step
+    // starts once a triangular solve has dispatched its last row, and a
+    // triangular solve or a load once every dense product has been issued, so
+    // that no lane still reads the operand file that the new step clears.
+    // Results of both steps then share the result path, each by its own tag,
+    // and a row's bias from the dense step is read only once it is written.
+    logic        step_ready;
+    logic [3:0]  dense_page;
+    logic [15:0] dense_written;
+
+    always_comb begin
+        step_ready = quiet;
+        if ((step_kind == STEP_FORWARD || step_kind == STEP_BACKWARD)
+            && (program_kind == STEP_DENSE_ROW || program_kind == STEP_DENSE_COLUMN)) begin
+            step_ready = 1'b1;
+        end
+        if ((step_kind == STEP_DENSE_ROW || step_kind == STEP_DENSE_COLUMN)
+            && (program_kind == STEP_FORWARD || program_kind == STEP_BACKWARD || program_kind == STEP_LOAD)) begin
+            step_ready = !(|lane_issuing) && queue_empty
+                         && !(return_pipe[0].valid || return_pipe[1].valid || return_pipe[2].valid);
+        end
+    end
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            dense_page <= '0;
+            dense_written <= '1;
+        end else if (state == S_STEP && step_ready
+                     && (program_kind == STEP_DENSE_ROW || program_kind == STEP_DENSE_COLUMN)) begin
+            dense_page <= program_destination_base[7:4];
+            dense_written <= '0;
+        end else if (result_vector_write && stage_two_destination == DEST_MEMORY
+                     && stage_two_tag[17:14] == dense_page) begin
+            dense_written[stage_two_row] <= 1'b1;
+        end
+    end
+
     // State machine
     logic row_next;
 
@@ -2245,15 +2343,15 @@ module solve_engine #(
             group <= '0;
             step_index <= '0;
             step_kind <= STEP_END;
+            dense_lane_major <= 1'b0;
             step_matrix_memory <= MEMORY_NONE;
             step_matrix_base <= '0;
             step_bias_base <= '0;
             step_bias_convert <= CONVERT_SHORT;
             step_has_addend <= 1'b0;
             step_addend_base <= '0;
-            step_bias_shift <= 5'd14;
-            step_out_shift <= 5'd14;
-            step_wide <= 1'b0;
+            step_form <= FORM_SHORT;
+            step_reverse <= 1'b0;
             step_has_destination <= 1'b0;
             step_destination_base <= '0;
             step_final <= 1'b0;
@@ -2512,7 +2610,8 @@ module solve_engine #(
                 end
 
                 S_STEP: begin
-                    if (quiet) begin
+                    if (step_ready) begin
+                        dense_lane_major <= (step_kind == STEP_FORWARD || step_kind == STEP_BACKWARD);
                         step_kind <= program_kind;
                         step_matrix_memory <= program_matrix_memory;
                         step_matrix_base <= program_matrix_base;
@@ -2520,9 +2619,8 @@ module solve_engine #(
                         step_bias_convert <= program_bias_convert;
                         step_has_addend <= program_has_addend;
                         step_addend_base <= program_addend_base;
-                        step_bias_shift <= program_bias_shift;
-                        step_out_shift <= program_out_shift;
-                        step_wide <= program_wide;
+                        step_form <= program_form;
+                        step_reverse <= program_reverse;
                         step_has_destination <= program_has_destination;
                         step_destination_base <= program_destination_base;
                         step_final <= program_final;
