@@ -40,6 +40,8 @@ module mac_lane #(
     input  logic              job_bias_first,
     input  logic              job_pair,
     input  logic              job_consume_terms,
+    input  logic              job_term_generation,
+    input  logic              job_bias_generation,
     input  logic [TAG_BITS-1:0] job_tag,
 
     // External bias and addend
@@ -69,6 +71,7 @@ module mac_lane #(
 
     // Operand file port, the valid bit of the retiring job's scale and the file's writes
     output logic [4:0]        operand_index,
+    output logic              operand_generation,
     input  logic [15:0]       operand_data,
     input  logic              operand_valid,
     output logic              operand_scale_read,
@@ -122,6 +125,8 @@ module mac_lane #(
     logic        bias_first;
     logic        pair;
     logic        consume_terms;
+    logic        term_generation;
+    logic        bias_generation;
     logic [TAG_BITS-1:0] tag;
     logic        part;
     logic        capture_step;
@@ -232,6 +237,10 @@ module mac_lane #(
 
     assign operand_scale_read = retire_capture || ((state == CAPTURE) && capture_step);
 
+    // A retiring job belongs to the factorization, whose values are all of generation 0
+    assign operand_generation = !retire_capture
+                                && (((state == CAPTURE) && !capture_step) ? bias_generation : term_generation);
+
     logic square_now;
     logic operands_ready;
 
@@ -283,6 +292,8 @@ module mac_lane #(
             bias_first <= 1'b0;
             pair <= 1'b0;
             consume_terms <= 1'b0;
+            term_generation <= 1'b0;
+            bias_generation <= 1'b0;
             tag <= '0;
             part <= 1'b0;
             capture_step <= 1'b0;
@@ -321,6 +332,8 @@ module mac_lane #(
                         bias_first <= job_bias_first;
                         pair <= job_pair;
                         consume_terms <= job_consume_terms;
+                        term_generation <= job_term_generation;
+                        bias_generation <= job_bias_generation;
                         tag <= job_tag;
                         part <= 1'b0;
                         capture_step <= 1'b0;

@@ -1,5 +1,6 @@
 // Operand file: 32 x 16-bit flops, one write port, one read port per lane.
-// Each entry has its own clock gate and a valid bit that the lanes wait on.
+// Each entry has its own clock gate, a valid bit that the lanes wait on and a
+// generation bit that tells a step's values from those of the step before.
 module operand_file #(
     parameter int LANES = 8
 ) (
@@ -10,11 +11,13 @@ module operand_file #(
     input  logic                    write_enable,
     input  logic [4:0]              write_index,
     input  logic [15:0]             write_data,
+    input  logic                    write_generation,
 
     input  logic                    clear_low,
     input  logic                    clear_high,
 
     input  logic [LANES-1:0][4:0]   read_index,
+    input  logic [LANES-1:0]        read_generation,
     output logic [LANES-1:0][15:0]  read_data,
     output logic [LANES-1:0]        read_valid,
 
@@ -25,6 +28,7 @@ module operand_file #(
 
     logic [31:0][15:0] entry;
     logic [31:0]       entry_valid;
+    logic [31:0]       entry_generation;
 
     // Entries
     for (genvar index = 0; index < 32; index++) begin : g_entry
@@ -48,14 +52,16 @@ module operand_file #(
         assign entry[index] = value;
     end
 
-    // Valid bits
+    // Valid and generation bits
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             entry_valid <= '0;
+            entry_generation <= '0;
         end else begin
             for (int index = 0; index < 32; index++) begin
                 if (write_enable && write_index == 5'(index)) begin
                     entry_valid[index] <= 1'b1;
+                    entry_generation[index] <= write_generation;
                 end else if ((index < 16 && clear_low) || (index >= 16 && clear_high)) begin
                     entry_valid[index] <= 1'b0;
                 end
@@ -63,11 +69,15 @@ module operand_file #(
         end
     end
 
-    // Read ports
+    // Read ports. The generation is compared on every entry ahead of the
+    // select, so it runs beside the valid bit and not after the data.
     for (genvar lane = 0; lane < LANES; lane++) begin : g_read
+        logic [31:0] usable;
+
+        assign usable = entry_valid & ~(entry_generation ^ {32{read_generation[lane]}});
         assign read_data[lane] = entry[read_index[lane]];
-        assign read_valid[lane] = entry_valid[read_index[lane]];
-        assign probe_valid[lane] = entry_valid[probe_index[lane]];
+        assign read_valid[lane] = usable[read_index[lane]];
+        assign probe_valid[lane] = entry_valid[probe_index[lane]] && !entry_generation[probe_index[lane]];
     end
 
 endmodule

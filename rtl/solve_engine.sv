@@ -84,7 +84,6 @@ module solve_engine #(
     localparam logic [2:0] ROUTE_OPERAND_ROW = 3'd2;
     localparam logic [2:0] ROUTE_OPERAND_VECTOR = 3'd3;
     localparam logic [2:0] ROUTE_EXTERNAL = 3'd4;
-    localparam logic [2:0] ROUTE_EXTERNAL_HOLD = 3'd5;
     localparam logic [2:0] ROUTE_MATRIX_BIAS = 3'd6;
     localparam logic [2:0] ROUTE_VECTOR_DIAGONAL = 3'd7;
 
@@ -125,6 +124,9 @@ module solve_engine #(
     logic [LANES-1:0]        lane_external_free;
     logic [LANES-1:0][15:0]  lane_entry_valid;
     logic                    job_consume_terms;
+    logic                    job_term_generation;
+    logic                    job_bias_generation;
+    logic [LANES-1:0]        lane_operand_generation;
     logic [LANES-1:0][1:0]   lane_half_in_use;
     logic [LANES-1:0][4:0]   lane_probe_index;
     logic [LANES-1:0]        lane_probe_valid;
@@ -215,6 +217,8 @@ module solve_engine #(
             .job_bias_first     (job_bias_first),
             .job_pair           (lane_job_pair[lane]),
             .job_consume_terms  (job_consume_terms),
+            .job_term_generation(job_term_generation),
+            .job_bias_generation(job_bias_generation),
             .job_tag            (lane_job_tag[lane]),
             .external_write     (lane_external_write[lane]),
             .external_bias_i    (lane_external_bias_i[lane]),
@@ -236,6 +240,7 @@ module solve_engine #(
             .bias_pending       (lane_bias_pending[lane]),
             .bias_pending_index (lane_bias_pending_index[lane]),
             .operand_index      (lane_operand_index[lane]),
+            .operand_generation (lane_operand_generation[lane]),
             .operand_data       (lane_operand_data[lane]),
             .operand_valid      (lane_operand_valid[lane]),
             .operand_scale_read (lane_scale_read[lane]),
@@ -259,6 +264,7 @@ module solve_engine #(
     logic        operand_write;
     logic [4:0]  operand_write_index;
     logic [15:0] operand_write_data;
+    logic        operand_write_generation;
     logic        operand_clear_low;
     logic        operand_clear_high;
 
@@ -271,9 +277,11 @@ module solve_engine #(
         .write_enable (operand_write),
         .write_index  (operand_write_index),
         .write_data   (operand_write_data),
+        .write_generation (operand_write_generation),
         .clear_low    (operand_clear_low),
         .clear_high   (operand_clear_high),
         .read_index   (lane_operand_index),
+        .read_generation (lane_operand_generation),
         .read_data    (lane_operand_data),
         .read_valid   (lane_operand_valid),
         .probe_index  (lane_probe_index),
@@ -384,6 +392,8 @@ module solve_engine #(
     logic [7:0]  step_addend_base;
     logic [1:0]  step_form;
     logic        step_reverse;
+    logic        step_generation;
+    logic        step_in_place;
     logic        step_has_destination;
     logic [7:0]  step_destination_base;
     logic        step_final;
@@ -398,6 +408,8 @@ module solve_engine #(
     logic [7:0]  program_addend_base;
     logic [1:0]  program_form;
     logic        program_reverse;
+    logic        program_generation;
+    logic        program_in_place;
     logic        program_has_destination;
     logic [7:0]  program_destination_base;
     logic        program_final;
@@ -437,6 +449,8 @@ module solve_engine #(
         program_addend_base = '0;
         program_form = FORM_SHORT;
         program_reverse = 1'b0;
+        program_generation = 1'b0;
+        program_in_place = 1'b0;
         program_has_destination = 1'b0;
         program_destination_base = '0;
         program_final = 1'b0;
@@ -481,7 +495,8 @@ module solve_engine #(
                     program_kind = STEP_BACKWARD;
                     program_matrix_memory = factor_memory(set_number);
                     program_matrix_base = matrix_base(set_number, 1'b0);
-                    program_bias_base = vector_base(KIND_FORWARD, set_number[1:0]);
+                    program_generation = 1'b1;
+                    program_in_place = 1'b1;
                 end
             end
             // g = y[p-1] - Y[p]^T x[p]
@@ -494,6 +509,7 @@ module solve_engine #(
                     program_has_destination = 1'b1;
                     program_destination_base = vector_base(KIND_SCRATCH, 2'd0);
                     program_reverse = 1'b1;
+                    program_generation = 1'b1;
                 end
             end
             // x[p-1]
@@ -592,7 +608,8 @@ module solve_engine #(
                     program_kind = STEP_BACKWARD;
                     program_matrix_memory = factor_memory(set_back_two);
                     program_matrix_base = matrix_base(set_back_two, 1'b0);
-                    program_bias_base = vector_base(KIND_SCRATCH, 2'd0);
+                    program_generation = 1'b1;
+                    program_in_place = 1'b1;
                     program_has_addend = 1'b1;
                     program_addend_base = vector_base(KIND_SCRATCH, 2'd1);
                     program_has_destination = 1'b1;
@@ -665,6 +682,7 @@ module solve_engine #(
     logic [LANES-1:0]       dense_joined;
     logic [LANES-1:0]       dense_join;
     logic                   dense_lane_major;
+    logic                   dense_down;
     logic                   dense_load_wave;
     logic [1:0]             dense_load_word;
     logic [LANE_BITS-1:0]   dense_load_lane;
@@ -682,17 +700,19 @@ module solve_engine #(
 
     // Lanes that join one by one take their words lane by lane (row form) or
     // group by group (column form); lanes that start together interleave.
+    // After a backward solve the terms run from 15 down, as its results come,
+    // and the words are loaded in that order.
     always_comb begin
         if (dense_lane_major) begin
             dense_load_lane = dense_load_count[4:2];
-            dense_load_word = dense_load_count[1:0];
+            dense_load_word = dense_load_count[1:0] ^ {2{dense_down}};
             dense_load_group = dense_load_count[4];
-            dense_load_row = dense_load_count[3:0];
+            dense_load_row = dense_load_count[3:0] ^ {4{dense_down}};
         end else begin
             dense_load_lane = dense_load_count[2:0];
-            dense_load_word = dense_load_count[4:3];
+            dense_load_word = dense_load_count[4:3] ^ {2{dense_down}};
             dense_load_group = dense_load_count[0];
-            dense_load_row = dense_load_count[4:1];
+            dense_load_row = dense_load_count[4:1] ^ {4{dense_down}};
         end
     end
 
@@ -1016,17 +1036,6 @@ module solve_engine #(
 
     assign convert_clipped = vector_returned.valid && (clipped_i || clipped_q);
 
-    // Held first word for a bias and addend pair
-    logic [23:0] held_bias_i;
-    logic [23:0] held_bias_q;
-
-    always_ff @(posedge clk) begin
-        if (vector_returned.valid && vector_returned.route == ROUTE_EXTERNAL_HOLD) begin
-            held_bias_i <= returned_i;
-            held_bias_q <= returned_q;
-        end
-    end
-
     // Lane vector writes and external values from returns
     logic [LANES-1:0]       return_entry_enable;
     logic [LANES-1:0][15:0] return_entry_data;
@@ -1074,10 +1083,6 @@ module solve_engine #(
             end
             if (vector_returned.valid && vector_returned.lanes[lane] && vector_returned.route == ROUTE_EXTERNAL) begin
                 lane_external_write[lane] = 1'b1;
-                if (step_has_addend && solving) begin
-                    lane_external_bias_i[lane] = held_bias_i;
-                    lane_external_bias_q[lane] = held_bias_q;
-                end
             end
         end
     end
@@ -1712,6 +1717,7 @@ module solve_engine #(
         operand_write = 1'b0;
         operand_write_index = '0;
         operand_write_data = '0;
+        operand_write_generation = 1'b0;
         if (pivot_writes_operand) begin
             operand_write = 1'b1;
             operand_write_index = {pivot_row[0], pivot_row};
@@ -1720,6 +1726,7 @@ module solve_engine #(
             operand_write = 1'b1;
             operand_write_index = {stage_two_part, stage_two_tag[3:0]};
             operand_write_data = final_value[15:0];
+            operand_write_generation = stage_two_tag[4];
         end else if (copier_writes_operand) begin
             operand_write = 1'b1;
             operand_write_index = {copier_half, copier_entry};
@@ -1946,6 +1953,8 @@ module solve_engine #(
         job_capture_first = 1'b0;
         job_bias_first = 1'b0;
         job_consume_terms = 1'b0;
+        job_term_generation = 1'b0;
+        job_bias_generation = 1'b0;
         job_tag = '0;
 
         case (state)
@@ -1992,6 +2001,9 @@ module solve_engine #(
                 job_count = 5'd16;
                 job_dual = 1'b1;
                 job_consume_terms = 1'b1;
+                job_down = dense_down;
+                job_first = {4{dense_down}};
+                job_term_generation = step_generation;
                 job_tag = {step_destination_base[7:4], step_form, DEST_MEMORY, 1'b1, 8'd0};
             end
             S_ROW_WAIT: begin
@@ -2001,7 +2013,17 @@ module solve_engine #(
                 job_scale_index = row;
                 job_addend = step_has_addend;
                 job_capture_first = 1'b1;
-                job_tag = {step_destination_base[7:4], FORM_SHORT, DEST_TRIANGLE, step_has_destination, 4'd0, row[3:0]};
+                job_term_generation = step_generation;
+                job_tag = {step_destination_base[7:4], FORM_SHORT, DEST_TRIANGLE, step_has_destination,
+                           3'd0, step_generation, row[3:0]};
+                // the right-hand side in place: the forward solve's value of this row
+                if (step_in_place) begin
+                    job_bias_source = SOURCE_OPERAND;
+                    job_bias_index_i = {1'b0, row[3:0]};
+                    job_bias_source_q = SOURCE_OPERAND;
+                    job_bias_index_q = {1'b1, row[3:0]};
+                    job_bias_generation = !step_generation;
+                end
                 if (step_kind == STEP_FORWARD) begin
                     job_count = row;
                 end else begin
@@ -2160,7 +2182,8 @@ module solve_engine #(
                 end
             end
             S_STEP: begin
-                if (step_ready && (program_kind == STEP_LOAD || program_kind == STEP_FORWARD || program_kind == STEP_BACKWARD)) begin
+                if (step_ready && !program_in_place
+                    && (program_kind == STEP_LOAD || program_kind == STEP_FORWARD || program_kind == STEP_BACKWARD)) begin
                     operand_clear_low = 1'b1;
                     operand_clear_high = 1'b1;
                 end
@@ -2202,7 +2225,7 @@ module solve_engine #(
                 read_issue = !((step_bias_base[7:4] == dense_page) && !dense_written[row[3:0]]);
                 read_memory = MEMORY_VECTOR;
                 read_address = step_bias_base | {4'd0, row[3:0]};
-                read_route = step_has_addend ? ROUTE_EXTERNAL_HOLD : ROUTE_EXTERNAL;
+                read_route = ROUTE_EXTERNAL;
                 read_lanes[current_lane] = 1'b1;
                 read_convert = step_bias_convert;
             end
@@ -2286,9 +2309,10 @@ module solve_engine #(
 
 
     // A step may start before the one before it has drained. A dense step
-    // starts once a triangular solve has dispatched its last row, and a
-    // triangular solve or a load once every dense product has been issued, so
-    // that no lane still reads the operand file that the new step clears.
+    // starts once the step before has dispatched its last job or read (its
+    // lanes join as they become idle, and its terms wait in the operand file),
+    // and a triangular solve or a load once every dense product has been
+    // issued, so that no lane still reads the operand file that it clears.
     // Results of both steps then share the result path, each by its own tag,
     // and a row's bias from the dense step is read only once it is written.
     logic        step_ready;
@@ -2297,8 +2321,12 @@ module solve_engine #(
 
     always_comb begin
         step_ready = quiet;
-        if ((step_kind == STEP_FORWARD || step_kind == STEP_BACKWARD)
+        if ((step_kind == STEP_FORWARD || step_kind == STEP_BACKWARD || step_kind == STEP_LOAD
+             || step_kind == STEP_DENSE_ROW || step_kind == STEP_DENSE_COLUMN)
             && (program_kind == STEP_DENSE_ROW || program_kind == STEP_DENSE_COLUMN)) begin
+            step_ready = 1'b1;
+        end
+        if (step_kind == STEP_FORWARD && program_kind == STEP_BACKWARD && program_in_place) begin
             step_ready = 1'b1;
         end
         if ((step_kind == STEP_DENSE_ROW || step_kind == STEP_DENSE_COLUMN)
@@ -2344,6 +2372,7 @@ module solve_engine #(
             step_index <= '0;
             step_kind <= STEP_END;
             dense_lane_major <= 1'b0;
+            dense_down <= 1'b0;
             step_matrix_memory <= MEMORY_NONE;
             step_matrix_base <= '0;
             step_bias_base <= '0;
@@ -2352,6 +2381,8 @@ module solve_engine #(
             step_addend_base <= '0;
             step_form <= FORM_SHORT;
             step_reverse <= 1'b0;
+            step_generation <= 1'b0;
+            step_in_place <= 1'b0;
             step_has_destination <= 1'b0;
             step_destination_base <= '0;
             step_final <= 1'b0;
@@ -2612,6 +2643,7 @@ module solve_engine #(
                 S_STEP: begin
                     if (step_ready) begin
                         dense_lane_major <= (step_kind == STEP_FORWARD || step_kind == STEP_BACKWARD);
+                        dense_down <= (step_kind == STEP_BACKWARD);
                         step_kind <= program_kind;
                         step_matrix_memory <= program_matrix_memory;
                         step_matrix_base <= program_matrix_base;
@@ -2621,6 +2653,8 @@ module solve_engine #(
                         step_addend_base <= program_addend_base;
                         step_form <= program_form;
                         step_reverse <= program_reverse;
+                        step_generation <= program_generation;
+                        step_in_place <= program_in_place;
                         step_has_destination <= program_has_destination;
                         step_destination_base <= program_destination_base;
                         step_final <= program_final;
@@ -2665,13 +2699,17 @@ module solve_engine #(
                 S_ROW_WAIT: begin
                     if (lane_job_ready[current_lane]) begin
                         word_index <= (step_kind == STEP_FORWARD) ? 2'd0 : row[3:2];
-                        state <= S_ROW_BIAS;
+                        if (!step_in_place) begin
+                            state <= S_ROW_BIAS;
+                        end else begin
+                            state <= step_has_addend ? S_ROW_ADDEND : S_ROW_LOAD;
+                        end
                     end
                 end
 
                 S_ROW_BIAS: begin
                     if (read_accepted) begin
-                        state <= step_has_addend ? S_ROW_ADDEND : S_ROW_LOAD;
+                        state <= S_ROW_LOAD;
                     end
                 end
 
