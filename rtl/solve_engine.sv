@@ -312,7 +312,6 @@ module solve_engine #(
         F3_COLUMN_JOBS,
         F3_PIVOT_SQUARES,
         F3_PANEL_END,
-        F3_WRITE,
         F_DONE,
         S_START,
         S_STEP,
@@ -828,6 +827,11 @@ module solve_engine #(
             port_write = 1'b1;
             port_address = result_write_address;
             port_data = result_write_data;
+        end else if (read_issue && !read_on_vector) begin
+            port_valid = 1'b1;
+            port_memory = read_memory;
+            port_address = read_address;
+            read_accepted = 1'b1;
         end else if (write_issue) begin
             port_valid = 1'b1;
             port_memory = write_memory;
@@ -835,11 +839,6 @@ module solve_engine #(
             port_address = write_address;
             port_data = write_data;
             write_accepted = 1'b1;
-        end else if (read_issue && !read_on_vector) begin
-            port_valid = 1'b1;
-            port_memory = read_memory;
-            port_address = read_address;
-            read_accepted = 1'b1;
         end
 
         vector_port_valid = 1'b0;
@@ -1743,8 +1742,8 @@ module solve_engine #(
             lane_copy_index[lane] = '0;
             if (copier_active && copier_lane == LANE_BITS'(lane)) begin
                 lane_copy_index[lane] = copier_entry[3:2];
-            end else if (state == F3_WRITE) begin
-                lane_copy_index[lane] = (5'(lane) == row - panel_first) ? word_index : row[3:2];
+            end else if (back_active) begin
+                lane_copy_index[lane] = back_index[lane];
             end
             lane_entry_enable[lane] = 1'b0;
             lane_entry_index[lane] = '0;
@@ -1772,6 +1771,7 @@ module solve_engine #(
     logic               half_busy;
     logic               half_free;
     logic               cholesky;
+    logic               cholesky_panel;
     logic               y_in_lanes;
 
     // The second Y wave leaves rows 8 to 15 of Y in the lanes, which the first
@@ -1781,6 +1781,7 @@ module solve_engine #(
 
     assign cholesky = (state == F3_COLUMN_PREPARE) || (state == F3_COLUMN_FILL) || (state == F3_COLUMN_JOBS)
                       || (state == F3_PIVOT_SQUARES);
+    assign cholesky_panel = cholesky || (state == F3_FIRST_PIVOT) || (state == F3_PANEL_END);
     logic [4:0]         lane_row;
 
     assign panel_first = column_base;
@@ -2103,11 +2104,6 @@ module solve_engine #(
             F3_FIRST_PIVOT, F3_PIVOT_SQUARES: begin
                 lane_job_valid[current_lane] = lane_job_ready[current_lane] && dispatch_in_range;
             end
-            F3_WRITE: begin
-                write_issue = 1'b1;
-                write_memory = factor_memory(set_number);
-                write_address = matrix_base(set_number, 1'b0) | {2'd0, row[3:0], word_index};
-            end
             F2_WAVE, F3_PANEL: begin
                 if (quiet) begin
                     lane_vector_clear = {LANES{!y_in_lanes}};
@@ -2247,22 +2243,93 @@ module solve_engine #(
             default: begin
             end
         endcase
+
+        if (cholesky_panel) begin
+            write_issue = back_issue;
+            write_memory = factor_memory(set_number);
+            write_address = matrix_base(set_number, 1'b0) | {2'd0, back_row[3:0], back_word};
+        end
     end
 
     // Panel write-back: each row keeps its own entries up to the diagonal and
     // takes the column of L above it from the lanes of the rows below, so the
-    // backward solves can load rows instead of columns.
+    // backward solves can load rows instead of columns. A row is written back
+    // while the panel runs, as soon as it and its column are final, and shares
+    // the lanes' copy ports with the copier, which goes first.
+    logic [4:0]            back_row;
+    logic [1:0]            back_word;
+    logic                  back_active;
+    logic                  back_final;
+    logic                  back_issue;
+    logic [LANES-1:0]      back_lanes;
+    logic [LANES-1:0][1:0] back_index;
+
+    assign back_active = cholesky_panel && (back_row <= panel_last);
+
+    always_comb begin
+        logic [4:0] lane_row_of;
+        logic [4:0] entry_of;
+
+        back_final = (column > back_row) || (state == F3_PANEL_END);
+        back_lanes = '0;
+        back_index = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_row_of = panel_first + 5'(lane);
+            back_index[lane] = (lane_row_of == back_row) ? back_word : back_row[3:2];
+            if (lane_row_of == back_row) begin
+                back_lanes[lane] = 1'b1;
+                for (int entry = 0; entry < 16; entry++) begin
+                    if (5'(entry) <= back_row && !lane_entry_valid[lane][entry]) begin
+                        back_final = 1'b0;
+                    end
+                end
+                if (lane_bias_pending[lane] && {1'b0, lane_bias_pending_index[lane]} <= back_row) begin
+                    back_final = 1'b0;
+                end
+            end else if (lane_row_of > back_row && lane_row_of <= panel_last) begin
+                if (!lane_entry_valid[lane][back_row[3:0]]
+                    || (lane_bias_pending[lane] && lane_bias_pending_index[lane] == back_row[3:0])) begin
+                    back_final = 1'b0;
+                end
+                for (int entry = 0; entry < 4; entry++) begin
+                    entry_of = {1'b0, back_word, 2'(entry)};
+                    if (entry_of == lane_row_of) begin
+                        back_lanes[lane] = 1'b1;
+                    end
+                end
+            end
+        end
+        back_issue = back_active && back_final
+                     && !(copier_active && back_lanes[copier_lane] && back_index[copier_lane] != copier_entry[3:2]);
+    end
+
+    // Rows above the panel take only the panel's words of their column
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            back_row <= '0;
+            back_word <= '0;
+        end else if (state == F3_PANEL) begin
+            back_row <= '0;
+            back_word <= (panel_first != '0) ? panel_first[3:2] : 2'd0;
+        end else if (back_issue && write_accepted) begin
+            back_word <= back_word + 2'd1;
+            if (back_word == panel_last[3:2]) begin
+                back_word <= (back_row + 5'd1 < panel_first) ? panel_first[3:2] : 2'd0;
+                back_row <= back_row + 5'd1;
+            end
+        end
+    end
 
     always_comb begin
         transpose_word = '0;
         for (int entry = 0; entry < 4; entry++) begin
             for (int lane = 0; lane < LANES; lane++) begin
-                if ({1'b0, word_index, 2'(entry)} <= row) begin
-                    if (5'(lane) == row - panel_first) begin
+                if ({1'b0, back_word, 2'(entry)} <= back_row) begin
+                    if (5'(lane) == back_row - panel_first) begin
                         transpose_word[16 * entry +: 16] = lane_copy_data[lane][16 * entry +: 16];
                     end
-                end else if (5'(lane) == {1'b0, word_index, 2'(entry)} - panel_first) begin
-                    case (row[1:0])
+                end else if (5'(lane) == {1'b0, back_word, 2'(entry)} - panel_first) begin
+                    case (back_row[1:0])
                         2'd0: transpose_word[16 * entry +: 16] = lane_copy_data[lane][15:0];
                         2'd1: transpose_word[16 * entry +: 16] = lane_copy_data[lane][31:16];
                         2'd2: transpose_word[16 * entry +: 16] = lane_copy_data[lane][47:32];
@@ -2274,10 +2341,7 @@ module solve_engine #(
     end
 
     always_comb begin
-        case (state)
-            F3_WRITE: write_data = transpose_word;
-            default: write_data = '0;
-        endcase
+        write_data = cholesky_panel ? transpose_word : '0;
     end
 
     // Column of each lane for column loads and matrix biases
@@ -2599,29 +2663,12 @@ module solve_engine #(
                 end
 
                 F3_PANEL_END: begin
-                    if (quiet) begin
-                        lane_index <= '0;
-                        word_index <= (panel_first != '0) ? panel_first[3:2] : 2'd0;
-                        row <= '0;
-                        state <= F3_WRITE;
-                    end
-                end
-
-                // Rows above the panel take only the panel's words of their column
-                F3_WRITE: begin
-                    if (write_accepted) begin
-                        word_index <= word_index + 2'd1;
-                        if (word_index == panel_last[3:2]) begin
-                            word_index <= (row + 5'd1 < panel_first) ? panel_first[3:2] : 2'd0;
-                            row <= row + 5'd1;
-                            if (row == panel_last) begin
-                                if (column_base + 5'(LANES) > 5'd15) begin
-                                    state <= F_DONE;
-                                end else begin
-                                    column_base <= column_base + 5'(LANES);
-                                    state <= F3_PANEL;
-                                end
-                            end
+                    if (!back_active) begin
+                        if (column_base + 5'(LANES) > 5'd15) begin
+                            state <= F_DONE;
+                        end else begin
+                            column_base <= column_base + 5'(LANES);
+                            state <= F3_PANEL;
                         end
                     end
                 end
