@@ -2106,7 +2106,7 @@ module solve_engine #(
             end
             F2_WAVE, F3_PANEL: begin
                 if (quiet) begin
-                    lane_vector_clear = {LANES{!y_in_lanes}};
+                    lane_vector_clear = {LANES{!(y_in_lanes || (state == F3_PANEL && column_base != '0))}};
                     operand_clear_low = 1'b1;
                     operand_clear_high = 1'b1;
                 end
@@ -2244,6 +2244,22 @@ module solve_engine #(
             end
         endcase
 
+        if (preload_issue) begin
+            read_issue = 1'b1;
+            read_memory = factor_memory(set_number);
+            read_address = matrix_base(set_number, 1'b0) | {2'd0, preload_row[3:0], preload_word};
+            read_route = (preload_word == preload_row[3:2]) ? ROUTE_VECTOR_DIAGONAL : ROUTE_VECTOR_WORD;
+            read_lanes = '0;
+            read_lanes[preload_lane[LANE_BITS-1:0]] = 1'b1;
+            read_target = {2'd0, preload_word};
+            for (int entry = 0; entry < 4; entry++) begin
+                read_mask[entry] = ({preload_word, 2'(entry)} < preload_row[3:0]);
+            end
+            if (preload_word == '0) begin
+                lane_vector_clear[preload_lane[LANE_BITS-1:0]] = 1'b1;
+            end
+        end
+
         if (cholesky_panel) begin
             write_issue = back_issue;
             write_memory = factor_memory(set_number);
@@ -2301,6 +2317,39 @@ module solve_engine #(
         end
         back_issue = back_active && back_final
                      && !(copier_active && back_lanes[copier_lane] && back_index[copier_lane] != copier_entry[3:2]);
+    end
+
+    // Rows of the second panel go into the lanes while the first panel runs:
+    // lane l takes row 8 + l once row l has been written back and the copier
+    // has left it, which is the last use of the lane in the first panel.
+    logic [LANE_BITS:0]   preload_lane;
+    logic [1:0]           preload_word;
+    logic [4:0]           preload_row;
+    logic                 preload_done;
+    logic                 preload_issue;
+
+    assign preload_row = 5'(LANES) + 5'(preload_lane);
+    assign preload_done = (preload_lane == (LANE_BITS+1)'(LANES));
+    assign preload_issue = !preload_done
+                           && ((state == F3_PANEL && column_base != '0)
+                               || (cholesky_panel && column_base == '0 && {1'b0, back_row} > 5'(preload_lane)))
+                           && !(copier_active && {1'b0, copier_lane} == preload_lane)
+                           && lane_idle[preload_lane[LANE_BITS-1:0]];
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            preload_lane <= '0;
+            preload_word <= '0;
+        end else if (state == F2_ROWS) begin
+            preload_lane <= '0;
+            preload_word <= '0;
+        end else if (preload_issue && read_accepted) begin
+            preload_word <= preload_word + 2'd1;
+            if (preload_word == preload_row[3:2]) begin
+                preload_word <= '0;
+                preload_lane <= preload_lane + 1'b1;
+            end
+        end
     end
 
     // Rows above the panel take only the panel's words of their column
@@ -2591,10 +2640,11 @@ module solve_engine #(
                 // Factorization, third part: Cholesky of S in panels
                 //------------------------------------------------------
                 F3_PANEL: begin
-                    if (quiet) begin
+                    if (quiet && (column_base == '0 || preload_done)) begin
                         lane_index <= '0;
                         word_index <= '0;
-                        state <= F3_VECTOR_LOAD;
+                        column <= '0;
+                        state <= (column_base == '0) ? F3_VECTOR_LOAD : F3_COLUMN_PREPARE;
                     end
                 end
 
