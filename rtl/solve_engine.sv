@@ -355,7 +355,8 @@ module solve_engine #(
             if (state == S_DENSE) begin
                 lane_job_tag[lane][3:0] = {dense_lane_wave[lane][0] ^ step_reverse, 3'(lane)};
             end else if (state == F2_ROWS) begin
-                lane_job_tag[lane][3:0] = lane_next_row[lane][3:0];
+                lane_job_tag[lane][3:0] = s_row_of(lane_next_row[lane]);
+                lane_job_tag[lane][7:4] = (lane_next_row[lane] < S_SECOND) ? 4'(LANES + lane) : 4'(lane);
                 lane_job_base[lane] = {lane_next_row[lane][0], 4'd0};
             end
         end
@@ -1070,7 +1071,7 @@ module solve_engine #(
                         end
                     end
                     ROUTE_MATRIX_BIAS: begin
-                        if (lane_column[lane][3:2] == returned.group) begin
+                        if (lane_column[lane][2] == returned.group[0]) begin
                             lane_external_write[lane] = 1'b1;
                             lane_external_bias_i[lane] = {{8{returned_word[16 * lane_column[lane][1:0] + 15]}},
                                                           returned_word[16 * lane_column[lane][1:0] +: 16]};
@@ -1442,11 +1443,13 @@ module solve_engine #(
     logic [LANES-1:0][63:0] gather;
     logic                   gathered;
     logic                   gather_last;
+    logic [3:0]             gather_column;
 
     assign gathered = stage_two_valid
                       && (stage_two_destination == DEST_GATHER || stage_two_destination == DEST_LANE_GATHER);
+    assign gather_column = (stage_two_destination == DEST_GATHER) ? stage_two_tag[7:4] : lane_column[stage_two_lane];
     assign gather_last = (stage_two_row[1:0] == 2'd3)
-                         || (stage_two_destination == DEST_GATHER && stage_two_row == lane_column[stage_two_lane]);
+                         || (stage_two_destination == DEST_GATHER && stage_two_row == gather_column);
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -1492,7 +1495,7 @@ module solve_engine #(
             result_memory_write = 1'b1;
             result_write_memory = factor_memory(set_number);
             result_write_address = matrix_base(set_number, stage_two_destination == DEST_LANE_GATHER)
-                                   | {2'd0, lane_column[stage_two_lane], stage_two_row[3:2]};
+                                   | {2'd0, gather_column, stage_two_row[3:2]};
             result_write_data = gather_word;
         end
     end
@@ -1841,13 +1844,19 @@ module solve_engine #(
 
     assign broadcast_complete = &(lane_dispatched | lane_job_valid | ~lane_wanted);
 
-    // Streams of S. A row is given its half once no lane still has to take or
-    // issue the row two before it on that half, and the rows' words go to the
-    // queue in order as the rows are given. Each lane takes the jobs of its
-    // rows in order as soon as their half is given. A lane holds one bias
-    // ahead of its job, so the bias of a row is read for a group of lanes once
-    // each of them has taken the row before and used its bias, with no bias
-    // for the group still on its way.
+    // Streams of S. Its 24 broadcast rows (Y rows 0 to 15 for columns 8 to
+    // 15, then rows 0 to 7 for columns 0 to 7) are numbered in order, and a
+    // row is given its half once no lane still has to take or issue the row
+    // two before it on that half; the rows' words then go to the queue in
+    // order. Each lane takes its rows in order as soon as their half is given,
+    // lane l rows 0 to 8 + l of the first pass and rows 0 to l of the second,
+    // and takes row l of Y into its vector between the two. A lane holds one
+    // bias ahead of its job, so the bias of a row is read for a group of lanes
+    // once each has taken the row before and used its bias, with no bias for
+    // the group still on its way.
+    localparam logic [4:0] S_ROWS = 5'd24;
+    localparam logic [4:0] S_SECOND = 5'd16;
+
     logic [4:0]       s_given_rows;
     logic             s_loading;
     logic [4:0]       s_load_row;
@@ -1857,47 +1866,63 @@ module solve_engine #(
     logic             s_bias_skip;
     logic             s_done;
     logic [LANES-1:0] s_lane_may_take;
+    logic [LANES-1:0] s_reloaded;
+    logic [LANE_BITS:0] s_reload_lane;
+    logic [1:0]       s_reload_word;
+    logic             s_reload_issue;
+
+    function automatic logic s_wants(input logic [4:0] index, input int lane);
+        return (index < S_SECOND) ? (index <= 5'(LANES + lane)) : (index - S_SECOND <= 5'(lane));
+    endfunction
+
+    function automatic logic [3:0] s_row_of(input logic [4:0] index);
+        return (index < S_SECOND) ? index[3:0] : 4'(index - S_SECOND);
+    endfunction
 
     assign s_loading = (s_load_row < s_given_rows);
+    assign s_reload_issue = (state == F2_ROWS) && (s_reload_lane != (LANE_BITS+1)'(LANES))
+                            && (lane_next_row[s_reload_lane[LANE_BITS-1:0]] >= S_SECOND)
+                            && lane_job_ready[s_reload_lane[LANE_BITS-1:0]];
 
     always_comb begin
-        logic [4:0] lane_column_of;
         logic       lanes_past;
         logic       group_wanted;
         logic       group_taken;
         logic       lanes_done;
+        logic [4:0] earlier;
 
         lanes_past = 1'b1;
         group_wanted = 1'b0;
         group_taken = 1'b1;
         lanes_done = 1'b1;
+        earlier = s_given_rows - 5'd2;
         for (int lane = 0; lane < LANES; lane++) begin
-            lane_column_of = column_base + 5'(lane);
-            s_lane_may_take[lane] = (lane_next_row[lane] < s_given_rows) && (lane_next_row[lane] <= lane_column_of);
-            if ((s_given_rows >= 5'd2) && (lane_next_row[lane] <= s_given_rows - 5'd2)
-                && (s_given_rows - 5'd2 <= lane_column_of)) begin
+            s_lane_may_take[lane] = (lane_next_row[lane] < s_given_rows) && (lane_next_row[lane] < S_ROWS)
+                                    && (lane_next_row[lane] < S_SECOND || s_reloaded[lane]);
+            if ((s_given_rows >= 5'd2) && s_wants(earlier, lane) && (lane_next_row[lane] <= earlier)) begin
                 lanes_past = 1'b0;
             end
-            if ((lane_column_of[3:2] == group) && (s_bias_row <= lane_column_of)) begin
+            if ((1'(lane >> 2) == group[0]) && s_wants(s_bias_row, lane)) begin
                 group_wanted = 1'b1;
-                if ((lane_next_row[lane] < s_bias_row) || !lane_external_free[lane]) begin
+                if ((lane_next_row[lane] < s_bias_row) || !lane_external_free[lane]
+                    || (s_bias_row >= S_SECOND && !s_reloaded[lane])) begin
                     group_taken = 1'b0;
                 end
             end
-            if (lane_next_row[lane] <= lane_column_of) begin
+            if (lane_next_row[lane] < S_ROWS) begin
                 lanes_done = 1'b0;
             end
         end
-        s_half_free = (state == F2_ROWS) && (s_given_rows <= panel_last) && !half_busy && lanes_past;
+        s_half_free = (state == F2_ROWS) && (s_given_rows < S_ROWS) && !half_busy && lanes_past;
         for (int stage = 0; stage < 3; stage++) begin
             if (return_pipe[stage].valid && return_pipe[stage].route == ROUTE_MATRIX_BIAS
-                && return_pipe[stage].group == group) begin
+                && return_pipe[stage].group[0] == group[0]) begin
                 group_taken = 1'b0;
             end
         end
-        s_bias_ready = (state == F2_ROWS) && (s_bias_row <= panel_last) && group_wanted && group_taken;
-        s_bias_skip = (state == F2_ROWS) && (s_bias_row <= panel_last) && !group_wanted;
-        s_done = (s_given_rows > panel_last) && !s_loading && (s_bias_row > panel_last) && lanes_done;
+        s_bias_ready = (state == F2_ROWS) && (s_bias_row < S_ROWS) && group_wanted && group_taken;
+        s_bias_skip = (state == F2_ROWS) && (s_bias_row < S_ROWS) && !group_wanted;
+        s_done = (s_given_rows == S_ROWS) && !s_loading && (s_bias_row == S_ROWS) && lanes_done;
     end
 
     always_ff @(posedge clk or negedge reset_n) begin
@@ -1906,25 +1931,44 @@ module solve_engine #(
             s_load_row <= '0;
             s_bias_row <= '0;
             lane_next_row <= '0;
+            s_reloaded <= '0;
+            s_reload_lane <= '0;
+            s_reload_word <= '0;
         end else if (state != F2_ROWS) begin
             s_given_rows <= '0;
             s_load_row <= '0;
             s_bias_row <= '0;
             lane_next_row <= '0;
+            s_reloaded <= '0;
+            s_reload_lane <= '0;
+            s_reload_word <= '0;
         end else begin
             for (int lane = 0; lane < LANES; lane++) begin
                 if (lane_job_valid[lane]) begin
-                    lane_next_row[lane] <= lane_next_row[lane] + 5'd1;
+                    if (lane_next_row[lane] == 5'(LANES + lane)) begin
+                        lane_next_row[lane] <= S_SECOND;
+                    end else if (lane_next_row[lane] == S_SECOND + 5'(lane)) begin
+                        lane_next_row[lane] <= S_ROWS;
+                    end else begin
+                        lane_next_row[lane] <= lane_next_row[lane] + 5'd1;
+                    end
                 end
             end
             if (s_half_free) begin
                 s_given_rows <= s_given_rows + 5'd1;
             end
-            if (s_loading && !s_bias_ready && read_accepted && word_index == 2'd3) begin
+            if (s_loading && !s_bias_ready && !s_reload_issue && read_accepted && word_index == 2'd3) begin
                 s_load_row <= s_load_row + 5'd1;
             end
-            if ((s_bias_ready ? read_accepted : s_bias_skip) && group == panel_last[3:2]) begin
+            if ((s_bias_ready ? read_accepted : s_bias_skip) && group[0]) begin
                 s_bias_row <= s_bias_row + 5'd1;
+            end
+            if (s_reload_issue && !s_bias_ready && read_accepted) begin
+                s_reload_word <= s_reload_word + 2'd1;
+                if (s_reload_word == 2'd3) begin
+                    s_reloaded[s_reload_lane[LANE_BITS-1:0]] <= 1'b1;
+                    s_reload_lane <= s_reload_lane + 1'b1;
+                end
             end
         end
     end
@@ -2126,15 +2170,24 @@ module solve_engine #(
                 if (s_bias_ready) begin
                     read_issue = 1'b1;
                     read_memory = corr_memory(set_number);
-                    read_address = matrix_base(set_number, 1'b0) | {2'd0, s_bias_row[3:0], group};
+                    read_address = matrix_base(set_number, 1'b0)
+                                   | {2'd0, s_row_of(s_bias_row), s_bias_row < S_SECOND, group[0]};
                     read_route = ROUTE_MATRIX_BIAS;
                     for (int lane = 0; lane < LANES; lane++) begin
-                        read_lanes[lane] = s_bias_row <= (column_base + 5'(lane));
+                        read_lanes[lane] = s_wants(s_bias_row, lane);
                     end
+                end else if (s_reload_issue) begin
+                    read_issue = 1'b1;
+                    read_memory = factor_memory(set_number);
+                    read_address = matrix_base(set_number, 1'b1) | {2'd0, 4'(s_reload_lane), s_reload_word};
+                    read_route = ROUTE_VECTOR_WORD;
+                    read_lanes[s_reload_lane[LANE_BITS-1:0]] = 1'b1;
+                    read_target = {2'd0, s_reload_word};
+                    lane_vector_clear[s_reload_lane[LANE_BITS-1:0]] = (s_reload_word == 2'd0);
                 end else if (s_loading) begin
                     read_issue = queue_room;
                     read_memory = factor_memory(set_number);
-                    read_address = matrix_base(set_number, 1'b1) | {2'd0, s_load_row[3:0], word_index};
+                    read_address = matrix_base(set_number, 1'b1) | {2'd0, s_row_of(s_load_row), word_index};
                     read_route = ROUTE_OPERAND_ROW;
                     read_target = {word_index, 2'd0};
                     read_half = s_load_row[0];
@@ -2621,18 +2674,15 @@ module solve_engine #(
                 end
 
                 F2_ROWS: begin
-                    if (s_loading && !s_bias_ready && read_accepted) begin
+                    if (s_loading && !s_bias_ready && !s_reload_issue && read_accepted) begin
                         word_index <= word_index + 2'd1;
                     end
                     if (s_bias_ready ? read_accepted : s_bias_skip) begin
-                        group <= group + 2'd1;
-                        if (group == panel_last[3:2]) begin
-                            group <= column_base[3:2];
-                        end
+                        group[0] <= !group[0];
                     end
                     if (s_done) begin
                         column_base <= '0;
-                        state <= (column_base == '0) ? F3_PANEL : F2_WAVE;
+                        state <= F3_PANEL;
                     end
                 end
 
