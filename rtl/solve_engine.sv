@@ -305,7 +305,6 @@ module solve_engine #(
         F2_VECTOR_LOAD,
         F2_ROWS,
         F3_PANEL,
-        F3_VECTOR_LOAD,
         F3_FIRST_PIVOT,
         F3_COLUMN_PREPARE,
         F3_COLUMN_FILL,
@@ -1655,8 +1654,19 @@ module solve_engine #(
 
     assign pivot_writes_operand = pivot_output_valid && (half_row[pivot_row[0]] == {1'b0, pivot_row});
 
+    // The copier leaves r[j] to the pivot unit, so the half of a row that is
+    // still to be broadcast must be open to it when its pivot comes.
+    always_ff @(posedge clk) begin
+        if (reset_n && pivot_output_valid && ({1'b0, pivot_row} < panel_last)) begin
+            assert (pivot_writes_operand)
+                else $error("pivot %0d came before its row's half was open", pivot_row);
+        end
+    end
+
     //------------------------------------------------------------------
-    // Copier of a pivot row from a lane into the operand file
+    // Copier of a pivot row from a lane into the operand file: L[j][0] to
+    // L[j][j-1], entry by entry as they become final; r[j] is written there by
+    // the pivot unit.
     //------------------------------------------------------------------
 
     logic                 copier_active;
@@ -1705,7 +1715,7 @@ module solve_engine #(
             copier_position <= '0;
         end else if (copier_writes_operand) begin
             copier_position <= copier_position + 5'd1;
-            if (copier_position[3:0] == copier_row) begin
+            if (copier_position[3:0] + 4'd1 == copier_row) begin
                 copier_active <= 1'b0;
             end
         end
@@ -1870,6 +1880,7 @@ module solve_engine #(
     logic [LANE_BITS:0] s_reload_lane;
     logic [1:0]       s_reload_word;
     logic             s_reload_issue;
+    logic             s_load_accepted;
 
     function automatic logic s_wants(input logic [4:0] index, input int lane);
         return (index < S_SECOND) ? (index <= 5'(LANES + lane)) : (index - S_SECOND <= 5'(lane));
@@ -1880,6 +1891,7 @@ module solve_engine #(
     endfunction
 
     assign s_loading = (s_load_row < s_given_rows);
+    assign s_load_accepted = s_loading && !s_bias_ready && !s_reload_issue && queue_room && read_accepted;
     assign s_reload_issue = (state == F2_ROWS) && (s_reload_lane != (LANE_BITS+1)'(LANES))
                             && (lane_next_row[s_reload_lane[LANE_BITS-1:0]] >= S_SECOND)
                             && lane_job_ready[s_reload_lane[LANE_BITS-1:0]];
@@ -1957,7 +1969,7 @@ module solve_engine #(
             if (s_half_free) begin
                 s_given_rows <= s_given_rows + 5'd1;
             end
-            if (s_loading && !s_bias_ready && !s_reload_issue && read_accepted && word_index == 2'd3) begin
+            if (s_load_accepted && word_index == 2'd3) begin
                 s_load_row <= s_load_row + 5'd1;
             end
             if ((s_bias_ready ? read_accepted : s_bias_skip) && group[0]) begin
@@ -2150,7 +2162,7 @@ module solve_engine #(
             end
             F2_WAVE, F3_PANEL: begin
                 if (quiet) begin
-                    lane_vector_clear = {LANES{!(y_in_lanes || (state == F3_PANEL && column_base != '0))}};
+                    lane_vector_clear = {LANES{state == F2_WAVE && !y_in_lanes}};
                     operand_clear_low = 1'b1;
                     operand_clear_high = 1'b1;
                 end
@@ -2197,17 +2209,6 @@ module solve_engine #(
                     operand_clear_high = s_given_rows[0];
                 end
             end
-            F3_VECTOR_LOAD: begin
-                read_issue = 1'b1;
-                read_memory = factor_memory(set_number);
-                read_address = matrix_base(set_number, 1'b0) | {2'd0, 4'(lane_row), word_index};
-                read_route = (word_index == lane_row[3:2]) ? ROUTE_VECTOR_DIAGONAL : ROUTE_VECTOR_WORD;
-                read_lanes[current_lane] = 1'b1;
-                read_target = {2'd0, word_index};
-                for (int entry = 0; entry < 4; entry++) begin
-                    read_mask[entry] = ({word_index, 2'(entry)} < lane_row[3:0]);
-                end
-            end
             F3_COLUMN_PREPARE: begin
                 if (half_free) begin
                     operand_clear_low = !column[0];
@@ -2226,7 +2227,7 @@ module solve_engine #(
                         read_mask[entry] = ({word_index, 2'(entry)} <= column[3:0]);
                     end
                 end else begin
-                    copier_start = !copier_busy;
+                    copier_start = !copier_busy && (column != panel_first || panel_first != '0);
                     copier_start_lane = LANE_BITS'(column - panel_first);
                 end
             end
@@ -2303,13 +2304,13 @@ module solve_engine #(
             read_address = matrix_base(set_number, 1'b0) | {2'd0, preload_row[3:0], preload_word};
             read_route = (preload_word == preload_row[3:2]) ? ROUTE_VECTOR_DIAGONAL : ROUTE_VECTOR_WORD;
             read_lanes = '0;
-            read_lanes[preload_lane[LANE_BITS-1:0]] = 1'b1;
+            read_lanes[preload_lane] = 1'b1;
             read_target = {2'd0, preload_word};
             for (int entry = 0; entry < 4; entry++) begin
                 read_mask[entry] = ({preload_word, 2'(entry)} < preload_row[3:0]);
             end
             if (preload_word == '0) begin
-                lane_vector_clear[preload_lane[LANE_BITS-1:0]] = 1'b1;
+                lane_vector_clear[preload_lane] = 1'b1;
             end
         end
 
@@ -2372,35 +2373,52 @@ module solve_engine #(
                      && !(copier_active && back_lanes[copier_lane] && back_index[copier_lane] != copier_entry[3:2]);
     end
 
-    // Rows of the second panel go into the lanes while the first panel runs:
-    // lane l takes row 8 + l once row l has been written back and the copier
-    // has left it, which is the last use of the lane in the first panel.
-    logic [LANE_BITS:0]   preload_lane;
-    logic [1:0]           preload_word;
+    // Rows of S go into the lanes ahead of their panel. Lane l takes row l
+    // once S has written that row, which is the lane's last job of S, and row
+    // 8 + l once row l of the first panel has been written back and the copier
+    // has left the lane, which is the lane's last use in that panel.
     logic [4:0]           preload_row;
-    logic                 preload_done;
+    logic [1:0]           preload_word;
+    logic [LANE_BITS-1:0] preload_lane;
     logic                 preload_issue;
+    logic [LANES-1:0]     s_row_written;
 
-    assign preload_row = 5'(LANES) + 5'(preload_lane);
-    assign preload_done = (preload_lane == (LANE_BITS+1)'(LANES));
-    assign preload_issue = !preload_done
-                           && ((state == F3_PANEL && column_base != '0)
-                               || (cholesky_panel && column_base == '0 && {1'b0, back_row} > 5'(preload_lane)))
-                           && !(copier_active && {1'b0, copier_lane} == preload_lane)
-                           && lane_idle[preload_lane[LANE_BITS-1:0]];
+    assign preload_lane = preload_row[LANE_BITS-1:0];
+
+    always_comb begin
+        if (preload_row < 5'(LANES)) begin
+            preload_issue = ((state == F2_ROWS && !s_bias_ready && !s_reload_issue && !(s_loading && queue_room))
+                             || (state == F3_PANEL && column_base == '0))
+                            && s_row_written[preload_lane];
+        end else begin
+            preload_issue = (preload_row < 5'd16)
+                            && ((state == F3_PANEL && column_base != '0)
+                                || (cholesky_panel && column_base == '0 && {1'b0, back_row} > preload_row - 5'(LANES)))
+                            && !(copier_active && copier_lane == preload_lane);
+        end
+        preload_issue = preload_issue && lane_idle[preload_lane];
+    end
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            preload_lane <= '0;
+            preload_row <= '0;
             preload_word <= '0;
-        end else if (state == F2_ROWS) begin
-            preload_lane <= '0;
+            s_row_written <= '0;
+        end else if (state == F_START) begin
+            preload_row <= '0;
             preload_word <= '0;
-        end else if (preload_issue && read_accepted) begin
-            preload_word <= preload_word + 2'd1;
-            if (preload_word == preload_row[3:2]) begin
-                preload_word <= '0;
-                preload_lane <= preload_lane + 1'b1;
+            s_row_written <= '0;
+        end else begin
+            if (preload_issue && read_accepted) begin
+                preload_word <= preload_word + 2'd1;
+                if (preload_word == preload_row[3:2]) begin
+                    preload_word <= '0;
+                    preload_row <= preload_row + 5'd1;
+                end
+            end
+            if (gathered && gather_last && stage_two_destination == DEST_GATHER
+                && stage_two_row == gather_column && gather_column < 4'(LANES)) begin
+                s_row_written[gather_column[LANE_BITS-1:0]] <= 1'b1;
             end
         end
     end
@@ -2674,7 +2692,7 @@ module solve_engine #(
                 end
 
                 F2_ROWS: begin
-                    if (s_loading && !s_bias_ready && !s_reload_issue && read_accepted) begin
+                    if (s_load_accepted) begin
                         word_index <= word_index + 2'd1;
                     end
                     if (s_bias_ready ? read_accepted : s_bias_skip) begin
@@ -2690,26 +2708,11 @@ module solve_engine #(
                 // Factorization, third part: Cholesky of S in panels
                 //------------------------------------------------------
                 F3_PANEL: begin
-                    if (quiet && (column_base == '0 || preload_done)) begin
+                    if (quiet && (preload_row == ((column_base == '0) ? 5'(LANES) : 5'd16))) begin
                         lane_index <= '0;
                         word_index <= '0;
                         column <= '0;
-                        state <= (column_base == '0) ? F3_VECTOR_LOAD : F3_COLUMN_PREPARE;
-                    end
-                end
-
-                F3_VECTOR_LOAD: begin
-                    if (read_accepted) begin
-                        word_index <= word_index + 2'd1;
-                        if (word_index == lane_row[3:2]) begin
-                            word_index <= '0;
-                            lane_index <= lane_index + 1'b1;
-                            if (lane_row + 5'd1 > 5'd15 || lane_index + 1'b1 == (LANE_BITS+1)'(LANES)) begin
-                                lane_index <= '0;
-                                column <= '0;
-                                state <= (column_base == '0) ? F3_FIRST_PIVOT : F3_COLUMN_PREPARE;
-                            end
-                        end
+                        state <= (column_base == '0) ? F3_FIRST_PIVOT : F3_COLUMN_PREPARE;
                     end
                 end
 
