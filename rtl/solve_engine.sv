@@ -57,6 +57,10 @@ module solve_engine #(
     // share the result path.
     localparam int TAG_BITS = 18;
 
+    // Broadcast rows of S: 16 for columns 8 to 15, then 8 for columns 0 to 7
+    localparam logic [4:0] S_ROWS = 5'd24;
+    localparam logic [4:0] S_SECOND = 5'd16;
+
     // Capture sources
     localparam logic [1:0] SOURCE_EXTERNAL = 2'd0;
     localparam logic [1:0] SOURCE_VECTOR = 2'd1;
@@ -118,6 +122,8 @@ module solve_engine #(
     //------------------------------------------------------------------
 
     logic [LANES-1:0]        lane_job_valid;
+    logic                    operand_write;
+    logic [4:0]              operand_write_index;
     logic [LANES-1:0]        lane_job_ready;
     logic [LANES-1:0]        lane_idle;
     logic [LANES-1:0]        lane_issuing;
@@ -184,6 +190,21 @@ module solve_engine #(
     logic [LANES-1:0][TAG_BITS-1:0] lane_job_tag;
     logic [LANES-1:0][4:0]  lane_job_base;
     logic [LANES-1:0]       lane_job_pair;
+
+    // Stream state that the sequencer reads ahead of the streams themselves
+    logic [4:0]             s_given_rows;
+    logic                   step_ready;
+    logic [3:0]             dense_page;
+    logic [15:0]            dense_written;
+    logic [4:0]             back_row;
+    logic [1:0]             back_word;
+    logic                   back_active;
+    logic                   back_issue;
+    logic [LANES-1:0][1:0]  back_index;
+    logic [4:0]             preload_row;
+    logic [1:0]             preload_word;
+    logic [LANE_BITS-1:0]   preload_lane;
+    logic                   preload_issue;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
         mac_lane #(
@@ -261,8 +282,6 @@ module solve_engine #(
         );
     end
 
-    logic        operand_write;
-    logic [4:0]  operand_write_index;
     logic [15:0] operand_write_data;
     logic        operand_write_generation;
     logic        operand_clear_low;
@@ -342,25 +361,6 @@ module solve_engine #(
     logic [LANES-1:0][3:0] lane_column;
     logic [1:0][4:0]       half_row;
 
-    // Dense waves start every lane at once, each lane's row in its tag; in S
-    // each lane takes its broadcast rows on its own
-    logic [LANES-1:0][4:0] lane_next_row;
-
-    always_comb begin
-        for (int lane = 0; lane < LANES; lane++) begin
-            lane_job_tag[lane] = job_tag;
-            lane_job_base[lane] = job_base_i;
-            lane_job_pair[lane] = (state == F3_COLUMN_JOBS) && (column_base + 5'(lane) == column + 5'd1);
-            if (state == S_DENSE) begin
-                lane_job_tag[lane][3:0] = {dense_lane_wave[lane][0] ^ step_reverse, 3'(lane)};
-            end else if (state == F2_ROWS) begin
-                lane_job_tag[lane][3:0] = s_row_of(lane_next_row[lane]);
-                lane_job_tag[lane][7:4] = (lane_next_row[lane] < S_SECOND) ? 4'(LANES + lane) : 4'(lane);
-                lane_job_base[lane] = {lane_next_row[lane][0], 4'd0};
-            end
-        end
-    end
-
     logic [4:0] panel_first;
     logic [4:0] panel_last;
 
@@ -413,6 +413,26 @@ module solve_engine #(
     logic [7:0]  program_destination_base;
     logic        program_final;
     logic        program_zero_load;
+
+    // Dense waves start every lane at once, each lane's row in its tag; in S
+    // each lane takes its broadcast rows on its own
+    logic [LANES-1:0][4:0] lane_next_row;
+    logic [LANES-1:0][1:0] dense_lane_wave;
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_job_tag[lane] = job_tag;
+            lane_job_base[lane] = job_base_i;
+            lane_job_pair[lane] = (state == F3_COLUMN_JOBS) && (column_base + 5'(lane) == column + 5'd1);
+            if (state == S_DENSE) begin
+                lane_job_tag[lane][3:0] = {dense_lane_wave[lane][0] ^ step_reverse, 3'(lane)};
+            end else if (state == F2_ROWS) begin
+                lane_job_tag[lane][3:0] = s_row_of(lane_next_row[lane]);
+                lane_job_tag[lane][7:4] = (lane_next_row[lane] < S_SECOND) ? 4'(LANES + lane) : 4'(lane);
+                lane_job_base[lane] = {lane_next_row[lane][0], 4'd0};
+            end
+        end
+    end
 
     function automatic logic [2:0] factor_memory(input logic [1:0] set);
         return set[0] ? MEMORY_FACTOR1 : MEMORY_FACTOR0;
@@ -667,6 +687,23 @@ module solve_engine #(
     logic [LANES-1:0] bias_lanes;
     logic        bias_accepted;
 
+    typedef struct packed {
+        logic             valid;
+        logic [2:0]       memory;
+        logic [2:0]       route;
+        logic [LANES-1:0] lanes;
+        logic [3:0]       target;
+        logic [3:0]       mask;
+        logic [1:0]       convert;
+        logic [1:0]       group;
+        logic             half;
+    } return_t;
+
+    return_t [2:0] return_pipe;
+    return_t       returned;
+    return_t [2:0] vector_pipe;
+    return_t       vector_returned;
+
     // Dense step as streams. Each lane has two outputs of the step, l and
     // l + 8, whose jobs it takes in turn (l + 8 first where a backward solve
     // follows). A lane joins the step once it is idle, so that a dense step
@@ -677,7 +714,6 @@ module solve_engine #(
     // the lane has taken the first, so that nothing lands on a value in use.
     logic [6:0]             dense_load_count;
     logic [4:0]             dense_bias_count;
-    logic [LANES-1:0][1:0]  dense_lane_wave;
     logic [LANES-1:0]       dense_joined;
     logic [LANES-1:0]       dense_join;
     logic                   dense_lane_major;
@@ -901,23 +937,6 @@ module solve_engine #(
     //------------------------------------------------------------------
     // Read returns, three cycles after the decision
     //------------------------------------------------------------------
-
-    typedef struct packed {
-        logic             valid;
-        logic [2:0]       memory;
-        logic [2:0]       route;
-        logic [LANES-1:0] lanes;
-        logic [3:0]       target;
-        logic [3:0]       mask;
-        logic [1:0]       convert;
-        logic [1:0]       group;
-        logic             half;
-    } return_t;
-
-    return_t [2:0] return_pipe;
-    return_t       returned;
-    return_t [2:0] vector_pipe;
-    return_t       vector_returned;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -1864,10 +1883,6 @@ module solve_engine #(
     // bias ahead of its job, so the bias of a row is read for a group of lanes
     // once each has taken the row before and used its bias, with no bias for
     // the group still on its way.
-    localparam logic [4:0] S_ROWS = 5'd24;
-    localparam logic [4:0] S_SECOND = 5'd16;
-
-    logic [4:0]       s_given_rows;
     logic             s_loading;
     logic [4:0]       s_load_row;
     logic [4:0]       s_bias_row;
@@ -2326,13 +2341,8 @@ module solve_engine #(
     // backward solves can load rows instead of columns. A row is written back
     // while the panel runs, as soon as it and its column are final, and shares
     // the lanes' copy ports with the copier, which goes first.
-    logic [4:0]            back_row;
-    logic [1:0]            back_word;
-    logic                  back_active;
     logic                  back_final;
-    logic                  back_issue;
     logic [LANES-1:0]      back_lanes;
-    logic [LANES-1:0][1:0] back_index;
 
     assign back_active = cholesky_panel && (back_row <= panel_last);
 
@@ -2377,10 +2387,6 @@ module solve_engine #(
     // once S has written that row, which is the lane's last job of S, and row
     // 8 + l once row l of the first panel has been written back and the copier
     // has left the lane, which is the lane's last use in that panel.
-    logic [4:0]           preload_row;
-    logic [1:0]           preload_word;
-    logic [LANE_BITS-1:0] preload_lane;
-    logic                 preload_issue;
     logic [LANES-1:0]     s_row_written;
 
     assign preload_lane = preload_row[LANE_BITS-1:0];
@@ -2499,9 +2505,6 @@ module solve_engine #(
     // issued, so that no lane still reads the operand file that it clears.
     // Results of both steps then share the result path, each by its own tag,
     // and a row's bias from the dense step is read only once it is written.
-    logic        step_ready;
-    logic [3:0]  dense_page;
-    logic [15:0] dense_written;
 
     always_comb begin
         step_ready = quiet;
