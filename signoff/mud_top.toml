@@ -106,12 +106,12 @@ built = "$build/handoff/shift.sdc"
 figure = "bench_max_latency_cycles"
 max = 15360
 
-# The pivot loop's assertion: a register ahead of the result path's first stage, and the column
-# rule of run 019 under which pivot 1 missed its operand-file half. Outputs stay bit exact in both.
+# The pivot loop's assertion: a register ahead of the result path's first stage, and job A of a
+# pivot pair reading r[j] without its hold. Outputs stay bit exact in both.
 [[fault]]
 patch = "tests/faults/result_stage_zero.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/pivot_half_late.patch"
+patch = "tests/faults/pair_hold_removed.patch"
 fails = "bench"
