@@ -66,6 +66,9 @@ module mac_lane #(
     output logic [63:0]       copy_word_data,
     output logic [3:0]        copy_word_valid,
     output logic [15:0]       entry_valid,
+    output logic              terms_reading,
+    output logic [3:0]        term_next,
+    output logic              term_down,
     output logic              bias_pending,
     output logic [3:0]        bias_pending_index,
 
@@ -508,6 +511,11 @@ module mac_lane #(
 
     assign external_free = !held_valid[0] && !(dual && held_valid[1]);
     assign entry_valid = vector_valid;
+
+    // A job that consumes its terms, and the term it reads next
+    assign terms_reading = (state == PRODUCTS) && consume_terms;
+    assign term_next = term;
+    assign term_down = down;
 
     // Lane vector
     logic consume_now;

@@ -23,7 +23,11 @@ module operand_file #(
 
     // Valid bit alone, for a lane's retiring job
     input  logic [LANES-1:0][4:0]   probe_index,
-    output logic [LANES-1:0]        probe_valid
+    output logic [LANES-1:0]        probe_valid,
+
+    // Every entry valid and of this generation
+    input  logic                    complete_generation,
+    output logic                    complete
 );
 
     logic [31:0][15:0] entry;
@@ -68,6 +72,8 @@ module operand_file #(
             end
         end
     end
+
+    assign complete = &(entry_valid & ~(entry_generation ^ {32{complete_generation}}));
 
     // Read ports. The generation is compared on every entry ahead of the
     // select, so it runs beside the valid bit and not after the data.

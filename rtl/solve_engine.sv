@@ -124,11 +124,17 @@ module solve_engine #(
     logic [LANES-1:0]        lane_job_valid;
     logic                    operand_write;
     logic [4:0]              operand_write_index;
+    logic                    operands_complete;
+    logic                    program_after_dense;
+    logic                    dense_hold;
     logic [LANES-1:0]        lane_job_ready;
     logic [LANES-1:0]        lane_idle;
     logic [LANES-1:0]        lane_issuing;
     logic [LANES-1:0]        lane_external_free;
     logic [LANES-1:0][15:0]  lane_entry_valid;
+    logic [LANES-1:0]        lane_terms_reading;
+    logic [LANES-1:0][3:0]   lane_term_next;
+    logic [LANES-1:0]        lane_term_down;
     logic                    job_consume_terms;
     logic                    job_term_generation;
     logic                    job_bias_generation;
@@ -205,6 +211,7 @@ module solve_engine #(
     logic [1:0]             preload_word;
     logic [LANE_BITS-1:0]   preload_lane;
     logic                   preload_issue;
+    logic                   step_generation;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
         mac_lane #(
@@ -258,6 +265,9 @@ module solve_engine #(
             .copy_word_data     (lane_copy_data[lane]),
             .copy_word_valid    (lane_copy_valid[lane]),
             .entry_valid        (lane_entry_valid[lane]),
+            .terms_reading      (lane_terms_reading[lane]),
+            .term_next          (lane_term_next[lane]),
+            .term_down          (lane_term_down[lane]),
             .bias_pending       (lane_bias_pending[lane]),
             .bias_pending_index (lane_bias_pending_index[lane]),
             .operand_index      (lane_operand_index[lane]),
@@ -304,7 +314,9 @@ module solve_engine #(
         .read_data    (lane_operand_data),
         .read_valid   (lane_operand_valid),
         .probe_index  (lane_probe_index),
-        .probe_valid  (lane_probe_valid)
+        .probe_valid  (lane_probe_valid),
+        .complete_generation (step_generation),
+        .complete     (operands_complete)
     );
 
     //------------------------------------------------------------------
@@ -391,7 +403,6 @@ module solve_engine #(
     logic [7:0]  step_addend_base;
     logic [1:0]  step_form;
     logic        step_reverse;
-    logic        step_generation;
     logic        step_in_place;
     logic        step_has_destination;
     logic [7:0]  step_destination_base;
@@ -497,6 +508,7 @@ module solve_engine #(
             // y[p]
             4'd2: begin
                 program_kind = STEP_FORWARD;
+                program_generation = 1'b1;
                 program_matrix_memory = factor_memory(set_number);
                 program_matrix_base = matrix_base(set_number, 1'b0);
                 if (solve_history != 2'd0) begin
@@ -514,7 +526,6 @@ module solve_engine #(
                     program_kind = STEP_BACKWARD;
                     program_matrix_memory = factor_memory(set_number);
                     program_matrix_base = matrix_base(set_number, 1'b0);
-                    program_generation = 1'b1;
                     program_in_place = 1'b1;
                 end
             end
@@ -528,13 +539,13 @@ module solve_engine #(
                     program_has_destination = 1'b1;
                     program_destination_base = vector_base(KIND_SCRATCH, 2'd0);
                     program_reverse = 1'b1;
-                    program_generation = 1'b1;
                 end
             end
             // x[p-1]
             4'd5: begin
                 if (solve_history >= 2'd2) begin
                     program_kind = STEP_BACKWARD;
+                    program_generation = 1'b1;
                     program_matrix_memory = factor_memory(set_back_one);
                     program_matrix_base = matrix_base(set_back_one, 1'b0);
                     program_bias_base = vector_base(KIND_SCRATCH, 2'd0);
@@ -544,6 +555,7 @@ module solve_engine #(
             4'd6: begin
                 if (solve_history >= 2'd2) begin
                     program_kind = STEP_DENSE_COLUMN;
+                    program_generation = 1'b1;
                     program_matrix_memory = factor_memory(set_back_one);
                     program_matrix_base = matrix_base(set_back_one, 1'b1);
                     program_bias_base = vector_base(KIND_FORWARD, set_back_two);
@@ -556,6 +568,7 @@ module solve_engine #(
             4'd7: begin
                 if (solve_history >= 2'd2) begin
                     program_kind = STEP_DENSE_ROW;
+                    program_generation = 1'b1;
                     program_matrix_memory = corr_memory(set_back_one);
                     program_matrix_base = matrix_base(set_back_one, 1'b1);
                     program_bias_base = vector_base(KIND_MATCHED, set_back_two);
@@ -614,6 +627,7 @@ module solve_engine #(
             4'd12: begin
                 if (solve_history >= 2'd2) begin
                     program_kind = STEP_FORWARD;
+                    program_generation = 1'b1;
                     program_matrix_memory = factor_memory(set_back_two);
                     program_matrix_base = matrix_base(set_back_two, 1'b0);
                     program_bias_base = vector_base(KIND_SCRATCH, 2'd0);
@@ -627,7 +641,6 @@ module solve_engine #(
                     program_kind = STEP_BACKWARD;
                     program_matrix_memory = factor_memory(set_back_two);
                     program_matrix_base = matrix_base(set_back_two, 1'b0);
-                    program_generation = 1'b1;
                     program_in_place = 1'b1;
                     program_has_addend = 1'b1;
                     program_addend_base = vector_base(KIND_SCRATCH, 2'd1);
@@ -2247,7 +2260,7 @@ module solve_engine #(
                 end
             end
             S_STEP: begin
-                if (step_ready && !program_in_place
+                if (step_ready && !program_in_place && !program_after_dense
                     && (program_kind == STEP_LOAD || program_kind == STEP_FORWARD || program_kind == STEP_BACKWARD)) begin
                     operand_clear_low = 1'b1;
                     operand_clear_high = 1'b1;
@@ -2281,7 +2294,7 @@ module solve_engine #(
                 end
             end
             S_ROW_WAIT: begin
-                if (lane_job_ready[current_lane]) begin
+                if (lane_job_ready[current_lane] && !dense_hold) begin
                     lane_vector_clear[current_lane] = 1'b1;
                     lane_job_valid[current_lane] = 1'b1;
                 end
@@ -2514,12 +2527,33 @@ module solve_engine #(
             step_ready = 1'b1;
         end
         if (step_kind == STEP_FORWARD && program_kind == STEP_BACKWARD && program_in_place) begin
-            step_ready = 1'b1;
+            step_ready = operands_complete;
         end
-        if ((step_kind == STEP_DENSE_ROW || step_kind == STEP_DENSE_COLUMN)
-            && (program_kind == STEP_FORWARD || program_kind == STEP_BACKWARD || program_kind == STEP_LOAD)) begin
+        if (program_after_dense) begin
+            step_ready = operands_complete;
+        end
+        if ((step_kind == STEP_DENSE_ROW || step_kind == STEP_DENSE_COLUMN) && program_kind == STEP_LOAD) begin
             step_ready = !(|lane_issuing) && queue_empty
                          && !(return_pipe[0].valid || return_pipe[1].valid || return_pipe[2].valid);
+        end
+    end
+
+    // A triangular solve after a dense step keeps the operand file, whose
+    // values it tells from its own by their generation, and takes row i only
+    // once every dense job has read entry i, so that it never overwrites a
+    // value still to be read. Like a backward solve in place, it starts only
+    // once the step that wrote the operand file last has written every entry,
+    // so that no value two generations back is left for its one bit to mistake.
+    assign program_after_dense = (step_kind == STEP_DENSE_ROW || step_kind == STEP_DENSE_COLUMN)
+                                 && (program_kind == STEP_FORWARD || program_kind == STEP_BACKWARD);
+
+    always_comb begin
+        dense_hold = 1'b0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (lane_terms_reading[lane]
+                && (lane_term_down[lane] ? (lane_term_next[lane] >= row[3:0]) : (lane_term_next[lane] <= row[3:0]))) begin
+                dense_hold = 1'b1;
+            end
         end
     end
 
@@ -2850,7 +2884,7 @@ module solve_engine #(
                 end
 
                 S_ROW_WAIT: begin
-                    if (lane_job_ready[current_lane]) begin
+                    if (lane_job_ready[current_lane] && !dense_hold) begin
                         word_index <= (step_kind == STEP_FORWARD) ? 2'd0 : row[3:2];
                         if (!step_in_place) begin
                             state <= S_ROW_BIAS;
