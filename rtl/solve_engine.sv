@@ -50,6 +50,7 @@ module solve_engine #(
 
     localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
     localparam int QUEUE_DEPTH = 8;
+    localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
 
     // Job tag: row (3:0), pivot row (7:4), result kept in memory (8), result
     // destination (11:9), rounding form (13:12) and vector-memory page (17:14).
@@ -1123,6 +1124,8 @@ module solve_engine #(
     //------------------------------------------------------------------
 
     logic [QUEUE_DEPTH-1:0][20:0] queue;
+    logic [QUEUE_BITS-1:0]        queue_head;
+    logic [20:0]                  queue_front;
     logic [$clog2(QUEUE_DEPTH):0] queue_count;
     logic [$clog2(QUEUE_DEPTH):0] queue_reserved;
     logic [2:0]                   queue_push_count;
@@ -1154,33 +1157,26 @@ module solve_engine #(
     assign queue_empty = (queue_count == '0);
     assign queue_pop = !queue_empty && !pivot_writes_operand && !result_writes_operand && !copier_writes_operand;
 
-    logic [QUEUE_DEPTH-1:0][20:0] next_queue;
-    logic [$clog2(QUEUE_DEPTH):0] next_count;
-
-    always_comb begin
-        next_queue = queue;
-        next_count = queue_count;
-        if (queue_pop) begin
-            for (int slot = 0; slot < QUEUE_DEPTH - 1; slot++) begin
-                next_queue[slot] = next_queue[slot + 1];
-            end
-            next_count = next_count - 1'b1;
-        end
-        for (int entry = 0; entry < 4; entry++) begin
-            if (3'(entry) < queue_push_count) begin
-                next_queue[next_count[$clog2(QUEUE_DEPTH)-1:0]] = queue_push[entry];
-                next_count = next_count + 1'b1;
-            end
-        end
-    end
+    // A ring: the entries of a word go in behind the last ones, the front
+    // leaves when the write port is free
+    assign queue_front = queue[queue_head];
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
+            queue_head <= '0;
             queue_count <= '0;
-            queue <= '0;
         end else begin
-            queue <= next_queue;
-            queue_count <= next_count;
+            queue_head <= queue_head + QUEUE_BITS'(queue_pop);
+            queue_count <= queue_count - ($clog2(QUEUE_DEPTH)+1)'(queue_pop)
+                           + ($clog2(QUEUE_DEPTH)+1)'(queue_push_count);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int entry = 0; entry < 4; entry++) begin
+            if (3'(entry) < queue_push_count) begin
+                queue[queue_head + QUEUE_BITS'(queue_count) + QUEUE_BITS'(entry)] <= queue_push[entry];
+            end
         end
     end
 
@@ -1777,8 +1773,8 @@ module solve_engine #(
             operand_write_data = copier_data;
         end else if (queue_pop) begin
             operand_write = 1'b1;
-            operand_write_index = queue[0][20:16];
-            operand_write_data = queue[0][15:0];
+            operand_write_index = queue_front[20:16];
+            operand_write_data = queue_front[15:0];
         end
     end
 
