@@ -1,8 +1,8 @@
 Run 031: the engine of release 1.1 in RTL, first cut
 =====================================================
 
-Branch ``engine`` rewrites the solve engine along the specification's section "Engine of
-release 1.1" (commits fc91a98 to f4b8f31). Most of the means are in: S as its lower
+Commits 7860099 to 9ad9129 rewrite the solve engine along the specification's section "Engine of
+release 1.1". Most of the means are in: S as its lower
 triangle with columns 8 to 15 first, Y gathered into the factor memory, Cholesky broadcasts
 of L[j][0] to L[j][j-1] with r[j] written by the pivot unit, two jobs a lane with the bias at
 job start, the pivot pair as jobs A and B with A's read held until its products are in and
@@ -17,7 +17,7 @@ Every soft output stays bit-exact. On the IHP build the sign-off bench passes 16
 items, with coverage, mutants and both faults of the pivot-loop assertion; the lock passes.
 
 =========================================  ===========  ==========  =======
-figure                                     release      branch      model
+figure                                     release      run 031     model
 =========================================  ===========  ==========  =======
 Y[p]                                       641          504         420
 S                                          603          479         439
