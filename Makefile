@@ -360,7 +360,7 @@ UNITS = solve_engine:solve_engine:LANES=8 \
   solve_engine_lanes4:solve_engine:LANES=4 solve_engine_lanes5:solve_engine:LANES=5 \
   solve_engine_lanes6:solve_engine:LANES=6 solve_engine_lanes7:solve_engine:LANES=7 \
   mac_lane:mac_lane: operand_file:operand_file:LANES=8 pivot_unit:pivot_unit: \
-  corr_estimator:corr_estimator: despreader:despreader: despreader_pass2:despreader:PASS_USERS=2 code_store:code_store: sample_store:sample_store: \
+  corr_estimator:corr_estimator: despreader:despreader: despreader_pass3:despreader:PASS_USERS=3 code_store:code_store: sample_store:sample_store: \
   soft_output:soft_output: ring_slave:ring_slave: config_crossing:config_crossing: \
   window_sequencer:window_sequencer: \
   code_arbiter:memory_arbiter:REQUESTERS=3,ADDRESS_BITS=8,DATA_BITS=64 \

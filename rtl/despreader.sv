@@ -4,7 +4,7 @@
 // users at most three samples later, reads their codes, and reads one sample pair a cycle from both
 // banks over the union of their windows before writing each user's sum.
 module despreader #(
-  parameter int PASS_USERS = 3
+  parameter int PASS_USERS = 2
 ) (
   input  logic                  clk,
   input  logic                  reset_n,
