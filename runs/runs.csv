@@ -32,3 +32,4 @@ run,date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,uti
 041,2026-12-24,ce0f0b5,"model check on every port: 242 ports, 478 slacks a corner, 6, 5 and 5 ps at most (slow, fast, typical); release 1.0.1's views pass (5, 4, 5 ps); release 1.0.1's models on this layout fail (255, 146, 185 beyond 20 ps)",,,,,,,,
 042,2026-12-24,c69600f,"placement with the outline 1.8% larger and smaller: check-floorplan fails on utilization alone (50.15%, 52.04% against 50.59% to 51.61%)",,,,,,,,
 043,2026-12-24,ce0f0b5,"sign-off crossings on the layout of run 040: 430 crossings, all mode func, shift not searched; crossing-check in mode func, 835 phases",,,,,,,,
+031,2026-12-24,fe83785,"engine of release 1.1 in RTL, first cut: 2,586 cycles a set (model 2,295); IHP bench 16 of 16, coverage 98.4/96.9, mutants 27 of 30, faults 2 of 2; sky130 8 of 16 as pending; synthesis 78,783 logic cells, estimate +0.06 ns",,,,,,,,
