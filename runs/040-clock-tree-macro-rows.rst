@@ -112,3 +112,7 @@ Not checked
 The whole sign-off was not run on this layout. The hand-off views in handoff/ are still release
 1.0.1's, so sign-off's ``rebuilt`` check fails on it until the views are written again. The rule
 was tried on this one layout only.
+
+Later, commit 63a3db3 moved the tree builder's skew bound and the trunk's per-net layer command
+from flow/ into the tools include and a hook there. Synthesis, placement and the tree stage were
+run again on the same RTL, and the tree's database (4_cts.odb) came out byte for byte equal.
