@@ -550,6 +550,17 @@ so the one held register keeps the first sample of the pair for one cycle, odd o
 alignment gives, and both memories are still read once a cycle by their one read port. Each
 user's sum stays exact, and its write to the vector memory is its own.
 
+**Pass size, as built.** The despreader's first synthesis came out well above the estimate in
+the table of added state: 4,646 logic cells alone with passes of three users and 3,846 with
+two, against 1,962 for the release's despreader (run 037). Most of the difference is the pass
+selection, which is registered in five steps, and the registered pair sums. In the block,
+passes of three add 2,922 cells and passes of two 2,362. The block with the new engine has
+78,783 logic cells (run 031), so passes of three would give 81,705, over the limit of 81,656,
+and passes of two give 81,145. We therefore build passes of two users (``PASS_USERS`` = 2). In
+the model this raises the worst latency at 76.8 MHz from 9,255 to 9,395 cycles (8.3% under
+10,240). On this build ``make despread-passes`` times 1,059 passes of five runs at 8.68 ns, and
+every one takes the formula's count (one user 72 cycles, two users 74 to 76).
+
 Not chosen:
 
 - An early start of the estimator, at the solve's last read of the correlation slot it
