@@ -19,6 +19,7 @@ module mac_lane #(
     output logic              job_ready,
     output logic              lane_idle,
     output logic              issuing,
+    output logic              retiring,
     input  logic [4:0]        job_count,
     input  logic [3:0]        job_first,
     input  logic              job_down,
@@ -194,6 +195,7 @@ module mac_lane #(
     assign job_ready = (state == IDLE);
     assign lane_idle = (state == IDLE) && !retire_busy;
     assign issuing = (state == PRODUCTS);
+    assign retiring = retire_busy;
 
     assign issue_accumulator = dual ? part : single_accumulator;
 

@@ -131,6 +131,7 @@ module solve_engine #(
     logic [LANES-1:0]        lane_job_ready;
     logic [LANES-1:0]        lane_idle;
     logic [LANES-1:0]        lane_issuing;
+    logic [LANES-1:0]        lane_retiring;
     logic [LANES-1:0]        lane_external_free;
     logic [LANES-1:0][15:0]  lane_entry_valid;
     logic [LANES-1:0]        lane_terms_reading;
@@ -225,6 +226,7 @@ module solve_engine #(
             .job_ready          (lane_job_ready[lane]),
             .lane_idle          (lane_idle[lane]),
             .issuing            (lane_issuing[lane]),
+            .retiring           (lane_retiring[lane]),
             .job_count          (job_count),
             .job_first          (job_first),
             .job_down           (job_down),
@@ -346,7 +348,6 @@ module solve_engine #(
         F_DONE,
         S_START,
         S_STEP,
-        S_LOAD,
         S_DENSE,
         S_ROW_WAIT,
         S_ROW_BIAS,
@@ -389,7 +390,7 @@ module solve_engine #(
     logic quiet;
 
     assign quiet = (&lane_idle) && !(|lane_result_valid) && !result_path_busy && !reads_in_flight
-                   && queue_empty && !copier_busy && !pivot_busy;
+                   && queue_empty && !copier_busy && !pivot_busy && !load_active;
 
     //------------------------------------------------------------------
     // Solve program
@@ -408,7 +409,6 @@ module solve_engine #(
     logic        step_has_destination;
     logic [7:0]  step_destination_base;
     logic        step_final;
-    logic        step_zero_load;
 
     logic [2:0]  program_kind;
     logic [2:0]  program_matrix_memory;
@@ -438,6 +438,8 @@ module solve_engine #(
             lane_job_pair[lane] = (state == F3_COLUMN_JOBS) && (column_base + 5'(lane) == column + 5'd1);
             if (state == S_DENSE) begin
                 lane_job_tag[lane][3:0] = {dense_lane_wave[lane][0] ^ step_reverse, 3'(lane)};
+            end else if (state == F1_ROW_JOBS) begin
+                lane_job_tag[lane][7:4] = 4'(column_base + 5'(lane));
             end else if (state == F2_ROWS) begin
                 lane_job_tag[lane][3:0] = s_row_of(lane_next_row[lane]);
                 lane_job_tag[lane][7:4] = (lane_next_row[lane] < S_SECOND) ? 4'(LANES + lane) : 4'(lane);
@@ -718,6 +720,36 @@ module solve_engine #(
     return_t [2:0] vector_pipe;
     return_t       vector_returned;
 
+    // A load of a vector into the operand file runs on the vector port as a stream of its own,
+    // beside the dense step after it, whose terms wait on the loaded entries.
+    logic       load_active;
+    logic [3:0] load_row;
+    logic [3:0] load_page;
+    logic       load_zero;
+    logic       load_issue;
+    logic       load_accepted;
+
+    assign load_issue = load_active && queue_room;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            load_active <= 1'b0;
+            load_row <= '0;
+            load_page <= '0;
+            load_zero <= 1'b0;
+        end else if (state == S_STEP && step_ready && program_kind == STEP_LOAD && step_index != 4'd14) begin
+            load_active <= 1'b1;
+            load_row <= '0;
+            load_page <= program_bias_base[7:4];
+            load_zero <= program_zero_load;
+        end else if (load_accepted) begin
+            load_row <= load_row + 4'd1;
+            if (load_row == 4'd15) begin
+                load_active <= 1'b0;
+            end
+        end
+    end
+
     // Dense step as streams. Each lane has two outputs of the step, l and
     // l + 8, whose jobs it takes in turn (l + 8 first where a backward solve
     // follows). A lane joins the step once it is idle, so that a dense step
@@ -896,6 +928,7 @@ module solve_engine #(
         vector_port_address = '0;
         vector_port_data = '0;
         vector_read_accepted = 1'b0;
+        load_accepted = 1'b0;
         bias_accepted = 1'b0;
         if (result_vector_write) begin
             vector_port_valid = 1'b1;
@@ -907,6 +940,10 @@ module solve_engine #(
             vector_port_address = read_address;
             vector_read_accepted = 1'b1;
             read_accepted = 1'b1;
+        end else if (load_issue) begin
+            vector_port_valid = !load_zero;
+            vector_port_address = {load_page, load_row};
+            load_accepted = 1'b1;
         end else if (bias_issue) begin
             vector_port_valid = 1'b1;
             vector_port_address = bias_address;
@@ -958,13 +995,18 @@ module solve_engine #(
             vector_pipe <= '0;
         end else begin
             vector_pipe[0] <= '0;
-            vector_pipe[0].valid <= vector_read_accepted || bias_accepted;
-            vector_pipe[0].convert <= vector_read_accepted ? read_convert : step_bias_convert;
+            vector_pipe[0].valid <= vector_read_accepted || load_accepted || bias_accepted;
+            vector_pipe[0].convert <= vector_read_accepted ? read_convert
+                                      : load_accepted ? CONVERT_SHORT : step_bias_convert;
             if (vector_read_accepted) begin
                 vector_pipe[0].memory <= read_memory;
                 vector_pipe[0].route <= read_route;
                 vector_pipe[0].lanes <= read_lanes;
                 vector_pipe[0].target <= read_target;
+            end else if (load_accepted) begin
+                vector_pipe[0].memory <= load_zero ? MEMORY_NONE : MEMORY_VECTOR;
+                vector_pipe[0].route <= ROUTE_OPERAND_VECTOR;
+                vector_pipe[0].target <= load_row;
             end else begin
                 vector_pipe[0].memory <= MEMORY_VECTOR;
                 vector_pipe[0].route <= ROUTE_EXTERNAL;
@@ -1474,7 +1516,7 @@ module solve_engine #(
 
     assign gathered = stage_two_valid
                       && (stage_two_destination == DEST_GATHER || stage_two_destination == DEST_LANE_GATHER);
-    assign gather_column = (stage_two_destination == DEST_GATHER) ? stage_two_tag[7:4] : lane_column[stage_two_lane];
+    assign gather_column = stage_two_tag[7:4];
     assign gather_last = (stage_two_row[1:0] == 2'd3)
                          || (stage_two_destination == DEST_GATHER && stage_two_row == gather_column);
 
@@ -1538,7 +1580,9 @@ module solve_engine #(
 
     always_comb begin
         result_entry_enable = '0;
-        if (stage_two_valid && (stage_two_destination == DEST_LANE || stage_two_destination == DEST_LANE_GATHER)) begin
+        if (stage_two_valid && (stage_two_destination == DEST_LANE
+                                || (stage_two_destination == DEST_LANE_GATHER
+                                    && !(stage_two_row == 4'd15 && !stage_two_tag[7])))) begin
             result_entry_enable[stage_two_lane] = 1'b1;
         end
     end
@@ -2009,6 +2053,27 @@ module solve_engine #(
         end
     end
 
+    // The second Y wave loads its columns behind the last row of the first. A word goes to a
+    // group of lanes once each has issued that entry's term and retires no job, so that no
+    // result lands on the lane's one entry port with it. The first wave's row 15 is gathered
+    // without a lane write, since no later row reads it, so its own retirement is no hazard.
+    logic second_wave;
+    logic column_load_free;
+
+    assign second_wave = (column_base != '0);
+
+    always_comb begin
+        column_load_free = 1'b1;
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (second_wave && lane_column[lane][2] == group[0]) begin
+                if (!(lane_job_ready[lane]
+                      || (lane_issuing[lane] && !lane_retiring[lane] && lane_term_next[lane] > row[3:0]))) begin
+                    column_load_free = 1'b0;
+                end
+            end
+        end
+    end
+
     // Current lane selection
     logic [LANE_BITS-1:0] current_lane;
 
@@ -2153,7 +2218,7 @@ module solve_engine #(
                 end
             end
             F1_COLUMN_LOAD: begin
-                read_issue = 1'b1;
+                read_issue = column_load_free;
                 read_memory = corr_memory(set_number);
                 read_address = matrix_base(set_number, 1'b1) | {2'd0, row[3:0], group};
                 read_route = ROUTE_VECTOR_COLUMN;
@@ -2261,13 +2326,6 @@ module solve_engine #(
                     operand_clear_low = 1'b1;
                     operand_clear_high = 1'b1;
                 end
-            end
-            S_LOAD: begin
-                read_issue = queue_room;
-                read_memory = step_zero_load ? MEMORY_NONE : MEMORY_VECTOR;
-                read_address = step_bias_base | {4'd0, row[3:0]};
-                read_route = ROUTE_OPERAND_VECTOR;
-                read_target = row[3:0];
             end
             S_DENSE: begin
                 lane_vector_clear = dense_join;
@@ -2484,7 +2542,8 @@ module solve_engine #(
         if (!reset_n) begin
             lane_column <= '0;
         end else begin
-            if (((state == F1_WAVE || state == F2_WAVE || state == F3_PANEL) && quiet) || (state == S_DENSE)) begin
+            if (((state == F1_WAVE || state == F2_WAVE || state == F3_PANEL) && quiet) || (state == S_DENSE)
+                || (state == F1_WAVE && second_wave)) begin
                 for (int lane = 0; lane < LANES; lane++) begin
                     lane_column[lane] <= 4'(column_base + 5'(lane));
                 end
@@ -2603,7 +2662,6 @@ module solve_engine #(
             step_has_destination <= 1'b0;
             step_destination_base <= '0;
             step_final <= 1'b0;
-            step_zero_load <= 1'b0;
         end else begin
             case (state)
                 IDLE: begin
@@ -2643,7 +2701,7 @@ module solve_engine #(
                 end
 
                 F1_WAVE: begin
-                    if (quiet) begin
+                    if (quiet || second_wave) begin
                         row <= '0;
                         group <= column_base[3:2];
                         state <= F1_COLUMN_LOAD;
@@ -2703,7 +2761,7 @@ module solve_engine #(
                 // Factorization, second part: S = R0[p] - Y Y^T
                 //------------------------------------------------------
                 F2_WAVE: begin
-                    if (quiet) begin
+                    if (quiet || y_in_lanes) begin
                         lane_index <= '0;
                         word_index <= '0;
                         group <= column_base[3:2];
@@ -2841,7 +2899,6 @@ module solve_engine #(
                         step_has_destination <= program_has_destination;
                         step_destination_base <= program_destination_base;
                         step_final <= program_final;
-                        step_zero_load <= program_zero_load;
                         row <= '0;
                         column_base <= '0;
                         lane_index <= '0;
@@ -2851,7 +2908,7 @@ module solve_engine #(
                         end else begin
                             step_index <= step_index + 4'd1;
                             case (program_kind)
-                                STEP_LOAD: state <= S_LOAD;
+                                STEP_LOAD: state <= S_STEP;
                                 STEP_DENSE_ROW, STEP_DENSE_COLUMN: state <= S_DENSE;
                                 STEP_FORWARD: state <= S_ROW_WAIT;
                                 STEP_BACKWARD: begin
@@ -2860,15 +2917,6 @@ module solve_engine #(
                                 end
                                 default: state <= S_STEP;
                             endcase
-                        end
-                    end
-                end
-
-                S_LOAD: begin
-                    if (read_accepted) begin
-                        row <= row + 5'd1;
-                        if (row == 5'd15) begin
-                            state <= S_STEP;
                         end
                     end
                 end

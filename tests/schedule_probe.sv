@@ -12,6 +12,7 @@ module engine_schedule_probe #(
   input logic [3:0]       step_index,
   input logic [LANES-1:0] job_taken,
   input logic [LANES-1:0] result_taken,
+  input logic             load_start,
   input logic             load_write,
   input logic             factor_done,
   input logic             solve_done
@@ -22,6 +23,7 @@ module engine_schedule_probe #(
   int part_cycles[3];
   int step_end[15];
   int lane_step[LANES];
+  int load_step;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -40,8 +42,10 @@ module engine_schedule_probe #(
       if (solving && result_taken[lane])
         step_end[lane_step[lane]] <= cycle - start + 3;
     end
+    if (load_start)
+      load_step = step_index;
     if (solving && load_write)
-      step_end[step_index - 1] <= cycle - start + 1;
+      step_end[load_step] <= cycle - start + 1;
 
     if (reset_n && factor_done)
       $display("SCHEDULE factor start %0d cycles %0d parts %0d %0d %0d", start, cycle - start + 1,
@@ -86,6 +90,7 @@ bind solve_engine engine_schedule_probe #(.LANES(LANES)) u_engine_schedule_probe
   .step_index(step_index),
   .job_taken(lane_job_valid & lane_job_ready),
   .result_taken(lane_result_valid & lane_result_ready),
+  .load_start(state == S_STEP && step_ready && program_kind == STEP_LOAD),
   .load_write(queue_pop),
   .factor_done(factor_done),
   .solve_done(solve_done)
