@@ -80,7 +80,7 @@ module window_sequencer (
   assign despread_allowed = ahead(tracking_sets, despread_sets)
                           & at_least(solved_sets + 8'd1, despread_sets);
   assign factor_allowed = ahead(estimated_sets, factored_sets)
-                        & at_least(solved_sets + 8'd1, factored_sets);
+                        & at_least(solved_sets, factored_sets);
   assign solve_allowed = ahead(factored_sets, solved_sets)
                        & ahead(despread_sets, solved_sets)
                        & at_least(output_sets + 8'd5, solved_sets);
