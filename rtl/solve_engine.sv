@@ -1749,6 +1749,7 @@ module solve_engine #(
     logic [3:0]           copier_entry;
     logic                 copier_start;
     logic [LANE_BITS-1:0] copier_start_lane;
+    logic [4:0]           copier_start_row;
 
     assign copier_entry = copier_position[3:0];
 
@@ -1782,8 +1783,8 @@ module solve_engine #(
         end else if (copier_start) begin
             copier_active <= 1'b1;
             copier_lane <= copier_start_lane;
-            copier_half <= column[0];
-            copier_row <= column[3:0];
+            copier_half <= copier_start_row[0];
+            copier_row <= copier_start_row[3:0];
             copier_position <= '0;
         end else if (copier_writes_operand) begin
             copier_position <= copier_position + 5'd1;
@@ -1885,6 +1886,37 @@ module solve_engine #(
     // A column's half can be opened while the copier still fills the other half,
     // so that the pivot of the column's row is written there directly.
     assign half_free = !half_busy && !(copier_busy && (copier_half == column[0]));
+
+    // While job B of column j waits for its lane, the half of row j + 1 is
+    // opened and its copy started as soon as the copier and the half are free,
+    // so that the copies of a panel follow each other without the pair's wait.
+    // A broadcast from memory still in the queue goes first, since the copier
+    // would take the write port from it.
+    logic next_half_busy;
+    logic next_open;
+    logic next_opened;
+
+    always_comb begin
+        next_half_busy = 1'b0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (lane_half_in_use[lane][!column[0]]) begin
+                next_half_busy = 1'b1;
+            end
+        end
+    end
+
+    assign next_open = (state == F3_PIVOT_SQUARES) && !next_opened && !copier_busy && !next_half_busy
+                       && queue_empty && (column + 5'd1 < panel_last);
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            next_opened <= 1'b0;
+        end else if (next_open) begin
+            next_opened <= 1'b1;
+        end else if (state == F3_COLUMN_PREPARE || state == F3_PANEL) begin
+            next_opened <= 1'b0;
+        end
+    end
 
     // Whether the current lane has work in this row or column
     logic dispatch_in_range;
@@ -2203,6 +2235,7 @@ module solve_engine #(
         write_address = '0;
         copier_start = 1'b0;
         copier_start_lane = '0;
+        copier_start_row = column;
 
         case (state)
             F1_ZERO: begin
@@ -2248,6 +2281,13 @@ module solve_engine #(
             end
             F3_FIRST_PIVOT, F3_PIVOT_SQUARES: begin
                 lane_job_valid[current_lane] = lane_job_ready[current_lane] && dispatch_in_range;
+                if (next_open) begin
+                    operand_clear_low = column[0];
+                    operand_clear_high = !column[0];
+                    copier_start = 1'b1;
+                    copier_start_lane = LANE_BITS'(column + 5'd1 - panel_first);
+                    copier_start_row = column + 5'd1;
+                end
             end
             F2_WAVE, F3_PANEL: begin
                 if (quiet) begin
@@ -2299,7 +2339,7 @@ module solve_engine #(
                 end
             end
             F3_COLUMN_PREPARE: begin
-                if (half_free) begin
+                if (half_free && !next_opened) begin
                     operand_clear_low = !column[0];
                     operand_clear_high = column[0];
                 end
@@ -2560,8 +2600,10 @@ module solve_engine #(
             half_row <= {5'h10, 5'h10};
         end else if (state == F3_PANEL) begin
             half_row <= {5'h10, 5'h10};
-        end else if (state == F3_COLUMN_PREPARE && half_free) begin
+        end else if (state == F3_COLUMN_PREPARE && half_free && !next_opened) begin
             half_row[column[0]] <= column;
+        end else if (next_open) begin
+            half_row[!column[0]] <= column + 5'd1;
         end
     end
 
@@ -2816,6 +2858,9 @@ module solve_engine #(
                 F3_COLUMN_PREPARE: begin
                     if (column == panel_last) begin
                         state <= F3_PANEL_END;
+                    end else if (next_opened) begin
+                        lane_index <= (LANE_BITS+1)'(column + 5'd1 - panel_first);
+                        state <= F3_COLUMN_JOBS;
                     end else if (half_free) begin
                         word_index <= '0;
                         state <= F3_COLUMN_FILL;
