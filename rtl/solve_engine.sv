@@ -1735,6 +1735,48 @@ module solve_engine #(
         end
     end
 
+    // Pivot slots go first. The arbitration takes the lowest lane, and in this
+    // sequencer the lane of a pivot pair is always the lowest one with a result
+    // pending, so no reservation is built; these checks hold that. A result of
+    // job A (L[j+1][j], in the lane of row j + 1) or of job B (the diagonal) is
+    // taken in the cycle its lane offers it, a pivot is written into its lane
+    // and, where its half is open, into the operand file in the cycle it leaves
+    // the pivot unit, and no result for a lane's vector gives way to it.
+    logic [LANES-1:0] pair_offered;
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            pair_offered[lane] = lane_result_valid[lane]
+                                 && (lane_result_tag[lane][11:9] == DEST_PIVOT
+                                     || (lane_result_tag[lane][11:9] == DEST_LANE
+                                         && {1'b0, lane_result_tag[lane][3:0]} + 5'd1 == panel_first + 5'(lane)));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset_n) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (pair_offered[lane]) begin
+                    assert (lane_result_ready[lane])
+                        else $error("pivot-pair result of lane %0d not taken in the cycle it was offered", lane);
+                end
+                if (result_entry_enable[lane]) begin
+                    assert (lane_entry_enable[lane] && lane_entry_index[lane] == result_entry_index)
+                        else $error("result for lane %0d's vector not written", lane);
+                end
+            end
+            if (pivot_output_valid) begin
+                assert (lane_entry_enable[pivot_lane] && lane_entry_index[pivot_lane] == pivot_row)
+                    else $error("pivot %0d not written into its lane", pivot_row);
+            end
+            if (pivot_writes_operand) begin
+                assert (operand_write && operand_write_index == {pivot_row[0], pivot_row}
+                        && operand_write_data == pivot_reciprocal)
+                    else $error("pivot %0d not first on the operand file's write port", pivot_row);
+            end
+        end
+    end
+
     //------------------------------------------------------------------
     // Copier of a pivot row from a lane into the operand file: L[j][0] to
     // L[j][j-1], entry by entry as they become final; r[j] is written there by
