@@ -115,3 +115,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/pair_hold_removed.patch"
 fails = "bench"
+
+# The pivot-slot checks: the result path taking the highest lane first instead of the lowest.
+[[fault]]
+patch = "tests/faults/highest_lane_first.patch"
+fails = "bench"
