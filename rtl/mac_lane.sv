@@ -271,6 +271,13 @@ module mac_lane #(
         end
     end
 
+    // A single job whose bias is already held takes it as it is accepted, since
+    // that capture needs no read port, and issues its first product at once
+    logic early_bias;
+
+    assign early_bias = (state == IDLE) && job_valid && !job_dual && job_bias_first && !job_addend
+                        && (job_bias_source_i == SOURCE_EXTERNAL) && (job_count != 5'd0) && held_valid[0];
+
     // A single job hands its accumulator, scale and tag to the retiring context
     // once its bias is taken and its products are issued
     logic handoff;
@@ -343,7 +350,10 @@ module mac_lane #(
                         part <= 1'b0;
                         capture_step <= 1'b0;
                         single_accumulator <= retire_busy && !output_accumulator;
-                        if (job_count == 5'd0 || job_capture_first || job_bias_first) begin
+                        if (early_bias) begin
+                            bias[retire_busy && !output_accumulator] <= held_bias[0];
+                            state <= PRODUCTS;
+                        end else if (job_count == 5'd0 || job_capture_first || job_bias_first) begin
                             state <= CAPTURE;
                         end else begin
                             state <= PRODUCTS;
@@ -500,6 +510,9 @@ module mac_lane #(
             end
             if (state == CAPTURE && capture_ready && takes_external) begin
                 held_valid[dual ? part : 1'b0] <= 1'b0;
+            end
+            if (early_bias) begin
+                held_valid[0] <= 1'b0;
             end
             if (external_write) begin
                 held_bias[0] <= external_bias_i;
