@@ -2034,9 +2034,25 @@ module solve_engine #(
 
     assign s_loading = (s_load_row < s_given_rows);
     assign s_load_accepted = s_loading && !s_bias_ready && !s_reload_issue && queue_room && read_accepted;
+    // A lane's row of Y for the second pass is loaded word by word behind the
+    // last job of the first pass, without a clear, and the lane takes its
+    // first job of the second pass once the last word has landed.
+    logic [LANES-1:0] s_reload_landing;
+
     assign s_reload_issue = (state == F2_ROWS) && (s_reload_lane != (LANE_BITS+1)'(LANES))
                             && (lane_next_row[s_reload_lane[LANE_BITS-1:0]] >= S_SECOND)
-                            && lane_job_ready[s_reload_lane[LANE_BITS-1:0]];
+                            && (lane_job_ready[s_reload_lane[LANE_BITS-1:0]]
+                                || (lane_issuing[s_reload_lane[LANE_BITS-1:0]]
+                                    && lane_term_next[s_reload_lane[LANE_BITS-1:0]] > {s_reload_word, 2'd3}));
+
+    always_comb begin
+        s_reload_landing = '0;
+        for (int stage = 0; stage < 3; stage++) begin
+            if (return_pipe[stage].valid && return_pipe[stage].route == ROUTE_VECTOR_WORD) begin
+                s_reload_landing = s_reload_landing | return_pipe[stage].lanes;
+            end
+        end
+    end
 
     always_comb begin
         logic       lanes_past;
@@ -2052,7 +2068,7 @@ module solve_engine #(
         earlier = s_given_rows - 5'd2;
         for (int lane = 0; lane < LANES; lane++) begin
             s_lane_may_take[lane] = (lane_next_row[lane] < s_given_rows) && (lane_next_row[lane] < S_ROWS)
-                                    && (lane_next_row[lane] < S_SECOND || s_reloaded[lane]);
+                                    && (lane_next_row[lane] < S_SECOND || (s_reloaded[lane] && !s_reload_landing[lane]));
             if ((s_given_rows >= 5'd2) && s_wants(earlier, lane) && (lane_next_row[lane] <= earlier)) begin
                 lanes_past = 1'b0;
             end
@@ -2366,7 +2382,6 @@ module solve_engine #(
                     read_route = ROUTE_VECTOR_WORD;
                     read_lanes[s_reload_lane[LANE_BITS-1:0]] = 1'b1;
                     read_target = {2'd0, s_reload_word};
-                    lane_vector_clear[s_reload_lane[LANE_BITS-1:0]] = (s_reload_word == 2'd0);
                 end else if (s_loading) begin
                     read_issue = queue_room;
                     read_memory = factor_memory(set_number);
