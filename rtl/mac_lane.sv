@@ -20,6 +20,7 @@ module mac_lane #(
     output logic              lane_idle,
     output logic              issuing,
     output logic              retiring,
+    output logic              emitting,
     input  logic [4:0]        job_count,
     input  logic [3:0]        job_first,
     input  logic              job_down,
@@ -196,6 +197,7 @@ module mac_lane #(
     assign lane_idle = (state == IDLE) && !retire_busy;
     assign issuing = (state == PRODUCTS);
     assign retiring = retire_busy;
+    assign emitting = (state == EMIT);
 
     assign issue_accumulator = dual ? part : single_accumulator;
 

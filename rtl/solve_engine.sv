@@ -132,6 +132,7 @@ module solve_engine #(
     logic [LANES-1:0]        lane_idle;
     logic [LANES-1:0]        lane_issuing;
     logic [LANES-1:0]        lane_retiring;
+    logic [LANES-1:0]        lane_emitting;
     logic [LANES-1:0]        lane_external_free;
     logic [LANES-1:0][15:0]  lane_entry_valid;
     logic [LANES-1:0]        lane_terms_reading;
@@ -227,6 +228,7 @@ module solve_engine #(
             .lane_idle          (lane_idle[lane]),
             .issuing            (lane_issuing[lane]),
             .retiring           (lane_retiring[lane]),
+            .emitting           (lane_emitting[lane]),
             .job_count          (job_count),
             .job_first          (job_first),
             .job_down           (job_down),
@@ -752,9 +754,12 @@ module solve_engine #(
 
     // Dense step as streams. Each lane has two outputs of the step, l and
     // l + 8, whose jobs it takes in turn (l + 8 first where a backward solve
-    // follows). A lane joins the step once it is idle, so that a dense step
-    // can start while the triangular solve before it still runs its last
-    // rows; its terms then wait in the operand file for that solve's results.
+    // follows). A lane joins the step once its last job has issued every
+    // product and only emits, so that a dense step can start while the
+    // triangular solve before it still runs its last rows; its terms then wait
+    // in the operand file for that solve's results. Its bias waits until the
+    // lane no longer emits, since a held value would replace the addend that
+    // the emitting job still sends.
     // The loads of a lane's second job go into its vector behind the first,
     // which frees each entry as it reads it, and the second bias is read once
     // the lane has taken the first, so that nothing lands on a value in use.
@@ -835,7 +840,8 @@ module solve_engine #(
     assign dense_load_issue = (state == S_DENSE) && !dense_load_count[6] && dense_load_free;
 
     always_comb begin
-        bias_issue = (state == S_DENSE) && !dense_bias_count[4] && dense_joined[dense_bias_lane];
+        bias_issue = (state == S_DENSE) && !dense_bias_count[4] && dense_joined[dense_bias_lane]
+                     && !lane_emitting[dense_bias_lane];
         if (dense_bias_wave) begin
             bias_issue = bias_issue && lane_external_free[dense_bias_lane];
             for (int stage = 0; stage < 3; stage++) begin
@@ -852,7 +858,7 @@ module solve_engine #(
     always_comb begin
         dense_done = dense_load_count[6] && dense_bias_count[4];
         for (int lane = 0; lane < LANES; lane++) begin
-            dense_join[lane] = (state == S_DENSE) && !dense_joined[lane] && lane_idle[lane];
+            dense_join[lane] = (state == S_DENSE) && !dense_joined[lane] && (lane_idle[lane] || lane_emitting[lane]);
             if (dense_lane_wave[lane] != 2'd2) begin
                 dense_done = 1'b0;
             end
