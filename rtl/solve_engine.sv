@@ -1935,6 +1935,21 @@ module solve_engine #(
     // so that the pivot of the column's row is written there directly.
     assign half_free = !half_busy && !(copier_busy && (copier_half == column[0]));
 
+    // The first panel starts behind S once lane 0 has its row and no lane reads
+    // either half, and a lane takes its jobs once its own row has been loaded,
+    // whose first word clears the lane's vector of the values of S.
+    logic             panel_early;
+    logic [LANES-1:0] panel_loaded;
+
+    assign panel_early = (state == F3_PANEL) && (column_base == '0) && (preload_row != '0)
+                         && !(|lane_half_in_use) && queue_empty;
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            panel_loaded[lane] = (column_base != '0) || !cholesky_panel || (preload_row > 5'(lane));
+        end
+    end
+
     // While job B of column j waits for its lane, the half of row j + 1 is
     // opened and its copy started as soon as the copier and the half are free,
     // so that the copies of a panel follow each other without the pair's wait.
@@ -2340,11 +2355,13 @@ module solve_engine #(
             end
             F1_ROW_JOBS, F3_COLUMN_JOBS: begin
                 for (int lane = 0; lane < LANES; lane++) begin
-                    lane_job_valid[lane] = lane_job_ready[lane] && !lane_dispatched[lane] && lane_wanted[lane];
+                    lane_job_valid[lane] = lane_job_ready[lane] && !lane_dispatched[lane] && lane_wanted[lane]
+                                           && panel_loaded[lane];
                 end
             end
             F3_FIRST_PIVOT, F3_PIVOT_SQUARES: begin
-                lane_job_valid[current_lane] = lane_job_ready[current_lane] && dispatch_in_range;
+                lane_job_valid[current_lane] = lane_job_ready[current_lane] && dispatch_in_range
+                                               && panel_loaded[current_lane];
                 if (next_open) begin
                     operand_clear_low = column[0];
                     operand_clear_high = !column[0];
@@ -2564,7 +2581,7 @@ module solve_engine #(
     always_comb begin
         if (preload_row < 5'(LANES)) begin
             preload_issue = ((state == F2_ROWS && !s_bias_ready && !s_reload_issue && !(s_loading && queue_room))
-                             || (state == F3_PANEL && column_base == '0))
+                             || ((state == F3_PANEL || cholesky_panel) && column_base == '0))
                             && s_row_written[preload_lane];
         end else begin
             preload_issue = (preload_row < 5'd16)
@@ -2645,7 +2662,7 @@ module solve_engine #(
         if (!reset_n) begin
             lane_column <= '0;
         end else begin
-            if (((state == F1_WAVE || state == F2_WAVE || state == F3_PANEL) && quiet) || (state == S_DENSE)
+            if (((state == F1_WAVE || state == F2_WAVE) && quiet) || (state == S_DENSE) || (state == F3_PANEL)
                 || (state == F1_WAVE && second_wave)) begin
                 for (int lane = 0; lane < LANES; lane++) begin
                     lane_column[lane] <= 4'(column_base + 5'(lane));
@@ -2904,7 +2921,7 @@ module solve_engine #(
                 // Factorization, third part: Cholesky of S in panels
                 //------------------------------------------------------
                 F3_PANEL: begin
-                    if (quiet && (preload_row == ((column_base == '0) ? 5'(LANES) : 5'd16))) begin
+                    if ((quiet && (preload_row == ((column_base == '0) ? 5'(LANES) : 5'd16))) || panel_early) begin
                         lane_index <= '0;
                         word_index <= '0;
                         column <= '0;
