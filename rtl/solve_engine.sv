@@ -1935,18 +1935,18 @@ module solve_engine #(
     // so that the pivot of the column's row is written there directly.
     assign half_free = !half_busy && !(copier_busy && (copier_half == column[0]));
 
-    // The first panel starts behind S once lane 0 has its row and no lane reads
-    // either half, and a lane takes its jobs once its own row has been loaded,
-    // whose first word clears the lane's vector of the values of S.
+    // A panel starts once lane 0 has its row and no lane reads either half (the
+    // first one behind S), and a lane takes its jobs once its own row has been
+    // loaded, whose first word clears the lane's vector. A load of a row goes
+    // ahead of the panel's own reads of rows from memory.
     logic             panel_early;
     logic [LANES-1:0] panel_loaded;
 
-    assign panel_early = (state == F3_PANEL) && (column_base == '0) && (preload_row != '0)
-                         && !(|lane_half_in_use) && queue_empty;
+    assign panel_early = (state == F3_PANEL) && (preload_row > column_base) && !(|lane_half_in_use) && queue_empty;
 
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
-            panel_loaded[lane] = (column_base != '0) || !cholesky_panel || (preload_row > 5'(lane));
+            panel_loaded[lane] = !cholesky_panel || (preload_row > column_base + 5'(lane));
         end
     end
 
@@ -2585,7 +2585,7 @@ module solve_engine #(
                             && s_row_written[preload_lane];
         end else begin
             preload_issue = (preload_row < 5'd16)
-                            && ((state == F3_PANEL && column_base != '0)
+                            && (((state == F3_PANEL || cholesky_panel) && column_base != '0)
                                 || (cholesky_panel && column_base == '0 && {1'b0, back_row} > preload_row - 5'(LANES)))
                             && !(copier_active && copier_lane == preload_lane);
         end
@@ -2953,7 +2953,7 @@ module solve_engine #(
                             lane_index <= (LANE_BITS+1)'(column + 5'd1 - panel_first);
                             state <= F3_COLUMN_JOBS;
                         end
-                    end else if (read_accepted) begin
+                    end else if (read_accepted && !preload_issue) begin
                         word_index <= word_index + 2'd1;
                         if (word_index == column[3:2]) begin
                             lane_index <= '0;
