@@ -333,7 +333,6 @@ module solve_engine #(
         F_START,
         F1_ZERO,
         F1_WAVE,
-        F1_COLUMN_LOAD,
         F1_ROW_PREPARE,
         F1_ROW_LOAD,
         F1_ROW_JOBS,
@@ -1119,6 +1118,10 @@ module solve_engine #(
     // Lane vector writes and external values from returns
     logic [LANES-1:0]       return_entry_enable;
     logic [LANES-1:0][15:0] return_entry_data;
+    logic                   y_word_write;
+    logic [LANE_BITS-1:0]   y_word_lane;
+    logic [3:0]             y_word_row;
+    logic [15:0]            y_word_value;
 
     always_comb begin
         lane_word_enable = '0;
@@ -1164,6 +1167,11 @@ module solve_engine #(
             if (vector_returned.valid && vector_returned.lanes[lane] && vector_returned.route == ROUTE_EXTERNAL) begin
                 lane_external_write[lane] = 1'b1;
             end
+        end
+        if (y_word_write) begin
+            lane_word_enable[y_word_lane] = 4'(1) << y_word_row[1:0];
+            lane_word_index = y_word_row[3:2];
+            lane_word_data = {4{y_word_value}};
         end
     end
 
@@ -1581,14 +1589,27 @@ module solve_engine #(
     logic [15:0]            result_entry_data;
 
     assign result_writes_operand = stage_two_valid && (stage_two_destination == DEST_TRIANGLE);
+
+    // Results of Y go into their lanes by the word port. The first wave's row
+    // 15 is not written there, since no later row reads it.
+    assign y_word_write = stage_two_valid && stage_two_destination == DEST_LANE_GATHER
+                          && !(stage_two_row == 4'd15 && !stage_two_tag[7]);
+    assign y_word_lane = stage_two_lane;
+    assign y_word_row = stage_two_row;
+    assign y_word_value = final_value[15:0];
+
+    always_ff @(posedge clk) begin
+        if (reset_n && y_word_write) begin
+            assert (!(returned.valid && (returned.route == ROUTE_VECTOR_WORD || returned.route == ROUTE_VECTOR_DIAGONAL)))
+                else $error("a result of Y met a word for a lane's vector");
+        end
+    end
     assign result_entry_index = stage_two_tag[3:0];
     assign result_entry_data = final_value[15:0];
 
     always_comb begin
         result_entry_enable = '0;
-        if (stage_two_valid && (stage_two_destination == DEST_LANE
-                                || (stage_two_destination == DEST_LANE_GATHER
-                                    && !(stage_two_row == 4'd15 && !stage_two_tag[7])))) begin
+        if (stage_two_valid && stage_two_destination == DEST_LANE) begin
             result_entry_enable[stage_two_lane] = 1'b1;
         end
     end
@@ -2164,23 +2185,59 @@ module solve_engine #(
         end
     end
 
-    // The second Y wave loads its columns behind the last row of the first. A word goes to a
-    // group of lanes once each has issued that entry's term and retires no job, so that no
-    // result lands on the lane's one entry port with it. The first wave's row 15 is gathered
-    // without a lane write, since no later row reads it, so its own retirement is no hazard.
-    logic second_wave;
-    logic column_load_free;
+    // The columns of a Y wave are loaded as a stream of their own, row by row
+    // for both groups of lanes, into read slots that the broadcast rows leave
+    // free, and row r of the wave starts once the stream has gone two rows
+    // past it, so that its entries have landed. In the second wave a word goes
+    // to a group of lanes once each has issued that entry's term in the last
+    // row of the first wave. That row is gathered without a lane write, since
+    // no later row reads it, and the results of Y reach the lanes by their
+    // word ports, so that they never meet a column word on the entry port.
+    logic             second_wave;
+    logic [5:0]       column_count;
+    logic [3:0]       column_row;
+    logic             column_free;
+    logic             column_issue;
+    logic             column_landing;
+    logic             column_ahead;
+    logic [LANES-1:0] first_wave_passed;
 
     assign second_wave = (column_base != '0);
+    assign column_row = column_count[4:1];
 
     always_comb begin
-        column_load_free = 1'b1;
+        column_free = 1'b1;
         for (int lane = 0; lane < LANES; lane++) begin
-            if (second_wave && lane_column[lane][2] == group[0]) begin
-                if (!(lane_job_ready[lane]
-                      || (lane_issuing[lane] && !lane_retiring[lane] && lane_term_next[lane] > row[3:0]))) begin
-                    column_load_free = 1'b0;
-                end
+            if (second_wave && lane_column[lane][2] == column_count[0]
+                && !(first_wave_passed[lane] || lane_job_ready[lane]
+                     || (lane_issuing[lane] && lane_term_next[lane] > column_row))) begin
+                column_free = 1'b0;
+            end
+        end
+        column_landing = 1'b0;
+        for (int stage = 0; stage < 3; stage++) begin
+            if (return_pipe[stage].valid && return_pipe[stage].route == ROUTE_VECTOR_COLUMN) begin
+                column_landing = 1'b1;
+            end
+        end
+    end
+
+    assign column_issue = (state == F1_ROW_PREPARE || state == F1_ROW_JOBS) && !column_count[5] && column_free;
+    assign column_ahead = (column_count > 6'(2 * row + 5'd5)) || (column_count[5] && !column_landing);
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            column_count <= '0;
+            first_wave_passed <= '0;
+        end else if (state == F1_WAVE) begin
+            column_count <= '0;
+            first_wave_passed <= '0;
+        end else begin
+            if (column_issue && read_accepted) begin
+                column_count <= column_count + 6'd1;
+            end
+            if (second_wave) begin
+                first_wave_passed <= first_wave_passed | lane_job_ready;
             end
         end
     end
@@ -2329,16 +2386,8 @@ module solve_engine #(
                     operand_clear_high = 1'b1;
                 end
             end
-            F1_COLUMN_LOAD: begin
-                read_issue = column_load_free;
-                read_memory = corr_memory(set_number);
-                read_address = matrix_base(set_number, 1'b1) | {2'd0, row[3:0], group};
-                read_route = ROUTE_VECTOR_COLUMN;
-                read_lanes = '1;
-                read_target = row[3:0];
-            end
             F1_ROW_PREPARE: begin
-                if (!half_busy) begin
+                if (!half_busy && column_ahead) begin
                     operand_clear_low = !row[0];
                     operand_clear_high = row[0];
                 end
@@ -2499,6 +2548,15 @@ module solve_engine #(
             default: begin
             end
         endcase
+
+        if (column_issue) begin
+            read_issue = 1'b1;
+            read_memory = corr_memory(set_number);
+            read_address = matrix_base(set_number, 1'b1) | {2'd0, column_row, column_base[3], column_count[0]};
+            read_route = ROUTE_VECTOR_COLUMN;
+            read_lanes = '1;
+            read_target = column_row;
+        end
 
         if (preload_issue) begin
             read_issue = 1'b1;
@@ -2825,28 +2883,13 @@ module solve_engine #(
                 F1_WAVE: begin
                     if (quiet || second_wave) begin
                         row <= '0;
-                        group <= column_base[3:2];
-                        state <= F1_COLUMN_LOAD;
-                    end
-                end
-
-                F1_COLUMN_LOAD: begin
-                    if (read_accepted) begin
-                        if (group == 2'(((column_base + 5'(LANES) - 5'd1) > 5'd15 ? 5'd15 : column_base + 5'(LANES) - 5'd1) >> 2)) begin
-                            group <= column_base[3:2];
-                            row <= row + 5'd1;
-                            if (row == 5'd15) begin
-                                row <= '0;
-                                state <= F1_ROW_PREPARE;
-                            end
-                        end else begin
-                            group <= group + 2'd1;
-                        end
+                        word_index <= '0;
+                        state <= F1_ROW_PREPARE;
                     end
                 end
 
                 F1_ROW_PREPARE: begin
-                    if (!half_busy) begin
+                    if (!half_busy && column_ahead) begin
                         word_index <= '0;
                         state <= F1_ROW_LOAD;
                     end
