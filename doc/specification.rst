@@ -438,10 +438,10 @@ Engine of release 1.1
 
 Release 1.1 changes the engine so that one RTL keeps a 1.92 Mcps carrier on both kits. At
 76.8 MHz a set period is 2,560 cycles and a sample 20 cycles, while the engine above needs
-3,530 cycles a set. This section specifies the new engine, which is not built yet. The sections
-above still describe release 1.0.1, and every figure below comes from the schedule model
-(``model/engine_schedule.py``, printed by ``make schedule-model``) until ``make schedule``
-measures the new RTL.
+3,530 cycles a set. This section specifies the new engine. The sections above still describe
+release 1.0.1, and every figure below comes from the schedule model (``model/engine_schedule.py``,
+printed by ``make schedule-model``), except under As built at the end, which gives what the RTL
+has and what ``make schedule`` measures.
 
 What stays is everything that the soft outputs depend on. The reference model, its arithmetic,
 the order of its steps and every rounding point are unchanged, so every soft output is bit-exact
@@ -1167,3 +1167,100 @@ expected bit before the 32-to-1 selection and selected beside the valid bit, so 
 on a one-bit path in parallel with the data. The release quotes no slack for that read path,
 which the requirements list as a known risk, so none of these is known to fit until the first
 synthesis.
+
+As built
+~~~~~~~~
+
+The RTL of release 1.1 has the new factorization program, two jobs a lane with the bias taken at
+job start, per-part emit, the engine's own request stream to ``u_vector``, the generation bits and
+the window rule that puts the factorization of q after the solve of q - 1. Its sequencer is still
+a state machine, to which the streams were added one at a time: the column loads of each Y wave,
+the loads of S rows into the lanes, the panel write-back, the loads of y[p-1] and xhat[p-3] on
+the vector port and, in each dense step, the loads and biases of each lane. ``make schedule``
+measures, on the IHP testbench with a source that is never idle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - part
+     - RTL
+     - model
+     - release 1.0.1
+   * - Y[p]
+     - 429
+     - 420
+     - 641
+   * - S
+     - 428
+     - 439
+     - 603
+   * - Cholesky
+     - 341
+     - 287
+     - 699
+   * - factorization
+     - 1,198
+     - 1,146
+     - 1,943
+   * - solve
+     - 1,159
+     - 1,054
+     - 1,587
+   * - engine a set
+     - 2,359
+     - 2,295
+     - 3,532
+
+The solve steps add, after the step before, load and dense b 99, T2 102, T3 118, D4 83, T5 91,
+D6 80, D7 83, T8 114, D9 74, load of xhat and D11 92, T12 102 and T13 119 cycles. The
+longest pivot loop is 13 cycles.
+
+The RTL departs from this section in three places:
+
+- The split bias and its precompute are not built. The solve keeps the release's load of
+  y[p-1] and dense step for b, which now take 99 cycles beside the 119 of the model's T2 with
+  two bias reads. At 76.8 MHz the chain from one solve to the next is 1,159 + 1,198 = 2,357
+  cycles, 203 under the period, and a precompute pass would lengthen it. Both latency limits
+  hold without it (below), so the window rules have no precompute, and a solve waits only
+  for the factorization of its own set.
+- The pivot slots have no reservations. The result path takes the lowest lane with a result,
+  and in this sequencer the lane of a pivot pair is always the lowest one that has one. Four
+  assertions in ``solve_engine`` hold this in every simulation: a result of job A or job B is
+  taken in the cycle its lane offers it, a pivot is written into its lane and, where its half
+  is open, first on the operand file's write port, and no result for a lane's vector is lost.
+  Job A's L[j+1][j] reaches the operand file by the copier, not by a write of its own. A copy
+  whose result path takes the highest lane first fails them (tests/faults).
+- Results of Y reach the lanes by their word ports, so that the column words of the next wave,
+  which use the entry port, can be loaded while the rows run.
+
+The testbench measures at the two clocks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - run
+     - 8.68 ns
+     - 13.02 ns
+     - solves that waited at 13.02 ns
+   * - workload, latency
+     - 12,810
+     - 9,004
+     -
+   * - solve_wait, latency
+     - 13,328
+     - 9,498
+     - 5 of 6, up to 293 cycles
+   * - solve_wait, queue part
+     - 13,331
+     - 9,501
+     - 4 of 10, up to 2,775 cycles
+
+The waits at 13.02 ns follow queues that ended early and raise no latency above the worst
+case, as the budgets above expect of a chain longer than 2,180 cycles. With passes of two
+users the model gives 5 waits of up to 229 cycles for its chain of 2,295.
+
+Synthesis counts 81,471 logic cells for the block, 185 under the limit, with an estimate of
++0.15 ns at 8.68 ns. The count moves by up to 700 cells between runs whose RTL differs by a few
+gates, so the margin is not settled until the freeze.
