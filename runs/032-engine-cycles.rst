@@ -113,13 +113,26 @@ with a generation of its own (2 cycles, not worth eight more compares), and lane
 next job in the cycle the last one hands off (11 cycles, but the block went to 81,865 logic cells,
 over the limit).
 
+Coverage and mutants
+--------------------
+
+On the IHP bench coverage passes with 98.6% of lines and 97.4% of branches (run 031: 98.4 and
+96.9), and mutants pass 2 of 2 items. Of the survivors, two are new and only slow the engine
+down: the queue test of the early copy open stuck at 0, and ``y_in_lanes`` inverted in the start
+of S, which makes S wait for the drain again in the steady state. A third, the lane's choice of
+accumulator for a new single job inverted in lane 4 alone, survives although the same mutation
+in every lane fails the throughput run on its first soft output; we have not found why. The
+generation compare of run 031 (bit 21 stuck at 1) still survives.
+
+The sky130 synthesis meets 13.02 ns by its estimate with 0.04 ns to spare (59,672 logic cells),
+where run 037 had it miss by 0.10 ns. Its latest path is in the estimator.
+
 Not checked
 -----------
 
-Coverage, mutants, the netlist simulations, equivalence, layout and sign-off timing were not run
-on this RTL, and neither was the sky130 synthesis, so the sky130 pending rows for gatesim,
-coverage and mutants and the gate-compare row stand as they were, reworded. ``make units`` was not
-run; the cells are from ``make synth``. The queue part of ``solve_wait`` at 13.02 ns waits by up
+The netlist simulations, equivalence, layout and sign-off timing were not run on this RTL, nor
+sky130 coverage, mutants or gatesim, so the sky130 pending rows for those and the gate-compare
+row stand, reworded. ``make units`` was not run; the cells are from ``make synth``. The queue part of ``solve_wait`` at 13.02 ns waits by up
 to 2,775 cycles in 4 of 10 sets with its latency within the limit, and the solve_wait run itself
 shows 5 waits of up to 293 cycles where the model with the split bias gives 19; both come from
 the chain being 62 cycles longer than the model's.
