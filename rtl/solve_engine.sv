@@ -320,7 +320,7 @@ module solve_engine #(
         .read_valid   (lane_operand_valid),
         .probe_index  (lane_probe_index),
         .probe_valid  (lane_probe_valid),
-        .complete_generation (step_generation),
+        .complete_generation (step_generation ^ (step_in_place && !prior_complete)),
         .complete     (operands_complete)
     );
 
@@ -2517,7 +2517,7 @@ module solve_engine #(
                 end
             end
             S_ROW_WAIT: begin
-                if (lane_job_ready[current_lane] && !dense_hold) begin
+                if (lane_job_ready[current_lane] && !dense_hold && row_may_start) begin
                     lane_vector_clear[current_lane] = 1'b1;
                     lane_job_valid[current_lane] = 1'b1;
                 end
@@ -2762,7 +2762,7 @@ module solve_engine #(
             step_ready = 1'b1;
         end
         if (step_kind == STEP_FORWARD && program_kind == STEP_BACKWARD && program_in_place) begin
-            step_ready = operands_complete;
+            step_ready = 1'b1;
         end
         if (program_after_dense) begin
             step_ready = operands_complete;
@@ -2770,6 +2770,26 @@ module solve_engine #(
         if ((step_kind == STEP_DENSE_ROW || step_kind == STEP_DENSE_COLUMN) && program_kind == STEP_LOAD) begin
             step_ready = !(|lane_issuing) && queue_empty
                          && !(return_pipe[0].valid || return_pipe[1].valid || return_pipe[2].valid);
+        end
+    end
+
+    // A backward solve in place takes its first row, row 15, as soon as the
+    // forward solve before it has dispatched its last row: that row reads no
+    // term, and its bias waits for y[15] by its generation. Every other row
+    // waits until the forward solve has written every entry, so that no value
+    // of the step before it is left for a term's one generation bit to take.
+    logic prior_complete;
+    logic row_may_start;
+
+    assign row_may_start = !step_in_place || prior_complete || (row == 5'd15);
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            prior_complete <= 1'b0;
+        end else if (state == S_STEP) begin
+            prior_complete <= 1'b0;
+        end else if (step_in_place && operands_complete) begin
+            prior_complete <= 1'b1;
         end
     end
 
@@ -3096,7 +3116,7 @@ module solve_engine #(
                 end
 
                 S_ROW_WAIT: begin
-                    if (lane_job_ready[current_lane] && !dense_hold) begin
+                    if (lane_job_ready[current_lane] && !dense_hold && row_may_start) begin
                         word_index <= (step_kind == STEP_FORWARD) ? 2'd0 : row[3:2];
                         if (!step_in_place) begin
                             state <= S_ROW_BIAS;
