@@ -1204,24 +1204,24 @@ measures, on the IHP testbench with a source that is never idle:
      - 1,146
      - 1,943
    * - solve
-     - 1,159
+     - 1,153
      - 1,054
      - 1,587
    * - engine a set
-     - 2,359
+     - 2,353
      - 2,295
      - 3,532
 
-The solve steps add, after the step before, load and dense b 99, T2 102, T3 118, D4 83, T5 91,
-D6 80, D7 83, T8 114, D9 74, load of xhat and D11 92, T12 102 and T13 119 cycles. The
+The solve steps add, after the step before, load and dense b 99, T2 102, T3 115, D4 83, T5 91,
+D6 80, D7 83, T8 114, D9 74, load of xhat and D11 92, T12 102 and T13 116 cycles. The
 longest pivot loop is 13 cycles.
 
 The RTL departs from this section in three places:
 
 - The split bias and its precompute are not built. The solve keeps the release's load of
   y[p-1] and dense step for b, which now take 99 cycles beside the 119 of the model's T2 with
-  two bias reads. At 76.8 MHz the chain from one solve to the next is 1,159 + 1,198 = 2,357
-  cycles, 203 under the period, and a precompute pass would lengthen it. Both latency limits
+  two bias reads. At 76.8 MHz the chain from one solve to the next is 1,153 + 1,198 = 2,351
+  cycles, 209 under the period, and a precompute pass would lengthen it. Both latency limits
   hold without it (below), so the window rules have no precompute, and a solve waits only
   for the factorization of its own set.
 - The pivot slots have no reservations. The result path takes the lowest lane with a result,
@@ -1245,22 +1245,22 @@ The testbench measures at the two clocks:
      - 13.02 ns
      - solves that waited at 13.02 ns
    * - workload, latency
-     - 12,810
-     - 9,004
+     - 12,804
+     - 8,999
      -
    * - solve_wait, latency
-     - 13,328
-     - 9,498
-     - 5 of 6, up to 293 cycles
+     - 13,322
+     - 9,492
+     - 5 of 6, up to 287 cycles
    * - solve_wait, queue part
-     - 13,331
-     - 9,501
-     - 4 of 10, up to 2,775 cycles
+     - 13,325
+     - 9,495
+     - 2 of 10, up to 2,769 cycles
 
 The waits at 13.02 ns follow queues that ended early and raise no latency above the worst
 case, as the budgets above expect of a chain longer than 2,180 cycles. With passes of two
 users the model gives 5 waits of up to 229 cycles for its chain of 2,295.
 
-Synthesis counts 81,471 logic cells for the block, 185 under the limit, with an estimate of
-+0.15 ns at 8.68 ns. The count moves by up to 700 cells between runs whose RTL differs by a few
+Synthesis counts 81,391 logic cells for the block, 265 under the limit, with an estimate of
++0.24 ns at 8.68 ns. The count moves by up to 700 cells between runs whose RTL differs by a few
 gates, so the margin is not settled until the freeze.

@@ -1,9 +1,9 @@
-Run 032: the engine of release 1.1 at 2,359 cycles a set
+Run 032: the engine of release 1.1 at 2,353 cycles a set
 ========================================================
 
 Run 031 left the engine at 2,585 cycles a set against the target of 2,432, and eight sky130 runs
-over the latency limit. Commits ec99ab0 to 89d56a2 on branch ``engine2`` bring the engine to
-2,359 cycles and let every sky130 run pass at 13.02 ns. Every soft output stays bit-exact.
+over the latency limit. Commits ec99ab0 to bedf419 on branch ``engine2`` bring the engine to
+2,353 cycles and let every sky130 run pass at 13.02 ns. Every soft output stays bit-exact.
 
 Where the cycles went
 ---------------------
@@ -32,6 +32,9 @@ a lane to be idle although the lane no longer needed the words they replace:
   1,174 to 1,159).
 - In the Cholesky, the copy of row j + 1 now starts while job B of column j waits for its lane,
   and both panels start once lane 0 has its row rather than once every lane has (358 to 341).
+- A backward solve in place waited until the forward solve had written every entry. Its first
+  row, which reads no term, now starts as soon as the forward solve has dispatched its last row
+  (T3 and T13 3 cycles shorter each).
 
 Run 031 also named the rule that a triangular solve after a dense step starts only once the step
 that wrote the operand file last has written every entry. It stays, since T5 and T12, which start
@@ -48,7 +51,7 @@ later set::
 
 The window sequencer now starts the factorization of q only after the solve of q - 1, as the
 specification's window rules give it (bad8d02). The chain from one solve to the next is then the
-solve and one factorization, 1,159 + 1,198 = 2,357 cycles against the period of 2,560, and every
+solve and one factorization, 1,153 + 1,198 = 2,351 cycles against the period of 2,560, and every
 run passes. The split bias and its precompute are not built: they would move about 100 cycles
 out of the solve but add a pass to the chain, and the limits hold without them. The signoff
 pending list loses its eight bench rows and the two goal rows.
@@ -79,32 +82,32 @@ Y[p]                                  504             429             420
 S                                     479             428             439
 Cholesky                              365             341             287
 factorization                         1,348           1,198           1,146
-solve                                 1,235           1,159           1,054
-engine a set, never-idle source       2,585           2,359           2,295
+solve                                 1,235           1,153           1,054
+engine a set, never-idle source       2,585           2,353           2,295
 IHP bench, items passed               16 of 16        16 of 16
-IHP workload latency                  12,886          12,810
-IHP solve_wait latency, waits         13,404, 0       13,328, 0
-IHP queue latency, waits (cycles)     13,429, 2       13,331, 2
-                                      (1,636)         (2,759)
+IHP workload latency                  12,886          12,804
+IHP solve_wait latency, waits         13,404, 0       13,322, 0
+IHP queue latency, waits (cycles)     13,429, 2       13,325, 2
+                                      (1,636)         (2,753)
 sky130 runs failing                   8 of 12         0 of 12
-sky130 workload latency               10,395          9,004           8,899
-sky130 solve_wait latency, waits      10,604, 3       9,498, 5        9,183
-                                      (817)           (293)
-sky130 queue latency, waits           10,495, 7       9,501, 4
-                                      (2,546)         (2,775)
+sky130 workload latency               10,395          8,999           8,899
+sky130 solve_wait latency, waits      10,604, 3       9,492, 5        9,183
+                                      (817)           (287)
+sky130 queue latency, waits           10,495, 7       9,495, 2
+                                      (2,546)         (2,769)
 longest pivot loop                    13              13              13
 faults item                           2 of 2          3 of 3
-logic cells (mud_top)                 80,875          81,471          80,960
-synthesis estimate at 8.68 ns         +0.17           +0.15
+logic cells (mud_top)                 80,875          81,391          80,960
+synthesis estimate at 8.68 ns         +0.17           +0.24
 ====================================  ==============  ==============  =======
 
 The cells of each step, in commit order: 81,040, 80,956, 81,380, 81,001, 81,382, 80,741,
-81,440 and 81,471. Synthesis moves the count by several hundred cells between netlists whose
+81,440, 81,471 and 81,391. Synthesis moves the count by several hundred cells between netlists whose
 RTL differs by a few gates (it is the same for the same RTL), so only the lane's own 23 cells
 for the held bias were measured on their own (``mac_lane`` alone, 5,008 to 5,031). The block
-stands 185 cells under the limit of 81,656. The worst path of the estimate is in the pivot unit
-(``stage_two_mantissa`` to ``stage_three_error``), and the runs before put it on the result path
-from a lane's state or accumulator select to ``stage_one_value``, between +0.07 and +0.25 ns.
+stands 265 cells under the limit of 81,656. The worst path of the estimate runs on the result path
+from a lane's accumulator select to ``stage_one_value``, and the runs before put it there, in a
+lane's accumulate or in the pivot unit, between +0.07 and +0.25 ns.
 
 Not kept: a second count for the loads of the second jobs of a dense step (no cycle), a
 prefetch of the next Y row during the jobs of the row before (no cycle, since lane 7's result
@@ -116,15 +119,16 @@ over the limit).
 Coverage and mutants
 --------------------
 
-On the IHP bench coverage passes with 98.6% of lines and 97.4% of branches (run 031: 98.4 and
-96.9), and mutants pass 2 of 2 items. Of the survivors, two are new and only slow the engine
+On the IHP bench at 89d56a2 (2,359 cycles, before the last change) coverage passes with 98.6% of
+lines and 97.4% of branches (run 031: 98.4 and 96.9), and mutants pass 2 of 2 items. Of the survivors, two are new and only slow the engine
 down: the queue test of the early copy open stuck at 0, and ``y_in_lanes`` inverted in the start
 of S, which makes S wait for the drain again in the steady state. A third, the lane's choice of
 accumulator for a new single job inverted in lane 4 alone, survives although the same mutation
 in every lane fails the throughput run on its first soft output; we have not found why. The
 generation compare of run 031 (bit 21 stuck at 1) still survives.
 
-The sky130 synthesis meets 13.02 ns by its estimate with 0.04 ns to spare (59,672 logic cells),
+The sky130 synthesis of 89d56a2 meets 13.02 ns by its estimate with 0.04 ns to spare (59,672
+logic cells),
 where run 037 had it miss by 0.10 ns. Its latest path is in the estimator.
 
 Not checked
@@ -135,4 +139,4 @@ sky130 coverage, mutants or gatesim, so the sky130 pending rows for those and th
 row stand, reworded. ``make units`` was not run; the cells are from ``make synth``. The queue part of ``solve_wait`` at 13.02 ns waits by up
 to 2,775 cycles in 4 of 10 sets with its latency within the limit, and the solve_wait run itself
 shows 5 waits of up to 293 cycles where the model with the split bias gives 19; both come from
-the chain being 62 cycles longer than the model's.
+the chain being 56 cycles longer than the model's.
