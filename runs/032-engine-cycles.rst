@@ -64,9 +64,9 @@ result of job A or job B is taken in the cycle its lane offers it, a pivot is wr
 lane in the cycle it leaves the pivot unit and first on the operand file's write port where its
 half is open, and no result for a lane's vector is lost. They pass in all runs at both clocks. A
 copy whose result path takes the highest lane first (tests/faults/highest_lane_first.patch)
-fails them::
+fails them at the first pivot pair of the first set, and the simulation stops with::
 
-    %Error: solve_engine.sv:1761: Assertion failed in mud_top_tb.dut.u_solve_engine.unnamedblk17: pivot-pair result of lane 1 not taken in the cycle it was offered
+    pivot-pair result of lane 1 not taken in the cycle it was offered
 
 Figures
 -------
