@@ -2,7 +2,7 @@ Run 032: the engine of release 1.1 at 2,353 cycles a set
 ========================================================
 
 Run 031 left the engine at 2,585 cycles a set against the target of 2,432, and eight sky130 runs
-over the latency limit. Commits ec99ab0 to bedf419 on branch ``engine2`` bring the engine to
+over the latency limit. Commits be69783 to 15e0a92 bring the engine to
 2,353 cycles and let every sky130 run pass at 13.02 ns. Every soft output stays bit-exact.
 
 Where the cycles went
@@ -43,14 +43,14 @@ under it, take 91 and 102 cycles against the model's 107 and 103.
 Window rule and sky130
 ----------------------
 
-At 2,488 cycles a set (ec99ab0), six sky130 runs still failed, 10,253 cycles against 10,240,
+At 2,488 cycles a set (be69783), six sky130 runs still failed, 10,253 cycles against 10,240,
 because under the release's rule a solve could still find the engine in the factorization of a
 later set::
 
     BENCH FAIL workload: solve of set s + 2 waited in 7 of 10 sets from 2 on, by up to 1258 cycles (set 9) over the least gap of 1260; the margin is 92
 
 The window sequencer now starts the factorization of q only after the solve of q - 1, as the
-specification's window rules give it (bad8d02). The chain from one solve to the next is then the
+specification's window rules give it (f736947). The chain from one solve to the next is then the
 solve and one factorization, 1,153 + 1,198 = 2,351 cycles against the period of 2,560, and every
 run passes. The split bias and its precompute are not built: they would move about 100 cycles
 out of the solve but add a pass to the chain, and the limits hold without them. The signoff
@@ -119,7 +119,7 @@ over the limit).
 Coverage and mutants
 --------------------
 
-On the IHP bench at 89d56a2 (2,359 cycles, before the last change) coverage passes with 98.6% of
+On the IHP bench at 529b0ed (2,359 cycles, before the last change) coverage passes with 98.6% of
 lines and 97.4% of branches (run 031: 98.4 and 96.9), and mutants pass 2 of 2 items. Of the survivors, two are new and only slow the engine
 down: the queue test of the early copy open stuck at 0, and ``y_in_lanes`` inverted in the start
 of S, which makes S wait for the drain again in the steady state. A third, the lane's choice of
@@ -127,7 +127,7 @@ accumulator for a new single job inverted in lane 4 alone, survives although the
 in every lane fails the throughput run on its first soft output; we have not found why. The
 generation compare of run 031 (bit 21 stuck at 1) still survives.
 
-The sky130 synthesis of 89d56a2 meets 13.02 ns by its estimate with 0.04 ns to spare (59,672
+The sky130 synthesis of 529b0ed meets 13.02 ns by its estimate with 0.04 ns to spare (59,672
 logic cells),
 where run 037 had it miss by 0.10 ns. Its latest path is in the estimator.
 
