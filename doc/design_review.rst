@@ -514,9 +514,9 @@ The section of the specification on the engine of release 1.1 was reviewed by re
 three sides: ordinary operation, limits and resets, and budgets. Each side worked concrete cases
 through it cycle by cycle and recomputed its figures. The specification was then fixed as
 stated below, and every count, margin and wait that changed was taken again from ``make
-schedule-model``. Where findings coincide they share a row, which says so. No release 1.1 RTL
-exists yet, so the last column names the run, assertion or figure that must hold each fix once
-it does.
+schedule-model``. Where findings coincide they share a row, which says so. The last column
+names the run, assertion or figure that was to hold each fix, and then what holds it on the
+release 1.1 RTL, with its run.
 
 .. list-table::
    :header-rows: 1
@@ -540,6 +540,8 @@ it does.
        them from reset.
      - Every testbench run from reset reaching the soft outputs of set 0, and
        ``core_reset_odd`` in mid-traffic; the model's timeline from reset.
+       Held on the release 1.1 RTL: every run of both builds reaches the soft outputs of set 0,
+       ``core_reset_odd`` included (runs 032 and 046).
    * - V2
      - With the tracking of every set completing at sample 126 of its own set at 76.8 MHz, the
        factorization of p + 2 takes the engine just before the solve of p + 1 is ready, which
@@ -552,6 +554,9 @@ it does.
        count, removes the cause of V1, V13 and V14 and leaves the estimate a whole solve of slack.
      - ``solve_wait`` at the latest tracking phase on both builds (latency 9,183 at 76.8 MHz);
        the model's figures for both orders and its count of held tracking transfers (none).
+       Held on the release 1.1 RTL with the factorization of q after the solve of q - 1 (commit
+       f736947): ``solve_wait`` at the latest tracking phase gives 9,492 cycles at 76.8 MHz and
+       13,322 at 115.2 MHz (runs 032 and 046).
    * - V3
      - Three findings on one case. Jobs A and B of the pivot pair share the lane's one read port
        and issue context. When job A reads r[j] while job B still has earlier squares to issue,
@@ -564,6 +569,8 @@ it does.
        cycles, and the factorization keeps 1,146.
      - The engine's loop assertion, from job A's read of r[j], in every run; ``make
        schedule-model`` fails on a loop over 14.
+       Held: the loop measures 13 cycles at most in every run of both builds; a copy in which job
+       A reads r[j] without its hold fails the assertion (tests/faults, runs 031 and 032).
    * - V4
      - D4 gave g[15] to the lane that frees last from T3 while T5's row 15 runs on another lane,
        which reads g[15] from ``u_vector`` about 28 cycles before it is written and takes the
@@ -575,6 +582,8 @@ it does.
        changes.
      - The model's check that every such read has its writer on the reader's lane (none
        found); bit-exact soft outputs in every run.
+       Held: every soft output of both builds is bit-exact (runs 032 and 046). The same-lane rule
+       is not asserted in the RTL.
    * - V5
      - With per-part emit, lane b's part I can be taken between lane a's part I and part Q and
        overwrite the result path's one hold register, so lane a's output is paired wrong.
@@ -584,6 +593,8 @@ it does.
        no count changes.
      - An assertion in ``solve_engine`` that each part Q meets its own part I; the model's
        assertion; bit-exact runs.
+       Held: the pairing assertion in ``solve_engine`` passes in every run and fails on a broken
+       arbitration (run 031).
    * - V6
      - At the hand-over from Y wave 0 to wave 1 the loader could request word 3 of lane c's next
        column once row 15's last term had passed it, and row 15's in-place result lands over
@@ -593,6 +604,8 @@ it does.
        been written and its row copied and written back. No count changes.
      - The model's check of every lane load against pending in-place writes, copies and
        write-backs (none found); bit-exact runs.
+       Held: bit-exact runs of both builds (runs 032 and 046). No RTL assertion checks the loads
+       against pending writes.
    * - V7
      - Three findings on one case. A factorization leaves both broadcast halves valid (row 14
        writes 15 of 16 entries over S's row), with no stated generation, and T2 of the next solve
@@ -604,6 +617,9 @@ it does.
        n - 2 has been given its half. No count changes.
      - The model's count of reads that one generation bit would pass against their exact label
        (none); bit-exact runs at line rate, with a never-idle source and from reset.
+       Held: bit-exact at line rate, with a never-idle source and from reset, on both builds
+       (runs 032 and 046). One mutant of the completeness check (bit 21 stuck at 1) survives, so
+       the bench does not show the hazard that check closes (tb/README.rst).
    * - V8
      - A pass could take users of two sets: after 15 users at delay 127 in set s + 2, user 15 of
        set s + 3 at delay 0 is one sample later, so set s + 2 takes 453 cycles instead of 380,
@@ -617,6 +633,9 @@ it does.
        drops every user from 127 to delays 0 to 3, with and without a skip, after sets of 16
        users at delay 127 while those sets are still queued, and checks every output bit for
        bit. No built despreader that mixes sets has been seen to fail it yet.
+       Held on the release 1.1 RTL with passes of two users: the queue part is bit-exact, 13,325
+       cycles at 115.2 MHz and 9,495 at 76.8 MHz (run 032); every pass takes the formula's count
+       (run 037).
    * - V9
      - The pivot-slot mask puts an OR of seven offer bits and an AND ahead of the result path's
        arbitration, which met IHP timing with +0.28 ns, about two levels (0.6 ns) at the slow
@@ -626,6 +645,9 @@ it does.
        result valid AND NOT the OR of the others' reservations, so the arbitration keeps flops
        as its inputs. Per-part requests are registered the same way. 19 flops, 247 cells.
      - Sign-off setup at the slow corner on the result path; the loop assertion.
+       Reservations are not built. Four assertions hold that lowest-first arbitration serves the
+       pivot slots first, and a copy that takes the highest lane first fails them (run 032). The
+       result path's slack: synthesis estimate +0.24 ns (run 032), trial layout in run 047.
    * - V10
      - The copier's rule and the chains of Y need 128 entry valid bits in the lanes, which the
        list of added state lacked; at 6.8 cells a flop they would use up the allowance.
@@ -633,6 +655,7 @@ it does.
      - Every lane of release 1.0.1 already has them (``vector_valid`` in ``mac_lane``), and the
        list holds only new state.
      - Sign-off ``size`` at the first synthesis.
+       Held: 81,391 logic cells (run 032), within sign-off ``size``.
    * - V11
      - Three findings on one sum. The solve's steps add up to 1,053 cycles, not 1,054, and the
        estimator's start at cycle 798 rested on 1,054.
@@ -640,6 +663,7 @@ it does.
      - The 1,054 holds the cycle in which the engine takes its next pass, and the table now has
        that row. The cycle 798 is gone with the early estimator (V2).
      - ``make schedule-model``; ``make schedule`` on the new RTL.
+       ``make schedule`` on the release 1.1 RTL: solve 1,153 cycles (run 032).
    * - V12
      - Two findings on one case. The split bias's identity holds only for rounding with floor:
        with rounding half away from zero, z = 1 and s = 2^13 give 1 against 0. Random rows meet
@@ -648,6 +672,8 @@ it does.
      - The identity is tied to the model's rnd, which the number formats define, and
        ``make schedule-model`` adds 8,000 rows of directed ties of both signs (no difference).
      - ``make schedule-model``; ``saturation`` and ``stress`` bit-exact.
+       The split bias is not built (specification, As built), so the identity is not used by the
+       RTL; ``saturation`` and ``stress`` are bit-exact (run 032).
    * - V13
      - The interface said the early estimator and the solve never touch the same word. They
        do, and only the window rule orders the writes after the solve's last read.
@@ -655,6 +681,7 @@ it does.
      - The early estimator is dropped (V2). The estimator writes a slot only after the solve that
        read it has finished, and the interface keeps release 1.0.1's rule.
      - Bit-exact runs at line rate.
+       Held: bit-exact line-rate runs on both builds (runs 032 and 046).
    * - V14
      - Two findings on one case. At line rate the precompute's 16 reads of y followed each solve
        and went ahead of the output unit's reads, so the 89-cycle tail could grow by 16 cycles.
@@ -662,6 +689,8 @@ it does.
      - In set order a factorization follows each solve, and it makes no request to ``u_vector``,
        so the tail stands.
      - Latency in ``workload`` and ``solve_wait`` at both clocks.
+       No precompute is built, so the case does not arise; workload and solve-wait latencies of
+       run 032 hold the tail.
    * - V15
      - Three users at delay 127 with reads aligned to even samples need 65 pairs, 77 cycles a
        pass and 385 for five.
@@ -669,6 +698,8 @@ it does.
      - The reads are aligned to the first user's parity, and the held register keeps whichever
        sample of the pair comes first for a user of the other parity: 64 pairs, 76 cycles.
      - ``solve_wait`` latency at 76.8 MHz.
+       Held: 1,059 passes of the two-user build take the formula's count (``make despread-
+       passes``, specification).
    * - V16
      - Two findings on one point. The solve-wait pattern is not the worst: users at 126 or at
        123 and 124 beside users at 127 give queues of 430 and 440, and 16 users on one sample
@@ -679,6 +710,7 @@ it does.
      - ``make schedule-model``; the queue part of ``solve_wait`` puts all 16 users on one
        sample at the latest tracking phase and holds the latency (14,331 against 15,360 on
        release 1.0.1's RTL at 8.68 ns, run 030).
+       Release 1.1 RTL: queue part 13,325 cycles at 115.2 MHz and 9,495 at 76.8 MHz (run 032).
    * - V17
      - By the specification's figures the even solves of ``solve_wait`` wait 43 cycles, not 19.
        Also a chain of 2,295 cycles cannot avoid waits when queues range from 72 to 452 cycles:
@@ -690,6 +722,9 @@ it does.
        latency.
      - ``solve_wait``'s wait figures against the specification's (0 of 6, longest 19 cycles at
        76.8 MHz).
+       Release 1.1 RTL at 76.8 MHz: 5 of 6 solves counted as waiting, up to 287 cycles, against
+       the specification's 0 (19 cycles), because its chain is 2,351 cycles against the model's
+       2,295; the latency stays within the limit (run 032).
    * - V18
      - T12 was derived as 16 links of 7 (112) but given 103. S's 272 issue cycles a lane hold
        only if the second pass reverses the lanes: lane 7 runs 24 jobs, 384 cycles.
@@ -698,6 +733,8 @@ it does.
        assignment, with lane 7 as binding as the write port. The counts are the model's and do
        not change.
      - ``make schedule`` on the new RTL.
+       ``make schedule`` on the release 1.1 RTL: T12 102 (model 103), S 428 (model 439) (run
+       032).
    * - V19
      - A ring write landing in the 256 cycles by which the estimator started earlier could apply
        to set q + 1 where release 1.0 applied it to set q.
@@ -706,6 +743,7 @@ it does.
        uses that copy (interface, tracking), so the estimator's start never decides it, and the
        early start is gone.
      - ``slips`` (mask changed for sets 3 to 6).
+       Held: ``slips`` bit-exact on both builds (runs 032 and 046).
    * - V20
      - Two findings on the cell list. The window sequencer's 16 flops at 5.8 are 93 cells, not
        100, and 3% of the limit (2,450 cells) is out of reach with passes of two users and a
@@ -715,3 +753,4 @@ it does.
        under the limit), and the specification says that 3% is out of reach on this estimate
        and what would close it.
      - Sign-off ``size`` at the first synthesis.
+       Release 1.1 RTL: 81,391 logic cells, 265 (0.3%) under the limit (run 032).

@@ -106,6 +106,12 @@ built = "$build/handoff/shift.sdc"
 figure = "bench_max_latency_cycles"
 max = 15360
 
+# Release 1.1's engine target, 5% under the reference's set period of 2,560 cycles, so that the
+# same RTL keeps the carrier's rate on both kits (specification, Engine of release 1.1)
+[[goal]]
+figure = "bench_cycles_per_set"
+max = 2432
+
 # The pivot loop's assertion: a register ahead of the result path's first stage, and job A of a
 # pivot pair reading r[j] without its hold. Outputs stay bit exact in both.
 [[fault]]

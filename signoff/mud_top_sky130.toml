@@ -56,3 +56,9 @@ name = ["*"]
 modes = ["func"]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
+
+# Release 1.1's engine target, 5% under the set period of 2,560 cycles at 76.8 MHz (specification,
+# Engine of release 1.1)
+[[goal]]
+figure = "bench_cycles_per_set"
+max = 2432
