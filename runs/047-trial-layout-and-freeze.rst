@@ -36,3 +36,9 @@ Under sign-off's extraction the latest clock pins are the output registers of ``
 tree's rule for nets across a macro row (run 040) moved its cells here too, but no before and
 after was taken on this layout. Not run on it: DRC, LVS, the power and IR checks, the
 hand-off views and the equivalence of the routed netlist. The layout is not the release's.
+
+The project's own checks that need the RTL or the placed netlist also ran on this RTL: ``make
+reset-check`` (every control output known, 400 cycles of each clock), ``make crossing-check``
+(835 of 835 phases), ``make two-node-check`` and ``make scan-check`` on the trial placement (9
+chains, each flushed and a random pattern shifted out after exactly its length, 1,369 flops on
+the chains of clk shown in the log). All passed.
