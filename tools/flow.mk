@@ -64,6 +64,10 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 EQUIVALENCE_DIR = $(shell readlink -f $(PROJECT_ROOT)/build)/mud_top/equivalence
 EQUIVALENCE_BUDGET ?= 1200
 EQUIVALENCE_LIBERTY = $(IHP_SYNTH_LIBERTY)
+# A bad input for the check itself: EQUIVALENCE_BAD=1 turns the netlist copy's first sg13g2_and2_1
+# into an sg13g2_or2_1 (same pins), which must end NOT-EQUIVALENT (exit 1).
+EQUIVALENCE_BAD ?=
+EQUIVALENCE_BAD_EDIT = $(if $(EQUIVALENCE_BAD),-e '0$(comma)/^ sg13g2_and2_1 /s// sg13g2_or2_1 /')
 
 .PHONY: equivalence
 EQUIVALENCE_DEF ?= $(PLACED_DEF)
@@ -71,7 +75,7 @@ equivalence: $(EQUIVALENCE_DEF)
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
 	cp -r $(BUILD)/synth/stages $(EQUIVALENCE_DIR)/in/stages
 	$(call def_netlist,$(EQUIVALENCE_DEF),$(EQUIVALENCE_DIR)/placed.v)
-	sed -e '/^    scan_out,$$/d' -e 's/^ output \[8:0\] scan_out;/ wire [8:0] scan_out;/' \
+	sed -e '/^    scan_out,$$/d' -e 's/^ output \[8:0\] scan_out;/ wire [8:0] scan_out;/' $(EQUIVALENCE_BAD_EDIT) \
 	  $(EQUIVALENCE_DIR)/placed.v > $(EQUIVALENCE_DIR)/in/netlist.v
 	grep -q '^ wire \[8:0\] scan_out;' $(EQUIVALENCE_DIR)/in/netlist.v
 	$(GATESYN) ref --top mud_top --threads $(THREADS) $(foreach library,$(EQUIVALENCE_LIBERTY),--lib $(library)) \
