@@ -464,23 +464,28 @@ module despreader #(
   assign sample1_read_enable = read_enable;
   assign sample1_read_address = odd_address;
 
+  // Slot reads use only the index bits that the slots need, because the slot counters step one
+  // past the pass's last slot. A read past the end of the arrays is undefined, and the equivalence
+  // check finds no proof with it. With PASS_USERS = 3 the index can pass the end again.
+  localparam int SLOT_BITS = PASS_USERS > 1 ? $clog2(PASS_USERS) : 1;
+
   // Code reads, one per user of the pass
   assign code_request = state == CODE;
   assign code_write = 1'b0;
-  assign code_address = {despread_sets[3:0], slot_user[code_slot]};
+  assign code_address = {despread_sets[3:0], slot_user[code_slot[SLOT_BITS-1:0]]};
   assign code_write_data = '0;
 
   // Status word first, then one matched-filter output per user
   logic signed [19:0] write_i;
   logic signed [19:0] write_q;
 
-  assign write_i = sum_i[write_slot];
-  assign write_q = sum_q[write_slot];
+  assign write_i = sum_i[write_slot[SLOT_BITS-1:0]];
+  assign write_q = sum_q[write_slot[SLOT_BITS-1:0]];
 
   assign vector_request = state == STATUS || state == WRITE;
   assign vector_write = 1'b1;
   assign vector_address = state == STATUS ? {5'b11110, despread_sets[2:0]}
-                                          : {2'b00, despread_sets[1:0], slot_user[write_slot]};
+                                          : {2'b00, despread_sets[1:0], slot_user[write_slot[SLOT_BITS-1:0]]};
   assign vector_write_data = state == STATUS ? status : {{4{write_q[19]}}, write_q, {4{write_i[19]}}, write_i};
 
 endmodule
