@@ -103,6 +103,6 @@ rtl        7 of 7       999 s   against the RTL, 2,570 of 35,786 compare points 
 =========  ===========  ======  ================================================================
 
 The routed netlist, the sky130 build, coverage, mutants and the fault runs were not checked.
-Main has moved on since 99a5679 with further engine commits (cadb9b0). This branch merges with
-them without conflicts, and the merged RTL's synthesized netlist was proved equal in 30 s by the
-same scratch job. Its placed netlist and bench were not run.
+The engine commits of run 032 came in between. The two fixes went on top of them as commits
+7c44333 and 0f2b683, and that RTL's synthesized netlist was proved equal in 30 s by the same
+job; its placed netlist is taken up in run 048 and the CI run of the landing.
