@@ -408,7 +408,7 @@ module solve_engine #(
     logic        step_reverse;
     logic        step_in_place;
     logic        step_has_destination;
-    logic [7:4]  step_destination_base;
+    logic [7:0]  step_destination_base;
     logic        step_final;
 
     logic [2:0]  program_kind;
@@ -711,23 +711,15 @@ module solve_engine #(
         logic [LANES-1:0] lanes;
         logic [3:0]       target;
         logic [3:0]       mask;
-        logic [0:0]       group;
+        logic [1:0]       convert;
+        logic [1:0]       group;
         logic             half;
     } return_t;
 
-    typedef struct packed {
-        logic             valid;
-        logic [2:0]       memory;
-        logic [2:0]       route;
-        logic [LANES-1:0] lanes;
-        logic [3:0]       target;
-        logic [1:0]       convert;
-    } vector_return_t;
-
-    return_t [2:0]        return_pipe;
-    return_t              returned;
-    vector_return_t [2:0] vector_pipe;
-    vector_return_t       vector_returned;
+    return_t [2:0] return_pipe;
+    return_t       returned;
+    return_t [2:0] vector_pipe;
+    return_t       vector_returned;
 
     // A load of a vector into the operand file runs on the vector port as a stream of its own,
     // beside the dense step after it, whose terms wait on the loaded entries.
@@ -1034,7 +1026,8 @@ module solve_engine #(
             return_pipe[0].lanes <= read_lanes;
             return_pipe[0].target <= read_target;
             return_pipe[0].mask <= read_mask;
-            return_pipe[0].group <= read_address[0];
+            return_pipe[0].convert <= read_convert;
+            return_pipe[0].group <= read_address[1:0];
             return_pipe[0].half <= read_half;
             return_pipe[1] <= return_pipe[0];
             return_pipe[2] <= return_pipe[1];
@@ -1414,15 +1407,12 @@ module solve_engine #(
     logic                 stage_two_valid;
     logic [LANE_BITS-1:0] stage_two_lane;
     logic                 stage_two_part;
-    logic signed [31:0]   stage_one_product;
-    logic signed [31:11]  stage_two_product;
+    logic signed [31:0]   stage_two_product;
     logic signed [23:0]   stage_two_value;
     logic                 stage_two_clipped;
     logic                 stage_two_use_scale;
     logic [15:0]          stage_two_addend;
     logic [TAG_BITS-1:0] stage_two_tag;
-
-    assign stage_one_product = $signed(stage_one_value[15:0]) * $signed(stage_one_scale);
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -1436,7 +1426,7 @@ module solve_engine #(
         if (stage_one_valid) begin
             stage_two_lane <= stage_one_lane;
             stage_two_part <= stage_one_part;
-            stage_two_product <= stage_one_product[31:11];
+            stage_two_product <= $signed(stage_one_value[15:0]) * $signed(stage_one_scale);
             stage_two_value <= stage_one_value;
             stage_two_clipped <= stage_one_clipped;
             stage_two_use_scale <= stage_one_use_scale;
@@ -1456,7 +1446,7 @@ module solve_engine #(
     logic               estimate_clipped;
 
     always_comb begin
-        scaled_rounded = ($signed({stage_two_product, 11'd0}) + 32'sd2048) >>> 12;
+        scaled_rounded = (stage_two_product + 32'sd2048) >>> 12;
         final_clipped = stage_two_clipped;
         if (!stage_two_use_scale) begin
             final_value = stage_two_value;
@@ -1824,7 +1814,7 @@ module solve_engine #(
     logic [LANE_BITS-1:0] copier_lane;
     logic                 copier_half;
     logic [3:0]           copier_row;
-    logic [3:0]           copier_position;
+    logic [4:0]           copier_position;
     logic [3:0]           copier_entry;
     logic                 copier_start;
     logic [LANE_BITS-1:0] copier_start_lane;
@@ -1866,7 +1856,7 @@ module solve_engine #(
             copier_row <= copier_start_row[3:0];
             copier_position <= '0;
         end else if (copier_writes_operand) begin
-            copier_position <= copier_position + 4'd1;
+            copier_position <= copier_position + 5'd1;
             if (copier_position[3:0] + 4'd1 == copier_row) begin
                 copier_active <= 1'b0;
             end
@@ -3095,7 +3085,7 @@ module solve_engine #(
                         step_generation <= program_generation;
                         step_in_place <= program_in_place;
                         step_has_destination <= program_has_destination;
-                        step_destination_base <= program_destination_base[7:4];
+                        step_destination_base <= program_destination_base;
                         step_final <= program_final;
                         row <= '0;
                         column_base <= '0;
