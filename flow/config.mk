@@ -25,9 +25,10 @@ export ADDITIONAL_TYP_LIBS = $(foreach sram,$(IHP_SRAMS),$(SRAM_DIR)/lib/$(sram)
 export CORNERS = slow fast
 
 # Outline: 3:2, with cells and macros at 53% of the core. CELL_AREA is the cell area after the tree,
-# repair and ECO of the frozen RTL, measured on the routed block without fill (run 014), and fixed.
+# repair and ECO of the release 1.1 RTL, measured without fill on the ECO's layout of a trial run
+# of commit d4332c9 (run 048), and fixed.
 MACRO_AREA = 838053
-CELL_AREA ?= 1443876
+CELL_AREA ?= 1564185
 UTILIZATION = 0.53
 CORE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", int(sqrt(($(MACRO_AREA) + $(CELL_AREA)) / $(UTILIZATION) / 1.5) / 3.78 + 0.5) * 3.78 }')
 CORE_WIDTH := $(shell awk 'BEGIN { printf "%.2f", int(1.5 * $(CORE_HEIGHT) / 0.48 + 0.5) * 0.48 }')
