@@ -38,9 +38,10 @@ MARGIN_Y = 3.78
 export CORE_AREA = $(MARGIN_X) $(MARGIN_Y) $(shell awk 'BEGIN { print $(CORE_WIDTH) + $(MARGIN_X), $(CORE_HEIGHT) + $(MARGIN_Y) }')
 export DIE_AREA = 0 0 $(shell awk 'BEGIN { print $(CORE_WIDTH) + 2 * $(MARGIN_X), $(CORE_HEIGHT) + 2 * $(MARGIN_Y) }')
 # Placed utilization, for check-floorplan: the tree, repair and ECO are still to come and add
-# PLACED_CELL_GROWTH to the cell area. The band lies within PLACED_UTILIZATION_TOLERANCE of what
-# these figures give, so that an outline drawn 2% too large or too small fails (doc/floorplan.rst).
-export PLACED_CELL_GROWTH = 1.060
+# PLACED_CELL_GROWTH to the cell area (CELL_AREA over the placed cells on this outline, run 048).
+# The band lies within PLACED_UTILIZATION_TOLERANCE of what these figures give, so that an outline
+# drawn 2% too large or too small fails (doc/floorplan.rst).
+export PLACED_CELL_GROWTH = 1.042
 export PLACED_UTILIZATION_TOLERANCE = 0.01
 
 # Floorplan
