@@ -22,54 +22,77 @@ RM_IHPSG13_1P_256x64_c2_bm_bist  5      784.48 x 118.78  465,903
 RM_IHPSG13_1P_256x48_c2_bm_bist  1      596.48 x 118.78  70,850
 ===============================  =====  ===============  ==========
 
-Until a tree exists, the cell area after the clock tree and repair is taken as the synthesized
-cell area times 1.3, for the scan flops (about 12%) and the tree and repair (15 to 20%). The
-first netlist of the full RTL (eight lanes) had 1.155 mm² of cells, which planned an outline of
-2,579.04 x 1,723.68 um. At RTL freeze the outline was set from the measured cell area after the
-tree, repair and ECO, 1,443,876 um² (run 014). The core is then (0.838 + 1.444) / 0.53 = 4.306
-mm², so its height is √(4.306 mm² / 1.5) = 1,694 um, which rounds to 448 rows of 3.78 um
-(1,693.44 um), and its width is 1.5 times that, 2,540.16 um or 5,292 sites. The outline adds one
-row and five sites all round (2,544.96 x 1,701.00 um), which keeps the rails and Metal5 stripes
-off the edge.
+The outline is drawn for the cell area after the clock tree, repair and ECO, measured without fill
+or decap cells on the ECO's layout with the platform's LEF sizes. For release 1.1 that is
+1,564,185 um² (103,612 instances), from a trial layout of the RTL of commit ``d4332c9`` taken
+through the ECO on a provisional outline (run 048). The core is then (0.838 + 1.564) / 0.53 =
+4.533 mm², so its height is √(4.533 mm² / 1.5) = 1,738.3 um, which rounds to 460 rows of 3.78 um
+(1,738.80 um), and its width is 1.5 times that, 2,608.32 um or 5,434 sites. The outline adds one
+row and five sites all round (2,613.12 x 1,746.36 um, 4.563 mm²), which keeps the rails and Metal5
+stripes off the edge. The limits' die-area goal of 4,330,000 um² was set from release 1.0.1, whose
+1,443,876 um² of cells gave a die of 2,544.96 x 1,701.00 um (run 014). The new die is 5.4% over it,
+and the goal stands open in signoff/pending.
 
 Placement comes before the tree, the repair behind it and the ECO, so the placed utilization
-lies below 53%. On release 1.0.1 those steps grew the cell area from 1,357,980 um² at placement
-to 1,439,808 um² on the routed block, by a factor of 1.060. The outline's own figures therefore
-give a placed utilization of (0.838 + 1.444 / 1.060) / 4.306 = 51.1%, and the placement measured
-51.05%. An outline drawn 2% too large in area lowers the placed utilization by 2% of itself, to
-about 50.0%, and one drawn 2% too small raises it to about 52.1%. The band for placement is the
-expected figure within 1% of itself, 50.6% to 51.6%, which leaves half of the 2% for the spread of
-a placement and the rounding to rows and sites (0.1%), and half as a margin before a wrong outline.
-``make check-floorplan`` works the band out from ``MACRO_AREA``, ``CELL_AREA``, ``UTILIZATION``,
-``PLACED_CELL_GROWTH`` (1.060) and ``PLACED_UTILIZATION_TOLERANCE`` (0.01) in ``flow/config.mk``,
-so the band follows the outline when it is set again. The growth factor must be measured again
-at that point, from the placed and routed cell areas of the new RTL (run 042).
+lies below 53%. On release 1.1 the placement on this outline holds 1,501,688 um² of cells, and
+the measured cell area is 1.042 times that. This is the growth factor. The trial layout grew by
+1.044 from its own placement, and release 1.0.1 by 1.060. The outline's own figures therefore
+give a placed utilization of (0.838 + 1.564 / 1.042) / 4.533 = 51.6%, and the placement measured
+51.59%. An outline drawn 2% too large in area lowers the placed utilization by 2% of itself, to
+about 50.6%, and one drawn 2% too small raises it to about 52.7%. The band for placement is the
+expected figure within 1% of itself, 51.09% to 52.13%, which leaves half of the 2% for the spread
+of a placement and the rounding to rows and sites (0.1%), and half as a margin before a wrong
+outline (run 042). ``make check-floorplan`` works the band out from ``MACRO_AREA``, ``CELL_AREA``,
+``UTILIZATION``, ``PLACED_CELL_GROWTH`` (1.042) and ``PLACED_UTILIZATION_TOLERANCE`` (0.01) in
+``flow/config.mk``, so the band follows the outline when it is set again. The growth factor must
+then be measured again from the placed and routed cell areas of the new RTL.
 
-The cell area is ``CELL_AREA`` in ``flow/config.mk``, and ``make core-size`` gives the figure for
-the current netlist. When the RTL is frozen, that figure is written into ``CELL_AREA`` for the last
-time and the outline no longer moves. The rows are placed from the core's edges, so they keep their
-gaps when the outline changes.
+Before a tree exists, ``make core-size`` estimates the cell area as the synthesized cell area times
+1.3, for the scan flops (about 12%) and the tree and repair (15 to 20%). Once the RTL is frozen, the
+measured figure goes into ``CELL_AREA`` and the outline no longer moves. The rows are placed from
+the core's edges, so they keep their gaps when the outline changes.
 
 Rows
 ----
 
-Coordinates are from the core's lower left corner.
+Coordinates are from the core's lower left corner, as the flow places the macros on the core of
+release 1.1 (read back from the placed database). Rows S, C and M are placed from the bottom
+edge and row N from the top, so a larger outline widens the compute band and the channel east of
+``u_factor1``.
 
-===============  ==============  ===================================================================
-Row or band      y (um)          Content
-===============  ==============  ===================================================================
-Row S            0 to 220        ``u_sample0`` and ``u_sample1`` from the west edge, 40 um apart,
-                                 pins north (MX)
-Front band       220 to 420      sample and code stores' logic, despreader, estimator, soft output
-                                 in the southeast corner
-Rows C and M     420 to 657      west pair: ``u_code`` (R0, pins south) under ``u_factor0``
-                                 (MX, pins north); centre pair, 120 um further east:
-                                 ``u_vector`` (R0) under ``u_factor1`` (MX)
-Compute band     657 to 1,597    lanes around the operand file, pivot unit, engine and window
-                                 sequencers
-Row N            1,597 to 1,716  ``u_corr0`` and ``u_corr1``, 40 um apart, flush with the east
-                                 edge, pins south (R0); ring slave in the northwest corner
-===============  ==============  ===================================================================
+===============  ====================  ============================================================
+Row or band      y (um)                Content
+===============  ====================  ============================================================
+Row S            0 to 219.77           ``u_sample0`` and ``u_sample1`` from the west edge, pins
+                                       north
+Front band       219.77 to 419.58      sample and code stores' logic, despreader, estimator, soft
+                                       output in the southeast corner
+Rows C and M     419.58 to 660.92      west pair and centre pair, each a 256-word macro of row C
+                                       (pins south) under one of row M (pins north)
+Compute band     660.92 to 1,620.02    lanes around the operand file, pivot unit, engine and window
+                                       sequencers
+Row N            1,620.02 to 1,738.80  ``u_corr0`` and ``u_corr1``, flush with the east edge, pins
+                                       south; ring slave in the northwest corner
+===============  ====================  ============================================================
+
+=============  ===  ======================  ======================  ===========  ==========
+Macro          Row  x (um)                  y (um)                  Orientation  Pins face
+=============  ===  ======================  ======================  ===========  ==========
+``u_sample0``  S    0 to 685.49             0 to 219.77             MX           north
+``u_sample1``  S    725.28 to 1,410.77      0 to 219.77             MX           north
+``u_code``     C    0 to 784.48             419.58 to 538.36        R0           south
+``u_vector``   C    904.32 to 1,500.80      419.58 to 538.36        R0           south
+``u_factor0``  M    0 to 784.48             542.14 to 660.92        MX           north
+``u_factor1``  M    904.32 to 1,688.80      542.14 to 660.92        MX           north
+``u_corr0``    N    999.36 to 1,783.84      1,620.02 to 1,738.80    R0           south
+``u_corr1``    N    1,823.84 to 2,608.32    1,620.02 to 1,738.80    R0           south
+=============  ===  ======================  ======================  ===========  ==========
+
+Every macro faces its logic. On the placement of release 1.1, 2,864 of the 2,879 cells that
+share a net of four pins or fewer with a macro's signal pins lie beyond its pin edge, 24 to 35 um
+from it on average for each macro. The other 15 stand level with their macro just past its side
+edge: in the west channel, east of ``u_sample1`` and ``u_factor1``, and east of ``u_vector``
+under the wider ``u_factor1``.
 
 No macro is rotated. The SRAMs' supply pins run north to south on Metal4, and only a
 horizontal Metal5 stripe can cross them. A pair in rows C and M stands back to back, so both
@@ -77,26 +100,33 @@ its pin edges face logic. One row (3.78 um) is left between the two macros of a 
 256x48 and 256x64 macros have their Metal4 supply pins at different x, so in the centre pair
 abutting edges would short VDD to VSS.
 
-Every macro has a halo of 20 um in which the rows are cut. The 120 um channel between the west
-and centre pairs and the 885 um channel east of ``u_factor1`` join the front band to the
-compute band. The channel between the pairs, and the 40 um gaps in rows S and N, are covered
-by soft placement blockages, so that global placement leaves them to the router and only
-legalization and repair may use them.
+Every macro has a halo of 20 um in which the rows are cut. The channel between the west and
+centre pairs (``WEST_CHANNEL``, 119.84 um once the centre pair is put on a site) and the 919.52 um
+east of ``u_factor1`` join the front band to the compute band. The channel between the pairs, and
+the gaps in rows S (39.79 um) and N (40 um, ``MACRO_GAP``), are covered by soft placement
+blockages, so that global placement leaves them to the router and only legalization and repair
+may use them.
 
 Pins
 ----
 
-=================================================  ==============================================
-Ports                                              Edge
-=================================================  ==============================================
-``clk``                                            west, southernmost pin of the front band
-``smp_*``                                          west, front band, above ``clk``
-``trk_*``                                          west, front band, above the samples
-``rst_n``, ``scan_en``, ``scan_mode``,             west, front band, north end
+``flow/pins.tcl`` gives each group a span of its edge, worked out from the core and the macro
+sizes, so the sides stay as they are when the outline changes. The positions are the pins' centres
+on the placed block of release 1.1, in um from the die's lower left corner. The front band lies at
+y = 223.55 to 423.36 on the west edge, and row N starts at x = 1,001.76.
+
+=================================================  ===========  ====================================
+Ports                                              Edge         Position (um)
+=================================================  ===========  ====================================
+``clk``                                            west         y = 244.86, southernmost pin
+``smp_*``                                          west         y = 245.70 to 275.10
+``trk_*``                                          west         y = 305.34 to 370.86
+``rst_n``, ``scan_en``, ``scan_mode``,             west         y = 371.70 to 402.78
 ``scan_in``, ``scan_out``
-``soft_*``                                         east, southeast corner (beside row S)
-``ring_clk``, then ``ring_*``                      north, northwest corner (west of row N)
-=================================================  ==============================================
+``soft_*``                                         east         y = 189.42 to 223.02, beside row S
+``ring_clk``                                       north        x = 12.00
+``ring_*``                                         north        x = 517.92 to 641.76
+=================================================  ===========  ====================================
 
 Signal pins are on Metal2 and Metal3, and signals route on Metal2 to Metal5. TopMetal2 is left
 to the chip.
@@ -169,13 +199,13 @@ The widths follow from the sustained workload. Each SRAM takes about 63 pJ for a
 50 pJ for a read (typical Liberty), so all eight macros busy in every cycle at 115.2 MHz take
 about 58 mW. We allow 40 mW for the logic and its tree, and size the grid for 100 mW, which is
 90 mA at the slow corner's 1.08 V. Spread over the core that is
-j = 90 mA / 4.41 mm² = 20 nA/um², and we take twice that in dense logic. The static drop must
+j = 90 mA / 4.54 mm² = 20 nA/um², and we take twice that in dense logic. The static drop must
 stay within 3% of 1.2 V, which is 36 mV, on each rail.
 
 - TopMetal1, fed by the chip only at both ends of a stripe (the worst case): a stripe serves a
-  strip 100 um wide and 1,716 um long, so the drop is
-  j x 100 um x (0.021 Ω / 5 um) x (1,716 um)² / 8 = 3.2 mV. The current at the feed is
-  j x 100 um x 858 um = 1.8 mA, against 75 mA for 5 um at 15 mA/um.
+  strip 100 um wide and 1,739 um long, so the drop is
+  j x 100 um x (0.021 Ω / 5 um) x (1,739 um)² / 8 = 3.2 mV. The current at the feed is
+  j x 100 um x 869 um = 1.7 mA, against 75 mA for 5 um at 15 mA/um.
 - Metal1 rails between two TopMetal1 stripes of their net, 100 um apart: a row draws
   2j x 3.78 um = 0.15 uA/um and the rail has 0.135 Ω / 0.44 um = 0.31 Ω/um, so the drop is
   0.15 uA/um x 0.31 Ω/um x (100 um)² / 8 = 0.06 mV. Each via stack carries 15 uA, against
