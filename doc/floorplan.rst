@@ -35,8 +35,9 @@ and the goal stands open in signoff/pending.
 
 Placement comes before the tree, the repair behind it and the ECO, so the placed utilization
 lies below 53%. On release 1.1 the placement on this outline holds 1,501,688 um² of cells, and
-the measured cell area is 1.042 times that. This is the growth factor. The trial layout grew by
-1.044 from its own placement, and release 1.0.1 by 1.060. The outline's own figures therefore
+the measured cell area is 1.042 times that. This is the growth factor. The trial layout and the
+ECO on this outline each grew by 1.044 from their own placement, and release 1.0.1 grew by 1.060
+(run 048). The outline's own figures therefore
 give a placed utilization of (0.838 + 1.564 / 1.042) / 4.533 = 51.6%, and the placement measured
 51.59%. An outline drawn 2% too large in area lowers the placed utilization by 2% of itself, to
 about 50.6%, and one drawn 2% too small raises it to about 52.7%. The band for placement is the
