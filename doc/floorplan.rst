@@ -25,7 +25,7 @@ RM_IHPSG13_1P_256x48_c2_bm_bist  1      596.48 x 118.78  70,850
 The outline is drawn for the cell area after the clock tree, repair and ECO, measured without fill
 or decap cells on the ECO's layout with the platform's LEF sizes. For release 1.1 that is
 1,564,185 um² (103,612 instances), from a trial layout of the RTL of commit ``d4332c9`` taken
-through the ECO on a provisional outline (run 048). The core is then (0.838 + 1.564) / 0.53 =
+through the ECO on a provisional outline (run 047). The core is then (0.838 + 1.564) / 0.53 =
 4.533 mm², so its height is √(4.533 mm² / 1.5) = 1,738.3 um, which rounds to 460 rows of 3.78 um
 (1,738.80 um), and its width is 1.5 times that, 2,608.32 um or 5,434 sites. The outline adds one
 row and five sites all round (2,613.12 x 1,746.36 um, 4.563 mm²), which keeps the rails and Metal5

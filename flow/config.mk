@@ -25,8 +25,8 @@ export ADDITIONAL_TYP_LIBS = $(foreach sram,$(IHP_SRAMS),$(SRAM_DIR)/lib/$(sram)
 export CORNERS = slow fast
 
 # Outline: 3:2, with cells and macros at 53% of the core. CELL_AREA is the cell area after the tree,
-# repair and ECO of the release 1.1 RTL, measured without fill on the ECO's layout of a trial run
-# of commit d4332c9 (run 048), and fixed.
+# repair and ECO of the release 1.1 RTL, measured without fill on the ECO's layout of the trial
+# run of commit d4332c9 (run 047), and fixed (run 048).
 MACRO_AREA = 838053
 CELL_AREA ?= 1564185
 UTILIZATION = 0.53

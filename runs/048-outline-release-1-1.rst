@@ -7,8 +7,9 @@ so the outline is set again from a measured cell area, as run 014 did for releas
 Cell area and outline
 ---------------------
 
-A trial layout of the RTL of ``d4332c9`` was taken through the timing ECO with a provisional
-``CELL_AREA=1593000`` on make's command line (die 2,629.92 x 1,757.70 um). Its ECO's final DEF,
+The trial layout of run 047 took the RTL of ``d4332c9`` (the same as at the freeze, ``15e0a92``)
+through the timing ECO with a provisional ``CELL_AREA=1593000`` on make's command line (die
+2,629.92 x 1,757.70 um). Its ECO's final DEF,
 read with the platform's LEF sizes, has 1,564,185 um² of cells in 103,612 instances, fill and decap
 cells aside, and 838,053 um² of macros. At 3:2 and 53% the core is (838,053 + 1,564,185) / 0.53 =
 4,532,525 um², so its height is 1,738.3 um, which the settings' formula rounds to 460 rows
