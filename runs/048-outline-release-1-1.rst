@@ -100,7 +100,9 @@ within its margin of 0.05 ns. The worst path runs from the engine's return pipe
 (``u_solve_engine.return_pipe[79]``) to the enable of lane 7's clock gate. The trial's layout, on
 a core 1.3% larger, read +0.567 ns at sign-off (run 047), so this outline gives up 0.35 ns of the
 setup margin, and the cause was not looked into. Hold is worst into ``u_vector``'s enable
-(``A_MEN``). The ECO's layout has 1,567,946 um² of cells in 103,423 instances
+(``A_MEN``). A second ``make eco`` from the committed files, after the placement had been run
+again, gave the same placed DEF, the same repairs, the same slack before the ECO and the same
+cell area after it. The ECO's layout has 1,567,946 um² of cells in 103,423 instances
 without fill, 0.24% more than the trial's, so the outline holds: cells and macros take 53.05% of
 the core. Its growth from this placement is 1.044, as on the trial. We keep 1.042, which is
 measured against the area that sets the outline, and the difference moves the expected placed
