@@ -287,9 +287,10 @@ SRAM_SPEF ?= $(SIGNOFF_OUT)/mud_top/parasitics/slow_1p08V_125C.spef
 sram-report:
 	$(call sram_report,$(ECO_RESULTS)/6_final.odb,$(SRAM_SPEF),$(FLOW_DIR)/reports/ihp-sg13g2/mud_top/eco/sram_paths.rpt)
 
-# Picture of the routed layout for the documents
-picture: doc/layout.png
-doc/layout.png: $(ECO_DEF) scripts/layout_picture.tcl
+# Picture of the routed layout for the documents; PICTURE_OUT names another file
+PICTURE_OUT ?= doc/layout.png
+picture: $(PICTURE_OUT)
+$(PICTURE_OUT): $(ECO_DEF) scripts/layout_picture.tcl
 	$(call layout_picture,$(ECO_DEF),$@)
 
 # Static drop with the grid fed only at both ends of each TopMetal1 stripe, the plan's worst case.
