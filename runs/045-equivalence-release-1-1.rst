@@ -111,3 +111,6 @@ Afterwards the narrowing of the engine's unread bits (0f2b683) was taken back in
 RTL of run 032 synthesis counted 81,924 logic cells with it and 81,391 without, against the
 specification's limit of 81,656. Synthesis drops those bits in both cases, so the proof does not
 depend on them; the unread bits stand in the RTL again.
+
+On the RTL after that (commit 14c4deb, the despreader's fix with the engine of run 032), ``make
+equivalence`` on its placed netlist ended EQUIVALENT (exit 0) in 66 s.
