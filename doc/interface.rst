@@ -417,8 +417,8 @@ What a port can see changes as follows.
        codes.
    * - error flags
      - ``SOLVE_SAT`` is set by exactly the values that set it in release 1.0.1. The forward
-       solve's right-hand side is formed as sat16(z + t), which clips exactly when the release's
-       step did.
+       solve's right-hand side is formed by the release's dense step, as built (specification,
+       As built), so it clips where it did.
 
 One rule of the ordering where requests meet is added. The engine has two request streams, one
 to the factor and correlation memories and one to the vector memory, so it can be granted at a
@@ -427,5 +427,6 @@ unchanged, and the engine may hold the vector memory for up to 22 consecutive cy
 estimator still writes a correlation slot only after the solve that last read it has finished,
 so that rule of release 1.0.1 stands as it is.
 
-The despreader can serve up to three users of one set in one pass, so the matched-filter outputs
-of a set are written in a different order. This is not visible at the ports.
+The despreader serves up to two users of one set in one pass, as built (the specification
+allows three), so the matched-filter outputs of a set are written in a different order. This is
+not visible at the ports.

@@ -72,35 +72,36 @@ The IHP block runs ``clk`` at 115.2 MHz (8.68 ns, 60 cycles a chip) and the sky1
 RTL is the same. The soft outputs of the two netlists on the sustained workload are compared
 bit for bit by ``make gate-compare``.
 
-Because the cycle counts are the same, a sky130 build of this RTL does not keep up with a
-1.92 Mcps carrier. A symbol set lasts 64 chips, which is 2,560 cycles at 76.8 MHz, while the
-solve engine needs 3,530 cycles a set (3,532 measured by the testbench's throughput run, run
-023). The reference thus sustains 2,560 / 3,532 = 72% of the carrier's symbol rate, and the
-sample store backs up into ``smp_ready``. Keeping up at these cycle counts would take ``clk`` at
-3,532 x 30,000 sets a second = 106.0 MHz.
+Because the cycle counts are the same, the engine must fit the reference's set period. A
+symbol set lasts 64 chips, which is 2,560 cycles at 76.8 MHz. The engine of release 1.0.1 needs
+3,532 cycles a set, so a sky130 build of that RTL sustains only 2,560 / 3,532 = 72% of the
+carrier's symbol rate (run 023). The engine of release 1.1 needs 2,353, and the reference keeps
+up.
 
 The testbench takes its line rate from the clock period, so the reference is driven at its own
 rate of 20 cycles a sample and held to four symbol periods, 10,240 cycles. Its sign-off limits
-hold the goals of 2,560 cycles a set and 10,240 cycles of latency. Release 1.0's engine misses
-both, as run 023 shows:
+hold the goals of 2,560 cycles a set and 10,240 cycles of latency, and its configuration adds
+the engine target of 2,432 cycles a set:
 
 .. list-table::
    :header-rows: 1
 
    * - figure, sky130 at 76.8 MHz
      - goal
-     - measured
+     - release 1.0.1 (run 023)
+     - release 1.1 RTL (run 046)
    * - cycles a set, source never idle
-     - 2,560
+     - 2,560 (2,432 for the engine)
      - 3,532
+     - 2,353
    * - latency, workload run
      - 10,240
      - 18,478
+     - 8,999
    * - testbench runs that pass
      - 12
-     - 4 (throughput, backpressure, ring, long stall)
+     - 4
+     - 12
 
-The eight failing runs fail on latency alone. ``make gate-compare`` runs the workload on each
-netlist at its own rate and finds all 192 soft outputs equal, but it fails because the
-reference's run fails. These misses stand in ``signoff/pending``. The engine change that closes
-them is the next release.
+On the release 1.1 RTL ``make gate-compare`` runs the workload on each synthesized netlist at its
+own rate, both runs pass, and all 192 soft outputs are equal.
