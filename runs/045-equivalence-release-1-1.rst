@@ -107,10 +107,6 @@ The engine commits of run 032 came in between. The two fixes went on top of them
 7c44333 and 0f2b683, and that RTL's synthesized netlist was proved equal in 30 s by the same
 job; its placed netlist is taken up in run 048 and the CI run of the landing.
 
-Afterwards the narrowing of the engine's unread bits (0f2b683) was taken back in 14c4deb. On the
+Afterwards the narrowing of the engine's unread bits (0f2b683) was taken back in b1ec57f. On the
 RTL of run 032 synthesis counted 81,924 logic cells with it and 81,391 without, against the
-specification's limit of 81,656. Synthesis drops those bits in both cases, so the proof does not
-depend on them; the unread bits stand in the RTL again.
-
-On the RTL after that (commit 14c4deb, the despreader's fix with the engine of run 032), ``make
-equivalence`` on its placed netlist ended EQUIVALENT (exit 0) in 66 s.
+specification's limit of 81,656. Synthesis drops those bits in both cases, and the unread bits stand in the RTL again.

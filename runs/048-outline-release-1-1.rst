@@ -14,7 +14,7 @@ read with the platform's LEF sizes, has 1,564,185 um² of cells in 103,612 insta
 cells aside, and 838,053 um² of macros. At 3:2 and 53% the core is (838,053 + 1,564,185) / 0.53 =
 4,532,525 um², so its height is 1,738.3 um, which the settings' formula rounds to 460 rows
 (1,738.80 um) by 5,434 sites (2,608.32 um). With the margin of a row and five sites the die is
-2,613.12 x 1,746.36 um, 4,563,448 um². ``CELL_AREA`` now holds 1,564,185 (commit ``6878d99``).
+2,613.12 x 1,746.36 um, 4,563,448 um². ``CELL_AREA`` now holds 1,564,185 (commit ``fea70c8``).
 
 Placed utilization band
 -----------------------
@@ -28,7 +28,7 @@ alone::
 The tree, repair and ECO grow the cells of release 1.1 less than those of release 1.0.1. Against
 this placement the measured area is 1,564,185 / 1,501,688 = 1.042 times larger, and the trial
 grew by 1,564,185 / 1,498,850 = 1.044 from its own placement. We set ``PLACED_CELL_GROWTH`` to
-1.042 (commit ``0d97990``). The placement was run again after the change, gave the same DEF, and
+1.042 (commit ``8fd31c9``). The placement was run again after the change, gave the same DEF, and
 passed all 80 checks::
 
     PASS  utilization within 51.09% to 52.13%: 51.59% against 51.61% expected (2339741 um2 of cells and macros over 4535347 um2)
