@@ -110,3 +110,7 @@ job; its placed netlist is taken up in run 048 and the CI run of the landing.
 Afterwards the narrowing of the engine's unread bits (0f2b683) was taken back in b1ec57f. On the
 RTL of run 032 synthesis counted 81,924 logic cells with it and 81,391 without, against the
 specification's limit of 81,656. Synthesis drops those bits in both cases, and the unread bits stand in the RTL again.
+
+On the RTL after that (commit 6f2989c: the despreader's fix with the engine of run 032, 81,391
+logic cells), ``make equivalence`` on its placed netlist ended EQUIVALENT (exit 0) in 67 s, so
+the proof does not need the narrowing.
