@@ -49,3 +49,10 @@ Survivors of the mutants check are listed in tb/README.rst with the test that wo
 Five lie in the new engine and one in the sky130 memory wrapper of ``u_vector``; none has a
 proof. Not run: the mutants of the sky130 configuration after the goal was added (the draw does
 not depend on goals), and the equivalence and register checks, which need the layout.
+
+The same checks ran again on the RTL as it now stands (commit 6f2989c, with the despreader's fix
+of run 045): on the IHP configuration lock, design, bench, coverage, mutants and faults pass and
+gate simulation passes 24 of 24 (the routed netlist again that of run 047's trial layout), and on
+the sky130 configuration lock, design, bench, coverage, mutants, size and goals pass with gate
+simulation open only on its listed routed netlist. Every figure and the list of survivors are as
+above.
