@@ -34,9 +34,15 @@ engine's ``factor_enable`` on the netlist side)::
 
 The RTL it read was not the RTL of the netlist (it held the narrowed registers, which change
 the register names and widths that the check pairs), so this run does not decide whether the
-check passes on release 1.1. The check was started again on the same layout with the RTL as it
-now stands (commit 80f1ef9: the engine of the freeze and the despreader's fix, which changes no
-cell); its result is given below if it finished before this record was written.
+check passes on release 1.1. It was run again on the same layout with the RTL as it now stands
+(commit 80f1ef9: the engine of the freeze and the despreader's fix, which changes no cell), with
+``--only rtl``, and passed::
+
+    PASS  rtl          7 of 7 items passed, 1174 s
+            note: not a full proof: 2569 of 35834 compare points rest on 20000 random cycles (u_corr_estimator.count_before[0], ...)
+
+So the failure came from the mismatched RTL, and the register check holds on release 1.1 with
+2,569 of its 35,834 compare points resting on random simulation, as on release 1.0.1.
 
 Not run: DRC, the bench and gate simulation on this layout's netlist, the hand-off views and the
 project's own checks after routing.

@@ -39,4 +39,4 @@ run,date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,uti
 047,2026-12-24,15e0a92,"trial layout of the release 1.1 RTL to the timing ECO on a provisional outline (2,629.92 x 1,757.70): sign-off setup +0.567 ns, hold +0.077 ns, clocks and electrical pass; insertion/skew 2.052/0.364 ns on sign-off extraction; cells after ECO 1,564,185 um2; RTL frozen",0.567,0.000,0.077,0,0,1564185,,103612
 045,2026-12-24,7c44333,"equivalence of the placed netlist on the release 1.1 RTL: INCONCLUSIVE (285 s) to EQUIVALENT (78 s) once the despreader's slot reads stay within their arrays; engine's unread bits narrowed, 86,846 cells; one gate changed gives NOT-EQUIVALENT; sign-off equiv and rtl pass on the placed DEF",,,,,,,,
 048,2026-12-24,8fd31c9,"outline of release 1.1, 2,613.12 x 1,746.36 um (die-area goal open, 5.4% over): check-floorplan 80 of 80 at 51.59% (band 51.09 to 52.13, growth 1.042); ECO on the new outline, sign-off setup +0.217 ns, hold +0.091 ns, electrical and clocks pass; clk 2.011/0.238 ns on sign-off extraction",0.217,0.000,0.091,0,0,1567946,0.530,103423
-049,2026-12-24,d50d8ca,"sign-off groups on the new outline ECO layout: structure, crossings, equiv, parasitics, corners, power 53.3 mW, constrained, exceptions, sdc, ir 0.089%, lvs pass; rtl fails against an RTL that was not the netlist's (rerun in the record)",,,,,,,,
+049,2026-12-24,d50d8ca,"sign-off groups on the new outline ECO layout: structure, crossings, equiv, parasitics, corners, power 53.3 mW, constrained, exceptions, sdc, ir 0.089%, lvs pass; rtl fails against an RTL that was not the netlist's and passes 7 of 7 on the matching RTL (80f1ef9)",,,,,,,,
