@@ -551,8 +551,9 @@ gate-compare: $(IHP_CELL_MODELS)
 	python3 scripts/compare_soft.py $(GATE_DIR)/sky130.log $(GATE_DIR)/ihp$(if $(GATE_BAD),_bad).log
 
 # Survivors of the mutants check in units that the next engine keeps, each as a changed copy of
-# its file: the output unit's erasure flag loaded in every cycle but the load cycle, and the
-# correlation memory reading in its write cycles as well
+# its file: the output unit's erasure flag loaded in every cycle but the load cycle, the
+# correlation memory reading in its write cycles as well, and the sky130 vector wrapper loading
+# its read data in every cycle
 MUTANT_DIR = $(CHECKS)/mutants
 
 $(MUTANT_DIR)/soft_erasure/soft_output.sv: rtl/soft_output.sv
@@ -567,14 +568,23 @@ $(MUTANT_DIR)/corr_read_enable/mem_1p_256x64.sv: rtl/kit/ihp/mem_1p_256x64.sv
 	sed 's/\.A_REN(enable & ~write),/.A_REN(enable),/' $< > $@
 	! cmp -s $< $@
 
+$(MUTANT_DIR)/vector_read_issued/mem_1p_256x48.sv: rtl/kit/sky130/mem_1p_256x48.sv
+	mkdir -p $(@D)
+	sed -e "s/if (read_issued) begin/if (1'b1) begin/" \
+	  -e 's/^module mem_1p_256x48 (/module mem_1p_256x48_changed (/' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 2
+
 # Formal proofs in SymbiYosys, outside CI. soft-output-proof holds every transfer and the vector
 # memory traffic of the output unit equal to those of the erasure survivor, each unit behind its
 # own arbiter. PROOF_BAD=1 inverts the load condition of the whole symbol instead, which must fail.
 # memory-return-proof shows that the correlation arbiter answers a read only two cycles after the
 # memory saw a read. PROOF_BAD=1 returns it one cycle early, which must fail.
+# vector-return-proof puts the sky130 vector wrapper and its read_issued survivor behind one
+# vector arbiter and holds their read data equal whenever a requester has read_valid. The same
+# PROOF_BAD=1 must fail there too.
 PROOF_DIR = $(CHECKS)/proofs
-.PHONY: proofs soft-output-proof memory-return-proof
-proofs: soft-output-proof memory-return-proof
+.PHONY: proofs soft-output-proof memory-return-proof vector-return-proof
+proofs: soft-output-proof memory-return-proof vector-return-proof
 
 soft-output-proof: $(MUTANT_DIR)/soft_erasure/soft_output.sv
 	rm -rf $(PROOF_DIR)/soft_output && mkdir -p $(PROOF_DIR)/soft_output
@@ -590,6 +600,16 @@ memory-return-proof:
 	$(if $(PROOF_BAD),sed 's/read_valid <= read_sampled;/read_valid <= read_issued;/',cat) rtl/memory_arbiter.sv \
 	  > $(PROOF_DIR)/memory_return/memory_arbiter.sv
 	cd $(PROOF_DIR)/memory_return && sby -f memory_return.sby > sby.log 2>&1; \
+	  $(call check_verdict,sby.log,Assert failed|summary: engine|DONE,DONE .PASS)
+
+vector-return-proof: $(MUTANT_DIR)/vector_read_issued/mem_1p_256x48.sv
+	rm -rf $(PROOF_DIR)/vector_return && mkdir -p $(PROOF_DIR)/vector_return
+	cp tests/formal/vector_return.sby tests/formal/vector_return.sv tests/formal/sky130_sram_stub.sv \
+	  rtl/kit/sky130/mem_1p_256x48.sv $(PROOF_DIR)/vector_return/
+	cp $< $(PROOF_DIR)/vector_return/mem_1p_256x48_changed.sv
+	$(if $(PROOF_BAD),sed 's/read_valid <= read_sampled;/read_valid <= read_issued;/',cat) rtl/memory_arbiter.sv \
+	  > $(PROOF_DIR)/vector_return/memory_arbiter.sv
+	cd $(PROOF_DIR)/vector_return && sby -f vector_return.sby > sby.log 2>&1; \
 	  $(call check_verdict,sby.log,Assert failed|summary: engine|DONE,DONE .PASS)
 
 # Current density of the supply grid, from the sign-off run's IR tables
