@@ -550,10 +550,9 @@ gate-compare: $(IHP_CELL_MODELS)
 	  $(GATE_DIR)/ihp.log > $(GATE_DIR)/ihp_bad.log)
 	python3 scripts/compare_soft.py $(GATE_DIR)/sky130.log $(GATE_DIR)/ihp$(if $(GATE_BAD),_bad).log
 
-# Survivors of the mutants check in units that the next engine keeps, each as a changed copy of
-# its file: the output unit's erasure flag loaded in every cycle but the load cycle, the
-# correlation memory reading in its write cycles as well, and the sky130 vector wrapper loading
-# its read data in every cycle
+# Survivors of the mutants check, each as a changed copy of its file: the output unit's erasure
+# flag loaded in every cycle but the load cycle, the correlation memory reading in its write
+# cycles as well, and the sky130 vector wrapper loading its read data in every cycle
 MUTANT_DIR = $(CHECKS)/mutants
 
 $(MUTANT_DIR)/soft_erasure/soft_output.sv: rtl/soft_output.sv
@@ -568,6 +567,15 @@ $(MUTANT_DIR)/corr_read_enable/mem_1p_256x64.sv: rtl/kit/ihp/mem_1p_256x64.sv
 	sed 's/\.A_REN(enable & ~write),/.A_REN(enable),/' $< > $@
 	! cmp -s $< $@
 
+# Lane 4's survivor inverts single_accumulator where the flop holds in IDLE, so the bit toggles
+# while the lane waits for a job
+$(MUTANT_DIR)/lane_accumulator/mac_lane.sv: rtl/mac_lane.sv
+	mkdir -p $(@D)
+	perl -0pe 's/^module mac_lane #\(/module mac_lane_changed #(/m; \
+	  s/(\n {20}end)(\n {16}end\n\n {16}PRODUCTS: begin)/$$1 else begin\n                        single_accumulator <= !single_accumulator;\n                    end$$2/' \
+	  $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 3
+
 $(MUTANT_DIR)/vector_read_issued/mem_1p_256x48.sv: rtl/kit/sky130/mem_1p_256x48.sv
 	mkdir -p $(@D)
 	sed -e "s/if (read_issued) begin/if (1'b1) begin/" \
@@ -581,10 +589,15 @@ $(MUTANT_DIR)/vector_read_issued/mem_1p_256x48.sv: rtl/kit/sky130/mem_1p_256x48.
 # memory saw a read. PROOF_BAD=1 returns it one cycle early, which must fail.
 # vector-return-proof puts the sky130 vector wrapper and its read_issued survivor behind one
 # vector arbiter and holds their read data equal whenever a requester has read_valid. The same
-# PROOF_BAD=1 must fail there too.
+# PROOF_BAD=1 must fail there too. engine-return-proof shows on the engine, with its lanes,
+# operand file and pivot unit cut out, that a valid return names a factor or correlation memory
+# and that the returned word reaches a lane only with a valid return. PROOF_BAD=1 lets vector
+# reads return there too. lane-accumulator-proof, which is not part of proofs, compares every
+# output of a lane with that of lane 4's survivor in every cycle. PDR left it undecided after
+# 1,700 s (run 050). PROOF_BAD=1 inverts the accumulator that a new single job takes instead.
 PROOF_DIR = $(CHECKS)/proofs
-.PHONY: proofs soft-output-proof memory-return-proof vector-return-proof
-proofs: soft-output-proof memory-return-proof vector-return-proof
+.PHONY: proofs soft-output-proof memory-return-proof vector-return-proof engine-return-proof lane-accumulator-proof
+proofs: soft-output-proof memory-return-proof vector-return-proof engine-return-proof
 
 soft-output-proof: $(MUTANT_DIR)/soft_erasure/soft_output.sv
 	rm -rf $(PROOF_DIR)/soft_output && mkdir -p $(PROOF_DIR)/soft_output
@@ -610,6 +623,27 @@ vector-return-proof: $(MUTANT_DIR)/vector_read_issued/mem_1p_256x48.sv
 	$(if $(PROOF_BAD),sed 's/read_valid <= read_sampled;/read_valid <= read_issued;/',cat) rtl/memory_arbiter.sv \
 	  > $(PROOF_DIR)/vector_return/memory_arbiter.sv
 	cd $(PROOF_DIR)/vector_return && sby -f vector_return.sby > sby.log 2>&1; \
+	  $(call check_verdict,sby.log,Assert failed|summary: engine|DONE,DONE .PASS)
+
+lane-accumulator-proof: $(MUTANT_DIR)/lane_accumulator/mac_lane.sv
+	rm -rf $(PROOF_DIR)/lane_accumulator && mkdir -p $(PROOF_DIR)/lane_accumulator
+	cp tests/formal/lane_accumulator.sby tests/formal/lane_accumulator_miter.sv rtl/mac_lane.sv \
+	  rtl/kit/ihp/clock_gate.sv tests/models/sg13g2_slgcp_1.v $(PROOF_DIR)/lane_accumulator/
+	$(if $(PROOF_BAD),sed -e 's/^module mac_lane /module mac_lane_changed /' \
+	  -e 's/single_accumulator <= retire_busy && !output_accumulator;/single_accumulator <= !(retire_busy \&\& !output_accumulator);/' \
+	  rtl/mac_lane.sv,cat $<) > $(PROOF_DIR)/lane_accumulator/mac_lane_changed.sv
+	cd $(PROOF_DIR)/lane_accumulator && sby -f lane_accumulator.sby > sby.log 2>&1; \
+	  $(call check_verdict,sby.log,Assert failed|summary: engine|DONE,DONE .PASS)
+
+engine-return-proof:
+	rm -rf $(PROOF_DIR)/engine_return && mkdir -p $(PROOF_DIR)/engine_return
+	cp tests/formal/engine_return.sby tests/formal/engine_return.sv $(PROOF_DIR)/engine_return/
+	$(if $(PROOF_BAD),sed 's/return_pipe\[0\].valid <= read_accepted && !read_on_vector;/return_pipe[0].valid <= read_accepted;/',cat) \
+	  rtl/solve_engine.sv > $(PROOF_DIR)/engine_return/solve_engine.sv
+	for unit in mac_lane operand_file pivot_unit; do \
+	  { sed -n "/^module $$unit/,/^);/p" rtl/$$unit.sv; echo endmodule; } > $(PROOF_DIR)/engine_return/$${unit}_cut.sv; \
+	done
+	cd $(PROOF_DIR)/engine_return && sby -f engine_return.sby > sby.log 2>&1; \
 	  $(call check_verdict,sby.log,Assert failed|summary: engine|DONE,DONE .PASS)
 
 # Current density of the supply grid, from the sign-off run's IR tables
