@@ -59,8 +59,9 @@ data a cycle after ``read_valid`` failed in step 5. The readers' side is not par
 The output unit loads the word only with its ``read_valid`` bit, which ``make
 soft-output-proof`` covers. The engine takes its vector words by its own return pipe, and its
 assertion "vector read returned late" holds ``read_valid`` high on each of them in simulation.
-A lane also loads its held addend from the vector data whenever a matrix word writes its bias,
-and then no vector word is returned. That no job reads such an addend was not checked.
+A lane also loads its held addend from the vector data when a matrix word writes its bias, in a
+cycle that by another of the engine's assertions carries no vector word. That no job reads such
+an addend was not checked.
 
 Lane 4's accumulator choice
 ---------------------------
@@ -100,17 +101,21 @@ The inverted choice fails on the first soft output, for example::
 in every cycle, both copies from zeros and a reset, with their inputs shared and free and the
 lane's own assertions on its jobs taken as assumptions. It needs ``multiclock on`` for the
 lane's clock gate (the kit cell's latch model from tests/models). abc's PDR had proved 26 of its
-27 output assertions when it was stopped at 1,700 s.
-With ``PROOF_BAD=1``, the inverted choice of a new job, it fails in 22 s::
+27 output assertions when it was stopped at 1,700 s. With ``PROOF_BAD=1``, the inverted choice of
+a new job, it fails in 22 s::
 
     [lane_accumulator] summary:   failed assertion lane_accumulator_miter._witness_.check_2078 at lane_accumulator_miter.sv:267.7-267.49 step 7
     [lane_accumulator] DONE (FAIL, rc=2)
 
-We also tried k-induction (SymbiYosys with Yices, depth 4 to 10) with every register pair of the
-two lanes asserted equal but for the toggling bit and the part bits of empty multiplier stages.
-Induction failed on the equality of ``vector``. The multiclock model lets the clock stay low for
-any number of steps, and we found no way to require a toggling clock under read_slang
-(``$global_clock`` is refused). The target is left out of ``make proofs``.
+We also tried k-induction (SymbiYosys with Yices) with every register pair of the two lanes
+asserted equal but for the toggling bit and the part bits of empty multiplier stages. At depth 4
+and 10 induction failed on the equality of ``vector``, because the multiclock model lets the
+clock stay low for any number of steps. A small wrapper read by ``read_verilog -formal`` then
+required the clock to toggle on ``$global_clock``, which read_slang refuses. With it, neither the
+induction nor the base case had an answer after 1,200 s (depth 8), nor had PDR on the same
+miter. We take the multipliers of the two copies, whose inputs are only constrained equal, to be
+what the solvers stall on. Register correspondence in ABC (``&scorr``) merged 409 of the 2,993
+latches of the plain miter before its PDR. The target is left out of ``make proofs``.
 
 Return select of the engine
 ---------------------------
@@ -136,15 +141,15 @@ that the mutant writes nothing new. It is not a miter of the two engines::
     [engine_return] DONE (PASS, rc=0)
 
 The make target takes 12.8 s. A bounded run of the same harness, asserting that no valid return
-from factor memory 0 occurs, failed in step 11, so the assertions are not vacuous. With ``PROOF_BAD=1`` vector reads
-make valid returns as well, and the proof fails::
+from factor memory 0 occurs, failed in step 11, so the assertions are not vacuous. With
+``PROOF_BAD=1`` vector reads make valid returns as well, and the proof fails::
 
     [engine_return] summary:   failed assertion engine_return._witness_.check_5254 at engine_return.sv:61.9-61.75 step 10
     [engine_return] DONE (FAIL, rc=2)
 
 A first bad copy, which put ``MEMORY_NONE`` reads on the return path, still passed, because no
-such read is ever accepted. Run 019's argument, a zero load after a reset, does not apply to the
-new engine.
+such read is ever accepted. The new engine's zero loads run on the vector stream, whose word the
+mutant does not touch, so run 019's argument (a zero load after a reset) no longer applies.
 
 Survivors that change timing
 ----------------------------
