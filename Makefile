@@ -592,12 +592,13 @@ $(MUTANT_DIR)/vector_read_issued/mem_1p_256x48.sv: rtl/kit/sky130/mem_1p_256x48.
 # PROOF_BAD=1 must fail there too. engine-return-proof shows on the engine, with its lanes,
 # operand file and pivot unit cut out, that a valid return names a factor or correlation memory
 # and that the returned word reaches a lane only with a valid return. PROOF_BAD=1 lets vector
-# reads return there too. lane-accumulator-proof, which is not part of proofs, compares every
-# output of a lane with that of lane 4's survivor in every cycle. PDR left it undecided after
-# 1,700 s (run 050). PROOF_BAD=1 inverts the accumulator that a new single job takes instead.
+# reads return there too. lane-accumulator-proof holds every output of a lane but
+# result_accumulator equal to that of lane 4's survivor in every cycle, and the inputs of its
+# accumulators and multiplier. It takes about five minutes. PROOF_BAD=1 inverts the accumulator
+# that a new single job takes instead.
 PROOF_DIR = $(CHECKS)/proofs
 .PHONY: proofs soft-output-proof memory-return-proof vector-return-proof engine-return-proof lane-accumulator-proof
-proofs: soft-output-proof memory-return-proof vector-return-proof engine-return-proof
+proofs: soft-output-proof memory-return-proof vector-return-proof engine-return-proof lane-accumulator-proof
 
 soft-output-proof: $(MUTANT_DIR)/soft_erasure/soft_output.sv
 	rm -rf $(PROOF_DIR)/soft_output && mkdir -p $(PROOF_DIR)/soft_output
