@@ -13,8 +13,8 @@ mutant     change                                          result of this run
 =========  ==============================================  =========================================
 17         sky130 ``u_vector``: ``read_issued`` stuck at   ``make vector-return-proof`` passes
            1 as the condition of the read data load
-105        lane 4: ``single_accumulator`` inverted where   cause found, harmless by the lane's RTL;
-           the flop holds in ``IDLE``                      the lane miter is undecided
+105        lane 4: ``single_accumulator`` inverted where   ``make lane-accumulator-proof`` passes,
+           the flop holds in ``IDLE``                      ``result_accumulator`` by its inputs
 23         ``solve_engine``: ``MEMORY_FACTOR0`` match      ``make engine-return-proof`` passes
            stuck at 1 in the return select
 9          ``operand_file``: bit 21 stuck at 1 in the      reasoning holds, hazard not reached
@@ -76,7 +76,7 @@ Nothing reads it in ``IDLE``: the products and captures that use it come in ``PR
 that copy it carry it only beside their valid bits. The early bias and the accumulator cleared
 for a new job are indexed by ``retire_busy && !output_accumulator`` directly. The mutant therefore
 changes no output of the lane, whichever lane it is in and whatever jobs the sequencer gives.
-That is an argument from the RTL of ``mac_lane``, backed by the runs below but not by a proof.
+The proof below holds this for all but one output directly and for that one by its inputs.
 
 Lane 4 is not spared single jobs. A probe on every lane in the workload run counted 963 single
 jobs and 294 dual jobs on lane 4, 169 of the single jobs taken with no job retiring. We ran the
@@ -97,25 +97,38 @@ The inverted choice fails on the first soft output, for example::
 
     BENCH FAIL throughput: soft output of set 0 user 0: got user 0 i -29394 q 29422 erasure 0 slip 0, expected user 0 i 709 q 630 erasure 0 slip 0 (clk cycle 5710)
 
-``make lane-accumulator-proof`` compares every output of ``mac_lane`` with those of the survivor
-in every cycle, both copies from zeros and a reset, with their inputs shared and free and the
-lane's own assertions on its jobs taken as assumptions. It needs ``multiclock on`` for the
-lane's clock gate (the kit cell's latch model from tests/models). abc's PDR had proved 26 of its
-27 output assertions when it was stopped at 1,700 s. With ``PROOF_BAD=1``, the inverted choice of
-a new job, it fails in 22 s::
+``make lane-accumulator-proof`` puts ``mac_lane`` beside the survivor, both from zeros and a
+reset, with their inputs shared and free and the lane's own assertions on its jobs taken as
+assumptions. It needs ``multiclock on`` for the lane's clock gate (the kit cell's latch model
+from tests/models). Our first miter asserted all 27 outputs equal in every cycle. abc's PDR
+proved 26 of them, but ``result_accumulator`` was still open when two runs were stopped at
+1,700 s and 2,440 s. The miter now asserts, in its place, that the two copies agree on
+``output_accumulator``, on the accumulators' clear bits, on the valid bits of the three multiplier
+stages, on the part bit of the last stage whenever it is valid, and on the multiplier's input
+registers ``stage_read_a`` and ``stage_read_b``. The stages between those registers and the
+accumulators are the same logic in both copies, on clocks that the proved outputs and valid bits
+keep equal, and every register starts at zero, so the accumulators and ``result_accumulator``
+are equal as well. That last step is ours and not the prover's::
 
-    [lane_accumulator] summary:   failed assertion lane_accumulator_miter._witness_.check_2078 at lane_accumulator_miter.sv:267.7-267.49 step 7
+    [lane_accumulator] summary: Elapsed clock time [H:MM:SS (secs)]: 0:05:01 (301)
+    [lane_accumulator] summary: engine_0 (abc pdr) returned PASS
+    [lane_accumulator] DONE (PASS, rc=0)
+
+The make target takes 306 s. With ``PROOF_BAD=1``, the inverted choice of a new job, it fails in
+14 s::
+
+    [lane_accumulator] summary:   failed assertion lane_accumulator_miter._witness_.check_2097 at lane_accumulator_miter.sv:281.7-281.79 step 5
     [lane_accumulator] DONE (FAIL, rc=2)
 
-We also tried k-induction (SymbiYosys with Yices) with every register pair of the two lanes
+Before that we tried k-induction (SymbiYosys with Yices) with every register pair of the two lanes
 asserted equal but for the toggling bit and the part bits of empty multiplier stages. At depth 4
 and 10 induction failed on the equality of ``vector``, because the multiclock model lets the
 clock stay low for any number of steps. A small wrapper read by ``read_verilog -formal`` then
 required the clock to toggle on ``$global_clock``, which read_slang refuses. With it, neither the
 induction nor the base case had an answer after 1,200 s (depth 8), nor had PDR on the same
-miter. We take the multipliers of the two copies, whose inputs are only constrained equal, to be
-what the solvers stall on. Register correspondence in ABC (``&scorr``) merged 409 of the 2,993
-latches of the plain miter before its PDR. The target is left out of ``make proofs``.
+miter after 37 minutes. We take the multipliers of the two copies, whose inputs are only
+constrained equal, to be what the solvers stall on. Register correspondence in ABC (``&scorr``) merged 409 of the 2,993
+latches of the first miter, and its PDR after that was stopped undecided.
 
 Return select of the engine
 ---------------------------
@@ -150,6 +163,8 @@ from factor memory 0 occurs, failed in step 11, so the assertions are not vacuou
 A first bad copy, which put ``MEMORY_NONE`` reads on the return path, still passed, because no
 such read is ever accepted. The new engine's zero loads run on the vector stream, whose word the
 mutant does not touch, so run 019's argument (a zero load after a reset) no longer applies.
+
+``make proofs`` with all five proofs passes in 318 s.
 
 Survivors that change timing
 ----------------------------
@@ -191,8 +206,7 @@ would catch both of these, and the workload run's solve gaps do not.
 Not checked
 -----------
 
-- The lane miter is undecided, so mutant 105 rests on the argument above and the runs, not on a
-  proof.
+- The lane proof reaches ``result_accumulator`` only through its inputs and the argument above.
 - The vector proof models the sky130 macro by its behaviour at rising edges, from the kit's
   behavioural Verilog. It covers neither the readers nor the held addend noted above.
 - The engine proof cuts out the lanes, the operand file and the pivot unit, and shows the
