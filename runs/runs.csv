@@ -40,5 +40,5 @@ run,date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,uti
 045,2026-12-24,7c44333,"equivalence of the placed netlist on the release 1.1 RTL: INCONCLUSIVE (285 s) to EQUIVALENT (78 s) once the despreader's slot reads stay within their arrays; engine's unread bits narrowed, 86,846 cells; one gate changed gives NOT-EQUIVALENT; sign-off equiv and rtl pass on the placed DEF",,,,,,,,
 048,2026-12-24,8fd31c9,"outline of release 1.1, 2,613.12 x 1,746.36 um (die-area goal open, 5.4% over): check-floorplan 80 of 80 at 51.59% (band 51.09 to 52.13, growth 1.042); ECO on the new outline, sign-off setup +0.217 ns, hold +0.091 ns, electrical and clocks pass; clk 2.011/0.238 ns on sign-off extraction",0.217,0.000,0.091,0,0,1567946,0.530,103423
 049,2026-12-24,d50d8ca,"sign-off groups on the new outline ECO layout: structure, crossings, equiv, parasitics, corners, power 53.3 mW, constrained, exceptions, sdc, ir 0.089%, lvs pass; rtl fails against an RTL that was not the netlist's and passes 7 of 7 on the matching RTL (80f1ef9)",,,,,,,,
-050,2026-12-24,c27c1d6,"survivors of the mutants check on the release 1.1 RTL: vector-return-proof (sky130 u_vector), engine-return-proof (MEMORY_FACTOR0 select) and lane-accumulator-proof pass and fail on their bad copies; lane 4 toggles a bit that nothing reads in IDLE, lane-accumulator-proof passes in 301 s with result_accumulator held by its inputs; y_in_lanes and queue_empty cost 25 and 4 cycles a set",,,,,,,,
+050,2026-12-24,30c680a,"survivors of the mutants check on the release 1.1 RTL: vector-return-proof (sky130 u_vector), engine-return-proof (MEMORY_FACTOR0 select) and lane-accumulator-proof pass and fail on their bad copies; lane 4 toggles a bit that nothing reads in IDLE, lane-accumulator-proof passes in 301 s with result_accumulator held by its inputs; y_in_lanes and queue_empty cost 25 and 4 cycles a set",,,,,,,,
 051,2026-12-24,d38a91c,"setup margin of the new outline against the trial: all of the 0.35 ns lost is on the enables of the lanes' clock gates (lane 7 +1.747 to +0.217 ns), whose cones kept size-1 drivers with 1.0 to 1.4 ns transitions; layout left as it is",0.217,,,,,,,
