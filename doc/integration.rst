@@ -1,13 +1,15 @@
 Integrating mud_top
 ===================
 
-``mud_top`` is one flat hard block of 2,544.96 x 1,701.00 um on IHP SG13G2, with eight SRAM
+``mud_top`` is one flat hard block of 2,613.12 x 1,746.36 um on IHP SG13G2, with eight SRAM
 macros inside it. It runs ``clk`` at 115.2 MHz and ``ring_clk`` at 20 MHz, takes its supply on
 TopMetal1 and leaves TopMetal2 to the chip. The gateway demodulator holds four of them, one per
 carrier. This note gives what the chip team needs to place, supply, clock and test them. The
-ports and their behaviour are in the interface specification, and every figure below comes from
-the routed block after its ECO, signed off for release 1.0.1 in run 025, unless a command is
-named with it.
+ports and their behaviour are in the interface specification. The views in ``handoff/`` and every
+figure below come from the routed block of release 1.1 after its ECO, built from a clean checkout
+and checked by the whole sign-off of run 052, unless a command is named with it. That run passed
+every group but the die-area goal, so release 1.0.1, whose views are the ones of commit
+``4f94653``, stays the release until release 1.1 is made.
 
 Views
 -----
@@ -104,7 +106,7 @@ never change while the ring runs.
 
 All four blocks take the same ``ring_clk``, since each ``ring_out`` is captured by its neighbour
 on that clock. The ring ports have a budget of 20 ns each way in a 50 ns period. The models give
-at most about 3 ns of clock-to-output and 2.5 ns of setup on these ports at the slow corner over
+at most 3.6 ns of clock-to-output and 3.0 ns of setup on these ports at the slow corner over
 their whole tables, so neighbours can be wired directly.
 
 Pins
@@ -154,21 +156,21 @@ corner.
    * - ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
      - north
      - Metal2
-     - x = 413.28 to 525.60
+     - x = 517.92 to 641.76
      - 0.96
 
 Each signal pin is a rectangle 0.20 um wide that reaches 0.72 um into the block from the edge.
 The pins lie on the block's routing tracks (0.42 um in y on the east and west edges, 0.48 um in x
 on the north edge), at two tracks or more apart. The pin regions are set in ``flow/pins.tcl``,
-and the positions above are read from the routed DEF.
+and the positions above are read from the abstract.
 
 Supply
 ------
 
 VDD and VSS are vertical TopMetal1 stripes from the south edge to the north edge, 5.0 um wide,
 100 um apart for each net and interleaved, so that a VDD stripe lies 50 um from each of its VSS
-neighbours. Each stripe is one pin with three shapes: the whole stripe and a 1.64 um piece at
-each end.
+neighbours. Each net is one pin, with three shapes for each stripe: the whole stripe and a 1.64
+um piece at each end.
 
 .. list-table::
    :header-rows: 1
@@ -179,10 +181,10 @@ each end.
      - width (um)
      - pin shapes
    * - VDD
-     - 25
-     - 77.4 to 2,477.4, every 100
+     - 26
+     - 77.4 to 2,577.4, every 100
      - 5.0
-     - 75
+     - 78
    * - VSS
      - 26
      - 27.4 to 2,527.4, every 100
@@ -193,7 +195,7 @@ The block has no TopMetal2. The chip's TopMetal2 grid runs horizontally over the
 TopVia2 on every stripe of its net, at least within 5 um of both the north and the south edge.
 The block's static drop was signed off in two cases: fed along every pin shape (the sign-off
 ``ir`` check) and fed only by a 5 x 5 um contact at each end of each stripe (``make
-ir-end-fed``, 50 feeds on VDD and 52 on VSS). The end-fed case is the one the chip must at least
+ir-end-fed``, 52 feeds on each net). The end-fed case is the one the chip must at least
 provide. Every TopMetal2 stripe that crosses the block adds feeds and brings the block's share
 down towards the first case.
 
@@ -205,32 +207,32 @@ down towards the first case.
      - VSS
      - source
    * - static drop, fed along every pin shape
-     - 0.05% (0.62 mV)
-     - 0.04% (0.43 mV)
-     - sign-off ``ir``, run 025
+     - 0.09% (1.07 mV)
+     - 0.05% (0.64 mV)
+     - sign-off ``ir``, run 052
    * - static drop, fed at the stripes' ends only
-     - 0.20% (2.43 mV)
-     - 0.19% (2.32 mV)
-     - ``make ir-end-fed``, run 025
+     - 0.21% (2.54 mV)
+     - 0.21% (2.50 mV)
+     - ``make ir-end-fed``, run 052
    * - left for the chip's grid, of the 3% (36 mV) limit
-     - 2.80% (33.6 mV)
-     - 2.81% (33.7 mV)
+     - 2.79% (33.5 mV)
+     - 2.79% (33.5 mV)
      - 3% less the end-fed drop
    * - current per rail on the workload
-     - 43.8 mA
-     - 43.8 mA
-     - 52.6 mW at 1.2 V, sign-off ``power``, run 025
+     - 44.4 mA
+     - 44.4 mA
+     - 53.3 mW at 1.2 V, sign-off ``power``, run 052
    * - mean current per stripe
-     - 1.75 mA
-     - 1.68 mA
-     - 43.8 mA over 25 and 26 stripes
+     - 1.71 mA
+     - 1.71 mA
+     - 44.4 mA over 26 stripes
    * - largest current at one end feed
-     - 1.08 mA
-     - 1.03 mA
+     - 1.16 mA
+     - 1.11 mA
      - TopMetal1 segment currents of ``make ir-end-fed``
 
-The per-stripe currents of the end-fed run lie between 1.47 and 1.95 mA on VDD and between 1.25
-and 1.78 mA on VSS. The figures are static, at
+The per-stripe currents of the end-fed run, summed over both ends, lie between 1.35 and 2.06 mA
+on VDD and between 1.38 and 1.84 mA on VSS. The figures are static, at
 the typical corner, on the sustained workload. No dynamic drop was analysed. The grid itself was
 sized for 100 mW, about twice the measured power (see the floorplan description, power grid).
 
@@ -251,50 +253,50 @@ clock pins inside.
      - parasitics
      - source
    * - ``clk``, slow
-     - 1.847
-     - 1.581
-     - 0.266
+     - 1.830
+     - 1.565
+     - 0.265
      - the flow's extraction
-     - ``make clock-report`` on the ECO's database, run 025
+     - ``make clock-report`` on the ECO's database, run 052
    * - ``clk``, fast
-     - 0.913
-     - 0.741
-     - 0.172
+     - 0.825
+     - 0.729
+     - 0.096
      - the flow's extraction
      - the same report
    * - ``clk``, slow
-     - 2.258
-     - 1.781
-     - 0.477
+     - 2.011
+     - 1.773
+     - 0.238
      - sign-off's extraction, slow
-     - ``scripts/clock_report.tcl`` with ``CLOCK_SPEF`` and ``CLOCK_FAST_SPEF`` set to the
-       hand-off SPEFs, run 025
+     - the same report, second part, which reads the hand-off extraction, run 052
    * - ``clk``, fast
-     - 1.210
-     - 0.923
-     - 0.287
+     - 1.060
+     - 0.915
+     - 0.145
      - sign-off's extraction, fast
      - the same report
    * - ``clk``, slow, typical, fast
-     - mean 1.847, 1.266, 0.935
+     - mean 1.824, 1.249, 0.921
      -
      -
      - sign-off's extraction
-     - sign-off ``clocks``, mean over the port registers, run 025
+     - sign-off ``clocks``, mean over the port registers, run 052
    * - ``ring_clk``, slow, typical, fast
-     - mean 0.401, 0.267, 0.192
+     - mean 0.373, 0.243, 0.172
      -
      -
      - sign-off's extraction
-     - sign-off ``clocks``, run 025
+     - sign-off ``clocks``, run 052
 
-The clock report takes 10,049 register and 10 macro clock pins, and its figures include the
+The clock report takes 10,961 register and 10 macro clock pins, and its figures include the
 delay of the ``sg13g2_buf_8`` assumed at the port. The slow-corner bounds of the specification
 (2.7 ns and 0.6 ns) hold with either extraction. Sign-off's extraction puts the latest pins about
-0.4 ns later at the slow corner than the flow's, and the earliest about 0.2 ns later, because it
-gives the vias more resistance. The latest pins hang on leaf buffers at the far end of one long
-branch net (``clknet_13_5__f_clk``, about 0.3 pF), whose slew grows with that resistance. Sign-off
-timed the block with its own extraction, so the chip balances to it.
+0.18 ns later at the slow corner than the flow's, and the earliest about 0.21 ns later, because
+it gives the vias more resistance. The clock-tree script moves a tree cell that a macro row
+separates from its driver to a nearer tree net on its own side (run 040), so no long branch net
+runs round a macro row and the skew stays near the flow's figure. Sign-off timed the block with
+its own extraction, so the chip balances to it.
 
 The timing models carry the insertion delay as clock tree paths from the pin, without the port's
 driver, written from sign-off's SPEFs:
@@ -307,15 +309,15 @@ driver, written from sign-off's SPEFs:
      - typical, min to max (ns)
      - fast, min to max (ns)
    * - ``clk``
-     - 1.670 to 2.124
-     - 1.172 to 1.525
-     - 0.893 to 1.166
+     - 1.648 to 1.874
+     - 1.167 to 1.324
+     - 0.881 to 1.019
    * - ``ring_clk``
-     - 0.379 to 0.388
-     - 0.270 to 0.280
-     - 0.203 to 0.213
+     - 0.351 to 0.363
+     - 0.246 to 0.258
+     - 0.183 to 0.194
 
-These are the rising-edge values at 0.097 ns of input transition.
+These are the rising-edge values at 0.097 ns of input transition, read from the models.
 
 Drivers, loads and port budgets
 -------------------------------
@@ -376,8 +378,8 @@ clock edge reaches those registers.
      - held at 1
 
 Every input but the two clocks enters the block through one buffer beside its pin, so the chip
-drives at most 9.3 fF on an input (``scan_mode``, slow model). ``clk`` and ``ring_clk`` load it
-with 78 and 77 fF, mostly the wire to the root buffer of each tree. The assumed drivers above
+drives at most 8.9 fF on an input (``trk_code[41]``, slow model). ``clk`` and ``ring_clk`` load
+it with 96 and 69 fF, mostly the wire to the root buffer of each tree. The assumed drivers above
 meet these loads.
 
 Resets
@@ -399,7 +401,7 @@ After a core reset the block accepts no sample or tracking transfer until the ri
 the core's request for a configuration copy, so step 3 simply waits on ``smp_ready`` and
 ``trk_ready``. ``scan_mode`` must be 0 whenever the block runs, since in test mode the resets
 bypass their synchronizers. ``make reset-check`` finds every control output known after 400
-cycles of each clock (run 025).
+cycles of each clock (run 052).
 
 Test
 ----
@@ -418,19 +420,19 @@ a random pattern through each chain of the routed netlist.
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
-     - 1,254
+     - 1,368
    * - 1 to 7
      - ``scan_in[1:7]``, ``scan_out[1:7]``
      - ``clk``
-     - 1,255 each
+     - 1,369 each
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``ring_clk``
      - 151
 
 The lengths come from ``make scan-check`` on the routed DEF (``scripts/scan_chains.py`` traces
-the chains), 10,190 flops in all. One load of the longest chain takes 1,255 cycles, 50.2 us at
-the 25 MHz of the shift mode.
+the chains), 11,102 flops in all (run 052). One load of the longest chain takes 1,369 cycles,
+54.8 us at the 25 MHz of the shift mode.
 
 .. list-table::
    :header-rows: 1
@@ -493,7 +495,7 @@ minimum of 25%. The fill tool has to read the block's GDS, because the abstract 
 as occupied.
 
 Fill adds capacitance to the block's nets. It may take up to the block's smallest slack from
-run 025, and the chip should confirm this by timing the block with fill in its extraction.
+run 052, and the chip should confirm this by timing the block with fill in its extraction.
 
 .. list-table::
    :header-rows: 1
@@ -502,16 +504,16 @@ run 025, and the chip should confirm this by timing the block with fill in its e
      - setup, slow corner
      - hold, fast corner
    * - functional
-     - +0.338 ns
-     - +0.098 ns
+     - +0.217 ns
+     - +0.091 ns
    * - shift
-     - +20.45 ns
-     - +0.098 ns
+     - +20.34 ns
+     - +0.091 ns
 
 Abstract
 --------
 
-``handoff/mud_top.lef`` is a ``CLASS BLOCK`` macro of 2,544.96 x 1,701.00 um with its origin at
+``handoff/mud_top.lef`` is a ``CLASS BLOCK`` macro of 2,613.12 x 1,746.36 um with its origin at
 the lower left corner and 247 pins. The signal pins carry their antenna data. It was written with the occupied
 layers bloated, so an obstruction covers the whole outline on Metal1 to Metal5 and on TopMetal1.
 Only TopMetal2 is free over the block.
@@ -531,21 +533,21 @@ Power
    * - part
      - power (mW)
    * - total
-     - 52.6
+     - 53.3
    * - clock tree
-     - 15.6
+     - 15.3
    * - sequential cells
-     - 29.1
+     - 30.8
    * - combinational cells
-     - 7.1
+     - 6.3
    * - SRAM macros
-     - 0.85
+     - 0.83
    * - leakage
      - 0.02
 
-These are the sign-off ``power`` figures of run 025, at the typical corner (1.20 V, 25 C) on the
-sustained workload of 521.6 us (27.4 uJ), with every pin annotated from the workload's activity.
-The internal and switching parts are 36.3 mW and 16.2 mW. The timing models carry no power, so
+These are the sign-off ``power`` figures of run 052, at the typical corner (1.20 V, 25 C) on the
+sustained workload of 517.8 us (27.6 uJ), with every pin annotated from the workload's activity.
+The internal and switching parts are 37.4 mW and 15.8 mW. The timing models carry no power, so
 the chip's power analysis takes these figures.
 
 Timing models
@@ -558,10 +560,11 @@ of that corner. With several corners loaded the fast model took the slow clock-t
 
 Each model holds, per port, setup and hold checks on the inputs, clock-to-output on the outputs,
 the clock tree paths, minimum period and pulse width of both clocks, and the pin capacitances.
-``make model-check`` times 18 ports of every interface on each model and on the hand-off netlist
-with the SPEF of the same corner, under the same clocks, slews, loads and 5% derates, and fails
-when a setup or hold slack differs by more than 20 ps. On release 1.0.1 the largest difference is
-8 ps (run 025). The model's check arcs already hold the block's derates, while its delay arcs
+``make model-check`` times every port against each clock on each model and on the hand-off
+netlist with the SPEF of the same corner, under the same clocks, slews, loads and 5% derates, and
+fails when a setup or hold slack differs by more than 20 ps or a port is left untimed. It compares
+478 slacks of 242 ports at each corner, and the largest difference is 5 ps at the slow corner and
+4 ps at the typical and fast corners (run 052). The model's check arcs already hold the block's derates, while its delay arcs
 take the chip's, as a cell's do. What a model of this kind leaves out:
 
 - Paths inside the block. Only the ports' arcs remain, and sign-off timed the rest.
