@@ -294,9 +294,10 @@ delay of the ``sg13g2_buf_8`` assumed at the port. The slow-corner bounds of the
 (2.7 ns and 0.6 ns) hold with either extraction. Sign-off's extraction puts the latest pins about
 0.18 ns later at the slow corner than the flow's, and the earliest about 0.21 ns later, because
 it gives the vias more resistance. The clock-tree script moves a tree cell that a macro row
-separates from its driver to a nearer tree net on its own side (run 040), so no long branch net
-runs round a macro row and the skew stays near the flow's figure. Sign-off timed the block with
-its own extraction, so the chip balances to it.
+separates from its driver to a nearer tree net on its own side, where there is one (run 040). In
+this layout it moved two leaf buffers, and seven tree cells stayed for want of such a net, which
+the flow's log lists. The skew under sign-off's extraction stays near the flow's figure. Sign-off
+timed the block with its own extraction, so the chip balances to it.
 
 The timing models carry the insertion delay as clock tree paths from the pin, without the port's
 driver, written from sign-off's SPEFs:
