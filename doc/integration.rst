@@ -515,7 +515,9 @@ Abstract
 --------
 
 ``handoff/mud_top.lef`` is a ``CLASS BLOCK`` macro of 2,613.12 x 1,746.36 um with its origin at
-the lower left corner and 247 pins. The signal pins carry their antenna data. It was written with the occupied
+the lower left corner and 247 pins. The signal pins carry their antenna data. Inside the block no
+net breaks the antenna rule even when a driver counts as a diode only once the layers built so
+far join it to the gate (run 053). It was written with the occupied
 layers bloated, so an obstruction covers the whole outline on Metal1 to Metal5 and on TopMetal1.
 Only TopMetal2 is free over the block.
 
