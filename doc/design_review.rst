@@ -647,7 +647,9 @@ release 1.1 RTL, with its run.
      - Sign-off setup at the slow corner on the result path; the loop assertion.
        Reservations are not built. Four assertions hold that lowest-first arbitration serves the
        pivot slots first, and a copy that takes the highest lane first fails them (run 032). The
-       result path's slack: synthesis estimate +0.24 ns (run 032), trial layout in run 047.
+       result path's slack: synthesis estimate +0.24 ns (run 032), trial layout in run 047. On
+       the layout of run 052 no path of ``clk`` has less than +0.217 ns, the result path
+       included.
    * - V10
      - The copier's rule and the chains of Y need 128 entry valid bits in the lanes, which the
        list of added state lacked; at 6.8 cells a flop they would use up the allowance.
