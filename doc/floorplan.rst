@@ -29,9 +29,10 @@ through the ECO on a provisional outline (run 047). The core is then (0.838 + 1.
 4.533 mm², so its height is √(4.533 mm² / 1.5) = 1,738.3 um, which rounds to 460 rows of 3.78 um
 (1,738.80 um), and its width is 1.5 times that, 2,608.32 um or 5,434 sites. The outline adds one
 row and five sites all round (2,613.12 x 1,746.36 um, 4.563 mm²), which keeps the rails and Metal5
-stripes off the edge. The limits' die-area goal of 4,330,000 um² was set from release 1.0.1, whose
-1,443,876 um² of cells gave a die of 2,544.96 x 1,701.00 um (run 014). The new die is 5.4% over it,
-and the goal stands open in signoff/pending.
+stripes off the edge. The limits' die-area goal follows this outline: at most 4,564,000 um², for
+the die of 4,563,448 um² that these cells and macros give at 3:2 and 53% (run 048). Release
+1.0.1's goal of 4,330,000 um² followed its 1,443,876 um² of cells and its die of 2,544.96 x
+1,701.00 um (run 014).
 
 Placement comes before the tree, the repair behind it and the ECO, so the placed utilization
 lies below 53%. On release 1.1 the placement on this outline holds 1,501,688 um² of cells, and

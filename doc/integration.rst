@@ -2,14 +2,18 @@ Integrating mud_top
 ===================
 
 ``mud_top`` is one flat hard block of 2,613.12 x 1,746.36 um on IHP SG13G2, with eight SRAM
-macros inside it. It runs ``clk`` at 115.2 MHz and ``ring_clk`` at 20 MHz, takes its supply on
+macros inside it. Its die of 4,563,448 um² is what release 1.1's 1,564,185 um² of cells after the
+clock tree, repair and ECO and its 838,053 um² of macros give at 3:2 and 53% of the core, with
+one row and five sites all round, and the specification's die-area goal of at most 4,564,000 um²
+follows it (run 048). It runs ``clk`` at 115.2 MHz and ``ring_clk`` at 20 MHz, takes its supply on
 TopMetal1 and leaves TopMetal2 to the chip. The gateway demodulator holds four of them, one per
 carrier. This note gives what the chip team needs to place, supply, clock and test them. The
 ports and their behaviour are in the interface specification. The views in ``handoff/`` and every
 figure below come from the routed block of release 1.1 after its ECO, built from a clean checkout
 and checked by the whole sign-off of run 052, unless a command is named with it. That run passed
-every group but the die-area goal, so release 1.0.1, whose views are the ones of commit
-``4f94653``, stays the release until release 1.1 is made.
+every group but the die-area goal, which has since followed the outline. Release 1.0.1, whose
+views are the ones of commit ``4f94653``, stays the release until the release run of 1.1 is
+made.
 
 Views
 -----

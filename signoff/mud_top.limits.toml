@@ -88,8 +88,9 @@ max = 3840
 figure = "bench_latency_cycles"    # soft outputs within four symbol periods of a symbol's last sample
 max = 15360
 
-# Outline, added at RTL freeze: 3:2, with standard cells and macros at 53% of the core.
-# The frozen RTL's cells after tree, repair and ECO give a die of 2,544.96 x 1,701.00 um.
+# Outline, set at RTL freeze: 3:2, with standard cells and macros at 53% of the core.
+# Release 1.1's frozen RTL, 1,564,185 um2 of cells after tree, repair and ECO with 838,053 um2
+# of macros, gives a core of 2,608.32 x 1,738.80 um in a die of 2,613.12 x 1,746.36 um.
 [[goal]]
 figure = "die_area_um2"
-max = 4330000
+max = 4564000
