@@ -63,6 +63,93 @@ tables and gives a different clock tree delay.
 The chip needs the GDS for its fill and its DRC and LVS over the block, since the abstract only
 marks the whole outline as occupied.
 
+Changes from release 1.0.1
+--------------------------
+
+Release 1.1 changes the engine and the despreader inside the block. Its ports, their protocol, the
+clocks, the modes, the port budgets and the pin layers are those of release 1.0.1, and the soft
+symbols leave earlier, since a symbol set takes 2,353 engine cycles in place of 3,532 (run 046).
+The hand-off constraints (``handoff/func.sdc``, ``handoff/shift.sdc``) name another register as the
+budgets' reference, the one that the constraints find at the mean clock arrival of this layout.
+What the chip sees change is below. Release 1.0.1's figures are those of its release run (run 025),
+and release 1.1's those of its layout's whole sign-off (run 052) unless the row names another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0.1
+     - release 1.1
+     - what the chip does
+   * - outline (um)
+     - 2,544.96 x 1,701.00
+     - 2,613.12 x 1,746.36 (run 048)
+     - replaces the abstract and moves its neighbours
+   * - ring pins on the north edge, x (um)
+     - 413.28 to 525.60
+     - 517.92 to 641.76
+     - moves the ring's route; every other pin keeps its position
+   * - TopMetal1 stripes, VDD / VSS
+     - 25 / 26, VDD centres 77.4 to 2,477.4
+     - 26 / 26, VDD centres 77.4 to 2,577.4
+     - lands its TopMetal2 on the added VDD stripe too
+   * - supply current, workload
+     - 43.8 mA
+     - 44.4 mA
+     -
+   * - static drop, end-fed, VDD / VSS
+     - 0.20% / 0.19%
+     - 0.21% / 0.21%
+     - feeds both ends of every stripe, as before
+   * - ``clk`` insertion and skew, slow, sign-off's extraction (ns)
+     - 2.258 / 0.477
+     - 2.011 / 0.238
+     - balances its tree to the new insertion
+   * - ``clk`` insertion, mean over the port registers, slow / typical / fast (ns)
+     - 1.847 / 1.266 / 0.935
+     - 1.824 / 1.249 / 0.921
+     -
+   * - ``ring_clk`` insertion, mean, slow / typical / fast (ns)
+     - 0.401 / 0.267 / 0.192
+     - 0.373 / 0.243 / 0.172
+     -
+   * - models' ``clk`` tree paths, slow (ns)
+     - 1.670 to 2.124
+     - 1.648 to 1.874
+     - reads the new timing models
+   * - models' ``ring_clk`` tree paths, slow (ns)
+     - 0.379 to 0.388
+     - 0.351 to 0.363
+     -
+   * - ring ports, clock-to-output / setup, slow (ns)
+     - about 3 / 2.5
+     - at most 3.6 / 3.0
+     - keeps the ring's wires within the port budgets below
+   * - largest input load (fF)
+     - 9.3 (``scan_mode``)
+     - 8.9 (``trk_code[41]``)
+     -
+   * - ``clk`` / ``ring_clk`` load (fF)
+     - 78 / 77
+     - 96 / 69
+     -
+   * - model-check, largest slack difference
+     - 8 ps over 18 ports of each interface
+     - 5 ps over all 242 ports, 478 slacks a corner
+     -
+   * - scan flops, longest chain, one load at 25 MHz
+     - 10,190, 1,255, 50.2 us
+     - 11,102, 1,369, 54.8 us
+     - lengthens its test program's shifts
+   * - power, workload, typical corner (mW)
+     - 52.6, 15.6 of it in the clock tree
+     - 53.3, 15.3 of it in the clock tree
+     -
+   * - setup / hold slack left for fill, func mode (ns)
+     - +0.338 / +0.098
+     - +0.217 / +0.091
+     - times the block with its fill, as before
+
 Four blocks on one ring
 -----------------------
 

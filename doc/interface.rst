@@ -392,8 +392,8 @@ Release 1.1
 -----------
 
 Release 1.1 changes the solve engine and the despreader so that the block keeps a 1.92 Mcps
-carrier at 76.8 MHz (40 cycles a chip) as well as at 115.2 MHz. It is specified and not yet
-built. No port, register, reset value, flag or ring frame changes, and every rule above stands.
+carrier at 76.8 MHz (40 cycles a chip) as well as at 115.2 MHz. Its RTL is frozen at
+commit ``15e0a92``. No port, register, reset value, flag or ring frame changes, and every rule above stands.
 What a port can see changes as follows.
 
 .. list-table::
