@@ -4,7 +4,9 @@ Porting note: sky130 to IHP SG13G2
 The RTL is one tree for both kits. Only the memory wrappers and the clock-gate wrapper differ,
 in ``rtl/kit/sky130`` and ``rtl/kit/ihp``, and every wrapper has the same read latency of two
 cycles at its boundary. This note maps each sky130 macro and clock cell of the block to its IHP
-counterpart and gives what changed at the pins.
+counterpart and gives what changed at the pins. It holds for release 1.1: the wrappers in
+``rtl/kit`` and the memory instances are those of release 1.0.1, and only the engine and the
+despreader around them changed.
 
 Memories
 --------
@@ -29,6 +31,10 @@ Memories
      - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
      - one macro in place of two
 
+Counted in the netlists of release 1.1, the sky130 reference holds 2 ``sky130_sram_2kbyte``
+and 12 ``sky130_sram_1kbyte`` macros, and the IHP block 2 ``RM_IHPSG13_2P_512x32``, 5
+``RM_IHPSG13_1P_256x64`` and 1 ``RM_IHPSG13_1P_256x48`` macros.
+
 The sky130 macros drive their read data after the falling edge, and the wrapper registers it
 at the next rising edge. The IHP macros give their data about 6.6 ns after the rising edge at
 the slow corner, and the wrapper registers it at the macro pins at the next rising edge. Both
@@ -46,7 +52,7 @@ Clock cells
    * - function
      - sky130
      - IHP SG13G2
-   * - clock gate with test enable (``clock_gate``)
+   * - clock gate with test enable (``clock_gate``), 42 in each netlist of release 1.1
      - ``sky130_fd_sc_hd__sdlclkp_1``
      - ``sg13g2_slgcp_1``
    * - driver assumed at ``clk`` and ``ring_clk``
@@ -58,7 +64,24 @@ Clock cells
    * - clock tree
      - none (the reference is synthesized only)
      - ``sg13g2_buf_16`` at the root, ``sg13g2_inv_16`` above the leaves, and the leaf
-       buffers and inverters that the tree builder sizes by load
+       buffers and inverters that the tree builder sizes by load; the counts of release 1.1
+       are below
+
+The tree cells of release 1.1's routed block, counted in the ECO's DEF of its release run (run
+054), by the names that the tree builder gives them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+   * - above the leaves (``clkbuf_*``)
+     - 45 ``sg13g2_buf_16``: the roots of the trees of ``clk``, ``ring_clk`` and the 42 gated
+       clocks, and one in the trunk of ``clk``; 483 ``sg13g2_inv_16``
+   * - leaves (``clkbuf_leaf_*``)
+     - 691 ``sg13g2_inv_4``, 458 ``sg13g2_buf_4``, 288 ``sg13g2_inv_8``, 130 ``sg13g2_buf_8``,
+       21 ``sg13g2_inv_16``, 12 ``sg13g2_buf_16``, 6 ``sg13g2_buf_1``, 5 ``sg13g2_buf_2``,
+       2 ``sg13g2_inv_1``, 1 ``sg13g2_inv_2``
 
 Synchronizers and reset synchronizers are plain flip-flops in the RTL on both kits. On IHP every
 flop becomes its scan twin (``sg13g2_sdfrbpq_1`` or ``_2``) after the floorplan. The sky130
