@@ -9,11 +9,12 @@ follows it (run 048). It runs ``clk`` at 115.2 MHz and ``ring_clk`` at 20 MHz, t
 TopMetal1 and leaves TopMetal2 to the chip. The gateway demodulator holds four of them, one per
 carrier. This note gives what the chip team needs to place, supply, clock and test them. The
 ports and their behaviour are in the interface specification. The views in ``handoff/`` and every
-figure below come from the routed block of release 1.1 after its ECO, built from a clean checkout
-and checked by the whole sign-off of run 052, unless a command is named with it. That run passed
-every group but the die-area goal, which has since followed the outline. Release 1.0.1, whose
-views are the ones of commit ``4f94653``, stays the release until the release run of 1.1 is
-made.
+figure below come from the routed block of release 1.1 after its ECO, unless a command is named
+with it. Release 1.1 was signed off by its release run (run 054), a clean build of commit
+``42bb819`` that ended in ``SIGNOFF PASS mud_top``. Its layout is that of the whole sign-off of
+run 052: the same ECO DEF and the same GDS but for the dates, and the same figures, so a figure
+below that names run 052 holds for the release. Release 1.0.1's views are those of commit
+``4f94653``.
 
 Views
 -----
@@ -72,7 +73,8 @@ symbols leave earlier, since a symbol set takes 2,353 engine cycles in place of 
 The hand-off constraints (``handoff/func.sdc``, ``handoff/shift.sdc``) name another register as the
 budgets' reference, the one that the constraints find at the mean clock arrival of this layout.
 What the chip sees change is below. Release 1.0.1's figures are those of its release run (run 025),
-and release 1.1's those of its layout's whole sign-off (run 052) unless the row names another run.
+and release 1.1's those of its layout's whole sign-off (run 052), which its release run (run 054)
+measured again, unless the row names another run.
 
 .. list-table::
    :header-rows: 1
