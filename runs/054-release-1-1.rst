@@ -134,6 +134,13 @@ um), which are now committed.
 The clock tree keeps seven tree cells across a macro row, which the flow's log lists (FLW-0932),
 as in run 052.
 
+CI
+--
+
+``.ci/run`` passed in a fresh clone of a5661af, the commit that brought this record and the
+README of the release, with an empty HOME, in 9 min 46 s. It left only the Python caches of
+model/ and scripts/ in the checkout, which .gitignore now names.
+
 Release 1.0.1 against release 1.1
 ---------------------------------
 
