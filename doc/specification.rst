@@ -1216,6 +1216,23 @@ The solve steps add, after the step before, load and dense b 99, T2 102, T3 115,
 D6 80, D7 83, T8 114, D9 74, load of xhat and D11 92, T12 102 and T13 116 cycles. The
 longest pivot loop is 13 cycles.
 
+With a source that is never idle, every set from set 2 on takes the same cycles: 1,198 for the
+factorization, 1,153 for the solve and one cycle for the engine to take each of the two passes,
+2,353 cycles a set. The engine's steps do not depend on the data, and in this run the despreader
+and the estimator keep the same place in every set, so no set differs. The figure is release
+1.1's, from ``make schedule`` on the frozen RTL, and the throughput run measures the same from the
+ports. That run holds the block to it. The first soft transfer of set s is offered a fixed number
+of cycles after the solve of set s + 2 ends, apart from the cycles that the output unit's first
+read waits at the vector memory, whose arbiter serves the despreader and the engine first. The
+testbench takes the span from the first offer of set 1 to that of the last set, 10 sets in the
+workload case, and fails when it differs from 10 x 2,353 = 23,530 cycles by one cycle a set or
+more in total (10 cycles). A change of the engine's program adds or saves whole cycles in every
+set, so even one cycle a set fails, while the few cycles by which a single offer can move
+against its solve pass. The release RTL gives 23,529. Its solves start exactly 2,353 cycles
+apart, and the last set's first offer follows its solve one cycle sooner than the others. A
+faster engine fails as well, because the figure is then no longer the design's, and it must be
+measured again and given here.
+
 The RTL departs from this section in three places:
 
 - The split bias and its precompute are not built. The solve keeps the release's load of

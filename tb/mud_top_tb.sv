@@ -33,6 +33,10 @@ module mud_top_tb;
   localparam int JUST_IN_TIME = 3;
   localparam int LATEST = 4;
 
+  // Engine cycles a set with a source that is never idle, and how far the first soft transfers of
+  // a run may stray from them in total (specification, Engine of release 1.1, As built)
+  localparam int ENGINE_SET_CYCLES = 2353;
+
   // Line rate: two samples a chip at 1.92 Mcps
   localparam real SAMPLE_PERIOD_NS = 1000.0 / (2 * 1.92);
 
@@ -231,6 +235,7 @@ module mud_top_tb;
   int          soft_expected = 0;
   int          soft_next = 0;
   int          soft_cycle [SOFT_LIMIT];
+  int          soft_offer_cycle [SET_LIMIT];
   int          last_soft_cycle = 0;
   bit          soft_held = 1'b0;
   logic [38:0] soft_held_word = '0;
@@ -444,6 +449,10 @@ module mud_top_tb;
     drift_hold = decoder_drift > 0 && soft_next % 16 == 0 && drift_count < decoder_drift * (soft_next / 16);
     if (drift_hold && soft_valid)
       drift_count++;
+
+    // First offer of each set's first transfer, whatever the decoder does
+    if (soft_valid && soft_next % 16 == 0 && soft_next < SOFT_LIMIT && soft_offer_cycle[soft_next / 16] == 0)
+      soft_offer_cycle[soft_next / 16] = cycle;
 
     if (soft_valid && soft_ready) begin
       if (soft_next >= soft_expected)
@@ -722,6 +731,8 @@ module mud_top_tb;
       track_offered[set] = WATCHDOG_CYCLES;
     for (int index = 0; index < SOFT_LIMIT; index++)
       soft_cycle[index] = 0;
+    for (int set = 0; set < SET_LIMIT; set++)
+      soft_offer_cycle[set] = 0;
     sample_epoch = cycle;
     last_soft_cycle = cycle;
     soft_expected = soft_total;
@@ -1150,6 +1161,27 @@ module mud_top_tb;
     first = soft_cycle[16 * 3 + 15];
     last = soft_cycle[16 * (sets - 1) + 15];
     $display("FIGURE cycles_per_set %0d", (last - first + (sets - 4) / 2) / (sets - 4));
+  endtask
+
+  // The first transfer of a set is offered a fixed time after the engine's solve of set s + 2,
+  // apart from the cycles that the output unit's first read waits at the vector memory. A change
+  // of the engine's program costs whole cycles in every set, so the span from set 1 to the last
+  // set must be within one cycle a set of the specification's figure.
+  task automatic check_engine_cycles();
+    int sets;
+    int spans;
+    int span;
+    int expected;
+    sets = soft_total / 16;
+    spans = sets - 2;
+    span = soft_offer_cycle[sets - 1] - soft_offer_cycle[1];
+    expected = ENGINE_SET_CYCLES * spans;
+    $display("FIGURE engine_cycles_per_set %0d", (span + spans / 2) / spans);
+    $display("note: first transfers of sets 1 and %0d offered %0d cycles apart, %0d sets of %0d cycles give %0d",
+             sets - 1, span, spans, ENGINE_SET_CYCLES, expected);
+    if (span - expected >= spans || expected - span >= spans)
+      fail($sformatf("engine takes %0d cycles over %0d sets against %0d, outside one cycle a set", span, spans,
+                     expected));
   endtask
 
   // Set t may only be accepted after set t - 4 can have been despread.
@@ -1591,6 +1623,7 @@ module mud_top_tb;
     end else if (test_name == "throughput") begin
       run_case("workload", NEVER_IDLE, NEVER_IDLE, 80);
       report_spacing();
+      check_engine_cycles();
     end else if (test_name == "slips") begin
       run_case("slips", LINE_RATE, JUST_IN_TIME, 100);
       report_holds();
