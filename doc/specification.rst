@@ -1224,14 +1224,15 @@ and the estimator keep the same place in every set, so no set differs. The figur
 ports. That run holds the block to it. The first soft transfer of set s is offered a fixed number
 of cycles after the solve of set s + 2 ends, apart from the cycles that the output unit's first
 read waits at the vector memory, whose arbiter serves the despreader and the engine first. The
-testbench takes the span from the first offer of set 1 to that of the last set, 10 sets in the
-workload case, and fails when it differs from 10 x 2,353 = 23,530 cycles by one cycle a set or
-more in total (10 cycles). A change of the engine's program adds or saves whole cycles in every
-set, so even one cycle a set fails, while the few cycles by which a single offer can move
-against its solve pass. The release RTL gives 23,529. Its solves start exactly 2,353 cycles
-apart, and the last set's first offer follows its solve one cycle sooner than the others. A
-faster engine fails as well, because the figure is then no longer the design's, and it must be
-measured again and given here.
+testbench takes the span from the first offer of set 1 to that of the last set but one, 9 sets
+in the workload case, and fails when it differs from 9 x 2,353 = 21,177 cycles by one cycle a set
+or more in total (9 cycles). A change of the engine's program adds or saves whole cycles in every
+set, so even one cycle a set fails, while the few cycles by which a single offer can move against
+its solve pass. The release RTL gives exactly 21,177, since its solves start 2,353 cycles apart
+and every offer follows its solve by the same time. The last set is left out, because the case
+has no samples after it and its first offer follows its solve one cycle sooner. A faster engine
+fails as well, because the figure is then no longer the design's, and it must be measured again
+and given here.
 
 The RTL departs from this section in three places:
 

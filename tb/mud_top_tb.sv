@@ -1166,19 +1166,24 @@ module mud_top_tb;
   // The first transfer of a set is offered a fixed time after the engine's solve of set s + 2,
   // apart from the cycles that the output unit's first read waits at the vector memory. A change
   // of the engine's program costs whole cycles in every set, so the span from set 1 to the last
-  // set must be within one cycle a set of the specification's figure.
+  // set but one must be within one cycle a set of the specification's figure. The last set is
+  // left out, since the case has no samples after it and its offer comes a cycle early.
   task automatic check_engine_cycles();
     int sets;
     int spans;
     int span;
     int expected;
     sets = soft_total / 16;
-    spans = sets - 2;
-    span = soft_offer_cycle[sets - 1] - soft_offer_cycle[1];
+    spans = sets - 3;
+    span = soft_offer_cycle[sets - 2] - soft_offer_cycle[1];
     expected = ENGINE_SET_CYCLES * spans;
     $display("FIGURE engine_cycles_per_set %0d", (span + spans / 2) / spans);
     $display("note: first transfers of sets 1 and %0d offered %0d cycles apart, %0d sets of %0d cycles give %0d",
-             sets - 1, span, spans, ENGINE_SET_CYCLES, expected);
+             sets - 2, span, spans, ENGINE_SET_CYCLES, expected);
+    $write("note: spacing of the first offers from set 1 on:");
+    for (int set = 2; set < sets; set++)
+      $write(" %0d", soft_offer_cycle[set] - soft_offer_cycle[set - 1]);
+    $write("\n");
     if (span - expected >= spans || expected - span >= spans)
       fail($sformatf("engine takes %0d cycles over %0d sets against %0d, outside one cycle a set", span, spans,
                      expected));
