@@ -126,3 +126,10 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/highest_lane_first.patch"
 fails = "bench"
+
+# The queue case in the solve-wait run: a despreader pass writing both of its users' matched-filter
+# outputs to the word of its second user, so the first user's word keeps the output of four sets
+# earlier. Every set of 16 users on one sample is despread in such passes.
+[[fault]]
+patch = "tests/faults/write_to_last_user.patch"
+fails = "bench:run/test=solve_wait"
