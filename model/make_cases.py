@@ -90,21 +90,30 @@ def workload_case():
 
 
 def slips_case():
+    # In sets 2 and 3 users 0 to 4 end on sample 128s + 254 and queue in the despreader. User 6
+    # rises from 0 to 127 with an extra slip in set 2 and joins that queue in set 3.
     base = [random.Random(300 + k).randrange(0, 128) for k in range(USERS)]
     base[3] = 127
     base[9] = 0
+    queued = (0, 1, 2, 4)
 
     def delays(s, k):
         if k == 3:
             return 127 if s < 4 else 0
         if k == 9:
             return 0 if s < 5 else 127
+        if k == 6:
+            return 0 if s < 2 else 127
+        if k in queued and s in (2, 3):
+            return 127
         return base[k]
 
     def slips(s, k):
         if k == 3 and s == 4:
             return model.SLIP_SKIP
         if k == 9 and s == 5:
+            return model.SLIP_EXTRA
+        if k == 6 and s == 2:
             return model.SLIP_EXTRA
         return model.SLIP_NONE
 
