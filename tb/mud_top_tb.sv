@@ -946,6 +946,34 @@ module mud_top_tb;
       fail("case has no set with 16 active users at delay 127 followed by three or more at delays 0 to 3; the run needs one");
   endtask
 
+  // A user at delay 0 in set s - 1 that reports delay 127 with an extra slip in set s, where three
+  // or more active users end on sample 128s + 254. Passes of two users leave at least one of them
+  // waiting, and the slipped user, at the same delay, must stay out of every pass. Set s must give
+  // outputs.
+  task automatic check_slip_queue();
+    int late_users;
+    int rises;
+    rises = 0;
+    for (int set = 1; set < soft_total / 16; set++) begin
+      late_users = 0;
+      for (int user = 0; user < 16; user++)
+        if (user_active(set, user) && case_track[16 * set + user][70:64] == 7'd127)
+          late_users++;
+      if (late_users < 3)
+        continue;
+      for (int user = 0; user < 16; user++) begin
+        if (user_active(set - 1, user) && case_track[16 * (set - 1) + user][70:64] == 7'd0
+            && case_track[16 * set + user][72:64] == {2'd2, 7'd127}) begin
+          $display("set %0d: user %0d rises from delay 0 to 127 with an extra slip beside %0d active users at 127",
+                   set, user, late_users);
+          rises++;
+        end
+      end
+    end
+    if (rises == 0)
+      fail("case has no user rising from delay 0 to 127 with an extra slip in a set with three or more active users at 127; the run needs one");
+  endtask
+
   // Cycles from the sample that completes set s + 2 to the first soft output of set s, for the
   // timed sets only, because users that end on one sample are despread one after another and start
   // the solve later for that reason alone.
@@ -1592,7 +1620,10 @@ module mud_top_tb;
       run_case("workload", NEVER_IDLE, NEVER_IDLE, 80);
       report_spacing();
     end else if (test_name == "slips") begin
-      run_case("slips", LINE_RATE, JUST_IN_TIME, 100);
+      if (!$value$plusargs("slips_case=%s", case_name))
+        case_name = "slips";
+      run_case(case_name, LINE_RATE, JUST_IN_TIME, 100);
+      check_slip_queue();
       report_holds();
     end else if (test_name == "stress") begin
       run_case("stress", LINE_RATE, JUST_IN_TIME, 100);
