@@ -480,6 +480,17 @@ schedule:
 	done
 	python3 scripts/schedule_figures.py $(foreach run,$(SCHEDULE_RUNS),$(SCHEDULE_DIR)/$(run).log) | tee $(SCHEDULE_DIR)/figures.txt
 
+# One run of the top-level bench on the RTL, for a fault that only one part of a run can show:
+# make bench-one BENCH_TEST=queue. It passes on BENCH PASS alone.
+BENCH_ONE_DIR = $(CHECKS)/bench_one
+BENCH_TEST ?= workload
+.PHONY: bench-one
+bench-one:
+	mkdir -p $(BENCH_ONE_DIR)
+	$(call netlist_build,$(BENCH_ONE_DIR)/sim,mud_top_tb,$(IHP_SRAM_VERILOG) tests/models/sg13g2_slgcp_1.v $(IHP_RTL) tb/mud_ring_node.sv tb/mud_top_tb.sv)
+	$(call netlist_run,$(BENCH_ONE_DIR)/sim,+test=$(BENCH_TEST) +period_ns=$(call design_period,$(DESIGN_JSON))) > $(BENCH_ONE_DIR)/$(BENCH_TEST).log; \
+	  $(call check_verdict,$(BENCH_ONE_DIR)/$(BENCH_TEST).log,^BENCH|^exit,BENCH PASS)
+
 # Despreader passes of the RTL: the top-level bench's runs with a probe that times each pass, less
 # the cycles its requests wait at the arbiters, against 70 + 2n + ceil((d_max - d_min) / 2).
 # It fails when a pass differs from that count.

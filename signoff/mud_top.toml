@@ -133,3 +133,11 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/write_to_last_user.patch"
 fails = "bench:run/test=solve_wait"
+
+# The same fault, run on the queue part alone: the solve-wait case's own queue of 15 users fails
+# first in the run above and stops it before the queue part.
+[[fault]]
+name = "queue_part_alone"
+patch = "tests/faults/write_to_last_user.patch"
+command = "make bench-one BENCH_TEST=queue"
+says = "BENCH FAIL queue"
