@@ -58,6 +58,12 @@ module mud_top_tb;
   localparam int RING_TIMEOUT = 5000;
   localparam int STATUS_SETTLE = 40;
 
+  // Status loop after a ring reset (interface, section Resets). The ring loads the status on its
+  // third edge after the core's toggle flips, and the core flips it again within three clk
+  // periods of that load.
+  localparam int STATUS_RING_EDGES = 3;
+  localparam int STATUS_CORE_EDGES = 3;
+
   // Soft output of a symbol at most four symbol periods after its last sample
   localparam int LATENCY_SAMPLES = 512;
 
@@ -169,6 +175,8 @@ module mud_top_tb;
   int    track_lead_samples;
   int    copy_cycles;
   int    wait_margin;
+  int    status_reset_cycles;
+  int    status_current_cycle;
 
   // Plusargs that break the stimulus, each to show one check failing
   bit    early_tracking = 1'b0;
@@ -176,6 +184,7 @@ module mud_top_tb;
   bit    late_reset = 1'b0;
   bit    lookahead_behind = 1'b0;
   bit    tracking_pause = 1'b0;
+  bit    status_read_late = 1'b0;
   int    decoder_drift = 0;
 
   // Case data
@@ -270,6 +279,11 @@ module mud_top_tb;
   int ring_edges_since_reset = 0;
   int reset_faults = 0;
 
+  // Ring cycle in which a status read after a ring reset was taken
+  bit status_watch = 1'b0;
+  int status_edges = 0;
+  int status_taken = -1;
+
   function automatic void fail(input string message);
     errors++;
     $display("BENCH FAIL %s: %s (clk cycle %0d)", test_name, message, cycle);
@@ -288,6 +302,9 @@ module mud_top_tb;
     track_lead_samples = TRACK_HOLD_CYCLES / sample_spacing + 1;
     copy_cycles = int'($ceil(COPY_RING_CYCLES * RING_PERIOD_NS / period_ns)) + COPY_CLK_CYCLES;
     wait_margin = DESPREAD_CYCLES + sample_spacing;
+    status_reset_cycles = STATUS_RING_EDGES;
+    status_current_cycle = 2 * STATUS_RING_EDGES - 1
+                           + int'($ceil(STATUS_CORE_EDGES * period_ns / RING_PERIOD_NS));
     $display("note: line rate %0d cycles a sample, latency limit %0d cycles (period %0.2f ns)",
              sample_spacing, latency_limit, period_ns);
     forever #(clk_half) clk = ~clk;
@@ -315,6 +332,14 @@ module mud_top_tb;
   always @(posedge ring_clk)
     if (copy_watch)
       ring_edges_since_reset <= ring_edges_since_reset + 1;
+
+  // Edge 1 is the first after ring_rst_n rises, and the port is usable from edge 3 (cycle 0).
+  always @(posedge ring_clk)
+    if (status_watch) begin
+      status_edges++;
+      if (ring_in_valid && ring_in_ready && status_taken < 0)
+        status_taken = status_edges;
+    end
 
   // Case files
   task automatic load_case(input string name);
@@ -614,6 +639,113 @@ module mud_top_tb;
     if (answer[31:16] != {NODE, 1'b0, address})
       fail($sformatf("first read of 0x%02h after a ring reset came back as %08h", address, answer));
     data = answer[15:0];
+  endtask
+
+  // Pulses ring_rst_n with no frame in flight, holds it until the given number of soft outputs
+  // has left, and reads one register taken in ring cycle `delay` after the port becomes usable.
+  // +status_read_late takes every such read one cycle later than asked.
+  task automatic status_read_after_reset(input logic [7:0] address, input int delay, input int outputs,
+                                         output logic [15:0] data, output int sets_at_reset,
+                                         output int sets_after);
+    int ticket;
+    int late;
+    logic [31:0] answer;
+    late = status_read_late ? 1 : 0;
+    ring_rst_n = 1'b0;
+    sets_at_reset = soft_next / 16;
+    repeat (2) @(posedge ring_clk);
+    while (soft_next < outputs)
+      @(posedge ring_clk);
+    repeat (2) @(posedge ring_clk);
+    #11.9;
+    ring_rst_n = 1'b1;
+    sets_after = soft_next / 16;
+    mirror_enable = 1'b0;
+    mirror_noise = 16'h0000;
+    mirror_mask = 16'hFFFF;
+    status_edges = 0;
+    status_taken = -1;
+    status_watch = 1'b1;
+
+    repeat (1 + delay + late) @(posedge ring_clk);
+    #1;
+    ring_issue(frame(NODE, 1'b0, address, 16'h3C5A), ticket);
+    ring_collect(ticket, answer);
+    status_watch = 1'b0;
+    if (answer[31:16] != {NODE, 1'b0, address})
+      fail($sformatf("read of 0x%02h after a ring reset came back as %08h", address, answer));
+    if (status_taken - 3 != delay + late)
+      fail($sformatf("read of 0x%02h meant for ring cycle %0d after a ring reset was taken in cycle %0d",
+                     address, delay + late, status_taken - 3));
+    data = answer[15:0];
+  endtask
+
+  // Value of a status read taken in ring cycle `delay` after the port became usable
+  function automatic logic [15:0] status_expected(input int delay, input logic [15:0] at_reset,
+                                                  input logic [15:0] current);
+    if (delay < status_reset_cycles)
+      return 16'h0000;
+    if (delay < status_current_cycle)
+      return at_reset;
+    return current;
+  endfunction
+
+  function automatic string status_phase(input int delay);
+    if (delay < status_reset_cycles)
+      return "reset value";
+    if (delay < status_current_cycle)
+      return "value at the reset";
+    return "current value";
+  endfunction
+
+  // One ring reset per delay, each held across the end of a set, so that the count captured as
+  // the reset began, the count after it and the reset value all differ.
+  task automatic check_status_window_sets();
+    logic [15:0] value;
+    int set;
+    int sets_at_reset;
+    int sets_after;
+    $display("status after a ring reset: reset value in ring cycles 0 to %0d, the value at the reset to %0d, the current value from %0d",
+             status_reset_cycles - 1, status_current_cycle - 1, status_current_cycle);
+    for (int delay = 0; delay <= status_current_cycle + 1; delay++) begin
+      set = (soft_next + 15) / 16;
+      if (16 * (set + 1) > soft_total) begin
+        fail($sformatf("case has too few sets left for a ring reset across set %0d", set));
+        return;
+      end
+      while (soft_next <= 16 * set)
+        @(negedge clk);
+      status_read_after_reset(SET_COUNT, delay, 16 * (set + 1), value, sets_at_reset, sets_after);
+      if (sets_at_reset != set || sets_after != set + 1)
+        fail($sformatf("ring reset meant to span the end of set %0d found %0d sets out at its start and %0d at its end",
+                       set, sets_at_reset, sets_after));
+      else if (value != status_expected(delay, 16'(set), 16'(set + 1)))
+        fail($sformatf("SET_COUNT (0x08) read in ring cycle %0d after a ring reset across the end of set %0d returned %0d, expected %0d (%s)",
+                       delay, set, value, status_expected(delay, 16'(set), 16'(set + 1)), status_phase(delay)));
+      else
+        $display("SET_COUNT read in ring cycle %0d after a ring reset across the end of set %0d: %0d (%s)",
+                 delay, set, value, status_phase(delay));
+    end
+  endtask
+
+  // Static status values on both sides of each window edge
+  task automatic check_status_window_static(input logic [7:0] address, input logic [15:0] current, input string name);
+    logic [15:0] value;
+    int sets_at_reset;
+    int sets_after;
+    int delays [4] = '{0, status_reset_cycles - 1, status_reset_cycles, status_current_cycle};
+    foreach (delays[index]) begin
+      repeat (4) @(posedge ring_clk);
+      #7.3;
+      status_read_after_reset(address, delays[index], 0, value, sets_at_reset, sets_after);
+      if (value != status_expected(delays[index], current, current))
+        fail($sformatf("%s (0x%02h) read in ring cycle %0d after a ring reset returned %04h, expected %04h (%s)",
+                       name, address, delays[index], value, status_expected(delays[index], current, current),
+                       status_phase(delays[index])));
+      else
+        $display("%s read in ring cycle %0d after a ring reset: %04h (%s)", name, delays[index], value,
+                 status_phase(delays[index]));
+    end
   endtask
 
   // Expected answer of a frame while the core is idle and the registers are static
@@ -1341,6 +1473,9 @@ module mud_top_tb;
     if (int'(value) < sets_before || int'(value) > soft_next / 16)
       fail($sformatf("SET_COUNT (0x08) reads %0d after a ring reset, but %0d to %0d sets left in the last 12 ring cycles",
                      value, sets_before, soft_next / 16));
+
+    // Status reads around the window, each after a ring reset across the end of a set
+    check_status_window_sets();
     wait_outputs();
     check_lookahead();
     check_latency();
@@ -1536,6 +1671,10 @@ module mud_top_tb;
     ring_check(SLIP_COUNT, 16'd2, "SLIP_COUNT");
     ring_check(USER_MASK, 16'hFFFF, "USER_MASK");
 
+    // Reset value, then the refreshed status, around the window after a ring reset
+    check_status_window_static(ERROR_FLAGS, TRACK_ORDER, "ERROR_FLAGS");
+    check_status_window_static(SLIP_COUNT, 16'd2, "SLIP_COUNT");
+
     // A core reset clears the status
     track_on = 1'b0;
     @(posedge clk);
@@ -1567,6 +1706,9 @@ module mud_top_tb;
     late_reset = $test$plusargs("late_reset");
     lookahead_behind = $test$plusargs("lookahead_behind");
     tracking_pause = $test$plusargs("tracking_pause");
+    status_read_late = $test$plusargs("status_read_late");
+    if (status_read_late)
+      $display("note: +status_read_late takes each status read after a ring reset one ring cycle after the cycle it is checked for");
     void'($value$plusargs("decoder_drift=%d", decoder_drift));
 
     if (test_name == "workload") begin
