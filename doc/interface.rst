@@ -292,7 +292,8 @@ while a frame waits for ``ring_out_ready``.
 
 Reads of other addresses return 0 and writes to them are ignored. The status
 registers 0x08 to 0x0A are refreshed from the core every few ring cycles, so a
-read returns a value that was true at most about 10 ring cycles earlier.
+read returns a value that was true at most about 10 ring cycles earlier. The
+first few cycles after a ring reset are the exception (section Resets).
 
 .. list-table::
    :header-rows: 1
@@ -375,6 +376,59 @@ on ``clk``, and blocks copies while it reads low. Each reset must therefore be
 held low for at least one period of its own clock, and ``ring_rst_n`` for at
 least two ``clk`` periods as well, which one ``ring_clk`` period (50 ns) covers.
 
+Status registers after a ring reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The status reaches the ring through a loop of two toggles. Whenever the core sees the ring's
+acknowledge equal to its own toggle (through a two-stage synchronizer on ``clk``), it captures
+``SET_COUNT``, ``ERROR_FLAGS`` and ``SLIP_COUNT`` and flips the toggle. The ring takes the toggle
+through a two-stage synchronizer on ``ring_clk``, loads all three registers on the next edge and
+sets its acknowledge on the same edge. The core then captures again two to three ``clk`` periods
+after that load. Three ``clk`` periods are 26.0 ns at 115.2 MHz and 39.1 ns at 76.8 MHz, both
+shorter than one ``ring_clk`` period (50 ns), so the ring sees each new toggle on its first edge
+after a load and the registers are loaded on every third ``ring_clk`` edge.
+
+A ring reset clears the ring's half of the loop, which is the three registers, the acknowledge
+and the synchronizer. At most three ``clk`` periods after ``ring_rst_n`` falls, the core has seen
+the acknowledge low, flipped its toggle to 1 if it was 0, and waits. Its capture therefore holds
+the counts and flags as they were when the reset began, taken no earlier than three ``ring_clk``
+periods before the fall of ``ring_rst_n`` and no later than three ``clk`` periods after it.
+
+We count the ``ring_clk`` edge at which ``ring_in`` can first take a frame (the third after
+``ring_rst_n`` rises) as cycle 0. A read of ``SET_COUNT``, ``ERROR_FLAGS`` (``TRACK_ORDER``
+included) or ``SLIP_COUNT`` whose frame is taken in cycle c returns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - cycle c
+     - value read
+   * - 0 to 2
+     - the reset value 0x0000. The waiting toggle passes the two synchronizer stages on the edges
+       of cycles 0 and 1 and is loaded on the edge of cycle 2, which takes that cycle's frame
+       with the old value.
+   * - 3 to 4 + n
+     - the values captured as the reset began
+   * - 5 + n and later
+     - values captured after the reset, refreshed every third cycle as in normal operation
+
+Here n is the number of ``ring_clk`` periods that three ``clk`` periods need, rounded up, which
+is 1 at both clocks, since the core's next toggle reaches the first synchronizer stage n cycles
+after the load of cycle 2. A read therefore returns the reset value in cycles 0 to 2, the values
+from the start of the reset in cycles 3 to 5, and current values from cycle 6 on, at 115.2 MHz
+and at 76.8 MHz. A set that leaves, a slip or a flag that is raised while ``ring_rst_n`` is low
+is seen only from cycle 6.
+
+Neither bound depends on the phase of the two clocks. The core's toggle has settled three
+``clk`` periods after ``ring_rst_n`` falls, while cycle 0 comes more than three ``ring_clk``
+periods after the fall, because the reset is held low for at least one period and released
+through two stages. The first load therefore always falls on the edge of cycle 2. The core's
+next toggle comes two to three ``clk`` periods after that edge and so at least 11 ns (76.8 MHz)
+or 24 ns (115.2 MHz) before the edge of cycle 3, where the first stage takes it, and the second
+load falls on the edge of cycle 5 whatever the phase. These cycles hold for a ring reset alone.
+A core reset clears the counts and flags themselves (table above).
+
 Ordering where requests meet
 ----------------------------
 
@@ -386,7 +440,8 @@ Ordering where requests meet
 - A configuration commit during a set changes nothing for sets whose last
   tracking transfer was accepted before the copy was applied.
 - A ring frame that meets a ring reset is lost; the first frame after the
-  reset ends is executed against the reset values.
+  reset ends is executed against the reset values. For a read of a status
+  register this holds only in the first three cycles (section Resets).
 
 Release 1.1
 -----------
