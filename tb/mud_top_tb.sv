@@ -1078,6 +1078,34 @@ module mud_top_tb;
       fail("case has no set with 16 active users at delay 127 followed by three or more at delays 0 to 3; the run needs one");
   endtask
 
+  // For the set p + 1 after each set p with 16 active users at delay 127: cycles from the sample
+  // that completes it to the first soft output of set p - 2, which leaves once the solve of p has
+  // ended and the factorization of p + 1 may start.
+  task automatic report_factor_lead(input string prefix = "");
+    int late_users;
+    int users;
+    int complete;
+    int lead;
+    int least;
+    least = WATCHDOG_CYCLES;
+    for (int set = 2; set < soft_total / 16 + 1; set++) begin
+      late_users = 0;
+      for (int user = 0; user < 16; user++)
+        if (user_active(set, user) && case_track[16 * set + user][70:64] == 7'd127)
+          late_users++;
+      if (late_users < 16)
+        continue;
+      complete = sample_cycle[128 * (set + 1) + largest_delay(set + 1, users) + 127];
+      lead = soft_cycle[16 * (set - 2)] - complete;
+      if (lead < least)
+        least = lead;
+      $display("set %0d complete %0d cycles before the first soft output of set %0d; first soft outputs of sets %0d and %0d %0d cycles apart",
+               set + 1, lead, set - 2, set - 2, set - 1, soft_cycle[16 * (set - 1)] - soft_cycle[16 * (set - 2)]);
+    end
+    if (least < WATCHDOG_CYCLES)
+      $display("FIGURE %sfactor_lead_cycles %0d", prefix, least);
+  endtask
+
   // Cycles from the sample that completes set s + 2 to the first soft output of set s, for the
   // timed sets only, because users that end on one sample are despread one after another and start
   // the solve later for that reason alone.
@@ -1327,6 +1355,7 @@ module mud_top_tb;
     report_latency("queue_");
     report_holds("queue_");
     report_waits("queue_");
+    report_factor_lead("queue_");
   endtask
 
   function automatic string phase_name(input int phase);
