@@ -265,6 +265,94 @@ def saturation_case():
     return dict(name="saturation", sets=sets, config=config, track=track, samples=samples)
 
 
+def waveform(code, start):
+    return {start + sample: model.code_sign(code, sample >> 1) for sample in range(model.SYMBOL_SAMPLES)}
+
+
+def filter_of(waveforms, sigma2, user):
+    """Per-sample weights of x[user] over symbols at any delays, in floating point."""
+    size = len(waveforms)
+    loading = sigma2 / float(model.UNIT_Q14)
+    rows = []
+    for j in range(size):
+        row = [sum(sign * waveforms[k].get(sample, 0) for sample, sign in waveforms[j].items())
+               / float(model.SYMBOL_SAMPLES) for k in range(size)]
+        row[j] += loading
+        rows.append(row + [1.0 if j == user else 0.0])
+    for column in range(size):
+        pivot = max(range(column, size), key=lambda r: abs(rows[r][column]))
+        rows[column], rows[pivot] = rows[pivot], rows[column]
+        scale = rows[column][column]
+        rows[column] = [value / scale for value in rows[column]]
+        for r in range(size):
+            if r != column and rows[r][column] != 0.0:
+                factor = rows[r][column]
+                rows[r] = [a - factor * b for a, b in zip(rows[r], rows[column])]
+    weights = {}
+    for row, symbol in zip(rows, waveforms):
+        for sample, sign in symbol.items():
+            weights[sample] = weights.get(sample, 0.0) + row[size] * sign / float(model.SYMBOL_SAMPLES)
+    return weights
+
+
+def scale_saturation_case():
+    # User 1 of set 3 sits at delay 64 and shares 32 chips with user 0 of set 3 and 32 with user 0
+    # of set 4. The in-phase samples up to set 3 follow its filter in the system that ends with set
+    # 3, so the backward solve of set 3 scales it just over full scale, while every estimate that
+    # also knows set 4 stays well under.
+    sets = 6
+    design = 3
+    sigma2 = 1200
+    generator = random.Random(5)
+    track = []
+    for s in range(sets + 1):
+        track.append([dict(code=random_code(generator), delay=0, slip=model.SLIP_NONE) for _ in range(USERS)])
+    earlier, target, later = track[design][0], track[design][1], track[design + 1][0]
+    target["delay"] = 64
+    target["code"] = (target["code"] & ~0xFFFFFFFF) | (earlier["code"] >> 32)
+    later["code"] = (later["code"] & ~0xFFFFFFFF) | (target["code"] >> 32)
+
+    # Without a coupling back from set 3, the clipped value would only be read by solves whose
+    # results no output uses. User 0 of set 2 at delay 100 shares chips 46 to 63 with the target's
+    # first 18, and user 0 of set 1 at delay 127 overlaps set 2, so the value reaches the
+    # refinement of set 1.
+    carrier = track[design - 1][0]
+    carrier["delay"] = 100
+    carrier["code"] = (carrier["code"] & ((1 << 46) - 1)) | ((target["code"] & 0x3FFFF) << 46)
+    track[design - 2][0]["delay"] = 127
+    config = [dict(enable=1, mask=0xFFFF, sigma2=sigma2) for _ in range(sets + 1)]
+
+    base = model.SYMBOL_SAMPLES * design
+    symbols = [waveform(entry["code"], model.SYMBOL_SAMPLES * s + entry["delay"])
+               for s in range(design - 2, design + 1) for entry in track[s]]
+    weights = filter_of(symbols, sigma2, 2 * USERS + 1)
+    level = 2080.0 / sum(abs(weight) for weight in weights.values())
+    pattern = {sample: (1 if weight > 0 else -1) for sample, weight in weights.items()}
+    for sample, sign in waveform(later["code"], base + model.SYMBOL_SAMPLES).items():
+        pattern.setdefault(sample, sign)
+
+    count = model.SYMBOL_SAMPLES * (sets + 1)
+    signal_i = [0.0] * (count + model.SYMBOL_SAMPLES)
+    signal_q = [0.0] * (count + model.SYMBOL_SAMPLES)
+    for s in range(sets + 1):
+        for entry in track[s]:
+            amplitude_i, amplitude_q = 60 * bits(generator), 60 * bits(generator)
+            for sample, sign in waveform(entry["code"], model.SYMBOL_SAMPLES * s + entry["delay"]).items():
+                signal_i[sample] += sign * amplitude_i
+                signal_q[sample] += sign * amplitude_q
+    for sample, sign in pattern.items():
+        signal_i[sample] = level * sign
+
+    samples = []
+    for sample in range(count):
+        value_i = signal_i[sample] + generator.gauss(0.0, 8.0)
+        value_q = signal_q[sample] + generator.gauss(0.0, 8.0)
+        samples.append((max(-2047, min(2047, int(math.floor(value_i + 0.5)))),
+                        max(-2047, min(2047, int(math.floor(value_q + 0.5))))))
+
+    return dict(name="scale_saturation", sets=sets, config=config, track=track, samples=samples)
+
+
 def write_case(case, folder):
     outputs, flags = model.Detector(case).run()
     path = os.path.join(folder, case["name"])
@@ -295,10 +383,14 @@ def write_case(case, folder):
 def main():
     folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(os.path.dirname(__file__), "..", "tests", "cases")
     for case in (workload_case(), slips_case(), stress_case(), saturation_case(), solve_wait_case(),
-                 queue_case()):
+                 queue_case(), scale_saturation_case()):
         outputs, flags = write_case(case, folder)
-        print("%-10s sets %2d  samples %5d  outputs %3d  flags %02x" %
+        print("%-16s sets %2d  samples %5d  outputs %3d  flags %02x" %
               (case["name"], case["sets"], len(case["samples"]), len(outputs), flags))
+        # Each saturation case is built to clip in one place. Other flags, or none, mean that the
+        # clip is gone or another kind has joined it.
+        if case["name"] in ("saturation", "scale_saturation") and flags != model.FLAG_SOLVE_SAT:
+            sys.exit("%s: flags %02x, expected %02x" % (case["name"], flags, model.FLAG_SOLVE_SAT))
 
 
 if __name__ == "__main__":
