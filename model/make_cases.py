@@ -295,7 +295,7 @@ def filter_of(waveforms, sigma2, user):
     return weights
 
 
-def scale_saturation_case():
+def scale_clip_case():
     # User 1 of set 3 sits at delay 64 and shares 32 chips with user 0 of set 3 and 32 with user 0
     # of set 4. The in-phase samples up to set 3 follow its filter in the system that ends with set
     # 3, so the backward solve of set 3 scales it just over full scale, while every estimate that
@@ -350,7 +350,7 @@ def scale_saturation_case():
         samples.append((max(-2047, min(2047, int(math.floor(value_i + 0.5)))),
                         max(-2047, min(2047, int(math.floor(value_q + 0.5))))))
 
-    return dict(name="scale_saturation", sets=sets, config=config, track=track, samples=samples)
+    return dict(name="scale_clip", sets=sets, config=config, track=track, samples=samples)
 
 
 def write_case(case, folder):
@@ -383,13 +383,13 @@ def write_case(case, folder):
 def main():
     folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(os.path.dirname(__file__), "..", "tests", "cases")
     for case in (workload_case(), slips_case(), stress_case(), saturation_case(), solve_wait_case(),
-                 queue_case(), scale_saturation_case()):
+                 queue_case(), scale_clip_case()):
         outputs, flags = write_case(case, folder)
-        print("%-16s sets %2d  samples %5d  outputs %3d  flags %02x" %
+        print("%-10s sets %2d  samples %5d  outputs %3d  flags %02x" %
               (case["name"], case["sets"], len(case["samples"]), len(outputs), flags))
         # Each saturation case is built to clip in one place. Other flags, or none, mean that the
         # clip is gone or another kind has joined it.
-        if case["name"] in ("saturation", "scale_saturation") and flags != model.FLAG_SOLVE_SAT:
+        if case["name"] in ("saturation", "scale_clip") and flags != model.FLAG_SOLVE_SAT:
             sys.exit("%s: flags %02x, expected %02x" % (case["name"], flags, model.FLAG_SOLVE_SAT))
 
 

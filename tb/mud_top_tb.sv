@@ -1599,7 +1599,7 @@ module mud_top_tb;
       stop_traffic();
       run_case("saturation", LINE_RATE, JUST_IN_TIME, 100);
       stop_traffic();
-      run_case("scale_saturation", LINE_RATE, JUST_IN_TIME, 100);
+      run_case("scale_clip", LINE_RATE, JUST_IN_TIME, 100);
       report_holds();
     end else if (test_name == "backpressure") begin
       sample_gap_max = 40;
