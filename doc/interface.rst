@@ -305,7 +305,7 @@ read returns a value that was true at most about 10 ring cycles earlier.
      - a pivot of the factorization was below the floor and was clamped
    * - 1
      - ``FACTOR_SAT``
-     - an entry of Y, S or L saturated
+     - an entry of Y, S or L saturated, which no input can cause (specification, section Error flags)
    * - 2
      - ``SOLVE_SAT``
      - a vector or residual value of a solve saturated

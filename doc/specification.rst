@@ -411,6 +411,30 @@ loading, L and the pivots are bounded, an ill-conditioned set degrades only its
 own window: the recurrence carries Y[p+1], which is bounded by the same
 saturation, and no value grows without limit into later sets.
 
+In fact the factorization never comes near its saturation, so ``FACTOR_SAT``
+is not set by any input. R0 and C are correlations of the symbols' waveforms,
+each of energy 1.0, and the loading adds to the diagonal only, so the block
+system is a Gram matrix plus a nonnegative diagonal. We can give each symbol's
+loading a coordinate of its own. An entry of Y, or of L below the diagonal, is
+then the inner product of one symbol's waveform (less its projection on
+earlier sets, which only shortens it) with a unit vector, the part of an
+earlier symbol that is independent of the symbols before it. The later
+symbol's loading coordinate is orthogonal to that vector, so the entry lies
+between -1.0 and 1.0, however small the pivot. For the same reason the
+off-diagonal entries of S lie between -1.0 and 1.0. The diagonal of S and
+every pivot are at most the diagonal of R0, 32,767, and in exact arithmetic
+not below 0. The partial sums before the scale by r are an entry times the
+root of a pivot, at most 1.42. The pivot floor only raises a pivot, which
+makes the entries after it smaller. Saturation needs 2.0 for Y and L, so the
+rounding of the steps would have to add about 16,000 units of the last place.
+Over the cases in tests/cases the largest entry of L is 16,262 and of Y 9,094
+(0.99 and 0.56).
+
+The conversion of z cannot clip either. The sum of 128 samples lies between
+-262,144 and 262,016, which rnd(z, 3) maps to -32,768 and 32,752.
+``SOLVE_SAT`` can still come from the triangular and dense steps, the residual
+terms and the final sum.
+
 Main sizes
 ----------
 
