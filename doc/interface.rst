@@ -306,7 +306,7 @@ first few cycles after a ring reset are the exception (section Resets).
      - a pivot of the factorization was below the floor and was clamped
    * - 1
      - ``FACTOR_SAT``
-     - an entry of Y, S or L saturated
+     - an entry of Y, S or L saturated, which no input can cause (specification, section Error flags)
    * - 2
      - ``SOLVE_SAT``
      - a vector or residual value of a solve saturated
