@@ -498,6 +498,30 @@ despread-passes:
 	  awk '/^DESPREAD set/ { key = sprintf("%s users, spread %s: %s cycles", $$5, $$7, $$9); count[key]++ } \
 	       END { for (key in count) print key ",", count[key], "passes" }' | sort -n | tee $(DESPREAD_DIR)/passes.txt
 
+# Completeness gates of the operand file: the top-level bench's twelve runs at both periods with a
+# probe that times each gate of the solve engine and checks every operand read against its entry's
+# valid and generation bits. It fails where entry 21 alone holds a gate shut, which the surviving
+# mutant of that bit would open, or where a read takes an entry of another generation.
+# OPERAND_GATES_BAD=1 looks at entry 31 instead, which alone holds each in-place gate shut for a
+# cycle, on a copy of operand_file.sv whose read ports ignore the generation, and must fail on both.
+OPERAND_GATES_DIR = $(CHECKS)/operand_gates$(if $(OPERAND_GATES_BAD),_bad)
+OPERAND_GATES_ENTRY = $(if $(OPERAND_GATES_BAD),31,21)
+OPERAND_GATES_RTL = $(if $(OPERAND_GATES_BAD),$(IHP_RTL:rtl/operand_file.sv=$(OPERAND_GATES_DIR)/operand_file_bad.sv),$(IHP_RTL))
+OPERAND_GATES_RUNS = $(patsubst +test=%,%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON)))
+OPERAND_GATES_PERIODS = $(call design_period,$(DESIGN_JSON)) $(call design_period,$(SKY130_JSON))
+OPERAND_GATES_LOGS = $(foreach period,$(OPERAND_GATES_PERIODS),$(foreach run,$(OPERAND_GATES_RUNS),$(OPERAND_GATES_DIR)/$(run)_$(period).log))
+.PHONY: operand-gates
+operand-gates:
+	mkdir -p $(OPERAND_GATES_DIR)
+	$(if $(OPERAND_GATES_BAD),sed 's/assign read_valid\[lane\] = usable\[read_index\[lane\]\];/assign read_valid[lane] = entry_valid[read_index[lane]];/' \
+	  rtl/operand_file.sv > $(OPERAND_GATES_DIR)/operand_file_bad.sv && ! cmp -s rtl/operand_file.sv $(OPERAND_GATES_DIR)/operand_file_bad.sv)
+	$(call netlist_build,$(OPERAND_GATES_DIR)/sim,mud_top_tb,$(IHP_SRAM_VERILOG) tests/models/sg13g2_slgcp_1.v $(OPERAND_GATES_RTL) tb/mud_ring_node.sv tb/mud_top_tb.sv tests/operand_gate_probe.sv)
+	for period in $(OPERAND_GATES_PERIODS); do for run in $(OPERAND_GATES_RUNS); do \
+	  $(call netlist_run,$(OPERAND_GATES_DIR)/sim,+test=$$run +period_ns=$$period) > $(OPERAND_GATES_DIR)/$${run}_$$period.log; \
+	done; done
+	python3 scripts/operand_gates.py --entry $(OPERAND_GATES_ENTRY) $(OPERAND_GATES_LOGS) > $(OPERAND_GATES_DIR)/gates.txt; \
+	  status=$$?; cat $(OPERAND_GATES_DIR)/gates.txt; exit $$status
+
 # Cycle counts of the engine's schedule from its model: the release engine against its
 # measured steps, then the engine of release 1.1, its budgets and the line-rate timeline.
 # SCHEDULE_READ_LATENCY=4 models a memory read one cycle slower, and the target must then fail.
