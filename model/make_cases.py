@@ -265,6 +265,45 @@ def saturation_case():
     return dict(name="saturation", sets=sets, config=config, track=track, samples=samples)
 
 
+def pivots_case():
+    # Users 0 and 1 of sets 1 to 3, 5 and 6 have codes that differ in a few chips, so the pivot of
+    # user 1 lands just above a power of two: 2^9, 2^12 and 2^13 at a noise loading of 270, 2^10
+    # and 2^11 at 580. Each is within 263 of it, so it would fall below the floor of 264 if that
+    # bit were lost. Every delay is 0, so each set's last sample is 128s + 127 and no set couples
+    # to its neighbours.
+    sets = 9
+    flipped = {1: 0, 2: 4, 3: 9, 5: 0, 6: 1}
+    generator = random.Random(23)
+    track = []
+    for s in range(sets + 1):
+        row = [dict(code=random_code(generator), delay=0, slip=model.SLIP_NONE) for _ in range(USERS)]
+        if s in flipped:
+            code = row[0]["code"]
+            for chip in generator.sample(range(model.CHIPS), flipped[s]):
+                code ^= 1 << chip
+            row[1]["code"] = code
+        track.append(row)
+    config = [dict(enable=1, mask=0xFFFF, sigma2=270 if s < 5 else 580) for s in range(sets + 1)]
+
+    samples = []
+    for s in range(sets + 1):
+        signal_i = [0.0] * model.SYMBOL_SAMPLES
+        signal_q = [0.0] * model.SYMBOL_SAMPLES
+        for k in range(USERS):
+            amplitude_i, amplitude_q = 50 * bits(generator), 50 * bits(generator)
+            for sample in range(model.SYMBOL_SAMPLES):
+                sign = model.code_sign(track[s][k]["code"], sample >> 1)
+                signal_i[sample] += sign * amplitude_i
+                signal_q[sample] += sign * amplitude_q
+        for sample in range(model.SYMBOL_SAMPLES):
+            value_i = signal_i[sample] + generator.gauss(0.0, 8.0)
+            value_q = signal_q[sample] + generator.gauss(0.0, 8.0)
+            samples.append((max(-2047, min(2047, int(math.floor(value_i + 0.5)))),
+                            max(-2047, min(2047, int(math.floor(value_q + 0.5))))))
+
+    return dict(name="pivots", sets=sets, config=config, track=track, samples=samples)
+
+
 def write_case(case, folder):
     outputs, flags = model.Detector(case).run()
     path = os.path.join(folder, case["name"])
@@ -295,7 +334,7 @@ def write_case(case, folder):
 def main():
     folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(os.path.dirname(__file__), "..", "tests", "cases")
     for case in (workload_case(), slips_case(), stress_case(), saturation_case(), solve_wait_case(),
-                 queue_case()):
+                 queue_case(), pivots_case()):
         outputs, flags = write_case(case, folder)
         print("%-10s sets %2d  samples %5d  outputs %3d  flags %02x" %
               (case["name"], case["sets"], len(case["samples"]), len(outputs), flags))
