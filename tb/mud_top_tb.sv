@@ -53,6 +53,11 @@ module mud_top_tb;
   localparam int COPY_CLK_CYCLES = 16;
   localparam real RING_PERIOD_NS = 50.0;
 
+  // Pivots case: the set whose tracking waits for the solve of the set before it
+  // (testbench notes, section Pivots)
+  localparam int HELD_SET = 4;
+  localparam int HELD_CYCLES = 1000;
+
   // One user's despreading, 64 chips and the code read
   localparam int DESPREAD_CYCLES = 72;
 
@@ -1591,6 +1596,38 @@ module mud_top_tb;
       fail($sformatf("frame FFFFFFFF for node 7F came back as %08h", answer));
   endtask
 
+  // The estimate of set t writes the correlation bank that also holds set t - 2, whose C the solve
+  // of set t - 1 reads, and it meets that solve only when the tracking of set t comes late. This
+  // holds the first transfer of set t back until the given number of cycles after sample 128t - 1
+  // was accepted (testbench notes, section Pivots).
+  task automatic hold_tracking(input int set, input int hold_cycles);
+    track_gate = 16 * set;
+    wait_samples(128 * set);
+    while (cycle < sample_cycle[128 * set - 1] + hold_cycles)
+      @(negedge clk);
+    track_gate = gate_after(set - 1);
+  endtask
+
+  task automatic run_pivots();
+    load_case("pivots");
+    power_up();
+    configure(0);
+    start_traffic(LINE_RATE, JUST_IN_TIME, 100);
+    fork
+      hold_tracking(HELD_SET, HELD_CYCLES);
+    join_none
+    follow_config_changes();
+    wait_outputs();
+    $display("tracking of set %0d first offered %0d cycles after sample %0d was accepted", HELD_SET,
+             track_offered[HELD_SET] - sample_cycle[128 * HELD_SET - 1], 128 * HELD_SET - 1);
+    if (track_offered[HELD_SET] - sample_cycle[128 * HELD_SET - 1] < HELD_CYCLES)
+      fail($sformatf("tracking of set %0d offered before its hold ended", HELD_SET));
+    check_lookahead();
+    check_latency();
+    check_sample_holds();
+    check_status(16'(case_info[3]), 16'(soft_total / 16));
+  endtask
+
   // Main
   initial begin
     int seed;
@@ -1656,6 +1693,10 @@ module mud_top_tb;
       run_lookahead();
     end else if (test_name == "long_stall") begin
       run_long_stall();
+      stop_traffic();
+      run_pivots();
+    end else if (test_name == "pivots") begin
+      run_pivots();
     end else begin
       fail($sformatf("unknown test '%s'", test_name));
     end
