@@ -355,7 +355,11 @@ Resets
 
 Both resets are asserted asynchronously and released through two-stage
 synchronizers, so a port becomes usable on the third rising edge of its clock
-after the reset input rises. After a core reset no sample or tracking transfer
+after the reset input rises. With ``scan_mode`` high the synchronizers are
+bypassed, so each reset input drives its domain directly. The domain is then
+cleared for as long as the input is low, and its port becomes usable on the
+first rising edge of its clock after the input rises. After a core reset no
+sample or tracking transfer
 is accepted until the ring has answered the core's request for a copy. A ring
 frame that is in the slave when ``ring_rst_n`` falls is lost. A ring reset
 alone does not change the configuration that the core uses and sends no copy.

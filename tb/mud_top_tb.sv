@@ -108,6 +108,7 @@ module mud_top_tb;
   logic        ring_out_valid;
   logic        ring_out_ready;
   logic [31:0] ring_out_data;
+  logic        scan_mode = 1'b0;
   logic [8:0]  scan_out;
 
   // Return path through the modeled next node
@@ -147,7 +148,7 @@ module mud_top_tb;
     .ring_out_ready(ring_out_ready),
     .ring_out_data (ring_out_data),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_in       (9'd0),
     .scan_out      (scan_out)
   );
@@ -1596,6 +1597,62 @@ module mud_top_tb;
       fail($sformatf("frame FFFFFFFF for node 7F came back as %08h", answer));
   endtask
 
+  // Scan mode bypasses both reset synchronizers (interface, section Resets). A ring reset then
+  // clears the registers while ring_rst_n is low, and a frame that waits at the release is taken on
+  // the first ring_clk edge after it. The core's ports stay inactive while rst_n is low, which the
+  // checks of every run hold.
+  task automatic run_scan_resets();
+    int ticket;
+    int edges;
+    logic [31:0] answer;
+    bit tracking_open;
+
+    ring_write(NOISE_LOADING, 16'h2C5A);
+    @(posedge ring_clk);
+    #7.3;
+    scan_mode = 1'b1;
+
+    @(posedge ring_clk);
+    #7.3;
+    ring_rst_n = 1'b0;
+    mirror_enable = 1'b0;
+    mirror_noise = 16'h0000;
+    mirror_mask = 16'hFFFF;
+    ring_issue(frame(NODE, 1'b0, NOISE_LOADING, 16'h3C5A), ticket);
+    repeat (3) @(posedge ring_clk);
+    #11.9;
+    ring_rst_n = 1'b1;
+    edges = 0;
+    while (ring_queue.size() > 0 && edges < 8) begin
+      @(posedge ring_clk);
+      #1;
+      edges++;
+    end
+    if (edges != 1)
+      fail($sformatf("scan mode: frame waiting at the release of ring_rst_n taken %0d ring_clk edges after it, expected the first",
+                     edges));
+    ring_collect(ticket, answer);
+    if (answer != frame(NODE, 1'b0, NOISE_LOADING, 16'h0000))
+      fail($sformatf("scan mode: read of NOISE_LOADING (0x01) after a ring reset came back as %08h, expected data 0000",
+                     answer));
+
+    @(posedge clk);
+    #(clk_half * 0.5);
+    tracking_open = trk_ready;
+    rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    #(clk_half * 0.5);
+    rst_n = 1'b1;
+    if (!tracking_open)
+      fail("scan mode: trk_ready low before the core reset, so the reset could not be seen");
+
+    repeat (4) @(posedge ring_clk);
+    #7.3;
+    scan_mode = 1'b0;
+    ring_check(BLOCK_ID, BLOCK_ID_VALUE, "BLOCK_ID");
+    ring_check(NOISE_LOADING, 16'h0000, "NOISE_LOADING");
+  endtask
+
   // The estimate of set t writes the correlation bank that also holds set t - 2, whose C the solve
   // of set t - 1 reads, and it meets that solve only when the tracking of set t comes late. This
   // holds the first transfer of set t back until the given number of cycles after sample 128t - 1
@@ -1689,6 +1746,7 @@ module mud_top_tb;
       run_ring_reset();
     end else if (test_name == "ring") begin
       run_register_map();
+      run_scan_resets();
     end else if (test_name == "lookahead") begin
       run_lookahead();
     end else if (test_name == "long_stall") begin
