@@ -582,6 +582,31 @@ $(MUTANT_DIR)/vector_read_issued/mem_1p_256x48.sv: rtl/kit/sky130/mem_1p_256x48.
 	  -e 's/^module mem_1p_256x48 (/module mem_1p_256x48_changed (/' $< > $@
 	test $$(diff $< $@ | grep -c '^>') -eq 2
 
+# Survivors of the draws with seeds 2 and 3 in one lane each: lane 6's pipeline_busy stuck at 1,
+# which keeps its clock running, lane 2's stage_product_valid without its reset, and lane 4's
+# operand generation taken from the bias for a dual job's scale capture as well
+$(MUTANT_DIR)/lane_clock/mac_lane.sv: rtl/mac_lane.sv
+	mkdir -p $(@D)
+	sed -e 's/^module mac_lane #(/module mac_lane_changed #(/' \
+	  -e "s/^    assign pipeline_busy = stage_read_valid || stage_partial_valid || stage_product_valid;/    assign pipeline_busy = 1'b1;/" \
+	  $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 2
+
+$(MUTANT_DIR)/lane_product/mac_lane.sv: rtl/mac_lane.sv
+	mkdir -p $(@D)
+	perl -0pe 's/^module mac_lane #\(/module mac_lane_changed #(/m; \
+	  s/(\n {8}if \(!reset_n\) begin\n) {12}stage_product_valid <= 1.b0;\n( {12}stage_product_part <= 1.b0;\n {8}end else begin\n) {12}stage_product_valid <= stage_partial_valid;\n/$$1$$2/; \
+	  s/(\n    always_ff \@\(posedge gated_clk\) begin\n        if \(stage_partial_valid\) begin)/\n    always_ff \@(posedge gated_clk)\n        stage_product_valid <= stage_partial_valid;\n$$1/' \
+	  $< > $@
+	test $$(diff $< $@ | grep -c '^[<>]') -eq 7
+
+$(MUTANT_DIR)/lane_generation/mac_lane.sv: rtl/mac_lane.sv
+	mkdir -p $(@D)
+	sed -e 's/^module mac_lane #(/module mac_lane_changed #(/' \
+	  -e "s/&& (((state == CAPTURE) \&\& !capture_step) ? bias_generation/\&\& (((state == CAPTURE) \&\& 1'b1) ? bias_generation/" \
+	  $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 2
+
 # Formal proofs in SymbiYosys, outside CI. soft-output-proof holds every transfer and the vector
 # memory traffic of the output unit equal to those of the erasure survivor, each unit behind its
 # own arbiter. PROOF_BAD=1 inverts the load condition of the whole symbol instead, which must fail.
@@ -595,10 +620,19 @@ $(MUTANT_DIR)/vector_read_issued/mem_1p_256x48.sv: rtl/kit/sky130/mem_1p_256x48.
 # reads return there too. lane-accumulator-proof holds every output of a lane but
 # result_accumulator equal to that of lane 4's survivor in every cycle, and the inputs of its
 # accumulators and multiplier. It takes about five minutes. PROOF_BAD=1 inverts the accumulator
-# that a new single job takes instead.
+# that a new single job takes instead. lane-clock-proof, lane-product-proof and
+# lane-generation-proof hold the same of a lane against the survivors of the draws with seeds 2
+# and 3, with both copies behind the core's reset synchronizer and reading one operand file.
+# The generation proof assumes the sequencer's rule that a dual job never takes its scale from
+# the operand file, and leaves out the lane's operand_generation, which only the lane's own
+# operand_valid then reads. Each takes about seven minutes. PROOF_BAD=1 gives a lane whose clock
+# gate leaves out job_valid, one whose stage_product_valid resets to 1, and one that reads its
+# terms with the bias generation.
 PROOF_DIR = $(CHECKS)/proofs
-.PHONY: proofs soft-output-proof memory-return-proof vector-return-proof engine-return-proof lane-accumulator-proof
-proofs: soft-output-proof memory-return-proof vector-return-proof engine-return-proof lane-accumulator-proof
+.PHONY: proofs soft-output-proof memory-return-proof vector-return-proof engine-return-proof lane-accumulator-proof \
+  lane-clock-proof lane-product-proof lane-generation-proof
+proofs: soft-output-proof memory-return-proof vector-return-proof engine-return-proof lane-accumulator-proof \
+  lane-clock-proof lane-product-proof lane-generation-proof
 
 soft-output-proof: $(MUTANT_DIR)/soft_erasure/soft_output.sv
 	rm -rf $(PROOF_DIR)/soft_output && mkdir -p $(PROOF_DIR)/soft_output
@@ -635,6 +669,24 @@ lane-accumulator-proof: $(MUTANT_DIR)/lane_accumulator/mac_lane.sv
 	  rtl/mac_lane.sv,cat $<) > $(PROOF_DIR)/lane_accumulator/mac_lane_changed.sv
 	cd $(PROOF_DIR)/lane_accumulator && sby -f lane_accumulator.sby > sby.log 2>&1; \
 	  $(call check_verdict,sby.log,Assert failed|summary: engine|DONE,DONE .PASS)
+
+# $(1) proof name, $(2) changed copy, $(3) sed script of the bad copy
+lane_proof = rm -rf $(PROOF_DIR)/$(1) && mkdir -p $(PROOF_DIR)/$(1) && \
+  cp tests/formal/$(1).sby tests/formal/lane_miter.sv rtl/mac_lane.sv rtl/reset_synchronizer.sv \
+    rtl/kit/ihp/clock_gate.sv tests/models/sg13g2_slgcp_1.v $(PROOF_DIR)/$(1)/ && \
+  $(if $(PROOF_BAD),sed -e 's/^module mac_lane /module mac_lane_changed /' -e $(3) rtl/mac_lane.sv,cat $(2)) \
+    > $(PROOF_DIR)/$(1)/mac_lane_changed.sv && \
+  cd $(PROOF_DIR)/$(1) && sby -f $(1).sby > sby.log 2>&1; \
+  $(call check_verdict,sby.log,Assert failed|summary: engine|DONE,DONE .PASS)
+
+lane-clock-proof: $(MUTANT_DIR)/lane_clock/mac_lane.sv
+	$(call lane_proof,lane_clock,$<,'s/ || retire_busy || job_valid || pipeline_busy/ || retire_busy || pipeline_busy/')
+
+lane-product-proof: $(MUTANT_DIR)/lane_product/mac_lane.sv
+	$(call lane_proof,lane_product,$<,'/if (!reset_n) begin/{n;s/stage_product_valid <= 1.b0;/stage_product_valid <= 1'"'"'b1;/;}')
+
+lane-generation-proof: $(MUTANT_DIR)/lane_generation/mac_lane.sv
+	$(call lane_proof,lane_generation,$<,'s/&& (((state == CAPTURE) \&\& !capture_step) ? bias_generation : term_generation);/\&\& bias_generation;/')
 
 engine-return-proof:
 	rm -rf $(PROOF_DIR)/engine_return && mkdir -p $(PROOF_DIR)/engine_return
