@@ -1,6 +1,8 @@
 name,figure,value
 mud_top,bench_cycles_per_set,2353
+mud_top,bench_engine_cycles_per_set,2353
 mud_top,bench_latency_cycles,12804
+mud_top,bench_queue_factor_lead_cycles,1640
 mud_top,bench_queue_latency_cycles,13325
 mud_top,bench_queue_sample_hold_cycles,49
 mud_top,bench_queue_solve_wait_cycles,2753
