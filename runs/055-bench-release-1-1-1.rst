@@ -182,3 +182,85 @@ set, at line rate and at both periods. One run with the schedule and despreader 
 ``queue_factor_lead_cycles`` (1,640 at 8.68 ns, 1,680 at 13.02 ns), a figure and not a check,
 since it depends on the engine's speed. The tracking port alone cannot cause such a wait at line
 rate (tb/README.rst, Not covered).
+
+Pivots and scan-mode resets
+---------------------------
+
+Two more parts answer survivors of the wider draws below. The long-stall run takes the new
+``pivots`` case as its second part: one pivot just above each power of two from 2^9 to 2^13,
+flags expected 0, and the tracking of set 4 held 1,000 cycles past sample 511 so that the
+estimate of set 4 waits behind the solve of set 3 at a correlation memory. The ring run ends with
+both resets in scan mode, where the interface now states that the synchronizers are bypassed.
+Both pass on the RTL at both periods for ``+verilator+seed+1`` to ``+3`` and rand-reset 0 to 2.
+The estimator part depends on the engine's timing: a probe saw the wait for holds from about 850
+to 1,150 cycles, so a later change of the engine's speed can move it out of the window while the
+outputs are still compared bit for bit.
+
+Wider draws of the mutants check
+--------------------------------
+
+Sign-off's mutants check ran three times on the final bench of this run (commit 830622d and the
+README after it): the release draw inside ``signoff run --only design,bench,coverage,mutants,faults``
+and, as a probe outside the release configuration, ``--only mutants --seed 2`` and ``--seed 3``.
+The same two seeds had run before on the release 1.1 bench.
+
+=========  ===================  ===================  ===================================
+draw       release 1.1 bench    this bench           survivors with this bench
+=========  ===================  ===================  ===================================
+release    27 of 30, 16 of 20   27 of 30, 18 of 20   9, 16, 23, 105, 108
+seed 2     25 of 30, 15 of 20   29 of 30, 19 of 20   28 (proof), 92 (listed)
+seed 3     26 of 30, 16 of 20   29 of 30, 16 of 20   22, 96, 104 (listed), 105, 108
+                                                     (proofs)
+=========  ===================  ===================  ===================================
+
+Each seed drew the same mutants with both benches. The seed-2 draw with the release 1.1 bench
+missed the bar of 26 of 30 over all modules. Survivor numbers are those of each draw. Seed 3's
+four survivors in control logic remain survivors, two held by proofs and two listed.
+
+The release draw's five survivors are held as before: bit 21 of the operand file (above), and
+``u_corr0``'s write, the erasure load, the engine's return select and lane 4's accumulator by the
+proofs of runs 028 and 050. For the wider draws tb/README.rst (section Mutants) gives each
+survivor's change and its answer: five fail a new test (draw 2's 15, 16 and 104, draw 3's 7 and
+14), three are held by new proofs in ``make proofs`` (``lane-generation-proof``,
+``lane-clock-proof`` and ``lane-product-proof``, 7 to 8 minutes each, each failing on its
+``PROOF_BAD=1`` copy within seconds), and four stay listed with the schedule that would show
+them, since every port trace of the twelve runs equals the unmutated build's (draw 2's 92, draw
+3's 22, 96 and 104). Draw 2's 16, the status synchronizer's first stage without reset, was caught
+by the status window check, which it was not written for::
+
+    BENCH FAIL ring: ERROR_FLAGS (0x09) read in ring cycle 2 after a ring reset returned 0010, expected 0000 (reset value) (clk cycle 15072)
+
+Coverage and budget
+-------------------
+
+``coverage`` passes with 98.73% of lines (2,638 of 2,672) and 97.44% of branches (1,182 of
+1,213), against 98.6% and 97.4% before. The twelve runs together took 14 to 25 s on the shared
+machine and sign-off's bench step 24 to 55 s with its build, within the 40 seconds that the
+runs themselves may take. The sky130 configuration's bench passes 16 of 16 with every case at 20
+cycles a sample. ``faults`` passes 5 of 5, and a fresh generation of the cases equals tests/cases.
+
+===============================  ============  ============
+figure                           release 1.1   this run
+===============================  ============  ============
+bench runs                       12            12
+cases                            6             8
+``latency_cycles`` (workload)    12,804        12,804
+``cycles_per_set``               2,353         2,353
+``engine_cycles_per_set``                      2,353
+``queue_factor_lead_cycles``                   1,640
+line coverage                    98.6%         98.73%
+branch coverage                  97.4%         97.44%
+release draw                     27/30, 16/20  27/30, 18/20
+faults                           3             5
+===============================  ============  ============
+
+Not checked
+-----------
+
+- The operand-file argument rests on reading the RTL and on the probe's runs, not on a proof.
+- ``FACTOR_SAT`` is argued unreachable from the arithmetic, with the rounded steps not proved.
+- No fault that mixes sets in the despreader was found, so the queue case has not been seen to
+  catch one.
+- The proofs of the wider draws rest on stated assumptions (the sequencer's choice of scale
+  source, ``scan_mode`` low for the product flag).
+- Draw 2's 16 was run at 8.68 ns only.
