@@ -233,7 +233,7 @@ by the status window check, which it was not written for::
 Coverage and budget
 -------------------
 
-``coverage`` passes with 98.73% of lines (2,638 of 2,672) and 97.44% of branches (1,182 of
+``coverage`` passes with 98.73% of lines (2,638 of 2,672) and 97.61% of branches (1,184 of
 1,213), against 98.6% and 97.4% before. The twelve runs together took 14 to 25 s on the shared
 machine and sign-off's bench step 24 to 55 s with its build, within the 40 seconds that the
 runs themselves may take. The sky130 configuration's bench passes 16 of 16 with every case at 20
@@ -249,7 +249,7 @@ cases                            6             8
 ``engine_cycles_per_set``                      2,353
 ``queue_factor_lead_cycles``                   1,640
 line coverage                    98.6%         98.73%
-branch coverage                  97.4%         97.44%
+branch coverage                  97.4%         97.61%
 release draw                     27/30, 16/20  27/30, 18/20
 faults                           3             5
 ===============================  ============  ============

@@ -45,4 +45,5 @@ run,date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,uti
 052,2026-12-24,e5ca4f3,"whole make signoff of release 1.1 from clean checkouts with empty build folders: SIGNOFF OPEN mud_top, 31 passed, goals open on die_area_um2 alone; DRC clean with the extra rules (16,131 s), LVS, rtl, record pass; every own check passes (model-check 5 ps, current 25.7%, end-fed IR 0.21%)",0.217,0.000,0.091,0,0,1567946,0.530,103423
 053,2026-12-24,45eb2c2,"antennas of the run-052 GDS under a stricter reading of the kit's deck (a diffusion protects a gate on a layer only once the layers so far join them): 0 markers in 39 min 26 s; a bad input of our own gives 14 markers under it and none under the kit's deck",,,,,0,,,
 054,2026-12-24,42bb819,"release 1.1: clean build of 42bb819, make signoff --release: SIGNOFF PASS mud_top (32 passed), every own check passes; sky130 open on its listed routed-netlist row alone; 61 min 11 s; same ECO DEF and GDS (but dates) and figures as run 052",0.217,0.000,0.091,0,0,1567946,0.530,103423
-055,2026-12-24,c52e82a,"testbench of release 1.1.1 on the release 1.1 RTL: engine cycles a set held to 2,353 (survivors 93 and 98 caught), operand-file gates measured (mutant 9 unreachable from the ports), scale-clip and pivots cases, queue fault, slip beside a queue, status window, scan-mode resets; release draw 27/30 and 18/20, seeds 2 and 3 29/30 with 19/20 and 16/20; coverage 98.73% and 97.44%",,,,,,,,
+055,2026-12-24,c52e82a,"testbench of release 1.1.1 on the release 1.1 RTL: engine cycles a set held to 2,353 (survivors 93 and 98 caught), operand-file gates measured (mutant 9 unreachable from the ports), scale-clip and pivots cases, queue fault, slip beside a queue, status window, scan-mode resets; release draw 27/30 and 18/20, seeds 2 and 3 29/30 with 19/20 and 16/20; coverage 98.73% and 97.61%",,,,,,,,
+056,2026-12-24,c52e82a,"release 1.1.1: clean build of c52e82a, make signoff --release: SIGNOFF PASS mud_top (32 passed), every own check passes; sky130 open on its listed routed-netlist row alone; 61 min 33 s; netlist and ECO DEF equal to run 054 byte for byte, GDS but 409 date records; mutants 27/30 and 18/20, coverage 98.73% and 97.61%",0.217,0.000,0.091,0,0,1567946,0.530,103423
