@@ -13,8 +13,10 @@ figure below come from the routed block of release 1.1 after its ECO, unless a c
 with it. Release 1.1 was signed off by its release run (run 054), a clean build of commit
 ``42bb819`` that ended in ``SIGNOFF PASS mud_top``. Its layout is that of the whole sign-off of
 run 052: the same ECO DEF and the same GDS but for the dates, and the same figures, so a figure
-below that names run 052 holds for the release. Release 1.0.1's views are those of commit
-``4f94653``.
+below that names run 052 holds for the release. Release 1.1.1 adds only tests to release 1.1.
+Its release run (run 056, commit ``c52e82a``) built the same netlist and ECO DEF byte for byte
+and the same GDS but for the dates, with the same figures and hand-off views, so every figure
+below holds for it as well. Release 1.0.1's views are those of commit ``4f94653``.
 
 Views
 -----
