@@ -108,6 +108,8 @@ check                       result
 ``make proofs`` ran on the same commit outside the release run, with all eight proofs passing,
 the three new lane proofs in 6 to 14 minutes each.
 
+CI passed in a fresh clone of 90c85dc with an empty HOME, in 8 min 51 s, exit 0.
+
 Not checked
 -----------
 
