@@ -276,14 +276,16 @@ class Detector:
                     right = z
                 y_now = forward_step(factor.lower, factor.reciprocal, right, saturate)
                 forward.setdefault(p, [None, None])[part] = y_now
-                x_now = backward_step(factor.lower, factor.reciprocal, y_now, saturate)
-                if p < 1:
+
+                # No output reads the backward values of sets 0 and 1, so their solves end here
+                # and their backward steps can raise no SOLVE_SAT.
+                if p < 2:
                     continue
+
+                x_now = backward_step(factor.lower, factor.reciprocal, y_now, saturate)
                 before = factors[p - 1]
                 right = dense_step(forward[p - 1][part], transpose(factor.coupling), x_now, saturate)
                 x_before = backward_step(before.lower, before.reciprocal, right, saturate)
-                if p < 2:
-                    continue
                 oldest = factors[p - 2]
                 right = dense_step(forward[p - 2][part], transpose(before.coupling), x_before, saturate)
                 x_oldest = backward_step(oldest.lower, oldest.reciprocal, right, saturate)
@@ -307,7 +309,7 @@ class Detector:
             final[p - 2] = [estimates[0], estimates[1]]
             s = p - 2
             for k in range(USERS):
-                slip = self.case["track"][s][k]["slip"]
+                slip = min(self.case["track"][s][k]["slip"], SLIP_EXTRA)
                 if self.enabled(s, k):
                     outputs.append(dict(set=s, user=k, i=estimates[0][k], q=estimates[1][k], erasure=0, slip=0))
                 else:
