@@ -90,7 +90,8 @@ Ports
      - out
      - 2
      - ``clk``
-     - the slip reported for this user and set (0 for a user that was only disabled)
+     - the slip reported for this user and set, a slip of 3 reported as 2 (0 for a user that
+       was only disabled)
    * - ``ring_clk``
      - in
      - 1
@@ -268,7 +269,9 @@ while a frame waits for ``ring_out_ready``.
      - W, R
      - 0x0000
      - a write copies 0x00 to 0x02 into the held configuration and sends it to
-       the core; reads return bit 0 high while a copy is waiting to be sent
+       the core; reads return bit 0 high from the ``COMMIT`` write until the core
+       has acknowledged that copy and every commit that waited behind it; the
+       answer to a core's request counts as a copy
    * - 0x08
      - ``SET_COUNT``
      - R
@@ -292,8 +295,9 @@ while a frame waits for ``ring_out_ready``.
 
 Reads of other addresses return 0 and writes to them are ignored. The status
 registers 0x08 to 0x0A are refreshed from the core every few ring cycles, so a
-read returns a value that was true at most about 10 ring cycles earlier. The
-first few cycles after a ring reset are the exception (section Resets).
+read returns a value that was true at most 10 ``ring_clk`` periods before the
+``ring_clk`` edge on which the slave takes the frame. The first few cycles after
+a ring reset are the exception (section Resets).
 
 .. list-table::
    :header-rows: 1
@@ -333,6 +337,15 @@ commit that arrives while a copy is still in flight is remembered and sent once
 the core has acknowledged the first. After its own reset the core requests a
 fresh copy, and the ring answers with the held configuration.
 
+The core applies a copy at most two ``ring_clk`` periods plus ten ``clk``
+periods after the ``ring_clk`` edge on which the slave takes its ``COMMIT``
+frame, and a commit that waited behind a copy in flight at most five
+``ring_clk`` periods plus ten ``clk`` periods after that copy. After a core
+reset, the answer to the core's request is applied at most seven ``ring_clk``
+periods plus thirteen ``clk`` periods after ``rst_n`` rises, or after
+``ring_rst_n`` rises if the ring was then in reset. These bounds hold at
+115.2 MHz and at 76.8 MHz.
+
 Resets
 ------
 
@@ -368,12 +381,12 @@ If the core is itself waiting for a copy after a core reset, the ring answers
 with its reset values once it is out of reset.
 
 While the core is held in reset, ``COMMIT`` bit 0 follows the parity of the
-copy handshake, not a waiting commit. After an odd number of copies since the
-last ring reset (the copy that every core reset asks for counts as one) it
-reads 1, after an even number 0, with no commit written in either case. It
-reads 0 again once the core is out of reset and has realigned the handshake. A
-controller that polls ``COMMIT`` must therefore read it only while ``rst_n`` is
-high.
+copy handshake until a commit is written. After an odd number of copies since
+the last ring reset (the copy that every core reset asks for counts as one) it
+reads 1, after an even number 0, with no commit written in either case. After a
+commit written during the reset it reads 1. It reads 0 again once the core is
+out of reset and has realigned the handshake. A controller that polls
+``COMMIT`` must therefore read it only while ``rst_n`` is high.
 
 The core also samples ``ring_rst_n`` as data, through a two-stage synchronizer
 on ``clk``, and blocks copies while it reads low. Each reset must therefore be

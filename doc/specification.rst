@@ -147,9 +147,9 @@ The pivot d (Q14) is first clamped to the floor of 264 (1/62; the flag
 (e = 0 to 3) into m in [8192, 32767], and the seed g = round(2^19 / sqrt(i*128
 + 64)) is read from a 192-entry table at i = m >> 7. One Newton step follows:
 q = rnd(g^2, 9), p = rnd(m q, 13), g' = rnd(g (3 * 2^16 - p), 17), and
-r = min(g' << e, 32767). The result is within 2 x 10^-4 of 1/sqrt(d) over the
-whole range. The floor keeps r below 2^15, and with a pivot of at least 1/62 no
-entry of L can exceed 8 in a well-loaded system.
+r = min(g' << e, 32767). The result is within a relative error of 2 x 10^-4 of
+1/sqrt(d) over the whole range. The floor keeps r below 2^15, and with a pivot
+of at least 1/62 no entry of L can exceed 8 in a well-loaded system.
 
 Solve engine
 ------------
@@ -433,7 +433,8 @@ Over the cases in tests/cases the largest entry of L is 16,262 and of Y 9,094
 The conversion of z cannot clip either. The sum of 128 samples lies between
 -262,144 and 262,016, which rnd(z, 3) maps to -32,768 and 32,752.
 ``SOLVE_SAT`` can still come from the triangular and dense steps, the residual
-terms and the final sum.
+terms and the final sum. Only steps that run set it, so the backward steps that
+sets 0 and 1 skip set no flag.
 
 Main sizes
 ----------
