@@ -297,7 +297,8 @@ Reads of other addresses return 0 and writes to them are ignored. The status
 registers 0x08 to 0x0A are refreshed from the core every few ring cycles, so a
 read returns a value that was true at most 10 ``ring_clk`` periods before the
 ``ring_clk`` edge on which the slave takes the frame. The first few cycles after
-a ring reset are the exception (section Resets).
+a ring reset and the time around a core reset are the exceptions (section
+Resets).
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +399,8 @@ Status registers after a ring reset
 
 The status reaches the ring through a loop of two toggles. Whenever the core sees the ring's
 acknowledge equal to its own toggle (through a two-stage synchronizer on ``clk``), it captures
-``SET_COUNT``, ``ERROR_FLAGS`` and ``SLIP_COUNT`` and flips the toggle. The ring takes the toggle
+``SET_COUNT``, ``ERROR_FLAGS`` and ``SLIP_COUNT`` as they stood one ``clk`` cycle earlier and, if
+it is out of reset, flips the toggle. The ring takes the toggle
 through a two-stage synchronizer on ``ring_clk``, loads all three registers on the next edge and
 sets its acknowledge on the same edge. The core then captures again two to three ``clk`` periods
 after that load. Three ``clk`` periods are 26.0 ns at 115.2 MHz and 39.1 ns at 76.8 MHz, both
@@ -409,7 +411,8 @@ A ring reset clears the ring's half of the loop, which is the three registers, t
 and the synchronizer. At most three ``clk`` periods after ``ring_rst_n`` falls, the core has seen
 the acknowledge low, flipped its toggle to 1 if it was 0, and waits. Its capture therefore holds
 the counts and flags as they were when the reset began, taken no earlier than three ``ring_clk``
-periods before the fall of ``ring_rst_n`` and no later than three ``clk`` periods after it.
+periods and one ``clk`` period before the fall of ``ring_rst_n`` and no later than two ``clk``
+periods after it.
 
 We count the ``ring_clk`` edge at which ``ring_in`` can first take a frame (the third after
 ``ring_rst_n`` rises) as cycle 0. A read of ``SET_COUNT``, ``ERROR_FLAGS`` (``TRACK_ORDER``
@@ -444,7 +447,22 @@ through two stages. The first load therefore always falls on the edge of cycle 2
 next toggle comes two to three ``clk`` periods after that edge and so at least 11 ns (76.8 MHz)
 or 24 ns (115.2 MHz) before the edge of cycle 3, where the first stage takes it, and the second
 load falls on the edge of cycle 5 whatever the phase. These cycles hold for a ring reset alone.
-A core reset clears the counts and flags themselves (table above).
+
+Status registers around a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The status loop is cleared only while ``rst_n`` and ``ring_rst_n`` are both low. A core reset
+alone clears the counts and flags, but neither the values that the core last captured nor its
+toggle, which stops flipping until the reset ends. No word that the ring loads therefore changes
+under its load, and every capture that reaches the ring holds counts that were true, since each
+capture takes the counts of the cycle before.
+
+From the fall of ``rst_n`` until six ``ring_clk`` periods after it rises, a read of ``SET_COUNT``,
+``ERROR_FLAGS`` or ``SLIP_COUNT`` returns either the values captured last before the fall, which
+were true at most 10 ``ring_clk`` periods before it, or values captured after the rise. After that
+the bound of section Ring frames and registers holds again. For example, after a reset of one
+``clk`` period in a run with 255 sets out, reads return 255 and then 0, and never a mix of the
+two.
 
 Ordering where requests meet
 ----------------------------

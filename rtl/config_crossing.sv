@@ -3,7 +3,8 @@
 // which the core takes into a shadow and applies three cycles later unless the ring went into
 // reset meanwhile. A core without a configuration asks for one with a level, and the ring
 // answers with the held value. After either reset the core ignores request edges until the
-// ring has been up for three cycles, so both sides realign without sending a copy.
+// ring has been up for three cycles, so both sides realign without sending a copy. The status
+// loop is cleared only when both resets are asserted, and a core reset alone only pauses it.
 
 module config_crossing (
   // Ring side
@@ -21,6 +22,7 @@ module config_crossing (
   // Core side
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        status_reset_n,
   input  logic        ring_alive,
   output logic        config_valid,
   output logic        config_enable,
@@ -60,6 +62,11 @@ module config_crossing (
   logic        copy_wanted;
   logic        status_toggle;
   logic        status_acknowledge_seen;
+  logic        core_running;
+  logic        status_capture;
+  logic [15:0] sampled_set_count;
+  logic [4:0]  sampled_flags;
+  logic [15:0] sampled_slip_count;
   logic [15:0] snapshot_set_count;
   logic [4:0]  snapshot_flags;
   logic [15:0] snapshot_slip_count;
@@ -145,7 +152,7 @@ module config_crossing (
 
   synchronizer u_sync_status_acknowledge (
     .clk(clk),
-    .reset_n(reset_n),
+    .reset_n(status_reset_n),
     .data_in(status_acknowledge),
     .data_out(status_acknowledge_seen)
   );
@@ -196,17 +203,37 @@ module config_crossing (
   end
 
   // Core side: status snapshot
+  // The snapshot has no reset, because a core reset that cleared it could meet the ring edge that
+  // loads it. It takes the counts from a register one cycle behind them, so the words it captures
+  // were stable for a whole cycle. At the edge that a core reset meets, that register can take a
+  // mix of counts being cleared, so the toggle flips only while the core runs. Such a capture is
+  // then never offered to the ring, and the next one replaces it.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
+      core_running <= 1'b0;
+    end else begin
+      core_running <= 1'b1;
+    end
+  end
+
+  assign status_capture = status_acknowledge_seen == status_toggle;
+
+  always_ff @(posedge clk) begin
+    sampled_set_count <= sets_out;
+    sampled_flags <= flags;
+    sampled_slip_count <= slip_count;
+    if (status_capture) begin
+      snapshot_set_count <= sampled_set_count;
+      snapshot_flags <= sampled_flags;
+      snapshot_slip_count <= sampled_slip_count;
+    end
+  end
+
+  always_ff @(posedge clk or negedge status_reset_n) begin
+    if (!status_reset_n) begin
       status_toggle <= 1'b0;
-      snapshot_set_count <= 16'd0;
-      snapshot_flags <= 5'd0;
-      snapshot_slip_count <= 16'd0;
-    end else if (status_acknowledge_seen == status_toggle) begin
+    end else if (status_capture & core_running) begin
       status_toggle <= ~status_toggle;
-      snapshot_set_count <= sets_out;
-      snapshot_flags <= flags;
-      snapshot_slip_count <= slip_count;
     end
   end
 

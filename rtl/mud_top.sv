@@ -51,6 +51,8 @@ module mud_top #(
     logic core_reset_n;
     logic ring_reset_n;
     logic ring_alive;
+    logic both_resets_n;
+    logic status_reset_n;
 
     reset_synchronizer u_reset_sync_core (
         .clk         (clk),
@@ -64,6 +66,17 @@ module mud_top #(
         .reset_in_n  (ring_rst_n),
         .scan_mode   (scan_mode),
         .reset_out_n (ring_reset_n)
+    );
+
+    // The status loop's handshake in the core is cleared only while both resets are low, so that
+    // a reset of either domain alone never clears it under the other's load.
+    assign both_resets_n = rst_n | ring_rst_n;
+
+    reset_synchronizer u_reset_sync_status (
+        .clk         (clk),
+        .reset_in_n  (both_resets_n),
+        .scan_mode   (scan_mode),
+        .reset_out_n (status_reset_n)
     );
 
     // The ring's reset, seen from the core, blocks configuration copies. It enters as data, so
@@ -130,6 +143,7 @@ module mud_top #(
         .status_slip_count (status_slip_count),
         .clk               (clk),
         .reset_n           (core_reset_n),
+        .status_reset_n    (status_reset_n),
         .ring_alive        (ring_alive),
         .config_valid      (config_valid),
         .config_enable     (config_enable),

@@ -44,7 +44,7 @@ output_ns = [0.0, 3.472]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "outside resets, released by reset synchronizers; ring_rst_n also enters a two-stage synchronizer in clk as the ring-alive flag"
+reason = "outside resets, released by reset synchronizers: rst_n on clk, ring_rst_n on ring_clk, and the two together (low only while both are) on clk for the status loop; ring_rst_n also enters a two-stage synchronizer in clk as the ring-alive flag"
 
 [[crossing]]
 scheme = "other"
@@ -65,9 +65,13 @@ reason = "toggle and level handshakes of the configuration and status copies"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_crossing.held_enable", "u_config_crossing.held_mask", "u_config_crossing.held_sigma2",
-        "u_config_crossing.snapshot_set_count", "u_config_crossing.snapshot_flags", "u_config_crossing.snapshot_slip_count"]
-reason = "held configuration and status words, captured only after the synchronized toggle has changed"
+from = ["u_config_crossing.held_enable", "u_config_crossing.held_mask", "u_config_crossing.held_sigma2"]
+reason = "held configuration, captured into the core's shadow only after the synchronized request toggle has changed and applied three cycles later only if the ring-alive flag stayed high, so a ring reset that clears it under the capture discards the copy"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.snapshot_set_count", "u_config_crossing.snapshot_flags", "u_config_crossing.snapshot_slip_count"]
+reason = "status words, loaded by the ring only after the synchronized status toggle has changed; the core changes them only while its toggle equals the ring's synchronized acknowledge, so never while the ring may load them, and they have no reset and take counts a cycle old, so a core reset changes none of them under a load either"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
