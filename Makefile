@@ -442,17 +442,21 @@ reset-check:
 	$(call four_state_sim,reset_check_tb,$(RESET_RTL) tests/reset_check_tb.sv,$(RESET_DIR)/reset_check.log); \
 	  $(call check_verdict,$(RESET_DIR)/reset_check.log,RESET CHECK|ERROR|rror:,RESET CHECK PASS)
 
-# Ring reset swept across a configuration copy, in the RTL of the crossing alone. CROSSING_BAD=1
-# runs it on a copy that applies the copy without the wait and the discard, which must fail.
+# Ring reset swept across a configuration copy, and core resets across the status loop's loads, in
+# the RTL of the crossing alone. Each bad input must fail: CROSSING_BAD=1 applies the copy without
+# the wait and the discard, and CROSSING_BAD=status clears the status snapshot with the core reset
+# (tests/faults/status_snapshot_reset.patch).
 CROSSING_DIR = $(CHECKS)/crossing
 CROSSING_RTL = rtl/synchronizer.sv rtl/reset_synchronizer.sv \
   $(if $(CROSSING_BAD),$(CROSSING_DIR)/config_crossing_bad.sv,rtl/config_crossing.sv)
 
 crossing-check:
 	mkdir -p $(CROSSING_DIR)
-	$(if $(CROSSING_BAD),sed -e 's/{shadow_age\[1:0\]$(comma) capture} & {3{ring_alive}}/{shadow_age[1:0]$(comma) capture}/' \
+	$(if $(filter status,$(CROSSING_BAD)),patch -s -o $(CROSSING_DIR)/config_crossing_bad.sv rtl/config_crossing.sv \
+	  tests/faults/status_snapshot_reset.patch,$(if $(CROSSING_BAD),sed -e 's/{shadow_age\[1:0\]$(comma) capture} & {3{ring_alive}}/{shadow_age[1:0]$(comma) capture}/' \
 	  -e 's/if (shadow_age\[2\] & ring_alive)/if (shadow_age[2])/' \
-	  rtl/config_crossing.sv > $(CROSSING_DIR)/config_crossing_bad.sv && ! cmp -s rtl/config_crossing.sv $(CROSSING_DIR)/config_crossing_bad.sv)
+	  rtl/config_crossing.sv > $(CROSSING_DIR)/config_crossing_bad.sv))
+	$(if $(CROSSING_BAD),! cmp -s rtl/config_crossing.sv $(CROSSING_DIR)/config_crossing_bad.sv)
 	$(call rtl_sim,config_crossing_tb,$(CROSSING_RTL) tests/config_crossing_tb.sv,$(CROSSING_DIR)/crossing_check.log); \
 	  $(call check_verdict,$(CROSSING_DIR)/crossing_check.log,config_crossing_tb:|CROSSING|ERROR|rror:,CROSSING PASS)
 

@@ -140,6 +140,14 @@ fails = "bench:run/test=solve_wait"
 
 # The same fault, run on the queue part alone: the solve-wait case's own queue of 15 users fails
 # first in the run above and stops it before the queue part.
+# The status snapshot cleared by the core reset again: the crossing bench's status sweep finds core
+# resets that clear it inside the setup and hold window of the ring edge that loads it.
+[[fault]]
+name = "status_snapshot_reset"
+patch = "tests/faults/status_snapshot_reset.patch"
+command = "make crossing-check CROSSING_DIR=build/checks/crossing_fault"
+says = "CROSSING FAIL"
+
 [[fault]]
 name = "queue_part_alone"
 patch = "tests/faults/write_to_last_user.patch"
