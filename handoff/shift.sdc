@@ -26,26 +26,26 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Port budgets: the tester takes 16 ns each way
-set_input_delay -clock clk -reference_pin [get_pins {u_solve_engine.g_lane[2].u_lane.retire_tag[14]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] smp_i[*] smp_q[*] smp_valid soft_ready trk_code[*] trk_delay[*] trk_slip[*] trk_user[*] trk_valid}]
-set_input_delay -clock clk -reference_pin [get_pins {u_solve_engine.g_lane[2].u_lane.retire_tag[14]$_DFFE_PP0P_/CLK}] -max 16.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] smp_i[*] smp_q[*] smp_valid soft_ready trk_code[*] trk_delay[*] trk_slip[*] trk_user[*] trk_valid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_solve_engine.g_lane[2].u_lane.retire_tag[14]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] smp_ready soft_erasure soft_i[*] soft_q[*] soft_slip[*] soft_user[*] soft_valid trk_ready}]
-set_output_delay -clock clk -reference_pin [get_pins {u_solve_engine.g_lane[2].u_lane.retire_tag[14]$_DFFE_PP0P_/CLK}] -max 16.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] smp_ready soft_erasure soft_i[*] soft_q[*] soft_slip[*] soft_user[*] soft_valid trk_ready}]
+set_input_delay -clock clk -reference_pin [get_pins {u_solve_engine.return_pipe[76]$_DFF_PP0_/CLK}] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] smp_i[*] smp_q[*] smp_valid soft_ready trk_code[*] trk_delay[*] trk_slip[*] trk_user[*] trk_valid}]
+set_input_delay -clock clk -reference_pin [get_pins {u_solve_engine.return_pipe[76]$_DFF_PP0_/CLK}] -max 16.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] smp_i[*] smp_q[*] smp_valid soft_ready trk_code[*] trk_delay[*] trk_slip[*] trk_user[*] trk_valid}]
+set_output_delay -clock clk -reference_pin [get_pins {u_solve_engine.return_pipe[76]$_DFF_PP0_/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] smp_ready soft_erasure soft_i[*] soft_q[*] soft_slip[*] soft_user[*] soft_valid trk_ready}]
+set_output_delay -clock clk -reference_pin [get_pins {u_solve_engine.return_pipe[76]$_DFF_PP0_/CLK}] -max 16.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] smp_ready soft_erasure soft_i[*] soft_q[*] soft_slip[*] soft_user[*] soft_valid trk_ready}]
 
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_config_crossing.status_slip_count[4]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready scan_in[8]}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_config_crossing.status_slip_count[4]$_DFFE_PP0P_/CLK}] -max 16.0 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready scan_in[8]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_config_crossing.status_slip_count[4]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid scan_out[8]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_config_crossing.status_slip_count[4]$_DFFE_PP0P_/CLK}] -max 16.0 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid scan_out[8]}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_slave.user_mask[9]$_DFFE_PP1P_/CLK}] -min 0.0 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready scan_in[8]}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_slave.user_mask[9]$_DFFE_PP1P_/CLK}] -max 16.0 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready scan_in[8]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_slave.user_mask[9]$_DFFE_PP1P_/CLK}] -min 0.0 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid scan_out[8]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_slave.user_mask[9]$_DFFE_PP1P_/CLK}] -max 16.0 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid scan_out[8]}]
 
 # Asynchronous inputs and crossings, each bounded by one ring_clk period. The inputs get a
 # delay of 0 on their own clock so that they are timed at all; the bound replaces the cycle.
 # With the synchronizers bypassed, rst_n and ring_rst_n reach the clear pins directly, still asynchronously.
-set_input_delay -clock clk -reference_pin [get_pins {u_solve_engine.g_lane[2].u_lane.retire_tag[14]$_DFFE_PP0P_/CLK}] 0.0 [get_ports rst_n]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_config_crossing.status_slip_count[4]$_DFFE_PP0P_/CLK}] 0.0 [get_ports ring_rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {u_solve_engine.return_pipe[76]$_DFF_PP0_/CLK}] 0.0 [get_ports rst_n]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_slave.user_mask[9]$_DFFE_PP1P_/CLK}] 0.0 [get_ports ring_rst_n]
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports {ring_rst_n rst_n}]
 set_false_path -hold -from [get_ports {ring_rst_n rst_n}]
 
 # ring_in_node is tied per instance by the chip and does not change during a test.
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_config_crossing.status_slip_count[4]$_DFFE_PP0P_/CLK}] 0.0 [get_ports {ring_in_node[*]}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_slave.user_mask[9]$_DFFE_PP1P_/CLK}] 0.0 [get_ports {ring_in_node[*]}]
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports {ring_in_node[*]}]
 set_false_path -hold -from [get_ports {ring_in_node[*]}]
 
