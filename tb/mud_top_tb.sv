@@ -73,6 +73,12 @@ module mud_top_tb;
   localparam int STATUS_RING_EDGES = 3;
   localparam int STATUS_CORE_EDGES = 3;
 
+  // Status around a core reset (interface, section Resets). A read returns the values from before
+  // the fall of rst_n until this many ring_clk periods after it rises, or values captured after the
+  // rise, and only the latter from then on.
+  localparam int STATUS_RESET_TAIL = 6;
+  localparam int STATUS_READ_ROUNDS = 4;
+
   // Soft output of a symbol at most four symbol periods after its last sample
   localparam int LATENCY_SAMPLES = 512;
 
@@ -270,6 +276,8 @@ module mud_top_tb;
   int          ring_issued = 0;
   int          ring_returned = 0;
   logic [31:0] ring_log [RETURN_LIMIT];
+  realtime     ring_take_time [RETURN_LIMIT];
+  int          ring_taken = 0;
   bit          ring_out_held = 1'b0;
   logic [31:0] ring_out_held_data = '0;
   bit          poll_on = 1'b0;
@@ -518,6 +526,8 @@ module mud_top_tb;
   // Ring master: sender, return path and slave checks
   always @(posedge ring_clk) begin
     if (ring_in_valid && ring_in_ready) begin
+      ring_take_time[ring_taken % RETURN_LIMIT] = $realtime;
+      ring_taken++;
       void'(ring_queue.pop_front());
       ring_gap = $urandom_range(ring_gap_max, 0);
     end else if (!ring_in_valid && ring_gap > 0) begin
@@ -964,6 +974,78 @@ module mud_top_tb;
     ring_edges_since_reset = 0;
     copy_watch = 1'b1;
     sample_epoch = cycle;
+  endtask
+
+  // Reads SET_COUNT, ERROR_FLAGS and SLIP_COUNT in turn on back-to-back frames, and gives for each
+  // read the ring_clk periods from `since` to the edge on which the slave took it.
+  task automatic status_burst(input realtime since, output logic [15:0] values [$], output real periods [$]);
+    logic [7:0]  addresses [3] = '{SET_COUNT, ERROR_FLAGS, SLIP_COUNT};
+    int          tickets [$];
+    int          ticket;
+    logic [31:0] answer;
+    values.delete();
+    periods.delete();
+    for (int count = 0; count < 3 * STATUS_READ_ROUNDS; count++) begin
+      ring_issue(frame(NODE, 1'b0, addresses[count % 3], 16'h3C5A), ticket);
+      tickets.push_back(ticket);
+    end
+    foreach (tickets[count]) begin
+      ring_collect(tickets[count], answer);
+      if (answer[31:16] != {NODE, 1'b0, addresses[count % 3]})
+        fail($sformatf("read of 0x%02h near a core reset came back as %08h", addresses[count % 3], answer));
+      values.push_back(answer[15:0]);
+      periods.push_back((ring_take_time[tickets[count] % RETURN_LIMIT] - since) / RING_PERIOD_NS);
+    end
+  endtask
+
+  // Holds rst_n low across a burst of status reads, then reads again from its release. Nothing may
+  // count meanwhile, so a read can only return the values from before the reset or 0.
+  task automatic check_status_core_reset(input logic [15:0] flags, input logic [15:0] sets,
+                                         input logic [15:0] slips);
+    string       names [3] = '{"SET_COUNT (0x08)", "ERROR_FLAGS (0x09)", "SLIP_COUNT (0x0a)"};
+    logic [15:0] at_reset [3];
+    logic [15:0] values [$];
+    real         periods [$];
+    real         cleared_from;
+    int          index;
+
+    at_reset = '{sets, flags, slips};
+
+    // Reads with the core in reset
+    @(posedge clk);
+    #(clk_half * 0.5);
+    rst_n = 1'b0;
+    status_burst($realtime, values, periods);
+    foreach (values[count]) begin
+      index = count % 3;
+      if (values[count] != at_reset[index])
+        fail($sformatf("%s read %.1f ring_clk periods after rst_n fell returned %04h, expected %04h from before the core reset",
+                       names[index], periods[count], values[count], at_reset[index]));
+    end
+    $display("status during a core reset: %0d reads from %.1f to %.1f ring_clk periods after rst_n fell",
+             values.size(), periods[0], periods[$]);
+
+    // Reads after the release
+    @(posedge clk);
+    #(clk_half * 0.5);
+    rst_n = 1'b1;
+    status_burst($realtime, values, periods);
+    cleared_from = -1.0;
+    foreach (values[count]) begin
+      index = count % 3;
+      if (periods[count] < STATUS_RESET_TAIL && values[count] != at_reset[index] && values[count] != 16'h0000)
+        fail($sformatf("%s read %.1f ring_clk periods after rst_n rose returned %04h, expected %04h from before the core reset or 0000",
+                       names[index], periods[count], values[count], at_reset[index]));
+      if (periods[count] >= STATUS_RESET_TAIL && values[count] != 16'h0000)
+        fail($sformatf("%s read %.1f ring_clk periods after rst_n rose returned %04h, expected 0000 (cleared)",
+                       names[index], periods[count], values[count]));
+      if (at_reset[index] != 16'h0000 && values[count] != 16'h0000)
+        cleared_from = -1.0;
+      else if (at_reset[index] != 16'h0000 && cleared_from < 0.0)
+        cleared_from = periods[count];
+    end
+    $display("status after a core reset: %0d reads from %.1f to %.1f ring_clk periods after rst_n rose, 0 from %.1f on",
+             values.size(), periods[0], periods[$], cleared_from);
   endtask
 
   // Reports the first wrong value only, so that the soft outputs still get their share of the error limit.
@@ -1510,6 +1592,8 @@ module mud_top_tb;
     check_sample_holds();
     report_holds();
     check_status(16'(case_info[3]), 16'(soft_total / 16));
+    stop_traffic();
+    check_status_core_reset(16'(case_info[3]), 16'(soft_total / 16), 16'(track_slips));
   endtask
 
   task automatic run_ring_reset();
@@ -1775,17 +1859,9 @@ module mud_top_tb;
     check_status_window_static(ERROR_FLAGS, TRACK_ORDER, "ERROR_FLAGS");
     check_status_window_static(SLIP_COUNT, 16'd2, "SLIP_COUNT");
 
-    // A core reset clears the status
+    // A core reset clears the status, which reaches the ring only once the core runs again
     track_on = 1'b0;
-    @(posedge clk);
-    #(clk_half * 0.5);
-    rst_n = 1'b0;
-    repeat (4) @(posedge clk);
-    #(clk_half * 0.5);
-    rst_n = 1'b1;
-    repeat (STATUS_SETTLE) @(posedge ring_clk);
-    ring_check(ERROR_FLAGS, 16'h0000, "ERROR_FLAGS");
-    ring_check(SLIP_COUNT, 16'h0000, "SLIP_COUNT");
+    check_status_core_reset(TRACK_ORDER, 16'd0, 16'd2);
     ring_check(BLOCK_ID, BLOCK_ID_VALUE, "BLOCK_ID");
     ring_issue(frame(7'h7F, 1'b1, 8'hFF, 16'hFFFF), ticket);
     ring_collect(ticket, answer);

@@ -484,6 +484,7 @@ module config_crossing_tb;
     NEVER_HELD,
     STALE,
     STALE_AROUND_RESET,
+    TAKEN_IN_RESET,
     NO_RESUME,
     CROWDED_EDGES,
     STATUS_FAULT_KINDS
@@ -513,6 +514,7 @@ module config_crossing_tb;
       NEVER_HELD:         return "exposed a status the counts never held";
       STALE:              return "exposed a status older than the bound of a read";
       STALE_AROUND_RESET: return "exposed a status older than the bound before the fall of rst_n";
+      TAKEN_IN_RESET:     return "exposed a status that the counts held only while rst_n was low";
       NO_RESUME:          return "exposed no status taken after rst_n rose";
       CROWDED_EDGES:      return "put two clock or reset edges closer than 10 ps";
       default:            return "unknown fault";
@@ -561,11 +563,12 @@ module config_crossing_tb;
   realtime phase_before;
   realtime phase_after;
 
-  // Check of the exposed status against the bounds of a read
+  // Check of the exposed status against the bounds of a read. Until rst_n rises, a read may only
+  // show counts held before its fall. From the rise to the end of the tail, counts held at or
+  // after the rise are allowed as well.
   function automatic void check_exposed();
     logic [36:0] shown;
     bit          around_reset;
-    realtime     reference;
     realtime     last_held;
     real         staleness;
     int          index;
@@ -573,7 +576,6 @@ module config_crossing_tb;
     shown = {status_set_count, status_flags, status_slip_count};
     around_reset = status_fallen &&
                    (!status_risen || $realtime <= status_rise_time + RESET_TAIL * RING_PERIOD);
-    reference = around_reset ? status_fall_time : $realtime;
 
     index = history.size() - 1;
     while (index >= 0 && history[index].value !== shown) index--;
@@ -583,14 +585,26 @@ module config_crossing_tb;
     end
 
     last_held = (index == history.size() - 1) ? $realtime : history[index].finish;
-    staleness = (reference - last_held) / RING_PERIOD;
-    if (around_reset && staleness > phase_reset_staleness) phase_reset_staleness = staleness;
-    if (!around_reset && staleness > phase_staleness) phase_staleness = staleness;
-    if (staleness > STALE_LIMIT)
-      status_note(around_reset ? STALE_AROUND_RESET : STALE,
-                  $sformatf("%s, held until %t, allowed back to %t", show_counts(shown), last_held,
-                            reference - STALE_LIMIT * RING_PERIOD));
     if (status_risen && history[index].start > status_rise_time) resumed = 1'b1;
+
+    if (!around_reset) begin
+      staleness = ($realtime - last_held) / RING_PERIOD;
+      if (staleness > phase_staleness) phase_staleness = staleness;
+      if (staleness > STALE_LIMIT)
+        status_note(STALE, $sformatf("%s, held until %t, allowed back to %t", show_counts(shown),
+                                     last_held, $realtime - STALE_LIMIT * RING_PERIOD));
+    end else if (history[index].start < status_fall_time) begin
+      staleness = (status_fall_time - last_held) / RING_PERIOD;
+      if (staleness > phase_reset_staleness) phase_reset_staleness = staleness;
+      if (staleness > STALE_LIMIT)
+        status_note(STALE_AROUND_RESET,
+                    $sformatf("%s, held until %t, allowed back to %t", show_counts(shown),
+                              last_held, status_fall_time - STALE_LIMIT * RING_PERIOD));
+    end else if (!status_risen || last_held < status_rise_time) begin
+      status_note(TAKEN_IN_RESET,
+                  $sformatf("%s, held from %t to %t, rst_n low from %t", show_counts(shown),
+                            history[index].start, last_held, status_fall_time));
+    end
   endfunction
 
   // A frame can be taken on every ring_clk edge, and reads the registers as they were before it.
