@@ -125,9 +125,9 @@ Ports                                              Edge         Position (um)
 ``trk_*``                                          west         y = 305.34 to 370.86
 ``rst_n``, ``scan_en``, ``scan_mode``,             west         y = 371.70 to 402.78
 ``scan_in``, ``scan_out``
-``soft_*``                                         east         y = 189.42 to 223.02, beside row S
+``soft_*``                                         east         y = 187.74 to 223.02, beside row S
 ``ring_clk``                                       north        x = 12.00
-``ring_*``                                         north        x = 517.92 to 641.76
+``ring_*``                                         north        x = 514.08 to 635.04
 =================================================  ===========  ====================================
 
 Signal pins are on Metal2 and Metal3, and signals route on Metal2 to Metal5. TopMetal2 is left

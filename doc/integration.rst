@@ -8,15 +8,17 @@ one row and five sites all round, and the specification's die-area goal of at mo
 follows it (run 048). It runs ``clk`` at 115.2 MHz and ``ring_clk`` at 20 MHz, takes its supply on
 TopMetal1 and leaves TopMetal2 to the chip. The gateway demodulator holds four of them, one per
 carrier. This note gives what the chip team needs to place, supply, clock and test them. The
-ports and their behaviour are in the interface specification. The views in ``handoff/`` and every
-figure below come from the routed block of release 1.1 after its ECO, unless a command is named
-with it. Release 1.1 was signed off by its release run (run 054), a clean build of commit
-``42bb819`` that ended in ``SIGNOFF PASS mud_top``. Its layout is that of the whole sign-off of
-run 052: the same ECO DEF and the same GDS but for the dates, and the same figures, so a figure
-below that names run 052 holds for the release. Release 1.1.1 adds only tests to release 1.1.
-Its release run (run 056, commit ``c52e82a``) built the same netlist and ECO DEF byte for byte
-and the same GDS but for the dates, with the same figures and hand-off views, so every figure
-below holds for it as well. Release 1.0.1's views are those of commit ``4f94653``.
+ports and their behaviour are in the interface specification.
+
+The views in ``handoff/`` and every figure below come from the routed block of release 1.1.2
+after its ECO, unless a command or another run is named with it. Release 1.1.2 mends the status
+loop between the two clocks, so the block was laid out again from synthesis with the same
+scripts, floorplan, outline and grid. Its layout and its sign-off record, which ran every check
+but DRC, are those of run 057, made from commit ``a4c5546``, whose hand-off views are the
+committed ones. Its 1,564,352 um² of cells after the ECO fill the same die at 53% of the core
+with the macros. Its release run is recorded in run 058. Release 1.1 and release 1.1.1 (release
+runs 054 and 056) had the layout of run 052, and release 1.0.1's views are those of commit
+``4f94653``.
 
 Views
 -----
@@ -154,6 +156,98 @@ measured again, unless the row names another run.
      - +0.217 / +0.091
      - times the block with its fill, as before
 
+Changes from release 1.1.1
+--------------------------
+
+Release 1.1.2 changes only the status loop inside the block. A core reset alone no longer clears
+the status that the core last captured or its half of the status handshake, so a read of
+``SET_COUNT``, ``ERROR_FLAGS`` or ``SLIP_COUNT`` around a core reset returns either the values
+captured last before the reset or values captured after it, and never a mix of the two (interface
+specification, section Status registers around a core reset). The ports, registers, clocks,
+modes and port budgets are those of release 1.1.1.
+
+The layout was built again from synthesis. Its outline, its 26 TopMetal1 stripes of each net with
+their pin shapes, and the obstructions of the abstract are those of release 1.1.1. The signal pins
+keep their edges, layers and pin regions, but the flow's pin placement put 221 of the 245 at
+other positions inside their groups, by up to 65 um, so the chip must route to the pins of the
+new abstract. The hand-off constraints name other reference registers for the budgets, again
+those at the mean clock arrival of the layout (``u_solve_engine.return_pipe[76]`` for ``clk``
+and ``u_ring_slave.user_mask[9]`` for ``ring_clk``). The figures of the table above that differ
+are below, with release 1.1.1's from run 052 and release 1.1.2's from run 057.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1.1
+     - release 1.1.2
+     - what the chip does
+   * - ring pins on the north edge, x (um)
+     - 517.92 to 641.76
+     - 514.08 to 635.04
+     - routes the ring to the new positions
+   * - other signal pins
+     - ``soft_*`` from y = 189.42 um
+     - 146 of 169 at other positions in their groups (``clk`` and ``ring_clk`` stay), ``soft_*``
+       from y = 187.74 um
+     - routes to the new positions
+   * - supply current, workload
+     - 44.4 mA
+     - 44.9 mA
+     -
+   * - static drop, end-fed, VDD / VSS
+     - 0.21% / 0.21%
+     - 0.22% / 0.20%
+     - feeds both ends of every stripe, as before
+   * - ``clk`` insertion and skew, slow, sign-off's extraction (ns)
+     - 2.011 / 0.238
+     - 1.987 / 0.223
+     - balances its tree to the new insertion
+   * - ``clk`` insertion, mean over the port registers, slow / typical / fast (ns)
+     - 1.824 / 1.249 / 0.921
+     - 1.784 / 1.223 / 0.906
+     -
+   * - ``ring_clk`` insertion, mean, slow / typical / fast (ns)
+     - 0.373 / 0.243 / 0.172
+     - 0.394 / 0.258 / 0.181
+     -
+   * - models' ``clk`` tree paths, slow (ns)
+     - 1.648 to 1.874
+     - 1.663 to 1.875
+     - reads the new timing models
+   * - models' ``ring_clk`` tree paths, slow (ns)
+     - 0.351 to 0.363
+     - 0.367 to 0.377
+     -
+   * - ring ports, clock-to-output / setup, slow (ns)
+     - at most 3.6 / 3.0
+     - at most 3.8 / 2.7
+     - keeps the ring's wires within the port budgets, as before
+   * - largest input load (fF)
+     - 8.9 (``trk_code[41]``)
+     - 8.6 (``smp_i[2]``)
+     -
+   * - ``clk`` / ``ring_clk`` load (fF)
+     - 96 / 69
+     - 67 / 74
+     -
+   * - model-check, largest slack difference
+     - 5 ps over all 242 ports, 478 slacks a corner
+     - 6 ps over all 242 ports, 478 slacks a corner
+     -
+   * - scan flops, longest chain, one load at 25 MHz
+     - 11,102, 1,369, 54.8 us
+     - 11,142, 1,374, 55.0 us
+     - lengthens its test program's shifts
+   * - power, workload, typical corner (mW)
+     - 53.3, 15.3 of it in the clock tree
+     - 53.9, 15.7 of it in the clock tree
+     -
+   * - setup / hold slack left for fill, func mode (ns)
+     - +0.217 / +0.091
+     - +0.484 / +0.091
+     - times the block with its fill, as before
+
 Four blocks on one ring
 -----------------------
 
@@ -201,7 +295,7 @@ never change while the ring runs.
 
 All four blocks take the same ``ring_clk``, since each ``ring_out`` is captured by its neighbour
 on that clock. The ring ports have a budget of 20 ns each way in a 50 ns period. The models give
-at most 3.6 ns of clock-to-output and 3.0 ns of setup on these ports at the slow corner over
+at most 3.8 ns of clock-to-output and 2.7 ns of setup on these ports at the slow corner over
 their whole tables, so neighbours can be wired directly.
 
 Pins
@@ -241,7 +335,7 @@ corner.
    * - ``soft_*``
      - east
      - Metal3
-     - y = 189.42 to 223.02
+     - y = 187.74 to 223.02
      - 0.84
    * - ``ring_clk``
      - north
@@ -251,13 +345,15 @@ corner.
    * - ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
      - north
      - Metal2
-     - x = 517.92 to 641.76
+     - x = 514.08 to 635.04
      - 0.96
 
 Each signal pin is a rectangle 0.20 um wide that reaches 0.72 um into the block from the edge.
 The pins lie on the block's routing tracks (0.42 um in y on the east and west edges, 0.48 um in x
-on the north edge), at two tracks or more apart. The pin regions are set in ``flow/pins.tcl``,
-and the positions above are read from the abstract.
+on the north edge), at two tracks or more apart. The pin regions are set in ``flow/pins.tcl``.
+Inside them the flow's pin placement orders the pins by the placed cells, so the order can change
+whenever the block is laid out again, and the chip takes each pin's position from the abstract.
+The positions above are read from it.
 
 Supply
 ------
@@ -302,32 +398,32 @@ down towards the first case.
      - VSS
      - source
    * - static drop, fed along every pin shape
-     - 0.09% (1.07 mV)
      - 0.05% (0.64 mV)
-     - sign-off ``ir``, run 052
+     - 0.05% (0.60 mV)
+     - sign-off ``ir``, run 057
    * - static drop, fed at the stripes' ends only
-     - 0.21% (2.54 mV)
-     - 0.21% (2.50 mV)
-     - ``make ir-end-fed``, run 052
+     - 0.22% (2.61 mV)
+     - 0.20% (2.40 mV)
+     - ``make ir-end-fed``, run 057
    * - left for the chip's grid, of the 3% (36 mV) limit
-     - 2.79% (33.5 mV)
-     - 2.79% (33.5 mV)
+     - 2.78% (33.4 mV)
+     - 2.80% (33.6 mV)
      - 3% less the end-fed drop
    * - current per rail on the workload
-     - 44.4 mA
-     - 44.4 mA
-     - 53.3 mW at 1.2 V, sign-off ``power``, run 052
+     - 44.9 mA
+     - 44.9 mA
+     - 53.9 mW at 1.2 V, sign-off ``power``, run 057
    * - mean current per stripe
-     - 1.71 mA
-     - 1.71 mA
-     - 44.4 mA over 26 stripes
+     - 1.73 mA
+     - 1.73 mA
+     - 44.9 mA over 26 stripes
    * - largest current at one end feed
      - 1.16 mA
-     - 1.11 mA
-     - TopMetal1 segment currents of ``make ir-end-fed``
+     - 1.13 mA
+     - TopMetal1 segment currents of ``make ir-end-fed``, run 057
 
-The per-stripe currents of the end-fed run, summed over both ends, lie between 1.35 and 2.06 mA
-on VDD and between 1.38 and 1.84 mA on VSS. The figures are static, at
+The currents that enter a stripe at its two end feeds in the end-fed run, summed, lie between
+1.38 and 2.12 mA on VDD and between 1.50 and 1.91 mA on VSS. The figures are static, at
 the typical corner, on the sustained workload. No dynamic drop was analysed. The grid itself was
 sized for 100 mW, about twice the measured power (see the floorplan description, power grid).
 
@@ -348,51 +444,51 @@ clock pins inside.
      - parasitics
      - source
    * - ``clk``, slow
-     - 1.830
-     - 1.565
-     - 0.265
+     - 1.785
+     - 1.544
+     - 0.241
      - the flow's extraction
-     - ``make clock-report`` on the ECO's database, run 052
+     - ``make clock-report`` on the ECO's database, run 057
    * - ``clk``, fast
-     - 0.825
-     - 0.729
-     - 0.096
+     - 0.814
+     - 0.715
+     - 0.098
      - the flow's extraction
      - the same report
    * - ``clk``, slow
-     - 2.011
-     - 1.773
-     - 0.238
+     - 1.987
+     - 1.764
+     - 0.223
      - sign-off's extraction, slow
-     - the same report, second part, which reads the hand-off extraction, run 052
+     - the same report, second part, which reads the hand-off extraction, run 057
    * - ``clk``, fast
-     - 1.060
-     - 0.915
-     - 0.145
+     - 1.013
+     - 0.886
+     - 0.126
      - sign-off's extraction, fast
      - the same report
    * - ``clk``, slow, typical, fast
-     - mean 1.824, 1.249, 0.921
+     - mean 1.784, 1.223, 0.906
      -
      -
      - sign-off's extraction
-     - sign-off ``clocks``, mean over the port registers, run 052
+     - sign-off ``clocks``, mean over the port registers, run 057
    * - ``ring_clk``, slow, typical, fast
-     - mean 0.373, 0.243, 0.172
+     - mean 0.394, 0.258, 0.181
      -
      -
      - sign-off's extraction
-     - sign-off ``clocks``, run 052
+     - sign-off ``clocks``, run 057
 
-The clock report takes 10,961 register and 10 macro clock pins, and its figures include the
+The clock report takes 11,001 register and 10 macro clock pins, and its figures include the
 delay of the ``sg13g2_buf_8`` assumed at the port. The slow-corner bounds of the specification
 (2.7 ns and 0.6 ns) hold with either extraction. Sign-off's extraction puts the latest pins about
-0.18 ns later at the slow corner than the flow's, and the earliest about 0.21 ns later, because
+0.20 ns later at the slow corner than the flow's, and the earliest about 0.22 ns later, because
 it gives the vias more resistance. The clock-tree script moves a tree cell that a macro row
 separates from its driver to a nearer tree net on its own side, where there is one (run 040). In
-this layout it moved two leaf buffers, and seven tree cells stayed for want of such a net, which
-the flow's log lists. The skew under sign-off's extraction stays near the flow's figure. Sign-off
-timed the block with its own extraction, so the chip balances to it.
+this layout it moved four tree cells, three of them leaf buffers, and four stayed for want of
+such a net, which the flow's log lists. The skew under sign-off's extraction stays near the
+flow's figure. Sign-off timed the block with its own extraction, so the chip balances to it.
 
 The timing models carry the insertion delay as clock tree paths from the pin, without the port's
 driver, written from sign-off's SPEFs:
@@ -405,13 +501,13 @@ driver, written from sign-off's SPEFs:
      - typical, min to max (ns)
      - fast, min to max (ns)
    * - ``clk``
-     - 1.648 to 1.874
-     - 1.167 to 1.324
-     - 0.881 to 1.019
+     - 1.663 to 1.875
+     - 1.164 to 1.309
+     - 0.860 to 0.980
    * - ``ring_clk``
-     - 0.351 to 0.363
-     - 0.246 to 0.258
-     - 0.183 to 0.194
+     - 0.367 to 0.377
+     - 0.259 to 0.269
+     - 0.191 to 0.202
 
 These are the rising-edge values at 0.097 ns of input transition, read from the models.
 
@@ -474,8 +570,8 @@ clock edge reaches those registers.
      - held at 1
 
 Every input but the two clocks enters the block through one buffer beside its pin, so the chip
-drives at most 8.9 fF on an input (``trk_code[41]``, slow model). ``clk`` and ``ring_clk`` load
-it with 96 and 69 fF, mostly the wire to the root buffer of each tree. The assumed drivers above
+drives at most 8.6 fF on an input (``smp_i[2]``, slow model). ``clk`` and ``ring_clk`` load
+it with 67 and 74 fF, mostly the wire to the root buffer of each tree. The assumed drivers above
 meet these loads.
 
 Resets
@@ -497,7 +593,7 @@ After a core reset the block accepts no sample or tracking transfer until the ri
 the core's request for a configuration copy, so step 3 simply waits on ``smp_ready`` and
 ``trk_ready``. ``scan_mode`` must be 0 whenever the block runs, since in test mode the resets
 bypass their synchronizers. ``make reset-check`` finds every control output known after 400
-cycles of each clock (run 052).
+cycles of each clock (run 057).
 
 Test
 ----
@@ -516,19 +612,19 @@ a random pattern through each chain of the routed netlist.
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
-     - 1,368
+     - 1,373
    * - 1 to 7
      - ``scan_in[1:7]``, ``scan_out[1:7]``
      - ``clk``
-     - 1,369 each
+     - 1,374 each
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``ring_clk``
      - 151
 
 The lengths come from ``make scan-check`` on the routed DEF (``scripts/scan_chains.py`` traces
-the chains), 11,102 flops in all (run 052). One load of the longest chain takes 1,369 cycles,
-54.8 us at the 25 MHz of the shift mode.
+the chains), 11,142 flops in all (run 057). One load of the longest chain takes 1,374 cycles,
+55.0 us at the 25 MHz of the shift mode.
 
 .. list-table::
    :header-rows: 1
@@ -584,14 +680,15 @@ test them only through the function. The wrappers in ``rtl/kit/ihp`` tie them as
 Fill and density
 ----------------
 
-The block carries filler cells but no metal fill, and it was signed off without fill. Its DRC
-ran without the kit's density rules. The chip's fill must meet density over the block on every
-layer. TopMetal1 needs the most, since its stripes cover only 10% of the layer against a
-minimum of 25%. The fill tool has to read the block's GDS, because the abstract marks the whole outline
-as occupied.
+The block carries filler cells but no metal fill, and it was signed off without fill. DRC was
+not run on this layout, with or without the kit's extra rules. Release 1.1's layout was clean
+under the main deck and the extra rules, with density left unchecked (run 052). The chip's fill
+must meet density over the block on every layer. TopMetal1 needs the most, since its stripes
+cover only 10% of the layer against a minimum of 25%. The fill tool has to read the block's GDS,
+because the abstract marks the whole outline as occupied.
 
 Fill adds capacitance to the block's nets. It may take up to the block's smallest slack from
-run 052, and the chip should confirm this by timing the block with fill in its extraction.
+run 057, and the chip should confirm this by timing the block with fill in its extraction.
 
 .. list-table::
    :header-rows: 1
@@ -600,10 +697,10 @@ run 052, and the chip should confirm this by timing the block with fill in its e
      - setup, slow corner
      - hold, fast corner
    * - functional
-     - +0.217 ns
+     - +0.484 ns
      - +0.091 ns
    * - shift
-     - +20.34 ns
+     - +20.48 ns
      - +0.091 ns
 
 Abstract
@@ -611,10 +708,11 @@ Abstract
 
 ``handoff/mud_top.lef`` is a ``CLASS BLOCK`` macro of 2,613.12 x 1,746.36 um with its origin at
 the lower left corner and 247 pins. The signal pins carry their antenna data. Inside the block no
-net breaks the antenna rule even when a driver counts as a diode only once the layers built so
-far join it to the gate (run 053). It was written with the occupied
-layers bloated, so an obstruction covers the whole outline on Metal1 to Metal5 and on TopMetal1.
-Only TopMetal2 is free over the block.
+net breaks the antenna rule in sign-off's ``antenna`` check (run 057). A stricter reading, in which
+a driver counts as a diode only once the layers built so far join it to the gate, found no such
+net on release 1.1's layout (run 053) and was not run on this layout. The abstract was written
+with the occupied layers bloated, so an obstruction covers the whole outline on Metal1 to Metal5
+and on TopMetal1. Only TopMetal2 is free over the block.
 
 The LEF holds no halo. The block keeps its rows 2.40 um in x and 3.78 um in y inside the outline,
 but its signal pins and its TopMetal1 stripes reach the edge. The chip must keep its own shapes
@@ -631,11 +729,11 @@ Power
    * - part
      - power (mW)
    * - total
-     - 53.3
+     - 53.9
    * - clock tree
-     - 15.3
+     - 15.7
    * - sequential cells
-     - 30.8
+     - 31.0
    * - combinational cells
      - 6.3
    * - SRAM macros
@@ -643,9 +741,9 @@ Power
    * - leakage
      - 0.02
 
-These are the sign-off ``power`` figures of run 052, at the typical corner (1.20 V, 25 C) on the
-sustained workload of 517.8 us (27.6 uJ), with every pin annotated from the workload's activity.
-The internal and switching parts are 37.4 mW and 15.8 mW. The timing models carry no power, so
+These are the sign-off ``power`` figures of run 057, at the typical corner (1.20 V, 25 C) on the
+sustained workload of 517.8 us (27.9 uJ), with every pin annotated from the workload's activity.
+The internal and switching parts are 37.8 mW and 16.1 mW. The timing models carry no power, so
 the chip's power analysis takes these figures.
 
 Timing models
@@ -661,9 +759,10 @@ the clock tree paths, minimum period and pulse width of both clocks, and the pin
 ``make model-check`` times every port against each clock on each model and on the hand-off
 netlist with the SPEF of the same corner, under the same clocks, slews, loads and 5% derates, and
 fails when a setup or hold slack differs by more than 20 ps or a port is left untimed. It compares
-478 slacks of 242 ports at each corner, and the largest difference is 5 ps at the slow corner and
-4 ps at the typical and fast corners (run 052). The model's check arcs already hold the block's derates, while its delay arcs
-take the chip's, as a cell's do. What a model of this kind leaves out:
+478 slacks of 242 ports at each corner, and the largest difference is 6 ps at the slow and
+typical corners and 3 ps at the fast corner (run 057). The model's check arcs already hold the
+block's derates, while its delay arcs take the chip's, as a cell's do. What a model of this kind
+leaves out:
 
 - Paths inside the block. Only the ports' arcs remain, and sign-off timed the rest.
 - The scan mode. The models come from the functional constraints with ``scan_mode`` held at 0

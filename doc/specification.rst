@@ -1304,6 +1304,7 @@ The waits at 13.02 ns follow queues that ended early and raise no latency above 
 case, as the budgets above expect of a chain longer than 2,180 cycles. With passes of two
 users the model gives 5 waits of up to 229 cycles for its chain of 2,295.
 
-Synthesis counts 81,391 logic cells for the block, 265 under the limit, with an estimate of
-+0.24 ns at 8.68 ns. The count moves by up to 700 cells between runs whose RTL differs by a few
-gates, so the margin is not settled until the freeze.
+Synthesis counted 81,391 logic cells for the block of release 1.1, 265 under the limit, with an
+estimate of +0.24 ns at 8.68 ns. The status loop of release 1.1.2 adds 40 registers, and sign-off
+counts 81,539 logic cells for it (run 057), 117 under the limit. The count moves by up to 700
+cells between runs whose RTL differs by a few gates, so a later change must count again.
