@@ -10,15 +10,17 @@ TopMetal1 and leaves TopMetal2 to the chip. The gateway demodulator holds four o
 carrier. This note gives what the chip team needs to place, supply, clock and test them. The
 ports and their behaviour are in the interface specification.
 
-The views in ``handoff/`` and every figure below come from the routed block of release 1.1.2
-after its ECO, unless a command or another run is named with it. Release 1.1.2 mends the status
-loop between the two clocks, so the block was laid out again from synthesis with the same
-scripts, floorplan, outline and grid. Its layout and its sign-off record, which ran every check
-but DRC, are those of run 057, made from commit ``a4c5546``, whose hand-off views are the
-committed ones. Its 1,564,352 um² of cells after the ECO fill the same die at 53% of the core
-with the macros. Its release run is recorded in run 058. Release 1.1 and release 1.1.1 (release
-runs 054 and 056) had the layout of run 052, and release 1.0.1's views are those of commit
-``4f94653``.
+The views in ``handoff/`` and every figure below come from the routed block of release 1.1.2 after
+its ECO, unless a command or another run is named with it. Release 1.1.2 mends the status loop
+between the two clocks, so the block was laid out again from synthesis with the same scripts,
+floorplan, outline and grid. Its layout and its sign-off record, which ran every check but DRC, are
+those of run 057, made from commit ``a4c5546``, whose hand-off views are the committed ones. Its
+1,564,352 um² of cells after the ECO fill the same die at 53% of the core with the macros. Its
+release run (run 058), a clean build of commit ``5e21e17``, ended in ``SIGNOFF PASS mud_top`` and
+built the same netlist and ECO DEF byte for byte and the same GDS but for the dates, with the same
+figures and hand-off views, so every figure below that names run 057 holds for the release. Release
+1.1 and release 1.1.1 (release runs 054 and 056) had the layout of run 052, and release 1.0.1's
+views are those of commit ``4f94653``.
 
 Views
 -----
