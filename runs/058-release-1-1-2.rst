@@ -96,6 +96,9 @@ check                       result
 ``check-floorplan``         80 passed, 0 failed
 ==========================  =================================================================
 
+CI passed in a fresh clone of e8e8229 with an empty HOME, in 8 min 56 s, exit 0, with the
+placed netlist proved equal to the RTL (``EQUIVALENT``).
+
 Not checked
 -----------
 
