@@ -462,7 +462,9 @@ From the fall of ``rst_n`` until six ``ring_clk`` periods after it rises, a read
 were true at most 10 ``ring_clk`` periods before it, or values captured after the rise. After that
 the bound of section Ring frames and registers holds again. For example, after a reset of one
 ``clk`` period in a run with 255 sets out, reads return 255 and then 0, and never a mix of the
-two.
+two. When both resets are low together, the loop is cleared on both sides, and the three
+registers read 0 from the ring's release until the core's first capture after ``rst_n`` rises
+has reached the ring.
 
 Ordering where requests meet
 ----------------------------

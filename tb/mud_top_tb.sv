@@ -79,6 +79,14 @@ module mud_top_tb;
   localparam int STATUS_RESET_TAIL = 6;
   localparam int STATUS_READ_ROUNDS = 4;
 
+  // Both resets together, started in ring cycles 5 to 8 after a ring reset alone. The ring then
+  // loads the status in cycles 2, 5, 8 and so on, and the core's toggle is high from two or three
+  // clk periods after the load of cycle 5 until as long after that of cycle 8. Starts 6 and 7 meet
+  // it high with the acknowledge settled. At start 8 the core can still take in the acknowledge
+  // that has just risen and capture the cleared counts, and at start 5 the toggle is low.
+  localparam int BOTH_RESETS_FIRST = 5;
+  localparam int BOTH_RESETS_REPEATS = 4;
+
   // Soft output of a symbol at most four symbol periods after its last sample
   localparam int LATENCY_SAMPLES = 512;
 
@@ -1048,6 +1056,102 @@ module mud_top_tb;
              values.size(), periods[0], periods[$], cleared_from);
   endtask
 
+  // Tracking transfers 0 to 3 on a core that has taken none since its reset, user 1 sent as user 6
+  // and users 2 and 3 with a slip, so the ring must show TRACK_ORDER and a slip count of 2.
+  task automatic raise_status();
+    @(negedge clk);
+    clear_traffic();
+    soft_expected = 0;
+    track_gate = 4;
+    misorder_index = 1;
+    forced_slip_index = '{2, 3};
+    forced_slip = '{2'd1, 2'd3};
+    track_mode = NEVER_IDLE;
+    track_on = 1'b1;
+    for (int waited = 0; waited < 2000 && track_next < 4; waited++)
+      @(negedge clk);
+    if (track_next < 4)
+      fail($sformatf("only %0d tracking transfers accepted after the configuration copy", track_next));
+    repeat (STATUS_SETTLE) @(posedge ring_clk);
+    ring_check(ERROR_FLAGS, TRACK_ORDER, "ERROR_FLAGS");
+    ring_check(SLIP_COUNT, 16'd2, "SLIP_COUNT");
+    ring_check(SET_COUNT, 16'd0, "SET_COUNT");
+  endtask
+
+  // Pulls rst_n and ring_rst_n low together while the status is held, releases the ring first and
+  // reads the status twice over with rst_n still low, then again from the release of rst_n. Both
+  // sides of the loop are cleared, so every read must return 0 (interface, section Resets).
+  task automatic check_status_both_resets();
+    string       names [3] = '{"SET_COUNT (0x08)", "ERROR_FLAGS (0x09)", "SLIP_COUNT (0x0a)"};
+    logic [15:0] values [$];
+    logic [15:0] more [$];
+    real         periods [$];
+    real         later [$];
+    realtime     released;
+    int          start;
+    int          held_wrong;
+    int          after_wrong;
+
+    for (int repeat_index = 0; repeat_index < BOTH_RESETS_REPEATS; repeat_index++) begin
+      start = BOTH_RESETS_FIRST + repeat_index;
+      raise_status();
+      track_on = 1'b0;
+
+      // Ring reset alone
+      @(posedge ring_clk);
+      #7.3;
+      ring_rst_n = 1'b0;
+      mirror_enable = 1'b0;
+      mirror_noise = 16'h0000;
+      mirror_mask = 16'hFFFF;
+      repeat (3) @(posedge ring_clk);
+      #11.9;
+      ring_rst_n = 1'b1;
+
+      // Both resets from ring cycle `start`, ring released first
+      repeat (3 + start) @(posedge ring_clk);
+      #7.3;
+      rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      repeat (2) @(posedge ring_clk);
+      #11.9;
+      ring_rst_n = 1'b1;
+      released = $realtime;
+
+      // Reads with rst_n low
+      status_burst(released, values, periods);
+      status_burst(released, more, later);
+      values = {values, more};
+      periods = {periods, later};
+      held_wrong = 0;
+      foreach (values[count])
+        if (values[count] != 16'h0000) begin
+          if (held_wrong == 0)
+            fail($sformatf("%s read %.1f ring_clk periods after ring_rst_n rose, with rst_n low, returned %04h, expected 0000 (both resets from ring cycle %0d after a ring reset)",
+                           names[count % 3], periods[count], values[count], start));
+          held_wrong++;
+        end
+
+      // Reads after the release of rst_n
+      @(posedge clk);
+      #(clk_half * 0.5);
+      rst_n = 1'b1;
+      status_burst($realtime, more, later);
+      after_wrong = 0;
+      foreach (more[count])
+        if (more[count] != 16'h0000) begin
+          if (after_wrong == 0)
+            fail($sformatf("%s read %.1f ring_clk periods after rst_n rose returned %04h, expected 0000 (both resets from ring cycle %0d after a ring reset)",
+                           names[count % 3], later[count], more[count], start));
+          after_wrong++;
+        end
+
+      $display("status after both resets from ring cycle %0d: %0d reads from %.1f to %.1f ring_clk periods after ring_rst_n rose with rst_n low, %0d from %.1f to %.1f after rst_n rose, %0d and %0d not 0",
+               start, values.size(), periods[0], periods[$], more.size(), later[0], later[$], held_wrong,
+               after_wrong);
+    end
+  endtask
+
   // Reports the first wrong value only, so that the soft outputs still get their share of the error limit.
   task automatic ring_poll();
     logic [15:0] flags;
@@ -1822,23 +1926,7 @@ module mud_top_tb;
     ring_check(CONTROL, 16'h0001, "CONTROL");
 
     // Status: a misordered user and two slips
-    @(negedge clk);
-    clear_traffic();
-    soft_expected = 0;
-    track_gate = 4;
-    misorder_index = 1;
-    forced_slip_index = '{2, 3};
-    forced_slip = '{2'd1, 2'd3};
-    track_mode = NEVER_IDLE;
-    track_on = 1'b1;
-    for (int waited = 0; waited < 2000 && track_next < 4; waited++)
-      @(negedge clk);
-    if (track_next < 4)
-      fail($sformatf("only %0d tracking transfers accepted after the commit", track_next));
-    repeat (STATUS_SETTLE) @(posedge ring_clk);
-    ring_check(ERROR_FLAGS, TRACK_ORDER, "ERROR_FLAGS");
-    ring_check(SLIP_COUNT, 16'd2, "SLIP_COUNT");
-    ring_check(SET_COUNT, 16'd0, "SET_COUNT");
+    raise_status();
     ring_write(ERROR_FLAGS, 16'h0000);
     ring_write(SLIP_COUNT, 16'h0000);
     repeat (STATUS_SETTLE) @(posedge ring_clk);
@@ -1862,6 +1950,9 @@ module mud_top_tb;
     // A core reset clears the status, which reaches the ring only once the core runs again
     track_on = 1'b0;
     check_status_core_reset(TRACK_ORDER, 16'd0, 16'd2);
+
+    // Both resets together clear the status on both sides of the loop
+    check_status_both_resets();
     ring_check(BLOCK_ID, BLOCK_ID_VALUE, "BLOCK_ID");
     ring_issue(frame(7'h7F, 1'b1, 8'hFF, 16'hFFFF), ticket);
     ring_collect(ticket, answer);
