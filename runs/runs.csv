@@ -49,3 +49,4 @@ run,date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,uti
 056,2026-12-24,c52e82a,"release 1.1.1: clean build of c52e82a, make signoff --release: SIGNOFF PASS mud_top (32 passed), every own check passes; sky130 open on its listed routed-netlist row alone; 61 min 33 s; netlist and ECO DEF equal to run 054 byte for byte, GDS but 409 date records; mutants 27/30 and 18/20, coverage 98.73% and 97.61%",0.217,0.000,0.091,0,0,1567946,0.530,103423
 057,2026-12-25,a4c5546,"status loop mended (82cf0e0: snapshot without reset from counts a cycle old, toggle only while the core runs, handshake cleared only by both resets) and the block laid out again from synthesis; crossing bench status sweep 12,560 phases (427 fail on the RTL before); make signoff-record: 30 checks pass; own checks pass; mutants 26/30 and 18/20 with mutant 3 (core_running stuck at 1) new, answered in 5e21e17; 81,539 logic cells",0.484,0.000,0.091,0,0,1564350,0.530,102339
 058,2026-12-25,5e21e17,"release 1.1.2: clean build of 5e21e17, make signoff --release: SIGNOFF PASS mud_top (32 passed), every own check passes; sky130 open on its listed routed-netlist row alone; 54 min 37 s; netlist and ECO DEF equal to run 057 byte for byte, GDS but 412 date records; mutants 27/30 and 18/20, coverage 98.73% and 97.62%; status sweep 12,560 phases pass",0.484,0.000,0.091,0,0,1564350,0.530,102339
+059,2026-12-25,be4c4db,"mutant draws on release 1.1.2 RTL: seed 2 left mutant 20 (ring_rst_n stuck at 1 in the status loop reset OR), caught by reads after both resets in the ring run (be4c4db); release draw 27/30 18/20, seed 2 29/30 19/20, seed 3 29/30 16/20; coverage 98.73% 97.62%",,,,,,,,
