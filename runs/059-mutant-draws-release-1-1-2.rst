@@ -40,6 +40,8 @@ These are run 055's survivors and figures, renumbered by the status loop's chang
 mud_top_sky130 (``signoff run --only lock,design,bench,coverage,mutants`` and ``--only
 lock,design,bench``).
 
+CI passed in a fresh clone of ed4e992 with an empty HOME, in 8 min 18 s, exit 0.
+
 Not checked
 -----------
 
