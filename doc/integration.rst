@@ -682,9 +682,9 @@ test them only through the function. The wrappers in ``rtl/kit/ihp`` tie them as
 Fill and density
 ----------------
 
-The block carries filler cells but no metal fill, and it was signed off without fill. DRC was
-not run on this layout, with or without the kit's extra rules. Release 1.1's layout was clean
-under the main deck and the extra rules, with density left unchecked (run 052). The chip's fill
+The block carries filler cells but no metal fill, and it was signed off without fill. The layout
+is clean under the kit's main deck (run 058) and its extra rules (run 057), with density left
+unchecked. The chip's fill
 must meet density over the block on every layer. TopMetal1 needs the most, since its stripes
 cover only 10% of the layer against a minimum of 25%. The fill tool has to read the block's GDS,
 because the abstract marks the whole outline as occupied.

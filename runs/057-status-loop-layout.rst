@@ -140,5 +140,7 @@ with ``core_running`` stuck at 1 fails 1,434 phases, where the bench before pass
 Not checked
 -----------
 
-DRC was not part of the record (sign-off runs it alone). The stricter antenna reading of run 053
-and the kit's extra DRC rules of run 052 were measured on release 1.1's layout, not on this one.
+DRC was not part of the record. Sign-off's ``drc`` alone, on the same build and so with the kit's
+extra rules, passed afterwards in 15,757 s (``PASS drc 3 of 3 items passed``, density not
+checked). The stricter antenna reading of run 053 was measured on release 1.1's layout and not
+repeated on this one.

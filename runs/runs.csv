@@ -47,6 +47,6 @@ run,date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,uti
 054,2026-12-24,42bb819,"release 1.1: clean build of 42bb819, make signoff --release: SIGNOFF PASS mud_top (32 passed), every own check passes; sky130 open on its listed routed-netlist row alone; 61 min 11 s; same ECO DEF and GDS (but dates) and figures as run 052",0.217,0.000,0.091,0,0,1567946,0.530,103423
 055,2026-12-24,c52e82a,"testbench of release 1.1.1 on the release 1.1 RTL: engine cycles a set held to 2,353 (survivors 93 and 98 caught), operand-file gates measured (mutant 9 unreachable from the ports), scale-clip and pivots cases, queue fault, slip beside a queue, status window, scan-mode resets; release draw 27/30 and 18/20, seeds 2 and 3 29/30 with 19/20 and 16/20; coverage 98.73% and 97.61%",,,,,,,,
 056,2026-12-24,c52e82a,"release 1.1.1: clean build of c52e82a, make signoff --release: SIGNOFF PASS mud_top (32 passed), every own check passes; sky130 open on its listed routed-netlist row alone; 61 min 33 s; netlist and ECO DEF equal to run 054 byte for byte, GDS but 409 date records; mutants 27/30 and 18/20, coverage 98.73% and 97.61%",0.217,0.000,0.091,0,0,1567946,0.530,103423
-057,2026-12-25,a4c5546,"status loop mended (82cf0e0: snapshot without reset from counts a cycle old, toggle only while the core runs, handshake cleared only by both resets) and the block laid out again from synthesis; crossing bench status sweep 12,560 phases (427 fail on the RTL before); make signoff-record: 30 checks pass; own checks pass; mutants 26/30 and 18/20 with mutant 3 (core_running stuck at 1) new, answered in 5e21e17; 81,539 logic cells",0.484,0.000,0.091,0,0,1564350,0.530,102339
+057,2026-12-25,a4c5546,"DRC with the kit extra rules passed afterwards on the same build (15,757 s); status loop mended (82cf0e0: snapshot without reset from counts a cycle old, toggle only while the core runs, handshake cleared only by both resets) and the block laid out again from synthesis; crossing bench status sweep 12,560 phases (427 fail on the RTL before); make signoff-record: 30 checks pass; own checks pass; mutants 26/30 and 18/20 with mutant 3 (core_running stuck at 1) new, answered in 5e21e17; 81,539 logic cells",0.484,0.000,0.091,0,0,1564350,0.530,102339
 058,2026-12-25,5e21e17,"release 1.1.2: clean build of 5e21e17, make signoff --release: SIGNOFF PASS mud_top (32 passed), every own check passes; sky130 open on its listed routed-netlist row alone; 54 min 37 s; netlist and ECO DEF equal to run 057 byte for byte, GDS but 412 date records; mutants 27/30 and 18/20, coverage 98.73% and 97.62%; status sweep 12,560 phases pass",0.484,0.000,0.091,0,0,1564350,0.530,102339
 059,2026-12-25,be4c4db,"mutant draws on release 1.1.2 RTL: seed 2 left mutant 20 (ring_rst_n stuck at 1 in the status loop reset OR), caught by reads after both resets in the ring run (be4c4db); release draw 27/30 18/20, seed 2 29/30 19/20, seed 3 29/30 16/20; coverage 98.73% 97.62%",,,,,,,,
