@@ -458,8 +458,10 @@ under its load, and every capture that reaches the ring holds counts that were t
 capture takes the counts of the cycle before.
 
 From the fall of ``rst_n`` until six ``ring_clk`` periods after it rises, a read of ``SET_COUNT``,
-``ERROR_FLAGS`` or ``SLIP_COUNT`` returns either the values captured last before the fall, which
-were true at most 10 ``ring_clk`` periods before it, or values captured after the rise. After that
+``ERROR_FLAGS`` or ``SLIP_COUNT`` returns either the values captured last before the fall or
+values captured after the rise. The values captured last before the fall were true at most 10
+``ring_clk`` periods before it. If ``rst_n`` falls within six ``ring_clk`` periods after
+``ring_rst_n`` rises, they can instead be the values captured as that ring reset began. After that
 the bound of section Ring frames and registers holds again. For example, after a reset of one
 ``clk`` period in a run with 255 sets out, reads return 255 and then 0, and never a mix of the
 two. When both resets are low together, the loop is cleared on both sides, and the three
