@@ -412,7 +412,9 @@ and the synchronizer. At most three ``clk`` periods after ``ring_rst_n`` falls, 
 the acknowledge low, flipped its toggle to 1 if it was 0, and waits. Its capture therefore holds
 the counts and flags as they were when the reset began, taken no earlier than three ``ring_clk``
 periods and one ``clk`` period before the fall of ``ring_rst_n`` and no later than two ``clk``
-periods after it.
+periods after it. If ``ring_rst_n`` falls again before cycle 3 (the sixth ``ring_clk`` edge after
+it rises), the core can still be waiting with this capture. It then keeps it, so the values
+captured as the reset began can be those of the first of these resets.
 
 We count the ``ring_clk`` edge at which ``ring_in`` can first take a frame (the third after
 ``ring_rst_n`` rises) as cycle 0. A read of ``SET_COUNT``, ``ERROR_FLAGS`` (``TRACK_ORDER``
